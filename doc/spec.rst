@@ -1,0 +1,748 @@
+Winterthur-OED specification
+============================
+
+Winterthur-OED is the order-entry decoder of the exchange gateway chip.
+It serves two 100GbE ports and 1,024 client sessions.
+It takes in-order TCP payload segments, interleaved across sessions, on a 256-bit AXI4-Stream at the west edge, cuts each session's byte stream into messages, checks every message against the session's context and a type table, and sends one message per beat with its verdict on a 512-bit AXI4-Stream at the east edge.
+An APB4 port on its own clock loads the type table and controls the sessions.
+The block is implemented flat in ASAP7 as one level named ``oed`` (top module ``oed``), with 15 SRAM macros and about 50,000 standard cells.
+Its ports, stream formats and registers are given in the Winterthur-OED interface.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - core clock ``clk``
+     - 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C
+   * - APB clock ``pclk``
+     - 10 ns, asynchronous to ``clk``
+   * - sessions
+     - 1,024 in four banks of 256
+   * - message length
+     - 32 to 64 bytes, header of 7 bytes
+   * - throughput
+     - one 32-byte beat and one message per cycle
+   * - latency
+     - at most 14 cycles without backpressure, for a message complete within its segment
+   * - in-flight context window
+     - ``WINDOW_DEPTH`` entries, 3 to 6, planned 4
+   * - macros
+     - 15 (8 carry, 4 parse state, 2 ingress buffer, 1 type table)
+   * - core outline
+     - about 370 x 200 um, fixed at RTL freeze
+
+
+Clocks and modes
+----------------
+
+The core runs on ``clk`` and the APB bridge on ``pclk``.
+The two clocks are asynchronous, and every signal between them passes through the crossing described under APB crossing.
+There are two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - mode
+     - clocks
+     - use
+   * - ``func``
+     - ``clk`` 941 ps, ``pclk`` 10 ns
+     - normal operation, ``test_mode`` and ``scan_en`` low
+   * - ``shift``
+     - ``clk`` and ``pclk`` at 10 ns
+     - scan shift, ``test_mode`` and ``scan_en`` high
+
+The capture cycle of a scan test runs in ``func`` timing.
+
+
+Message framing
+---------------
+
+Each session has its own byte stream, made of the payload bytes of its segments in order.
+Segment boundaries have no meaning for framing, so a message can start and end anywhere in a segment and can span several segments.
+A message begins with a header of 7 bytes.
+
+.. list-table:: Message header
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bytes
+     - field
+   * - 0 and 1
+     - length of the whole message including the header, big-endian
+   * - 2
+     - type
+   * - 3 to 6
+     - sequence number, big-endian
+
+A valid length is 32 to 64 bytes.
+Because a message is at least 32 bytes and a beat holds at most 32, at most one valid message completes in a beat, and the bytes left over after a message completes are fewer than 32.
+
+Session state
+~~~~~~~~~~~~~
+
+The framing state and the checks of a session form its context of 576 bits: a carry ring of 64 bytes (512 bits) and a parse-state word of 64 bits.
+The parse-state fields are listed below.
+All zeros is the state after the reset sweep, in which the session is disabled, not halted, at stream position 0 with nothing carried, expects sequence number 0 and has no sticky errors.
+
+.. list-table:: Parse-state fields
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - field
+     - bits
+     - meaning
+   * - ``expected_sequence``
+     - 32
+     - sequence number expected in the next complete message
+   * - ``ring_pos``
+     - 6
+     - stream position modulo 64, the ring index of the next byte
+   * - ``carry_len``
+     - 6
+     - bytes of the current unfinished message held in the ring, 0 to 63
+   * - ``msg_len``
+     - 7
+     - length of the current message, valid with ``len_known``
+   * - ``len_known``
+     - 1
+     - both length bytes of the current message have arrived
+   * - ``enable``
+     - 1
+     - the session is enabled
+   * - ``halted``
+     - 1
+     - framing has stopped after a length error
+   * - sticky errors
+     - 4
+     - LENGTH, TYPE, SEQUENCE and FRAMING
+
+The remaining 6 bits of the word are written as zero.
+
+Carry ring
+~~~~~~~~~~
+
+Byte k of a session's stream is stored at ring index k mod 64.
+A beat of n bytes is written at indices ``ring_pos`` to ``ring_pos + n - 1`` (modulo 64), and ``ring_pos`` then advances by n.
+Appending is a byte rotation by ``ring_pos``, which is registered at the input of the aligner.
+The current message occupies the ``carry_len`` indices that end just before ``ring_pos``.
+When a message completes, only ``carry_len`` changes and no byte moves.
+
+Because ``carry_len`` is at most 63, the ring before an append still holds every carried byte of the current message, while the append itself can overwrite some of them.
+The message is therefore assembled from the ring as it was before the append, rotated so that message byte 0 comes first, followed by the payload of the completing beat.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+A length outside 32 to 64 ends the session's framing.
+The error is found in the beat that brings the second length byte of the message.
+If that beat also completes the message before it, the completed message carries the FRAMING_NEXT verdict bit and no further beat is sent.
+Otherwise a framing report beat is sent, holding the first bytes of the bad message, up to 7 of them.
+The formats of both are given in the Winterthur-OED interface (section Framing errors).
+
+In both cases the session becomes halted.
+Sticky FRAMING is set and ``carry_len`` becomes 0.
+Every later byte of the session is then dropped without output or check, although ``ring_pos`` still advances.
+A session control write with RESTART clears ``halted``, and the next byte of the session after that operation begins a new message.
+A session that is disabled but not halted is framed as usual.
+
+
+Verdicts and sticky errors
+--------------------------
+
+Every complete message leaves with a six-bit verdict, whose bits are defined in the Winterthur-OED interface (section Verdict).
+The aligner finds the framing results, the session enable and the sequence check, because all three depend on the context alone.
+The validator reads the type entry of the message and finds the LENGTH and TYPE bits.
+After every complete message the expected sequence number becomes the received number plus 1 (modulo 2^32), whether or not it matched.
+Framing reports do not change it.
+
+Four errors are sticky per session: LENGTH, TYPE, SEQUENCE and FRAMING (also set by FRAMING_NEXT).
+They only accumulate, and only a session control write with CLEAR removes them.
+The aligner ORs in SEQUENCE and FRAMING as it updates the context.
+LENGTH and TYPE are only known in VA, one stage after the context has left the aligner, and by then newer copies of the context can exist.
+VA therefore ORs a LENGTH or TYPE error into every newer copy of the session's context: the context written back, the window entries, the value that CS captures in the same cycle, and the context in AL.
+The OR stops at a clear operation of the same session, so that it never undoes a clear that was ordered after the message.
+
+
+Pipeline
+--------
+
+One item enters the pipeline per cycle at HD.
+An item is an input beat, a control operation from the APB bridge, or a bubble.
+Each stage is one register stage of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 17 75
+
+   * - stage
+     - unit
+     - work
+   * - IN
+     - ingress
+     - port registers at the west edge
+   * - HD
+     - ingress buffer head
+     - takes the head beat from IN when the buffer is empty and from a flip-flop prefetch in front of the buffer otherwise, issues the context read (parse state and both carry halves of one bank) and inserts control operations
+   * - CF
+     - context fetch
+     - SRAM read data of the four banks, selected and registered at the aligner; session compared with the window and the stages ahead
+   * - CS
+     - context select
+     - selects 576 bits among the SRAM data, the window entries and the aligner's own result
+   * - AL
+     - byte aligner
+     - appends the payload to the carry ring, frames messages, checks length range, session enable and sequence, updates the parse state, drives the type-table address; its output is a complete context
+   * - VA
+     - validator and writeback
+     - reads the type entry and forms the verdict, assembles the message from the ring before the append and the payload, writes contexts back
+   * - PK
+     - egress packer
+     - places the message at byte 0 of a 512-bit beat, with keep and verdict
+   * - ST
+     - station
+     - register station of the 512-bit bus, east of the carry field
+   * - OUT
+     - egress
+     - port registers and a two-entry skid buffer at the east edge
+
+A session's bank is ``session[1:0]`` and its row in the bank is ``session[9:2]``.
+
+Context reads
+~~~~~~~~~~~~~
+
+HD issues a context read for the first beat of a segment and for every session control operation.
+A beat that continues a segment normally gets its context from the aligner, because the previous beat of its segment is one stage ahead, or from the window after a gap in the input.
+When a control operation has been inserted between two beats of one segment, the continuation beat issues a context read as well.
+Without that read the SRAM data register could still hold the operation's context, and the continuation beat would be appended to another session's state once the window had replaced its own entry.
+HD applies this rule whenever the previous item it issued was a control operation.
+Idle cycles of the input do not count, because no context enters the window during them.
+
+Flow control
+~~~~~~~~~~~~
+
+``m_axis_tready`` is registered at OUT.
+The stages from HD to ST advance together under one registered enable, ``advance``, which drives the clock gates of those stages.
+OUT sees the port's ready one cycle late, and ``advance`` is itself a register, so up to two beats can reach OUT after the port stops taking them.
+The skid buffer of two entries holds them.
+
+An SRAM data register captures in the cycle after its read, whether or not the pipeline advances, and then holds its value.
+HD issues a context read only when the pipeline advances both in the current cycle and in the next, using the D input of ``advance``.
+A read can therefore never overwrite data that CS has not yet taken.
+
+Egress backpressure stops the pipeline and fills the ingress buffer.
+The buffer holds 128 beats, in two macros of 64 entries for even and odd beats, with the sideband of each beat (session, byte count and last flag, 17 bits) in flip-flops beside them.
+``s_axis_tready`` comes from a register and is deasserted while the buffer is nearly full, leaving room for the beats already accepted.
+It is also low while the core is in reset or its reset sweep runs.
+
+Control operations take a pipeline slot at HD.
+A waiting operation goes ahead of the head beat at the next cycle in which HD can issue, and the beats behind it wait one cycle.
+
+
+Latency
+-------
+
+Latency is counted in ``clk`` cycles from the ingress handshake of the beat that holds a message's first byte to the egress handshake of the message's beat.
+
+Bypass path
+~~~~~~~~~~~
+
+With the buffer empty and the east port ready, a beat advances one stage per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - event
+   * - 0
+     - ingress handshake, beat captured in IN
+   * - 1
+     - beat in HD, context read issued
+   * - 2 to 4
+     - CF, CS, AL
+   * - 5 to 7
+     - VA, PK, ST
+   * - 8
+     - OUT, ``m_axis_tvalid`` high
+   * - 9
+     - egress handshake
+
+A message that starts and ends in one beat therefore takes 9 cycles.
+A message takes as many more cycles as there are beats after its first one.
+A 64-byte message can span three beats (1 byte, 32 bytes and 31 bytes), so it takes 11 cycles when its segment's beats arrive in consecutive cycles.
+Idle cycles that the sender leaves between the beats of a message add to its latency one for one.
+
+Buffered path
+~~~~~~~~~~~~~
+
+When the buffer holds beats, HD takes them from the prefetch at one per cycle, so the prefetch hides the read latency of the buffer macros.
+A beat then waits one cycle for each item that HD issues ahead of it (older beats, inserted control operations and window stalls).
+The bound of 14 cycles leaves 3 such cycles for a message spanning three beats and 5 for a message within one beat.
+
+At full input rate every bubble that HD issues stays in the buffer, so latency grows by one cycle per bubble.
+The bound therefore applies at the line rate of two 100GbE ports, where idle cycles let the buffer drain.
+The ingress bus carries 256 bits at 1.0625 GHz (272 Gb/s) and two ports carry 200 Gb/s, so the line rate fills 73.5% of the cycles.
+Throughput is measured in a full-rate phase of the same workload, as the Winterthur-OED interface (section Sustained workload) states.
+
+
+Context coherence
+-----------------
+
+The SRAM captures a context read at the end of HD and a writeback at the end of VA.
+The read-to-writeback distance is therefore 4 cycles, and a session that recurs within 4 items would read a stale row.
+Two bypasses cover that distance:
+
+- the aligner's own result, when the item one ahead (in AL) is of the same session,
+- the window, which holds up to ``WINDOW_DEPTH`` recent contexts that left the aligner, each with its session and a dirty bit.
+
+CS takes, in this order, the aligner's own result, the newest matching window entry, or the SRAM data.
+
+Window
+~~~~~~
+
+Every context that leaves the aligner enters the window as its newest entry, dirty.
+A newer entry of a session makes the older entry of that session clean without a write, so entries of one session coalesce.
+An entry is replaced only once it is clean, and the oldest clean entry goes first.
+A window of fewer entries than the read-to-writeback distance stalls a session that recurs within it.
+
+Writeback
+~~~~~~~~~
+
+Every cycle has at most one context read and at most one new writeback.
+A single-ported bank cannot do both in one cycle, and the read wins.
+The losing context stays dirty in the window.
+There is one writeback bus per bank pair (banks 0 and 1, banks 2 and 3).
+Each is fed from VA or from any dirty window entry, so a deferred writeback drains in a later cycle to any bank that is not being read, and two contexts can be written in one cycle.
+
+HD stalls only when an item needs a window entry and every entry is dirty.
+The decoder therefore keeps one beat per cycle except when more than ``WINDOW_DEPTH`` distinct sessions of one bank send single-beat segments in rotation.
+Each of those segments then needs a read and a writeback in the same single-ported bank, and its entry cannot coalesce, so the pipeline runs at about half rate.
+A cycle with a read then alternates with a stall cycle in which a dirty entry drains.
+
+
+Control operations
+------------------
+
+Session and type-table accesses from APB become control operations that HD inserts into the pipeline.
+An operation takes effect for every beat that leaves HD after it and for none before it.
+
+A session operation is handled like a first beat.
+It reads the session's context at HD, receives the coherent context at CS, and is applied in AL (a control or sequence write, or a read).
+Its context then enters the window and is written back like any other.
+A type-table operation does not touch the banks.
+The type table is written or read while the operation is in AL, which drives its address, and read data returns in VA.
+Messages read the table in the same way, so a message whose completing beat leaves HD after a type write sees the new entry.
+
+Every operation completes when it reaches VA.
+VA returns the read data, and the bridge then completes the APB access.
+The register fields and the outcomes seen at the ports are given in the Winterthur-OED interface (sections Register map and Ordering).
+
+
+Memories
+--------
+
+Every macro sits behind a wrapper in rtl/mem.
+Each is single-ported and reads in one cycle, with a clock-to-output of 218 ps in its typical view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 8 16 22
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - wrapper
+   * - ingress buffer, even and odd beats
+     - fakeram7_64x256
+     - 2
+     - 33.25 x 46.8
+     - ``oed_sram_64x256``
+   * - carry ring, bytes 0 to 31 and 32 to 63 of each bank
+     - fakeram7_256x256
+     - 8
+     - 33.25 x 84.0
+     - ``oed_sram_256x256``
+   * - parse state, one per bank
+     - fakeram_256x64
+     - 4
+     - 16.72 x 42.0
+     - ``oed_sram_256x64``
+   * - type table
+     - fakeram7_256x32
+     - 1
+     - 8.36 x 42.0
+     - ``oed_sram_256x32``
+
+The wrappers have the ports ``clk``, ``enable``, ``write``, ``address``, ``write_data`` and ``read_data``.
+The kit's behavioural models OR each write into the stored word, and some of them are empty shells.
+The project therefore has its own plain models of all four macro types in rtl/mem/models, under the macro names and with the macro ports (``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``, ``rd_out``).
+A write replaces the stored word.
+A read presents the word on ``rd_out`` one cycle later.
+After a cycle without ``ce_in``, and after a write, ``rd_out`` is unknown (X).
+The models are used in simulation and named for sign-off, and they are never in the synthesis file list.
+
+After the core reset ends, the reset sweep writes zeros to every parse-state row of the four banks and to every type-table row, one row per cycle over 256 cycles.
+Every session is then disabled and every type disabled.
+The carry rows are not cleared, because ``carry_len`` of zero makes their contents unused.
+
+
+APB crossing
+------------
+
+The APB bridge runs on ``pclk``.
+It answers ID and STATUS itself, with at most one wait state, and passes session and type-table accesses to the core through a four-phase request and acknowledge handshake, each direction through a two-stage synchronizer (``oed_sync2``).
+
+The bridge loads the access (kind, index, write flag, write data) into holding registers, and raises the request one ``pclk`` cycle later.
+The holding registers have neither a reset nor a reset-forced clock enable.
+An APB reset that meets the edge raising the request can clear the request flip-flop but never a part of the access, so the core receives either the whole access or none of it.
+
+The core copies the access into its own registers when the synchronized request rises, so the data crossing is qualified by that request and is stable for two ``clk`` cycles before it is used.
+The core raises the acknowledge when the operation reaches VA, with the read data held until the request falls.
+If the request falls while an operation is pending, the access was abandoned.
+The core then finishes the operation if it has entered the pipeline and drops it otherwise, sends no acknowledge, and only then looks at the request again.
+
+The pclk side also receives the core's ready state (out of reset and sweep finished) through a synchronizer.
+While that state is low, accesses to core resources complete with an error at once and are not passed on, and an access still pending when it falls completes with an error.
+Every path between the two clocks is bounded to 941 ps of data path delay, so crossing data settles well within the two synchronizer cycles.
+
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB bridge.
+Each is asserted asynchronously and released synchronously in its own domain by ``oed_reset_sync``, two flip-flops that are the only flip-flops off the scan chains.
+With ``test_mode`` high the synchronizer output follows its port, so that the tester controls reset.
+Functional flip-flops take the synchronized reset as a synchronous input, because ASAP7 has no scan flip-flop with an asynchronous reset.
+The synchronized reset is ORed into every clock-gate enable, so that gated registers see it even when their stage is held.
+
+``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` leave their flip-flops through an AND with the asynchronously asserted output of their domain's synchronizer.
+They fall when their reset is asserted, not at the next clock edge, so that no transfer completes into logic that is in reset.
+
+.. list-table:: Effect of each reset
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - The pipeline, ingress buffer, window and egress are emptied, and messages in flight are lost. A pending access to a core resource completes with an error. The APB bridge and its registers are unchanged. When the reset ends, the sweep clears every session and type in 256 cycles, and ``s_axis_tready`` stays low until it ends.
+   * - ``presetn`` alone
+     - The bridge returns to idle and a pending core access is abandoned: the core finishes an operation that has entered the pipeline, drops one that has not, and sends no acknowledge. Traffic is not affected.
+   * - both
+     - Both of the above. The order in which the two resets end does not matter, and core accesses complete with an error until the sweep has ended.
+
+Each minimum length covers the synchronizer (2 cycles), the stage enable register and the clock-gate latch of its own domain, and the synchronizer on the other side that must see it.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - reset
+     - ``clk`` cycles
+     - ``pclk`` cycles
+     - covers
+   * - ``rst_n``
+     - 32 (30 ns)
+     - 3
+     - core synchronizer, enable register and gate latch (4 ``clk`` cycles), and the pclk-side synchronizer of the core ready state (2 ``pclk`` cycles and the capture edge), so that a pending access completes with an error
+   * - ``presetn``
+     - 43
+     - 4 (40 ns)
+     - pclk synchronizer, enable register and gate latch, and the core-side synchronizer of the request, so that the core sees an abandoned request fall
+
+A core reset leaves every session at stream position 0 with nothing carried, so the next byte of each session is taken as the start of a message.
+
+
+Floorplan
+---------
+
+The core is a rectangle about twice as wide as tall, with its long axis west to east.
+Ingress is at the west edge, egress at the east edge, and APB, test, clock and reset at the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 13 70
+
+   * - region, west to east
+     - x (um)
+     - contents
+   * - ingress
+     - 0 to 50
+     - IN registers along the west edge, both ingress macros stacked with pins east, buffer control, sideband store, prefetch and HD
+   * - bank pair A
+     - 50 to 147
+     - banks 0 and 1 as columns of two carry macros flush with the north and south core edges, bank 0 mirrored with pins east and bank 1 with pins west, facing a 30 um channel that holds their read mux and write fanout
+   * - centre
+     - 147 to 227
+     - the four parse-state macros in a column, the type table, CF, CS, the window sized for ``WINDOW_DEPTH`` 6, AL, VA, and the APB bridge at the south edge
+   * - bank pair B
+     - 227 to 324
+     - banks 2 and 3, arranged as pair A around channel B
+   * - egress
+     - 324 to 370
+     - ST and the OUT registers along the east edge (PK sits in the spine east of the centre)
+
+The carry columns leave a spine about 30 um high between their north and south macros, across the whole core.
+It carries the message bus, the address bus, the clock trunk and their repeaters.
+Macros keep their M4 pins on vertical edges, because M4 runs west to east.
+Over the carry columns M6 is the only west-east signal layer, so it carries no power straps there.
+Halos, channel widths and exact positions are set by the floorplan script, which finds objects by query.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - derivation
+   * - core height, 200 um
+     - two carry macros (2 x 84.0 um) and the 30 um spine, 198 um
+   * - bank pair width, 97 um
+     - two carry macros (2 x 33.25 um) and a 30 um channel, 96.5 um
+   * - core width, 370 um
+     - ingress 50, two bank pairs of 97, centre 80, egress 46
+   * - macro area, 28,616 um2
+     - 2 x 1,556.1 + 8 x 2,793.0 + 4 x 702.2 + 351.1 um2
+   * - cell area, about 8,500 um2 (estimate)
+     - 50,000 cells at about 0.17 um2 each
+   * - utilization, 50%
+     - (28,616 + 8,500) / (370 x 200) = 50.2%, counted as cells and macros over the core
+   * - cell density outside the macros, about 19%
+     - 8,500 um2 over 45,384 um2 of free core
+   * - centre free area, 12,840 um2
+     - 80 x 200 um less the parse-state macros and the type table (3,160 um2)
+   * - centre cells, 3,900 to 5,500 um2 (estimate)
+     - about 5,500 flip-flops with selects and byte moves, 30 to 43% of the centre's free area
+   * - west pins, 301
+     - ``s_axis_`` ports, a pitch of about 0.66 um over 200 um
+   * - east pins, 594
+     - ``m_axis_`` ports, a pitch of about 0.34 um over 200 um
+   * - south pins, 130
+     - APB, test, clock and reset, within the centre span
+
+The outline is fixed at RTL freeze from the real cell area.
+The first placed run measures the centre's density and legalization displacement.
+
+Bus plan
+~~~~~~~~
+
+Every bus over 100 um is planned below.
+The routed design is checked against this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 25 10 10 30
+
+   * - bus
+     - width
+     - from, to
+     - length (um)
+     - stations
+     - route
+   * - payload
+     - 256 + 17
+     - HD to the CF and CS registers at the aligner
+     - 150
+     - none
+     - M6 over bank 1, or the spine
+   * - context address
+     - 8 + controls
+     - HD to the four banks and the parse-state column
+     - 250
+     - none
+     - M4 and M6 in the spine, M5 into the channels
+   * - carry read
+     - 2 x 512
+     - channel muxes to CF
+     - 100
+     - none
+     - M6 over banks 1 and 2
+   * - carry writeback
+     - 2 x 512
+     - VA and window to channels A and B
+     - 100 each
+     - none
+     - M6 over banks 1 and 2
+   * - message
+     - 512 + 80
+     - PK to ST to OUT
+     - 170
+     - ST
+     - M4 and M6 in the spine
+
+Over one carry column the carry read, the writeback of that side and the message bus would need about 1,616 west-east wires, against about 1,560 usable M6 tracks once straps and derating are taken off.
+The spine takes the message bus and M6 carries no straps there, which leaves the carry buses within the M6 tracks.
+Global route congestion over each carry column checks this margin.
+
+
+Clocking
+--------
+
+``clk`` enters at the middle of the south edge, runs north to the spine as a trunk, and branches west and east along it.
+Clock gates (``oed_clock_gate``, the kit cell ICGx2_ASAP7_75t_L) serve every stage and every window entry, with their test enable on ``scan_en``.
+``pclk`` enters at the south edge beside the APB pins and serves only the bridge.
+
+.. list-table:: Clock targets
+   :header-rows: 1
+   :widths: 50 50
+
+   * - target
+     - value
+   * - skew among registers of ``clk``
+     - under 30 ps
+   * - slew at clock pins, typical corner
+     - under 60 ps
+   * - port registers from the mean arrival
+     - within 47 ps (5% of the period)
+   * - SRAM clock pins ahead of the register leaves
+     - about 70 ps at SS, about 40 ps at FF
+
+The SRAM clock pins hang from an early branch of the tree.
+The early arrival meets most of the SRAM input hold without delay buffers, and the carry read gains the same amount.
+Because it shrinks at FF, some SRAM inputs will still need hold buffers.
+
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 straps everywhere, M6 straps outside the carry columns, and M7 straps that carry the block's supply pins.
+The chip's M8 straps, taken as one per net every 20 um, cross the block about 10 times per net and feed the M7 straps.
+Over the carry columns the M5 straps reach every macro's M4 supply pins and join M7 through stacked vias.
+
+.. list-table:: Macro power (estimates, typical-only views)
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - macro
+     - count
+     - mW each
+     - mW
+   * - fakeram7_256x256
+     - 8
+     - 8
+     - 64
+   * - fakeram7_64x256
+     - 2
+     - 5
+     - 10
+   * - fakeram_256x64
+     - 4
+     - 3
+     - 12
+   * - fakeram7_256x32
+     - 1
+     - 2
+     - 2
+   * - total
+     -
+     -
+     - 88
+
+The 88 mW of the macros draw about 126 mA at 0.7 V, most of it in the carry columns.
+The static drop limit is 3% per rail (21 mV at 0.7 V), counted from the block's M7 pins.
+The chip's drop above M7 is not part of this share.
+
+
+Scan
+----
+
+Every functional flip-flop is a scan flip-flop, except the reset synchronizers.
+The scan flip-flops are swapped in after the floorplan and stitched by location into 16 chains, each within one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - chains
+     - clock
+     - size
+   * - ``scan_in[14:0]`` to ``scan_out[14:0]``
+     - ``clk``
+     - about 800 flip-flops each
+   * - ``scan_in[15]`` to ``scan_out[15]``
+     - ``pclk``
+     - every flip-flop of the APB bridge
+
+Shift runs in mode ``shift`` at 100 MHz with ``test_mode`` and ``scan_en`` high, so a load of 800 bits takes 8 us.
+``scan_en`` opens every clock gate, and ``test_mode`` hands both resets to their ports.
+In the RTL ``scan_in`` is unused and ``scan_out`` is tied low, because the chains exist only after placement.
+
+
+Threshold voltages
+------------------
+
+LVT is the main threshold voltage and is not limited.
+SLVT is allowed on paths that need it, up to 35% of the cells.
+
+
+Timing budget
+-------------
+
+Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and FF, with 30 ps of setup and 10 ps of hold uncertainty and 5% OCV derates early and late.
+The macros have a typical view only, so their timing carries 10% derates, which turn the 218 ps clock-to-output into 240 ps and the 50 ps hold into 55 ps.
+Every figure that rests on these views is an estimate.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - ports
+     - outside (ps)
+     - period (ps)
+     - inside, less uncertainty (ps)
+   * - ``s_axis_``
+     - 380
+     - 941
+     - 531
+   * - ``m_axis_``
+     - 470
+     - 941
+     - 441
+   * - ``apb_``
+     - 4000
+     - 10000
+     - 5970
+
+Each budget applies in both directions and is counted from the mean clock arrival at the port registers.
+Every port is registered next to its pin.
+Every input except the clocks is driven by BUFx2_ASAP7_75t_L, and every output drives 5 fF.
+The path from a reset port through its synchronizer's asynchronous clear and the AND to ``s_axis_tready``, ``m_axis_tvalid`` or ``apb_pready`` has a written exception and is held to the inside budget of its port, so the output is low at every edge that comes one period or more after the reset is asserted.
+
+.. list-table:: Main margins at SS (estimates)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - path
+     - derivation
+   * - carry read to CF
+     - The macro clock arrives 70 ps early, so the derated 240 ps of clock-to-output end about 170 ps after the register edge. Of the 941 ps period, 30 ps of uncertainty, about 47 ps of OCV derate and the CF setup leave some 650 ps for the bank mux, about 100 um of wire and the CF register.
+   * - SRAM input hold
+     - At SS the 70 ps early arrival exceeds the 55 ps hold and 10 ps uncertainty, so the inputs meet hold with any positive delay. At FF the early arrival of 40 ps leaves about 25 ps that the launching register and wire must cover, and shorter paths get hold buffers.
+   * - aligner state loop
+     - About 760 ps of logic, about 800 ps with the 5% derate. With 30 ps uncertainty about 110 ps remain for the clock-to-output and setup of the state flip-flops. This is the binding loop of the block.
+
+Long paths found at placement are fixed in the RTL while that is cheap, until placed timing is within 5% of the period (worst slack at least -47 ps).
+
+
+Size at first synthesis
+-----------------------
+
+The cell count of the first synthesis, by unit, and the ``WINDOW_DEPTH`` set from it to come nearest 50,000 cells are recorded in this section once that run has been made.
+Until then the planned depth of 4 and the estimate of 50,000 cells apply.
+
+
+Model checking
+--------------
+
+Two Murphi models are run by ``make model``.
+The first is the message protocol of one session, in which a message that a state does not expect is an error.
+The second is the context pipeline from HD to VA, cycle by cycle, with the window, dirty bits, both writeback buses, bank conflicts, the one-cycle stall of the read rule, the aligner bypass, sticky bits with clear operations, and control operations.
+They check ownership, data, order and deadlock at the smallest size at which requests collide.
+What the models find, what they leave out, and what had to be decided for them are recorded in this section once they have run.
