@@ -1,0 +1,177 @@
+module oed_head #(
+  parameter int WINDOW_DEPTH = 4,
+  localparam int SLOT_BITS = $clog2(WINDOW_DEPTH)
+) (
+  input  logic                           clk,
+  input  logic                           core_reset,
+  input  logic                           scan_en,
+  input  logic                           advance,
+  input  logic                           advance_next,
+
+  input  logic                           head_valid,
+  input  logic [255:0]                   head_data,
+  input  logic [5:0]                     head_nbytes,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                           head_last,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic                           head_first,
+  input  logic [9:0]                     head_session,
+  output logic                           head_pop,
+
+  input  logic                           op_valid,
+  input  logic                           op_write,
+  input  logic [1:0]                     op_kind,
+  input  logic [9:0]                     op_index,
+  input  logic [31:0]                    op_wdata,
+  output logic                           op_taken,
+
+  input  logic [WINDOW_DEPTH-1:0]        tag_valid,
+  input  logic [WINDOW_DEPTH-1:0][9:0]   tag_session,
+  input  logic [WINDOW_DEPTH-1:0]        slot_free,
+  input  logic [WINDOW_DEPTH-1:0]        slot_spare,
+  input  logic [3:0]                     bank_blocked,
+  input  logic [WINDOW_DEPTH-1:0]        evicting,
+  input  logic [WINDOW_DEPTH-1:0][9:0]   content_session,
+
+  output logic                           read_claim,
+  output logic [1:0]                     read_bank,
+  output logic [3:0]                     read_enable,
+  output logic [7:0]                     read_row,
+  output logic                           read_issued,
+
+  output logic                           allocate,
+  output logic [SLOT_BITS-1:0]           allocate_slot,
+  output logic [9:0]                     allocate_session,
+
+  output logic                           cf_valid,
+  output logic                           cf_op,
+  output logic                           cf_op_write,
+  output logic [1:0]                     cf_op_kind,
+  output logic [9:0]                     cf_session,
+  output logic [5:0]                     cf_nbytes,
+  output logic [255:0]                   cf_payload,
+  output logic [SLOT_BITS-1:0]           cf_slot,
+  output logic                           cf_hit
+);
+
+  logic                 after_op;
+  logic                 item_valid;
+  logic [9:0]           item_session;
+  logic                 item_context;
+  logic                 needs_read;
+  logic [WINDOW_DEPTH-1:0] hit_vector;
+  logic                 stale;
+  logic                 hit;
+  logic [SLOT_BITS-1:0] hit_slot;
+  logic                 victim_found;
+  logic [SLOT_BITS-1:0] victim_slot;
+  logic                 spare_found;
+  logic [SLOT_BITS-1:0] spare_slot;
+  logic                 slot_ready;
+  logic                 item_ready;
+  logic                 issue;
+  logic                 read_now;
+  logic                 stage_clk;
+
+  // operations go ahead of beats
+  assign item_valid   = op_valid | head_valid;
+  assign item_session = op_valid ? op_index : head_session;
+  assign item_context = item_valid & ~(op_valid & op_kind[1]);
+
+  // a beat inside a segment reads its context again after a control operation, because the
+  // operation may have taken the window entry that held the previous beat's context.
+  assign needs_read = op_valid ? ~op_kind[1] : (head_first | after_op);
+
+  // window entry of the session, else a free entry, else a dirty one
+  always_comb begin
+    hit_vector   = '0;
+    hit_slot     = '0;
+    victim_found = 1'b0;
+    victim_slot  = '0;
+    spare_found  = 1'b0;
+    spare_slot   = '0;
+    stale        = 1'b0;
+    for (int slot = WINDOW_DEPTH - 1; slot >= 0; slot--) begin
+      hit_vector[slot] = tag_valid[slot] & (tag_session[slot] == item_session);
+      if (evicting[slot] & (content_session[slot] == item_session))
+        stale = 1'b1;
+      if (hit_vector[slot])
+        hit_slot = SLOT_BITS'(slot);
+      if (slot_free[slot]) begin
+        victim_found = 1'b1;
+        victim_slot  = SLOT_BITS'(slot);
+      end
+      if (slot_spare[slot]) begin
+        spare_found = 1'b1;
+        spare_slot  = SLOT_BITS'(slot);
+      end
+    end
+    if (~victim_found)
+      victim_slot = spare_slot;
+  end
+
+  assign hit        = item_context & (|hit_vector);
+  assign slot_ready = ~item_context | hit | victim_found | spare_found;
+  assign item_ready = slot_ready & ~(needs_read & (stale | bank_blocked[read_bank]));
+
+  // the writeback keeps off the bank of a waiting read, unless an evicted entry of that bank
+  // has to be written this cycle
+  assign read_claim = item_valid & needs_read & ~bank_blocked[read_bank];
+
+  // issue, with the read only when the next cycle advances too
+  assign issue    = advance & item_valid & item_ready & (~needs_read | advance_next);
+  assign read_now = issue & needs_read;
+
+  assign head_pop = issue & ~op_valid;
+  assign op_taken = issue & op_valid;
+
+  assign read_bank = item_session[1:0];
+  assign read_row  = item_session[9:2];
+
+  always_comb
+    for (int bank = 0; bank < 4; bank++)
+      read_enable[bank] = read_now & (read_bank == 2'(bank));
+
+  assign allocate         = issue & item_context & ~hit;
+  assign allocate_slot    = victim_slot;
+  assign allocate_session = item_session;
+
+  // a beat that reads no context finds the previous beat's entry
+  continuation_hit: assert property (@(posedge clk) disable iff (core_reset)
+    (issue && !op_valid && !needs_read) |-> hit);
+
+  // control state
+  always_ff @(posedge clk)
+    if (core_reset) begin
+      after_op    <= 1'b0;
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= read_now;
+      if (issue)
+        after_op <= op_valid;
+    end
+
+  // stage register into CF
+  oed_clock_gate stage_gate (
+    .clk(clk),
+    .enable(advance | core_reset),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    if (core_reset)
+      cf_valid <= 1'b0;
+    else
+      cf_valid <= issue;
+    cf_op       <= op_valid;
+    cf_op_write <= op_write;
+    cf_op_kind  <= op_kind;
+    cf_session  <= item_session;
+    cf_nbytes   <= head_nbytes;
+    cf_payload  <= op_valid ? {224'b0, op_wdata} : head_data;
+    cf_slot     <= hit ? hit_slot : victim_slot;
+    cf_hit      <= hit;
+  end
+
+endmodule
