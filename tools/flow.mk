@@ -1,0 +1,34 @@
+# Synthesis runs in gatesyn and the layout flow in laypnr, which takes OpenROAD's commands and variables.
+# Pictures are drawn by openroad, which cannot read laypnr's databases, so they go by DEF.
+
+GATESYN ?= /usr/local/bin/gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= /usr/local/bin/openroad
+FLOW_HOME ?= /opt/orfs/flow
+
+# synth OUT_DIR SDC SOURCES
+SYNTHESIZE = $(GATESYN) --run-record $(BUILD)/synth/run.json tools/synth.tcl
+
+# the stock flow with the project's settings and hooks; stages are named as make targets of that flow
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(BUILD))/flow \
+	OED_BUILD=$(abspath $(BUILD)) \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(THREADS)
+
+# a report script on a layout database, with 4 threads
+REPORT = $(LAYPNR) -exit -no_init -threads $(SIDE_THREADS)
+
+# The timer only warns of an SDC name that matches nothing, so the logs that read the SDC are searched.
+# sdc_matched LOGS
+sdc_matched = ! grep -H "not found\|does nothing" $(1)
+
+# a database of the layout flow written as DEF for the open tools
+# to_def ODB DEF
+to_def = echo 'read_db $(1); write_def $(2)' > $(2).tcl && $(LAYPNR) -exit -no_init -threads $(SIDE_THREADS) $(2).tcl
+
+# a picture of a placed DEF, drawn fine enough to show the cells and then halved
+# picture DEF PNG
+picture = mkdir -p -m 700 $(BUILD)/xdg && LAYOUT_DEF=$(1) LAYOUT_PNG=$(2).full.png XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_init -threads $(SIDE_THREADS) scripts/layout_picture.tcl && $(PYTHON) scripts/shrink_png.py $(2).full.png $(2)
