@@ -1,0 +1,44 @@
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = oed
+export DESIGN_NICKNAME = oed
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(OED_BUILD)/synth/oed.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# libraries
+# The slow corner is the one timed in placement. LVT gives the flip-flops and clock buffers.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+MEMORIES = fakeram7_256x256 fakeram7_64x256 fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+
+# Flip-flops without a scan twin stay barred after the swap, so no repair brings one back. The platform
+# sets this variable after the design does, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFHQNx* DFFLQNx* DHLx* DLLx*
+
+# floorplan
+export DIE_AREA = 0 0 373.68 204.12
+export CORE_AREA = 1.836 2.16 371.844 201.96
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_columns.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
