@@ -1,5 +1,5 @@
 module oed #(
-  parameter int WINDOW_DEPTH = 4
+  parameter int WINDOW_DEPTH = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
