@@ -734,8 +734,65 @@ Long paths found at placement are fixed in the RTL while that is cheap, until pl
 Size at first synthesis
 -----------------------
 
-The cell count of the first synthesis, by unit, and the ``WINDOW_DEPTH`` set from it to come nearest 50,000 cells are recorded in this section once that run has been made.
-Until then the planned depth of 4 and the estimate of 50,000 cells apply.
+The first synthesis of the full design, with every register kept and scan flip-flops not yet swapped in, gave 46,890 cells at the planned depth of 4.
+Each window entry costs about 1,200 cells, so ``WINDOW_DEPTH`` is set to 5, the depth nearest 50,000 cells.
+The run is placement 8 of the run table, at commit ``141137f``.
+
+.. list-table:: Cells after synthesis at ``WINDOW_DEPTH`` 5
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - cells
+     - flip-flops
+     - macros
+   * - ingress, with the buffer, sideband store and prefetch
+     - 9,906
+     - 3,611
+     - 2
+   * - HD
+     - 1,243
+     - 283
+     - 0
+   * - CF
+     - 2,340
+     - 863
+     - 0
+   * - banks, the logic at the macro pins
+     - 4,612
+     - 0
+     - 12
+   * - window
+     - 8,978
+     - 2,990
+     - 0
+   * - AL
+     - 7,345
+     - 1,432
+     - 0
+   * - VA, with the type table
+     - 4,893
+     - 860
+     - 1
+   * - PK, ST and OUT with the skid buffer
+     - 8,622
+     - 3,165
+     - 0
+   * - APB bridge, resets and sweep
+     - 512
+     - 185
+     - 0
+   * - logic at the ports
+     - 644
+     - 0
+     - 0
+   * - total
+     - 49,095
+     - 13,389
+     - 15
+
+At depth 4 the design had 46,890 cells and at depth 6 it had 51,572.
+The planned estimate of 8,500 um2 of cells holds: the placed design has 9,466 um2 of cells, which with the macros fills 51.5% of the 369.9 x 199.8 um core.
 
 
 Model checking

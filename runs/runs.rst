@@ -15,4 +15,5 @@ placement 4  detailed placement  not kept       +66.3   0       not read        
 placement 5  detailed placement  46,890         +60.2   0       -12.0           not run   not run  not read     ``place_04_supplies_and_grid.rst``
 placement 6  detailed placement  46,890         +25.6   0       +8.7            not run   not run  50.8%        ``place_06_reset_pin.rst``
 placement 7  detailed placement  46,890         +87.4   0       +7.7            not run   not run  50.8%        ``place_07_scan_sizing.rst``
+placement 8  detailed placement  49,095         +79.7   0       -3.1            not run   not run  51.5%        ``place_08_window_depth.rst``
 ===========  ==================  =============  ======  ======  ==============  ========  =======  ===========  ==================================
