@@ -14,7 +14,7 @@ LOGS = $(BUILD)/flow/logs/asap7/oed/base
 FLOW_SETTINGS = flow/config.mk tools/flow.mk
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns.tcl flow/scan_swap.tcl
 
-.PHONY: all synth floorplan global_place place check_floorplan check_floorplan_case bench model signoff clean FORCE
+.PHONY: all synth floorplan global_place place check_floorplan check_floorplan_case bench model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -99,6 +99,19 @@ model:
 
 signoff:
 	signoff run signoff/oed.toml
+
+# continuous integration: the reference model, the bench through sign-off, the flow through placement
+# with its checks, the equivalence of its netlist, and the early sign-off of the placed design
+ci: model_tests ci_function place check_floorplan check_floorplan_case ci_early
+
+model_tests:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+ci_function:
+	signoff run signoff/oed.toml --only lock,design,bench --out $(BUILD)/signoff/function -j $(THREADS)
+
+ci_early: $(BUILD)/placed.def
+	signoff run signoff/oed.toml --early $(BUILD)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD)
