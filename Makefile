@@ -14,7 +14,9 @@ LOGS = $(BUILD)/flow/logs/asap7/oed/base
 FLOW_SETTINGS = flow/config.mk tools/flow.mk
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns.tcl flow/scan_swap.tcl
 
-.PHONY: all synth floorplan global_place place check_floorplan check_floorplan_case bench model signoff ci ci_function ci_early model_tests clean FORCE
+XCHECK_NETLIST ?=
+
+.PHONY: xcheck all synth floorplan global_place place check_floorplan check_floorplan_case bench model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -96,6 +98,10 @@ bench:
 
 model:
 	model/run.sh
+
+# four-state reset simulation, on the RTL or on a netlist given as XCHECK_NETLIST
+xcheck:
+	tools/xcheck.sh $(BUILD)/xcheck $(XCHECK_NETLIST)
 
 signoff:
 	signoff run signoff/oed.toml
