@@ -28,14 +28,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "oed_tb",
-    "files": ["tb/oed_tb_pkg.sv", "tb/oed_tb.sv"],
+    "files": [
+      "tb/oed_tb_pkg.sv",
+      "tb/oed_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -50,15 +71,31 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
       "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/oed_model.py",
-  "macros": ["fakeram7_256x256", "fakeram7_64x256", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_latency_max_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_max_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,2063 @@
+`timescale 1ns / 1ps
+
+module oed_tb;
+  import oed_tb_pkg::*;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b1;
+
+  logic         s_axis_tvalid = 1'b0;
+  wire          s_axis_tready;
+  logic [255:0] s_axis_tdata = '0;
+  logic [31:0]  s_axis_tkeep = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic [9:0]   s_axis_tuser = '0;
+
+  wire          m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  wire  [511:0] m_axis_tdata;
+  wire  [63:0]  m_axis_tkeep;
+  wire  [15:0]  m_axis_tuser;
+
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [15:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [3:0]   apb_pstrb = '0;
+  logic [2:0]   apb_pprot = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  oed dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tuser  (m_axis_tuser),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_pstrb     (apb_pstrb),
+    .apb_pprot     (apb_pprot),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  localparam logic [31:0] ID_VALUE = 32'h0ED0_0001;
+  localparam int MIN_RESET_CLK = 32;
+  localparam int MIN_RESET_PCLK = 4;
+
+  // run settings
+  string test_name = "workload";
+  real period_ns = 0.941;
+  int pclk_half_ps = 5001;
+  int pclk_phase_ps = 3137;
+  int seed = 1;
+  int window_depth = 0;
+  longint cycle_limit = 400000;
+
+  int clk_high_ps = 470;
+  int clk_low_ps = 471;
+  real clk_drive_ns = 0.1;
+  real pclk_period_ns = 10.002;
+  bit running = 1'b1;
+  bit finished = 1'b0;
+
+  // Port values are copied by the clock generators just before each rising edge. Processes
+  // that wake on the edge can otherwise see flip-flops of the design that have already
+  // taken the edge.
+  logic         smp_rst_n = 1'b0;
+  logic         smp_s_tvalid = 1'b0;
+  logic         smp_s_tready = 1'b0;
+  logic [255:0] smp_s_tdata = '0;
+  logic [31:0]  smp_s_tkeep = '0;
+  logic         smp_s_tlast = 1'b0;
+  logic [9:0]   smp_s_tuser = '0;
+  int           smp_phase = 0;
+  logic         smp_m_tvalid = 1'b0;
+  logic         smp_m_tready = 1'b0;
+  logic [511:0] smp_m_tdata = '0;
+  logic [63:0]  smp_m_tkeep = '0;
+  logic [15:0]  smp_m_tuser = '0;
+  logic         smp_presetn = 1'b0;
+  logic         smp_psel = 1'b0;
+  logic         smp_penable = 1'b0;
+  logic         smp_pready = 1'b0;
+  logic         smp_pslverr = 1'b0;
+  logic [31:0]  smp_prdata = '0;
+  int presented_phase = 0;
+
+  function automatic void sample_clk_ports();
+    smp_rst_n = rst_n;
+    smp_s_tvalid = s_axis_tvalid;
+    smp_s_tready = s_axis_tready;
+    smp_s_tdata = s_axis_tdata;
+    smp_s_tkeep = s_axis_tkeep;
+    smp_s_tlast = s_axis_tlast;
+    smp_s_tuser = s_axis_tuser;
+    smp_phase = presented_phase;
+    smp_m_tvalid = m_axis_tvalid;
+    smp_m_tready = m_axis_tready;
+    smp_m_tdata = m_axis_tdata;
+    smp_m_tkeep = m_axis_tkeep;
+    smp_m_tuser = m_axis_tuser;
+  endfunction
+
+  function automatic void sample_pclk_ports();
+    smp_presetn = presetn;
+    smp_psel = apb_psel;
+    smp_penable = apb_penable;
+    smp_pready = apb_pready;
+    smp_pslverr = apb_pslverr;
+    smp_prdata = apb_prdata;
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("pclk_half_ps=%d", pclk_half_ps));
+    void'($value$plusargs("pclk_phase_ps=%d", pclk_phase_ps));
+    void'($value$plusargs("seed=%d", seed));
+    clk_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    clk_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - clk_high_ps;
+    clk_drive_ns = period_ns * 0.15;
+    pclk_period_ns = 2.0 * pclk_half_ps / 1000.0;
+    while (running) begin
+      #(real'(clk_low_ps) / 1000.0);
+      sample_clk_ports();
+      clk = 1'b1;
+      #(real'(clk_high_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(real'(pclk_phase_ps) / 1000.0);
+    while (running) begin
+      sample_pclk_ports();
+      pclk = 1'b1;
+      #(real'(pclk_half_ps) / 1000.0);
+      pclk = 1'b0;
+      #(real'(pclk_half_ps) / 1000.0);
+    end
+  end
+
+  // failures
+  int error_count = 0;
+  string first_error = "";
+  longint cycle = 0;
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count == 1)
+      first_error = $sformatf("cycle %0d: %s", cycle, text);
+    if (error_count <= 20)
+      $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, text);
+  endfunction
+
+  // core reset history
+  int core_reset_count = 0;
+  realtime core_fall_times [$];
+  realtime last_core_release = -1.0e9;
+  longint release_cycle = -1000000;
+  int apb_reset_count = 0;
+  bit ready_seen = 1'b0;
+
+  // scoreboard
+  typedef struct packed {
+    beat_t        beat;
+    logic         deferred;
+    logic         timed;
+    logic [3:0]   phase;
+    logic [31:0]  deferred_index;
+    logic [63:0]  first_cycle;
+  } expect_t;
+
+  expect_t expect_q [$];
+  logic [6:0] deferred_seen [$];
+  longint egress_count = 0;
+  longint ingress_count = 0;
+  int latency_max = 0;
+  int latency_count = 0;
+
+  // per phase counters
+  longint phase_valid [16];
+  longint phase_stall [16];
+  longint phase_accept [16];
+  longint phase_out [16];
+  longint phase_first_out [16];
+  longint phase_last_out [16];
+  longint phase_first_valid [16];
+  longint phase_last_valid [16];
+
+  // segment tracking for latency
+  longint segment_id = 0;
+  bit in_segment_seen = 1'b0;
+  longint open_cycle [SESSIONS];
+  longint open_segment [SESSIONS];
+
+  // race bookkeeping
+  bit race_active = 1'b0;
+  int race_session = 0;
+  session_t race_start;
+  logic [255:0] held_data [$];
+  int held_nbytes [$];
+  int held_deferred [$];
+  session_t race_candidates [$];
+  int race_positions [$];
+
+  // generator
+  logic [7:0] stream_q [SESSIONS][$];
+  logic [31:0] gen_seq [SESSIONS];
+  int good_types [$];
+  int seq_error_percent = 0;
+  int type_error_percent = 0;
+  int fixed_length = 0;
+
+  // ingress queue and driver settings
+  logic [7:0] ingress_bytes [$];
+  int ingress_seg_session [$];
+  int ingress_seg_length [$];
+  int ingress_seg_phase [$];
+  int ingress_seg_inside_gap [$];
+  int gap_percent = 0;
+  int inside_gap_percent = 0;
+  bit line_rate = 1'b0;
+  int ingress_budget = -1;
+  bit ingress_flush = 1'b0;
+  bit driver_in_segment = 1'b0;
+  int seg_session = 0;
+  int seg_remaining = 0;
+  int seg_phase = 0;
+  int seg_inside_gap = 0;
+  int seg_gap_count = 0;
+  int current_phase = 0;
+
+  // egress ready settings
+  int ready_percent = 100;
+  bit ready_force_low = 1'b0;
+  longint ready_drop_edge = -1;
+
+  initial begin
+    for (int p = 0; p < 16; p++) begin
+      phase_valid[p] = 0;
+      phase_stall[p] = 0;
+      phase_accept[p] = 0;
+      phase_out[p] = 0;
+      phase_first_out[p] = -1;
+      phase_last_out[p] = -1;
+      phase_first_valid[p] = -1;
+      phase_last_valid[p] = -1;
+    end
+    for (int s = 0; s < SESSIONS; s++) begin
+      open_cycle[s] = 0;
+      open_segment[s] = -1;
+      gen_seq[s] = '0;
+    end
+    race_start = '0;
+    model_reset();
+  end
+
+  function automatic string beat_text(beat_t beat);
+    int length;
+    length = 0;
+    for (int i = 0; i < 64; i++)
+      if (beat.keep[i])
+        length = i + 1;
+    return $sformatf("session %0d verdict %06b bytes %0d head %h", beat.user[9:0], beat.user[15:10],
+                     length, beat.data[55:0]);
+  endfunction
+
+  // ingress acceptance into the model
+  function automatic void on_ingress(logic [255:0] data, logic [31:0] keep, logic last, logic [9:0] session,
+                                     int phase);
+    int nbytes;
+    bit has_out;
+    bit first_here;
+    bit open_here;
+    beat_t out;
+    expect_t entry;
+
+    nbytes = 0;
+    for (int i = 0; i < 32; i++)
+      if (keep[i])
+        nbytes = i + 1;
+    if (!in_segment_seen) begin
+      segment_id++;
+      in_segment_seen = 1'b1;
+    end
+    ingress_count++;
+    phase_accept[phase]++;
+
+    if (race_active && int'(session) == race_session) begin
+      held_data.push_back(data);
+      held_nbytes.push_back(nbytes);
+    end
+
+    model_beat(sessions[session], data, nbytes, session, has_out, out, first_here, open_here);
+
+    if (has_out) begin
+      entry = '0;
+      entry.beat = out;
+      entry.phase = phase[3:0];
+      if (first_here) begin
+        entry.first_cycle = cycle;
+        entry.timed = !out.user[10 + V_FRAMING];
+      end else begin
+        entry.first_cycle = open_cycle[session];
+        entry.timed = open_segment[session] == segment_id && !out.user[10 + V_FRAMING];
+      end
+      if (race_active && int'(session) == race_session) begin
+        entry.deferred = 1'b1;
+        entry.deferred_index = deferred_seen.size();
+        held_deferred.push_back(deferred_seen.size());
+        deferred_seen.push_back('0);
+      end
+      expect_q.push_back(entry);
+    end else if (race_active && int'(session) == race_session) begin
+      held_deferred.push_back(-1);
+    end
+
+    if (open_here) begin
+      open_cycle[session] = cycle;
+      open_segment[session] = segment_id;
+    end
+    if (last)
+      in_segment_seen = 1'b0;
+  endfunction
+
+  function automatic void on_egress(beat_t seen);
+    expect_t entry;
+    egress_count++;
+    if (expect_q.size() == 0) begin
+      fail($sformatf("egress beat with none expected: %s", beat_text(seen)));
+      return;
+    end
+    entry = expect_q.pop_front();
+    if (entry.deferred) begin
+      if (seen.data != entry.beat.data || seen.keep != entry.beat.keep || seen.user[9:0] != entry.beat.user[9:0])
+        fail($sformatf("egress beat %0d: expected %s, seen %s", egress_count, beat_text(entry.beat),
+                       beat_text(seen)));
+      deferred_seen[entry.deferred_index] = {1'b1, seen.user[15:10]};
+    end else if (seen != entry.beat) begin
+      fail($sformatf("egress beat %0d: expected %s, seen %s", egress_count, beat_text(entry.beat),
+                     beat_text(seen)));
+    end
+    if (entry.timed && entry.phase == 1) begin
+      int latency;
+      latency = int'(cycle - longint'(entry.first_cycle));
+      latency_count++;
+      if (latency > latency_max)
+        latency_max = latency;
+    end
+    phase_out[entry.phase]++;
+    if (phase_first_out[entry.phase] < 0)
+      phase_first_out[entry.phase] = cycle;
+    phase_last_out[entry.phase] = cycle;
+  endfunction
+
+  // core reset in the model
+  function automatic void on_core_reset();
+    expect_q.delete();
+    deferred_seen.delete();
+    held_data.delete();
+    held_nbytes.delete();
+    held_deferred.delete();
+    race_active = 1'b0;
+    model_reset();
+    for (int s = 0; s < SESSIONS; s++) begin
+      stream_q[s].delete();
+      gen_seq[s] = '0;
+      open_segment[s] = -1;
+    end
+    in_segment_seen = 1'b0;
+    ingress_flush = 1'b1;
+    ready_seen = 1'b0;
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_reset_count++;
+    core_fall_times.push_back($realtime);
+    on_core_reset();
+  end
+
+  always @(posedge rst_n) begin
+    last_core_release = $realtime;
+    release_cycle = cycle;
+  end
+
+  bit apb_released = 1'b0;
+
+  always @(negedge presetn)
+    apb_reset_count++;
+
+  realtime last_apb_release = 0.0;
+
+  always @(posedge presetn) begin
+    apb_released = 1'b1;
+    last_apb_release = $realtime;
+  end
+
+  // port monitor
+  logic         egress_held = 1'b0;
+  logic [591:0] egress_held_beat = '0;
+  int           egress_held_resets = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+
+    if (smp_s_tvalid) begin
+      phase_valid[smp_phase]++;
+      if (phase_first_valid[smp_phase] < 0)
+        phase_first_valid[smp_phase] = cycle;
+      phase_last_valid[smp_phase] = cycle;
+      if (!smp_s_tready)
+        phase_stall[smp_phase]++;
+    end
+
+    if (smp_s_tvalid && smp_s_tready) begin
+      if (!smp_rst_n)
+        fail("ingress handshake while rst_n is low");
+      else if (cycle - release_cycle <= 256)
+        fail($sformatf("ingress handshake %0d cycles after rst_n ended, inside the reset sweep",
+                       cycle - release_cycle));
+      else if (release_cycle >= 0)
+        on_ingress(smp_s_tdata, smp_s_tkeep, smp_s_tlast, smp_s_tuser, smp_phase);
+    end
+
+    if (smp_m_tvalid && smp_m_tready) begin
+      if (!smp_rst_n)
+        fail("egress handshake while rst_n is low");
+      else if (release_cycle >= 0)
+        on_egress({smp_m_tdata, smp_m_tkeep, smp_m_tuser});
+    end
+
+    // egress stability while not taken
+    if (egress_held && smp_rst_n && egress_held_resets == core_reset_count) begin
+      if (!smp_m_tvalid)
+        fail("m_axis_tvalid fell before the beat was taken");
+      else if ({smp_m_tdata, smp_m_tkeep, smp_m_tuser} != egress_held_beat)
+        fail("egress beat changed before it was taken");
+    end
+    egress_held = smp_m_tvalid && !smp_m_tready && smp_rst_n;
+    egress_held_beat = {smp_m_tdata, smp_m_tkeep, smp_m_tuser};
+    egress_held_resets = core_reset_count;
+
+    // no unknown control outputs once reset has acted
+    if (smp_rst_n && cycle - release_cycle > 4 && release_cycle >= 0) begin
+      if ($isunknown(smp_s_tready) || $isunknown(smp_m_tvalid))
+        fail("unknown value on s_axis_tready or m_axis_tvalid");
+      else if (smp_m_tvalid && ($isunknown(smp_m_tkeep) || $isunknown(smp_m_tuser)))
+        fail("unknown value on m_axis_tkeep or m_axis_tuser");
+    end
+
+    if (cycle > cycle_limit && !finished) begin
+      fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (!smp_presetn && smp_psel && smp_penable && smp_pready)
+      fail("APB transfer completed while presetn is low");
+    if (smp_presetn && apb_released && $isunknown(smp_pready))
+      fail("unknown value on apb_pready");
+    if (smp_presetn && smp_pready && smp_psel && smp_penable && ($isunknown(smp_pslverr) || $isunknown(smp_prdata)))
+      fail("unknown value on apb_pslverr or apb_prdata");
+  end
+
+  // ingress driver
+  initial begin
+    real credit;
+    credit = 0.0;
+    forever begin
+      bit accepted;
+      bit go;
+      @(posedge clk);
+      accepted = smp_s_tvalid && smp_s_tready && smp_rst_n;
+      #(clk_drive_ns);
+
+      if (ingress_flush) begin
+        s_axis_tvalid = 1'b0;
+        driver_in_segment = 1'b0;
+        ingress_bytes.delete();
+        ingress_seg_session.delete();
+        ingress_seg_length.delete();
+        ingress_seg_phase.delete();
+        ingress_seg_inside_gap.delete();
+        ingress_flush = 1'b0;
+        continue;
+      end
+
+      if (accepted)
+        s_axis_tvalid = 1'b0;
+      if (line_rate) begin
+        credit += 0.735;
+        if (credit > 1.0)
+          credit = 1.0;
+      end
+
+      if (!s_axis_tvalid && ingress_budget != 0) begin
+        go = 1'b1;
+        if (!driver_in_segment) begin
+          if (ingress_seg_session.size() == 0)
+            go = 1'b0;
+          else if (line_rate)
+            go = credit >= 0.0;
+          else if (gap_percent > 0 && $urandom_range(99) < gap_percent)
+            go = 1'b0;
+          if (go) begin
+            driver_in_segment = 1'b1;
+            seg_session = ingress_seg_session.pop_front();
+            seg_remaining = ingress_seg_length.pop_front();
+            seg_phase = ingress_seg_phase.pop_front();
+            seg_inside_gap = ingress_seg_inside_gap.pop_front();
+            seg_gap_count = 0;
+          end
+        end else begin
+          if (seg_inside_gap > 0 && seg_gap_count < seg_inside_gap) begin
+            go = 1'b0;
+            seg_gap_count++;
+          end else if (inside_gap_percent > 0 && $urandom_range(99) < inside_gap_percent) begin
+            go = 1'b0;
+          end
+        end
+        if (go) begin
+          int count;
+          count = seg_remaining < 32 ? seg_remaining : 32;
+          s_axis_tdata = '0;
+          for (int i = 0; i < count; i++)
+            s_axis_tdata[8 * i +: 8] = ingress_bytes.pop_front();
+          s_axis_tkeep = '0;
+          for (int i = 0; i < count; i++)
+            s_axis_tkeep[i] = 1'b1;
+          seg_remaining -= count;
+          s_axis_tlast = seg_remaining == 0;
+          s_axis_tuser = seg_session[9:0];
+          presented_phase = seg_phase;
+          s_axis_tvalid = 1'b1;
+          seg_gap_count = 0;
+          if (seg_remaining == 0)
+            driver_in_segment = 1'b0;
+          if (ingress_budget > 0)
+            ingress_budget--;
+        end
+      end
+      if (line_rate && s_axis_tvalid)
+        credit -= 1.0;
+    end
+  end
+
+  function automatic bit ingress_idle();
+    return !s_axis_tvalid && !driver_in_segment && ingress_seg_session.size() == 0;
+  endfunction
+
+  // egress ready driver
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(clk_drive_ns);
+      if (ready_force_low)
+        m_axis_tready = 1'b0;
+      else if (cycle + 1 == ready_drop_edge)
+        m_axis_tready = 1'b0;
+      else if (ready_percent >= 100)
+        m_axis_tready = 1'b1;
+      else
+        m_axis_tready = $urandom_range(99) < ready_percent;
+    end
+  end
+
+  // APB master types
+  typedef struct {
+    bit          aborted;
+    bit          slverr;
+    logic [31:0] rdata;
+    realtime     start_time;
+    realtime     end_time;
+    bit          rst_at_start;
+    int          resets_at_start;
+  } apb_result_t;
+
+  localparam int K_ID = 0;
+  localparam int K_STATUS = 1;
+  localparam int K_CONTROL = 2;
+  localparam int K_SEQUENCE = 3;
+  localparam int K_TYPE = 4;
+  localparam int K_UNMAPPED = 5;
+  localparam int C_ERROR = 0;
+  localparam int C_OK = 1;
+  localparam int C_EITHER = 2;
+  // Accesses run one at a time in a single process, in the order they were requested.
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] wdata;
+    logic [3:0]  strobe;
+    bit          checked;
+    bit          hold;
+  } apb_request_t;
+
+  apb_request_t apb_request_q [$];
+  apb_result_t apb_result_table [256];
+  int apb_issued = 0;
+  int apb_completed = 0;
+
+  // reset requests
+  bit  reset_request = 1'b0;
+  bit  request_core = 1'b0;
+  bit  request_apb = 1'b0;
+  int  request_core_cycles = 0;
+  int  request_apb_cycles = 0;
+  real request_offset_ns = 0.0;
+  int  reset_issued = 0;
+  int  reset_done = 0;
+
+  class bench_tasks;
+
+    // stream generator
+    function automatic void gen_message(int session, int length, int type_code, logic [31:0] sequence_number,
+                                        int length_field);
+      logic [15:0] field;
+      field = length_field[15:0];
+      stream_q[session].push_back(field[15:8]);
+      stream_q[session].push_back(field[7:0]);
+      stream_q[session].push_back(type_code[7:0]);
+      stream_q[session].push_back(sequence_number[31:24]);
+      stream_q[session].push_back(sequence_number[23:16]);
+      stream_q[session].push_back(sequence_number[15:8]);
+      stream_q[session].push_back(sequence_number[7:0]);
+      for (int i = 7; i < length; i++)
+        stream_q[session].push_back(8'($urandom));
+    endfunction
+
+    function automatic void gen_valid(int session);
+      int length;
+      int type_code;
+      logic [31:0] sequence_number;
+      length = fixed_length > 0 ? fixed_length : 32 + $urandom_range(32);
+      type_code = good_types[$urandom_range(good_types.size() - 1)];
+      if (type_error_percent > 0 && $urandom_range(99) < type_error_percent)
+        type_code = $urandom_range(1) ? 7 : 8;
+      sequence_number = gen_seq[session];
+      if (seq_error_percent > 0 && $urandom_range(99) < seq_error_percent)
+        sequence_number = sequence_number + 32'd1 + 32'($urandom_range(1000));
+      gen_seq[session] = sequence_number + 32'd1;
+      gen_message(session, length, type_code, sequence_number, length);
+    endfunction
+
+    function automatic void push_raw_segment(int session, int nbytes, int inside_gap = 0);
+      for (int i = 0; i < nbytes; i++)
+        ingress_bytes.push_back(stream_q[session].pop_front());
+      ingress_seg_session.push_back(session);
+      ingress_seg_length.push_back(nbytes);
+      ingress_seg_phase.push_back(current_phase);
+      ingress_seg_inside_gap.push_back(inside_gap);
+    endfunction
+
+    function automatic void push_segment(int session, int nbytes, int inside_gap = 0);
+      while (stream_q[session].size() < nbytes)
+        gen_valid(session);
+      push_raw_segment(session, nbytes, inside_gap);
+    endfunction
+
+    // complete the open message of a session so that its stream ends on a boundary
+    function automatic void push_to_boundary(int session);
+      if (stream_q[session].size() > 0)
+        push_raw_segment(session, stream_q[session].size());
+    endfunction
+
+    task automatic wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_ingress_idle(int limit = 200000);
+      longint start;
+      start = cycle;
+      while (!ingress_idle()) begin
+        @(posedge clk);
+        if (cycle - start > limit) begin
+          fail("ingress queue did not drain");
+          return;
+        end
+      end
+    endtask
+
+    // Waits until every expected beat has left and the ingress buffer has emptied. Beats that
+    // complete no message are invisible at the ports, so the tail is a fixed number of cycles
+    // longer than the buffer.
+    task automatic wait_drain(int tail = 150);
+      longint start;
+      wait_ingress_idle();
+      start = cycle;
+      while (expect_q.size() != 0) begin
+        @(posedge clk);
+        if (cycle - start > 20000) begin
+          fail($sformatf("%0d expected beats never left the east port, next: %s", expect_q.size(),
+                         beat_text(expect_q[0].beat)));
+          expect_q.delete();
+          return;
+        end
+      end
+      wait_cycles(tail);
+    endtask
+
+
+    function automatic int decode(logic [15:0] address, output int index);
+      logic [15:0] word;
+      word = {address[15:2], 2'b00};
+      index = 0;
+      if (word == 16'h0000)
+        return K_ID;
+      if (word == 16'h0004)
+        return K_STATUS;
+      if (word >= 16'h4000 && word < 16'h8000) begin
+        index = int'(word - 16'h4000) >> 4;
+        if (word[3:0] == 4'h0)
+          return K_CONTROL;
+        if (word[3:0] == 4'h4)
+          return K_SEQUENCE;
+        return K_UNMAPPED;
+      end
+      if (word >= 16'h8000 && word < 16'h8400) begin
+        index = int'(word - 16'h8000) >> 2;
+        return K_TYPE;
+      end
+      return K_UNMAPPED;
+    endfunction
+
+    // Outcome class of a core access from the reset history. A fall within the last three
+    // pclk cycles may not reach the bridge in time, and the end of the sweep reaches it
+    // through a synchronizer, so both leave a short window where either outcome is allowed.
+    function automatic int core_class(apb_result_t result);
+      if (!result.rst_at_start)
+        return C_ERROR;
+      if (core_reset_count != result.resets_at_start) begin
+        realtime first_fall;
+        first_fall = core_fall_times[result.resets_at_start];
+        if (first_fall > result.end_time - 3.0 * pclk_period_ns)
+          return C_EITHER;
+        return C_ERROR;
+      end
+      if (ready_seen)
+        return C_OK;
+      if (result.start_time - last_core_release < 256.0 * period_ns)
+        return C_ERROR;
+      if (result.start_time - last_core_release < 290.0 * period_ns + 4.0 * pclk_period_ns)
+        return C_EITHER;
+      return C_OK;
+    endfunction
+
+    function automatic int status_class(apb_result_t result);
+      foreach (core_fall_times[i])
+        if (core_fall_times[i] >= result.start_time - 4.0 * pclk_period_ns && core_fall_times[i] <= result.end_time)
+          return C_EITHER;
+      if (!result.rst_at_start || core_reset_count != result.resets_at_start)
+        return C_ERROR;
+      if (result.start_time - last_core_release < 256.0 * period_ns)
+        return C_ERROR;
+      if (result.start_time - last_core_release < 290.0 * period_ns + 4.0 * pclk_period_ns)
+        return C_EITHER;
+      return C_OK;
+    endfunction
+
+    function automatic logic [31:0] model_read(int kind, int index);
+      case (kind)
+        K_CONTROL: return model_control_read(sessions[index]);
+        K_SEQUENCE: return sessions[index].expected;
+        K_TYPE: return types[index];
+        default: return '0;
+      endcase
+    endfunction
+
+    function automatic void model_write(int kind, int index, logic [31:0] value);
+      case (kind)
+        K_CONTROL: model_control_write(sessions[index], value);
+        K_SEQUENCE: begin
+          sessions[index].expected = value;
+          gen_seq[index] = value;
+        end
+        K_TYPE: types[index] = value;
+        default: ;
+      endcase
+    endfunction
+
+    // One checked access. The model follows every write that completes normally, so the
+    // caller must keep traffic of the addressed session or type out of the access's window.
+    function automatic void apb_judge(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                      input logic [3:0] strobe, input apb_result_t result);
+      int kind;
+      int index;
+      int expect_class;
+      logic [31:0] expected;
+      kind = decode(address, index);
+      if (result.aborted)
+        return;
+
+      if (kind == K_UNMAPPED)
+        expect_class = C_ERROR;
+      else if (kind == K_ID || kind == K_STATUS)
+        expect_class = write ? C_ERROR : C_OK;
+      else if (write && strobe != 4'hF)
+        expect_class = C_ERROR;
+      else
+        expect_class = core_class(result);
+
+      if (expect_class == C_ERROR && !result.slverr)
+        fail($sformatf("APB %s 0x%04h: expected an error, completed normally", write ? "write" : "read", address));
+      if (expect_class == C_OK && result.slverr)
+        fail($sformatf("APB %s 0x%04h: expected a normal completion, got an error", write ? "write" : "read",
+                       address));
+      if (result.slverr) begin
+        if (!write && result.rdata != 0)
+          fail($sformatf("APB read 0x%04h with error returned 0x%08h, not 0", address, result.rdata));
+        return;
+      end
+
+      // ID and STATUS take one wait state at most once the bridge is out of reset
+      if ((kind == K_ID || kind == K_STATUS) && result.start_time - last_apb_release > 3.0 * pclk_period_ns &&
+          result.end_time - result.start_time > 3.0 * pclk_period_ns)
+        fail($sformatf("APB access to 0x%04h took more than one wait state", address));
+
+      if (!write) begin
+        if (kind == K_ID) begin
+          expected = ID_VALUE;
+          if (result.rdata != expected)
+            fail($sformatf("ID read 0x%08h, expected 0x%08h", result.rdata, expected));
+        end else if (kind == K_STATUS) begin
+          int ready_class;
+          ready_class = status_class(result);
+          // the depth is a build parameter, so the first read sets it and later reads must agree
+          if (window_depth == 0 && result.rdata[11:8] >= 3 && result.rdata[11:8] <= 6) begin
+            window_depth = int'(result.rdata[11:8]);
+            $display("STATUS.WINDOW_DEPTH reads %0d", window_depth);
+          end
+          if (result.rdata[31:12] != 0 || result.rdata[7:1] != 0 || int'(result.rdata[11:8]) != window_depth)
+            fail($sformatf("STATUS read 0x%08h, expected WINDOW_DEPTH 3 to 6 and zeros", result.rdata));
+          if (ready_class == C_ERROR && result.rdata[0])
+            fail("STATUS.READY read 1 while the core is in reset or its sweep runs");
+          if (ready_class == C_OK && !result.rdata[0])
+            fail("STATUS.READY read 0 long after the sweep ended");
+          if (result.rdata[0] && core_reset_count == result.resets_at_start && rst_n)
+            ready_seen = 1'b1;
+        end else if (expect_class != C_EITHER) begin
+          expected = model_read(kind, index);
+          if (result.rdata != expected)
+            fail($sformatf("APB read 0x%04h: expected 0x%08h, seen 0x%08h", address, expected, result.rdata));
+        end
+      end else if (kind == K_CONTROL || kind == K_SEQUENCE || kind == K_TYPE) begin
+        if (core_reset_count == result.resets_at_start)
+          model_write(kind, index, wdata);
+      end
+    endfunction
+
+    task automatic apb_call(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            input logic [3:0] strobe, input bit checked, input bit hold, output apb_result_t result);
+      apb_request_t request;
+      int ticket;
+      request.write = write;
+      request.address = address;
+      request.wdata = wdata;
+      request.strobe = strobe;
+      request.checked = checked;
+      request.hold = hold;
+      ticket = apb_issued;
+      apb_issued++;
+      apb_request_q.push_back(request);
+      wait (apb_completed > ticket);
+      result = apb_result_table[ticket % 256];
+    endtask
+
+    task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              input logic [3:0] strobe, output apb_result_t result, input bit hold_in_reset = 0);
+      apb_call(write, address, wdata, strobe, 0, hold_in_reset, result);
+    endtask
+
+    task automatic apb_check(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                             input logic [3:0] strobe, output apb_result_t result);
+      apb_call(write, address, wdata, strobe, 1, 0, result);
+    endtask
+
+    function automatic logic [15:0] control_address(int session);
+      return 16'h4000 + 16'(session * 16);
+    endfunction
+
+    function automatic logic [15:0] sequence_address(int session);
+      return 16'h4004 + 16'(session * 16);
+    endfunction
+
+    function automatic logic [15:0] type_address(int type_code);
+      return 16'h8000 + 16'(type_code * 4);
+    endfunction
+
+    task automatic apb_write(logic [15:0] address, logic [31:0] value);
+      apb_result_t result;
+      apb_check(1, address, value, 4'hF, result);
+    endtask
+
+    task automatic apb_read(logic [15:0] address);
+      apb_result_t result;
+      apb_check(0, address, '0, 4'h0, result);
+    endtask
+
+    task automatic read_session(int session);
+      apb_read(control_address(session));
+      apb_read(sequence_address(session));
+    endtask
+
+    task automatic wait_ready();
+      apb_result_t result;
+      int polls;
+      polls = 0;
+      ready_seen = 1'b0;
+      while (!ready_seen) begin
+        apb_check(0, 16'h0004, '0, 4'h0, result);
+        polls++;
+        if (polls > 100) begin
+          fail("STATUS.READY never rose after reset");
+          return;
+        end
+      end
+    endtask
+
+    // asserts the chosen resets together at an offset after the next clk edge
+    task automatic reset_pulse(bit core, bit apb, real offset_ns = 0.3, int core_cycles = MIN_RESET_CLK,
+                               int apb_cycles = MIN_RESET_PCLK);
+      int ticket;
+      request_core = core;
+      request_apb = apb;
+      request_core_cycles = core_cycles;
+      request_apb_cycles = apb_cycles;
+      request_offset_ns = offset_ns;
+      ticket = reset_issued;
+      reset_issued++;
+      reset_request = 1'b1;
+      wait (reset_done > ticket);
+    endtask
+
+    task automatic core_reset_pulse(int length = MIN_RESET_CLK);
+      reset_pulse(1, 0, 0.3, length);
+    endtask
+
+    task automatic apb_reset_pulse(int length = MIN_RESET_PCLK);
+      reset_pulse(0, 1, 0.3, MIN_RESET_CLK, length);
+    endtask
+
+    task automatic configure_types();
+      good_types.delete();
+      for (int t = 1; t <= 6; t++) begin
+        apb_write(type_address(t), 32'h8000_4020);
+        good_types.push_back(t);
+      end
+      apb_write(type_address(7), 32'h8000_3028);
+      apb_write(type_address(9), 32'h7FFF_4020);
+      apb_write(type_address(11), 32'h8012_C0A0);
+      good_types.push_back(11);
+    endtask
+
+    task automatic enable_session(int session);
+      apb_write(control_address(session), 32'h1);
+    endtask
+
+    task automatic start_up();
+      ready_percent = 100;
+      reset_pulse(1, 1, 0.211, 56, 5);
+      wait_ready();
+      configure_types();
+    endtask
+
+    function automatic int random_session(int low, int high);
+      return low + $urandom_range(high - low);
+    endfunction
+
+    // tests
+
+    task automatic test_workload();
+      longint start_cycle;
+      real beat_rate;
+      real message_rate;
+      real head_stall;
+      start_up();
+      for (int s = 0; s < 16; s++)
+        enable_session(s);
+      seq_error_percent = 2;
+      type_error_percent = 2;
+
+      // line rate, east port always ready
+      current_phase = 1;
+      line_rate = 1'b1;
+      for (int n = 0; n < 1200; n++) begin
+        int session;
+        session = $urandom_range(3) != 0 ? random_session(0, 15) : random_session(16, 899);
+        push_segment(session, 16 + $urandom_range(110));
+      end
+      wait_ingress_idle();
+      wait_cycles(30);
+      line_rate = 1'b0;
+
+      // full rate
+      current_phase = 2;
+      for (int n = 0; n < 1500; n++)
+        push_segment(random_session(0, 899), 1 + $urandom_range(127));
+      wait_ingress_idle();
+      wait_cycles(30);
+
+      // back-to-back 32-byte messages
+      current_phase = 3;
+      fixed_length = 32;
+      seq_error_percent = 0;
+      type_error_percent = 0;
+      for (int n = 0; n < 600; n++)
+        push_segment(random_session(900, 1023), 32 * (1 + $urandom_range(3)));
+      wait_drain(60);
+      fixed_length = 0;
+
+      beat_rate = phase_valid[2] > 0 ? 100.0 * phase_accept[2] / phase_valid[2] : 0.0;
+      head_stall = phase_valid[2] > 0 ? 100.0 * phase_stall[2] / phase_valid[2] : 0.0;
+      message_rate = phase_out[3] > 0 ? 100.0 * phase_out[3] / (phase_last_out[3] - phase_first_out[3] + 1) : 0.0;
+      if (latency_count == 0)
+        fail("no message was timed in the line-rate phase");
+      $display("workload: line-rate phase accepted %0d beats, s_axis_tvalid high in %0.1f%% of its %0d cycles, %0d messages timed",
+               phase_accept[1], 100.0 * phase_valid[1] / (phase_last_valid[1] - phase_first_valid[1] + 1),
+               phase_last_valid[1] - phase_first_valid[1] + 1, latency_count);
+      $display("workload: full-rate phase accepted %0d beats, %0d cycles with a beat waiting",
+               phase_accept[2], phase_stall[2]);
+      $display("workload: head_stall_pct counts the cycles of the full-rate phase with s_axis_tvalid high and s_axis_tready low");
+      $display("workload: 32-byte phase sent %0d messages in %0d cycles", phase_out[3],
+               phase_last_out[3] - phase_first_out[3] + 1);
+      // head_stall_pct: cycles of the full-rate phase in which s_axis_tvalid is high and s_axis_tready low
+      $display("FIGURE beat_rate_pct %0.1f", $floor(beat_rate * 10.0) / 10.0);
+      $display("FIGURE message_rate_pct %0.1f", $floor(message_rate * 10.0) / 10.0);
+      $display("FIGURE latency_max_cycles %0d", latency_max);
+      $display("FIGURE head_stall_pct %0.1f", $ceil(head_stall * 10.0) / 10.0);
+      $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    task automatic test_framing();
+      start_up();
+      for (int s = 1; s <= 8; s++)
+        enable_session(s);
+      seq_error_percent = 3;
+      type_error_percent = 3;
+
+      // random segmentation with idle cycles anywhere
+      gap_percent = 20;
+      inside_gap_percent = 20;
+      for (int n = 0; n < 500; n++)
+        push_segment(random_session(1, 10), 1 + $urandom_range(99));
+      wait_ingress_idle();
+      gap_percent = 0;
+      inside_gap_percent = 0;
+
+      // two-beat segments with one idle cycle between the beats
+      for (int n = 0; n < 120; n++)
+        push_segment(random_session(1, 10), 33 + $urandom_range(31), 1);
+      wait_ingress_idle();
+
+      // two sessions of one bank alternating 40-byte messages in single-beat segments
+      fixed_length = 40;
+      seq_error_percent = 0;
+      type_error_percent = 0;
+      push_to_boundary(1);
+      push_to_boundary(5);
+      for (int n = 0; n < 200; n++)
+        push_segment((n % 2) ? 5 : 1, 32);
+      fixed_length = 0;
+      wait_drain();
+
+      for (int s = 1; s <= 10; s++)
+        read_session(s);
+    endtask
+
+    task automatic test_same_session();
+      start_up();
+      for (int s = 0; s < 32; s++)
+        enable_session(s);
+      seq_error_percent = 2;
+
+      // one session alone, back to back
+      for (int n = 0; n < 300; n++)
+        push_segment(3, 1 + $urandom_range(127));
+      wait_ingress_idle();
+
+      // single-beat segments of one session
+      for (int n = 0; n < 200; n++)
+        push_segment(7, 1 + $urandom_range(31));
+      wait_ingress_idle();
+
+      // d sessions in rotation, same bank and mixed banks
+      for (int d = 1; d <= 7; d++) begin
+        for (int n = 0; n < 50; n++)
+          push_segment(2 + 4 * (n % d), 32);
+        for (int n = 0; n < 50; n++)
+          push_segment(8 + (n % d), 1 + $urandom_range(31));
+      end
+      wait_ingress_idle();
+
+      // recurring session among others, multi-beat
+      for (int n = 0; n < 200; n++)
+        push_segment((n % 3 == 0) ? 3 : random_session(0, 31), 1 + $urandom_range(95));
+      wait_drain();
+
+      for (int s = 0; s < 32; s += 3)
+        read_session(s);
+    endtask
+
+    function automatic real egress_rate(int phase);
+      if (phase_out[phase] == 0)
+        return 0.0;
+      return 100.0 * phase_out[phase] / (phase_last_out[phase] - phase_first_out[phase] + 1);
+    endfunction
+
+    function automatic void clear_phase(int phase);
+      phase_valid[phase] = 0;
+      phase_stall[phase] = 0;
+      phase_accept[phase] = 0;
+      phase_out[phase] = 0;
+      phase_first_out[phase] = -1;
+      phase_last_out[phase] = -1;
+    endfunction
+
+    // Rotation rates are taken at the east port, one message per beat, because the ingress
+    // buffer hides a stall from the west port for up to 128 beats.
+    task automatic test_bank_rotation();
+      real rate;
+      start_up();
+      for (int s = 0; s < 32; s += 4)
+        enable_session(s);
+      fixed_length = 32;
+
+      // six sessions of bank 0 in rotation, single beats
+      current_phase = 4;
+      for (int n = 0; n < 900; n++)
+        push_segment(4 * (n % 6), 32);
+      wait_drain(150);
+      $display("FIGURE rotation_beat_rate_pct %0.1f", $floor(egress_rate(4) * 10.0) / 10.0);
+
+      // WINDOW_DEPTH sessions of bank 0 in rotation
+      current_phase = 5;
+      for (int n = 0; n < 400; n++)
+        push_segment(4 * (n % window_depth) + 32, 32);
+      wait_drain(150);
+      $display("FIGURE rotation_window_beat_rate_pct %0.1f", $floor(egress_rate(5) * 10.0) / 10.0);
+
+      // rate against the number of sessions in rotation, one bank and spread over banks
+      for (int count = 1; count <= 7; count++)
+        for (int spread = 0; spread < 2; spread++) begin
+          current_phase = 8 + spread;
+          clear_phase(current_phase);
+          for (int n = 0; n < 160; n++)
+            push_segment(128 + (spread ? n % count : 4 * (n % count)), 32);
+          wait_drain(150);
+          $display("bank_rotation: %0d sessions %s in rotation, %0.1f%% of cycles send a message", count,
+                   spread ? "over all banks" : "of one bank", egress_rate(current_phase));
+        end
+      fixed_length = 0;
+
+      // random single-beat segments at full rate
+      current_phase = 6;
+      seq_error_percent = 2;
+      for (int n = 0; n < 5000; n++)
+        push_segment(random_session(0, 1023), 1 + $urandom_range(31));
+      wait_drain();
+      rate = phase_valid[6] > 0 ? 100.0 * phase_accept[6] / phase_valid[6] : 0.0;
+      $display("FIGURE single_beat_rate_pct %0.1f", $floor(rate * 10.0) / 10.0);
+      rate = phase_valid[6] > 0 ? 100.0 * phase_stall[6] / phase_valid[6] : 0.0;
+      $display("FIGURE single_beat_head_stall_pct %0.1f", $ceil(rate * 10.0) / 10.0);
+
+      for (int s = 0; s < 36; s += 4)
+        read_session(s);
+    endtask
+
+    task automatic test_malformed();
+      int bad_lengths [6] = '{0, 6, 31, 65, 65535, 10};
+      start_up();
+      for (int s = 64; s < 96; s++)
+        enable_session(s);
+
+      // a 40-byte message and a header of length 10 end one two-beat segment, nothing follows
+      enable_session(100);
+      gen_message(100, 40, good_types[0], gen_seq[100], 40);
+      gen_seq[100] = gen_seq[100] + 1;
+      gen_message(100, 7, 3, 32'h0000_0001, 10);
+      push_raw_segment(100, 47);
+      wait_drain();
+      apb_read(control_address(100));
+      apb_write(control_address(100), 32'h7);
+      push_segment(100, 64);
+      push_to_boundary(100);
+      wait_drain();
+      read_session(100);
+
+      foreach (bad_lengths[l]) begin
+        int cuts [32][$];
+        int left [32];
+        int pending;
+
+        // a valid message of 32 + k bytes puts the bad header at byte k of a beat
+        for (int k = 0; k < 32; k++) begin
+          int session;
+          int total;
+          session = 64 + k;
+          gen_message(session, 32 + k, good_types[k % good_types.size()], gen_seq[session], 32 + k);
+          gen_seq[session] = gen_seq[session] + 1;
+          gen_message(session, 7, 3, 32'h1234_5678, bad_lengths[l]);
+          for (int j = $urandom_range(40); j > 0; j--)
+            stream_q[session].push_back(8'($urandom));
+          total = stream_q[session].size();
+          cuts[k].delete();
+          if (k % 2 == 0) begin
+            cuts[k].push_back(total);
+          end else begin
+            int remaining;
+            remaining = total;
+            while (remaining > 0) begin
+              int piece;
+              piece = 1 + $urandom_range(remaining > 48 ? 47 : remaining - 1);
+              cuts[k].push_back(piece);
+              remaining -= piece;
+            end
+          end
+        end
+
+        // interleave the sessions' segments
+        pending = 32;
+        while (pending > 0) begin
+          int k;
+          k = $urandom_range(31);
+          if (cuts[k].size() == 0)
+            continue;
+          push_raw_segment(64 + k, cuts[k].pop_front());
+          if (cuts[k].size() == 0)
+            pending--;
+        end
+        wait_drain();
+
+        // state, then recovery at the stream boundary
+        for (int k = 0; k < 32; k++) begin
+          apb_read(control_address(64 + k));
+          apb_write(control_address(64 + k), (k % 4 == 0) ? 32'h7 : 32'h5);
+        end
+        for (int k = 0; k < 32; k++)
+          push_segment(64 + k, 32 + $urandom_range(64));
+        wait_drain();
+        for (int k = 0; k < 32; k += 5)
+          read_session(64 + k);
+        for (int k = 0; k < 32; k++)
+          push_to_boundary(64 + k);
+        wait_drain();
+      end
+    endtask
+
+    // Places a write somewhere among a burst of beats of one session and resolves where it
+    // landed from the verdicts seen. Every position consistent with the egress beats is kept
+    // as a candidate for the state read that follows. A type-table write is placed the same
+    // way, since only that session sends the type during the burst.
+    function automatic void race_resolve(int kind, int index, logic [31:0] value);
+      int count;
+      logic [31:0] old_type;
+      race_candidates.delete();
+      race_positions.delete();
+      count = held_data.size();
+      old_type = types[index & 255];
+      for (int p = 0; p <= count; p++) begin
+        session_t st;
+        bit match;
+        st = race_start;
+        match = 1;
+        if (kind == K_TYPE)
+          types[index] = old_type;
+        for (int j = 0; j <= count; j++) begin
+          bit has_out;
+          bit first_here;
+          bit open_here;
+          beat_t out;
+          if (j == p) begin
+            if (kind == K_CONTROL)
+              model_control_write(st, value);
+            else if (kind == K_SEQUENCE)
+              st.expected = value;
+            else
+              types[index] = value;
+          end
+          if (j == count)
+            break;
+          model_beat(st, held_data[j], held_nbytes[j], race_session[9:0], has_out, out, first_here, open_here);
+          if (has_out && held_deferred[j] >= 0) begin
+            logic [6:0] seen;
+            seen = deferred_seen[held_deferred[j]];
+            if (!seen[6] || seen[5:0] != out.user[15:10])
+              match = 0;
+          end
+        end
+        if (match) begin
+          race_candidates.push_back(st);
+          race_positions.push_back(p);
+        end
+      end
+      if (kind == K_TYPE)
+        types[index] = value;
+    endfunction
+
+    task automatic race_check_state();
+      apb_result_t control;
+      apb_result_t sequence_read;
+      int found;
+      apb_access(0, control_address(race_session), '0, 4'h0, control);
+      apb_access(0, sequence_address(race_session), '0, 4'h0, sequence_read);
+      found = -1;
+      foreach (race_candidates[i])
+        if (found < 0 && model_control_read(race_candidates[i]) == control.rdata &&
+            race_candidates[i].expected == sequence_read.rdata)
+          found = i;
+      if (control.slverr || sequence_read.slverr || found < 0) begin
+        fail($sformatf("session %0d after a racing write reads 0x%08h, sequence 0x%08h, matching none of %0d placements (first 0x%08h)",
+                       race_session, control.rdata, sequence_read.rdata, race_candidates.size(),
+                       race_candidates.size() > 0 ? model_control_read(race_candidates[0]) : 32'hx));
+        if (race_candidates.size() > 0)
+          sessions[race_session] = race_candidates[0];
+      end else begin
+        sessions[race_session] = race_candidates[found];
+      end
+      gen_seq[race_session] = sessions[race_session].expected;
+    endtask
+
+    // one A, X, C burst: A with the given type, d - 1 other sessions, then C
+    function automatic void push_axc(int session, int a_type, int distance, bit same_bank, int c_type = 1);
+      gen_message(session, 32, a_type, gen_seq[session], 32);
+      gen_seq[session] = gen_seq[session] + 1;
+      push_raw_segment(session, 32);
+      for (int x = 1; x < distance; x++) begin
+        int other;
+        other = same_bank ? session + 4 * x : session + x;
+        push_segment(other, 32);
+      end
+      gen_message(session, 32, c_type, gen_seq[session], 32);
+      gen_seq[session] = gen_seq[session] + 1;
+      push_raw_segment(session, 32);
+    endfunction
+
+    task automatic test_control_race();
+      int placed [3];
+      int hits;
+      int trials;
+      int session;
+      start_up();
+      session = 40;
+      for (int s = 40; s < 56; s++)
+        enable_session(s);
+      for (int s = 4; s < 24; s++)
+        enable_session(s);
+
+      // A (type error), X, C at distances 1 to 3, with stalls, then the sticky bits
+      for (int distance = 1; distance <= 3; distance++)
+        for (int same_bank = 0; same_bank < 2; same_bank++)
+          for (int stall = -1; stall < 6; stall++) begin
+            longint start;
+            start = cycle;
+            if (stall >= 0)
+              ready_drop_edge = start + 6 + stall;
+            push_axc(session, (stall % 2 == 0) ? 8 : 7, distance, same_bank);
+            wait_drain(40);
+            apb_read(control_address(session));
+            apb_write(control_address(session), 32'h3);
+            apb_read(control_address(session));
+          end
+      ready_drop_edge = -1;
+
+      // a write racing A and C: clear with an enable toggle, a sequence number, a type entry
+      apb_write(type_address(12), 32'h8000_4020);
+      for (int kind = K_CONTROL; kind <= K_TYPE; kind++) begin
+        hits = 0;
+        trials = 0;
+        placed = '{0, 0, 0};
+        for (int distance = 1; distance <= 2; distance++)
+          for (int offset = 8; offset < 48; offset++) begin
+            logic [31:0] value;
+            logic [15:0] address;
+            apb_result_t result;
+            if (kind == K_CONTROL) begin
+              value = {30'b0, 1'b1, !sessions[session].enable};
+              address = control_address(session);
+            end else if (kind == K_SEQUENCE) begin
+              value = sessions[session].expected + 32'h100 + 32'(offset);
+              address = sequence_address(session);
+            end else begin
+              value = types[12] ^ 32'h8000_0000;
+              address = type_address(12);
+            end
+            race_start = sessions[session];
+            held_data.delete();
+            held_nbytes.delete();
+            held_deferred.delete();
+            deferred_seen.delete();
+            race_session = session;
+            race_active = 1'b1;
+            fork
+              apb_access(1, address, value, 4'hF, result);
+              begin
+                wait_cycles(offset);
+                if (kind == K_TYPE)
+                  push_axc(session, 12, distance, distance == 2, 12);
+                else
+                  push_axc(session, 8, distance, distance == 2);
+              end
+            join
+            wait_drain(40);
+            race_active = 1'b0;
+            if (result.slverr)
+              fail("racing write completed with an error");
+            race_resolve(kind, 12, value);
+            trials++;
+            if (race_positions.size() == 1 && race_positions[0] == 1)
+              hits++;
+            if (race_positions.size() == 1 && race_positions[0] <= 2)
+              placed[race_positions[0]]++;
+            race_check_state();
+            if (race_positions.size() == 0)
+              fail($sformatf("racing write to 0x%04h at offset %0d: no placement explains the verdicts", address,
+                             offset));
+          end
+        $display("control_race: racing %s write placed before A %0d, between A and C %0d, after C %0d times in %0d trials",
+                 kind == K_CONTROL ? "control" : kind == K_SEQUENCE ? "sequence" : "type entry", placed[0], placed[1],
+                 placed[2], trials);
+        if (hits == 0)
+          fail("no racing write landed between A and C");
+        apb_read(type_address(12));
+      end
+
+      // a state read racing A and C returns the state after one prefix of the burst
+      hits = 0;
+      for (int offset = 8; offset < 48; offset++) begin
+        apb_result_t result;
+        session_t st;
+        int found;
+        race_start = sessions[session];
+        held_data.delete();
+        held_nbytes.delete();
+        held_deferred.delete();
+        deferred_seen.delete();
+        race_session = session;
+        race_active = 1'b1;
+        fork
+          apb_access(0, control_address(session), '0, 4'h0, result);
+          begin
+            wait_cycles(offset);
+            push_axc(session, 8, 1 + offset % 2, 1'b0);
+          end
+        join
+        wait_drain(40);
+        race_active = 1'b0;
+        race_resolve(K_ID, 0, '0);
+        if (race_positions.size() == 0)
+          fail("verdicts of a burst with a racing read differ from the model");
+        st = race_start;
+        found = model_control_read(st) == result.rdata ? 0 : -1;
+        for (int j = 0; j < held_data.size(); j++) begin
+          bit has_out;
+          bit first_here;
+          bit open_here;
+          beat_t out;
+          model_beat(st, held_data[j], held_nbytes[j], race_session[9:0], has_out, out, first_here, open_here);
+          if (found < 0 && model_control_read(st) == result.rdata)
+            found = j + 1;
+        end
+        if (result.slverr || found < 0)
+          fail($sformatf("racing read of session %0d returned 0x%08h, the state after no prefix of its burst",
+                         session, result.rdata));
+        if (found == 1)
+          hits++;
+        apb_write(control_address(session), {30'b0, 1'b1, sessions[session].enable});
+      end
+      $display("control_race: racing state read placed between A and C in %0d of 40 trials", hits);
+      if (hits == 0)
+        fail("no racing read landed between A and C");
+
+      // pause inside a segment with operations of other sessions between its beats
+      for (int variant = 0; variant < 4; variant++) begin
+        int paused;
+        longint accepted;
+        paused = 5 + 4 * variant;
+        apb_write(control_address(paused), 32'h1);
+        gen_message(paused, 48, good_types[variant], gen_seq[paused], 48);
+        gen_seq[paused] = gen_seq[paused] + 1;
+        accepted = ingress_count;
+        ingress_budget = 1;
+        push_raw_segment(paused, 48);
+        while (ingress_count == accepted)
+          @(posedge clk);
+        wait_cycles(20);
+        for (int op = 0; op < window_depth + 2; op++) begin
+          int other;
+          other = (variant % 2 == 0) ? 8 + 4 * op : 9 + 4 * op;
+          if (other == paused)
+            other = other + 2;
+          apb_write(sequence_address(other), 32'($urandom));
+          apb_read(control_address(other));
+        end
+        if (variant == 1)
+          apb_read(control_address(paused));
+        if (variant == 2)
+          apb_write(control_address(paused), 32'h0);
+        if (variant == 3)
+          wait_cycles(300);
+        ingress_budget = -1;
+        wait_drain(40);
+        read_session(paused);
+      end
+    endtask
+
+    task automatic test_backpressure();
+      start_up();
+      for (int s = 1; s <= 24; s++)
+        enable_session(s);
+
+      // one-cycle ready drop at every phase of a burst of single-beat segments
+      for (int variant = 0; variant < 2; variant++)
+        for (int phase = 0; phase < 16; phase++) begin
+          longint start;
+          start = cycle;
+          ready_drop_edge = start + 2 + phase;
+          for (int n = 0; n < 12; n++)
+            push_segment(1 + (n % 6), variant == 0 ? 32 : 1 + $urandom_range(31));
+          wait_drain(30);
+        end
+      ready_drop_edge = -1;
+
+      // random ready patterns
+      seq_error_percent = 2;
+      type_error_percent = 2;
+      gap_percent = 10;
+      ready_percent = 50;
+      for (int n = 0; n < 600; n++)
+        push_segment(random_session(1, 24), 1 + $urandom_range(99));
+      wait_ingress_idle();
+      ready_percent = 15;
+      for (int n = 0; n < 200; n++)
+        push_segment(random_session(1, 24), 1 + $urandom_range(99));
+      wait_ingress_idle();
+      gap_percent = 0;
+      ready_percent = 100;
+
+      // a long stop that fills the ingress buffer
+      for (int n = 0; n < 400; n++)
+        push_segment(random_session(1, 24), 1 + $urandom_range(63));
+      wait_cycles(20);
+      ready_force_low = 1'b1;
+      wait_cycles(400);
+      ready_force_low = 1'b0;
+      wait_drain();
+      for (int s = 1; s <= 24; s += 2)
+        read_session(s);
+    endtask
+
+    task automatic run_traffic(int count, int low, int high);
+      for (int n = 0; n < count; n++)
+        push_segment(random_session(low, high), 1 + $urandom_range(95));
+    endtask
+
+    task automatic test_reset_core();
+      apb_result_t result;
+      start_up();
+      for (int s = 1; s <= 8; s++)
+        enable_session(s);
+
+      // mid-traffic reset with the east port stopped through it, every beat a whole message
+      for (int round = 0; round < 4; round++) begin
+        fixed_length = round % 2 == 0 ? 32 : 0;
+        for (int n = 0; n < 300; n++)
+          push_segment(1 + n % 8, round % 2 == 0 ? 32 : 1 + $urandom_range(95));
+        fixed_length = 0;
+        wait_cycles(100 + 7 * round);
+        ready_force_low = 1'b1;
+        wait_cycles(40 + round);
+        fork
+          apb_access(0, control_address(3), '0, 4'h0, result);
+          begin
+            wait_cycles(60);
+            reset_pulse(1, 0, 0.333 + 0.1 * round);
+          end
+        join
+        if (!result.slverr || result.rdata != 0)
+          fail("access pending across a core reset did not complete with an error");
+        wait_cycles(10 + 20 * round);
+        ready_force_low = 1'b0;
+        wait_ready();
+        configure_types();
+        for (int s = 1; s <= 8; s++)
+          enable_session(s);
+
+        // the same sessions again after the sweep
+        run_traffic(100, 1, 8);
+        wait_drain();
+        for (int s = 1; s <= 8; s += 3)
+          read_session(s);
+      end
+
+      // reset asserted at several points within a cycle while both ports transfer
+      for (int step = 0; step < 6; step++) begin
+        run_traffic(60, 1, 8);
+        wait_cycles(40 + step);
+        reset_pulse(1, 0, period_ns * (0.11 + 0.15 * step));
+
+        // access and beat in the first cycle after the reset ends
+        if (step % 2 == 0) begin
+          push_segment(2, 40);
+          apb_read(control_address(2));
+          apb_read(16'h0004);
+        end else begin
+          push_segment(3, 40);
+          apb_write(type_address(1), 32'h8000_4020);
+        end
+        wait_ready();
+        wait_drain(20);
+        apb_write(type_address(1), 32'h8000_4020);
+        apb_read(type_address(1));
+      end
+      configure_types();
+
+      // core reset in each pclk cycle of a core access
+      for (int step = 0; step < 8; step++) begin
+        apb_result_t access;
+        for (int s = 1; s <= 4; s++)
+          enable_session(s);
+        run_traffic(40, 1, 4);
+        fork
+          apb_check(0, sequence_address(100 + step), '0, 4'h0, access);
+          begin
+            repeat (step) @(posedge pclk);
+            #(1.3 + 0.7 * step);
+            core_reset_pulse();
+          end
+        join
+        wait_ready();
+        configure_types();
+        apb_read(sequence_address(1));
+        wait_drain(20);
+      end
+    endtask
+
+    task automatic test_reset_apb();
+      start_up();
+      for (int s = 1; s <= 8; s++)
+        enable_session(s);
+      apb_write(sequence_address(0), 32'hA5A5_0000);
+      apb_write(sequence_address(100), 32'h0000_0100);
+      apb_write(sequence_address(200), 32'h0000_0200);
+      apb_write(type_address(0), 32'h0000_1111);
+
+      // presetn in each cycle of an access held by egress backpressure
+      for (int step = 0; step < 12; step++) begin
+        apb_result_t first;
+        apb_result_t second;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        bit write_first;
+        write_first = step % 2 == 0;
+        old_value = sessions[100].expected;
+        new_value = 32'h0100_0000 + 32'(step);
+
+        run_traffic(200, 1, 8);
+        wait_cycles(30);
+        ready_force_low = 1'b1;
+        wait_cycles(250);
+        fork
+          apb_access(write_first, sequence_address(100), new_value, 4'hF, first);
+          begin
+            repeat (step / 2) @(posedge pclk);
+            #(0.9 + 4.1 * (step % 2) + 0.37 * step);
+            apb_reset_pulse();
+          end
+        join
+        if (!first.aborted)
+          fail($sformatf("access held by backpressure completed across an APB reset (step %0d)", step));
+
+        // the next access at once, to another row
+        fork
+          apb_check(write_first, sequence_address(200), 32'h0200_0000 + 32'(step), 4'hF, second);
+          begin
+            wait_cycles(100);
+            ready_force_low = 1'b0;
+          end
+        join
+        ready_force_low = 1'b0;
+        wait_drain(30);
+
+        // the abandoned access takes effect in full or not at all
+        begin
+          apb_result_t check;
+          apb_access(0, sequence_address(100), '0, 4'h0, check);
+          if (check.rdata == new_value && write_first)
+            sessions[100].expected = new_value;
+          else if (check.rdata != old_value)
+            fail($sformatf("abandoned write left session 100 sequence 0x%08h, neither 0x%08h nor 0x%08h",
+                           check.rdata, old_value, new_value));
+        end
+        apb_read(sequence_address(200));
+        apb_read(sequence_address(0));
+        apb_read(type_address(0));
+      end
+
+      // presetn in each cycle of an access with the pipeline free
+      for (int step = 0; step < 8; step++) begin
+        apb_result_t first;
+        apb_result_t check;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        old_value = sessions[100].expected;
+        new_value = 32'h0300_0000 + 32'(step);
+        run_traffic(40, 1, 8);
+        fork
+          apb_access(1, sequence_address(100), new_value, 4'hF, first);
+          begin
+            repeat (step) @(posedge pclk);
+            #(2.3 + 0.9 * step);
+            apb_reset_pulse();
+          end
+        join
+        if (!first.aborted && !first.slverr)
+          sessions[100].expected = new_value;
+        apb_read(control_address(50));
+        wait_drain(20);
+        apb_access(0, sequence_address(100), '0, 4'h0, check);
+        if (check.rdata == new_value)
+          sessions[100].expected = new_value;
+        else if (check.rdata != old_value)
+          fail($sformatf("abandoned write left session 100 sequence 0x%08h, neither 0x%08h nor 0x%08h",
+                         check.rdata, old_value, new_value));
+        apb_read(sequence_address(0));
+      end
+
+      // a setup phase held through the end of the reset
+      for (int step = 0; step < 3; step++) begin
+        apb_result_t held;
+        fork
+          apb_reset_pulse();
+          begin
+            repeat (step + 1) @(posedge pclk);
+            apb_access(0, 16'h0000, '0, 4'h0, held, 1);
+          end
+        join
+        if (held.aborted || held.slverr || held.rdata != ID_VALUE)
+          fail($sformatf("ID read held through the APB reset returned 0x%08h, error %0d", held.rdata, held.slverr));
+        apb_read(sequence_address(200));
+      end
+      run_traffic(100, 1, 8);
+      wait_drain();
+    endtask
+
+    task automatic test_reset_both();
+      // both resets from the random start state at their minimum lengths
+      reset_pulse(1, 1, 0.0);
+      wait_ready();
+      configure_types();
+      for (int s = 1; s <= 8; s++)
+        enable_session(s);
+      run_traffic(200, 1, 8);
+      wait_drain();
+      read_session(1);
+
+      // both together in each pclk cycle of a core access, mid-traffic
+      for (int step = 0; step < 10; step++) begin
+        apb_result_t access;
+        run_traffic(80, 1, 8);
+        wait_cycles(50);
+        fork
+          apb_access(step % 2, control_address(2), 32'h1, 4'hF, access);
+          begin
+            repeat (step / 2) @(posedge pclk);
+            #(1.1 + 4.3 * (step % 2) + 0.29 * step);
+            reset_pulse(1, 1, 0.1 + 0.08 * step);
+          end
+        join
+        if (!access.aborted && !access.slverr && core_reset_count != access.resets_at_start &&
+            core_fall_times[access.resets_at_start] < access.end_time - 3.0 * pclk_period_ns)
+          fail("core access across both resets completed normally");
+
+        // an access in the first cycle after both have ended
+        if (step % 3 == 0)
+          apb_read(control_address(2));
+        else
+          apb_read(16'h0004);
+        wait_ready();
+        configure_types();
+        for (int s = 1; s <= 8; s++)
+          enable_session(s);
+        run_traffic(40, 1, 8);
+        wait_drain(20);
+        read_session(1 + step % 8);
+      end
+    endtask
+
+    task automatic test_registers();
+      apb_result_t result;
+      logic [15:0] unmapped [$] = '{16'h0008, 16'h000C, 16'h0010, 16'h0100, 16'h3FFC, 16'h4008, 16'h400C,
+                                     16'h7FF8, 16'h7FFC, 16'h8400, 16'h9000, 16'hC000, 16'hFFFC, 16'h4018};
+      logic [3:0] strobes [5] = '{4'h0, 4'h1, 4'h7, 4'h8, 4'hE};
+
+      // during the sweep
+      reset_pulse(1, 1, 0.3, 56, 5);
+      apb_read(16'h0004);
+      apb_read(control_address(1));
+      apb_write(type_address(1), 32'h8000_4020);
+      apb_read(16'h0000);
+      wait_ready();
+
+      // identification and status, byte offsets ignored
+      for (int offset = 0; offset < 4; offset++) begin
+        apb_read(16'h0000 + 16'(offset));
+        apb_read(16'h0004 + 16'(offset));
+      end
+      apb_write(16'h0000, 32'hFFFF_FFFF);
+      apb_write(16'h0004, 32'hFFFF_FFFF);
+      apb_read(16'h0000);
+      apb_read(16'h0004);
+
+      // reset values
+      for (int t = 0; t < 256; t++)
+        apb_read(type_address(t));
+      for (int s = 0; s < 1024; s += 33)
+        read_session(s);
+
+      // unmapped addresses
+      foreach (unmapped[i]) begin
+        apb_read(unmapped[i]);
+        apb_write(unmapped[i], 32'hDEAD_BEEF);
+      end
+      read_session(0);
+      read_session(1);
+
+      // type entries, every bit stored
+      for (int n = 0; n < 24; n++) begin
+        int t;
+        t = $urandom_range(255);
+        apb_write(type_address(t), $urandom);
+        apb_read(type_address(t));
+      end
+      apb_write(type_address(255), 32'hFFFF_FFFF);
+      apb_read(type_address(255));
+      apb_write(type_address(254), 32'h0000_0000);
+      apb_read(type_address(254));
+
+      // session registers
+      for (int n = 0; n < 16; n++) begin
+        int s;
+        s = $urandom_range(1023);
+        apb_write(sequence_address(s), $urandom);
+        apb_write(control_address(s), $urandom);
+        read_session(s);
+      end
+      apb_write(sequence_address(1023), 32'hFFFF_FFFF);
+      apb_write(control_address(1023), 32'hFFFF_FFF9);
+      read_session(1023);
+
+      // partial strobes change nothing
+      foreach (strobes[i]) begin
+        apb_write(type_address(20), 32'h8000_4020);
+        apb_check(1, type_address(20), 32'h0000_0000, strobes[i], result);
+        apb_read(type_address(20));
+        apb_check(1, sequence_address(20), 32'h5555_5555, strobes[i], result);
+        apb_check(1, control_address(20), 32'h1, strobes[i], result);
+        read_session(20);
+      end
+
+      // read with strobes set is a plain read
+      apb_access(0, 16'h0000, '0, 4'hF, result);
+      if (result.slverr || result.rdata != ID_VALUE)
+        fail("ID read with pstrb set failed");
+
+      // accesses while rst_n is low, the bridge side unaffected
+      fork
+        reset_pulse(1, 0, 0.3, 300);
+        begin
+          wait_cycles(40);
+          apb_read(control_address(1));
+          apb_write(sequence_address(1), 32'h1);
+          apb_read(type_address(1));
+          apb_read(16'h0000);
+          apb_read(16'h0004);
+        end
+      join
+      wait_ready();
+
+      // the registers act on traffic
+      configure_types();
+      enable_session(20);
+      apb_write(sequence_address(20), 32'h0000_0100);
+      gen_seq[20] = 32'h0000_0100;
+      for (int n = 0; n < 40; n++)
+        push_segment(20, 1 + $urandom_range(63));
+      push_segment(21, 64);
+      wait_drain();
+      read_session(20);
+      read_session(21);
+    endtask
+
+  endclass
+
+  bench_tasks tasks;
+
+  // Writes to ports from class methods do not wake the design's logic in the simulator, so
+  // every port is driven from a process of the module.
+  task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              input logic [3:0] strobe, output apb_result_t result, input bit hold_in_reset);
+    int waits;
+    result.aborted = 0;
+    result.slverr = 0;
+    result.rdata = '0;
+    #1.0;
+    result.start_time = $realtime;
+    result.rst_at_start = rst_n;
+    result.resets_at_start = core_reset_count;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : 32'($urandom);
+    apb_pstrb = strobe;
+    apb_pprot = 3'($urandom);
+    @(posedge pclk);
+    if (!smp_presetn && !hold_in_reset) begin
+      result.aborted = 1;
+    end else begin
+      #1.0;
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge pclk);
+        if (!smp_presetn && !hold_in_reset) begin
+          result.aborted = 1;
+          break;
+        end
+        if (smp_pready && smp_presetn) begin
+          result.rdata = smp_prdata;
+          result.slverr = smp_pslverr;
+          break;
+        end
+        waits++;
+        if (waits > 3000) begin
+          fail($sformatf("APB access to 0x%04h never completed", address));
+          result.aborted = 1;
+          break;
+        end
+      end
+    end
+    result.end_time = $realtime;
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  initial begin
+    forever begin
+      apb_request_t request;
+      apb_result_t result;
+      @(posedge pclk);
+      if (apb_request_q.size() == 0)
+        continue;
+      request = apb_request_q.pop_front();
+      apb_transfer(request.write, request.address, request.wdata, request.write ? request.strobe : 4'h0, result,
+                   request.hold);
+      if (request.checked)
+        tasks.apb_judge(request.write, request.address, request.wdata, request.strobe, result);
+      apb_result_table[apb_completed % 256] = result;
+      apb_completed++;
+    end
+  end
+
+  // reset driver
+  initial begin
+    // both resets fall just after time zero, so that the synchronizers clear before the
+    // first clock edge whatever state the run starts from
+    #0.001;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    forever begin
+      @(posedge clk);
+      if (!reset_request)
+        continue;
+      reset_request = 1'b0;
+      #(request_offset_ns);
+      fork
+        if (request_core) begin
+          rst_n = 1'b0;
+          #(real'(request_core_cycles) * period_ns + 0.013);
+          rst_n = 1'b1;
+        end
+        if (request_apb) begin
+          presetn = 1'b0;
+          #(real'(request_apb_cycles) * pclk_period_ns + 0.017);
+          presetn = 1'b1;
+        end
+      join
+      reset_done++;
+    end
+  end
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (expect_q.size() != 0)
+      fail($sformatf("%0d expected beats never left the east port", expect_q.size()));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %s (%0d errors)", first_error, error_count);
+    running = 1'b0;
+  endtask
+
+  initial begin
+    tasks = new;
+    #0.001;
+    void'($urandom(seed));
+    $display("test %s, clk %0.3f ns, pclk %0.3f ns, seed %0d", test_name, period_ns, pclk_period_ns, seed);
+    case (test_name)
+      "workload": begin
+        cycle_limit = 200000;
+        tasks.test_workload();
+      end
+      "framing": tasks.test_framing();
+      "same_session": tasks.test_same_session();
+      "bank_rotation": tasks.test_bank_rotation();
+      "malformed": tasks.test_malformed();
+      "control_race": tasks.test_control_race();
+      "backpressure": tasks.test_backpressure();
+      "reset_core": tasks.test_reset_core();
+      "reset_apb": tasks.test_reset_apb();
+      "reset_both": tasks.test_reset_both();
+      "registers": tasks.test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    tasks.wait_drain(20);
+    finish_run();
+  end
+
+endmodule
