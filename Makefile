@@ -16,7 +16,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: xcheck all synth floorplan global_place place check_floorplan check_floorplan_case bench model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report global_route route final power_sources check_floorplan check_floorplan_case equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -82,6 +82,89 @@ $(BUILD)/placed.def: $(BUILD)/sums/place
 	PLACED_ODB=$(BUILD)/placed.odb FUNC_SDC=$(FUNC_SDC) REPORT_DIR=$(BUILD)/reports/place $(REPORT) scripts/place_report.tcl
 	$(PYTHON) scripts/displacement.py $(BUILD)/global_place.def $@ > $(BUILD)/reports/place/displacement.rpt
 
+# equivalence of the netlist after global placement, scan chains stitched, to the RTL
+equivalence: $(BUILD)/global_place.odb
+	$(PROVE) $(BUILD)/equivalence $(BUILD)/global_place.odb $(BUILD)/synth/stages $(SOURCES)
+
+# The same proof on a copy with one gate changed must find the difference (exit 1).
+equivalence_case: $(BUILD)/global_place.odb
+	status=0; $(PROVE) --edit tests/cases/equivalence_gate.sed $(BUILD)/equivalence_case $(BUILD)/global_place.odb \
+		$(BUILD)/synth/stages $(SOURCES) || status=$$?; test $$status -eq 1
+	grep -q '^Verdict: NOT-EQUIVALENT' $(BUILD)/equivalence_case/summary.txt
+
+# clock tree, with timing repair against the port budgets of the built tree
+CLOCK_TREE_HOOKS = flow/route.mk flow/cts_macros.tcl flow/cts_repair.tcl
+cts: $(BUILD)/cts.def
+
+$(BUILD)/sums/cts: $(BUILD)/placed.def FORCE
+	$(call checksums,$(BUILD)/placed.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/clock_report.tcl)
+
+$(BUILD)/cts.def: $(BUILD)/sums/cts
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(LAYOUT) do-cts
+	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb
+	$(call to_def,$(BUILD)/cts.odb,$@)
+	$(MAKE) --no-print-directory clock_report CLOCK_ODB=$(BUILD)/cts.odb CLOCK_SPEF= CLOCK_REPORTS=$(BUILD)/reports/cts
+
+# skew, insertion delay and slew of the clock pins, port-register spread, one corner a session
+CLOCK_ODB ?= $(BUILD)/final/oed.odb
+CLOCK_SPEF ?= $(BUILD)/final/oed.spef
+CLOCK_REPORTS ?= $(BUILD)/reports/final
+clock_report:
+	@mkdir -p $(CLOCK_REPORTS)
+	for corner in SS TT FF; do \
+		CORNER=$$corner LAYOUT_ODB=$(CLOCK_ODB) LAYOUT_SPEF=$(CLOCK_SPEF) FUNC_SDC=$(FUNC_SDC) REPORT_FILE=$(CLOCK_REPORTS)/clock_$$corner.rpt \
+			$(REPORT) scripts/clock_report.tcl > $(CLOCK_REPORTS)/clock_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(CLOCK_REPORTS)/clock_SS.rpt $(CLOCK_REPORTS)/clock_TT.rpt $(CLOCK_REPORTS)/clock_FF.rpt > $(CLOCK_REPORTS)/clock.rpt
+
+# global route, with the incremental repair of the stock flow; the router stops on overflow
+global_route: $(BUILD)/global_route.odb
+
+$(BUILD)/sums/global_route: $(BUILD)/cts.def FORCE
+	$(call checksums,$(BUILD)/cts.odb $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/carry_columns.py)
+
+$(BUILD)/global_route.odb: $(BUILD)/sums/global_route
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(LAYOUT) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+	$(call to_def,$@,$(BUILD)/global_route.def)
+	$(PYTHON) scripts/carry_columns.py --def $(BUILD)/global_route.def --guides $(RESULTS)/route.guide > $(BUILD)/reports/carry_columns_grt.rpt
+
+# detailed route and filler cells
+route: $(BUILD)/routed.odb
+
+$(BUILD)/sums/route: $(BUILD)/global_route.odb FORCE
+	$(call checksums,$(BUILD)/global_route.odb $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS))
+
+$(BUILD)/routed.odb: $(BUILD)/sums/route
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+
+# final database, netlist, DEF, parasitics and the merged GDS
+final: $(BUILD)/final/oed.gds
+
+$(BUILD)/sums/final: $(BUILD)/routed.odb FORCE
+	$(call checksums,$(BUILD)/routed.odb $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/clock_report.tcl scripts/carry_columns.py)
+
+$(BUILD)/final/oed.gds: $(BUILD)/sums/final
+	rm -f $(RESULTS)/6_*
+	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@mkdir -p $(BUILD)/final
+	cp $(RESULTS)/6_final.odb $(BUILD)/final/oed.odb
+	cp $(RESULTS)/6_final.def $(BUILD)/final/oed.def
+	cp $(RESULTS)/6_final.v $(BUILD)/final/oed.v
+	cp $(RESULTS)/6_final.spef $(BUILD)/final/oed.spef
+	cp $(RESULTS)/6_final.gds $@
+	$(PYTHON) scripts/carry_columns.py --def $(BUILD)/final/oed.def > $(BUILD)/reports/carry_columns_final.rpt
+	$(MAKE) --no-print-directory clock_report
+	$(call picture,$(BUILD)/final/oed.def,$(BUILD)/final/layout.png)
+
+# IR-drop feed points where the chip's M8 straps cross the block's M7 straps
+power_sources: $(BUILD)/final/oed.gds
+	$(PYTHON) scripts/power_sources.py --def $(BUILD)/final/oed.def --pitch 20 --out signoff/oed_sources.toml
+
 # floorplan and scan targets, on the placed design and on a case that must fail
 check_floorplan: $(BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk
@@ -103,6 +186,33 @@ model:
 xcheck:
 	tools/xcheck.sh $(BUILD)/xcheck $(XCHECK_NETLIST)
 
+# gate-level simulation of the placed netlist, or of the final one with GATE_STAGE=final
+GATESIM = $(BUILD)/gatesim
+GATE_STAGE ?= placed
+GATE_NETLIST_placed = $(GATESIM)/placed.v
+GATE_NETLIST_final = $(BUILD)/final/oed.v
+GATE_NETLIST ?= $(GATE_NETLIST_$(GATE_STAGE))
+STITCH_LOG = $(LOGS)/3_3_place_gp.log
+
+$(GATESIM)/placed.v: $(RESULTS)/3_place.odb
+	@mkdir -p $(GATESIM)
+	$(call to_verilog,$<,$@)
+
+# scan shift through every chain, against the chain lengths that the stitch reported
+scan_shift: $(GATE_NETLIST)
+	$(SCAN_SHIFT) $(GATESIM)/scan_$(GATE_STAGE) $(GATE_NETLIST) $(STITCH_LOG)
+
+# Chains 2 and 9 are crossed, chain 5 skips a flip-flop and chain 15 is cut: exactly these four must fail.
+scan_shift_case: $(GATESIM)/placed.v
+	$(PYTHON) tests/scan/break_chain.py $< $(GATESIM)/scan_broken.v --swap 2:300 9:500 --skip 5:100 --cut 15:40
+	status=0; $(SCAN_SHIFT) $(GATESIM)/scan_broken $(GATESIM)/scan_broken.v $(STITCH_LOG) \
+		> $(GATESIM)/scan_broken.txt || status=$$?; cat $(GATESIM)/scan_broken.txt; test $$status -eq 1
+	grep -o '^chain [0-9]*: FAIL' $(GATESIM)/scan_broken.txt | diff - tests/cases/scan_broken.expected
+
+# latency and throughput of the sustained workload on the netlist, into $(GATESIM)/workload.txt
+gate_latency: $(GATE_NETLIST)
+	$(GATE_LATENCY) $(GATESIM) $(GATE_NETLIST)
+
 signoff:
 	signoff run signoff/oed.toml
 
@@ -114,7 +224,7 @@ model_tests:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 ci_function:
-	signoff run signoff/oed.toml --only lock,design,bench --out $(BUILD)/signoff/function -j $(THREADS)
+	signoff run signoff/oed.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function -j $(THREADS)
 
 ci_early: $(BUILD)/placed.def
 	signoff run signoff/oed.toml --early $(BUILD)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
