@@ -33,7 +33,8 @@ set_design_rules -same_polarity
 
 read_rtl -top oed {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
