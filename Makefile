@@ -16,7 +16,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report global_route route final power_sources check_floorplan check_floorplan_case equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -93,22 +93,23 @@ equivalence_case: $(BUILD)/global_place.odb
 	grep -q '^Verdict: NOT-EQUIVALENT' $(BUILD)/equivalence_case/summary.txt
 
 # clock tree, with timing repair against the port budgets of the built tree
-CLOCK_TREE_HOOKS = flow/route.mk flow/cts_macros.tcl flow/cts_repair.tcl
+CLOCK_TREE_HOOKS = flow/clock_tree.mk flow/cts_macros.tcl flow/cts_repair.tcl
 cts: $(BUILD)/cts.def
 
 $(BUILD)/sums/cts: $(BUILD)/placed.def FORCE
-	$(call checksums,$(BUILD)/placed.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/clock_report.tcl)
+	$(call checksums,$(BUILD)/placed.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/read_corner.tcl scripts/clock_report.tcl scripts/timing_report.tcl)
 
 $(BUILD)/cts.def: $(BUILD)/sums/cts
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(LAYOUT) do-cts
 	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb
 	$(call to_def,$(BUILD)/cts.odb,$@)
-	$(MAKE) --no-print-directory clock_report CLOCK_ODB=$(BUILD)/cts.odb CLOCK_SPEF= CLOCK_REPORTS=$(BUILD)/reports/cts
+	$(MAKE) --no-print-directory clock_report timing_report CLOCK_ODB=$(BUILD)/cts.odb CLOCK_SPEF= CLOCK_REPORTS=$(BUILD)/reports/cts
 
 # skew, insertion delay and slew of the clock pins, port-register spread, one corner a session
 CLOCK_ODB ?= $(BUILD)/final/oed.odb
 CLOCK_SPEF ?= $(BUILD)/final/oed.spef
+CLOCK_GUIDES ?=
 CLOCK_REPORTS ?= $(BUILD)/reports/final
 clock_report:
 	@mkdir -p $(CLOCK_REPORTS)
@@ -118,11 +119,21 @@ clock_report:
 	done
 	cat $(CLOCK_REPORTS)/clock_SS.rpt $(CLOCK_REPORTS)/clock_TT.rpt $(CLOCK_REPORTS)/clock_FF.rpt > $(CLOCK_REPORTS)/clock.rpt
 
-# global route, with the incremental repair of the stock flow; the router stops on overflow
+# setup and hold of the mode func at SS and FF, one corner a session, on the same database
+timing_report:
+	@mkdir -p $(CLOCK_REPORTS)
+	for corner in SS FF; do \
+		CORNER=$$corner LAYOUT_ODB=$(CLOCK_ODB) LAYOUT_SPEF=$(CLOCK_SPEF) LAYOUT_GUIDES=$(CLOCK_GUIDES) FUNC_SDC=$(FUNC_SDC) REPORT_DIR=$(CLOCK_REPORTS) \
+			$(REPORT) scripts/timing_report.tcl > $(CLOCK_REPORTS)/timing_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(CLOCK_REPORTS)/timing_SS.rpt $(CLOCK_REPORTS)/timing_FF.rpt
+
+# global route, with the incremental repair of the stock flow
+ROUTE_HOOKS = flow/route.mk flow/fastroute.tcl
 global_route: $(BUILD)/global_route.odb
 
 $(BUILD)/sums/global_route: $(BUILD)/cts.def FORCE
-	$(call checksums,$(BUILD)/cts.odb $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/carry_columns.py)
+	$(call checksums,$(BUILD)/cts.odb $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) $(ROUTE_HOOKS) scripts/carry_columns.py)
 
 $(BUILD)/global_route.odb: $(BUILD)/sums/global_route
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
@@ -130,12 +141,15 @@ $(BUILD)/global_route.odb: $(BUILD)/sums/global_route
 	cp $(RESULTS)/5_1_grt.odb $@
 	$(call to_def,$@,$(BUILD)/global_route.def)
 	$(PYTHON) scripts/carry_columns.py --def $(BUILD)/global_route.def --guides $(RESULTS)/route.guide > $(BUILD)/reports/carry_columns_grt.rpt
+	$(MAKE) --no-print-directory timing_report CLOCK_ODB=$@ CLOCK_SPEF= CLOCK_GUIDES=$(RESULTS)/route.guide CLOCK_REPORTS=$(BUILD)/reports/global_route
+	@awk '/^Total/ { overflow = $$NF } END { print "global route overflow " overflow; exit overflow != 0 }' $(LOGS)/5_1_grt.log \
+		|| (rm $@; false)
 
 # detailed route and filler cells
 route: $(BUILD)/routed.odb
 
 $(BUILD)/sums/route: $(BUILD)/global_route.odb FORCE
-	$(call checksums,$(BUILD)/global_route.odb $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS))
+	$(call checksums,$(BUILD)/global_route.odb $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) $(ROUTE_HOOKS))
 
 $(BUILD)/routed.odb: $(BUILD)/sums/route
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
@@ -158,7 +172,7 @@ $(BUILD)/final/oed.gds: $(BUILD)/sums/final
 	cp $(RESULTS)/6_final.spef $(BUILD)/final/oed.spef
 	cp $(RESULTS)/6_final.gds $@
 	$(PYTHON) scripts/carry_columns.py --def $(BUILD)/final/oed.def > $(BUILD)/reports/carry_columns_final.rpt
-	$(MAKE) --no-print-directory clock_report
+	$(MAKE) --no-print-directory clock_report timing_report
 	$(call picture,$(BUILD)/final/oed.def,$(BUILD)/final/layout.png)
 
 # IR-drop feed points where the chip's M8 straps cross the block's M7 straps
@@ -175,6 +189,29 @@ check_floorplan_case:
 	status=0; $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk \
 		> $(BUILD)/floorplan_bad.txt || status=$$?; cat $(BUILD)/floorplan_bad.txt; test $$status -eq 1
 	grep '^FAIL' $(BUILD)/floorplan_bad.txt | cut -d: -f1 | diff - tests/cases/floorplan_bad.expected
+
+# bus plan, on the routed design and on the placed one, whose layers and routes are not judged
+bus_plan: $(BUILD)/final/oed.gds
+	@mkdir -p $(BUILD)/reports
+	status=0; $(PYTHON) scripts/check_bus_plan.py --def $(BUILD)/final/oed.def --plan scripts/bus_plan.toml --routed \
+		> $(BUILD)/reports/bus_plan_final.rpt || status=$$?; cat $(BUILD)/reports/bus_plan_final.rpt; test $$status -eq 0
+
+bus_plan_placed: $(BUILD)/placed.def
+	@mkdir -p $(BUILD)/reports
+	status=0; $(PYTHON) scripts/check_bus_plan.py --def $(BUILD)/placed.def --plan scripts/bus_plan.toml \
+		> $(BUILD)/reports/bus_plan_placed.rpt || status=$$?; cat $(BUILD)/reports/bus_plan_placed.rpt; test $$status -eq 0
+
+# The case breaks the plan of one bus in every way that is reported, once routed and once with its
+# wires taken out, where the routed check must fail for want of wires.
+bus_plan_case:
+	@mkdir -p $(BUILD)
+	grep -v 'ROUTED\|NEW M' tests/cases/bus_plan_bad.def | sed 's/+ USE SIGNAL$$/+ USE SIGNAL ;/' > $(BUILD)/bus_plan_unrouted.def
+	status=0; $(PYTHON) scripts/check_bus_plan.py --def tests/cases/bus_plan_bad.def --plan tests/cases/bus_plan_bad.toml --routed \
+		> $(BUILD)/bus_plan_bad.txt || status=$$?; test $$status -eq 1
+	status=0; $(PYTHON) scripts/check_bus_plan.py --def $(BUILD)/bus_plan_unrouted.def --plan tests/cases/bus_plan_bad.toml --routed \
+		>> $(BUILD)/bus_plan_bad.txt || status=$$?; test $$status -eq 1
+	cat $(BUILD)/bus_plan_bad.txt
+	grep -v '^PASS' $(BUILD)/bus_plan_bad.txt | sed 's#$(BUILD)/bus_plan_unrouted.def#DEF#' | diff - tests/cases/bus_plan_bad.expected
 
 bench:
 	tests/run_bench.sh
@@ -218,7 +255,7 @@ signoff:
 
 # continuous integration: the reference model, the bench through sign-off, the flow through placement
 # with its checks, the equivalence of its netlist, and the early sign-off of the placed design
-ci: model_tests ci_function place check_floorplan check_floorplan_case ci_early
+ci: model_tests ci_function place check_floorplan check_floorplan_case equivalence ci_early
 
 model_tests:
 	$(PYTHON) -m pytest -q tests/test_model.py
