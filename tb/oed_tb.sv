@@ -1058,6 +1058,15 @@ module oed_tb;
       $display("FIGURE latency_max_cycles %0d", latency_max);
       $display("FIGURE head_stall_pct %0.1f", $ceil(head_stall * 10.0) / 10.0);
       $display("FIGURE cycles %0d", cycle);
+
+      // Latency and rates against their promised values. A window shallower than the
+      // read-to-writeback distance stalls sessions that recur, so rates count from a depth of 4.
+      if (latency_max > 14)
+        fail($sformatf("latency at line rate reached %0d cycles, above 14", latency_max));
+      if (window_depth >= 4 && beat_rate < 99.0)
+        fail($sformatf("full-rate phase accepted a beat in %0.1f%% of cycles, below one per cycle", beat_rate));
+      if (window_depth >= 4 && message_rate < 99.0)
+        fail($sformatf("32-byte phase sent a message in %0.1f%% of cycles, below one per cycle", message_rate));
     endtask
 
     task automatic test_framing();
@@ -1145,6 +1154,17 @@ module oed_tb;
       phase_last_out[phase] = -1;
     endfunction
 
+    // Full rate leaves room for a few bubbles in a phase. Half rate is given only as about
+    // half, so its floor sits below the 50% of an exact alternation. A window shallower than
+    // the read-to-writeback distance of 4 stalls any session that recurs within 4 items, so
+    // full rate is then expected only while the window holds every session in rotation.
+    function automatic void check_rate(real rate, bit full, string what);
+      if (full && rate < 98.0)
+        fail($sformatf("%s in rotation sent a message in %0.1f%% of cycles, below full rate", what, rate));
+      if (!full && rate < 45.0)
+        fail($sformatf("%s in rotation sent a message in %0.1f%% of cycles, below half rate", what, rate));
+    endfunction
+
     // Rotation rates are taken at the east port, one message per beat, because the ingress
     // buffer hides a stall from the west port for up to 128 beats.
     task automatic test_bank_rotation();
@@ -1167,6 +1187,8 @@ module oed_tb;
         push_segment(4 * (n % window_depth) + 32, 32);
       wait_drain(150);
       $display("FIGURE rotation_window_beat_rate_pct %0.1f", $floor(egress_rate(5) * 10.0) / 10.0);
+      check_rate(egress_rate(4), window_depth >= 6, "six sessions of one bank");
+      check_rate(egress_rate(5), 1, "WINDOW_DEPTH sessions of one bank");
 
       // rate against the number of sessions in rotation, one bank and spread over banks
       for (int count = 1; count <= 7; count++)
@@ -1178,8 +1200,22 @@ module oed_tb;
           wait_drain(150);
           $display("bank_rotation: %0d sessions %s in rotation, %0.1f%% of cycles send a message", count,
                    spread ? "over all banks" : "of one bank", egress_rate(current_phase));
+          check_rate(egress_rate(current_phase), count <= window_depth || (spread && window_depth >= 4),
+                     $sformatf("%0d sessions %s", count, spread ? "over all banks" : "of one bank"));
         end
       fixed_length = 0;
+
+      // seven sessions of one bank with ready drops, and operations on other rows of that bank
+      current_phase = 7;
+      ready_percent = 90;
+      for (int n = 0; n < 1500; n++)
+        push_segment(256 + 4 * (n % 7), 1 + $urandom_range(31));
+      for (int n = 0; n < 12; n++) begin
+        apb_write(sequence_address(512 + 4 * n), 32'($urandom));
+        apb_read(control_address(512 + 4 * (n % 3)));
+      end
+      wait_drain();
+      ready_percent = 100;
 
       // random single-beat segments at full rate
       current_phase = 6;
@@ -1391,6 +1427,30 @@ module oed_tb;
             apb_read(control_address(session));
           end
       ready_drop_edge = -1;
+
+      // A (type or length error) and C back to back, with a clear of another session racing
+      // them. Each trial starts on a pclk edge so that the clear reaches HD at a nearly fixed
+      // cycle, and the burst is moved across it one cycle at a time. Wherever the clear lands,
+      // A's sticky bit must survive into C's context.
+      for (int error_type = 7; error_type <= 8; error_type++)
+        for (int pass = 0; pass < 2; pass++)
+          for (int offset = 8; offset <= 40; offset++) begin
+            apb_result_t result;
+            int other;
+            other = error_type == 7 ? session + 4 : session + 1;
+            @(posedge pclk);
+            wait_cycles(1 + pass);
+            fork
+              apb_check(1, control_address(other), 32'h3, 4'hF, result);
+              begin
+                wait_cycles(offset);
+                push_axc(session, error_type, 1, 1'b0);
+              end
+            join
+            wait_drain(40);
+            apb_read(control_address(session));
+            apb_write(control_address(session), 32'h3);
+          end
 
       // a write racing A and C: clear with an enable toggle, a sequence number, a type entry
       apb_write(type_address(12), 32'h8000_4020);
@@ -1650,7 +1710,7 @@ module oed_tb;
           enable_session(s);
         run_traffic(40, 1, 4);
         fork
-          apb_check(0, sequence_address(100 + step), '0, 4'h0, access);
+          apb_check(step % 2, sequence_address(100 + step), 32'hC0DE_0000 + 32'(step), 4'hF, access);
           begin
             repeat (step) @(posedge pclk);
             #(1.3 + 0.7 * step);
@@ -1660,6 +1720,9 @@ module oed_tb;
         wait_ready();
         configure_types();
         apb_read(sequence_address(1));
+
+        // a write cut off by the reset must not appear once the sweep has ended
+        apb_read(sequence_address(100 + step));
         wait_drain(20);
       end
     endtask
