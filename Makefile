@@ -10,6 +10,7 @@ PYTHON ?= python3
 include tools/flow.mk
 
 RESULTS = $(BUILD)/flow/results/asap7/oed/base
+FLOW_REPORTS = $(BUILD)/flow/reports/asap7/oed/base
 LOGS = $(BUILD)/flow/logs/asap7/oed/base
 FLOW_SETTINGS = flow/config.mk tools/flow.mk
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns.tcl flow/scan_swap.tcl
@@ -142,8 +143,8 @@ $(BUILD)/global_route.odb: $(BUILD)/sums/global_route
 	$(call to_def,$@,$(BUILD)/global_route.def)
 	$(PYTHON) scripts/carry_columns.py --def $(BUILD)/global_route.def --guides $(RESULTS)/route.guide > $(BUILD)/reports/carry_columns_grt.rpt
 	$(MAKE) --no-print-directory timing_report CLOCK_ODB=$@ CLOCK_SPEF= CLOCK_GUIDES=$(RESULTS)/route.guide CLOCK_REPORTS=$(BUILD)/reports/global_route
-	@awk '/^Total/ { overflow = $$NF } END { print "global route overflow " overflow; exit overflow != 0 }' $(LOGS)/5_1_grt.log \
-		|| (rm $@; false)
+	@awk '/^global_route / { overflow = 0 } /exceed the adjusted capacity/ { overflow = $$3 } \
+		END { print "global route overflow " overflow; exit overflow != 0 }' $(LOGS)/5_1_grt.log || (rm $@; false)
 
 # detailed route and filler cells
 route: $(BUILD)/routed.odb
@@ -155,6 +156,7 @@ $(BUILD)/routed.odb: $(BUILD)/sums/route
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
+	@echo "router violations $$(grep -c '^violation type' $(FLOW_REPORTS)/5_route_drc.rpt)"
 
 # final database, netlist, DEF, parasitics and the merged GDS
 final: $(BUILD)/final/oed.gds
@@ -174,6 +176,95 @@ $(BUILD)/final/oed.gds: $(BUILD)/sums/final
 	$(PYTHON) scripts/carry_columns.py --def $(BUILD)/final/oed.def > $(BUILD)/reports/carry_columns_final.rpt
 	$(MAKE) --no-print-directory clock_report timing_report
 	$(call picture,$(BUILD)/final/oed.def,$(BUILD)/final/layout.png)
+	$(PYTHON) scripts/shrink_png.py --factor 3 $(BUILD)/final/layout.png.full.png $(BUILD)/final/layout.png
+
+# hand-off views of the final layout, or of the stage that VIEWS_ODB and VIEWS_SPEF name
+VIEWS = $(BUILD)/views
+VIEWS_ODB ?= $(BUILD)/final/oed.odb
+VIEWS_SPEF ?= $(BUILD)/final/oed.spef
+VIEWS_GDS ?= $(BUILD)/final/oed.gds
+VIEW_CORNERS = SS TT FF
+VIEW_CHECK = $(OPENROAD) -exit -no_init -threads $(SIDE_THREADS)
+STA ?= sta
+
+.PHONY: views views_gds views_lef views_liberty views_netlist views_spef views_sdc views_check
+views: views_gds views_lef views_liberty views_netlist views_spef views_sdc views_check
+
+views_gds: $(VIEWS)/oed.gds $(VIEWS)/sources.txt
+views_lef: $(VIEWS)/oed.lef $(VIEWS)/pin_order_west.txt $(VIEWS)/pin_order_east.txt $(VIEWS)/sources.txt
+views_liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/oed_$(corner).lib) $(VIEWS)/sources.txt
+views_netlist: $(VIEWS)/oed.v $(VIEWS)/oed_physical.v $(VIEWS)/sources.txt
+views_spef: $(VIEWS)/oed.spef $(VIEWS)/sources.txt
+views_sdc: $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/func_resolved.sdc $(VIEWS)/shift_resolved.sdc $(VIEWS)/sources.txt
+
+$(BUILD)/final/oed.odb $(BUILD)/final/oed.spef: $(BUILD)/final/oed.gds ;
+
+$(VIEWS)/sources.txt: $(VIEWS_ODB) $(VIEWS_SPEF) $(wildcard $(VIEWS_GDS)) $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(VIEWS)/logs
+	(git log -1 --format='commit %H' && git status --short --untracked-files=no | sed 's/^/changed /' \
+		&& sha256sum $^) > $@
+
+# the flow's merged GDS, copied
+$(VIEWS)/oed.gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS)/logs
+	cp $< $@
+
+# abstract and both netlists in one session
+$(VIEWS)/oed.lef $(VIEWS)/oed.v $(VIEWS)/oed_physical.v &: $(VIEWS_ODB) scripts/abstract.tcl
+	@mkdir -p $(VIEWS)/logs
+	LAYOUT_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) $(REPORT) scripts/abstract.tcl > $(VIEWS)/logs/abstract.log 2>&1 \
+		|| (tail -20 $(VIEWS)/logs/abstract.log; false)
+
+$(VIEWS)/pin_order_west.txt $(VIEWS)/pin_order_east.txt &: $(VIEWS)/oed.lef scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py --lef $< --west $(VIEWS)/pin_order_west.txt --east $(VIEWS)/pin_order_east.txt
+
+# The timing views read func.sdc without its set_driving_cell lines, because the model would otherwise count
+# the driver of the clock port into every arc.
+$(VIEWS)/logs/func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS)/logs
+	grep -v '^set_driving_cell' $< > $@
+	! grep -n 'set_driving_cell' $@
+
+# one corner a session, so that no view takes another corner's clock latency
+$(VIEWS)/oed_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS)/logs/func_model.sdc scripts/timing_view.tcl scripts/view_corner.tcl
+	CORNER=$* LAYOUT_ODB=$(VIEWS_ODB) LAYOUT_SPEF=$(VIEWS_SPEF) VIEW_SDC=$(VIEWS)/logs/func_model.sdc VIEWS_DIR=$(VIEWS) \
+		$(REPORT) scripts/timing_view.tcl > $(VIEWS)/logs/oed_$*.log 2>&1 || (tail -20 $(VIEWS)/logs/oed_$*.log; rm -f $@; false)
+
+# the flow's extraction with the kit's single set of RC rules, copied
+$(VIEWS)/oed.spef: $(VIEWS_SPEF)
+	@mkdir -p $(VIEWS)/logs
+	cp $< $@
+
+# both modes as delivered, and as written at SS with the reference pins of the final tree
+$(VIEWS)/func.sdc $(VIEWS)/shift.sdc: $(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)/logs
+	cp $< $@
+
+$(VIEWS)/%_resolved.sdc: constraints/%.sdc $(VIEWS_ODB) $(VIEWS_SPEF) scripts/resolved_sdc.tcl scripts/view_corner.tcl
+	@mkdir -p $(VIEWS)/logs
+	CORNER=SS LAYOUT_ODB=$(VIEWS_ODB) LAYOUT_SPEF=$(VIEWS_SPEF) VIEW_SDC=$< RESOLVED_SDC=$@ \
+		$(REPORT) scripts/resolved_sdc.tcl > $(VIEWS)/logs/$*_resolved.log 2>&1 || (tail -20 $(VIEWS)/logs/$*_resolved.log; rm -f $@; false)
+
+# every view read back by the open tools
+views_check: views_lef views_liberty views_netlist views_spef views_sdc
+	@mkdir -p $(VIEWS)/checks
+	VIEW_LEF=$(VIEWS)/oed.lef $(VIEW_CHECK) scripts/check_lef.tcl > $(VIEWS)/checks/lef.log 2>&1 \
+		|| (tail -5 $(VIEWS)/checks/lef.log; false)
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_LIBERTY=$(VIEWS)/oed_$$corner.lib $(STA) -exit -no_init -threads $(SIDE_THREADS) scripts/check_liberty.tcl \
+			> $(VIEWS)/checks/liberty_$$corner.log 2>&1 || { tail -5 $(VIEWS)/checks/liberty_$$corner.log; exit 1; }; \
+	done
+	VIEW_NETLIST=$(VIEWS)/oed_physical.v $(VIEW_CHECK) scripts/check_netlist.tcl \
+		> $(VIEWS)/checks/netlist_physical.log 2>&1 || (tail -5 $(VIEWS)/checks/netlist_physical.log; false)
+	for mode in func shift; do \
+		VIEW_NETLIST=$(VIEWS)/oed.v VIEW_SDC=$(VIEWS)/$${mode}_resolved.sdc $(VIEW_CHECK) scripts/check_netlist.tcl \
+			> $(VIEWS)/checks/sdc_$$mode.log 2>&1 || { tail -5 $(VIEWS)/checks/sdc_$$mode.log; exit 1; }; \
+		$(call sdc_matched,$(VIEWS)/checks/sdc_$$mode.log) || exit 1; \
+	done
+	VIEW_NETLIST=$(VIEWS)/oed.v VIEW_SPEF=$(VIEWS)/oed.spef $(VIEW_CHECK) scripts/check_netlist.tcl \
+		> $(VIEWS)/checks/netlist.log 2>&1 || (tail -5 $(VIEWS)/checks/netlist.log; false)
+	grep -h '^macro\|^pin shapes\|^obstructed\|/oed:\|instances\|annotated\|^parasitics\|clocks,' $(VIEWS)/checks/*.log \
+		| tee $(VIEWS)/checks/summary.txt
 
 # IR-drop feed points where the chip's M8 straps cross the block's M7 straps
 power_sources: $(BUILD)/final/oed.gds
@@ -240,11 +331,11 @@ scan_shift: $(GATE_NETLIST)
 	$(SCAN_SHIFT) $(GATESIM)/scan_$(GATE_STAGE) $(GATE_NETLIST) $(STITCH_LOG)
 
 # Chains 2 and 9 are crossed, chain 5 skips a flip-flop and chain 15 is cut: exactly these four must fail.
-scan_shift_case: $(GATESIM)/placed.v
-	$(PYTHON) tests/scan/break_chain.py $< $(GATESIM)/scan_broken.v --swap 2:300 9:500 --skip 5:100 --cut 15:40
-	status=0; $(SCAN_SHIFT) $(GATESIM)/scan_broken $(GATESIM)/scan_broken.v $(STITCH_LOG) \
-		> $(GATESIM)/scan_broken.txt || status=$$?; cat $(GATESIM)/scan_broken.txt; test $$status -eq 1
-	grep -o '^chain [0-9]*: FAIL' $(GATESIM)/scan_broken.txt | diff - tests/cases/scan_broken.expected
+scan_shift_case: $(GATE_NETLIST)
+	$(PYTHON) tests/scan/break_chain.py $< $(GATESIM)/scan_broken_$(GATE_STAGE).v --swap 2:300 9:500 --skip 5:100 --cut 15:40
+	status=0; $(SCAN_SHIFT) $(GATESIM)/scan_broken_$(GATE_STAGE) $(GATESIM)/scan_broken_$(GATE_STAGE).v $(STITCH_LOG) \
+		> $(GATESIM)/scan_broken_$(GATE_STAGE).txt || status=$$?; cat $(GATESIM)/scan_broken_$(GATE_STAGE).txt; test $$status -eq 1
+	grep -o '^chain [0-9]*: FAIL' $(GATESIM)/scan_broken_$(GATE_STAGE).txt | diff - tests/cases/scan_broken.expected
 
 # latency and throughput of the sustained workload on the netlist, into $(GATESIM)/workload.txt
 gate_latency: $(GATE_NETLIST)

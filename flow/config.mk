@@ -17,6 +17,13 @@ MEMORIES = fakeram7_256x256 fakeram7_64x256 fakeram_256x64 fakeram7_256x32
 export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
 export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 
+# corners
+# Every step that times the design sees SS and FF together. The memories have one typical view, which
+# serves both corners under the SDC's derates.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Flip-flops without a scan twin stay barred after the swap, so no repair brings one back. The platform
 # sets this variable after the design does, hence the override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFHQNx* DFFLQNx* DHLx* DLLx*
@@ -42,3 +49,8 @@ export SCAN_CHAINS = 16
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# The settings of the clock tree and of routing are kept in files of their own, so that a change there
+# restarts the layout at that stage.
+include $(FLOW_DIR)/clock_tree.mk
+include $(FLOW_DIR)/route.mk

@@ -25,12 +25,14 @@ proc place {name x y orientation} {
 }
 
 # ingress: stacked on the middle of the west edge, pins east
-# The strip west of the stack keeps the port registers next to their pins.
+# The strip west of the stack keeps the port registers next to their pins. The stack stands 6 um from
+# the edge, because with 10 um the 6.7 um gap between its pins and bank 0 left the global router short
+# of M5 and M6 tracks where every ingress wire climbs to cross the carry field.
 set ingress [macros_of fakeram7_64x256]
 set ingress_height [lindex [master_size fakeram7_64x256] 1]
 set middle [expr {($core_bottom + $core_top) / 2}]
-place [lindex $ingress 0] [expr {$core_left + 10}] [expr {$middle - $ingress_height - 0.5}] MY
-place [lindex $ingress 1] [expr {$core_left + 10}] [expr {$middle + 0.5}] R180
+place [lindex $ingress 0] [expr {$core_left + 6}] [expr {$middle - $ingress_height - 0.5}] MY
+place [lindex $ingress 1] [expr {$core_left + 6}] [expr {$middle + 0.5}] R180
 
 # carry banks: columns flush with the top and bottom core edges
 # Banks 0 and 2 face east and banks 1 and 3 face west, so each pair faces its own channel.

@@ -67,6 +67,9 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
             if {![dict exists $kept $box]} { odb::dbSBox_destroy $box }
         }
 
+        # A stack kept on or across a column edge keeps the strap over its whole M6 plate, since a strap
+        # cut at the plate leaves a notch that breaks the M6 spacing rule.
+        set vias [lmap via [$swire getWires] { expr {[$via isVia] ? $via : [continue]} }]
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $m6} continue
             if {[in_column [$box xMin] [$box xMax]] eq {}} continue
@@ -75,6 +78,11 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
             foreach column [lsort -integer -index 0 $columns] {
                 lassign $column column_left column_right
                 if {$column_right <= $left || $column_left >= [$box xMax]} continue
+                foreach via $vias {
+                    if {[$via yMax] <= [$box yMin] || [$via yMin] >= [$box yMax]} continue
+                    if {[$via xMin] <= $column_left && [$via xMax] > $column_left} { set column_left [$via xMax] }
+                    if {[$via xMin] < $column_right && [$via xMax] >= $column_right} { set column_right [$via xMin] }
+                }
                 if {$column_left > $left} { lappend pieces [list $left $column_left] }
                 set left $column_right
             }

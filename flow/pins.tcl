@@ -21,9 +21,18 @@ proc span {from to} {
 }
 
 # core clock and reset, south middle
+# Each pin sits on an M5 track, wholly inside the die and at a width of M5's width table, or the router
+# leaves faults at it.
 set middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
-place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.048 0.4}
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle - 2}] 0] -pin_size {0.048 0.4}
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+proc on_track {x tracks} {
+    set dbu [ord::microns_to_dbu $x]
+    set best [lindex $tracks 0]
+    foreach track $tracks { if {abs($track - $dbu) < abs($best - $dbu)} { set best $track } }
+    ord::dbu_to_microns $best
+}
+place_pin -pin_name clk -layer M5 -location [list [on_track $middle $m5_tracks] 0.2] -pin_size {0.024 0.4}
+place_pin -pin_name rst_n -layer M5 -location [list [on_track [expr {$middle - 2}] $m5_tracks] 0.2] -pin_size {0.024 0.4}
 
 # ingress, west
 set_io_pin_constraint -region left:* -group -order -pin_names [ports s_axis_tvalid s_axis_tready s_axis_tlast {s_axis_tuser\[*} {s_axis_tkeep\[*} {s_axis_tdata\[*}]
