@@ -17,3 +17,27 @@ placement 6  detailed placement  46,890         +25.6   0       +8.7            
 placement 7  detailed placement  46,890         +87.4   0       +7.7            not run   not run  50.8%        ``place_07_scan_sizing.rst``
 placement 8  detailed placement  49,095         +79.7   0       -3.1            not run   not run  51.5%        ``place_08_window_depth.rst``
 ===========  ==================  =============  ======  ======  ==============  ========  =======  ===========  ==================================
+
+Clock tree and routing
+----------------------
+
+These runs went on from placement with both corners loaded, through the clock tree and its repair, to
+global and detailed routing. Slacks are those of ``make timing_report`` in the mode ``func``, one corner a
+session: after the tree with placement parasitics for route 1, at global route with its parasitics for
+routes 2 to 7, and on the extracted routed design for route 8. Hold is given at SS and at FF.
+
+=======  ==============  ======  ======  ===========  ========  =======  ===========  ===========================
+run      stage reached   WNS ps  TNS ps  hold ps,     overflow  DRC      utilization  record
+                         (SS)    (SS)    SS / FF
+=======  ==============  ======  ======  ===========  ========  =======  ===========  ===========================
+route 1  global route    -71.1   -91.7   +14.9/+13.3  198       not run  53.3%        ``route_01_clock_tree.rst``
+route 2  global route    -59.7   -84.4   +21.5/+2.4   6         not run  not read     ``route_04_ingress_gap.rst``
+route 3  global route    -55.1   -71.9   +33.2/+11.9  5         not run  not read     ``route_04_ingress_gap.rst``
+route 4  detailed route  -71.3   -96.1   +32.4/+14.9  0         17       53.7%        ``route_08_routed.rst``
+route 5  global route    -121.7  -135.5  +10.7/+9.1   2         not run  not read     ``route_04_ingress_gap.rst``
+route 6  detailed route  -115.9  -130.0  +10.9/+9.5   0         12       not read     ``route_08_routed.rst``
+route 7  global route    -118.3  -132.6  +10.9/+10.0  1         not run  not read     ``route_04_ingress_gap.rst``
+route 8  GDS             -66.7   -66.7   +15.9/+2.5   0         0        54%          ``route_08_routed.rst``
+=======  ==============  ======  ======  ===========  ========  =======  ===========  ===========================
+
+Every setup miss in these runs is the reset arc of a handshake output (route 1 explains it).
