@@ -77,8 +77,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # asynchronous resets
 # rst_n and presetn are asserted at any time and reach the clear pins of their synchronizers, so
 # they are bounded to one core period instead of being timed to a clock.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# Their delays count from the clocks themselves, not from the reference register of the port budgets,
+# because the bound ignores clock latency at both ends.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

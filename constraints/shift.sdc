@@ -56,7 +56,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # asynchronous resets
 # With test_mode high the reset ports bypass their synchronizers and reach every flip-flop's data input.
 # They are held still during a shift, so they are bounded to one shift period and have no hold check.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# Their delays count from the clocks themselves, not from the reference register of the port budgets,
+# because the bound ignores clock latency at both ends.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
