@@ -196,9 +196,9 @@ Ports
      - scan chain outputs
 
 Port timing budgets, drivers and loads are given in the Winterthur-OED specification (section Timing budget).
-The pins of each edge are placed in the order of this table, each bus in bit order with bit 0 first, from north to south on the west and east edges and from west to east on the south edge.
-The exact positions are in the block's LEF.
-The south pins lie within the centre span of the core, with ``clk`` and ``rst_n`` in its middle.
+The pins of the west and east edges are placed in the order of this table from the south end northwards, each bus in bit order with bit 0 first, as one group near the middle of the edge at a pitch of 0.096 um on M4.
+The south pins are on M5 in five groups: test and the first eight chains under channel A, APB control and then ``rst_n`` and ``clk`` at the middle of the die, APB data, and the last eight chains under channel B.
+The exact positions are in the block's LEF, and the integration notes list the order of both neighbours' edges.
 
 
 Ingress stream

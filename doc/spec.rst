@@ -521,11 +521,11 @@ Sizes
    * - centre cells, 3,900 to 5,500 um2 (estimate)
      - about 5,500 flip-flops with selects and byte moves, 30 to 43% of the centre's free area
    * - west pins, 301
-     - ``s_axis_`` ports, a pitch of about 0.66 um over 200 um
+     - ``s_axis_`` ports at a pitch of 0.096 um on M4, about 29 um of the edge
    * - east pins, 594
-     - ``m_axis_`` ports, a pitch of about 0.34 um over 200 um
+     - ``m_axis_`` ports at a pitch of 0.096 um on M4, about 57 um of the edge
    * - south pins, 130
-     - APB, test, clock and reset, within the centre span
+     - APB, test, clock and reset on M5, APB under the centre and scan under the channels
 
 The outline is fixed at RTL freeze from the real cell area.
 The first placed run measures the centre's density and legalization displacement.

@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] view_corner.tcl]
+
+write_sdc -digits 4 $::env(RESOLVED_SDC)
