@@ -1,4 +1,4 @@
-include = "signoff/oed.limits.toml"
+include = ["signoff/oed.limits.toml", "signoff/oed_sources.toml"]
 design = "design.json"
 
 [files]
