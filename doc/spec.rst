@@ -795,6 +795,37 @@ At depth 4 the design had 46,890 cells and at depth 6 it had 51,572.
 The planned estimate of 8,500 um2 of cells holds: the placed design has 9,466 um2 of cells, which with the macros fills 51.5% of the 369.9 x 199.8 um core.
 
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit ``141137f``, the RTL of placement 8 and of routes 1 to 8 in the run table.
+No run, review finding or failing test has called for an RTL change since then, and a later change needs such a reason.
+
+The outline follows from 50% utilization, counted as cells and macros over the core.
+Synthesis at that commit gives 7,218 um2 of cells, and the swap of the 13,385 flip-flops to their scan twins adds 976 um2, so the cells take 8,194 um2 and the macros 28,616 um2.
+Twice that is 73,620 um2 of core.
+The two carry macros of a column (84 um each) and the spine between them set the core height at 199.8 um, so the core is 370.008 um wide, which gives 49.8%.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 373.68
+     - 204.12
+     - 76,276
+   * - core
+     - 370.008
+     - 199.8
+     - 73,928
+
+The core is 1.85 times as wide as tall, with its long axis west to east.
+After clock tree, repair and routing, cells and macros fill 54% of the core (route 8), most of the growth being hold buffers on the scan links.
+
 Model checking
 --------------
 
