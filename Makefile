@@ -47,7 +47,7 @@ $(BUILD)/sums/floorplan: $(BUILD)/synth/oed.v FORCE
 
 $(BUILD)/floorplan.odb: $(BUILD)/sums/floorplan
 	@mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_*
 	cp $(BUILD)/synth/oed.v $(RESULTS)/1_2_yosys.v
 	echo 'source $(abspath $(FLOW_SDC))' > $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT) do-1_synth do-floorplan
@@ -57,7 +57,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/sums/floorplan
 global_place: $(BUILD)/global_place.odb
 
 $(BUILD)/sums/global_place: $(BUILD)/floorplan.odb FORCE
-	$(call checksums,$(BUILD)/floorplan.odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/scan_stitch.tcl scripts/flow_checks.tcl)
+	$(call checksums,$(BUILD)/floorplan.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) flow/scan_stitch.tcl scripts/flow_checks.tcl)
 
 $(BUILD)/global_place.odb: $(BUILD)/sums/global_place
 	rm -f $(RESULTS)/3_*
@@ -101,7 +101,7 @@ $(BUILD)/sums/cts: $(BUILD)/placed.def FORCE
 	$(call checksums,$(BUILD)/placed.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/read_corner.tcl scripts/clock_report.tcl scripts/timing_report.tcl)
 
 $(BUILD)/cts.def: $(BUILD)/sums/cts
-	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	rm -f $(RESULTS)/4_*
 	$(LAYOUT) do-cts
 	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb
 	$(call to_def,$(BUILD)/cts.odb,$@)
@@ -134,10 +134,10 @@ ROUTE_HOOKS = flow/route.mk flow/fastroute.tcl
 global_route: $(BUILD)/global_route.odb
 
 $(BUILD)/sums/global_route: $(BUILD)/cts.def FORCE
-	$(call checksums,$(BUILD)/cts.odb $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) $(ROUTE_HOOKS) scripts/carry_columns.py)
+	$(call checksums,$(BUILD)/cts.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) $(ROUTE_HOOKS) scripts/carry_columns.py)
 
 $(BUILD)/global_route.odb: $(BUILD)/sums/global_route
-	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_1_*
 	$(LAYOUT) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $@
 	$(call to_def,$@,$(BUILD)/global_route.def)
@@ -150,10 +150,10 @@ $(BUILD)/global_route.odb: $(BUILD)/sums/global_route
 route: $(BUILD)/routed.odb
 
 $(BUILD)/sums/route: $(BUILD)/global_route.odb FORCE
-	$(call checksums,$(BUILD)/global_route.odb $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) $(ROUTE_HOOKS))
+	$(call checksums,$(BUILD)/global_route.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) $(ROUTE_HOOKS))
 
 $(BUILD)/routed.odb: $(BUILD)/sums/route
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route*
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 	@echo "router violations $$(grep -c '^violation type' $(FLOW_REPORTS)/5_route_drc.rpt)"
@@ -162,7 +162,7 @@ $(BUILD)/routed.odb: $(BUILD)/sums/route
 final: $(BUILD)/final/oed.gds
 
 $(BUILD)/sums/final: $(BUILD)/routed.odb FORCE
-	$(call checksums,$(BUILD)/routed.odb $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/clock_report.tcl scripts/carry_columns.py)
+	$(call checksums,$(BUILD)/routed.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/clock_report.tcl scripts/carry_columns.py)
 
 $(BUILD)/final/oed.gds: $(BUILD)/sums/final
 	rm -f $(RESULTS)/6_*

@@ -41,7 +41,9 @@ set_io_pin_constraint -region left:* -group -order -pin_names [ports s_axis_tval
 set_io_pin_constraint -region right:* -group -order -pin_names [ports m_axis_tvalid m_axis_tready {m_axis_tuser\[*} {m_axis_tkeep\[*} {m_axis_tdata\[*}]
 
 # apb, south under the centre
-set_io_pin_constraint -region bottom:[span 150 182] -group -order -pin_names [ports pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr {apb_pprot\[*} {apb_pstrb\[*} {apb_paddr\[*}]
+# The control group keeps east of the parse-state column, whose bottom macro sits 2 um above the edge
+# and left the pins' wires one gcell to climb past it.
+set_io_pin_constraint -region bottom:[span 168 182] -group -order -pin_names [ports pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr {apb_pprot\[*} {apb_pstrb\[*} {apb_paddr\[*}]
 set_io_pin_constraint -region bottom:[span 190 225] -group -order -pin_names [ports {apb_pwdata\[*} {apb_prdata\[*}]
 
 # scan and test, south in channels A and B
