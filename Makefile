@@ -17,7 +17,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -341,12 +341,35 @@ scan_shift_case: $(GATE_NETLIST)
 gate_latency: $(GATE_NETLIST)
 	$(GATE_LATENCY) $(GATESIM) $(GATE_NETLIST)
 
-signoff:
-	signoff run signoff/oed.toml
+# the sign-off command and the project's own checks, on a layout rebuilt to GDS from the checkout
+signoff: $(BUILD)/final/oed.gds
+	status=0; \
+	signoff run signoff/oed.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
+
+# Each check runs whatever the others gave, and the target fails if any of them failed.
+own_checks: $(BUILD)/final/oed.gds
+	status=0; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD)/final/oed.v || status=1; \
+	$(MAKE) --no-print-directory scan_shift GATE_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory gate_latency GATE_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory check_floorplan || status=1; \
+	$(MAKE) --no-print-directory check_vt || status=1; \
+	$(MAKE) --no-print-directory bus_plan || status=1; \
+	exit $$status
+
+# SLVT share of the final cells, and a case with half of them SLVT that must fail
+check_vt: $(BUILD)/final/oed.gds
+	$(PYTHON) scripts/check_vt.py $(BUILD)/final/oed.def
+
+check_vt_case:
+	! $(PYTHON) scripts/check_vt.py tests/cases/vt_bad.def
 
 # continuous integration: the reference model, the bench through sign-off, the flow through placement
 # with its checks, the equivalence of its netlist, and the early sign-off of the placed design
-ci: model_tests ci_function place check_floorplan check_floorplan_case equivalence ci_early
+ci: model_tests ci_function place check_floorplan check_floorplan_case bus_plan_case check_vt_case equivalence ci_early
 
 model_tests:
 	$(PYTHON) -m pytest -q tests/test_model.py
