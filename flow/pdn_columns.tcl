@@ -30,7 +30,7 @@ proc via_layers {box} {
 # M6 straps are cut at the columns. Their vias go too, except the stacks that join M5 to M7.
 set trimmed 0
 set kept {}
-set spacing [ord::microns_to_dbu 20]
+set spacing [ord::microns_to_dbu 5]
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     foreach swire [$net getSWires] {
         set lower {}
@@ -43,7 +43,8 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
                 {M6 M7} { lappend upper $box }
             }
         }
-        # One stack in every 20 um of an M7 strap is enough, and each costs M6 tracks across the column.
+        # One stack in every 5 um of an M7 strap, and each costs M6 tracks across the column. With one in
+        # every 20 um the stacks carried each carry macro's 11 mA alone, and the static drop read 3.8%.
         set last {}
         foreach box [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $lower] {
             set stacked 0
