@@ -24,20 +24,21 @@ Clock tree and routing
 These runs went on from placement with both corners loaded, through the clock tree and its repair, to
 global and detailed routing. Slacks are those of ``make timing_report`` in the mode ``func``, one corner a
 session: after the tree with placement parasitics for route 1, at global route with its parasitics for
-routes 2 to 7, and on the extracted routed design for route 8. Hold is given at SS and at FF.
+routes 2 to 7 and 10, and on the extracted routed design for routes 8 and 9. Hold is given at SS and at FF.
 
-=======  ==============  ======  ======  ===========  ========  =======  ===========  ===========================
-run      stage reached   WNS ps  TNS ps  hold ps,     overflow  DRC      utilization  record
-                         (SS)    (SS)    SS / FF
-=======  ==============  ======  ======  ===========  ========  =======  ===========  ===========================
-route 1  global route    -71.1   -91.7   +14.9/+13.3  198       not run  53.3%        ``route_01_clock_tree.rst``
-route 2  global route    -59.7   -84.4   +21.5/+2.4   6         not run  not read     ``route_04_ingress_gap.rst``
-route 3  global route    -55.1   -71.9   +33.2/+11.9  5         not run  not read     ``route_04_ingress_gap.rst``
-route 4  detailed route  -71.3   -96.1   +32.4/+14.9  0         17       53.7%        ``route_08_routed.rst``
-route 5  global route    -121.7  -135.5  +10.7/+9.1   2         not run  not read     ``route_04_ingress_gap.rst``
-route 6  detailed route  -115.9  -130.0  +10.9/+9.5   0         12       not read     ``route_08_routed.rst``
-route 7  global route    -118.3  -132.6  +10.9/+10.0  1         not run  not read     ``route_04_ingress_gap.rst``
-route 8  GDS             -66.7   -66.7   +15.9/+2.5   0         0        54%          ``route_08_routed.rst``
-=======  ==============  ======  ======  ===========  ========  =======  ===========  ===========================
+========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
+run       stage reached   WNS ps (SS)  TNS ps (SS)  hold ps, SS / FF  overflow  DRC      utilization  record
+========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
+route 1   global route    -71.1        -91.7        +14.9/+13.3       198       not run  53.3%        ``route_01_clock_tree.rst``
+route 2   global route    -59.7        -84.4        +21.5/+2.4        6         not run  not read     ``route_04_ingress_gap.rst``
+route 3   global route    -55.1        -71.9        +33.2/+11.9       5         not run  not read     ``route_04_ingress_gap.rst``
+route 4   detailed route  -71.3        -96.1        +32.4/+14.9       0         17       53.7%        ``route_08_routed.rst``
+route 5   global route    -121.7       -135.5       +10.7/+9.1        2         not run  not read     ``route_04_ingress_gap.rst``
+route 6   detailed route  -115.9       -130.0       +10.9/+9.5        0         12       not read     ``route_08_routed.rst``
+route 7   global route    -118.3       -132.6       +10.9/+10.0       1         not run  not read     ``route_04_ingress_gap.rst``
+route 8   GDS             -66.7        -66.7        +15.9/+2.5        0         0        54%          ``route_08_routed.rst``
+route 9   GDS             +51.5        0            +14.6/+6.5        0         0        53.8%        ``route_09_signoff.rst``
+route 10  global route    -228.9       -139838      +11.0/n.r.        81        not run  not read     ``route_10_validator_region.rst``
+========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
-Every setup miss in these runs is the reset arc of a handshake output (route 1 explains it).
+Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Route 10 was stopped at global route; n.r. marks a figure not read.
