@@ -491,10 +491,9 @@ In the placed design above every check passes, and 12 nets over 100 um lie outsi
 Routed results
 --------------
 
-The final DEF of the flow (sha256 ``5518dad0142a779b``) comes from a later placement than the limits above.
-The total wire that the check reads from it, 970,619 um, and its share on each layer equal the router's own report.
+The routed check was run on the final DEF of route 11 in the run table (sha256 ``134d7f5aa0a46005``), which comes from a later placement than the limits above.
 
-.. list-table:: Routed buses
+.. list-table:: Routed buses, route 11
    :header-rows: 1
    :widths: 24 14 16 16 10 20
 
@@ -505,60 +504,63 @@ The total wire that the check reads from it, 970,619 um, and its share on each l
      - detour
      - result
    * - payload
-     - 33,491
-     - 90%
+     - 33,290
+     - 88%
      - 100%
-     - 1.02
+     - 1.03
      - pass
    * - context address and controls
-     - 16,292
-     - 59.3%
-     - 99%
-     - 1.05
+     - 17,324
+     - 56.9%
+     - 97%
+     - 1.07
      - layers under 60%
    * - carry read, pair A
-     - 19,504
-     - 78.5%
-     - 72%
-     - 1.03
-     - layers under 80%
+     - 19,838
+     - 77.1%
+     - 69.9%
+     - 1.04
+     - layers under 80%, route under 70%
    * - carry read, pair B
-     - 18,259
-     - 92%
-     - 89%
-     - 1.01
+     - 18,783
+     - 87%
+     - 83%
+     - 1.02
      - pass
    * - carry writeback, pair A
-     - 17,436
+     - 17,625
      - 100%
      - 98%
      - 1.02
      - pass
    * - carry writeback, pair B
-     - 19,482
-     - 99%
-     - 98%
+     - 17,739
+     - 100%
+     - 100%
      - 1.02
      - pass
    * - context to VA
-     - 23,885
-     - 42.3%
-     - 18.9%
+     - 22,478
+     - 40.1%
+     - 19.4%
      - 1.04
      - layers under 80%, route under 70%
    * - message
-     - 60,765
-     - 75.0%
-     - 93%
+     - 60,890
+     - 74.8%
+     - 94%
      - 1.00
      - layers under 80%
 
-Two hops exceed their length limits in this placement, CF to AL (142 um against 140) and VA to PK (244 um against 230), and every other width, station and length check passes.
-The columns carry 265, 1,123, 1,805 and 248 tracks of M6 wire from west to east, against 2,250 usable tracks, and the survey finds no unplanned bus.
+Three hops exceed their length limits in this placement: CF to CS (109 um against 100), VA to PK (237 um against 230) and the APB bridge to its core side (146 um against 120).
+Every width and station check passes, and the survey finds no unplanned bus.
+The column check fails at bank 2, where 2,108 nets cross against 2,007 usable tracks: the denser supply stacks of route 11 take 444 tracks under their 74 rows, and the estimate keeps the 25% derate, while the router placed those nets with 1,704 tracks of M6 and no violation.
 
-The context to VA bus runs mostly in the spine under bank 2, on M4 and M2, instead of on M6 over the bank.
-The carry read of pair A puts 28% of its crossing in the spine of bank 1.
+The context to VA bus runs mostly in the spine under bank 2, on M4 and M2, instead of on M6 over the bank, because the placer puts VA's registers in channel B beside PK.
+A placement region that held VA in the centre emptied the centre of every other cell and overflowed global routing (route 10), so the miss stands.
+The carry read of pair A puts part of its crossing in the spine of bank 1.
 The address bus loses its layer share to M3 and M7 north-south and to M2, and the message bus to M2 among its registers in channel B.
+The routed design therefore does not yet match the bus plan, and the misses are listed as open.
 
 
 Not checked
