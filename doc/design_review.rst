@@ -7,7 +7,7 @@ Rows R1 to R12 come from the first pass over the plan and rows S1 to S3 from a s
 The Winterthur-OED specification describes the architecture as changed.
 
 Bench runs are named by their ``test`` argument.
-The status column gives the result of the test or run at commit ``f38427d`` (bench), ``0f393a7`` (models), placement 8 of the run table, and the four-state reset simulation, and reads planned where the run has not been made.
+The status column gives the result of the test or run at commit ``177052c`` (bench), ``0f393a7`` (models), placement 8 and route 11 of the run table, the four-state reset simulation and the gate-level runs of the sign-off on route 11.
 
 .. list-table::
    :header-rows: 1
@@ -48,13 +48,13 @@ The status column gives the result of the test or run at commit ``f38427d`` (ben
      - Over a carry column only M6 runs west to east, and the carry read, writeback and message buses need 1,616 wires against about 1,560 usable tracks.
      - No M6 straps over the carry columns, one carry writeback bus per side, and the message bus in a spine of about 30 um.
      - global route congestion and overflow on M6 over each carry column
-     - planned
+     - global route and routing pass (route 11: M6 at most 58% over bank 2)
    * - R6
      - high
      - At full input rate every bubble at HD stays in the buffer, so latency grows by one cycle per bubble and passes 14 after a few.
      - A flip-flop prefetch feeds HD from the buffer. Latency is measured at the line rate of two 100GbE ports, throughput in a full-rate phase, and head stalls are reported.
      - ``test=workload`` (``latency_max_cycles``, ``beat_rate_pct``, ``message_rate_pct``, ``head_stall_pct``), gate-level simulation of the same run
-     - RTL bench passes (10 cycles), gate level planned
+     - passes on RTL and on the final netlist (10 cycles)
    * - R7
      - high
      - A centre 48 um wide holds some 5,500 flip-flops with their selects and byte moves, about 60 to 85% of its free rows.
@@ -66,7 +66,7 @@ The status column gives the result of the test or run at commit ``f38427d`` (ben
      - ``rst_n`` falls while ``m_axis_tready`` is low. The stage clock gates stay closed, their flip-flops miss the synchronous reset, and a stale window entry is forwarded or written back after the sweep.
      - The synchronized reset is ORed into every clock-gate enable, and the minimum reset length covers synchronizer, enable register and gate latch.
      - four-state reset simulation with ``m_axis_tready`` low, ``test=reset_core`` (reset under backpressure, then the same sessions), gate-level simulation from all ones
-     - four-state run and bench pass, gate level planned
+     - four-state run, bench and gate-level runs from all ones pass
    * - R9
      - high
      - ``rst_n`` falls 300 ps after an edge with a transfer held. The ready flip-flop clears only at the next edge, which completes a transfer into logic in reset. ``apb_pready`` has the same fault.

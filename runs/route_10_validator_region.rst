@@ -10,14 +10,14 @@ crossing in the spine as the plan draws it.
 
 It was built in a build folder of its own with 4 threads and stopped at global route.
 
-====================================  ==========  ===================
-figure                                route 9     route 10
-====================================  ==========  ===================
-centre density after placement        not read    3.2%
-pair B density after placement        not read    38.3%
-global route overflow (edges)         0           81 (118 tracks)
-worst setup slack at global route, SS +46.5 ps    -228.9 ps
-====================================  ==========  ===================
+=======================================  ==========  ===================
+figure                                   route 9     route 10
+=======================================  ==========  ===================
+centre density after placement           not read    3.2%
+pair B density after placement           not read    38.3%
+global route overflow (edges)            0           81 (118 tracks)
+worst setup slack at global route, SS    +46.5 ps    -228.9 ps
+=======================================  ==========  ===================
 
 The placer treated the region as a fence for every other cell as well: the centre emptied to 3.2% of its
 free area while the window, the aligner and CF moved into the channels, which then overflowed. The
