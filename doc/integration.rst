@@ -219,5 +219,5 @@ The timing views have the following limits:
 * The reset ports reach the three handshake outputs by combinational arcs, which the chip must bound as the block's SDC does.
 * The SRAM macros have a typical view only, which serves every corner under the SDC's derates, so every figure that rests on a macro path is an estimate.
 
-``func.sdc`` and ``shift.sdc`` source the sign-off helper ``/opt/signoff/sdc.tcl``, which places each port budget at the mean clock arrival of the layout being timed.
-The resolved files need no helper, but their reference pins hold only for this layout.
+``func.sdc`` and ``shift.sdc`` source the sign-off command's SDC procedures in ``/opt/signoff/sdc.tcl``, which place each port budget at the mean clock arrival of the layout being timed.
+The resolved files need none of them, but their reference pins hold only for this layout.

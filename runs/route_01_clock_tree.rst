@@ -27,7 +27,7 @@ register skew, ``pclk`` (ps)                   2.7             5.1             8
 worst clock-pin slew (ps)                      50.2            40.2            36.7
 =============================================  ==============  ==============  ==============
 
-The lead shrinks from SS to FF as the plan expects. The spread of the memories comes from the discrete
+The memories' early margin shrinks from SS to FF, as the specification expects. The spread of the memories comes from the discrete
 branch points, since the arrivals of neighbouring nets of the tree differ by 10 to 20 ps.
 
 Repair after the tree
