@@ -14,13 +14,15 @@ source "$repo/tools/gate_models.sh"
 result=$build/workload.txt
 rm -f "$result"
 
+# the locked limits, or another file of goals for the bad-input case
+limits=${LATENCY_LIMITS:-$repo/signoff/oed.limits.toml}
 limit=$(python3 -c '
 import sys, tomllib
 goals = tomllib.load(open(sys.argv[1], "rb")).get("goal", [])
 print(*[goal["max"] for goal in goals if goal.get("figure") == "bench_latency_max_cycles"])
-' "$repo/signoff/oed.limits.toml")
+' "$limits")
 if ! [[ $limit =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
-    echo "gate_latency: no single latency bound in signoff/oed.limits.toml" >&2
+    echo "gate_latency: no single latency bound in $limits" >&2
     exit 1
 fi
 
