@@ -17,7 +17,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -340,6 +340,11 @@ scan_shift_case: $(GATE_NETLIST)
 # latency and throughput of the sustained workload on the netlist, into $(GATESIM)/workload.txt
 gate_latency: $(GATE_NETLIST)
 	$(GATE_LATENCY) $(GATESIM) $(GATE_NETLIST)
+
+# The same run held to a bound of 9 cycles must fail on the latency.
+gate_latency_case: $(GATE_NETLIST)
+	status=0; LATENCY_LIMITS=tests/cases/latency_bound_9.toml $(GATE_LATENCY) $(GATESIM)_case $(GATE_NETLIST) || status=$$?; test $$status -eq 1
+	grep -q 'over the bound of 9.0' $(GATESIM)_case/workload.txt
 
 # the sign-off command and the project's own checks, on a layout rebuilt to GDS from the checkout
 signoff: $(BUILD)/final/oed.gds

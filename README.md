@@ -87,8 +87,10 @@ a link to a cache folder.
 The project's own checks are the four-state reset simulation (`make xcheck`), the scan shift through
 every chain (`make scan_shift`), the west-to-east latency on the gate-level netlist (`make gate_latency`),
 the floorplan and scan targets (`make check_floorplan`), the SLVT share (`make check_vt`), the bus plan
-(`make bus_plan`) and the equivalence of the CI netlist with the RTL (`make equivalence`); each has a
-`_case` target, or a case named in its notes, on which it is seen to fail.
+(`make bus_plan`) and the equivalence of the CI netlist with the RTL (`make equivalence`). Each of them
+but the four-state simulation has a `_case` target that passes only when the check fails on a bad input;
+the four-state simulation takes the patches in tests/cases/ (`tools/xcheck.sh DIR --patch FILE`), as
+tests/xcheck/README.rst describes.
 
 The tools needed are the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
 ASAP7 platform, OpenROAD, KLayout, Verilator, Python 3 with pytest, and the synthesis, layout,
