@@ -24,7 +24,7 @@ Clock tree and routing
 These runs went on from placement with both corners loaded, through the clock tree and its repair, to
 global and detailed routing. Slacks are those of ``make timing_report`` in the mode ``func``, one corner a
 session: after the tree with placement parasitics for route 1, at global route with its parasitics for
-routes 2 to 7 and 10, and on the extracted routed design for routes 8, 9 and 11. Hold is given at SS and at FF.
+routes 2 to 7, 10 and 12, and on the extracted routed design for routes 8, 9 and 11. Hold is given at SS and at FF.
 
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 run       stage reached   WNS ps (SS)  TNS ps (SS)  hold ps, SS / FF  overflow  DRC      utilization  record
@@ -40,9 +40,10 @@ route 8   GDS             -66.7        -66.7        +15.9/+2.5        0         
 route 9   GDS             +51.5        0            +14.6/+6.5        0         0        53.8%        ``route_09_signoff.rst``
 route 10  global route    -228.9       -139838      +11.0/n.r.        81        not run  not read     ``route_10_validator_region.rst``
 route 11  GDS             +57.3        0            +9.4/+6.5         0         0        53.5%        ``route_11_signoff.rst``
+route 12  global route    +21.2        0            +27.0/+12.4       3         not run  not read     ``route_12_validator_fence.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
-Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Route 10 was stopped at global route; n.r. marks a figure not read.
+Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10 and 12 were stopped at global route; n.r. marks a figure not read.
 
 The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on the static drop) and
 ``route_11_signoff.rst`` (SIGNOFF PASS), and ``signoff.csv`` holds the figures of the route 11 run.

@@ -51,7 +51,7 @@ every path through a macro are estimates.
 - The bus plan (signoff/pending, key `bus_plan`): the 760-bit context from AL to VA runs in the spine
   under bank 2 on M4 and M2 because the placer puts VA's registers in channel B, three hops exceed their
   length limits, and three buses fall a few points under their layer shares. A placement region for VA
-  emptied the centre and overflowed global routing (runs/route_10_validator_region.rst).
+  emptied the centre and overflowed global routing (runs/route_10_validator_region.rst), and a fence in the centre spine lengthened other hops and overflowed too (runs/route_12_validator_fence.rst).
 - The locked planned size of 100,000 cells misstates the specification's about 50,000 (signoff/pending,
   key `limits_cells`).
 - Three mutants survive (17 of 20 in control logic against a bar of 14). The reset term in a
