@@ -27,14 +27,14 @@ that miss and a misstated limit.
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | route 11, `b20198a`, `signoff run --record` | passed; the bus-plan check still fails, so not signed off |
 | core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +60.4 ps (TT +204.4, FF +264.6), extracted | route 11, `b20198a` | met |
 | hold at SS, TT, FF | 10 ps uncertainty | +10.2, +8.0, +5.8 ps | route 11, `b20198a` | met |
-| scan shift at 100 MHz | met | setup +5,406 ps, hold +5.8 ps; all 16 chains shift in simulation | route 11, `b20198a`; `make scan_shift` | met |
+| scan shift | 100 MHz, 16 chains | setup +5,406 ps, hold +5.8 ps; all 16 chains shift in simulation | route 11, `b20198a`; `make scan_shift` | met |
 | beat rate | 100% | 100.0% in the full-rate phase | bench `test=workload`, `177052c` | met |
 | message rate | 100% | 100.0% with back-to-back 32-byte messages | bench `test=workload`, `177052c` | met |
 | west-to-east latency | at most 14 cycles | 10 cycles on RTL and on the final netlist | bench `test=workload`; `make gate_latency` on route 11 | met |
 | I/O budgets | 380, 470 and 4,000 ps | met in both modes at every corner; port registers within 16.5 ps of the mean | route 11, `b20198a` | met |
 | clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 29.5 ps skew, 36.4 ps slew, memories 66 to 80 ps early at SS | route 11, `b20198a`; `make clock_report` | met |
 | static IR drop | 3% per rail | 1.64% (11.5 mV), estimate | route 11, `b20198a` | met |
-| cells | about 50,000 | 49,095 after synthesis, 71,026 placed with the tree and 17,000 hold buffers | placement 8, route 11 | met |
+| cells | about 50,000 | 49,095 after synthesis; 71,026 placed after the tree and repair, most of the growth hold buffers | placement 8, route 11 | met |
 | `WINDOW_DEPTH` | 3 to 6, planned 4 | 5, the depth nearest 50,000 cells | placement 8, `141137f` | set |
 | outline | twice as wide as tall, from 50% utilization at RTL freeze | core 370.0 x 199.8 um (49.8% from the synthesized cells with scan twins); 53.5% after routing | `141137f`, route 11 | frozen |
 | SLVT share | at most 35% of cells | 2.9% of the standard cells | route 11; `make check_vt` | met |
@@ -51,7 +51,8 @@ every path through a macro are estimates.
 - The bus plan (signoff/pending, key `bus_plan`): the 760-bit context from AL to VA runs in the spine
   under bank 2 on M4 and M2 because the placer puts VA's registers in channel B, three hops exceed their
   length limits, and three buses fall a few points under their layer shares. A placement region for VA
-  emptied the centre and overflowed global routing (runs/route_10_validator_region.rst), and a fence in the centre spine lengthened other hops and overflowed too (runs/route_12_validator_fence.rst).
+  emptied the centre and overflowed global routing (runs/route_10_validator_region.rst), and a fence in
+  the centre spine lengthened other hops and overflowed too (runs/route_12_validator_fence.rst).
 - The locked planned size of 100,000 cells misstates the specification's about 50,000 (signoff/pending,
   key `limits_cells`).
 - Three mutants survive (17 of 20 in control logic against a bar of 14). The reset term in a
@@ -60,7 +61,7 @@ every path through a macro are estimates.
   drops its request during the 256-cycle sweep; and a window-slot term matters only when CF, CS and AL
   hold more items than the window has free entries, which needs a depth below 4. None of them changes
   what is seen at the ports at `WINDOW_DEPTH` 5.
-- Hold repair added about 17,000 buffers, most on the scan links; stitching the chains in clock-leaf order
+- Hold repair adds about 16,000 buffers, most of them on the scan links; stitching the chains in clock-leaf order
   would need far fewer.
 - The ingress buffer's own assertions fail from a random start state with no reset edge; the bench drops
   both resets at 1 ps, so every run starts from a reset.
