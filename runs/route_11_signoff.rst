@@ -49,3 +49,8 @@ on the RTL and on the final netlist, the scan shift passed through all 16 chains
 gave a latency of 10 cycles, the floorplan and scan check passed, and SLVT is 2.9% of the standard cells.
 The bus plan failed on seven items of five buses and on the column estimate at bank 2 (the bus plan,
 section Routed results), so the block is not signed off.
+
+``make signoff`` from a fresh clone at commit ``191fc16`` rebuilt the same layout (the DEF is byte for byte
+the same) and ran the command and the project's own checks in 23 minutes. The command gave
+``SIGNOFF PASS oed: 29 passed``, with the record check now held to ``runs/signoff.csv``, and every own
+check passed but the bus plan, so the target exits with an error.

@@ -24,7 +24,7 @@ that miss and a misstated limit.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | route 11, `b20198a`, `signoff run --record` | passed; the bus-plan check still fails, so not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS; 29 checks passed with the record check in `make signoff` from a fresh clone | route 11, `b20198a`; `make signoff` at `191fc16` | passed; the bus-plan check still fails, so not signed off |
 | core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +60.4 ps (TT +204.4, FF +264.6), extracted | route 11, `b20198a` | met |
 | hold at SS, TT, FF | 10 ps uncertainty | +10.2, +8.0, +5.8 ps | route 11, `b20198a` | met |
 | scan shift | 100 MHz, 16 chains | setup +5,406 ps, hold +5.8 ps; all 16 chains shift in simulation | route 11, `b20198a`; `make scan_shift` | met |
