@@ -10,8 +10,9 @@ FLOW_HOME ?= /opt/orfs/flow
 SYNTHESIZE = $(GATESYN) --run-record $(BUILD)/synth/run.json tools/synth.tcl
 
 # The tree builder of laypnr spends skew on timing unless it is bounded. The slew aim holds at SS, so
-# the clock pins stay well under 60 ps at the typical corner.
-CLOCK_TREE_ARGS = -max_skew 25 -max_slew 50
+# the clock pins stay well under 60 ps at the typical corner. Clock gates may be copied, because a gated
+# branch that spans the centre and channel B came out 50 ps late behind one gate.
+CLOCK_TREE_ARGS = -max_skew 25 -max_slew 50 -clone_clock_gates
 
 # the stock flow with the project's settings and hooks; stages are named as make targets of that flow
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
