@@ -57,7 +57,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/sums/floorplan
 global_place: $(BUILD)/global_place.odb
 
 $(BUILD)/sums/global_place: $(BUILD)/floorplan.odb FORCE
-	$(call checksums,$(BUILD)/floorplan.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) flow/scan_stitch.tcl scripts/flow_checks.tcl)
+	$(call checksums,$(BUILD)/floorplan.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) flow/station_regions.tcl flow/station_regions_end.tcl flow/scan_stitch.tcl scripts/flow_checks.tcl)
 
 $(BUILD)/global_place.odb: $(BUILD)/sums/global_place
 	rm -f $(RESULTS)/3_*

@@ -43,7 +43,11 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_columns.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# VA and PK are held in the east of the centre during global placement only.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/station_regions.tcl
+export STATION_REGION_WIDTH = 20
+export STATION_REGION_GAP = 1.5
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/station_regions_end.tcl
 export SCAN_CHAINS = 16
 
 # routing

@@ -7,3 +7,24 @@ set_global_routing_layer_adjustment M6 0.0
 
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# spines over the carry columns
+# The spine between the north and south macros of a column holds only repeaters, so the long buses that
+# cross it belong on M4 and M6. M2, the cells' pin and rail layer, keeps a fifth of its capacity there for
+# the repeaters' pins. The two gcells at each end of a spine stay whole for the cells of the channels beside it.
+set block [ord::get_db_block]
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+    set box [$inst getBBox]
+    dict lappend columns [$box xMin] [list [$box yMin] [$box yMax] [$box xMax]]
+}
+dict for {left macros} $columns {
+    set macros [lsort -integer -index 0 $macros]
+    set bottom [ord::dbu_to_microns [lindex $macros 0 1]]
+    set top [ord::dbu_to_microns [lindex $macros end 0]]
+    set right [ord::dbu_to_microns [lindex $macros 0 2]]
+    set west [expr {[ord::dbu_to_microns $left] + 2}]
+    set east [expr {$right - 2}]
+    set_global_routing_region_adjustment [list $west $bottom $east $top] -layer M2 -adjustment 0.8
+}
