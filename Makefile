@@ -374,7 +374,15 @@ check_vt_case:
 
 # continuous integration: the reference model, the bench through sign-off, the flow through placement
 # with its checks, the equivalence of its netlist, and the early sign-off of the placed design
-ci: model_tests ci_function place check_floorplan check_floorplan_case bus_plan_case check_vt_case equivalence ci_early
+# Every step runs whatever the others gave, and the count printed at the end is that of the steps run.
+CI_STEPS = model_tests ci_function place check_floorplan check_floorplan_case bus_plan_case check_vt_case equivalence ci_early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 model_tests:
 	$(PYTHON) -m pytest -q tests/test_model.py

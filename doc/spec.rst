@@ -794,6 +794,10 @@ The run is placement 8 of the run table, at commit ``141137f``.
      - 15
 
 At depth 4 the design had 46,890 cells and at depth 6 it had 51,572.
+
+The planned size of about 50,000 cells is held by this count, which every run of ``make synth`` prints by unit.
+The size limit of the sign-off configuration is a ceiling of 100,000 cells, twice the planned size, because synthesis settings alone (the mapping of adders, the threshold voltages offered, whether constant and equal registers are kept) move the count by about half.
+The ceiling catches a design that has grown by a unit or lost its keep rules, while the planned size is judged against the table above.
 The planned estimate of 8,500 um2 of cells holds: the placed design has 9,466 um2 of cells, which with the macros fills 51.5% of the 369.9 x 199.8 um core.
 
 
