@@ -302,7 +302,7 @@ bus_plan_case:
 	status=0; $(PYTHON) scripts/check_bus_plan.py --def $(BUILD)/bus_plan_unrouted.def --plan tests/cases/bus_plan_bad.toml --routed \
 		>> $(BUILD)/bus_plan_bad.txt || status=$$?; test $$status -eq 1
 	cat $(BUILD)/bus_plan_bad.txt
-	grep -v '^PASS' $(BUILD)/bus_plan_bad.txt | sed 's#$(BUILD)/bus_plan_unrouted.def#DEF#' | diff - tests/cases/bus_plan_bad.expected
+	grep -v '^PASS' $(BUILD)/bus_plan_bad.txt | sed 's#$(BUILD)/##' | diff - tests/cases/bus_plan_bad.expected
 
 bench:
 	tests/run_bench.sh
