@@ -17,7 +17,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -291,6 +291,17 @@ bus_plan_placed: $(BUILD)/placed.def
 	@mkdir -p $(BUILD)/reports
 	status=0; $(PYTHON) scripts/check_bus_plan.py --def $(BUILD)/placed.def --plan scripts/bus_plan.toml \
 		> $(BUILD)/reports/bus_plan_placed.rpt || status=$$?; cat $(BUILD)/reports/bus_plan_placed.rpt; test $$status -eq 0
+
+# delay per um of the routed repeater chains and the length limit of every hop, on the final layout at SS
+BUS_TIMING = $(BUILD)/reports/bus_timing
+bus_timing: $(BUILD)/final/oed.gds
+	@mkdir -p $(BUS_TIMING)
+	$(PYTHON) scripts/bus_timing.py export --def $(BUILD)/final/oed.def --plan scripts/bus_plan.toml --out $(BUS_TIMING)
+	BUS_TIMING_DIR=$(BUS_TIMING) CORNER=SS LAYOUT_ODB=$(BUILD)/final/oed.odb LAYOUT_SPEF=$(BUILD)/final/oed.spef FUNC_SDC=$(FUNC_SDC) \
+		$(REPORT) scripts/bus_timing.tcl > $(BUS_TIMING)/timing.log 2>&1 || (tail -20 $(BUS_TIMING)/timing.log; false)
+	$(PYTHON) scripts/bus_timing.py limits --plan scripts/bus_plan.toml --dir $(BUS_TIMING) > $(BUS_TIMING)/limits.rpt \
+		|| (cat $(BUS_TIMING)/limits.rpt; false)
+	cat $(BUS_TIMING)/limits.rpt
 
 # The case breaks the plan of one bus in every way that is reported, once routed and once with its
 # wires taken out, where the routed check must fail for want of wires.
