@@ -1,573 +1,925 @@
 Winterthur-OED bus plan
 =======================
 
-The eight carry macros stand in four columns across the block, so most of the wide buses of the pipeline must cross a column over its macros or through the spine between them.
-Over a column M6 is the only west-east signal layer, with M4 added in the 30 um spine.
-Every bus that runs over 100 um in the placed design is planned below with its width, its registers, its layers and route, and its timing budget at the 941 ps period.
-The Winterthur-OED specification gives the floorplan and the pipeline stages that the bus names refer to.
+The eight carry macros of Winterthur-OED stand in four columns across the block, two macros a column with a spine of 31.8 um between them, and the wide buses of the pipeline must cross them.
+Over a column's macros M6 is the only west-east signal layer, and in the spine M4 and M6 carry the crossings while M2 serves the pins of the cells placed there.
+This plan gives every bus over 100 um its stations, its width, the columns it crosses and the layers it may use there, and the length that its timing budget allows each hop.
+The Winterthur-OED specification (sections Floorplan, Pipeline and Timing budget) gives the regions, stages and budgets that the names below refer to.
 
-The same table, with the netlist patterns that find each bus and the limits that a layout is held to, is kept in ``scripts/bus_plan.toml``.
-``scripts/check_bus_plan.py`` reads a placed or routed DEF and checks it against that file (``make bus_plan`` on the final DEF, ``make bus_plan_placed`` on the placed DEF).
-The two must be changed together.
+Every figure measured on a layout comes from route 11 of the run table, the final database of commit ``b20198a`` (final DEF sha256 ``134d7f5aa0a46005``, with its SPEF at SS).
+The plan itself is kept in ``scripts/bus_plan.toml``, with the netlist patterns that find each bus.
+``scripts/check_bus_plan.py`` holds a placed or routed DEF to it (``make bus_plan`` on the final DEF, ``make bus_plan_placed`` on the placed one), and ``make bus_timing`` measures the wire delay and the hop timing from which the length limits are derived.
+A plan item changes only together with its derivation here.
+The reports of both on route 11 are kept in ``runs/route_11_signoff/``, the check's as ``bus_plan_final.rpt`` and the timing's in ``bus_timing/`` (``limits.rpt``, ``chains.rpt``, ``hops.rpt`` and ``pin_access.rpt``).
+
+
+Stations
+--------
+
+The stations follow the data flow, and each is placed so that a crossing of a carry column is a hop of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - registers
+     - place
+     - reason
+   * - CF and CS payload (``cf_payload``, ``cs_payload``, with session and byte count)
+     - channel A
+     - The payload must cross banks 0 and 1 to reach AL in the centre, and it waits two stages for the context anyway. With CF and CS in channel A each crossing is a hop with wire only, HD to CF over bank 0 and CS to AL over bank 1.
+   * - VA
+     - centre, east of AL
+     - VA reads the type table, which stands in the centre against bank 2, ORs the type and length errors back into CS, AL and the window in the same cycle, and returns APB read data to the core at the south of the centre. Every one of these paths stays in the centre.
+   * - PK
+     - east edge of the centre, in the spine band beside bank 2
+     - VA to PK is the widest bus (789 bits), so it stays short. PK's output (592 bits) is the narrowest bus that must leave the centre to the east, so bank 2 is crossed by PK to ST rather than by AL to VA (760) or VA to PK (789).
+   * - ST
+     - channel B, in the spine band
+     - ST splits the 592-bit message so that each hop crosses one column, PK to ST over bank 2 and ST to OUT over bank 3.
+   * - OUT
+     - east edge
+     - port registers next to their pins
+
+The specification places ST with OUT at the east edge, and this plan moves it into channel B.
+The carry read of each pair meets its first select stage in the channel that the pair faces, so one 512-bit read bus per pair crosses the column next to the centre (bank 1 or bank 2), and the writeback of each pair crosses the same column the other way.
 
 
 Buses
 -----
 
-A bus is named for the stages at its ends.
-Its width is counted at the receiving pins, except for select and control lines, which are counted at their source.
-A station is a register stage along the bus, and a bus listed with several hops has a station between each two.
+A bus is named for the stages at its ends, and its hops for the registers between which they run.
+A hop's width is counted at its receiving pins, except for select and control lines, which are counted at their sources.
+Buses that cross no column run within one region and are held to their widths, stations and lengths only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 30 16 28
+   :widths: 18 30 12 40
 
    * - bus
-     - width
-     - from, to
+     - hops and widths
      - stations
-     - layers and route
+     - crossings, wires and layers
    * - ingress
-     - 273, 256, 17
-     - west pins to the IN registers, IN to both buffer macros and the hold register, IN to the sideband store in channel A
+     - pins to IN 273, IN to buffer 256, IN to sideband store 17
      - IN
-     - local to the ingress region and channel A, not planned
+     - none
    * - ingress buffer
-     - 256, 17, controls
-     - buffer macros to the prefetch entries, sideband store to its read register, with the write select, address and read select
+     - buffer write select 2, buffer address and controls 8, buffer to prefetch 256, prefetch write select 3, sideband read 17, sideband read select 7
      - prefetch, read register
-     - local, not planned
+     - none
    * - payload
-     - 256 + 16
-     - HD (``in_data`` and the prefetch entries) to CF with the session and byte count, CF to CS, CS to AL
-     - CF and CS, both in channel A
-     - M4 and M6 over bank pair A or in its spine and channel
+     - HD to CF 256, HD sideband to CF 16, CF to CS 256, CS to AL 256, CS sideband to AL 16
+     - CF, CS
+     - bank 0 (HD to CF 256, sideband 16) and bank 1 (CS to AL 256, sideband 16), M6 over the macros or M4 and M6 in the spine
    * - context address and controls
-     - 8 + 2
-     - HD, the window and the sweep to the address, enable and write pins of the 12 bank macros
+     - HD to the banks 10, window to the banks 10, OUT to the read enables 3
      - none
-     - M4 and M6 in the spine, M5 into the channels
-   * - carry read, pair A
-     - 512
-     - banks 0 and 1, through the first select stage in channel A, to the CF register ``fetched``
+     - in the spines on M4 and M6, with 14 wires over bank 0 and channel A, 24 over bank 1, 22 over bank 2, 2 over channel B and bank 3
+   * - carry read, pair A and pair B
+     - banks to CF 512 each
      - none
-     - M6 over bank 1
-   * - carry read, pair B
-     - 512
-     - banks 2 and 3, through the first select stage in channel B, to ``fetched``
+     - bank 1 (pair A) and bank 2 (pair B), 512 each, M6 over the macros
+   * - carry writeback, pair A and pair B
+     - window to the banks 512 each
      - none
-     - M6 over bank 2
-   * - parse-state read
-     - 64
-     - the parse-state column to ``fetched``
+     - bank 1 (pair A) and bank 2 (pair B), 512 each, M6 over the macros
+   * - parse-state read and writeback
+     - 64 each
      - none
-     - within the centre, not planned
-   * - carry writeback, pair A
-     - 512
-     - the window entries and the sticky bits of VA, through the writeback select in the centre, to banks 0 and 1
      - none
-     - M6 over bank 1
-   * - carry writeback, pair B
-     - 512
-     - as pair A, to banks 2 and 3
-     - none
-     - M6 over bank 2
-   * - parse-state writeback
-     - 64
-     - the window entries to the parse-state column
-     - none
-     - within the centre, not planned
    * - context select
-     - 2, 576, 7, 7
-     - the bank select from ``cf_session[1:0]`` to ``fetched``, CF to AL through the CS select, the window select to AL, the window write select from AL
+     - bank select to CF 2, CF to AL 576, window select to AL 7, window write select 7
      - none
-     - within the centre, not planned
+     - bank 1 (bank select 2), M4 and M6 in the spine
    * - context to VA
-     - 760
-     - AL in the centre to the VA head and payload registers in channel B
+     - AL to VA 760
      - none
-     - M6 over bank 2
+     - none
+   * - sticky feedback
+     - VA to the sticky bits of the window and AL 12
+     - none
+     - none
    * - type table
-     - 42, 32
-     - AL to the table address, data and enables, the table to the VA entry register
+     - AL to the table 42, table to VA 32
      - none
-     - within the centre, not planned
+     - none
    * - message
-     - 789, 592, 592, 592
-     - VA to PK in channel B, PK to ST, ST to OUT, OUT to the east pins
+     - VA to PK 789, PK to ST 592, ST to OUT 592, OUT to pins 592
      - PK, ST, OUT
-     - M4 and M6 in the spine of bank pair B and in channel B
+     - bank 2 (PK to ST) and bank 3 (ST to OUT), 592 each, M4 and M6 in the spine and M6 over the macros where the spine is full
    * - APB
-     - 52, 45, 32, 32, 32
-     - south pins to the bridge, bridge to core, the read data of VA and the type table to the core, core to bridge, bridge to the south pins
+     - pins to bridge 52, bridge to core 45, core to CF 46, VA to core 32, core to bridge 32, bridge to pins 32
      - bridge, core
-     - within the centre, not planned
+     - bank 1 (core to CF 46), M6 over the macros or M4 and M6 in the spine
+   * - clock tree
+     - nets from ``clk``, ``pclk`` and the clock gates
+     - none
+     - 32 over every column and channel
+   * - reset
+     - nets from ``rst_n``, ``presetn``, ``test_mode`` and the reset synchronizers
+     - none
+     - 16 over every column and channel
+   * - scan enable
+     - nets from ``scan_en``
+     - none
+     - 32 over every column and channel
+   * - scan links
+     - nets that reach only scan inputs
+     - none
+     - 16 over every column and channel
 
-A bus without a planned route is checked for width, stations and length only.
+The address wires follow from the RTL of the bank wrapper.
+HD drives the read row (8) and the four read enables west to east, the window drives the write row, write valid and write bank of each pair (10) from the centre, and OUT drives ``advance`` and its next value (2) from the east edge to HD.
+Bank 0 and channel A are crossed by the read row, the read enables and the two flow-control wires (14), bank 1 also by the writeback address of pair A (24), bank 2 by the read row, the enables of banks 2 and 3, the writeback address of pair B and the flow-control wires (22), and channel B and bank 3 by the flow-control wires alone.
 
-The placement differs from the pipeline table of the specification in two places.
-The CF and CS payload registers are placed in channel A, between banks 0 and 1, so the payload crosses bank 0 before CF and bank 1 after CS, and CF and CS become its stations.
-The VA and PK registers are placed in channel B, so the 760-bit context to VA bus crosses bank 2 and the message leaves PK in channel B to cross bank 3 to ST.
-The read data of each bank pair meets its first select stage in the channel facing it, as planned, so one 512-bit read bus per pair crosses to the centre.
+The four fan-out buses are made by the flow's tree builders and repair, not by the RTL, so their wires are allowances.
+Each is twice the most nets that route 11 has across any column or channel, rounded up to a multiple of 16 (clock 16, scan enable 15, scan links 8, reset 5).
 
 
-Lengths and timing
-------------------
+Wire delay
+----------
 
-The length of a bit is the half-perimeter of its receiving pins and the sources that reach them through combinational cells.
-Standard cells are taken at their centre and macro pins at their own position.
-A hop fails when its longest bit is over its limit.
-The limits are the longest bits of the placed design below with a fifth added, rounded up to 10 um, and never under 100 um.
-A routed design within them keeps the wire of the placement that was timed.
+The delay per um of a repeated wire is measured on the routed long wires of route 11, timed at SS with the SPEF and the sign-off derates.
+A chain starts at a buffer or inverter that no single-fanout repeater drives and follows single-sink nets through further buffers and inverters to the first other cell.
+Chains that span at least 80 um from the first repeater's input to the far pin and keep at least 70% of their routed wire on one layer are measured, and no other nets.
+The delay of a chain is the worse of its rising and falling arrivals from the first repeater's input to the far pin, so the repeaters' own delay is counted in.
+It is divided by the Manhattan distance of those two pins, which is also how a bit's length is measured.
 
-The budget of a register-to-register hop is the period less the setup uncertainty, 911 ps, for clock-to-output, logic, wire and setup.
-A carry read starts 240 ps after the macro clock (the derated 218 ps), which the early SRAM branch moves 70 ps ahead of the registers, so 741 ps remain for the select stages, the wire and the CF register.
-A macro input must arrive 50 ps before the macro clock, which arrives 70 ps early, so a writeback or address hop has 791 ps from the launching register.
-The ingress pins leave 531 ps after their 380 ps input delay, and the egress pins 441 ps before their 470 ps output delay.
-The clock crossings of the APB bridge are bounded at 941 ps, and its pins leave 5,970 ps of the 10 ns ``pclk`` period beside their 4 ns budgets.
-A hop with receivers or sources of several kinds takes the smallest of these budgets, which the table gives.
-
-The slacks below were read on the placed database with ideal clocks and placement parasitics at SS, as the worst path to the receiving pins of each hop (``find_timing_paths -to``).
-With ideal clocks the macro clocks are not early, which credits each macro input with 70 ps that the clock tree will take away and each carry read with 70 ps less than it will get.
-
-.. list-table:: Placed design (placed.def sha256 ``f53729bf23765cb0``, placed.odb ``d392545d6f4a08b9``)
+.. list-table:: Repeated wire at SS, route 11
    :header-rows: 1
-   :widths: 28 9 11 11 10 11 12
+   :widths: 12 12 20 18 20 18
+
+   * - layer
+     - chains
+     - repeater spacing, median (um)
+     - ps/um, median
+     - ps/um, upper quartile
+     - ps/um, range
+   * - M4
+     - 18
+     - 83
+     - 1.17
+     - 1.25
+     - 0.70 to 1.42
+   * - M6
+     - 74
+     - 87
+     - 0.90
+     - 1.05
+     - 0.34 to 1.49
+
+The limits use the upper quartile, 1.25 ps/um on M4 and 1.05 ps/um on M6, because the repeaters that repair places are sized for slew and load rather than for delay.
+A hop is charged at the slower of the layers that its crossings allow, and a hop that crosses no column at the M4 figure, since it may run on any layer.
+
+
+Length limits
+-------------
+
+The length of a bit is the longest Manhattan distance from one of its sources to one of its receivers, with standard cells taken at their centre and macro pins at their own position.
+A hop's limit is its budget less the clock-to-output of its launching register, the setup of its capturing register, the logic on its worst path and the buffering of that path, divided by the delay per um of its layers and rounded down to 10 um.
+
+The budget of a register-to-register hop is the period less the setup uncertainty, 911 ps.
+A carry read starts 240 ps after the macro clock (the derated 218 ps), which the early SRAM branch moves 70 ps ahead of the registers, so 741 ps remain after the macro's clock-to-output.
+A macro input must arrive 50 ps before the macro clock, which arrives 70 ps early, so a hop into a macro has 791 ps from its launching register.
+The ingress pins leave 531 ps after their input delay and the egress pins 441 ps before their output delay.
+The clock crossings of the APB bridge are bounded at 941 ps, and the APB pins leave 5,970 ps of the ``pclk`` period.
+A hop whose sources include a macro takes the budget of the source on its worst path.
+
+The worst path of each hop is found on route 11 from the hop's own sources to its own receivers (``find_timing_paths -from -to`` at SS with the SPEF).
+Its logic is the delay of every cell on it that is not a buffer or inverter.
+Its buffering is the delay of its buffers, inverters and wire beyond the wire rate times the path's own distance, which is fan-out or hold buffering that a shorter wire would not remove.
+The clock-to-output and setup are those of the path's own registers, and a macro's clock-to-output or setup is already in its budget.
+The last column gives the longest bit of the hop on route 11.
+
+.. list-table:: Length limits, route 11 at SS
+   :header-rows: 1
+   :widths: 26 8 8 7 8 9 7 8 9
 
    * - hop
-     - width
-     - median (um)
-     - longest (um)
-     - limit (um)
      - budget (ps)
-     - slack (ps)
+     - launch (ps)
+     - setup (ps)
+     - logic (ps)
+     - buffering (ps)
+     - ps/um
+     - limit (um)
+     - route 11 (um)
    * - pins to IN
-     - 273
-     - 15
-     - 164
-     - 200
      - 531
-     - +134.5
+     - 0.0
+     - 13.9
+     - 295.5
+     - 117.1
+     - 1.25
+     - 80
+     - 176
    * - IN to buffer
-     - 256
-     - 107
-     - 132
-     - 160
      - 791
-     - +266.4
+     - 111.7
+     - 0.0
+     - 102.8
+     - 124.8
+     - 1.25
+     - 360
+     - 105
    * - IN to sideband store
-     - 17
-     - 123
-     - 231
-     - 280
      - 911
-     - +299.9
+     - 114.3
+     - 24.0
+     - 46.5
+     - 234.2
+     - 1.25
+     - 390
+     - 192
    * - buffer write select
-     - 2
-     - 102
-     - 102
-     - 130
      - 791
-     - +266.4
+     - 65.9
+     - 0.0
+     - 146.3
+     - 182.7
+     - 1.25
+     - 310
+     - 83
    * - buffer address and controls
-     - 8
-     - 128
-     - 128
-     - 160
      - 791
-     - +257.1
-   * - buffer to prefetch
-     - 256
-     - 112
-     - 153
-     - 190
-     - 741
-     - +174.2
-   * - prefetch write select
-     - 3
-     - 236
-     - 236
-     - 290
-     - 911
-     - +174.2
-   * - sideband read
-     - 17
-     - 119
-     - 129
-     - 160
-     - 911
-     - +173.5
-   * - sideband read select
-     - 7
-     - 24
-     - 24
-     - 100
-     - 911
-     - +173.5
-   * - payload, HD to CF
-     - 256
-     - 125
-     - 201
-     - 250
-     - 911
-     - +157.7
-   * - payload, HD sideband to CF
-     - 16
-     - 94
-     - 177
-     - 220
-     - 911
-     - +451.7
-   * - payload, CF to CS
-     - 256
-     - 11
-     - 79
-     - 100
-     - 911
-     - +681.8
-   * - payload, CS to AL
-     - 256
-     - 97
-     - 148
-     - 180
-     - 911
-     - +613.1
-   * - context address and controls
-     - 10
-     - 328
-     - 361
-     - 440
-     - 791
-     - +103.8
-   * - carry read, pair A
-     - 512
-     - 138
-     - 241
-     - 290
-     - 741
-     - +42.2
-   * - carry read, pair B
-     - 512
-     - 94
-     - 180
-     - 220
-     - 741
-     - +42.2
-   * - parse-state read
-     - 64
-     - 186
-     - 202
-     - 250
-     - 741
-     - +42.2
-   * - carry writeback, pair A
-     - 512
-     - 121
-     - 152
-     - 190
-     - 791
-     - +84.7
-   * - carry writeback, pair B
-     - 512
-     - 96
-     - 146
-     - 180
-     - 791
-     - +83.1
-   * - parse-state writeback
-     - 64
-     - 158
-     - 177
-     - 220
-     - 791
-     - +131.7
-   * - bank select to CF
-     - 2
-     - 307
-     - 307
-     - 370
-     - 911
-     - +42.2
-   * - CF to AL
-     - 576
-     - 46
-     - 112
-     - 140
-     - 911
-     - +93.3
-   * - window select to AL
-     - 7
-     - 173
-     - 173
+     - 75.4
+     - 0.0
+     - 317.8
+     - 125.5
+     - 1.25
      - 210
+     - 132
+   * - buffer to prefetch
+     - 741
+     - 0.0
+     - 32.5
+     - 148.9
+     - 0.0
+     - 1.25
+     - 440
+     - 126
+   * - prefetch write select
      - 911
-     - +93.3
-   * - window write select
-     - 7
-     - 189
-     - 189
-     - 230
+     - 100.6
+     - 24.9
+     - 148.9
+     - 308.8
+     - 1.25
+     - 260
+     - 180
+   * - sideband read
      - 911
-     - +92.4
-   * - context to VA
-     - 760
-     - 203
-     - 218
-     - 270
+     - 75.7
+     - 18.7
+     - 324.2
+     - 0.0
+     - 1.25
+     - 390
+     - 94
+   * - sideband read select
      - 911
-     - +245.8
-   * - AL to the type table
-     - 42
-     - 147
-     - 189
-     - 230
-     - 791
-     - +182.9
-   * - type table to VA
-     - 32
-     - 82
-     - 102
+     - 105.2
+     - 18.6
+     - 405.7
+     - 208.1
+     - 1.25
      - 130
-     - 741
-     - +605.6
-   * - message, VA to PK
-     - 789
-     - 9
-     - 191
-     - 230
-     - 741
-     - +211.3
-   * - message, PK to ST
-     - 592
-     - 162
-     - 198
-     - 240
+     - 26
+   * - HD to CF
      - 911
-     - +151.4
-   * - message, ST to OUT
-     - 592
-     - 25
-     - 153
-     - 190
+     - 111.7
+     - 15.4
+     - 169.0
+     - 45.6
+     - 1.25
+     - 450
+     - 164
+   * - HD sideband to CF
      - 911
-     - +272.3
-   * - message, OUT to pins
-     - 592
-     - 22
-     - 49
-     - 100
-     - 441
-     - +253.5
-   * - APB, pins to bridge
-     - 52
-     - 99
+     - 128.8
+     - 14.5
+     - 69.9
+     - 88.9
+     - 1.25
+     - 480
+     - 151
+   * - CF to CS
+     - 911
+     - 94.2
+     - 42.2
+     - 0.0
+     - 39.3
+     - 1.25
+     - 590
+     - 109
+   * - CS to AL
+     - 911
+     - 85.7
+     - 39.0
+     - 0.0
+     - 28.3
+     - 1.25
+     - 600
+     - 149
+   * - CS sideband to AL
+     - 911
+     - 68.9
+     - 34.7
+     - 0.0
+     - 35.4
+     - 1.25
+     - 610
+     - 87
+   * - HD to the banks
+     - 791
+     - 50.4
+     - 0.0
+     - 469.6
+     - 73.9
+     - 1.25
+     - 150
+     - 226
+   * - window to the banks
+     - 791
+     - 71.3
+     - 0.0
+     - 494.5
+     - 0.0
+     - 1.25
+     - 180
+     - 261
+   * - OUT to the read enables
+     - 791
+     - 113.6
+     - 0.0
+     - 268.1
+     - 54.6
+     - 1.25
+     - 280
+     - 267
+   * - banks 0 and 1 to CF
+     - 741
+     - 0.0
+     - 40.0
+     - 175.1
+     - 17.3
+     - 1.05
+     - 480
+     - 238
+   * - banks 2 and 3 to CF
+     - 741
+     - 0.0
+     - 22.2
+     - 105.2
+     - 0.0
+     - 1.05
+     - 580
+     - 166
+   * - window to banks 0 and 1
+     - 791
+     - 83.4
+     - 0.0
+     - 205.1
+     - 58.5
+     - 1.05
+     - 420
      - 152
-     - 190
-     - 5,970
-     - +721.7
-   * - APB, bridge to core
-     - 45
-     - 64
-     - 97
-     - 120
-     - 941
-     - +398.0
-   * - APB, VA to core
-     - 32
-     - 185
-     - 201
-     - 250
+   * - window to banks 2 and 3
+     - 791
+     - 76.8
+     - 0.0
+     - 191.3
+     - 39.2
+     - 1.05
+     - 460
+     - 142
+   * - window to the parse-state column
+     - 791
+     - 109.1
+     - 0.0
+     - 264.1
+     - 64.0
+     - 1.25
+     - 280
+     - 106
+   * - parse-state column to CF
      - 741
-     - +412.2
-   * - APB, core to bridge
-     - 32
-     - 2
-     - 19
-     - 100
-     - 941
-     - +748.9
-   * - APB, bridge to pins
-     - 32
-     - 33
-     - 55
-     - 100
+     - 0.0
+     - 38.6
+     - 128.6
+     - 0.0
+     - 1.25
+     - 460
+     - 160
+   * - bank select to CF
+     - 911
+     - 90.0
+     - 38.6
+     - 190.9
+     - 384.2
+     - 1.25
+     - 160
+     - 230
+   * - CF to AL
+     - 911
+     - 87.5
+     - 33.8
+     - 104.2
+     - 97.3
+     - 1.25
+     - 470
+     - 106
+   * - window select to AL
+     - 911
+     - 103.5
+     - 22.0
+     - 117.7
+     - 353.1
+     - 1.25
+     - 250
+     - 131
+   * - window write select
+     - 911
+     - 50.8
+     - 22.4
+     - 154.4
+     - 480.3
+     - 1.25
+     - 160
+     - 128
+   * - AL to VA
+     - 911
+     - 59.6
+     - 29.4
+     - 203.8
+     - 254.3
+     - 1.25
+     - 290
+     - 181
+   * - VA to the window and AL
+     - 911
+     - 109.9
+     - 24.3
+     - 375.9
+     - 126.3
+     - 1.25
+     - 220
+     - 114
+   * - AL to the table
+     - 791
+     - 58.0
+     - 0.0
+     - 446.8
+     - 54.4
+     - 1.25
+     - 180
+     - 151
+   * - table to VA
+     - 741
+     - 0.0
+     - 24.5
+     - 0.0
+     - 0.0
+     - 1.25
+     - 570
+     - 112
+   * - VA to PK
+     - 741
+     - 0.0
+     - 33.2
+     - 278.8
+     - 0.0
+     - 1.25
+     - 340
+     - 206
+   * - PK to ST
+     - 911
+     - 106.1
+     - 20.7
+     - 334.7
+     - 185.0
+     - 1.25
+     - 210
+     - 169
+   * - ST to OUT
+     - 911
+     - 73.8
+     - 31.0
+     - 41.1
+     - 0.0
+     - 1.25
+     - 610
+     - 162
+   * - OUT to pins
+     - 441
+     - 79.2
+     - 0.0
+     - 0.0
+     - 95.2
+     - 1.25
+     - 210
+     - 51
+   * - pins to bridge
      - 5,970
-     - +5791.4
+     - 0.0
+     - 26.1
+     - 277.3
+     - 140.2
+     - 1.25
+     - 4,430
+     - 123
+   * - bridge to core
+     - 941
+     - 81.1
+     - 35.5
+     - 0.0
+     - 0.0
+     - 1.25
+     - 660
+     - 146
+   * - core to CF
+     - 911
+     - 54.1
+     - 29.3
+     - 430.8
+     - 132.0
+     - 1.25
+     - 210
+     - 152
+   * - VA to core
+     - 741
+     - 0.0
+     - 38.4
+     - 158.7
+     - 0.0
+     - 1.25
+     - 430
+     - 234
+   * - core to bridge
+     - 941
+     - 75.2
+     - 24.5
+     - 66.3
+     - 15.5
+     - 1.25
+     - 600
+     - 7
+   * - bridge to pins
+     - 5,970
+     - 88.3
+     - 0.0
+     - 0.0
+     - 39.8
+     - 1.25
+     - 4,680
+     - 25
 
-Hops that share receiving pins share a slack (the three reads into ``fetched``, for example).
-The carry read has the least margin, and the macro inputs lose 70 ps of theirs to the early branch, which leaves the writeback of either pair about 14 ps and the address about 34 ps once the tree is built.
-Timing of the routed design is judged by sign-off, not by this check.
+The limits are written into ``scripts/bus_plan.toml`` as ``length_max``, and ``make bus_timing`` prints the table above with any limit that the plan does not match marked.
+A limit over the core's half-perimeter (570 um) cannot bind.
+The limit assumes that every bit of a hop carries the logic of its worst path, so it is conservative for a hop whose bits differ in depth.
 
+Stations needed
+~~~~~~~~~~~~~~~
 
-M6 tracks over a carry column
------------------------------
-
-A column is 33.25 um wide and the height of the core, and every west-east wire that crosses it runs on M6 over the macros or on M4 and M6 in the spine.
+The distance that each long bus must travel at its planned places, against the limit of its first hop, gives the stations that its length needs.
+The address pins of the carry macros lie at the spine end of their channel edge, so the address runs west to east along the spine band.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 24 30 10 10 26
 
-   * - quantity
-     - derivation
-   * - M6 tracks, 3,121
-     - 199.8 um of carry macros and spine at the 0.064 um M6 pitch
-   * - tracks under supply vias, 120
-     - the M7 straps keep M5 to M7 stacks over the column at 20 heights, one in each 20 um of every strap, and each pad blocks 6 tracks across the column
-   * - usable M6 tracks, 2,250
-     - 3,001 tracks less a quarter kept for detours and pin access, the stock derating of the global router
-   * - planned bus wires over bank 2, 1,784
-     - carry read of pair B (512), writeback of pair B (512) and the context to VA bus (760)
+   * - bus
+     - distance at the planned places (um)
+     - limit (um)
+     - stations needed
+     - RTL
+   * - payload, HD to AL
+     - up to about 290 (190 west to east)
+     - 450
+     - none
+     - CF and CS, which the context wait needs anyway
+   * - carry read and writeback
+     - channel pins to the centre, up to about 140 and the height of a macro
+     - 420 to 580
+     - none
+     - none
+   * - message, VA to the east pins
+     - about 190, and about 200 from PK to OUT without ST
+     - 210 (PK to ST)
+     - none, with 10 um to spare
+     - PK, ST and OUT, so ST leaves PK to ST and ST to OUT well inside their limits
+   * - address, HD to the banks
+     - about 240, from the ingress region to bank 3's pins in channel B
+     - 150
+     - one
+     - none, an open miss
+   * - address, window to the banks
+     - up to about 140 from the centre to either channel
+     - 180
+     - none
+     - none
+   * - address, OUT to the read enables
+     - up to about 280 from the east edge to bank 0's pins
+     - 280
+     - none if ``advance`` and the skid count are placed towards the middle
+     - none
+   * - bank select to CF
+     - up to about 140 from channel A to ``fetched`` and the height of the centre
+     - 160
+     - none if ``fetched`` lies in the west of the centre near the spine
+     - none
+   * - APB, core to CF
+     - about 190 from the south of the centre to channel A
+     - 210
+     - none
+     - none
 
-Finding R5 of the Winterthur-OED design review counted 1,616 wires over one column (carry read, writeback and a message bus of 592) against about 1,560 tracks.
-Without M6 straps over the columns the supply is 2,250 tracks.
-The flow's global route derates M6 less than this, so the check is the stricter of the two.
-In the placement the message bus crosses bank 3 instead, and the context to VA bus takes its place over bank 2.
-The check counts every net with pins on both sides of a column and compares it with the usable tracks.
+The read address from HD is the one bus whose length needs a station that the RTL does not give.
+On route 11 it still met timing, with +106.3 ps on its worst path to bank 2, because the placer put HD's select registers (``ingress.head_select``) in the centre, so the limit is not met but the path is.
+A station would add a cycle to every context read, which the frozen RTL does not allow, so the miss is listed under Open items.
 
-.. list-table:: Nets across each column, placed design as above
+
+Tracks
+------
+
+The capacity of a column or channel is counted in tracks that run free across the whole of it.
+A track of a west-east layer is free when no supply shape on that layer, with the spacing that its width needs, comes near it anywhere between the region's west and east edges, and, over the macros, when the macro has no obstruction on the layer.
+The carry macros obstruct M1 to M4, so over them only M6 is counted.
+The global router uses 85% of the free tracks on M2 and M4 and all of them on M6, by the layer adjustments that the flow sets before global routing (0.15 on every layer and 0.0 on M6), and that share is the usable capacity.
+M2 is kept for the pins of the cells in the spine and is not counted for buses.
+
+.. list-table:: West-east tracks, route 11 final DEF
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 24 12 12 12 12 28
 
-   * - column
-     - x (um)
-     - nets across
-     - share of 2,250 tracks
+   * - region
+     - layer
+     - tracks
+     - free
+     - usable
+     - blocked by
+   * - each column, over the macros
+     - M6
+     - 2,625
+     - 2,215
+     - 2,215
+     - the M6 pads of the stacks that join M5 to M7 under the M7 straps
+   * - each column, spine
+     - M4
+     - 663
+     - 451
+     - 383
+     - the M4 pads of the stacks from the M2 rails to the M5 straps
+   * - each column, spine
+     - M6
+     - 497
+     - 417
+     - 417
+     - the M5 to M7 stacks
+   * - each column, spine
+     - M2
+     - 825
+     - 714
+     - pin access
+     - the M2 rails
+   * - each channel
+     - M4 and M6
+     - 4,163 and 3,122
+     - 2,749 and 2,632
+     - 2,336 and 2,632
+     - the rail stacks and the M6 straps
+
+A column thus has 3,015 usable tracks for buses, 2,215 over its macros and 800 in its spine, and a channel 4,968.
+The count is stricter than the router's, which judges each gcell edge on its own, while a track blocked anywhere across the column is not counted here.
+
+.. list-table:: Planned wires against usable tracks
+   :header-rows: 1
+   :widths: 14 14 14 14 12 14 18
+
+   * - region
+     - over the macros only
+     - spine only
+     - either
+     - total
+     - usable
+     - nets across on route 11
    * - bank 0
-     - 51.8
-     - 406
-     - 18%
+     - 0
+     - 14
+     - 368
+     - 382
+     - 3,015
+     - 379
    * - bank 1
-     - 115.1
-     - 1,373
-     - 61%
+     - 1,024
+     - 26
+     - 414
+     - 1,464
+     - 3,015
+     - 1,362
    * - bank 2
-     - 228.8
-     - 2,182
-     - 97%
+     - 1,024
+     - 22
+     - 688
+     - 1,734
+     - 3,015
+     - 2,108
    * - bank 3
-     - 292.1
-     - 574
-     - 26%
+     - 0
+     - 2
+     - 688
+     - 690
+     - 3,015
+     - 596
+   * - channel A
+     - 
+     - 110
+     - 
+     - 110
+     - 4,968
+     - 2
+   * - channel B
+     - 
+     - 98
+     - 
+     - 98
+     - 4,968
+     - 12
 
-Bank 2 needs 97% of its usable tracks, the least margin of the four, and a move of VA and PK into the centre, where the pipeline table of the specification places them, would relieve it.
-On a routed DEF the check also reports the M6 wire over each column in tracks.
+The carry read and writeback of a pair take 1,024 of the 2,215 tracks over the column next to the centre.
+At bank 2 the message, the address and the fan-out allowances need 710 tracks if all of them stay in the spine, 89% of its 800, and the message may take M6 over the macros where the spine is full.
+The 25% derate of the previous plan and its count of M6 alone over the column gave 2,007 tracks at bank 2, and the router's own rule with M4 in the spine gives 3,015.
+
+Pin access in the spines
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow will hold the buses off M2 in the spines by global-route region adjustments and must leave M2 for the pins of the repeaters placed there.
+On route 11 a repeater in a spine has M2 wire within 1 um of its cell of 0.56 to 1.12 um in the upper quartile of each spine (``pin_access.rpt``).
+With repeaters every 83 um (the median spacing of the M4 chains) and 1.12 um of M2 each, a crossing bit needs 1.12 / 83 of an M2 track across the spine.
+At bank 2, 710 bits cross the spine at most, which needs 1.3% of its 714 free M2 tracks.
+The flow therefore keeps 3% of M2 over each spine for pin access, about twice that need (a region adjustment of 0.97 on M2), and the check fails a spine whose M2 wire exceeds 3% of the length of its free M2 tracks.
+M3 runs north to south, and the crossings use it only in their via stacks, so it needs no adjustment.
+
+
+Shares
+------
+
+Within the x span of a crossing, the check measures the bus's west-east wire and its share in the allowed areas (route share) and in those areas on their allowed layers (layer share).
+A bit that crosses a column has 33.25 um of west-east wire in the span.
+
+A crossing allowed only over the macros has no cells in its span, and the only other wire is the stub of a macro's own M4 pin.
+On route 11 the writeback of pair B shows 100% on M6 over bank 2, so the stubs are under 0.5%.
+Both shares must be at least 99%, which leaves five bits of 512 for detours.
+
+A crossing allowed in the spine has repeaters in its span, and each takes M2 for its pins.
+By the figures above that is 1.12 / 83, or 1.3% of a bit's wire in the span.
+Its layer share must be at least 97%, the same 1% for detours and the pin access, rounded down.
+Its route share must be at least 99%, because the areas cover the whole height of the core and only the strips between the core and the die edge lie outside them.
+
+The detour of a bus with crossings, its routed wire against the half-perimeter of its nets, must stay within 1.5.
 
 
 Checks
 ------
 
 Each hop's receiving pins are found by their instance and pin names, and each one is traced back through combinational cells to the registers, macros or ports that drive it.
-The check then judges the following.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 22 78
 
    * - check
      - rule
    * - width
-     - the number of distinct bits at the receiving pins (or of control sources) equals the planned width
+     - the distinct bits at the receiving pins (or the control sources) are exactly the planned width
    * - stations
-     - every bit reaches the hop's sources with no register between, so a missing, moved or added register stage fails the bit
+     - every bit reaches the hop's sources with no register between
    * - length
-     - the longest bit is within the limit
-   * - layers
-     - of the bus's west-east wire within the span of its route, the planned share lies on the planned layers (for the address bus, north-south wire on M5 counts too)
-   * - route
-     - of the bus's wire within that span, the planned share lies over the named macros or between them, inside their bounding box
+     - the longest bit is within ``length_max``
+   * - route and layer shares
+     - each crossing's wire in the span of its region is in its allowed areas and on their layers by the shares above
    * - detour
-     - the routed wire of the bus's nets is at most 1.5 times their half-perimeter
-   * - columns
-     - the nets across each carry column fit its usable M6 tracks
+     - the routed wire of the bus is at most 1.5 times the half-perimeter of its nets
+   * - usable tracks
+     - the region has free tracks, and supply shapes are found over it
+   * - planned wires
+     - the wires planned only over the macros, only in the spine, and in all, fit the usable tracks of their areas
+   * - nets across, by bus
+     - no bus has more nets across a region than its planned wires, and a bus with no crossing planned there has fewer than 8
+   * - nets of no bus
+     - no group of 8 or more nets across a region between one pair of units lies outside the buses
+   * - nets across
+     - the nets across a region fit its usable tracks
+   * - routed tracks
+     - M2 in each spine stays within the 3% kept for pin access
    * - survey
      - no group of 8 or more nets over 100 um between one pair of units lies outside the planned buses
 
-A bus's nets are those on paths from its sources to its receivers.
-On a placed DEF the layer, route and detour checks print NOT JUDGED and count as passed, because there are no wires, and with ``--routed`` the check fails on a DEF without wires.
-In the placed design above every check passes, and 12 nets over 100 um lie outside the buses, in groups of at most 5 (the reset and test-mode fan-outs among them).
+A net is across a region when it has pins both west and east of it, and a macro pin within 1 um of the region counts as inside it, since the pins lie just inside the banks' edges.
+A net belongs to a bus when it lies on a path from the hop's sources to its receivers, and to a fan-out bus when every register or port behind it (or, for the scan links, every one it reaches) matches the bus's pattern.
+On a placed DEF the shares, detour and routed tracks print NOT JUDGED, and with ``--routed`` the check fails on a DEF without wires.
+The bad-input case (``make bus_plan_case``) breaks one bus in every one of these ways, once routed and once without its wires, and passes only when the check reports exactly the expected failures.
 
 
-Routed results
---------------
+Route 11, the starting point
+----------------------------
 
-The routed check was run on the final DEF of route 11 in the run table (sha256 ``134d7f5aa0a46005``), which comes from a later placement than the limits above.
+Route 11 was placed before this plan, and the check fails it on 36 items (``bus_plan_final.rpt``).
+The placer put VA's and PK's registers in channel B, ST at the east edge, and 155 of the 576 ``fetched`` bits in channel B.
 
-.. list-table:: Routed buses, route 11
+.. list-table:: Nets across bank 2 on route 11, 2,108 in all
    :header-rows: 1
-   :widths: 24 14 16 16 10 20
+   :widths: 40 14 14 32
 
-   * - bus
-     - wire in span (um)
-     - on planned layers
-     - over or between
-     - detour
-     - result
-   * - payload
-     - 33,290
-     - 88%
-     - 100%
-     - 1.03
-     - pass
-   * - context address and controls
-     - 17,324
-     - 56.9%
-     - 97%
-     - 1.07
-     - layers under 60%
-   * - carry read, pair A
-     - 19,838
-     - 77.1%
-     - 69.9%
-     - 1.04
-     - layers under 80%, route under 70%
-   * - carry read, pair B
-     - 18,783
-     - 87%
-     - 83%
-     - 1.02
-     - pass
-   * - carry writeback, pair A
-     - 17,625
-     - 100%
-     - 98%
-     - 1.02
-     - pass
-   * - carry writeback, pair B
-     - 17,739
-     - 100%
-     - 100%
-     - 1.02
-     - pass
+   * - bus and hop
+     - nets
+     - planned
+     - cause
    * - context to VA
-     - 22,478
-     - 40.1%
-     - 19.4%
-     - 1.04
-     - layers under 80%, route under 70%
-   * - message
-     - 60,890
-     - 74.8%
-     - 94%
-     - 1.00
-     - layers under 80%
+     - 618
+     - 0
+     - VA in channel B
+   * - carry writeback, pair B
+     - 516
+     - 512
+     - four bits split before the column
+   * - carry read, pair B
+     - 357
+     - 512
+     - the rest reach ``fetched`` bits in channel B
+   * - carry read, pair A
+     - 272
+     - 0
+     - ``fetched`` bits in channel B
+   * - CF to AL
+     - 157
+     - 0
+     - the same ``fetched`` bits back to AL
+   * - VA to PK
+     - 103
+     - 0
+     - part of VA in the centre
+   * - PK to ST
+     - 22
+     - 592
+     - PK in channel B, so the message crosses bank 3 instead (539 nets)
+   * - fan-out buses
+     - 33
+     - 96
+     - scan enable 15, clock 10, scan links 7, reset 1
+   * - bank select to CF
+     - 12
+     - 0
+     - the select tree reaches channel B
+   * - sticky feedback, address, type table, ST to OUT
+     - 15
+     - 22
+     - 7, 6, 1 and 1
+   * - no bus
+     - 3
+     - 
+     - three nets in groups of one
 
-Three hops exceed their length limits in this placement: CF to CS (109 um against 100), VA to PK (237 um against 230) and the APB bridge to its core side (146 um against 120).
-Every width and station check passes, and the survey finds no unplanned bus.
-The column check fails at bank 2, where 2,108 nets cross against 2,007 usable tracks: the denser supply stacks of route 11 take 444 tracks under their 74 rows, and the estimate keeps the 25% derate, while the router placed those nets with 1,704 tracks of M6 and no violation.
+The previous plan counted 1,784 wires over bank 2 (both pair B buses and the context to VA), and the buses that it lacked there are the ``fetched`` bits and VA's output in channel B, and the fan-out nets.
+All 2,108 fit the 3,015 usable tracks, and the router used 1,486 M6 tracks over the macros and 726 in the spine at the column's middle (M2 152, M4 349, M6 225).
 
-The context to VA bus runs mostly in the spine under bank 2, on M4 and M2, instead of on M6 over the bank, because the placer puts VA's registers in channel B beside PK.
-A placement region that held VA in the centre emptied the centre of every other cell and overflowed global routing (route 10), so the miss stands.
-The carry read of pair A puts part of its crossing in the spine of bank 1.
-The address bus loses its layer share to M3 and M7 north-south and to M2, and the message bus to M2 among its registers in channel B.
-The routed design therefore does not yet match the bus plan, and the misses are listed as open.
+.. list-table:: Route 11 against this plan
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - failures
+   * - length
+     - pins to IN 176 um (80), HD to the banks 226 (150), window to the banks 261 (180), bank select to CF 230 (160)
+   * - shares
+     - carry read of pair A 69.2% over bank 1 and of pair B 83.0% over bank 2 (99%), writeback of pair A 98.2% (99%), payload 92.1% and 93.2% on its layers (97%), PK to ST 77.2% and ST to OUT 93.9% (97%), core to CF 86.0% (97%), address over banks 1 to 3 61% to 96% (99%)
+   * - nets across, by bus
+     - 18 items, among them context to VA 618 over bank 2, PK to ST 539 over bank 3, carry read of pair A 272 and CF to AL 157 over bank 2, and the ingress buffer, CF to CS and the APB bridge across banks 0 and 1
+   * - routed tracks
+     - M2 in the spines of banks 0 to 3 at 3.4%, 5.9%, 21.4% and 14.3% (3%)
+
+The carry reads do not lose their shares to the spine, as the previous plan read it, but to the strips between the core edge and the die edge.
+Of the read of pair A over bank 1, 31% runs there on M2, M4 and M6, and of pair B over bank 2, 17%.
+The context to VA has 81% of its wire over bank 2 in the spine, 41% on M4, 21% on M6 and 19% on M2.
+Every width, station and detour check passes, and so does the survey.
+With this plan the CF to CS hop is held to 590 um and was 109 um, and the APB bridge to its core to 660 um and was 146 um.
+
+
+Open items
+----------
+
+- The read address from HD needs a station by its limit (about 240 um against 150 um), and the RTL has none.
+- The fan-out allowances rest on route 11 alone.
+- The flow does not yet set the M2 adjustment of 0.97 over the spines, the placement of VA and PK in the centre, or ST in channel B, so no layout has yet been checked against this plan.
 
 
 Not checked
 -----------
 
-The timing of each bus after the clock tree and routing is left to sign-off.
+The timing of each bus after the clock tree and routing is left to sign-off, and the limits only keep a layout within the wire that the budgets allow.
+The limits rest on the worst path of each hop on route 11, whose logic a new placement will change, and on repeaters that repair placed for slew rather than delay.
+The repeated-wire figure is from 18 chains on M4 and 74 on M6, and no chain was measured on M2, M3, M5 or M7.
+The share thresholds and the pin access rest on route 11's pin stubs and repeaters.
+The crossing counts come from pin positions, and the routed count of tracks is read at the middle of each column only.
 Routed length is judged for a bus as a whole against its half-perimeter, not bit by bit.
-The limits hold a routed design to the placement above. They were not derived from the timing budgets, at which every hop of that placement had positive slack.
-The nets across a column are counted from pin positions, which gives a lower bound on the wires, and the congestion of the global route over the columns is not read by this check.
-Layer shares count every west-east piece of a bus, pin access on M2 included.

@@ -47,10 +47,39 @@ sample of 160 windows of the die.
 The project's own checks on the same layout (``make own_checks``): the four-state reset simulation passed
 on the RTL and on the final netlist, the scan shift passed through all 16 chains, the gate-level workload
 gave a latency of 10 cycles, the floorplan and scan check passed, and SLVT is 2.9% of the standard cells.
-The bus plan failed on seven items of five buses and on the column estimate at bank 2 (the bus plan,
-section Routed results), so the block is not signed off.
+The bus plan as it then stood failed on seven items of five buses and on its column estimate at bank 2,
+so the block is not signed off.
 
 ``make signoff`` from a fresh clone at commit ``191fc16`` rebuilt the same layout (the DEF is byte for byte
 the same) and ran the command and the project's own checks in 23 minutes. The command gave
 ``SIGNOFF PASS oed: 29 passed``, with the record check now held to ``runs/signoff.csv``, and every own
 check passed but the bus plan, so the target exits with an error.
+
+Bus plan against the derived plan
+---------------------------------
+
+The bus plan was rewritten after this run, with length limits derived from the budgets and the routed
+wire delay of this run, and with the capacity of each column counted by layer under the global
+router's own adjustments. The check and ``make bus_timing`` were run on the same final DEF and
+database (sha256 ``134d7f5aa0a46005``), and their reports are kept in ``route_11_signoff/``
+(``bus_plan_final.rpt`` and ``bus_timing/``)::
+
+    FAIL bank 2: context to VA: AL to VA: nets across 618, planned 0
+    FAIL bank 2: carry read, pair A: banks 0 and 1 to CF: nets across 272, planned 0
+    FAIL bank 2: routed tracks at the middle: between M2 152, between M4 349, between M6 225, over M6 1486; M2 in the spine 21.4% used
+    PASS bank 2: nets across: 2108 against 3015 tracks for buses
+
+=====================================  ==================================  ==================================
+figure                                 plan before                         derived plan
+=====================================  ==================================  ==================================
+items failed                           7 of 5 buses, and the column count  36
+tracks for buses over bank 2           2,007 (M6 only, 25% derate)         3,015 (M6 over, M4 and M6 spine)
+CF to CS, longest bit and limit        109 against 100 um                  109 against 590 um
+APB bridge to core                     146 against 120 um                  146 against 660 um
+hops over their limits                 3                                   4 (pins to IN, three address and
+                                                                           select hops)
+=====================================  ==================================  ==================================
+
+The layout was placed before the plan, which puts VA and PK in the centre and ST in channel B, so its
+failures are the starting point that the bus plan (section Route 11, the starting point) records. No
+layout has yet been built to the derived plan.
