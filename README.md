@@ -40,7 +40,7 @@ that miss and a misstated limit.
 | SLVT share | at most 35% of cells | 2.9% of the standard cells | route 11; `make check_vt` | met |
 | layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 11 | met |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 11 runs pass; 98.5% lines, 95.8% branches; 30 of 30 and 17 of 20 | `177052c` | met; three survivors listed below |
-| bus plan | the routed database matches the plan | seven items of five buses miss | route 11; `make bus_plan` | open |
+| bus plan | the routed database matches the plan, whose length limits derive from the budgets | 36 items miss on a layout placed before the plan | route 11; `make bus_plan`, `make bus_timing` | open |
 
 The macro power that the static drop analysis uses is the macros' Liberty power plus the specification's
 estimates (8, 5, 3 and 2 mW), 133 mW in all, and the macros have typical views only, so power, drop and
@@ -48,11 +48,15 @@ every path through a macro are estimates.
 
 ## Open items and known weaknesses
 
-- The bus plan (signoff/pending, key `bus_plan`): the 760-bit context from AL to VA runs in the spine
-  under bank 2 on M4 and M2 because the placer puts VA's registers in channel B, three hops exceed their
-  length limits, and three buses fall a few points under their layer shares. A placement region for VA
-  emptied the centre and overflowed global routing (runs/route_10_validator_region.rst), and a fence in
-  the centre spine lengthened other hops and overflowed too (runs/route_12_validator_fence.rst).
+- The bus plan (signoff/pending, key `bus_plan`): route 11 was placed before the present plan and misses
+  it on 36 items. The placer put VA, PK and 155 of the 576 `fetched` bits in channel B and ST at the east
+  edge, so AL to VA, the read of pair A and CF to AL cross bank 2 and the message crosses bank 3 from PK.
+  The carry reads run 31% (pair A) and 17% (pair B) of their crossing in the strips between the core and
+  the die edge, M2 fills 3.4% to 21.4% of the spines against the 3% kept for pin access, and four hops
+  exceed their derived length limits. The read address from HD needs a station by its limit (about
+  240 um against 150 um), which the RTL does not give. A placement region for VA emptied the centre and
+  overflowed global routing (runs/route_10_validator_region.rst), and a fence in the centre spine
+  lengthened other hops and overflowed too (runs/route_12_validator_fence.rst).
 - The locked planned size of 100,000 cells misstates the specification's about 50,000 (signoff/pending,
   key `limits_cells`).
 - Three mutants survive (17 of 20 in control logic against a bar of 14). The reset term in a
