@@ -729,7 +729,7 @@ class Checker:
             preferred = [key for key in owner if key in planned or (key[0], None) in planned]
             if owner:
                 owners[(preferred or owner)[0]].add(net)
-        for (bus, label), members in sorted(owners.items(), key=lambda item: -len(item[1])):
+        for (bus, label), members in sorted(owners.items(), key=lambda item: (-len(item[1]), item[0])):
             wires = planned.get((bus, label), planned.get((bus, None), 0))
             problems = []
             if len(members) > wires and (wires or len(members) >= minimum_bits):
@@ -740,8 +740,9 @@ class Checker:
             starts = self.design.cone(self.design.sinks[net][0])[1] if self.design.sinks.get(net) else set()
             ends = self.design.fanout(net)
             groups[(min(map(stem, starts), default="none"), min(map(stem, ends), default="none"))] += 1
-        problems = [f"{count} from {source} to {sink}" for (source, sink), count in groups.most_common() if count >= minimum_bits]
-        largest = ", ".join(f"{count} from {source} to {sink}" for (source, sink), count in groups.most_common(3))
+        ranked = sorted(groups.items(), key=lambda item: (-item[1], item[0]))
+        problems = [f"{count} from {source} to {sink}" for (source, sink), count in ranked if count >= minimum_bits]
+        largest = ", ".join(f"{count} from {source} to {sink}" for (source, sink), count in ranked[:3])
         self.report(f"{region.name}: nets of no bus", problems,
                     f"{sum(groups.values())} in {len(groups)} groups" + (f", largest {largest}" if largest else ""))
 
@@ -870,7 +871,7 @@ class Checker:
                 continue
             groups[(stem(driver), min(stem(end) for end in ends))].append(length)
         problems = [f"{len(lengths)} nets from {source} to {sink}, up to {max(lengths):.0f} um"
-                    for (source, sink), lengths in sorted(groups.items(), key=lambda item: -len(item[1]))
+                    for (source, sink), lengths in sorted(groups.items(), key=lambda item: (-len(item[1]), item[0]))
                     if len(lengths) >= minimum_bits]
         self.report(f"survey: {minimum_bits} or more nets over {threshold} um between one pair of units outside the planned buses",
                     problems, f"{len(problems)} groups")
