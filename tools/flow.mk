@@ -14,6 +14,9 @@ SYNTHESIZE = $(GATESYN) --run-record $(BUILD)/synth/run.json tools/synth.tcl
 # branch that spans the centre and channel B came out 50 ps late behind one gate.
 CLOCK_TREE_ARGS = -max_skew 25 -max_slew 50 -clone_clock_gates
 
+# the tree builder's balancing step, sourced by the post-tree hook
+export CLOCK_BALANCE_TCL = $(abspath tools/clock_balance.tcl)
+
 # the stock flow with the project's settings and hooks; stages are named as make targets of that flow
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
