@@ -47,6 +47,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/station_regions.tcl
 export STATION_REGION_WIDTH = 20
 export STATION_REGION_GAP = 1.5
+export PORT_REGION_WIDTH = 12
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/station_regions_end.tcl
 export SCAN_CHAINS = 16
 

@@ -1,3 +1,10 @@
+# tree balance
+# The builder's own model of the tree missed the timer's arrivals by up to 60 ps between the east and the
+# centre of the core, so the register tree is evened out against the timer before the memories join it.
+if {[info exists ::env(CLOCK_BALANCE_TCL)] && $::env(CLOCK_BALANCE_TCL) ne ""} {
+    source $::env(CLOCK_BALANCE_TCL)
+}
+
 set block [ord::get_db_block]
 
 # register arrival

@@ -28,7 +28,8 @@ proc station_groups {patterns} {
     set member [dict create]
     foreach {group pattern} $patterns {
         foreach inst [$block getInsts] {
-            if {[sequential $inst] && [regexp $pattern [$inst getName]]} { dict set member [$inst getName] $group }
+            set name [string map {\\ {}} [$inst getName]]
+            if {[sequential $inst] && [regexp $pattern $name]} { dict set member [$inst getName] $group }
         }
     }
     set work [dict keys $member]
@@ -107,5 +108,34 @@ set east_right [expr {[lindex $bank_2 0] - round($::env(STATION_REGION_GAP) * $u
 set east_left [expr {$east_right - round($::env(STATION_REGION_WIDTH) * $um)}]
 set east [list $east_left [expr {$middle - 55 * $um}] $east_right [expr {min([lindex $table 1] - 2 * $um, $middle + 55 * $um)}]]
 
-set member [station_groups {validator_packer {^(context_path\.validator|packer)\.}}]
+# port registers beside their pins
+# The IN registers stand in the strip west of the ingress buffer macros, and the OUT registers along the
+# east edge over the height of its pins, so that each port is registered next to its pin.
+set buffers [macro_box {ingress\.(even|odd)_buffer\.macro}]
+set halo [expr {2 * $um}]
+set ingress_ports [list [$core xMin] [lindex $buffers 1] [expr {[lindex $buffers 0] - $halo}] [lindex $buffers 3]]
+set pins {}
+foreach bterm [$block getBTerms] {
+    if {![string match m_axis_* [$bterm getName]]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} { lappend pins $y }
+}
+set egress_ports [list [expr {[$core xMax] - round($::env(PORT_REGION_WIDTH) * $um)}] \
+    [expr {[tcl::mathfunc::min {*}$pins] - 5 * $um}] [$core xMax] [expr {[tcl::mathfunc::max {*}$pins] + 5 * $um}]]
+
+# ST in the middle of channel B
+# ST splits the message so that PK to ST crosses bank 2 and ST to OUT crosses bank 3. The strips along the
+# channel's edges stay free for the read select and write fan-out at the macro pins.
+set bank_3 [macro_box {context_path\.banks\[3\]\.context_bank\.carry_(low|high)\.macro}]
+set channel_b [list [expr {[lindex $bank_2 2] + 6 * $um}] [expr {$middle - 40 * $um}] [expr {[lindex $bank_3 0] - 6 * $um}] [expr {$middle + 40 * $um}]]
+
+set member [station_groups {
+    validator_packer {^(context_path\.validator|packer)\.}
+    ingress_ports {^ingress\.in_(data|side|valid)}
+    egress_ports {^egress\.port\[}
+    station {^station\.}
+}]
 make_region validator_packer $member $east
+make_region ingress_ports $member $ingress_ports
+make_region egress_ports $member $egress_ports
+make_region station $member $channel_b
