@@ -61,9 +61,24 @@ proc first_stage {inst clock} {
     return 0
 }
 
-# chains by location
-# pclk gets the last chain and clk the others, so each chain shifts in one clock domain. The clk flip-flops
-# are cut into vertical strips of equal count, each run as a snake in rows of 10 um.
+# The clock gate of a flip-flop is the first one found back from its clock pin. Flip-flops that no gate
+# serves share the name of their port.
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set source [driver $net]
+        if {$source eq "NULL"} break
+        set cell [$source getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} { return [$cell getName] }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}
+
+# A snake in rows of 10 um.
 proc snake {insts} {
     set row [ord::microns_to_dbu 10]
     set keyed [lmap inst $insts {
@@ -74,15 +89,47 @@ proc snake {insts} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
-set core_flops [lsort -integer -index 0 [lmap inst [dict get $flops clk] { list [lindex [location $inst] 0] $inst }]]
+proc distance {a b} {
+    lassign [location $a] ax ay
+    lassign [location $b] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# chains by clock gate
+# A link between two gated branches takes the OCV derate on both below their common point and needs hold
+# buffers, so the flip-flops of one gate stay together. Gates follow one another west to east by mean x,
+# and each gate's snake is reversed where that starts it nearer the end of the one before.
+proc gate_order {insts} {
+    set groups {}
+    foreach inst $insts { dict lappend groups [gate_of $inst] $inst }
+    set keyed {}
+    dict for {gate members} $groups {
+        set sum 0
+        foreach inst $members { incr sum [lindex [location $inst] 0] }
+        lappend keyed [list [expr {$sum / [llength $members]}] $gate $members]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+        set members [snake [lindex $entry 2]]
+        if {[llength $order] && [distance [lindex $order end] [lindex $members end]] < [distance [lindex $order end] [lindex $members 0]]} {
+            set members [lreverse $members]
+        }
+        lappend order {*}$members
+    }
+    return $order
+}
+
+# pclk gets the last chain and clk the others, so each chain shifts in one clock domain. The clk order is
+# cut into chains of equal count.
+set core_flops [gate_order [dict get $flops clk]]
 set core_chains [expr {$chains - 1}]
 set order {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * [llength $core_flops] / $core_chains}]
     set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
-    lappend order [snake [lmap entry [lrange $core_flops $first $last] { lindex $entry 1 }]]
+    lappend order [lrange $core_flops $first $last]
 }
-lappend order [snake [dict get $flops pclk]]
+lappend order [gate_order [dict get $flops pclk]]
 
 # A flip-flop that only scan reads gets a net of its own.
 proc output_net {inst} {
