@@ -734,6 +734,40 @@ The path from a reset port through its synchronizer's asynchronous clear and the
 
 Long paths found at placement are fixed in the RTL while that is cheap, until placed timing is within 5% of the period (worst slack at least -47 ps).
 
+Hold margin
+~~~~~~~~~~~
+
+Hold is repaired for the last time at global route, with parasitics estimated from the routing guides.
+The hold margin of that repair covers what the estimate reads above sign-off's extracted timing at FF.
+The table gives the largest such difference over the endpoints that the estimate put within 20 ps of hold, in either mode, and for input ports over every endpoint.
+
+.. list-table:: Hold at FF, estimate at global route above sign-off
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - paths
+     - route 11 (ps)
+     - route 13 (ps)
+   * - scan links within one leaf of the clock tree
+     - 3.5
+     - 3.5
+   * - scan links within one clock gate
+     - 6.5
+     - 6.0
+   * - scan links between clock gates
+     - 11.0
+     - 2.4
+   * - other paths between registers
+     - 5.5
+     - 4.3
+   * - paths from input ports
+     - 19.8
+     - 21.2
+
+Because the chains keep the flip-flops of one clock gate together, nearly every path that hold repair works on lies within one gate, and the margin is 8 ps, 1.5 ps above the largest difference found there.
+On the input paths read, the estimate put the extra delay on the wire from the pin, which the scan order cannot shorten, so the flow's constraints time every data input another 14 ps early for hold, 22 ps in all.
+Route 14, built with both, met hold at sign-off with +5.9 ps at FF in both modes.
+
 
 Size at first synthesis
 -----------------------

@@ -10,4 +10,6 @@ export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 
 # timing repair
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# The repair last sees hold at global route, whose estimate at FF read up to 6.5 ps above sign-off on
+# the links within one clock gate.
+export HOLD_SLACK_MARGIN = 8
