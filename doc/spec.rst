@@ -659,6 +659,7 @@ Every functional flip-flop is a scan flip-flop, except the reset synchronizers.
 The scan flip-flops are swapped in after the floorplan and stitched into 16 chains after global placement, each within one clock domain.
 The flip-flops behind one clock gate are consecutive in a chain, in order of location, and the gates follow one another from west to east.
 A link between two gated branches would take the OCV derate on both branches below the gates and need hold buffers.
+The tree builder copies clock gates and spreads the flip-flops of a gate over several leaves, so once the tree is built each chain is ordered again by leaf between its own first and last flip-flop.
 
 .. list-table::
    :header-rows: 1

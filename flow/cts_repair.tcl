@@ -158,6 +158,82 @@ foreach delay $added {
     set_dont_touch [get_nets [[[$delay findITerm Y] getNet] getName]]
 }
 
+# scan chains by leaf
+# The tree builder copies clock gates and splits each gate's flip-flops over several leaves. Between its
+# own first and last flip-flop, each chain is ordered again by leaf, the leaves in the order in which the
+# chain first reaches them, so that most links start and end on one leaf.
+proc link_source {iterm} {
+    set net [$iterm getNet]
+    set buffers {}
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set source NULL
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set source $pin }
+        }
+        if {$source eq "NULL"} break
+        set cell [$source getInst]
+        if {![regexp {^BUF} [[$cell getMaster] getName]]} { return [list $cell $buffers] }
+        lappend buffers $cell
+        set net [[$cell findITerm A] getNet]
+    }
+    return [list NULL $buffers]
+}
+
+set heads {}
+set next {}
+set link_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [link_source [$inst findITerm SI]] source buffers
+    lappend link_buffers {*}$buffers
+    if {$source eq "NULL"} {
+        lappend heads $inst
+    } elseif {[string match SDF* [[$source getMaster] getName]]} {
+        dict set next $source $inst
+    } else {
+        utl::error FLW 934 "the scan input of [$inst getName] is driven by [$source getName]"
+    }
+}
+set moved 0
+foreach head $heads {
+    set members [list $head]
+    while {[dict exists $next [lindex $members end]]} { lappend members [dict get $next [lindex $members end]] }
+    set leaves {}
+    foreach inst [lrange $members 1 end-1] {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order [list $head {*}[concat {*}[dict values $leaves]] [lindex $members end]]
+    for {set link 1} {$link < [llength $order]} {incr link} {
+        set inst [lindex $order $link]
+        set source [lindex $order $link-1]
+        set input [$inst findITerm SI]
+        if {[lindex [link_source $input] 0] eq $source} continue
+        $input disconnect
+        $input connect [[$source findITerm QN] getNet]
+        incr moved
+    }
+}
+
+# Buffers of the old links that now drive nothing are removed, the last of a string first.
+set link_buffers [lsort -unique $link_buffers]
+set removed 1
+while {$removed} {
+    set removed 0
+    set kept {}
+    foreach buffer $link_buffers {
+        set net [[$buffer findITerm Y] getNet]
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            set removed 1
+        } else {
+            lappend kept $buffer
+        }
+    }
+    set link_buffers $kept
+}
+utl::info FLW 933 "$moved scan links moved to follow the leaves"
+
 # port budgets from the built tree
 # The SDC is read again, so that every port delay counts from the register nearest the mean arrival.
 set ::clock_tree_built 1
