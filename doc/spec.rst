@@ -767,7 +767,7 @@ The table gives the largest such difference over the endpoints that the estimate
 
 Because the chains keep the flip-flops of one clock gate together, nearly every path that hold repair works on lies within one gate, and the margin is 8 ps, 1.5 ps above the largest difference found there.
 On the input paths read, the estimate put the extra delay on the wire from the pin, which the scan order cannot shorten, so the flow's constraints time every data input another 14 ps early for hold, 22 ps in all.
-Route 14, built with both, met hold at sign-off with +5.9 ps at FF in both modes.
+Route 16, built with both, met hold at sign-off with +8.2 ps at FF in both modes.
 
 
 Size at first synthesis
