@@ -43,8 +43,11 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_columns.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# VA and PK are held in the east of the centre during global placement only.
+# VA and PK are held in the east of the centre and ST in channel B during global placement only. The
+# regions for the port registers (ingress_ports, egress_ports) are defined too, but they spread the
+# clock tree's arrivals past the port-register limit in route 26 and are not used.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/station_regions.tcl
+export STATION_REGIONS = validator_packer station
 export STATION_REGION_WIDTH = 20
 export STATION_REGION_GAP = 1.5
 export PORT_REGION_WIDTH = 12

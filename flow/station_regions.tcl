@@ -135,7 +135,7 @@ set member [station_groups {
     egress_ports {^egress\.port\[}
     station {^station\.}
 }]
-make_region validator_packer $member $east
-make_region ingress_ports $member $ingress_ports
-make_region egress_ports $member $egress_ports
-make_region station $member $channel_b
+set boxes [dict create validator_packer $east ingress_ports $ingress_ports egress_ports $egress_ports station $channel_b]
+foreach name $::env(STATION_REGIONS) {
+    make_region $name $member [dict get $boxes $name]
+}
