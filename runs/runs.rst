@@ -24,7 +24,7 @@ Clock tree and routing
 These runs went on from placement with both corners loaded, through the clock tree and its repair, to
 global and detailed routing. Slacks are those of ``make timing_report`` in the mode ``func``, one corner a
 session: after the tree with placement parasitics for route 1, at global route with its parasitics for
-routes 2 to 7, 10 and 12, and on the extracted routed design for routes 8, 9 and 11. Hold is given at SS and at FF.
+routes 2 to 7, 10 and 12, and on the extracted routed design for routes 8, 9, 11 and 13 to 16. Hold is given at SS and at FF.
 
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 run       stage reached   WNS ps (SS)  TNS ps (SS)  hold ps, SS / FF  overflow  DRC      utilization  record
@@ -41,9 +41,15 @@ route 9   GDS             +51.5        0            +14.6/+6.5        0         
 route 10  global route    -228.9       -139838      +11.0/n.r.        81        not run  not read     ``route_10_validator_region.rst``
 route 11  GDS             +57.3        0            +9.4/+6.5         0         0        53.5%        ``route_11_signoff.rst``
 route 12  global route    +21.2        0            +27.0/+12.4       3         not run  not read     ``route_12_validator_fence.rst``
+route 13  GDS             +70.0        0            +17.0/+13.5       0         0        52.9%        ``route_13_scan_order.rst``
+route 14  GDS             +55.4        0            +6.4/+3.3         0         0        52.4%        ``route_13_scan_order.rst``
+route 15  GDS             +40.4        0            +18.1/+5.6        0         0        52.4%        ``route_13_scan_order.rst``
+route 16  GDS             +44.8        0            +24.3/+8.8        0         0        52.3%        ``route_13_scan_order.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
 Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10 and 12 were stopped at global route; n.r. marks a figure not read.
 
 The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on the static drop) and
 ``route_11_signoff.rst`` (SIGNOFF PASS), and ``signoff.csv`` holds the figures of the route 11 run.
+Routes 13 to 16 were timed by the sign-off's slack check alone, and route 16 also by its clock and
+electrical checks (``route_13_scan_order.rst``).
