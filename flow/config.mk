@@ -44,8 +44,8 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # VA and PK are held in the east of the centre and ST in channel B during global placement only. The
-# regions for the port registers (ingress_ports, egress_ports) are defined too, but they spread the
-# clock tree's arrivals past the port-register limit in route 26 and are not used.
+# regions for the port registers (ingress_ports, egress_ports) are defined too, but with them hold failed
+# after routing by 11.8 ps at SS (route 28), so they are not used.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/station_regions.tcl
 export STATION_REGIONS = validator_packer station
 export STATION_REGION_WIDTH = 20
