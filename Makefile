@@ -183,9 +183,13 @@ VIEWS = $(BUILD)/views
 VIEWS_ODB ?= $(BUILD)/final/oed.odb
 VIEWS_SPEF ?= $(BUILD)/final/oed.spef
 VIEWS_GDS ?= $(BUILD)/final/oed.gds
+VIEWS_DEF ?= $(BUILD)/final/oed.def
 VIEW_CORNERS = SS TT FF
 VIEW_CHECK = $(OPENROAD) -exit -no_init -threads $(SIDE_THREADS)
 STA ?= sta
+LAYOUT_PYTHON ?= $(PYTHON_EXE)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+MEMORY_LEFS = $(foreach memory,fakeram7_256x256 fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(memory).lef)
 
 .PHONY: views views_gds views_lef views_liberty views_netlist views_spef views_sdc views_check
 views: views_gds views_lef views_liberty views_netlist views_spef views_sdc views_check
@@ -199,7 +203,7 @@ views_sdc: $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/func_resolved.sdc $(VIE
 
 $(BUILD)/final/oed.odb $(BUILD)/final/oed.spef: $(BUILD)/final/oed.gds ;
 
-$(VIEWS)/sources.txt: $(VIEWS_ODB) $(VIEWS_SPEF) $(wildcard $(VIEWS_GDS)) $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEWS)/sources.txt: $(VIEWS_ODB) $(VIEWS_SPEF) $(wildcard $(VIEWS_GDS)) $(wildcard $(VIEWS_DEF)) $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(VIEWS)/logs
 	(git log -1 --format='commit %H' && git status --short --untracked-files=no | sed 's/^/changed /' \
 		&& sha256sum $^) > $@
@@ -246,25 +250,33 @@ $(VIEWS)/%_resolved.sdc: constraints/%.sdc $(VIEWS_ODB) $(VIEWS_SPEF) scripts/re
 		$(REPORT) scripts/resolved_sdc.tcl > $(VIEWS)/logs/$*_resolved.log 2>&1 || (tail -20 $(VIEWS)/logs/$*_resolved.log; rm -f $@; false)
 
 # every view read back by the open tools
-views_check: views_lef views_liberty views_netlist views_spef views_sdc
+views_check: views_gds views_lef views_liberty views_netlist views_spef views_sdc
 	@mkdir -p $(VIEWS)/checks
-	VIEW_LEF=$(VIEWS)/oed.lef $(VIEW_CHECK) scripts/check_lef.tcl > $(VIEWS)/checks/lef.log 2>&1 \
-		|| (tail -5 $(VIEWS)/checks/lef.log; false)
+	$(LAYOUT_PYTHON) scripts/check_gds.py --gds $(VIEWS)/oed.gds --def $(VIEWS_DEF) --lef $(VIEWS)/oed.lef \
+		--macro-lef $(MEMORY_LEFS) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp > $(VIEWS)/checks/gds.log 2>&1 \
+		|| (tail -12 $(VIEWS)/checks/gds.log; false)
+	VIEW_LEF=$(VIEWS)/oed.lef VIEW_WEST=$(VIEWS)/pin_order_west.txt VIEW_EAST=$(VIEWS)/pin_order_east.txt \
+		$(VIEW_CHECK) scripts/check_lef.tcl > $(VIEWS)/checks/lef.log 2>&1 || (tail -5 $(VIEWS)/checks/lef.log; false)
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_LIBERTY=$(VIEWS)/oed_$$corner.lib $(STA) -exit -no_init -threads $(SIDE_THREADS) scripts/check_liberty.tcl \
 			> $(VIEWS)/checks/liberty_$$corner.log 2>&1 || { tail -5 $(VIEWS)/checks/liberty_$$corner.log; exit 1; }; \
 	done
+	$(PYTHON) scripts/check_corners.py --checks $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/checks/liberty_$(corner).log) \
+		--sessions $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/logs/oed_$(corner).log) > $(VIEWS)/checks/corners.log \
+		|| (cat $(VIEWS)/checks/corners.log; false)
 	VIEW_NETLIST=$(VIEWS)/oed_physical.v $(VIEW_CHECK) scripts/check_netlist.tcl \
 		> $(VIEWS)/checks/netlist_physical.log 2>&1 || (tail -5 $(VIEWS)/checks/netlist_physical.log; false)
-	for mode in func shift; do \
-		VIEW_NETLIST=$(VIEWS)/oed.v VIEW_SDC=$(VIEWS)/$${mode}_resolved.sdc $(VIEW_CHECK) scripts/check_netlist.tcl \
-			> $(VIEWS)/checks/sdc_$$mode.log 2>&1 || { tail -5 $(VIEWS)/checks/sdc_$$mode.log; exit 1; }; \
-		$(call sdc_matched,$(VIEWS)/checks/sdc_$$mode.log) || exit 1; \
+	for sdc in func shift func_resolved shift_resolved; do \
+		VIEW_NETLIST=$(VIEWS)/oed.v VIEW_SDC=$(VIEWS)/$$sdc.sdc $(VIEW_CHECK) scripts/check_netlist.tcl \
+			> $(VIEWS)/checks/sdc_$$sdc.log 2>&1 || { tail -5 $(VIEWS)/checks/sdc_$$sdc.log; exit 1; }; \
+		$(call sdc_matched,$(VIEWS)/checks/sdc_$$sdc.log) || exit 1; \
 	done
 	VIEW_NETLIST=$(VIEWS)/oed.v VIEW_SPEF=$(VIEWS)/oed.spef $(VIEW_CHECK) scripts/check_netlist.tcl \
 		> $(VIEWS)/checks/netlist.log 2>&1 || (tail -5 $(VIEWS)/checks/netlist.log; false)
-	grep -h '^macro\|^pin shapes\|^obstructed\|/oed:\|instances\|annotated\|^parasitics\|clocks,' $(VIEWS)/checks/*.log \
-		| tee $(VIEWS)/checks/summary.txt
+	$(call sdc_matched,$(VIEWS)/checks/netlist.log)
+	cd $(VIEWS)/checks && grep -H '^top \|^layers\|^pin labels\|components of\|^memory instances\|^cells without\|^macro\|^pin shapes\|^obstruct\|^pins by edge\|edge: \|/oed:\|^figure\|: SS \|instances\|annotated\|^parasitics\|clocks,\|PASS$$' \
+		gds.log lef.log $(foreach corner,$(VIEW_CORNERS),liberty_$(corner).log) corners.log netlist_physical.log netlist.log \
+		$(foreach sdc,func shift func_resolved shift_resolved,sdc_$(sdc).log) | tee summary.txt
 
 # IR-drop feed points where the chip's M8 straps cross the block's M7 straps
 power_sources: $(BUILD)/final/oed.gds

@@ -18,11 +18,23 @@ link_design oed
 set block [ord::get_db_block]
 puts [format "%s: %d instances, %d nets, %d ports" $::env(VIEW_NETLIST) \
     [llength [$block getInsts]] [llength [$block getNets]] [llength [$block getBTerms]]]
+set macros {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name in $memories} { dict incr macros $name }
+}
+puts "memories: [tcl::mathop::+ {*}[dict values $macros]] instances, $macros"
+if {[tcl::mathop::+ {*}[dict values $macros]] != 15} { error "the netlist does not hold the 15 memories" }
 
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
     read_spef $::env(VIEW_SPEF)
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     puts $annotation
+
+    set described 0
+    set file [open $::env(VIEW_SPEF)]
+    while {[gets $file line] >= 0} { if {[string match {\*D_NET *} $line]} { incr described } }
+    close $file
 
     # A driver without parasitics passes only where its net has no load, as on an unused adder output.
     set unloaded 0
@@ -38,14 +50,17 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
         if {$section ne "whole" || [string trim $line] eq ""} continue
         set pin [get_pins -quiet [string trim $line]]
         if {$pin eq ""} { error "unannotated driver [string trim $line] not found in the netlist" }
-        set net [get_nets -of_objects $pin]
-        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        set net [get_nets -quiet -of_objects $pin]
+        set loads 0
+        if {$net ne "" && $net ne "NULL"} {
+            set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        }
         if {$loads} { error "driver [get_full_name $pin] has $loads loads and no parasitics" }
         incr unloaded
     }
     if {$sections != 2} { error "report_parasitic_annotation gave $sections of its two counts" }
-    puts "parasitics on every loaded net, $unloaded unloaded drivers without"
+    puts "parasitics on every loaded net: $described nets of the SPEF read onto [llength [$block getNets]], $unloaded unloaded drivers without"
 }
 
 if {[info exists ::env(VIEW_SDC)]} {
