@@ -191,7 +191,7 @@ LAYOUT_PYTHON ?= $(PYTHON_EXE)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 MEMORY_LEFS = $(foreach memory,fakeram7_256x256 fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(memory).lef)
 
-.PHONY: views views_gds views_lef views_liberty views_netlist views_spef views_sdc views_check
+.PHONY: views views_gds views_lef views_liberty views_netlist views_spef views_sdc views_check views_check_case
 views: views_gds views_lef views_liberty views_netlist views_spef views_sdc views_check
 
 views_gds: $(VIEWS)/oed.gds $(VIEWS)/sources.txt
@@ -277,6 +277,35 @@ views_check: views_gds views_lef views_liberty views_netlist views_spef views_sd
 	cd $(VIEWS)/checks && grep -H '^top \|^layers\|^pin labels\|components of\|^memory instances\|^cells without\|^macro\|^pin shapes\|^obstruct\|^pins by edge\|edge: \|/oed:\|^figure\|: SS \|instances\|annotated\|^parasitics\|clocks,\|PASS$$' \
 		gds.log lef.log $(foreach corner,$(VIEW_CORNERS),liberty_$(corner).log) corners.log netlist_physical.log netlist.log \
 		$(foreach sdc,func shift func_resolved shift_resolved,sdc_$(sdc).log) | tee summary.txt
+
+# Each check on a broken copy of its view must fail, with the faults of tests/cases/views_bad.expected: a
+# GDS broken by break_gds.py, two pins exchanged in the west pin order, the SS read-back given for TT,
+# the parasitics of the SPEF's first net taken out, and a resolved SDC with a pin that does not exist.
+# Pin heights and the name of that net's driver change with the layout, so they are masked.
+VIEWS_CASE = $(BUILD)/views_case
+views_check_case: views_check
+	@mkdir -p $(VIEWS_CASE)
+	$(LAYOUT_PYTHON) tests/cases/break_gds.py $(VIEWS)/oed.gds $(VIEWS_CASE)/oed.gds
+	status=0; $(LAYOUT_PYTHON) scripts/check_gds.py --gds $(VIEWS_CASE)/oed.gds --def $(VIEWS_DEF) --lef $(VIEWS)/oed.lef \
+		--macro-lef $(MEMORY_LEFS) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp > $(VIEWS_CASE)/gds.log 2>&1 || status=$$?; \
+		test $$status -eq 1
+	awk 'NR == 3 { held = $$0; next } NR == 4 { print; print held; next } { print }' $(VIEWS)/pin_order_west.txt \
+		> $(VIEWS_CASE)/pin_order_west.txt
+	status=0; VIEW_LEF=$(VIEWS)/oed.lef VIEW_WEST=$(VIEWS_CASE)/pin_order_west.txt $(VIEW_CHECK) scripts/check_lef.tcl \
+		> $(VIEWS_CASE)/lef.log 2>&1 || status=$$?; test $$status -ne 0
+	status=0; $(PYTHON) scripts/check_corners.py --checks $(VIEWS)/checks/liberty_SS.log $(VIEWS)/checks/liberty_SS.log \
+		$(VIEWS)/checks/liberty_FF.log > $(VIEWS_CASE)/corners.log 2>&1 || status=$$?; test $$status -eq 1
+	awk '/^\*D_NET \*1 / { skip = 1 } !skip { print } /^\*END/ { skip = 0 }' $(VIEWS)/oed.spef > $(VIEWS_CASE)/oed.spef
+	status=0; VIEW_NETLIST=$(VIEWS)/oed.v VIEW_SPEF=$(VIEWS_CASE)/oed.spef $(VIEW_CHECK) scripts/check_netlist.tcl \
+		> $(VIEWS_CASE)/netlist.log 2>&1 || status=$$?; test $$status -ne 0
+	(cat $(VIEWS)/func_resolved.sdc; echo 'set_false_path -to [get_pins {no_such_register/D}]') > $(VIEWS_CASE)/func_resolved.sdc
+	VIEW_NETLIST=$(VIEWS)/oed.v VIEW_SDC=$(VIEWS_CASE)/func_resolved.sdc $(VIEW_CHECK) scripts/check_netlist.tcl \
+		> $(VIEWS_CASE)/sdc.log 2>&1
+	if $(call sdc_matched,$(VIEWS_CASE)/sdc.log) > /dev/null; then false; fi
+	cd $(VIEWS_CASE) && grep -H '^FAIL\|^Error\|not found' gds.log lef.log corners.log netlist.log sdc.log \
+		| sed 's/Error: \([a-z_]*\.tcl\), [0-9]*/Error: \1/; s#$(VIEWS_CASE)/##g; s#$(VIEWS)/##g' \
+		| sed 's/ M4 [0-9.]*/ M4/g; s/driver [^ ]* has [0-9]* loads/driver DRIVER has loads/' | tee faults.txt \
+		| diff - $(CURDIR)/tests/cases/views_bad.expected
 
 # IR-drop feed points where the chip's M8 straps cross the block's M7 straps
 power_sources: $(BUILD)/final/oed.gds
