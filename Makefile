@@ -17,7 +17,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -119,6 +119,13 @@ clock_report:
 			$(REPORT) scripts/clock_report.tcl > $(CLOCK_REPORTS)/clock_$$corner.log 2>&1 || exit 1; \
 	done
 	cat $(CLOCK_REPORTS)/clock_SS.rpt $(CLOCK_REPORTS)/clock_TT.rpt $(CLOCK_REPORTS)/clock_FF.rpt > $(CLOCK_REPORTS)/clock.rpt
+
+# registers at every port, with the farthest from its pin
+port_registers:
+	@mkdir -p $(CLOCK_REPORTS)
+	CORNER=SS LAYOUT_ODB=$(CLOCK_ODB) LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) REPORT_FILE=$(CLOCK_REPORTS)/port_registers.rpt \
+		$(REPORT) scripts/port_registers.tcl > $(CLOCK_REPORTS)/port_registers.log 2>&1 || (tail -5 $(CLOCK_REPORTS)/port_registers.log; false)
+	cat $(CLOCK_REPORTS)/port_registers.rpt
 
 # setup and hold of the mode func at SS and FF, one corner a session, on the same database
 timing_report:
