@@ -47,3 +47,4 @@ Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 
 
 The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on the static drop) and
 ``route_11_signoff.rst`` (SIGNOFF PASS), and ``signoff.csv`` holds the figures of the route 11 run.
+The hand-off views of route 11 and what reading them back gave are recorded in ``views_route_11.rst``.
