@@ -4,11 +4,15 @@ Winterthur-OED integration
 Winterthur-OED is a hard block of the gateway chip, implemented flat in ASAP7 on metal layers M1 to M7.
 It sits between the TCP receive engine, which abuts its west edge, and the order multiplexer, which lies across a channel from its east edge.
 The chip connects to it on M4 and M5 at the edges and joins its supply from M8.
-Ports, stream formats and registers are defined in the Winterthur-OED interface, and the port budgets in the Winterthur-OED specification (section Timing budget).
+Ports, stream formats and registers are defined in the Winterthur-OED interface, and the budgets and limits quoted here are those of the Winterthur-OED specification.
+
+These notes give what the chip needs beyond the views.
+Every figure is taken from route 11, whose final DEF has the sha256 ``134d7f5aa0a46005``, by the command named with it at commit ``8594ba8``, unless another run is named.
+The views and reports are rebuilt from whatever final layout the build holds, so a later layout needs the figures read again from its own reports.
 
 
-Outline
--------
+Outline and abstract
+--------------------
 
 The block is a rectangle with its origin at the lower left corner.
 
@@ -29,8 +33,10 @@ The block is a rectangle with its origin at the lower left corner.
      - 2.16 to 201.96
      - 370.008 x 199.8
 
-The abstract obstructs M1 to M7 over the whole die, so the chip routes over the block on M8 and M9 only.
-It also obstructs the implant layers (LVTN, LVTP, SLVTN, SLVTP) over the die.
+The abstract has one obstruction box over the whole die on each of M1 to M7 and on the implant layers LVTN, LVTP, SLVTN and SLVTP.
+It has no obstruction on the cut layers and none above M7, so the chip may route over the block on M8 and M9 only and may place nothing inside it.
+The pin shapes lie inside the obstructions of their own layers, so the signal pins are reached from outside the die edge on their layer, and the supply pins from M8 through V7.
+The GDS holds no shape above M7.
 
 
 Pins
@@ -53,10 +59,11 @@ Pins of the south edge are on M5, 0.024 um wide and 0.084 um deep, except ``clk`
    * - east
      - 594
      - from the south end: ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tuser[0:15]``, ``m_axis_tkeep[0:63]``, ``m_axis_tdata[0:511]``
+   * - south
+     - 130
+     - five groups from the west, listed below
 
-The south edge holds 130 pins in five groups, from west to east:
-
-.. list-table::
+.. list-table:: South edge
    :header-rows: 1
    :widths: 25 75
 
@@ -73,10 +80,189 @@ The south edge holds 130 pins in five groups, from west to east:
    * - scan B
      - ``scan_in[8:15]``, ``scan_out[8:15]``
 
-Each bus of the west and east edges therefore runs in rising bit order from south to north, with its highest bit at the north end, and each bus of the south edge in rising bit order from west to east.
+Each bus of the west and east edges runs in rising bit order from south to north, and each bus of the south edge in rising bit order from west to east.
 The pin placer sets the exact heights in every run, so the receive engine and the order multiplexer take them from ``pin_order_west.txt`` and ``pin_order_east.txt`` among the views.
 These list every pin of their edge from north to south with its layer and height, and then the span of each bus.
-Both are written from the abstract LEF, so they hold for the database that the LEF was written from.
+Both are written from the abstract, and the read-back of the views compares them with the abstract pin by pin.
+
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge and ``pclk`` beside the APB pins.
+The block contains its own clock trees from these pins.
+``pclk`` is asynchronous to ``clk``, and every signal between the two domains passes a two-stage synchronizer or is held stable by the four-phase handshake of the APB crossing, so the chip need not balance ``pclk`` against ``clk``.
+
+The insertion delay below runs from the clock pin to the clock pins of the block's registers, taken midway between early and late arrival (``make clock_report``).
+The memories are left out, because their clock pins hang from an early branch.
+
+.. list-table:: Insertion delay, route 11 (ps)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - corner
+     - ``clk`` mean
+     - ``clk`` range
+     - ``pclk`` mean
+     - ``pclk`` range
+   * - SS
+     - 251.6
+     - 241.4 to 261.7
+     - 104.1
+     - 101.5 to 108.7
+   * - TT
+     - 188.7
+     - 175.8 to 196.6
+     - 76.0
+     - 72.0 to 82.7
+   * - FF
+     - 153.8
+     - 137.1 to 163.1
+     - 60.6
+     - 55.3 to 68.9
+
+The port budgets are counted from the mean arrival, so the chip's tree must clock the port registers of the receive engine and of the order multiplexer at the block's mean arrival at each corner.
+That is, the branch to the block's ``clk`` pin must be shorter than the branches to those neighbours' registers by the mean insertion delay.
+Any difference between the neighbours' clock and the block's mean arrival comes out of the outside budget for setup and adds to the hold requirement at the boundary.
+The timing views carry the same insertion as the clock-tree path arcs of ``clk`` and ``pclk``, so a tree builder that reads those arcs can balance the block as a sink.
+
+
+Port timing
+-----------
+
+Every budget applies in both directions and is counted from the mean clock arrival at the block's registers, less 30 ps of setup uncertainty on the inside.
+The SDCs place each port's delay on a reference register, the one nearest that mean at the corner being timed (``at_mean_arrival``).
+In route 11 at SS these are ``ingress.in_data[245]`` for ``clk`` and ``apb_reset_sync.stages[1]`` for ``pclk``, as the resolved SDCs among the views show.
+The registers at the ports are within 9.1 ps of the mean at SS, 12.3 ps at TT and 15.0 ps at FF, against the specification's 47 ps.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 22 20 10 16 16 16
+
+   * - interface
+     - ports
+     - clock
+     - period (ps)
+     - outside (ps)
+     - inside (ps)
+   * - west stream
+     - ``s_axis_*``
+     - ``clk``
+     - 941
+     - 380
+     - 531
+   * - east stream
+     - ``m_axis_*``
+     - ``clk``
+     - 941
+     - 470
+     - 441
+   * - APB
+     - ``apb_*``
+     - ``pclk``
+     - 10,000
+     - 4,000
+     - 5,970
+   * - scan, mode ``func``
+     - ``scan_in``, ``scan_out``
+     - ``clk``, bit 15 ``pclk``
+     - as the clock
+     - 100, nominal
+     -
+   * - every port, mode ``shift``
+     - all
+     - both at 10 ns
+     - 10,000
+     - 4,000
+     - 5,970
+
+The SDCs time the block with every input driven by BUFx4_ASAP7_75t_L and 4 fF on every output.
+The specification (section Timing budget) names BUFx2_ASAP7_75t_L and 5 fF, so these two figures of the SDCs do not follow it.
+The minimum delay is 0 at every port, so the block needs its inputs to change no earlier than its mean clock arrival and keeps its outputs until then.
+The reset arcs from ``rst_n`` to ``s_axis_tready`` and ``m_axis_tvalid`` and from ``presetn`` to ``apb_pready`` are held to one period of the output's clock, of which the output delay takes the neighbour's share.
+
+Every port is registered.
+Each input reaches only flip-flops and clock-gate latches of its own clock, and each output comes from a flip-flop, the three handshake outputs through an AND with their domain's reset synchronizer.
+The registers below come from ``make port_registers`` and carry the netlist's names, to which synthesis adds a suffix (for example ``ingress.in_data[5]$_DFF_P_``).
+
+.. list-table:: Port registers, route 11
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - ports
+     - registers
+     - farthest from the pin (um)
+   * - ``s_axis_tdata``
+     - ``ingress.in_data[*]``
+     - 45.5
+   * - ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tuser``
+     - ``ingress.in_side[*]``, the keep through its byte count
+     - 154.0
+   * - ``s_axis_tvalid``
+     - ``ingress.in_valid`` and the enable latch of ``ingress.in_gate``
+     - 154.5
+   * - ``s_axis_tready``
+     - ``ingress.ready``, gated by ``core_reset_sync.stages[1]``
+     - 111.4, the synchronizer 172.3
+   * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``
+     - ``egress.port[*]``
+     - 37.2
+   * - ``m_axis_tvalid``
+     - ``egress.valid``, gated by ``core_reset_sync.stages[1]``
+     - 46.6, the synchronizer 203.4
+   * - ``m_axis_tready``
+     - ``egress.valid``, ``egress.skid_count[*]``, ``egress.skid_read``, ``egress.skid_write`` and the enable latch of ``egress.port_gate``
+     - 50.9
+   * - ``apb_psel``, ``apb_pwrite``, ``apb_pstrb``, ``apb_paddr``
+     - ``apb_bridge.state[*]``, ``ready``, ``apb_pslverr``, ``hold_kind[*]``, ``hold_index[*]``, ``hold_write``, ``apb_prdata[*]`` (from ``apb_paddr`` and ``apb_pwrite``) and the enable latches of ``hold_gate`` and ``response_gate``
+     - 68.2
+   * - ``apb_pwdata``
+     - ``apb_bridge.hold_wdata[*]``
+     - 93.5
+   * - ``apb_prdata``, ``apb_pslverr``
+     - ``apb_bridge.apb_prdata[*]``, ``apb_bridge.apb_pslverr``
+     - 18.7
+   * - ``apb_pready``
+     - ``apb_bridge.ready``, gated by ``apb_reset_sync.stages[1]``
+     - 7.2
+   * - ``apb_penable``, ``apb_pprot``
+     - none, the bridge does not read them
+     -
+
+Not every register sits next to its pin.
+In route 11 the ingress sideband, valid and ready registers lie up to 155 um from the west edge, beside the sideband store and HD, and the APB write data up to 94 um from its pins.
+This departs from the floorplan of the specification, which places the IN registers along the west edge, but the paths meet the inside budgets (setup slack +57.3 ps at SS over the whole block, ``make final``).
+
+
+Latency
+-------
+
+The west-to-east latency is counted in ``clk`` cycles from the rising edge at which the ingress port accepts the beat that holds a message's first byte to the rising edge at which the egress port hands over that message's beat.
+The bound of 14 cycles holds for a message that is complete within one segment, with ``m_axis_tready`` high throughout.
+
+The testbench measures it in the line-rate phase of test ``workload``.
+The sender fills 73.5% of the cycles with segments of 16 to 126 bytes, three quarters of them on sessions 0 to 15 and the rest on sessions 16 to 899, and leaves its idle cycles between segments only.
+Two percent of the messages carry a wrong sequence number and two percent a type that fails its check.
+A message is timed when the ingress beat that brought its first byte belongs to the same segment as the beat that completes it, and framing reports are not timed.
+Both handshakes are counted on one counter of rising edges, and the longest interval of the phase is the figure.
+This is the measure of the specification (section Latency), whose bypass path takes 9 cycles for a message within one beat.
+
+``make gate_latency GATE_STAGE=final`` runs the same test on the final netlist, zero-delay, and ``make signoff`` runs it among the project's own checks.
+
+.. list-table:: Latency on the final netlist
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - run
+     - messages timed
+     - longest (cycles)
+     - bound (cycles)
+   * - route 11, ``make THREADS=4 gate_latency GATE_STAGE=final``
+     - 791
+     - 10
+     - 14
+
+The run ended with ``BENCH PASS``, with 100% beat and message rates in the full-rate and 32-byte phases.
 
 
 Supply
@@ -93,124 +279,226 @@ Both are pins on M7, as vertical straps 0.16 um wide that run from y 2.151 to 20
      - straps
      - first strap, x (um)
      - pitch (um)
-     - layer
+     - last strap, x (um)
    * - ``VDD``
      - 35
-     - 2.356
+     - 2.356 to 2.516
      - 10.8
-     - M7
+     - 369.556 to 369.716
    * - ``VSS``
      - 35
-     - 2.036
+     - 2.036 to 2.196
      - 10.8
-     - M7
+     - 369.236 to 369.396
 
 The chip must join these straps from M8, with vias at every crossing of an M8 strap of the same net.
-The block's static drop is analysed with horizontal M8 straps of each net every 20 um, the first ``VDD`` strap 5 um and the first ``VSS`` strap 15 um above the lower die edge, each fed from the chip's grid at every crossing with an M7 strap.
-The chip's M8 straps over the block must be at least this dense, and the drop above M7 belongs to the chip's share of the limit.
+The block's static drop is analysed with horizontal M8 straps of each net every 20 um, the first ``VDD`` strap 5 um and the first ``VSS`` strap 15 um above the lower die edge.
+The analysis feeds each net at every crossing of such a strap with an M7 strap, 350 points a net (``make power_sources``).
+The chip's M8 straps over the block must be at least this dense and cross every M7 strap, otherwise the block's drop rises above the figure below.
+
+The specification's limit is 3% per rail (21 mV at 0.7 V) at the cells.
+The drops of the chip's grid down to the M7 straps and of the block's grid below them add, so the limit is shared between the two levels.
+The sign-off command measures the block's share from the feed points, and route 11 gave 1.64% (11.5 mV) on the worse rail, an estimate resting on the macros' Liberty power and the specification's macro estimates.
+The block therefore takes 1.64% of the limit and leaves 1.36% (9.5 mV at 0.7 V) to the chip, from its supply down to the block's M7 straps.
 
 
-Clocks and resets
------------------
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB bridge.
+Both are asynchronous and active low, may be asserted at any time and in any order, and are released inside the block by a two-stage synchronizer on their own clock.
+
+.. list-table:: Effect of each reset
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - The pipeline, ingress buffer, window and egress are emptied, and beats accepted and messages not yet handed over are lost. ``s_axis_tready`` and ``m_axis_tvalid`` fall as the reset is asserted, without a clock edge. A pending session or type access completes with an error. The APB bridge, ID and STATUS are unaffected, and STATUS.READY reads 0 until the sweep ends. After the reset the sweep clears every session and type entry in 256 cycles, so software must load the type table and enable the sessions again, and the sender must resume every session at a message boundary.
+   * - ``presetn`` alone
+     - ``apb_pready`` falls as the reset is asserted. The bridge returns to idle, and a pending session or type access is abandoned and takes effect in full or not at all. Traffic is not affected.
+   * - both
+     - Both of the above, in either order of release. Core accesses complete with an error until the sweep has ended.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - reset
+     - ``clk`` cycles
+     - ``pclk`` cycles
+     - length
+   * - ``rst_n``
+     - 32
+     - 3
+     - 30 ns
+   * - ``presetn``
+     - 43
+     - 4
+     - 40 ns
+
+Each length covers the synchronizer, the stage enable register and the clock-gate latch of its own domain, and the synchronizer on the other side that must see it (Winterthur-OED specification, section Resets).
+
+.. list-table:: First transfers after a reset ends
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - port
+     - after ``rst_n`` rises
+     - after ``presetn`` rises
+   * - ingress
+     - ``s_axis_tready`` stays low through the synchronizer and the 256-cycle sweep. In the RTL it is first high at the 259th rising edge of ``clk``, where the first beat is accepted.
+     - not affected
+   * - egress
+     - ``m_axis_tvalid`` stays low until a message has passed the pipeline, at the earliest 9 cycles after the first accepted beat (the 268th edge).
+     - not affected
+   * - APB, ID and STATUS
+     - not affected, STATUS.READY reads 0 until the sweep has ended and up to three ``pclk`` cycles later
+     - ``apb_pready`` stays low until the bridge leaves reset two ``pclk`` cycles later. A setup phase held through the release then completes normally, in the RTL at the 4th rising edge of ``pclk`` at the earliest.
+   * - APB, sessions and types
+     - an error until the sweep ends, either outcome within three ``pclk`` cycles after it, normal afterwards, so software polls STATUS.READY
+     - normal from the first access that the bridge takes
+
+The bench checks these rules in every run and covers them in the following tests, all of which apply each reset for its minimum length.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 25 45
+   :widths: 25 75
 
-   * - port
-     - pin
-     - period or kind
-     - at the boundary
-   * - ``clk``
-     - M5, south
-     - 941 ps
-     - core clock, driven from the chip's tree to the middle of the south edge
-   * - ``pclk``
-     - M5, south
-     - 10 ns
-     - APB clock, asynchronous to ``clk``
-   * - ``rst_n``
-     - M5, south
-     - asynchronous, active low
-     - core reset, synchronized inside the block
-   * - ``presetn``
-     - M5, south
-     - asynchronous, active low
-     - APB reset, synchronized inside the block
+   * - test
+     - cases
+   * - ``reset_core``
+     - ``rst_n`` in mid-traffic with the east port stopped, at six points within a cycle, and in each ``pclk`` cycle of a session access, with a beat, a type write and reads offered in the first cycle after the reset
+   * - ``reset_apb``
+     - ``presetn`` in each cycle of an access held by backpressure and of one with the pipeline free, and a setup phase held through the release
+   * - ``reset_both``
+     - both resets from a random start state, and both together in each ``pclk`` cycle of a core access, with an access in the first cycle after
+   * - ``registers``
+     - accesses during the sweep
+   * - every test
+     - no ingress handshake within 256 cycles of the release of ``rst_n``, no transfer at an edge at which its domain's reset is low, and no unknown value on the APB outputs of a completed access
 
-The block contains its own clock trees from these pins.
-Their insertion delay at each corner stands in the timing views as the clock-tree path arcs of ``clk`` and ``pclk``, and the chip's tree must balance its other leaves against it.
-Both resets may be asserted at any time and must stay asserted for the minimum lengths given in the Winterthur-OED specification (section Resets).
-``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` fall as soon as their reset is asserted, without a clock edge.
-``test_mode`` and ``scan_en`` must be held low in normal operation.
+The four-state reset check (``make xcheck``) starts the RTL and the final netlist with every flip-flop unknown and applies both resets for their minimum lengths.
+
+The edges of the ingress and APB rows were measured in a four-state simulation of the RTL, with tests ``reset_core`` and ``reset_apb`` and a monitor added to the testbench for the purpose.
+In that simulation test ``reset_core`` failed: at ``clk`` cycle 22303 a session access that completed while ``rst_n`` was low returned ``apb_prdata`` or ``apb_pslverr`` unknown.
+The bench runs two-state and does not see it, and the cause has not been analysed, so the chip should not rely on the read data of an access that completes during a core reset.
 
 
-Port timing
------------
+Scan
+----
 
-Every port is registered next to its pin, and every budget is counted from the mean arrival of the block's clock at its port registers.
-The chip's share of each path is the outside budget of the specification (section Timing budget): 380 ps for the west stream, 470 ps for the east stream and 4 ns for APB, in both directions.
-The SDCs hold the block to the rest of the period, with every input driven by BUFx4_ASAP7_75t_L and 4 fF on every output.
-The reset arcs to ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are bounded by one period of the output's clock.
-In mode ``func`` the scan ports carry a nominal 100 ps outside, and in mode ``shift`` both clocks run at 10 ns with 4 ns outside at every port.
+Every flip-flop but the two reset synchronizers is a scan flip-flop, stitched by location into 16 chains of one clock each.
+ASAP7's SDFH has only the output QN, so every link of a chain inverts.
+The polarity below says whether ``scan_out[i]`` is the complement of the bit shifted into ``scan_in[i]`` as many shifts earlier as the chain is long.
+It follows from the length and the inverters that hold repair put on the chain (6, 30, 42, 2 and 4 on chains 2, 4, 5, 9 and 10), as the trace of the final netlist by ``make scan_shift GATE_STAGE=final`` gives it.
+The lengths are those that the stitch reported (messages FLW-913 of the global placement log).
+
+.. list-table:: Scan chains, route 11
+   :header-rows: 1
+   :widths: 25 15 20 40
+
+   * - chains
+     - clock
+     - flip-flops
+     - ``scan_out``
+   * - 0, 2, 5, 7, 10, 12
+     - ``clk``
+     - 886
+     - not inverted
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - ``clk``
+     - 887
+     - inverted
+   * - 15
+     - ``pclk``
+     - 86
+     - not inverted
+
+.. list-table:: Test controls
+   :header-rows: 1
+   :widths: 16 13 13 58
+
+   * - phase
+     - ``test_mode``
+     - ``scan_en``
+     - clocks and resets
+   * - normal operation
+     - 0
+     - 0
+     - ``clk`` 941 ps, ``pclk`` 10 ns
+   * - shift
+     - 1
+     - 1
+     - ``clk`` and ``pclk`` at 10 ns, with ``rst_n`` and ``presetn`` held high
+   * - capture
+     - 1
+     - 0
+     - ``func`` timing, ``clk`` at 941 ps
+
+``scan_en`` opens every clock gate, and ``test_mode`` hands both resets to their ports, where they reach the flip-flops directly.
+A load of the longest chain takes 887 shifts, 8.87 us at 10 ns.
+The shift simulation of the same run had ``clk`` and ``pclk`` rising together and passed on all 16 chains, while capture and shift with the clocks apart have not been simulated.
 
 
 Views
 -----
 
-``make views`` builds every view into ``build/oed/views/`` from the final routed database, and then reads each one back with the open tools (``checks/summary.txt``).
-``sources.txt`` records the commit and the checksums of the database, the parasitics, the GDS and the constraints that they were made from.
+``make views`` builds every view into ``build/oed/views/`` from the final database and reads each one back.
+``sources.txt`` records the commit and the checksums of the database, the parasitics, the GDS, the DEF and the constraints that they were made from.
+The read-back of route 11 and what it leaves unchecked are recorded in the run record Views of route 11, read back.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 18 30 52
 
    * - view
      - files
-     - contents
+     - contents and read-back
    * - layout
      - ``oed.gds``
-     - the merged GDS of the final layout, cells and macros included, as the flow streamed it
+     - the merged GDS of the final layout with the memories as empty cells, read by KLayout against the die, the DEF's components and the abstract's pins
    * - abstract
      - ``oed.lef``, ``pin_order_west.txt``, ``pin_order_east.txt``
-     - class ``BLOCK``, signal pins on M4 and M5, supply pins on M7, obstructions on M1 to M7
+     - class ``BLOCK``, read by OpenROAD, with both pin-order files compared pin by pin
    * - timing
      - ``oed_SS.lib``, ``oed_TT.lib``, ``oed_FF.lib``
-     - one cell ``oed`` per corner, in mode ``func``, with the extracted parasitics of the final layout
+     - one cell ``oed`` per corner in mode ``func``, read by OpenSTA, whose arc values must differ by corner
    * - netlist
      - ``oed.v``, ``oed_physical.v``
-     - the final Verilog netlist without the cells that have no signal pin (taps, fillers, decaps), and with every cell and the supply connections
+     - the final netlist without the cells that have no signal pin, and with every cell and the supply connections, both linked by OpenROAD
    * - parasitics
      - ``oed.spef``
-     - the extraction of the final layout with the kit's single set of RC rules
+     - the extraction of the final layout with the kit's single set of RC rules, annotated on ``oed.v``
    * - constraints
      - ``func.sdc``, ``shift.sdc``, ``func_resolved.sdc``, ``shift_resolved.sdc``
-     - both modes as delivered, and both as written by the timer at SS on the final layout, with each port's reference pin resolved to a register
+     - both modes as delivered and as written by the timer at SS with each reference register resolved, all read on ``oed.v`` with no name unmatched
 
 .. list-table:: Corners of the timing views
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 16 14 14 56
 
    * - view
      - voltage
      - temperature
-     - use
+     - route 11, ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup, 4 fF (ps)
    * - ``oed_SS.lib``
      - 0.63 V
      - 100 C
-     - setup and hold
+     - 344.4 to 508.5, -57.7
    * - ``oed_TT.lib``
      - 0.70 V
      - 25 C
-     - typical
+     - 255.7 to 372.8, -57.3
    * - ``oed_FF.lib``
      - 0.77 V
      - 0 C
-     - hold
+     - 205.2 to 296.0, -53.1
 
 Each timing view is written in a session that has only its own corner loaded, because a view written with several corners loaded takes the slow corner's clock-to-output at the fast one.
-The views are written from ``func.sdc`` without its ``set_driving_cell`` lines, which the build strips from a copy, so no arc contains the delay of a driver at the clock port.
-The chip applies its own drivers to the block's inputs.
+The views are written from ``func.sdc`` without its ``set_driving_cell`` lines, so no arc contains the delay of a driver at the clock port, and the chip applies its own drivers.
+The later clock-to-output of ``m_axis_tvalid`` is that of its reset gate, driven from the core synchronizer at the middle of the south edge.
 
 The timing views have the following limits:
 
@@ -220,4 +508,4 @@ The timing views have the following limits:
 * The SRAM macros have a typical view only, which serves every corner under the SDC's derates, so every figure that rests on a macro path is an estimate.
 
 ``func.sdc`` and ``shift.sdc`` source the sign-off command's SDC procedures in ``/opt/signoff/sdc.tcl``, which place each port budget at the mean clock arrival of the layout being timed.
-The resolved files need none of them, but their reference pins hold only for this layout.
+The resolved files need none of them, but their reference registers hold only for this layout.
