@@ -12,7 +12,8 @@ synthesis, on a core of 370 x 200 um.
 
 The design is described in doc/spec.rst (the specification with its floorplan and clocking),
 doc/interface.rst (ports, stream formats and registers), doc/bus_plan.rst (every bus over 100 um),
-doc/integration.rst (the hand-off views and the pin order for both neighbours) and
+doc/integration.rst (what the chip needs beyond the views, such as the port budgets and registers, the
+clock insertion, supply, resets, scan and the pin order for both neighbours) and
 doc/design_review.rst (the review findings and the test or run that covers each). The RTL is frozen at
 commit `141137f`.
 
@@ -76,7 +77,8 @@ every path through a macro are estimates.
 |---|---|
 | `make synth` | synthesized netlist in build/oed/synth/, with the cell count by unit |
 | `make floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `final` | the layout database after each stage; `final` gives the DEF, GDS, netlist and parasitics in build/oed/final/ |
-| `make views` | the hand-off views in build/oed/views/: GDS, LEF and pin order, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
+| `make views` | the hand-off views in build/oed/views/: GDS, LEF and pin order, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes and each of them read back; `make views_check_case` passes only when every read-back fails on a broken copy of its view |
+| `make clock_report`, `port_registers` | insertion delay and skew at SS, TT and FF, and the registers at every port, in build/oed/reports/final/ |
 | `make bench` | every run of the self-checking testbench in the simulator |
 | `make model` | the Murphi models of the session protocol and the context pipeline (needs the Debian package rumur) |
 | `make signoff` | the layout to GDS, the full sign-off run and the project's own checks |
