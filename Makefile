@@ -17,7 +17,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -120,6 +120,13 @@ clock_report:
 	done
 	cat $(CLOCK_REPORTS)/clock_SS.rpt $(CLOCK_REPORTS)/clock_TT.rpt $(CLOCK_REPORTS)/clock_FF.rpt > $(CLOCK_REPORTS)/clock.rpt
 
+# registers at every port, with the farthest from its pin
+port_registers:
+	@mkdir -p $(CLOCK_REPORTS)
+	CORNER=SS LAYOUT_ODB=$(CLOCK_ODB) LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) REPORT_FILE=$(CLOCK_REPORTS)/port_registers.rpt \
+		$(REPORT) scripts/port_registers.tcl > $(CLOCK_REPORTS)/port_registers.log 2>&1 || (tail -5 $(CLOCK_REPORTS)/port_registers.log; false)
+	cat $(CLOCK_REPORTS)/port_registers.rpt
+
 # setup and hold of the mode func at SS and FF, one corner a session, on the same database
 timing_report:
 	@mkdir -p $(CLOCK_REPORTS)
@@ -187,11 +194,15 @@ VIEWS = $(BUILD)/views
 VIEWS_ODB ?= $(BUILD)/final/oed.odb
 VIEWS_SPEF ?= $(BUILD)/final/oed.spef
 VIEWS_GDS ?= $(BUILD)/final/oed.gds
+VIEWS_DEF ?= $(BUILD)/final/oed.def
 VIEW_CORNERS = SS TT FF
 VIEW_CHECK = $(OPENROAD) -exit -no_init -threads $(SIDE_THREADS)
 STA ?= sta
+LAYOUT_PYTHON ?= $(PYTHON_EXE)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+MEMORY_LEFS = $(foreach memory,fakeram7_256x256 fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(memory).lef)
 
-.PHONY: views views_gds views_lef views_liberty views_netlist views_spef views_sdc views_check
+.PHONY: views views_gds views_lef views_liberty views_netlist views_spef views_sdc views_check views_check_case
 views: views_gds views_lef views_liberty views_netlist views_spef views_sdc views_check
 
 views_gds: $(VIEWS)/oed.gds $(VIEWS)/sources.txt
@@ -203,7 +214,7 @@ views_sdc: $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/func_resolved.sdc $(VIE
 
 $(BUILD)/final/oed.odb $(BUILD)/final/oed.spef: $(BUILD)/final/oed.gds ;
 
-$(VIEWS)/sources.txt: $(VIEWS_ODB) $(VIEWS_SPEF) $(wildcard $(VIEWS_GDS)) $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEWS)/sources.txt: $(VIEWS_ODB) $(VIEWS_SPEF) $(wildcard $(VIEWS_GDS)) $(wildcard $(VIEWS_DEF)) $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(VIEWS)/logs
 	(git log -1 --format='commit %H' && git status --short --untracked-files=no | sed 's/^/changed /' \
 		&& sha256sum $^) > $@
@@ -250,25 +261,62 @@ $(VIEWS)/%_resolved.sdc: constraints/%.sdc $(VIEWS_ODB) $(VIEWS_SPEF) scripts/re
 		$(REPORT) scripts/resolved_sdc.tcl > $(VIEWS)/logs/$*_resolved.log 2>&1 || (tail -20 $(VIEWS)/logs/$*_resolved.log; rm -f $@; false)
 
 # every view read back by the open tools
-views_check: views_lef views_liberty views_netlist views_spef views_sdc
+views_check: views_gds views_lef views_liberty views_netlist views_spef views_sdc
 	@mkdir -p $(VIEWS)/checks
-	VIEW_LEF=$(VIEWS)/oed.lef $(VIEW_CHECK) scripts/check_lef.tcl > $(VIEWS)/checks/lef.log 2>&1 \
-		|| (tail -5 $(VIEWS)/checks/lef.log; false)
+	$(LAYOUT_PYTHON) scripts/check_gds.py --gds $(VIEWS)/oed.gds --def $(VIEWS_DEF) --lef $(VIEWS)/oed.lef \
+		--macro-lef $(MEMORY_LEFS) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp > $(VIEWS)/checks/gds.log 2>&1 \
+		|| (tail -12 $(VIEWS)/checks/gds.log; false)
+	VIEW_LEF=$(VIEWS)/oed.lef VIEW_WEST=$(VIEWS)/pin_order_west.txt VIEW_EAST=$(VIEWS)/pin_order_east.txt \
+		$(VIEW_CHECK) scripts/check_lef.tcl > $(VIEWS)/checks/lef.log 2>&1 || (tail -5 $(VIEWS)/checks/lef.log; false)
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_LIBERTY=$(VIEWS)/oed_$$corner.lib $(STA) -exit -no_init -threads $(SIDE_THREADS) scripts/check_liberty.tcl \
 			> $(VIEWS)/checks/liberty_$$corner.log 2>&1 || { tail -5 $(VIEWS)/checks/liberty_$$corner.log; exit 1; }; \
 	done
+	$(PYTHON) scripts/check_corners.py --checks $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/checks/liberty_$(corner).log) \
+		--sessions $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/logs/oed_$(corner).log) > $(VIEWS)/checks/corners.log \
+		|| (cat $(VIEWS)/checks/corners.log; false)
 	VIEW_NETLIST=$(VIEWS)/oed_physical.v $(VIEW_CHECK) scripts/check_netlist.tcl \
 		> $(VIEWS)/checks/netlist_physical.log 2>&1 || (tail -5 $(VIEWS)/checks/netlist_physical.log; false)
-	for mode in func shift; do \
-		VIEW_NETLIST=$(VIEWS)/oed.v VIEW_SDC=$(VIEWS)/$${mode}_resolved.sdc $(VIEW_CHECK) scripts/check_netlist.tcl \
-			> $(VIEWS)/checks/sdc_$$mode.log 2>&1 || { tail -5 $(VIEWS)/checks/sdc_$$mode.log; exit 1; }; \
-		$(call sdc_matched,$(VIEWS)/checks/sdc_$$mode.log) || exit 1; \
+	for sdc in func shift func_resolved shift_resolved; do \
+		VIEW_NETLIST=$(VIEWS)/oed.v VIEW_SDC=$(VIEWS)/$$sdc.sdc $(VIEW_CHECK) scripts/check_netlist.tcl \
+			> $(VIEWS)/checks/sdc_$$sdc.log 2>&1 || { tail -5 $(VIEWS)/checks/sdc_$$sdc.log; exit 1; }; \
+		$(call sdc_matched,$(VIEWS)/checks/sdc_$$sdc.log) || exit 1; \
 	done
 	VIEW_NETLIST=$(VIEWS)/oed.v VIEW_SPEF=$(VIEWS)/oed.spef $(VIEW_CHECK) scripts/check_netlist.tcl \
 		> $(VIEWS)/checks/netlist.log 2>&1 || (tail -5 $(VIEWS)/checks/netlist.log; false)
-	grep -h '^macro\|^pin shapes\|^obstructed\|/oed:\|instances\|annotated\|^parasitics\|clocks,' $(VIEWS)/checks/*.log \
-		| tee $(VIEWS)/checks/summary.txt
+	$(call sdc_matched,$(VIEWS)/checks/netlist.log)
+	cd $(VIEWS)/checks && grep -H '^top \|^layers\|^pin labels\|components of\|^memory instances\|^cells without\|^macro\|^pin shapes\|^obstruct\|^pins by edge\|edge: \|/oed:\|^figure\|: SS \|instances\|annotated\|^parasitics\|clocks,\|PASS$$' \
+		gds.log lef.log $(foreach corner,$(VIEW_CORNERS),liberty_$(corner).log) corners.log netlist_physical.log netlist.log \
+		$(foreach sdc,func shift func_resolved shift_resolved,sdc_$(sdc).log) | tee summary.txt
+
+# Each check on a broken copy of its view must fail, with the faults of tests/cases/views_bad.expected: a
+# GDS broken by break_gds.py, two pins exchanged in the west pin order, the SS read-back given for TT,
+# the parasitics of the SPEF's first net taken out, and a resolved SDC with a pin that does not exist.
+# Pin heights and the name of that net's driver change with the layout, so they are masked.
+VIEWS_CASE = $(BUILD)/views_case
+views_check_case: views_check
+	@mkdir -p $(VIEWS_CASE)
+	$(LAYOUT_PYTHON) tests/cases/break_gds.py $(VIEWS)/oed.gds $(VIEWS_CASE)/oed.gds
+	status=0; $(LAYOUT_PYTHON) scripts/check_gds.py --gds $(VIEWS_CASE)/oed.gds --def $(VIEWS_DEF) --lef $(VIEWS)/oed.lef \
+		--macro-lef $(MEMORY_LEFS) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp > $(VIEWS_CASE)/gds.log 2>&1 || status=$$?; \
+		test $$status -eq 1
+	awk 'NR == 3 { held = $$0; next } NR == 4 { print; print held; next } { print }' $(VIEWS)/pin_order_west.txt \
+		> $(VIEWS_CASE)/pin_order_west.txt
+	status=0; VIEW_LEF=$(VIEWS)/oed.lef VIEW_WEST=$(VIEWS_CASE)/pin_order_west.txt $(VIEW_CHECK) scripts/check_lef.tcl \
+		> $(VIEWS_CASE)/lef.log 2>&1 || status=$$?; test $$status -ne 0
+	status=0; $(PYTHON) scripts/check_corners.py --checks $(VIEWS)/checks/liberty_SS.log $(VIEWS)/checks/liberty_SS.log \
+		$(VIEWS)/checks/liberty_FF.log > $(VIEWS_CASE)/corners.log 2>&1 || status=$$?; test $$status -eq 1
+	awk '/^\*D_NET \*1 / { skip = 1 } !skip { print } /^\*END/ { skip = 0 }' $(VIEWS)/oed.spef > $(VIEWS_CASE)/oed.spef
+	status=0; VIEW_NETLIST=$(VIEWS)/oed.v VIEW_SPEF=$(VIEWS_CASE)/oed.spef $(VIEW_CHECK) scripts/check_netlist.tcl \
+		> $(VIEWS_CASE)/netlist.log 2>&1 || status=$$?; test $$status -ne 0
+	(cat $(VIEWS)/func_resolved.sdc; echo 'set_false_path -to [get_pins {no_such_register/D}]') > $(VIEWS_CASE)/func_resolved.sdc
+	VIEW_NETLIST=$(VIEWS)/oed.v VIEW_SDC=$(VIEWS_CASE)/func_resolved.sdc $(VIEW_CHECK) scripts/check_netlist.tcl \
+		> $(VIEWS_CASE)/sdc.log 2>&1
+	if $(call sdc_matched,$(VIEWS_CASE)/sdc.log) > /dev/null; then false; fi
+	cd $(VIEWS_CASE) && grep -H '^FAIL\|^Error\|not found' gds.log lef.log corners.log netlist.log sdc.log \
+		| sed 's/Error: \([a-z_]*\.tcl\), [0-9]*/Error: \1/; s#$(VIEWS_CASE)/##g; s#$(VIEWS)/##g' \
+		| sed 's/ M4 [0-9.]*/ M4/g; s/driver [^ ]* has [0-9]* loads/driver DRIVER has loads/' | tee faults.txt \
+		| diff - $(CURDIR)/tests/cases/views_bad.expected
 
 # IR-drop feed points where the chip's M8 straps cross the block's M7 straps
 power_sources: $(BUILD)/final/oed.gds

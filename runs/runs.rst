@@ -53,3 +53,4 @@ The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on
 ``route_11_signoff.rst`` (SIGNOFF PASS), and ``signoff.csv`` holds the figures of the route 11 run.
 Routes 13 to 16 were timed by the sign-off's slack check alone, and route 16 also by its clock and
 electrical checks (``route_13_scan_order.rst``).
+The hand-off views of route 11 and what reading them back gave are recorded in ``views_route_11.rst``.
