@@ -4,6 +4,8 @@ FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 FLOW_SDC = constraints/flow.sdc
 THREADS ?= 8
+# The layout repeats exactly at a fixed THREADS; the sign-off command may use more cores.
+SIGNOFF_JOBS ?= $(THREADS)
 SIDE_THREADS ?= 4
 PYTHON ?= python3
 
@@ -412,7 +414,7 @@ gate_latency_case: $(GATE_NETLIST)
 # the sign-off command and the project's own checks, on a layout rebuilt to GDS from the checkout
 signoff: $(BUILD)/final/oed.gds
 	status=0; \
-	signoff run signoff/oed.toml -j $(THREADS) || status=1; \
+	signoff run signoff/oed.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
