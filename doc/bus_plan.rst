@@ -906,12 +906,77 @@ Every width, station and detour check passes, and so does the survey.
 With this plan the CF to CS hop is held to 590 um and was 109 um, and the APB bridge to its core to 660 um and was 146 um.
 
 
+Route 32, the release layout
+----------------------------
+
+The flow places VA and PK and ST by placement regions during global placement (``flow/station_regions.tcl``), keeps 3% of M2 in each spine and no capacity in the strips outside the core over the columns (``flow/fastroute.tcl``).
+Route 32 (commit ``aa71b41``, final DEF sha256 ``f876df98c13f5d8d``) passes 91 of the check's 133 items (``runs/route_32_closing/bus_plan_final.rpt``).
+Routes 20 to 31 and the attempts that were rejected are recorded in ``runs/route_20_station_regions.rst``.
+
+.. list-table:: Nets across bank 2, route 11 against route 32
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - bus and hop
+     - planned
+     - route 11
+     - route 32
+   * - context to VA
+     - 0
+     - 618
+     - 26
+   * - PK to ST
+     - 592
+     - 22
+     - 791
+   * - carry read, pair B
+     - 512
+     - 357
+     - 389
+   * - carry writeback, pair B
+     - 512
+     - 516
+     - 487
+   * - carry read, pair A
+     - 0
+     - 272
+     - 376
+   * - carry writeback, pair A
+     - 0
+     - not counted
+     - 142
+   * - CF to AL
+     - 0
+     - 157
+     - 96
+
+.. list-table:: Route 32 against this plan
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - failures
+   * - length
+     - pins to IN 187 um (80), HD to the banks 230 (150), window to the banks 201 (180), bank select to CF 207 (160), OUT to the read enables 223, and the type table and APB hops
+   * - shares
+     - carry read of pair A 86% over bank 1 and of pair B 91% over bank 2 (99%), writeback 92% and 86% (99%), payload 94% and 95% on its layers (97%), PK to ST 91% and ST to OUT 95% (97%), the address over banks 0 to 3
+   * - nets across, by bus
+     - 20 items, among them the carry read and writeback of pair A, CF to AL and the window selects over bank 2, and the ingress buffer, CF to CS and the APB bridge across banks 0 and 1
+   * - routed tracks
+     - M2 in the spines of banks 1 to 3 at 6.8%, 19.5% and 4.8% (3%)
+
+PK to ST carries 791 nets over bank 2 against 592 planned; the 199 beyond the plan were not traced to their cells.
+The CF register and some window entries still reach channel B, which a region could hold only by emptying the centre (route 22).
+The detailed router takes buses across the spine on M2 where the global route had them on M6, and a routing obstruction on M2 there broke the pins of the repeaters in the spine (route 27).
+The strips were the main loss of the carry crossings in route 11 and are closed to buses in route 32, which moved the shares of the carry reads from 69% and 83% to 86% and 91%.
+
+
 Open items
 ----------
 
-- The read address from HD needs a station by its limit (about 240 um against 150 um), and the RTL has none.
+- The read address from HD, the bank select and the window address need stations by their limits, and the RTL has none.
 - The fan-out allowances rest on route 11 alone.
-- The flow does not yet set the M2 adjustment of 0.97 over the spines, the placement of VA and PK in the centre, or ST in channel B, so no layout has yet been checked against this plan.
+- The CF register and the window are not held in the centre, and M2 in the spines is not held to 3% after detailed routing.
 
 
 Not checked

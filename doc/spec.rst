@@ -528,7 +528,7 @@ Sizes
      - APB, test, clock and reset on M5, APB under the centre and scan under the channels
 
 The outline is fixed at RTL freeze from the real cell area.
-In the routed design (route 11 of the run table) the placer puts VA's registers in channel B beside PK rather than in the centre, so the context from AL to VA crosses bank 2 in the spine.
+Placement regions hold VA and PK in the east of the centre and ST in channel B during global placement, as the Winterthur-OED bus plan (section Stations) places them (route 32 of the run table).
 Timing is met on that hop, but it departs from the bus plan, and the bus plan document lists it as open.
 The first placed run measures the centre's density and legalization displacement.
 

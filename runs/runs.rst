@@ -24,7 +24,7 @@ Clock tree and routing
 These runs went on from placement with both corners loaded, through the clock tree and its repair, to
 global and detailed routing. Slacks are those of ``make timing_report`` in the mode ``func``, one corner a
 session: after the tree with placement parasitics for route 1, at global route with its parasitics for
-routes 2 to 7, 10 and 12, and on the extracted routed design for routes 8, 9, 11 and 13 to 16. Hold is given at SS and at FF.
+routes 2 to 7, 10, 12, 20 and 23, and on the extracted routed design for routes 8, 9, 11, 13 to 16 and the routed runs of 21 to 32 (no run is numbered 30). Hold is given at SS and at FF.
 
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 run       stage reached   WNS ps (SS)  TNS ps (SS)  hold ps, SS / FF  overflow  DRC      utilization  record
@@ -45,12 +45,25 @@ route 13  GDS             +70.0        0            +17.0/+13.5       0         
 route 14  GDS             +55.4        0            +6.4/+3.3         0         0        52.4%        ``route_13_scan_order.rst``
 route 15  GDS             +40.4        0            +18.1/+5.6        0         0        52.4%        ``route_13_scan_order.rst``
 route 16  GDS             +44.8        0            +24.3/+8.8        0         0        52.3%        ``route_13_scan_order.rst``
+route 20  global route    +240.4       0            +11.2/n.r.        2         not run  not read     ``route_20_station_regions.rst``
+route 21  GDS             -29.5        -54.1        +24.9/+8.9        0         0        not read     ``route_20_station_regions.rst``
+route 22  global route    n.r.         n.r.         n.r.              7,899     not run  not read     ``route_20_station_regions.rst``
+route 23  global route    +47.7        0            +16.7/n.r.        2         not run  not read     ``route_20_station_regions.rst``
+route 24  GDS             +21.6        0            +22.2/-5.3        1         0        not read     ``route_20_station_regions.rst``
+route 25  GDS             +39.8        0            +30.4/+9.1        7 adj.    0        not read     ``route_20_station_regions.rst``
+route 26  GDS             +6.6         0            +11.1/+9.4        1 adj.    0        not read     ``route_20_station_regions.rst``
+route 27  detailed route  n.r.         n.r.         n.r.              6 adj.    1,113    not read     ``route_20_station_regions.rst``
+route 28  GDS             +31.8        0            -11.8/-2.5        1 adj.    0        not read     ``route_20_station_regions.rst``
+route 29  GDS             +41.4        0            +23.7/+10.8       6 adj.    0        not read     ``route_20_station_regions.rst``
+route 31  GDS             +15.5        0            +24.1/+0.5        2 adj.    0        not read     ``route_20_station_regions.rst``
+route 32  GDS             +7.0         0            +25.0/+8.1        0         0        52.6%        ``route_20_station_regions.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
-Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10 and 12 were stopped at global route; n.r. marks a figure not read.
+Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22 and 23 were stopped at global route; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
 
 The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on the static drop) and
-``route_11_signoff.rst`` (SIGNOFF PASS), and ``signoff.csv`` holds the figures of the route 11 run.
+``route_11_signoff.rst`` (SIGNOFF PASS) and ``route_20_station_regions.rst`` (route 32, SIGNOFF PASS), and
+``signoff.csv`` holds the figures of the route 32 run.
 Routes 13 to 16 were timed by the sign-off's slack check alone, and route 16 also by its clock and
 electrical checks (``route_13_scan_order.rst``).
 The hand-off views of route 11 and what reading them back gave are recorded in ``views_route_11.rst``.

@@ -8,40 +8,51 @@ on its own clock loads the type table and controls the sessions. The block is im
 at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with 15 SRAM macros and 49,095 standard cells after
 synthesis, on a core of 370 x 200 um.
 
-![routed layout](runs/route_11_signoff/layout.png)
+![floorplan of route 32](runs/route_32_closing/floorplan.png)
+
+The picture is the final layout of route 32 without wires: the SRAM columns of the four banks (green),
+the spines between their north and south macros, channel A with the ingress store and the CF and CS
+payload registers (cyan), the centre with the window, CF and AL (blue) and VA (red) and PK (orange) at its
+east side, ST (yellow) and part of the egress skid buffer (purple) in channel B, and the egress port
+registers at the east edge. The routed picture is runs/route_32_closing/layout.png.
 
 The design is described in doc/spec.rst (the specification with its floorplan and clocking),
 doc/interface.rst (ports, stream formats and registers), doc/bus_plan.rst (every bus over 100 um),
-doc/integration.rst (what the chip needs beyond the views, such as the port budgets and registers, the
-clock insertion, supply, resets, scan and the pin order for both neighbours) and
-doc/design_review.rst (the review findings and the test or run that covers each). The RTL is frozen at
-commit `141137f`.
+doc/integration.rst (what the chip needs beyond the views) and doc/design_review.rst (the review
+findings and the test or run that covers each). The RTL is frozen at commit `141137f`.
 
-**The block is not signed off.** The last full run of the sign-off command, on route 11 at commit `b20198a`, gave
-SIGNOFF PASS, but the project's own bus-plan check fails on the routed design, and signoff/pending holds
-that miss and a misstated limit.
+**Release 1.0 is commit `aa71b41`, and the block is not signed off.** `make signoff` from a clean
+checkout of that commit rebuilt route 32 and the sign-off command gave SIGNOFF PASS with the record
+check, but two of the project's own targets stay open: the routed database does not match the bus plan,
+and the register skew misses 30 ps (signoff/pending, keys `bus_plan` and `clock_skew`). The release run
+and the sign-off runs are recorded in runs/release_1.0.rst.
 
 ## Targets and results
 
-| target | specification | measured | run, commit | state |
+Every figure is from route 32 (final DEF sha256 `f876df98c13f5d8d`, commit `aa71b41`, the sign-off
+report of `signoff run --record` unless named), recorded in runs/route_20_station_regions.rst.
+
+| target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS; 29 checks passed with the record check in `make signoff` from a fresh clone | route 11, `b20198a`; `make signoff` at `191fc16` | passed; the bus-plan check still fails, so not signed off |
-| core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +60.4 ps (TT +204.4, FF +264.6), extracted | route 11, `b20198a` | met |
-| hold at SS, TT, FF | 10 ps uncertainty | +10.2, +8.0, +5.8 ps | route 11, `b20198a` | met |
-| scan shift | 100 MHz, 16 chains | setup +5,406 ps, hold +5.8 ps; all 16 chains shift in simulation | route 11, `b20198a`; `make scan_shift` | met |
-| beat rate | 100% | 100.0% in the full-rate phase | bench `test=workload`, `177052c` | met |
-| message rate | 100% | 100.0% with back-to-back 32-byte messages | bench `test=workload`, `177052c` | met |
-| west-to-east latency | at most 14 cycles | 10 cycles on RTL and on the final netlist | bench `test=workload`; `make gate_latency` on route 11 | met |
-| I/O budgets | 380, 470 and 4,000 ps | met in both modes at every corner; port registers within 16.5 ps of the mean | route 11, `b20198a` | met |
-| clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 29.5 ps skew, 36.4 ps slew, memories 66 to 80 ps early at SS | route 11, `b20198a`; `make clock_report` | met |
-| static IR drop | 3% per rail | 1.64% (11.5 mV), estimate | route 11, `b20198a` | met |
-| cells | about 50,000 | 49,095 after synthesis; 71,026 placed after the tree and repair, most of the growth hold buffers | placement 8, route 11 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, with the record check in `make signoff` | route 32; runs/release_1.0.rst | passed |
+| core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +38.5 ps (TT +158.2, FF +221.6), extracted | route 32 | met |
+| hold at SS, TT, FF | 10 ps uncertainty | +24.9, +13.4, +8.0 ps in `func`; +8.0 ps at FF in `shift` | route 32 | met |
+| scan shift | 100 MHz, 16 chains | setup +5,383 ps; all 16 chains (15 of 886 or 887 on `clk`, 86 on `pclk`) shift in simulation | route 32; `make scan_shift` | met |
+| beat rate | 100% | 100.0% in the full-rate phase | bench `test=workload` in sign-off | met |
+| message rate | 100% | 100.0% with back-to-back 32-byte messages | bench `test=workload` in sign-off | met |
+| west-to-east latency | at most 14 cycles | 10 cycles on the RTL and on the final netlist | bench; `make gate_latency` on route 32 | met |
+| I/O budgets | 380, 470 and 4,000 ps | met in both modes at every corner; port registers within 35.3 ps of the mean (limit 47.05) | route 32 | met |
+| clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 58.6 ps skew at SS, 36.0 ps slew | route 32; `make clock_report` | skew open |
+| static IR drop | 3% per rail | 1.71% VDD, 1.33% VSS, estimate | route 32 | met |
+| cells | about 50,000 | 49,095 after synthesis; 62,297 placed, of them 3,740 hold buffers | route 32 | met |
+| hold buffers | a few percent of the cells | 3,740, 6.0% of the placed cells (14,320 in route 11) | route 32; runs/route_13_scan_order.rst | met |
 | `WINDOW_DEPTH` | 3 to 6, planned 4 | 5, the depth nearest 50,000 cells | placement 8, `141137f` | set |
-| outline | twice as wide as tall, from 50% utilization at RTL freeze | core 370.0 x 199.8 um (49.8% from the synthesized cells with scan twins); 53.5% after routing | `141137f`, route 11 | frozen |
-| SLVT share | at most 35% of cells | 2.9% of the standard cells | route 11; `make check_vt` | met |
-| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 11 | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 11 runs pass; 98.5% lines, 95.8% branches; 30 of 30 and 17 of 20 | `177052c` | met; three survivors listed below |
-| bus plan | the routed database matches the plan, whose length limits derive from the budgets | 36 items miss on a layout placed before the plan | route 11; `make bus_plan`, `make bus_timing` | open |
+| outline | twice as wide as tall, from 50% utilization at RTL freeze | die 373.68 x 204.12 um (76,276 um2, the locked goal); 52.6% after routing | `141137f`, route 32 | frozen |
+| SLVT share | at most 35% of cells | 7.9% of the standard cells | route 32; `make check_vt` | met |
+| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 32 | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | every run passes; 98.5% lines, 95.8% branches; 100% and 85% (17 of 20) | route 32 sign-off | met; three survivors listed below |
+| bus plan | the routed database matches the plan, whose limits derive from the budgets | 91 of 133 items pass; VA, PK and ST stand as planned | route 32; `make bus_plan` | open |
+| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back by `make views` | route 32; runs/views_route_32.rst | delivered |
 
 The macro power that the static drop analysis uses is the macros' Liberty power plus the specification's
 estimates (8, 5, 3 and 2 mW), 133 mW in all, and the macros have typical views only, so power, drop and
@@ -49,31 +60,34 @@ every path through a macro are estimates.
 
 ## Open items and known weaknesses
 
-- The bus plan (signoff/pending, key `bus_plan`): route 11 was placed before the present plan and misses
-  it on 36 items. The placer put VA, PK and 155 of the 576 `fetched` bits in channel B and ST at the east
-  edge, so AL to VA, the read of pair A and CF to AL cross bank 2 and the message crosses bank 3 from PK.
-  The carry reads run 31% (pair A) and 17% (pair B) of their crossing in the strips between the core and
-  the die edge, M2 fills 3.4% to 21.4% of the spines against the 3% kept for pin access, and four hops
-  exceed their derived length limits. The read address from HD needs a station by its limit (about
-  240 um against 150 um), which the RTL does not give. A placement region for VA emptied the centre and
-  overflowed global routing (runs/route_10_validator_region.rst), and a fence in the centre spine
-  lengthened other hops and overflowed too (runs/route_12_validator_fence.rst).
-- The locked planned size of 100,000 cells misstates the specification's about 50,000 (signoff/pending,
-  key `limits_cells`).
+- The bus plan (signoff/pending, key `bus_plan`): VA and PK stand in the centre and ST in channel B as
+  the plan places them, and the context to VA no longer crosses bank 2 (26 nets, against 618 in
+  route 11). Part of the CF register and some window entries are placed in channel B, so 376 carry-read
+  and 142 writeback nets of pair A cross bank 2; the carry crossings keep 86 to 93% of their wire over
+  the macros against 99%; M2 takes 19.5% of the bank-2 spine against 3%, because the detailed router
+  leaves the global route's guides there; and the read address, bank select and window address hops
+  exceed their derived limits and would need stations that the frozen RTL does not have. Thirteen runs
+  (routes 20 to 32) tried regions for the stations and for the whole centre, routing adjustments in the
+  spines and the strips, an M2 obstruction, and regions for the port registers.
+- The register skew (signoff/pending, key `clock_skew`) is 58.6 ps at SS against 30 ps. The gated
+  branches of the large stage gates in the centre arrive up to 50 ps after the east of the core. Sign-off
+  judges the port registers only, which stay within 35.3 ps of the mean against 47.05 ps.
 - Three mutants survive (17 of 20 in control logic against a bar of 14). The reset term in a
   sideband-store clock-gate enable loads data that nothing reads before a beat overwrites it; the reset
   value of the APB core's `armed` flag is set again before any access can be accepted, since the bridge
   drops its request during the 256-cycle sweep; and a window-slot term matters only when CF, CS and AL
   hold more items than the window has free entries, which needs a depth below 4. None of them changes
   what is seen at the ports at `WINDOW_DEPTH` 5.
-- Hold repair adds about 16,000 buffers, most of them on the scan links; stitching the chains in clock-leaf order
-  would need far fewer.
+- A four-state run of the bench's `reset_core` test on the RTL, with a monitor that is not kept, saw
+  `apb_prdata` and `apb_pslverr` unknown on an access that completed while `rst_n` was low; the bench
+  runs in two states and does not see it, and the cause was not analysed (doc/integration.rst).
 - The ingress buffer's own assertions fail from a random start state with no reset edge; the bench drops
   both resets at 1 ps, so every run starts from a reset.
 - Case S2 of the design review (reset skew in the APB holding registers) is met by structure, and no
   simulation has the skew that would show it.
-- The drc check ran the deck on a sample of 160 of the die's 798 windows, and ASAP7 has no antenna rules
-  and no LVS deck of devices; the memories are black boxes in the GDS.
+- The drc check runs the deck on a sample of the die's 798 windows (160 a draw); three draws ran on
+  route 32 (runs/release_1.0.rst). ASAP7 has no antenna rules and no LVS deck of devices, and the
+  memories are black boxes in the GDS.
 
 ## Building
 
