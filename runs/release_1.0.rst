@@ -27,9 +27,27 @@ So the target exits with an error, on the bus plan alone. ``runs/signoff.csv`` w
 Release run
 -----------
 
-``signoff run signoff/oed.toml --release -j 12 --out build/signoff/release`` was started on the same
-layout in the same checkout after ``make signoff``. Its verdict was not yet available when these records
-were written, so it is not reported here and stays to be read.
+``signoff run signoff/oed.toml --release -j 12 --out build/signoff/release`` ran on the same layout in the
+same checkout after ``make signoff``, in 15.5 minutes, and exited 0::
+
+    signoff 1.6d: oed (block, asap7)
+    PASS  size         2 of 2 items passed, 30 s
+            note: the design has 48859 of the 100000 cells planned
+    PASS  slack        42 of 42 items passed, 189 s
+    PASS  ir           2 of 2 items passed, 736 s
+    PASS  drc          3 of 3 items passed, 778 s
+            note: the deck ran on 160 of the die's 798 windows; --seed draws others
+            note: 77675 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 671 s
+            note: survivor 93 (control): rtl/oed_ingress.sv:192 ...
+            note: survivor 94 (control): rtl/oed_apb_core.sv:82 ...
+            note: survivor 104 (control): rtl/oed_head.sv:114 ...
+    PASS  record       24 of 24 items passed, 0 s
+    figures: ... setup_slack_ns=0.038512 hold_slack_ns=0.007983 ... power_mw=162.85 ...
+    SIGNOFF PASS oed: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of ``runs/signoff.csv`` and of the ``make signoff`` run above. The three survivors
+are the ones listed as weaknesses in the README.
 
 DRC draws
 ---------

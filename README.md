@@ -23,7 +23,7 @@ findings and the test or run that covers each). The RTL is frozen at commit `141
 
 **Release 1.0 is commit `aa71b41`, and the block is not signed off.** `make signoff` from a clean
 checkout of that commit rebuilt route 32 and the sign-off command gave SIGNOFF PASS with the record
-check, but two of the project's own targets stay open: the routed database does not match the bus plan,
+check, and so did the `--release` run on the same layout, but two of the project's own targets stay open: the routed database does not match the bus plan,
 and the register skew misses 30 ps (signoff/pending, keys `bus_plan` and `clock_skew`). The release run
 and the sign-off runs are recorded in runs/release_1.0.rst.
 
@@ -34,7 +34,7 @@ report of `signoff run --record` unless named), recorded in runs/route_20_statio
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, with the record check in `make signoff` | route 32; runs/release_1.0.rst | passed |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, in `make signoff` and in the `--release` run | route 32; runs/release_1.0.rst | passed |
 | core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +38.5 ps (TT +158.2, FF +221.6), extracted | route 32 | met |
 | hold at SS, TT, FF | 10 ps uncertainty | +24.9, +13.4, +8.0 ps in `func`; +8.0 ps at FF in `shift` | route 32 | met |
 | scan shift | 100 MHz, 16 chains | setup +5,383 ps; all 16 chains (15 of 886 or 887 on `clk`, 86 on `pclk`) shift in simulation | route 32; `make scan_shift` | met |
