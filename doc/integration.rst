@@ -7,7 +7,7 @@ The chip connects to it on M4 and M5 at the edges and joins its supply from M8.
 Ports, stream formats and registers are defined in the Winterthur-OED interface, and the budgets and limits quoted here are those of the Winterthur-OED specification.
 
 These notes give what the chip needs beyond the views.
-Every figure is taken from route 11, whose final DEF has the sha256 ``134d7f5aa0a46005``, by the command named with it at commit ``8594ba8``, unless another run is named.
+Every figure is taken from route 32, the layout of release 1.0, whose final DEF has the sha256 ``f876df98c13f5d8d``, by the command named with it at commit ``aa71b41``, unless another run is named.
 The views and reports are rebuilt from whatever final layout the build holds, so a later layout needs the figures read again from its own reports.
 
 
@@ -96,7 +96,7 @@ The block contains its own clock trees from these pins.
 The insertion delay below runs from the clock pin to the clock pins of the block's registers, taken midway between early and late arrival (``make clock_report``).
 The memories are left out, because their clock pins hang from an early branch.
 
-.. list-table:: Insertion delay, route 11 (ps)
+.. list-table:: Insertion delay, route 32 (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -106,20 +106,23 @@ The memories are left out, because their clock pins hang from an early branch.
      - ``pclk`` mean
      - ``pclk`` range
    * - SS
-     - 251.6
-     - 241.4 to 261.7
-     - 104.1
-     - 101.5 to 108.7
+     - 263.8
+     - 243.3 to 296.3
+     - 155.7
+     - 154.4 to 157.4
    * - TT
-     - 188.7
-     - 175.8 to 196.6
-     - 76.0
-     - 72.0 to 82.7
+     - 198.2
+     - 182.2 to 223.5
+     - 115.6
+     - 111.8 to 118.6
    * - FF
-     - 153.8
-     - 137.1 to 163.1
-     - 60.6
-     - 55.3 to 68.9
+     - 161.9
+     - 146.9 to 185.2
+     - 93.3
+     - 87.6 to 96.6
+
+The sign-off command gives a mean ``clk`` arrival of 271.6, 204.4 and 167.5 ps and a mean ``pclk`` arrival of 159.4, 118.7 and 96.1 ps at SS, TT and FF for the same layout.
+The two sets of means differ by 3 to 8 ps, and the difference has not been traced.
 
 The port budgets are counted from the mean arrival, so the chip's tree must clock the port registers of the receive engine and of the order multiplexer at the block's mean arrival at each corner.
 That is, the branch to the block's ``clk`` pin must be shorter than the branches to those neighbours' registers by the mean insertion delay.
@@ -132,8 +135,37 @@ Port timing
 
 Every budget applies in both directions and is counted from the mean clock arrival at the block's registers, less 30 ps of setup uncertainty on the inside.
 The SDCs place each port's delay on a reference register, the one nearest that mean at the corner being timed (``at_mean_arrival``).
-In route 11 at SS these are ``ingress.in_data[245]`` for ``clk`` and ``apb_reset_sync.stages[1]`` for ``pclk``, as the resolved SDCs among the views show.
-The registers at the ports are within 9.1 ps of the mean at SS, 12.3 ps at TT and 15.0 ps at FF, against the specification's 47 ps.
+In route 32 at SS these are ``context_path.window.entry[0].value[508]`` for ``clk`` and ``apb_bridge.apb_prdata[1]`` for ``pclk``, as the resolved SDCs among the views show.
+
+The specification holds the registers at the ports within 47 ps (5% of the period) of the mean arrival.
+The sign-off command judges this at every corner, with limits of 47.05 ps for ``clk`` and 500 ps for ``pclk``.
+``make clock_report`` measures it too, with 47 ps for both clocks and over a different set of registers (1,038 of ``clk`` and 84 of ``pclk`` against 901 and 82).
+Both find the farthest register of ``clk`` at ``context_path.window.entry[4].value[342]``.
+
+.. list-table:: Port registers from the mean arrival, route 32 (ps)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - corner
+     - ``clk``, sign-off
+     - ``pclk``, sign-off
+     - ``clk``, ``make clock_report``
+     - ``pclk``, ``make clock_report``
+   * - SS
+     - 35.3
+     - 4.2
+     - 31.4
+     - 1.7
+   * - TT
+     - 27.4
+     - 5.3
+     - 23.6
+     - 3.3
+   * - FF
+     - 23.1
+     - 7.1
+     - 19.3
+     - 5.1
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -185,7 +217,7 @@ Every port is registered.
 Each input reaches only flip-flops and clock-gate latches of its own clock, and each output comes from a flip-flop, the three handshake outputs through an AND with their domain's reset synchronizer.
 The registers below come from ``make port_registers`` and carry the netlist's names, to which synthesis adds a suffix (for example ``ingress.in_data[5]$_DFF_P_``).
 
-.. list-table:: Port registers, route 11
+.. list-table:: Port registers, route 32
    :header-rows: 1
    :widths: 24 52 24
 
@@ -194,45 +226,51 @@ The registers below come from ``make port_registers`` and carry the netlist's na
      - farthest from the pin (um)
    * - ``s_axis_tdata``
      - ``ingress.in_data[*]``
-     - 45.5
+     - 45.8
    * - ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tuser``
      - ``ingress.in_side[*]``, the keep through its byte count
-     - 154.0
+     - 162.7
    * - ``s_axis_tvalid``
      - ``ingress.in_valid`` and the enable latch of ``ingress.in_gate``
-     - 154.5
+     - 116.2
    * - ``s_axis_tready``
      - ``ingress.ready``, gated by ``core_reset_sync.stages[1]``
-     - 111.4, the synchronizer 172.3
+     - 101.8, the synchronizer 195.7
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``
      - ``egress.port[*]``
-     - 37.2
+     - 84.6
    * - ``m_axis_tvalid``
      - ``egress.valid``, gated by ``core_reset_sync.stages[1]``
-     - 46.6, the synchronizer 203.4
+     - 86.7, the synchronizer 206.7
    * - ``m_axis_tready``
-     - ``egress.valid``, ``egress.skid_count[*]``, ``egress.skid_read``, ``egress.skid_write`` and the enable latch of ``egress.port_gate``
-     - 50.9
+     - ``egress.valid``, ``egress.skid_count[*]``, ``egress.skid_read``, ``egress.skid_write`` and the enable latch of ``egress.port_gate`` with its copy
+     - 88.2
    * - ``apb_psel``, ``apb_pwrite``, ``apb_pstrb``, ``apb_paddr``
-     - ``apb_bridge.state[*]``, ``ready``, ``apb_pslverr``, ``hold_kind[*]``, ``hold_index[*]``, ``hold_write``, ``apb_prdata[*]`` (from ``apb_paddr`` and ``apb_pwrite``) and the enable latches of ``hold_gate`` and ``response_gate``
-     - 68.2
+     - ``apb_bridge.state[*]``, ``ready``, ``apb_pslverr``, ``hold_kind[*]``, ``hold_index[*]``, ``hold_write``, ``apb_prdata[*]`` (from ``apb_paddr`` and ``apb_pwrite``) and the enable latches of ``hold_gate`` and ``response_gate`` with their copies
+     - 161.8
    * - ``apb_pwdata``
      - ``apb_bridge.hold_wdata[*]``
-     - 93.5
+     - 97.1
    * - ``apb_prdata``, ``apb_pslverr``
      - ``apb_bridge.apb_prdata[*]``, ``apb_bridge.apb_pslverr``
-     - 18.7
+     - 159.4
    * - ``apb_pready``
      - ``apb_bridge.ready``, gated by ``apb_reset_sync.stages[1]``
-     - 7.2
+     - 7.6, the synchronizer 6.4
    * - ``apb_penable``, ``apb_pprot``
      - none, the bridge does not read them
      -
 
-Not every register sits next to its pin.
-In route 11 the ingress sideband, valid and ready registers lie up to 155 um from the west edge, beside the sideband store and HD, and the APB write data up to 94 um from its pins.
-This departs from the floorplan of the specification, which places the IN registers along the west edge, but the paths meet the inside budgets (setup slack +57.3 ps at SS over the whole block, ``make final``).
+The clock tree builder copies clock gates, and the copies carry the prefix ``clone_`` (one of ``egress.port_gate``, six of ``hold_gate`` and one of ``response_gate``).
 
+Not every register sits next to its pin.
+In route 32, 12 of the 17 ingress sideband registers lie more than 50 um from the west edge, up to 160 um, and the ingress valid and ready registers 90 to 112 um.
+The egress valid and skid registers and a few of the egress port registers sit about 84 um west of the east edge.
+Of the APB read data registers 29 lie 120 to 160 um north of the APB pins, near the middle of the die, with a copy of the response gate, and the APB write data is up to 97 um from its pins.
+This departs from the floorplan of the specification (section Floorplan), which places the IN registers along the west edge, the OUT registers along the east edge and the APB bridge at the south edge.
+The paths meet the inside budgets, but with little margin at ``clk``.
+The worst setup path at SS is ``m_axis_tready`` to ``egress.skid_count[1]``, with a slack of +7.0 ps in the flow's own extracted report (``make final``) and +38.5 ps in sign-off.
+The next in the flow's report is ``s_axis_tkeep[3]`` to ``ingress.in_side[11]`` at +8.6 ps.
 
 Latency
 -------
@@ -257,7 +295,7 @@ This is the measure of the specification (section Latency), whose bypass path ta
      - messages timed
      - longest (cycles)
      - bound (cycles)
-   * - route 11, ``make THREADS=4 gate_latency GATE_STAGE=final``
+   * - route 32, ``make THREADS=4 gate_latency GATE_STAGE=final``
      - 791
      - 10
      - 14
@@ -298,8 +336,27 @@ The chip's M8 straps over the block must be at least this dense and cross every 
 
 The specification's limit is 3% per rail (21 mV at 0.7 V) at the cells.
 The drops of the chip's grid down to the M7 straps and of the block's grid below them add, so the limit is shared between the two levels.
-The sign-off command measures the block's share from the feed points, and route 11 gave 1.64% (11.5 mV) on the worse rail, an estimate resting on the macros' Liberty power and the specification's macro estimates.
-The block therefore takes 1.64% of the limit and leaves 1.36% (9.5 mV at 0.7 V) to the chip, from its supply down to the block's M7 straps.
+The sign-off command measures the block's share from the feed points.
+In route 32 it gave 1.71% (12.0 mV) on ``VDD`` and 1.33% (9.3 mV) on ``VSS``, an estimate resting on the macros' Liberty power and the specification's macro estimates.
+
+.. list-table:: Static drop and the chip's share, route 32
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - rail
+     - block, from the feed points
+     - left to the chip
+     - worst point in the block
+   * - ``VDD``
+     - 1.71% (12.0 mV)
+     - 1.29% (9.0 mV at 0.7 V)
+     - the macro of ``context_path.validator.type_table``
+   * - ``VSS``
+     - 1.33% (9.3 mV)
+     - 1.67% (11.7 mV at 0.7 V)
+     - the parse-state macro of ``context_path.banks[1]``
+
+The chip's share runs from its supply down to the block's M7 straps.
 
 
 Resets
@@ -392,10 +449,12 @@ Scan
 Every flip-flop but the two reset synchronizers is a scan flip-flop, stitched by location into 16 chains of one clock each.
 ASAP7's SDFH has only the output QN, so every link of a chain inverts.
 The polarity below says whether ``scan_out[i]`` is the complement of the bit shifted into ``scan_in[i]`` as many shifts earlier as the chain is long.
-It follows from the length and the inverters that hold repair put on the chain (6, 30, 42, 2 and 4 on chains 2, 4, 5, 9 and 10), as the trace of the final netlist by ``make scan_shift GATE_STAGE=final`` gives it.
-The lengths are those that the stitch reported (messages FLW-913 of the global placement log).
+It follows from the length and from the inverters on the chain, which the trace of the final netlist by ``make scan_shift GATE_STAGE=final`` counts.
+In route 32 these are 6, 4, 26, 10, 2, 20, 2 and 6 inverters on chains 0, 1, 4, 5, 7, 8, 9 and 12, an even number on each, so the polarity follows from the length alone.
+The trace does not say which step inserted them, and 63 of the 76 carry the instance names of the timing repair's rebuffering rather than those of hold repair.
+The lengths are those that the stitch reported in the global placement log.
 
-.. list-table:: Scan chains, route 11
+.. list-table:: Scan chains, route 32
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -439,7 +498,7 @@ The lengths are those that the stitch reported (messages FLW-913 of the global p
 
 ``scan_en`` opens every clock gate, and ``test_mode`` hands both resets to their ports, where they reach the flip-flops directly.
 A load of the longest chain takes 887 shifts, 8.87 us at 10 ns.
-The shift simulation of the same run had ``clk`` and ``pclk`` rising together and passed on all 16 chains, while capture and shift with the clocks apart have not been simulated.
+The shift simulation of route 32 (``make THREADS=4 scan_shift GATE_STAGE=final``) had ``clk`` and ``pclk`` rising together and passed on all 16 chains, while capture and shift with the clocks apart have not been simulated.
 
 
 Views
@@ -447,7 +506,7 @@ Views
 
 ``make views`` builds every view into ``build/oed/views/`` from the final database and reads each one back.
 ``sources.txt`` records the commit and the checksums of the database, the parasitics, the GDS, the DEF and the constraints that they were made from.
-The read-back of route 11 and what it leaves unchecked are recorded in the run record Views of route 11, read back.
+The read-back of route 32 is recorded in the run record Views of route 32, read back, and what it leaves unchecked is listed in Views of route 11, read back (section Not checked).
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +534,8 @@ The read-back of route 11 and what it leaves unchecked are recorded in the run r
      - ``func.sdc``, ``shift.sdc``, ``func_resolved.sdc``, ``shift_resolved.sdc``
      - both modes as delivered and as written by the timer at SS with each reference register resolved, all read on ``oed.v`` with no name unmatched
 
+The read-back of route 32 by ``make views`` gave the following figures for each corner.
+
 .. list-table:: Corners of the timing views
    :header-rows: 1
    :widths: 16 14 14 56
@@ -482,19 +543,19 @@ The read-back of route 11 and what it leaves unchecked are recorded in the run r
    * - view
      - voltage
      - temperature
-     - route 11, ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup, 4 fF (ps)
+     - route 32, ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup, 4 fF (ps)
    * - ``oed_SS.lib``
      - 0.63 V
      - 100 C
-     - 344.4 to 508.5, -57.7
+     - 399.42 to 528.08, -1.16
    * - ``oed_TT.lib``
      - 0.70 V
      - 25 C
-     - 255.7 to 372.8, -57.3
+     - 294.13 to 390.98, -22.99
    * - ``oed_FF.lib``
      - 0.77 V
      - 0 C
-     - 205.2 to 296.0, -53.1
+     - 234.69 to 313.07, -32.07
 
 Each timing view is written in a session that has only its own corner loaded, because a view written with several corners loaded takes the slow corner's clock-to-output at the fast one.
 The views are written from ``func.sdc`` without its ``set_driving_cell`` lines, so no arc contains the delay of a driver at the clock port, and the chip applies its own drivers.
