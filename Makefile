@@ -19,7 +19,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: trim port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -96,7 +96,7 @@ equivalence_case: $(BUILD)/global_place.odb
 	grep -q '^Verdict: NOT-EQUIVALENT' $(BUILD)/equivalence_case/summary.txt
 
 # clock tree, with timing repair against the port budgets of the built tree
-CLOCK_TREE_HOOKS = flow/clock_tree.mk flow/cts_macros.tcl flow/cts_repair.tcl
+CLOCK_TREE_HOOKS = flow/clock_tree.mk flow/cts_macros.tcl flow/clock_gate_split.tcl flow/clock_gate_balance.tcl flow/clock_groups.tcl flow/cts_repair.tcl tools/clock_balance.tcl
 cts: $(BUILD)/cts.def
 
 $(BUILD)/sums/cts: $(BUILD)/placed.def FORCE
@@ -171,14 +171,29 @@ $(BUILD)/routed.odb: $(BUILD)/sums/route
 	cp $(RESULTS)/5_route.odb $@
 	@echo "router violations $$(grep -c '^violation type' $(FLOW_REPORTS)/5_route_drc.rpt)"
 
+# clock trim on the routed design, by threshold voltage alone, written back as the routed database
+CLOCK_TRIM_BAND ?= 2
+trim: $(BUILD)/trimmed.odb
+
+$(BUILD)/sums/trim: $(BUILD)/routed.odb FORCE
+	$(call checksums,$(BUILD)/routed.odb $(FUNC_SDC) flow/clock_trim.tcl flow/clock_groups.tcl scripts/read_corner.tcl)
+
+$(BUILD)/trimmed.odb: $(BUILD)/sums/trim
+	@mkdir -p $(BUILD)/reports
+	CORNER=SS LAYOUT_ODB=$(BUILD)/routed.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) CLOCK_TRIM_BAND=$(CLOCK_TRIM_BAND) ECO_ODB=$@ \
+		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/clock_trim.tcl > $(BUILD)/reports/clock_trim.log 2>&1 \
+		|| (tail -5 $(BUILD)/reports/clock_trim.log; rm -f $@; false)
+	grep 'FLW-093[78]' $(BUILD)/reports/clock_trim.log
+
 # final database, netlist, DEF, parasitics and the merged GDS
 final: $(BUILD)/final/oed.gds
 
-$(BUILD)/sums/final: $(BUILD)/routed.odb FORCE
-	$(call checksums,$(BUILD)/routed.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/clock_report.tcl scripts/carry_columns.py)
+$(BUILD)/sums/final: $(BUILD)/trimmed.odb FORCE
+	$(call checksums,$(BUILD)/trimmed.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/clock_report.tcl scripts/carry_columns.py)
 
 $(BUILD)/final/oed.gds: $(BUILD)/sums/final
 	rm -f $(RESULTS)/6_*
+	cp $(BUILD)/trimmed.odb $(RESULTS)/5_route.odb
 	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@mkdir -p $(BUILD)/final
 	cp $(RESULTS)/6_final.odb $(BUILD)/final/oed.odb

@@ -7,6 +7,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export OED_SDC = $(abspath $(FLOW_DIR)/../constraints/flow.sdc)
 export MEMORY_CLOCK_LEAD = 70
 export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export CLOCK_GATE_SINKS ?= 64
+export CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_SL
+export CLOCK_GATE_TOLERANCE ?= 6
 
 # timing repair
 export SETUP_SLACK_MARGIN = 10

@@ -13,3 +13,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     $iterm disconnect
 }
 utl::info FLW 931 "[llength $::memory_clock_pins] memory clock pins taken off the tree"
+
+# large clock gates copied by location
+if {[info exists ::env(CLOCK_GATE_SINKS)] && $::env(CLOCK_GATE_SINKS) > 0} {
+    source [file join [file dirname [info script]] clock_gate_split.tcl]
+}

@@ -8,14 +8,17 @@ if {[info exists ::env(CLOCK_BALANCE_TCL)] && $::env(CLOCK_BALANCE_TCL) ne ""} {
 set block [ord::get_db_block]
 
 # register arrival
-set sum 0.0
-set count 0
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
+proc register_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$sum / $count}
 }
-set register_arrival [expr {$sum / $count}]
+set register_arrival [register_mean]
 
 # The memories are clocked ahead of the registers by this much, which meets most of their input hold
 # without delay cells and gives the carry read the same time back.
@@ -131,25 +134,41 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 # A memory still well ahead of its aim gets up to two more buffers in front of its own, each about
 # 20 ps.
-set added {}
-dict for {name entry} $buffers {
-    lassign $entry buffer x y
-    for {set stage 1} {$stage <= 2 && [memory_error $name $target] < -12} {incr stage} {
-        set input [[$buffer findITerm A] getNet]
-        set delay [odb::dbInst_create $block $master [$buffer getName]_delay$stage]
-        $delay setLocation {*}[$buffer getLocation]
-        $delay setPlacementStatus PLACED
-        set net [odb::dbNet_create $block [$buffer getName]_delay_net$stage]
-        $net setSigType CLOCK
-        [$delay findITerm A] connect $input
-        [$delay findITerm Y] connect $net
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $net
-        lappend added $delay
-        global_connect
-        detailed_placement
-        estimate_parasitics -placement
+proc delay_memories {buffers target round} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
+    set added {}
+    dict for {name entry} $buffers {
+        lassign $entry buffer x y
+        for {set stage 1} {$stage <= 2 && [memory_error $name $target] < -12} {incr stage} {
+            set input [[$buffer findITerm A] getNet]
+            set delay [odb::dbInst_create $block $master [$buffer getName]_delay$round$stage]
+            $delay setLocation {*}[$buffer getLocation]
+            $delay setPlacementStatus PLACED
+            set net [odb::dbNet_create $block [$buffer getName]_delay_net$round$stage]
+            $net setSigType CLOCK
+            [$delay findITerm A] connect $input
+            [$delay findITerm Y] connect $net
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $net
+            lappend added $delay
+            global_connect
+            detailed_placement
+            estimate_parasitics -placement
+        }
     }
+    return $added
+}
+set memory_delays [delay_memories $buffers $target ""]
+
+# clock gate balance
+# The memory buffers load the branch nets that they hang on, so the gates are evened out after them. The
+# balance delays most groups, and the memories then take their lead from the new mean.
+if {[info exists ::env(CLOCK_GATE_TOLERANCE)] && $::env(CLOCK_GATE_TOLERANCE) > 0} {
+    source [file join [file dirname [info script]] clock_gate_balance.tcl]
+    set register_arrival [register_mean]
+    set target [expr {$register_arrival - $lead}]
+    lappend memory_delays {*}[delay_memories $buffers $target _late]
 }
 
 estimate_parasitics -placement
@@ -160,7 +179,7 @@ dict for {name entry} $buffers {
     set_dont_touch [get_cells [$buffer getName]]
     set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
 }
-foreach delay $added {
+foreach delay $memory_delays {
     set_dont_touch [get_cells [$delay getName]]
     set_dont_touch [get_nets [[[$delay findITerm Y] getNet] getName]]
 }
