@@ -610,6 +610,12 @@ The SRAM clock pins hang from an early branch of the tree.
 The early arrival meets most of the SRAM input hold without delay buffers, and the carry read gains the same amount.
 Because it shrinks at FF, some SRAM inputs will still need hold buffers.
 
+The tree is built in three steps, because the tree builder balances gated branches only coarsely.
+Before the tree, every clock gate that drives more than 64 registers is copied once for each cluster of nearby registers, so that no gate spans the centre and channel B.
+After the tree and the SRAM branches, each gate or leaf buffer whose registers arrive more than 6 ps before the mean of the latest tenth gets delay buffers at its clock input, and a later one takes its clock from the net ahead of its tree buffer.
+The SRAM branches then take their lead from the balanced mean.
+After routing, the gates and buffers that serve only the earliest or only the latest registers change between LVT and SLVT, on extracted parasitics, which needs no new wires.
+
 
 Power grid
 ----------

@@ -57,13 +57,22 @@ route 28  GDS             +31.8        0            -11.8/-2.5        1 adj.    
 route 29  GDS             +41.4        0            +23.7/+10.8       6 adj.    0        not read     ``route_20_station_regions.rst``
 route 31  GDS             +15.5        0            +24.1/+0.5        2 adj.    0        not read     ``route_20_station_regions.rst``
 route 32  GDS             +7.0         0            +25.0/+8.1        0         0        52.6%        ``route_20_station_regions.rst``
+route 33  tree            +13.7        0            +22.2/+8.0        n.r.      not run  not read     ``route_33_clock_skew.rst``
+route 34  tree            -7.1         -7.1         +8.4/+8.0         n.r.      not run  not read     ``route_33_clock_skew.rst``
+route 35  tree            +30.0        0            +21.4/+8.0        n.r.      not run  not read     ``route_33_clock_skew.rst``
+route 36  GDS             +13.2        0            +20.3/+6.9        1 adj.    0        not read     ``route_33_clock_skew.rst``
+route 37  GDS             +24.0        0            +20.3/+6.3        1 adj.    0        not read     ``route_33_clock_skew.rst``
+route 38  GDS             +38.5        0            +23.3/+8.5        1 adj.    0        53.3%        ``route_33_clock_skew.rst``
+route 39  GDS             +44.1        0            +17.6/+4.9        3 adj.    0        not read     ``route_33_clock_skew.rst``
+route 40  GDS             +40.6        0            +20.5/+0.1        2 adj.    0        not read     ``route_33_clock_skew.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
 Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22 and 23 were stopped at global route; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
 
 The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on the static drop) and
-``route_11_signoff.rst`` (SIGNOFF PASS) and ``route_20_station_regions.rst`` (route 32, SIGNOFF PASS), and
-``signoff.csv`` holds the figures of the route 32 run.
+``route_11_signoff.rst`` (SIGNOFF PASS), ``route_20_station_regions.rst`` (route 32, SIGNOFF PASS) and
+``route_33_clock_skew.rst`` (route 38, SIGNOFF PASS), and ``signoff.csv`` holds the figures of the route 38 run.
+Routes 33 to 35 were stopped after the clock tree, whose figures are the flow's report at that stage.
 Routes 13 to 16 were timed by the sign-off's slack check alone, and route 16 also by its clock and
 electrical checks (``route_13_scan_order.rst``).
 The hand-off views of route 11 and what reading them back gave are recorded in ``views_route_11.rst``.

@@ -8,16 +8,16 @@ oed,bench_rotation_beat_rate_pct,60.1
 oed,bench_rotation_window_beat_rate_pct,100
 oed,bench_single_beat_head_stall_pct,0
 oed,bench_single_beat_rate_pct,100
-oed,cell_area_um2,9956.43
+oed,cell_area_um2,10523.3
 oed,core_area_um2,73927.6
 oed,die_area_um2,76275.6
-oed,excepted_endpoints,2399
+oed,excepted_endpoints,6447
 oed,exceptions,17
-oed,hold_slack_ns,0.007983
+oed,hold_slack_ns,0.007967
 oed,max_delays_ns,10.941
 oed,period_ns,0.941
-oed,power_mw,162.848
-oed,setup_slack_ns,0.038512
+oed,power_mw,168.273
+oed,setup_slack_ns,0.044544
 oed,synth_cells,49095
-oed,timed_endpoints,61570
-oed,wire_length_um,1.1218e+06
+oed,timed_endpoints,63594
+oed,wire_length_um,1.15921e+06

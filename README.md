@@ -27,6 +27,11 @@ check, and so did the `--release` run on the same layout, but two of the project
 and the register skew misses 30 ps (signoff/pending, keys `bus_plan` and `clock_skew`). The release run
 and the sign-off runs are recorded in runs/release_1.0.rst.
 
+After the release, route 38 (commit `1716dd0` and its records) rebuilt the clock tree on the same
+placement and brought the register skew to 29.5 ps in sign-off (SIGNOFF PASS, 28 passed, with
+`--record`), so the register skew is closed there; runs/route_33_clock_skew.rst has the runs. The
+figures below are still those of route 32 unless a row names route 38.
+
 ## Targets and results
 
 Every figure is from route 32 (final DEF sha256 `f876df98c13f5d8d`, commit `aa71b41`, the sign-off
@@ -42,7 +47,7 @@ report of `signoff run --record` unless named), recorded in runs/route_20_statio
 | message rate | 100% | 100.0% with back-to-back 32-byte messages | bench `test=workload` in sign-off | met |
 | west-to-east latency | at most 14 cycles | 10 cycles on the RTL and on the final netlist | bench; `make gate_latency` on route 32 | met |
 | I/O budgets | 380, 470 and 4,000 ps | met in both modes at every corner; port registers within 35.3 ps of the mean (limit 47.05) | route 32 | met |
-| clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 58.6 ps skew at SS, 36.0 ps slew | route 32; `make clock_report` | skew open |
+| clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 29.5 ps skew at SS, 36.5 ps slew, memories 64 to 83 ps early (route 38); 58.6 ps skew in route 32 | route 38 sign-off; `make clock_report` | met in route 38 |
 | static IR drop | 3% per rail | 1.71% VDD, 1.33% VSS, estimate | route 32 | met |
 | cells | about 50,000 | 49,095 after synthesis; 62,297 placed, of them 3,740 hold buffers | route 32 | met |
 | hold buffers | a few percent of the cells | 3,740, 6.0% of the placed cells (14,320 in route 11) | route 32; runs/route_13_scan_order.rst | met |
@@ -69,9 +74,10 @@ every path through a macro are estimates.
   exceed their derived limits and would need stations that the frozen RTL does not have. Thirteen runs
   (routes 20 to 32) tried regions for the stations and for the whole centre, routing adjustments in the
   spines and the strips, an M2 obstruction, and regions for the port registers.
-- The register skew (signoff/pending, key `clock_skew`) is 58.6 ps at SS against 30 ps. The gated
-  branches of the large stage gates in the centre arrive up to 50 ps after the east of the core. Sign-off
-  judges the port registers only, which stay within 35.3 ps of the mean against 47.05 ps.
+- The register skew of route 32 (58.6 ps) missed 30 ps because the large stage and window gates drove
+  subtrees that the tree builder placed too late. Route 38 splits those gates, balances the gates
+  against the timer and trims the routed tree by threshold voltage, and passes with 29.5 ps, a margin of
+  0.5 ps.
 - Three mutants survive (17 of 20 in control logic against a bar of 14). The reset term in a
   sideband-store clock-gate enable loads data that nothing reads before a beat overwrites it; the reset
   value of the APB core's `armed` flag is set again before any access can be accepted, since the bridge
