@@ -490,7 +490,7 @@ module oed_tb;
     if (smp_presetn && apb_released && $isunknown(smp_pready))
       fail("unknown value on apb_pready");
     if (smp_presetn && smp_pready && smp_psel && smp_penable && ($isunknown(smp_pslverr) || $isunknown(smp_prdata)))
-      fail("unknown value on apb_pslverr or apb_prdata");
+      fail($sformatf("unknown value on a completed access: apb_pslverr %b, apb_prdata %h", smp_pslverr, smp_prdata));
   end
 
   // ingress driver
@@ -604,6 +604,7 @@ module oed_tb;
     realtime     end_time;
     bit          rst_at_start;
     int          resets_at_start;
+    logic [31:0] model_at_start;
   } apb_result_t;
 
   localparam int K_ID = 0;
@@ -871,6 +872,12 @@ module oed_tb;
           expected = model_read(kind, index);
           if (result.rdata != expected)
             fail($sformatf("APB read 0x%04h: expected 0x%08h, seen 0x%08h", address, expected, result.rdata));
+        end else if (core_reset_count != result.resets_at_start) begin
+          // A normal completion across a core reset fall means the core answered before the
+          // reset, so the data must be the state at the start, whatever the reset did since.
+          if (result.rdata !== result.model_at_start)
+            fail($sformatf("APB read 0x%04h completed normally across a core reset: expected 0x%08h, seen 0x%08h",
+                           address, result.model_at_start, result.rdata));
         end
       end else if (kind == K_CONTROL || kind == K_SEQUENCE || kind == K_TYPE) begin
         if (core_reset_count == result.resets_at_start)
@@ -1727,6 +1734,41 @@ module oed_tb;
       end
     endtask
 
+    // A core reset that falls after the core has acknowledged a read but before the bridge has
+    // seen the acknowledge lets the read complete normally, so its data must be the read's own.
+    task automatic test_reset_crossing();
+      apb_result_t quiet;
+      realtime latency;
+      start_up();
+
+      // an undisturbed read sets the time of the completion edge
+      apb_write(sequence_address(200), 32'h5EC0_0200);
+      apb_check(0, sequence_address(200), '0, 4'h0, quiet);
+      latency = quiet.end_time - quiet.start_time;
+      $display("undisturbed session read took %0.3f ns", latency);
+
+      // the fall steps back from the completion edge by a quarter pclk cycle each time
+      for (int step = 0; step < 16; step++) begin
+        apb_result_t access;
+        logic [15:0] address;
+        address = step % 2 == 0 ? sequence_address(200) : type_address(1);
+        apb_write(sequence_address(200), 32'h5EC0_0000 + 32'(step));
+        fork
+          apb_check(0, address, '0, 4'h0, access);
+          begin
+            @(posedge pclk);
+            #(1.0 + latency - pclk_period_ns * (0.25 + 0.25 * step));
+            core_reset_pulse();
+          end
+        join
+        $display("read 0x%04h with the reset %0.2f pclk cycles before its end: error %0d, data 0x%08h",
+                 address, (access.end_time - core_fall_times[core_fall_times.size() - 1]) / pclk_period_ns,
+                 access.slverr, access.rdata);
+        wait_ready();
+        configure_types();
+      end
+    endtask
+
     task automatic test_reset_apb();
       start_up();
       for (int s = 1; s <= 8; s++)
@@ -1992,6 +2034,8 @@ module oed_tb;
   task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                               input logic [3:0] strobe, output apb_result_t result, input bit hold_in_reset);
     int waits;
+    int kind;
+    int index;
     result.aborted = 0;
     result.slverr = 0;
     result.rdata = '0;
@@ -1999,6 +2043,8 @@ module oed_tb;
     result.start_time = $realtime;
     result.rst_at_start = rst_n;
     result.resets_at_start = core_reset_count;
+    kind = tasks.decode(address, index);
+    result.model_at_start = tasks.model_read(kind, index);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -2114,6 +2160,7 @@ module oed_tb;
       "control_race": tasks.test_control_race();
       "backpressure": tasks.test_backpressure();
       "reset_core": tasks.test_reset_core();
+      "reset_crossing": tasks.test_reset_crossing();
       "reset_apb": tasks.test_reset_apb();
       "reset_both": tasks.test_reset_both();
       "registers": tasks.test_registers();

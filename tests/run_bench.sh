@@ -27,6 +27,7 @@ runs=(
   "+test=control_race"
   "+test=backpressure"
   "+test=reset_core"
+  "+test=reset_crossing"
   "+test=reset_apb"
   "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7 +seed=7"
   "+test=registers"
