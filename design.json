@@ -72,7 +72,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -64,11 +64,13 @@ module oed_apb_core (
   end
 
   // response, held while the acknowledge is high
+  // The reset stays out of this gate's enable: an acknowledge that fell with a core reset may already
+  // have crossed to the bridge, which then copies the data, so the register must hold it.
   logic response_clk;
 
   oed_clock_gate response_gate (
     .clk         (clk),
-    .enable      ((op_done & (state == INFLIGHT)) | core_reset),
+    .enable      (op_done & (state == INFLIGHT)),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
