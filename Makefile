@@ -171,19 +171,27 @@ $(BUILD)/routed.odb: $(BUILD)/sums/route
 	cp $(RESULTS)/5_route.odb $@
 	@echo "router violations $$(grep -c '^violation type' $(FLOW_REPORTS)/5_route_drc.rpt)"
 
-# clock trim on the routed design, by threshold voltage alone, written back as the routed database
+# clock trim on the routed design: a delay buffer for each group within CLOCK_TRIM_EARLY ps of the
+# earliest, then threshold-voltage changes at both ends within CLOCK_TRIM_BAND ps, written back as the
+# routed database; the routing layers are those of flow/config.mk and the platform
+CLOCK_TRIM_EARLY ?= 4
 CLOCK_TRIM_BAND ?= 2
+CLOCK_TRIM_BUFFER ?= BUFx2_ASAP7_75t_SL
+TRIM_HOOKS = flow/clock_trim.tcl flow/clock_groups.tcl flow/clock_gate_balance.tcl flow/fastroute.tcl scripts/read_corner.tcl
 trim: $(BUILD)/trimmed.odb
 
 $(BUILD)/sums/trim: $(BUILD)/routed.odb FORCE
-	$(call checksums,$(BUILD)/routed.odb $(FUNC_SDC) flow/clock_trim.tcl flow/clock_groups.tcl scripts/read_corner.tcl)
+	$(call checksums,$(BUILD)/routed.odb $(FUNC_SDC) $(TRIM_HOOKS))
 
 $(BUILD)/trimmed.odb: $(BUILD)/sums/trim
-	@mkdir -p $(BUILD)/reports
-	CORNER=SS LAYOUT_ODB=$(BUILD)/routed.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) CLOCK_TRIM_BAND=$(CLOCK_TRIM_BAND) ECO_ODB=$@ \
-		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/clock_trim.tcl > $(BUILD)/reports/clock_trim.log 2>&1 \
-		|| (tail -5 $(BUILD)/reports/clock_trim.log; rm -f $@; false)
-	grep 'FLW-093[78]' $(BUILD)/reports/clock_trim.log
+	@mkdir -p $(BUILD)/reports/trim
+	CORNER=SS LAYOUT_ODB=$(BUILD)/routed.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) \
+		CLOCK_TRIM_EARLY=$(CLOCK_TRIM_EARLY) CLOCK_TRIM_BAND=$(CLOCK_TRIM_BAND) CLOCK_DELAY_BUFFER=$(CLOCK_TRIM_BUFFER) \
+		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 TRIM_REPORT_DIR=$(BUILD)/reports/trim ECO_ODB=$@ \
+		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/clock_trim.tcl > $(BUILD)/reports/trim/clock_trim.log 2>&1 \
+		|| (tail -5 $(BUILD)/reports/trim/clock_trim.log; rm -f $@; false)
+	grep 'FLW-093[5678]' $(BUILD)/reports/trim/clock_trim.log
+	@echo "router violations $$(grep -c '^violation type' $(BUILD)/reports/trim/clock_trim_drc.rpt 2>/dev/null || true)"
 
 # final database, netlist, DEF, parasitics and the merged GDS
 final: $(BUILD)/final/oed.gds

@@ -33,7 +33,11 @@ set means [group_means $groups]
 set sorted [lsort -real [dict values $means]]
 utl::info FLW 936 [format "%d register groups from %.1f to %.1f ps before the balance" \
     [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
-set aim [lindex $sorted [expr {int($balance_percentile * ([llength $sorted] - 1))}]]
+if {[info exists balance_above_earliest]} {
+    set aim [expr {[lindex $sorted 0] + $balance_above_earliest}]
+} else {
+    set aim [lindex $sorted [expr {int($balance_percentile * ([llength $sorted] - 1))}]]
+}
 
 set added 0
 set hopped {}

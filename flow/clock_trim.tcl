@@ -3,10 +3,83 @@
 # the centre. At both ends of the spread a gate, leaf buffer or delay buffer changes threshold voltage.
 # LVT and SLVT cells have the same footprint, so the trim needs no new wires.
 source [file join [file dirname [info script]] .. scripts read_corner.tcl]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set rules $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
 source [file join [file dirname [info script]] clock_groups.tcl]
 
 set block [ord::get_db_block]
+
+# earliest groups
+# The groups within a few ps of the earliest get one delay buffer each, placed beside their driver, and
+# only the nets whose pins change are routed again. Filler and decap cells make room and are put back.
+if {$::env(CLOCK_TRIM_EARLY) > 0} {
+    source [file join [file dirname [info script]] fastroute.tcl]
+    set fillers {}
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[string match FILLER* $name] || [string match DECAP* $name]} {
+            dict set fillers $name 1
+            odb::dbInst_destroy $inst
+        }
+    }
+
+    # The tree stage's delay buffers are dont_touch and may be edited here.
+    set tree_delays {}
+    foreach inst [$block getInsts] {
+        if {![string match clock_delay_* [$inst getName]]} continue
+        lappend tree_delays [$inst getName]
+        unset_dont_touch [get_cells [$inst getName]]
+        unset_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    }
+
+    proc balance_begin {} {
+        global_route -start_incremental
+    }
+
+    proc balance_refresh {touched} {
+        set block [ord::get_db_block]
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED"} continue
+            if {[string match clock_trim_* [$inst getName]]} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        global_connect
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        foreach name $touched {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        if {[llength $touched]} {
+            detailed_route -output_drc $::env(TRIM_REPORT_DIR)/clock_trim_drc.rpt -droute_end_iter 64 -verbose 0
+        }
+        extract_parasitics -for_timing -ext_model_file $::rules
+    }
+
+    set balance_routed 1
+    set balance_prefix clock_trim
+    set balance_hops 0
+    set balance_above_earliest [expr {2.0 * $::env(CLOCK_TRIM_EARLY)}]
+    set balance_report $::env(TRIM_REPORT_DIR)/clock_trim_balance.txt
+    set ::env(CLOCK_GATE_TOLERANCE) $::env(CLOCK_TRIM_EARLY)
+    source [file join [file dirname [info script]] clock_gate_balance.tcl]
+
+    foreach name $tree_delays {
+        set_dont_touch [get_cells $name]
+        set_dont_touch [get_nets [[[[$block findInst $name] findITerm Y] getNet] getName]]
+    }
+    filler_placement [dict keys $fillers]
+    global_connect
+}
 set band $::env(CLOCK_TRIM_BAND)
 
 proc flavour {master to} {
@@ -61,14 +134,14 @@ set means [group_means $groups]
 lassign [spread $means] low high
 utl::info FLW 937 [format "%d register groups from %.1f to %.1f ps before the trim" [dict size $means] $low $high]
 
-# A cell changes only when every group below it lies in the same end of the spread, so that a change
-# near the root moves none of the groups in the middle.
+# Each cell on the way from an end group towards the root is tried in turn, and a change is kept only
+# when it narrows the spread of all groups, measured on the groups below that cell.
 lassign [tree_paths $groups] paths below
 set swapped 0
-for {set pass 1} {$pass <= 12} {incr pass} {
-    set undo {}
-    set done {}
-    dict for {driver mean} $means {
+for {set pass 1} {$pass <= 8} {incr pass} {
+    set tried {}
+    set kept 0
+    foreach {driver mean} [lsort -stride 2 -index 1 -real $means] {
         if {$mean > $high - $band} {
             set to SL
         } elseif {$mean < $low + $band} {
@@ -76,40 +149,33 @@ for {set pass 1} {$pass <= 12} {incr pass} {
         } else {
             continue
         }
-        foreach name [dict get $paths $driver] {
-            set inside 1
-            foreach group [dict get $below $name] {
-                set other_mean [dict get $means $group]
-                if {($to eq "SL" && $other_mean < $high - 3 * $band) || ($to eq "L" && $other_mean > $low + 3 * $band)} {
-                    set inside 0
-                    break
-                }
-            }
-            if {!$inside} break
-            if {[dict exists $done $name]} continue
+        foreach name [lrange [dict get $paths $driver] 0 3] {
+            if {[dict exists $tried $name]} continue
+            dict set tried $name 1
             set inst [$block findInst $name]
             set master [$inst getMaster]
             set other [flavour $master $to]
             if {$other eq "NULL" || $other eq $master} continue
             swap $inst $other
-            dict set done $name 1
-            lappend undo $inst $master
-            break
+            set trial $means
+            foreach group [dict get $below $name] {
+                dict set trial $group [lindex [dict values [group_means [dict create $group [dict get $groups $group]]]] 0]
+            }
+            lassign [spread $trial] new_low new_high
+            if {$new_high - $new_low < $high - $low - 0.05} {
+                set means $trial
+                set low $new_low
+                set high $new_high
+                incr kept
+            } else {
+                swap $inst $master
+            }
         }
     }
-    if {![llength $undo]} break
-
-    # a pass that widens the spread is taken back
-    set trial [group_means $groups]
-    lassign [spread $trial] new_low new_high
-    if {$new_high - $new_low >= $high - $low} {
-        foreach {inst master} $undo { swap $inst $master }
-        break
-    }
-    set means $trial
-    set low $new_low
-    set high $new_high
-    incr swapped [expr {[llength $undo] / 2}]
+    incr swapped $kept
+    set means [group_means $groups]
+    lassign [spread $means] low high
+    if {!$kept} break
 }
 utl::info FLW 938 [format "%d clock cells changed threshold voltage; register groups from %.1f to %.1f ps" $swapped $low $high]
 write_db $::env(ECO_ODB)
