@@ -3,11 +3,11 @@ Winterthur-OED design review
 
 The architecture of the block was worked through case by case before design work began, against its requirements and its plan.
 Every fault that could be shown with a concrete case is listed below with the change made to the architecture and the test or run that covers it.
-Rows R1 to R12 come from the first pass over the plan and rows S1 to S3 from a second pass.
+Rows R1 to R12 come from the first pass over the plan and rows S1 to S3 from a second pass. Row S4 was found after release 1.0 by a four-state simulation of the bench and changed the RTL at commit ``91b6a8b``.
 The Winterthur-OED specification describes the architecture as changed.
 
 Bench runs are named by their ``test`` argument.
-The status column gives the result of the test or run at commit ``177052c`` (bench), ``0f393a7`` (models), placement 8 and route 11 of the run table, the four-state reset simulation and the gate-level runs of the sign-off on route 11.
+The status column gives the result of the test or run at commit ``177052c`` (bench), ``0f393a7`` (models), placement 8 and route 11 of the run table, the four-state reset simulation and the gate-level runs of the sign-off on route 11, and for S4 the bench at commit ``91b6a8b``.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +109,9 @@ The status column gives the result of the test or run at commit ``177052c`` (ben
      - An invalid length found in the beat that completes the previous message is reported by the FRAMING_NEXT verdict bit of that message, and a framing report beat is sent only otherwise.
      - ``test=malformed`` (both forms), ``test=framing``, ``make model``
      - bench and model pass
+   * - S4
+     - high
+     - ``rst_n`` falls 1.4 to 2.9 ``pclk`` cycles before a session read completes. The acknowledge has already crossed to the bridge when the core reset clears it, the reset term in the response register's gate loads that register again from the parse-state read, and the access completes without an error and with the wrong data.
+     - The response register's gate leaves the reset out, as the holding registers' gates do, so the register keeps the read data until the request falls.
+     - ``test=reset_crossing`` (``rst_n`` falling 0.25 to 4 ``pclk`` cycles before the end of a read), four-state ``test=reset_core``
+     - bench passes

@@ -433,14 +433,18 @@ The bench checks these rules in every run and covers them in the following tests
      - both resets from a random start state, and both together in each ``pclk`` cycle of a core access, with an access in the first cycle after
    * - ``registers``
      - accesses during the sweep
+   * - ``reset_crossing``
+     - a session read with no traffic and ``rst_n`` falling 0.25 to 4 ``pclk`` cycles before the access ends, each read completing either with an error or normally with the data held before the reset
    * - every test
      - no ingress handshake within 256 cycles of the release of ``rst_n``, no transfer at an edge at which its domain's reset is low, and no unknown value on the APB outputs of a completed access
 
 The four-state reset check (``make xcheck``) starts the RTL and the final netlist with every flip-flop unknown and applies both resets for their minimum lengths.
 
 The edges of the ingress and APB rows were measured in a four-state simulation of the RTL, with tests ``reset_core`` and ``reset_apb`` and a monitor added to the testbench for the purpose.
-In that simulation test ``reset_core`` failed: at ``clk`` cycle 22303 a session access that completed while ``rst_n`` was low returned ``apb_prdata`` or ``apb_pslverr`` unknown.
-The bench runs two-state and does not see it, and the cause has not been analysed, so the chip should not rely on the read data of an access that completes during a core reset.
+That simulation found a fault in the RTL of release 1.0: a read whose acknowledge had already crossed to the APB side when ``rst_n`` fell completed normally, without an error, but with data that the reset had overwritten (unknown in four states, zero in two).
+The core's response register took the reset in its clock-gate enable and was loaded again during the reset.
+From commit ``91b6a8b`` the register holds the read data through a core reset, and test ``reset_crossing`` covers the window.
+With release 1.0 the chip must not rely on the read data of an access that completes within three ``pclk`` cycles after ``rst_n`` falls.
 
 
 Scan

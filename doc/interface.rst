@@ -470,7 +470,8 @@ An access completes with ``apb_pslverr`` high and changes nothing in the followi
 
 The core's ready state reaches the APB side through a synchronizer, so READY follows the core up to three ``pclk`` cycles late.
 A core access that starts within three ``pclk`` cycles after the sweep ends may complete either with an error or normally, which one is free.
-A core access that is pending or starts while ``rst_n`` is low always completes with an error.
+A core access that is pending or starts while ``rst_n`` is low completes with an error, except a read whose acknowledge reached the APB side before the reset was asserted.
+That read completes normally with its data, which can happen when ``rst_n`` falls up to three ``pclk`` cycles before the access ends.
 
 After reset every session reads as 0 (disabled, not halted, nothing carried, position 0, no errors), every SESSION_SEQUENCE as 0 and every TYPE_ENTRY as 0, which disables every type.
 

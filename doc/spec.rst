@@ -407,7 +407,7 @@ If the request falls while an operation is pending, the access was abandoned.
 The core then finishes the operation if it has entered the pipeline and drops it otherwise, sends no acknowledge, and only then looks at the request again.
 
 The pclk side also receives the core's ready state (out of reset and sweep finished) through a synchronizer.
-While that state is low, accesses to core resources complete with an error at once and are not passed on, and an access still pending when it falls completes with an error.
+While that state is low, accesses to core resources complete with an error at once and are not passed on, and an access still pending when it falls completes with an error, unless its acknowledge has already crossed.
 Every path between the two clocks is bounded to 941 ps of data path delay, so crossing data settles well within the two synchronizer cycles.
 
 
@@ -419,6 +419,8 @@ Each is asserted asynchronously and released synchronously in its own domain by 
 With ``test_mode`` high the synchronizer output follows its port, so that the tester controls reset.
 Functional flip-flops take the synchronized reset as a synchronous input, because ASAP7 has no scan flip-flop with an asynchronous reset.
 The synchronized reset is ORed into every clock-gate enable, so that gated registers see it even when their stage is held.
+Two registers without a reset are the exceptions, and their gates leave the reset out: the bridge's holding registers (see APB crossing) and the core's APB response register.
+The acknowledge of a finished read may already have crossed to the bridge when a core reset clears it, and the bridge then copies the response, so the response register must hold the read data through the reset.
 
 ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` leave their flip-flops through an AND with the asynchronously asserted output of their domain's synchronizer.
 They fall when their reset is asserted, not at the next clock edge, so that no transfer completes into logic that is in reset.
