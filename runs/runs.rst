@@ -65,13 +65,15 @@ route 37  GDS             +24.0        0            +20.3/+6.3        1 adj.    
 route 38  GDS             +38.5        0            +23.3/+8.5        1 adj.    0        53.3%        ``route_33_clock_skew.rst``
 route 39  GDS             +44.1        0            +17.6/+4.9        3 adj.    0        not read     ``route_33_clock_skew.rst``
 route 40  GDS             +40.6        0            +20.5/+0.1        2 adj.    0        not read     ``route_33_clock_skew.rst``
+route 41  GDS             +39.0        0            +16.8/+7.8        5 adj.    0        52.8%        ``route_41_apb_response.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
 Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22 and 23 were stopped at global route; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
 
 The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on the static drop) and
 ``route_11_signoff.rst`` (SIGNOFF PASS), ``route_20_station_regions.rst`` (route 32, SIGNOFF PASS) and
-``route_33_clock_skew.rst`` (route 38, SIGNOFF PASS), and ``signoff.csv`` holds the figures of the route 38 run.
+``route_33_clock_skew.rst`` (route 38, SIGNOFF PASS) and ``route_41_apb_response.rst`` (route 41, SIGNOFF PASS,
+after the APB response fix), and ``signoff.csv`` holds the figures of the route 41 run.
 Routes 33 to 35 were stopped after the clock tree, whose figures are the flow's report at that stage.
 Routes 13 to 16 were timed by the sign-off's slack check alone, and route 16 also by its clock and
 electrical checks (``route_13_scan_order.rst``).

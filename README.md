@@ -8,56 +8,56 @@ on its own clock loads the type table and controls the sessions. The block is im
 at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with 15 SRAM macros and 49,095 standard cells after
 synthesis, on a core of 370 x 200 um.
 
-![floorplan of route 32](runs/route_32_closing/floorplan.png)
+![floorplan of route 41](runs/route_41_closing/floorplan.png)
 
-The picture is the final layout of route 32 without wires: the SRAM columns of the four banks (green),
-the spines between their north and south macros, channel A with the ingress store and the CF and CS
-payload registers (cyan), the centre with the window, CF and AL (blue) and VA (red) and PK (orange) at its
-east side, ST (yellow) and part of the egress skid buffer (purple) in channel B, and the egress port
-registers at the east edge. The routed picture is runs/route_32_closing/layout.png.
+The picture is the final layout of route 41 without wires: the SRAM columns of the four banks and the
+parse-state column (green), the spines between their north and south macros, the ingress store and HD
+west of bank pair A (green), the CF and CS payload registers in channel A (cyan), the centre with the
+window, CF and AL (blue) and VA (red) and PK (orange) at its east side, ST (yellow) in channel B, and the
+egress skid buffer and port registers at the east edge (purple). The routed picture is
+runs/route_41_closing/layout.png.
 
 The design is described in doc/spec.rst (the specification with its floorplan and clocking),
 doc/interface.rst (ports, stream formats and registers), doc/bus_plan.rst (every bus over 100 um),
 doc/integration.rst (what the chip needs beyond the views) and doc/design_review.rst (the review
-findings and the test or run that covers each). The RTL is frozen at commit `141137f`.
+findings and the test or run that covers each). The RTL was frozen at commit `141137f`; one fault
+found after release 1.0 changed it at commit `91b6a8b` (design review row S4).
 
-**Release 1.0 is commit `aa71b41`, and the block is not signed off.** `make signoff` from a clean
-checkout of that commit rebuilt route 32 and the sign-off command gave SIGNOFF PASS with the record
-check, and so did the `--release` run on the same layout, but two of the project's own targets stay open: the routed database does not match the bus plan,
-and the register skew misses 30 ps (signoff/pending, keys `bus_plan` and `clock_skew`). The release run
-and the sign-off runs are recorded in runs/release_1.0.rst.
+**The block is not signed off**, because the routed database does not match the bus plan
+(signoff/pending, key `bus_plan`). The sign-off command passes on the present layout, route 41.
 
-After the release, route 38 (commit `1716dd0` and its records) rebuilt the clock tree on the same
-placement and brought the register skew to 29.5 ps in sign-off (SIGNOFF PASS, 28 passed, with
-`--record`), so the register skew is closed there; runs/route_33_clock_skew.rst has the runs. The
-figures below are still those of route 32 unless a row names route 38.
+Release 1.0 is commit `aa71b41`, whose layout is route 32 (runs/release_1.0.rst, with `make signoff`
+and the `--release` run both giving SIGNOFF PASS). After it, route 38 closed the register skew on the
+same placement (runs/route_33_clock_skew.rst), and route 41 took in a fix of the APB read data across a
+core reset, with a new placement, tree and trim (runs/route_41_apb_response.rst). The integration notes
+and the hand-off view records still describe release 1.0.
 
 ## Targets and results
 
-Every figure is from route 32 (final DEF sha256 `f876df98c13f5d8d`, commit `aa71b41`, the sign-off
-report of `signoff run --record` unless named), recorded in runs/route_20_station_regions.rst.
+Every figure is from route 41 (final DEF sha256 `8304a17af21b8121`, commit `ab39a1b`, the sign-off
+report of `signoff run --record`, runs/signoff.csv) unless named.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, in `make signoff` and in the `--release` run | route 32; runs/release_1.0.rst | passed |
-| core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +38.5 ps (TT +158.2, FF +221.6), extracted | route 32 | met |
-| hold at SS, TT, FF | 10 ps uncertainty | +24.9, +13.4, +8.0 ps in `func`; +8.0 ps at FF in `shift` | route 32 | met |
-| scan shift | 100 MHz, 16 chains | setup +5,383 ps; all 16 chains (15 of 886 or 887 on `clk`, 86 on `pclk`) shift in simulation | route 32; `make scan_shift` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--record`) | route 41; runs/route_41_apb_response.rst | passed |
+| core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +49.9 ps (TT +184.8, FF +245.3), extracted | route 41 | met |
+| hold at SS, TT, FF | 10 ps uncertainty | +17.1, +13.0, +7.9 ps in `func`; +7.9 ps at FF in `shift` | route 41 | met |
+| scan shift | 100 MHz, 16 chains | setup +5,490 ps; 16 chains shift in simulation | route 41; `make scan_shift` in `make signoff` | met |
 | beat rate | 100% | 100.0% in the full-rate phase | bench `test=workload` in sign-off | met |
 | message rate | 100% | 100.0% with back-to-back 32-byte messages | bench `test=workload` in sign-off | met |
-| west-to-east latency | at most 14 cycles | 10 cycles on the RTL and on the final netlist | bench; `make gate_latency` on route 32 | met |
-| I/O budgets | 380, 470 and 4,000 ps | met in both modes at every corner; port registers within 35.3 ps of the mean (limit 47.05) | route 32 | met |
-| clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 29.5 ps skew at SS, 36.5 ps slew, memories 64 to 83 ps early (route 38); 58.6 ps skew in route 32 | route 38 sign-off; `make clock_report` | met in route 38 |
-| static IR drop | 3% per rail | 1.71% VDD, 1.33% VSS, estimate | route 32 | met |
-| cells | about 50,000 | 49,095 after synthesis; 62,297 placed, of them 3,740 hold buffers | route 32 | met |
-| hold buffers | a few percent of the cells | 3,740, 6.0% of the placed cells (14,320 in route 11) | route 32; runs/route_13_scan_order.rst | met |
+| west-to-east latency | at most 14 cycles | 10 cycles on the RTL and on the final netlist | bench; `make gate_latency` in `make signoff` | met |
+| I/O budgets | 380, 470 and 4,000 ps | met in both modes at every corner; port registers within 10.7 ps of the mean (limit 47.05) | route 41 | met |
+| clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 25.4 ps skew at SS, 35.9 ps slew, memories 58 to 72 ps early (flow report) | route 41; `make clock_report` | met |
+| static IR drop | 3% per rail | 1.71% on the worse rail, estimate | route 41 | met |
+| cells | about 50,000 | 49,351 after synthesis; 62,768 placed, of them 3,622 hold buffers | route 41 | met |
+| hold buffers | a few percent of the cells | 3,622, 5.8% of the placed cells (14,320 in route 11) | route 41; runs/route_13_scan_order.rst | met |
 | `WINDOW_DEPTH` | 3 to 6, planned 4 | 5, the depth nearest 50,000 cells | placement 8, `141137f` | set |
-| outline | twice as wide as tall, from 50% utilization at RTL freeze | die 373.68 x 204.12 um (76,276 um2, the locked goal); 52.6% after routing | `141137f`, route 32 | frozen |
-| SLVT share | at most 35% of cells | 7.9% of the standard cells | route 32; `make check_vt` | met |
-| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 32 | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | every run passes; 98.5% lines, 95.8% branches; 100% and 85% (17 of 20) | route 32 sign-off | met; three survivors listed below |
-| bus plan | the routed database matches the plan, whose limits derive from the budgets | 91 of 133 items pass; VA, PK and ST stand as planned | route 32; `make bus_plan` | open |
-| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back by `make views` | route 32; runs/views_route_32.rst | delivered |
+| outline | twice as wide as tall, from 50% utilization at RTL freeze | die 373.68 x 204.12 um (76,276 um2, the locked goal); 52.8% after routing | `141137f`, route 41 | frozen |
+| SLVT share | at most 35% of cells | 8.9% of the standard cells | route 41; `make check_vt` | met |
+| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 41 | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | every run passes (12, with `reset_crossing`); 98.5% lines, 95.8% branches; 100% and 85% (17 of 20) | route 41 sign-off | met; three survivors listed below |
+| bus plan | the routed database matches the plan, whose limits derive from the budgets | 96 of 137 items pass; VA, PK and ST stand as planned | route 41; `make bus_plan` | open |
+| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back by `make views` | route 32 (release 1.0); runs/views_route_32.rst | delivered for release 1.0 |
 
 The macro power that the static drop analysis uses is the macros' Liberty power plus the specification's
 estimates (8, 5, 3 and 2 mW), 133 mW in all, and the macros have typical views only, so power, drop and
@@ -66,27 +66,28 @@ every path through a macro are estimates.
 ## Open items and known weaknesses
 
 - The bus plan (signoff/pending, key `bus_plan`): VA and PK stand in the centre and ST in channel B as
-  the plan places them, and the context to VA no longer crosses bank 2 (26 nets, against 618 in
-  route 11). Part of the CF register and some window entries are placed in channel B, so 376 carry-read
-  and 142 writeback nets of pair A cross bank 2; the carry crossings keep 86 to 93% of their wire over
-  the macros against 99%; M2 takes 19.5% of the bank-2 spine against 3%, because the detailed router
+  the plan places them. In route 41, 126 carry-read and 13 writeback nets of pair A still cross bank 2
+  because part of the CF register and some window entries are placed in channel B, and pair B's
+  writeback crosses it on 584 nets against 512; the carry crossings keep 83 to 96% of their wire over
+  the macros against 99%; M2 takes 20.0% of the bank-2 spine against 3%, because the detailed router
   leaves the global route's guides there; and the read address, bank select and window address hops
-  exceed their derived limits and would need stations that the frozen RTL does not have. Thirteen runs
+  exceed their derived limits and would need stations that the RTL does not have. Thirteen runs
   (routes 20 to 32) tried regions for the stations and for the whole centre, routing adjustments in the
   spines and the strips, an M2 obstruction, and regions for the port registers.
-- The register skew of route 32 (58.6 ps) missed 30 ps because the large stage and window gates drove
-  subtrees that the tree builder placed too late. Route 38 splits those gates, balances the gates
-  against the timer and trims the routed tree by threshold voltage, and passes with 29.5 ps, a margin of
-  0.5 ps.
+- The register skew passes with 25.4 ps in route 41 and 29.5 ps in route 38, after the large gates were
+  split, the gates balanced against the timer and the routed tree trimmed. The balance is sensitive to
+  its settings (a tolerance of 4 ps instead of 6 gave 48.4 ps in route 39), so a new netlist needs the
+  skew read again.
 - Three mutants survive (17 of 20 in control logic against a bar of 14). The reset term in a
   sideband-store clock-gate enable loads data that nothing reads before a beat overwrites it; the reset
   value of the APB core's `armed` flag is set again before any access can be accepted, since the bridge
   drops its request during the 256-cycle sweep; and a window-slot term matters only when CF, CS and AL
   hold more items than the window has free entries, which needs a depth below 4. None of them changes
   what is seen at the ports at `WINDOW_DEPTH` 5.
-- A four-state run of the bench's `reset_core` test on the RTL, with a monitor that is not kept, saw
-  `apb_prdata` and `apb_pslverr` unknown on an access that completed while `rst_n` was low; the bench
-  runs in two states and does not see it, and the cause was not analysed (doc/integration.rst).
+- Release 1.0 (route 32) returns wrong read data without an error on a session or type read whose
+  acknowledge has crossed to the APB side when `rst_n` falls, 1.4 to 2.9 `pclk` cycles before the access
+  ends (design review row S4). Commit `91b6a8b` fixes it from route 41 on, and test `reset_crossing`
+  covers it.
 - The ingress buffer's own assertions fail from a random start state with no reset edge; the bench drops
   both resets at 1 ps, so every run starts from a reset.
 - Case S2 of the design review (reset skew in the APB holding registers) is met by structure, and no
