@@ -7,7 +7,7 @@ The chip connects to it on M4 and M5 at the edges and joins its supply from M8.
 Ports, stream formats and registers are defined in the Winterthur-OED interface, and the budgets and limits quoted here are those of the Winterthur-OED specification.
 
 These notes give what the chip needs beyond the views.
-Every figure is taken from route 32, the layout of release 1.0, whose final DEF has the sha256 ``f876df98c13f5d8d``, by the command named with it at commit ``aa71b41``, unless another run is named.
+Every figure is taken from route 41, the layout of release 1.1, whose final DEF has the sha256 ``8304a17af21b8121``, by the command named with it at commit ``7a176ce``, unless another run is named.
 The views and reports are rebuilt from whatever final layout the build holds, so a later layout needs the figures read again from its own reports.
 
 
@@ -84,6 +84,7 @@ Each bus of the west and east edges runs in rising bit order from south to north
 The pin placer sets the exact heights in every run, so the receive engine and the order multiplexer take them from ``pin_order_west.txt`` and ``pin_order_east.txt`` among the views.
 These list every pin of their edge from north to south with its layer and height, and then the span of each bus.
 Both are written from the abstract, and the read-back of the views compares them with the abstract pin by pin.
+Against route 32 of release 1.0, the final DEF of route 41 has every west pin 1.056 um higher and every east pin 2.4 um lower, the test and scan A group 1.152 um further west and the scan B group 0.096 um further east, with the order, layers and sizes unchanged.
 
 
 Clocks
@@ -93,10 +94,13 @@ Clocks
 The block contains its own clock trees from these pins.
 ``pclk`` is asynchronous to ``clk``, and every signal between the two domains passes a two-stage synchronizer or is held stable by the four-phase handshake of the APB crossing, so the chip need not balance ``pclk`` against ``clk``.
 
+The trees are built in three steps (Winterthur-OED specification, section Clocking).
+Every clock gate that drives more than 64 registers is split by location before the tree, the gates are balanced against the timer with delay buffers after it, and a trim after routing gives the earliest register groups a delay buffer each and changes the threshold voltage of the clock cells at both ends.
+
 The insertion delay below runs from the clock pin to the clock pins of the block's registers, taken midway between early and late arrival (``make clock_report``).
 The memories are left out, because their clock pins hang from an early branch.
 
-.. list-table:: Insertion delay, route 32 (ps)
+.. list-table:: Insertion delay, route 41 (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -106,23 +110,23 @@ The memories are left out, because their clock pins hang from an early branch.
      - ``pclk`` mean
      - ``pclk`` range
    * - SS
-     - 263.8
-     - 243.3 to 296.3
-     - 155.7
-     - 154.4 to 157.4
+     - 282.9
+     - 272.8 to 296.6
+     - 107.7
+     - 104.9 to 110.1
    * - TT
-     - 198.2
-     - 182.2 to 223.5
-     - 115.6
-     - 111.8 to 118.6
+     - 215.3
+     - 204.5 to 226.2
+     - 77.8
+     - 72.7 to 80.1
    * - FF
-     - 161.9
-     - 146.9 to 185.2
-     - 93.3
-     - 87.6 to 96.6
+     - 177.2
+     - 165.0 to 187.2
+     - 60.9
+     - 54.3 to 63.4
 
-The sign-off command gives a mean ``clk`` arrival of 271.6, 204.4 and 167.5 ps and a mean ``pclk`` arrival of 159.4, 118.7 and 96.1 ps at SS, TT and FF for the same layout.
-The two sets of means differ by 3 to 8 ps, and the difference has not been traced.
+The sign-off command gives a mean ``clk`` arrival of 287.6, 219.3 and 180.9 ps and a mean ``pclk`` arrival of 106.9, 77.2 and 60.6 ps at SS, TT and FF for the same layout (``clock_arrival`` figures of its report).
+Its ``clk`` means are 3.7 to 4.7 ps later than those of the clock report and its ``pclk`` means 0.3 to 0.8 ps earlier, and the difference has not been traced.
 
 The port budgets are counted from the mean arrival, so the chip's tree must clock the port registers of the receive engine and of the order multiplexer at the block's mean arrival at each corner.
 That is, the branch to the block's ``clk`` pin must be shorter than the branches to those neighbours' registers by the mean insertion delay.
@@ -135,14 +139,15 @@ Port timing
 
 Every budget applies in both directions and is counted from the mean clock arrival at the block's registers, less 30 ps of setup uncertainty on the inside.
 The SDCs place each port's delay on a reference register, the one nearest that mean at the corner being timed (``at_mean_arrival``).
-In route 32 at SS these are ``context_path.window.entry[0].value[508]`` for ``clk`` and ``apb_bridge.apb_prdata[1]`` for ``pclk``, as the resolved SDCs among the views show.
+In route 41 at SS these are ``context_path.aligner.al_state[384]`` for ``clk`` and ``apb_bridge.hold_wdata[17]`` for ``pclk``, as the resolved SDCs among the views show.
 
 The specification holds the registers at the ports within 47 ps (5% of the period) of the mean arrival.
 The sign-off command judges this at every corner, with limits of 47.05 ps for ``clk`` and 500 ps for ``pclk``.
 ``make clock_report`` measures it too, with 47 ps for both clocks and over a different set of registers (1,038 of ``clk`` and 84 of ``pclk`` against 901 and 82).
-Both find the farthest register of ``clk`` at ``context_path.window.entry[4].value[342]``.
+At SS both find the farthest register of ``clk`` at ``egress.port[19]``.
+At TT and FF the sign-off command finds it at ``ingress.in_valid`` and the clock report at ``ingress.odd_address[1]``.
 
-.. list-table:: Port registers from the mean arrival, route 32 (ps)
+.. list-table:: Port registers from the mean arrival, route 41 (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -152,20 +157,20 @@ Both find the farthest register of ``clk`` at ``context_path.window.entry[4].val
      - ``clk``, ``make clock_report``
      - ``pclk``, ``make clock_report``
    * - SS
-     - 35.3
+     - 10.1
      - 4.2
-     - 31.4
-     - 1.7
+     - 10.1
+     - 2.8
    * - TT
-     - 27.4
-     - 5.3
-     - 23.6
-     - 3.3
-   * - FF
-     - 23.1
-     - 7.1
-     - 19.3
+     - 7.7
+     - 6.0
+     - 8.3
      - 5.1
+   * - FF
+     - 10.7
+     - 7.4
+     - 10.7
+     - 6.6
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -217,7 +222,7 @@ Every port is registered.
 Each input reaches only flip-flops and clock-gate latches of its own clock, and each output comes from a flip-flop, the three handshake outputs through an AND with their domain's reset synchronizer.
 The registers below come from ``make port_registers`` and carry the netlist's names, to which synthesis adds a suffix (for example ``ingress.in_data[5]$_DFF_P_``).
 
-.. list-table:: Port registers, route 32
+.. list-table:: Port registers, route 41
    :header-rows: 1
    :widths: 24 52 24
 
@@ -226,51 +231,53 @@ The registers below come from ``make port_registers`` and carry the netlist's na
      - farthest from the pin (um)
    * - ``s_axis_tdata``
      - ``ingress.in_data[*]``
-     - 45.8
+     - 56.6
    * - ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tuser``
      - ``ingress.in_side[*]``, the keep through its byte count
-     - 162.7
+     - 161.0
    * - ``s_axis_tvalid``
-     - ``ingress.in_valid`` and the enable latch of ``ingress.in_gate``
-     - 116.2
+     - ``ingress.in_valid`` and the enable latches of ``ingress.in_gate``, its parts and their copies
+     - 111.6, a gate copy 134.9
    * - ``s_axis_tready``
      - ``ingress.ready``, gated by ``core_reset_sync.stages[1]``
-     - 101.8, the synchronizer 195.7
+     - 111.8, the synchronizer 189.2
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``
      - ``egress.port[*]``
-     - 84.6
+     - 37.5
    * - ``m_axis_tvalid``
      - ``egress.valid``, gated by ``core_reset_sync.stages[1]``
-     - 86.7, the synchronizer 206.7
+     - 41.6, the synchronizer 211.1
    * - ``m_axis_tready``
-     - ``egress.valid``, ``egress.skid_count[*]``, ``egress.skid_read``, ``egress.skid_write`` and the enable latch of ``egress.port_gate`` with its copy
-     - 88.2
+     - ``egress.valid``, ``egress.skid_count[*]``, ``egress.skid_read``, ``egress.skid_write`` and the enable latches of ``egress.port_gate``, its parts and their copies
+     - 44.3, a gate part 54.6
    * - ``apb_psel``, ``apb_pwrite``, ``apb_pstrb``, ``apb_paddr``
      - ``apb_bridge.state[*]``, ``ready``, ``apb_pslverr``, ``hold_kind[*]``, ``hold_index[*]``, ``hold_write``, ``apb_prdata[*]`` (from ``apb_paddr`` and ``apb_pwrite``) and the enable latches of ``hold_gate`` and ``response_gate`` with their copies
-     - 161.8
+     - 73.9
    * - ``apb_pwdata``
      - ``apb_bridge.hold_wdata[*]``
-     - 97.1
+     - 96.8
    * - ``apb_prdata``, ``apb_pslverr``
      - ``apb_bridge.apb_prdata[*]``, ``apb_bridge.apb_pslverr``
-     - 159.4
+     - 20.1
    * - ``apb_pready``
      - ``apb_bridge.ready``, gated by ``apb_reset_sync.stages[1]``
-     - 7.6, the synchronizer 6.4
+     - 6.3, the synchronizer 5.5
    * - ``apb_penable``, ``apb_pprot``
      - none, the bridge does not read them
      -
 
-The clock tree builder copies clock gates, and the copies carry the prefix ``clone_`` (one of ``egress.port_gate``, six of ``hold_gate`` and one of ``response_gate``).
+The parts of a gate split before the tree carry the prefix ``split_N_`` and the copies that the tree builder makes the prefix ``clone_N_`` (for example ``clone_5_split_7_ingress_in_gate_latch_gate``).
+At the ports these are 7 parts and 18 copies of ``ingress.in_gate``, 15 parts and 31 copies of ``egress.port_gate``, 8 copies of ``hold_gate`` and 3 of ``response_gate``.
 
 Not every register sits next to its pin.
-In route 32, 12 of the 17 ingress sideband registers lie more than 50 um from the west edge, up to 160 um, and the ingress valid and ready registers 90 to 112 um.
-The egress valid and skid registers and a few of the egress port registers sit about 84 um west of the east edge.
-Of the APB read data registers 29 lie 120 to 160 um north of the APB pins, near the middle of the die, with a copy of the response gate, and the APB write data is up to 97 um from its pins.
-This departs from the floorplan of the specification (section Floorplan), which places the IN registers along the west edge, the OUT registers along the east edge and the APB bridge at the south edge.
-The paths meet the inside budgets, but with little margin at ``clk``.
-The worst setup path at SS is ``m_axis_tready`` to ``egress.skid_count[1]``, with a slack of +7.0 ps in the flow's own extracted report (``make final``) and +38.5 ps in sign-off.
-The next in the flow's report is ``s_axis_tkeep[3]`` to ``ingress.in_side[11]`` at +8.6 ps.
+In route 41, 13 of the 17 ingress sideband registers lie 85 to 160 um from the west edge, and the ingress valid and ready registers about 110 um.
+The egress valid and skid registers sit about 40 um west of the east edge, and every egress port register lies within 36 um of it.
+The APB read data registers lie within 21 um of their pins, while 30 of the 32 APB write data registers lie 80 to 97 um west of theirs.
+For the IN registers this departs from the floorplan of the specification (section Floorplan), which places them along the west edge.
+The paths meet the inside budgets, and the worst setup path from a port at SS is ``s_axis_tkeep[3]`` to ``ingress.in_side[11]``, with a slack of +50.7 ps in sign-off and +51.8 ps at that register in the flow's own extracted report (``make final``).
+It is followed in sign-off by ``m_axis_tready`` to ``egress.skid_count[1]`` at +70.8 ps.
+The worst setup path of the whole block at SS lies inside it, from ``context_path.window.tag_session[28]`` to the parse-state macro of ``context_path.banks[3]``, at +49.9 ps in sign-off and +39.0 ps in the flow's report, both estimates because the macro has a typical view only.
+
 
 Latency
 -------
@@ -295,7 +302,7 @@ This is the measure of the specification (section Latency), whose bypass path ta
      - messages timed
      - longest (cycles)
      - bound (cycles)
-   * - route 32, ``make THREADS=4 gate_latency GATE_STAGE=final``
+   * - route 41, ``make THREADS=4 SIDE_THREADS=2 gate_latency GATE_STAGE=final``
      - 791
      - 10
      - 14
@@ -337,9 +344,9 @@ The chip's M8 straps over the block must be at least this dense and cross every 
 The specification's limit is 3% per rail (21 mV at 0.7 V) at the cells.
 The drops of the chip's grid down to the M7 straps and of the block's grid below them add, so the limit is shared between the two levels.
 The sign-off command measures the block's share from the feed points.
-In route 32 it gave 1.71% (12.0 mV) on ``VDD`` and 1.33% (9.3 mV) on ``VSS``, an estimate resting on the macros' Liberty power and the specification's macro estimates.
+In route 41 its ir check gave 1.71% (11.9 mV) on ``VDD`` and 1.33% (9.3 mV) on ``VSS``, an estimate resting on the macros' Liberty power and the specification's macro estimates.
 
-.. list-table:: Static drop and the chip's share, route 32
+.. list-table:: Static drop and the chip's share, route 41
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -348,8 +355,8 @@ In route 32 it gave 1.71% (12.0 mV) on ``VDD`` and 1.33% (9.3 mV) on ``VSS``, an
      - left to the chip
      - worst point in the block
    * - ``VDD``
-     - 1.71% (12.0 mV)
-     - 1.29% (9.0 mV at 0.7 V)
+     - 1.71% (11.9 mV)
+     - 1.29% (9.1 mV at 0.7 V)
      - the macro of ``context_path.validator.type_table``
    * - ``VSS``
      - 1.33% (9.3 mV)
@@ -441,10 +448,11 @@ The bench checks these rules in every run and covers them in the following tests
 The four-state reset check (``make xcheck``) starts the RTL and the final netlist with every flip-flop unknown and applies both resets for their minimum lengths.
 
 The edges of the ingress and APB rows were measured in a four-state simulation of the RTL, with tests ``reset_core`` and ``reset_apb`` and a monitor added to the testbench for the purpose.
-That simulation found a fault in the RTL of release 1.0: a read whose acknowledge had already crossed to the APB side when ``rst_n`` fell completed normally, without an error, but with data that the reset had overwritten (unknown in four states, zero in two).
+That simulation found a fault in the RTL of release 1.0 (Winterthur-OED design review, row S4).
+A read whose acknowledge had already crossed to the APB side when ``rst_n`` fell completed normally, without an error, but with data that the reset had overwritten (unknown in four states, zero in two).
 The core's response register took the reset in its clock-gate enable and was loaded again during the reset.
-From commit ``91b6a8b`` the register holds the read data through a core reset, and test ``reset_crossing`` covers the window.
-With release 1.0 the chip must not rely on the read data of an access that completes within three ``pclk`` cycles after ``rst_n`` falls.
+Release 1.1 contains the fix of commit ``91b6a8b``, with which the register holds the read data through a core reset, and test ``reset_crossing`` covers the window.
+Release 1.0 does not contain it, so with release 1.0 the chip must not rely on the read data of an access that completes within three ``pclk`` cycles after ``rst_n`` falls.
 
 
 Scan
@@ -454,11 +462,12 @@ Every flip-flop but the two reset synchronizers is a scan flip-flop, stitched by
 ASAP7's SDFH has only the output QN, so every link of a chain inverts.
 The polarity below says whether ``scan_out[i]`` is the complement of the bit shifted into ``scan_in[i]`` as many shifts earlier as the chain is long.
 It follows from the length and from the inverters on the chain, which the trace of the final netlist by ``make scan_shift GATE_STAGE=final`` counts.
-In route 32 these are 6, 4, 26, 10, 2, 20, 2 and 6 inverters on chains 0, 1, 4, 5, 7, 8, 9 and 12, an even number on each, so the polarity follows from the length alone.
-The trace does not say which step inserted them, and 63 of the 76 carry the instance names of the timing repair's rebuffering rather than those of hold repair.
+In route 41 these are 6, 4, 4, 42, 12, 10, 14, 6 and 4 inverters on chains 0, 1, 3, 4, 5, 6, 7, 8 and 9, an even number on each, so the polarity follows from the length alone.
+The trace does not say which step inserted them.
+Read by instance name from the final netlist, 89 of the 102 carry the names of the timing repair's rebuffering and none those of hold repair.
 The lengths are those that the stitch reported in the global placement log.
 
-.. list-table:: Scan chains, route 32
+.. list-table:: Scan chains, route 41
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -502,7 +511,7 @@ The lengths are those that the stitch reported in the global placement log.
 
 ``scan_en`` opens every clock gate, and ``test_mode`` hands both resets to their ports, where they reach the flip-flops directly.
 A load of the longest chain takes 887 shifts, 8.87 us at 10 ns.
-The shift simulation of route 32 (``make THREADS=4 scan_shift GATE_STAGE=final``) had ``clk`` and ``pclk`` rising together and passed on all 16 chains, while capture and shift with the clocks apart have not been simulated.
+The shift simulation of route 41 (``make THREADS=4 SIDE_THREADS=2 scan_shift GATE_STAGE=final``) had ``clk`` and ``pclk`` rising together and passed on all 16 chains, while capture and shift with the clocks apart have not been simulated.
 
 
 Views
@@ -510,7 +519,7 @@ Views
 
 ``make views`` builds every view into ``build/oed/views/`` from the final database and reads each one back.
 ``sources.txt`` records the commit and the checksums of the database, the parasitics, the GDS, the DEF and the constraints that they were made from.
-The read-back of route 32 is recorded in the run record Views of route 32, read back, and what it leaves unchecked is listed in Views of route 11, read back (section Not checked).
+The read-back of route 41 is recorded in the run record Views of route 41, read back, and what it leaves unchecked is listed in Views of route 11, read back (section Not checked).
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +547,7 @@ The read-back of route 32 is recorded in the run record Views of route 32, read 
      - ``func.sdc``, ``shift.sdc``, ``func_resolved.sdc``, ``shift_resolved.sdc``
      - both modes as delivered and as written by the timer at SS with each reference register resolved, all read on ``oed.v`` with no name unmatched
 
-The read-back of route 32 by ``make views`` gave the following figures for each corner.
+The read-back of route 41 by ``make views`` gave the following figures for each corner, in a checkout of commit ``ab39a1b``, whose layout files and final database are those of ``7a176ce``.
 
 .. list-table:: Corners of the timing views
    :header-rows: 1
@@ -547,19 +556,19 @@ The read-back of route 32 by ``make views`` gave the following figures for each 
    * - view
      - voltage
      - temperature
-     - route 32, ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup, 4 fF (ps)
+     - route 41, ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup, 4 fF (ps)
    * - ``oed_SS.lib``
      - 0.63 V
      - 100 C
-     - 399.42 to 528.08, -1.16
+     - 368.62 to 558.42, -20.44
    * - ``oed_TT.lib``
      - 0.70 V
      - 25 C
-     - 294.13 to 390.98, -22.99
+     - 278.98 to 415.83, -34.93
    * - ``oed_FF.lib``
      - 0.77 V
      - 0 C
-     - 234.69 to 313.07, -32.07
+     - 228.00 to 335.67, -36.77
 
 Each timing view is written in a session that has only its own corner loaded, because a view written with several corners loaded takes the slow corner's clock-to-output at the fast one.
 The views are written from ``func.sdc`` without its ``set_driving_cell`` lines, so no arc contains the delay of a driver at the clock port, and the chip applies its own drivers.
