@@ -7,7 +7,7 @@ The chip connects to it on M4 and M5 at the edges and joins its supply from M8.
 Ports, stream formats and registers are defined in the Winterthur-OED interface, and the budgets and limits quoted here are those of the Winterthur-OED specification.
 
 These notes give what the chip needs beyond the views.
-Every figure is taken from route 41, the layout of release 1.1, whose final DEF has the sha256 ``8304a17af21b8121``, by the command named with it at commit ``7a176ce``, unless another run is named.
+Every figure is taken from route 41, the layout of release 1.1, whose final DEF has the sha256 ``8304a17af21b8121``, by the command named with it on the build of commit ``7a176ce``, whose layout files equal those of the release commit ``ab39a1b``, unless another run is named.
 The views and reports are rebuilt from whatever final layout the build holds, so a later layout needs the figures read again from its own reports.
 
 

@@ -616,7 +616,8 @@ The tree is built in three steps, because the tree builder balances gated branch
 Before the tree, every clock gate that drives more than 64 registers is copied once for each cluster of nearby registers, so that no gate spans the centre and channel B.
 After the tree and the SRAM branches, each gate or leaf buffer whose registers arrive more than 6 ps before the mean of the latest tenth gets delay buffers at its clock input, and a later one takes its clock from the net ahead of its tree buffer.
 The SRAM branches then take their lead from the balanced mean.
-After routing, the gates and buffers that serve only the earliest or only the latest registers change between LVT and SLVT, on extracted parasitics, which needs no new wires.
+After routing, on extracted parasitics, each gate or leaf buffer whose registers lie within 4 ps of the earliest gets one delay buffer beside it, and only the nets whose pins changed are routed again.
+Then the clock cells at both ends of the spread change between LVT and SLVT, which share one footprint and need no new wires.
 
 
 Power grid
