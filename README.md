@@ -23,14 +23,16 @@ doc/integration.rst (what the chip needs beyond the views) and doc/design_review
 findings and the test or run that covers each). The RTL was frozen at commit `141137f`; one fault
 found after release 1.0 changed it at commit `91b6a8b` (design review row S4).
 
-**The block is not signed off**, because the routed database does not match the bus plan
-(signoff/pending, key `bus_plan`). The sign-off command passes on the present layout, route 41.
+**Release 1.1 is commit `ab39a1b`, and the block is not signed off**, because the routed database does
+not match the bus plan (signoff/pending, key `bus_plan`). `make signoff` from a clean checkout of that
+commit rebuilt route 41 and gave SIGNOFF PASS (29 passed, with the record check), and every other check
+of the project's own passed; the release run and the views are recorded in runs/release_1.1.rst and
+runs/views_route_41.rst, and doc/integration.rst gives route 41's figures.
 
-Release 1.0 is commit `aa71b41`, whose layout is route 32 (runs/release_1.0.rst, with `make signoff`
-and the `--release` run both giving SIGNOFF PASS). After it, route 38 closed the register skew on the
-same placement (runs/route_33_clock_skew.rst), and route 41 took in a fix of the APB read data across a
-core reset, with a new placement, tree and trim (runs/route_41_apb_response.rst). The integration notes
-and the hand-off view records still describe release 1.0.
+Release 1.0 (commit `aa71b41`, route 32, runs/release_1.0.rst) returns wrong APB read data in a narrow
+window across a core reset (design review row S4) and misses the register skew target. Route 38 closed
+the skew on route 32's placement (runs/route_33_clock_skew.rst), and route 41 took in the fix of the APB
+read data, with a new placement, tree and trim (runs/route_41_apb_response.rst).
 
 ## Targets and results
 
@@ -39,7 +41,7 @@ report of `signoff run --record`, runs/signoff.csv) unless named.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--record`) | route 41; runs/route_41_apb_response.rst | passed |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed in `make signoff` from a clean checkout; SIGNOFF PASS, 29 passed, in the `--release` run | route 41; runs/release_1.1.rst | passed |
 | core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +49.9 ps (TT +184.8, FF +245.3), extracted | route 41 | met |
 | hold at SS, TT, FF | 10 ps uncertainty | +17.1, +13.0, +7.9 ps in `func`; +7.9 ps at FF in `shift` | route 41 | met |
 | scan shift | 100 MHz, 16 chains | setup +5,490 ps; 16 chains shift in simulation | route 41; `make scan_shift` in `make signoff` | met |
@@ -57,7 +59,7 @@ report of `signoff run --record`, runs/signoff.csv) unless named.
 | layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 41 | met |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | every run passes (12, with `reset_crossing`); 98.5% lines, 95.8% branches; 100% and 85% (17 of 20) | route 41 sign-off | met; three survivors listed below |
 | bus plan | the routed database matches the plan, whose limits derive from the budgets | 96 of 137 items pass; VA, PK and ST stand as planned | route 41; `make bus_plan` | open |
-| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back by `make views` | route 32 (release 1.0); runs/views_route_32.rst | delivered for release 1.0 |
+| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back by `make views`, each read-back seen to fail on a broken view | route 41 (release 1.1); runs/views_route_41.rst | delivered |
 
 The macro power that the static drop analysis uses is the macros' Liberty power plus the specification's
 estimates (8, 5, 3 and 2 mW), 133 mW in all, and the macros have typical views only, so power, drop and
@@ -93,7 +95,7 @@ every path through a macro are estimates.
 - Case S2 of the design review (reset skew in the APB holding registers) is met by structure, and no
   simulation has the skew that would show it.
 - The drc check runs the deck on a sample of the die's 798 windows (160 a draw); three draws ran on
-  route 32 (runs/release_1.0.rst). ASAP7 has no antenna rules and no LVS deck of devices, and the
+  route 32 (runs/release_1.0.rst) and the sign-off draws alone on route 41. ASAP7 has no antenna rules and no LVS deck of devices, and the
   memories are black boxes in the GDS.
 
 ## Building
