@@ -5,7 +5,7 @@ segments of 1,024 sessions on a 256-bit AXI4-Stream at the west edge, cuts each 
 into messages of 32 to 64 bytes, checks every message against the session's context and a type table,
 and sends one message per beat with its verdict on a 512-bit AXI4-Stream at the east edge. An APB4 port
 on its own clock loads the type table and controls the sessions. The block is implemented flat in ASAP7
-at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with 15 SRAM macros and 49,095 standard cells after
+at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with 15 SRAM macros and 49,351 standard cells after
 synthesis, on a core of 370 x 200 um.
 
 ![floorplan of route 41](runs/route_41_closing/floorplan.png)
@@ -25,8 +25,8 @@ found after release 1.0 changed it at commit `91b6a8b` (design review row S4).
 
 **Release 1.1 is commit `ab39a1b`, and the block is not signed off**, because the routed database does
 not match the bus plan (signoff/pending, key `bus_plan`). `make signoff` from a clean checkout of that
-commit rebuilt route 41 and gave SIGNOFF PASS (29 passed, with the record check), and every other check
-of the project's own passed; the release run and the views are recorded in runs/release_1.1.rst and
+commit rebuilt route 41 and gave SIGNOFF PASS (29 passed, with the record check), and every check of
+the project's own passed but the bus plan; the release run and the views are recorded in runs/release_1.1.rst and
 runs/views_route_41.rst, and doc/integration.rst gives route 41's figures.
 
 Release 1.0 (commit `aa71b41`, route 32, runs/release_1.0.rst) returns wrong APB read data in a narrow
