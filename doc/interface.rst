@@ -533,3 +533,31 @@ Sustained workload
 The latency bound is 14 ``clk`` cycles from the ingress transfer of the beat holding a message's first byte to the egress transfer of its beat, for a message complete within its segment and without backpressure.
 It is measured at the line rate of two 100GbE ports, which fills 73.5% of the ingress cycles, with the east port always ready and idle cycles placed between segments.
 Throughput is one beat per cycle at ingress and one message per cycle at egress with back-to-back 32-byte messages.
+A message that starts and ends in one beat leaves 10 cycles after its first byte when it meets no other traffic.
+
+Rate by window depth
+~~~~~~~~~~~~~~~~~~~~
+
+The window depth sets the rate of traffic in which every segment needs a window entry of its own.
+In this workload sessions 1 to 9 send in rotation, each segment is one beat holding one complete 32-byte message, the sender offers a beat in every cycle, and the east port is always ready.
+Nine sessions cover the four banks, and no session recurs within 5 items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``WINDOW_DEPTH``
+     - ingress beats accepted, share of cycles
+     - egress messages, share of cycles
+   * - 3
+     - 60%
+     - 60%
+   * - 4
+     - 80%
+     - 80%
+   * - 5 and 6
+     - 100%
+     - 100%
+
+The shares are taken over a phase long enough to hide the start and the drain, once the ingress buffer has filled.
+A rate below 100% fills the ingress buffer, which then deasserts ``s_axis_tready`` for the cycles that the rate leaves.

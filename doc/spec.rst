@@ -27,7 +27,7 @@ Its ports, stream formats and registers are given in the Winterthur-OED interfac
    * - latency
      - at most 14 cycles without backpressure, for a message complete within its segment
    * - in-flight context window
-     - ``WINDOW_DEPTH`` entries, 3 to 6, planned 4
+     - ``WINDOW_DEPTH`` entries, 3 to 6 accepted, 5 built
    * - macros
      - 15 (8 carry, 4 parse state, 2 ingress buffer, 1 type table)
    * - core outline
@@ -186,10 +186,13 @@ Each stage is one register stage of ``clk``.
      - port registers at the west edge
    * - HD
      - ingress buffer head
-     - takes the head beat from IN when the buffer is empty and from a flip-flop prefetch in front of the buffer otherwise, issues the context read (parse state and both carry halves of one bank) and inserts control operations
+     - takes the head beat from IN when the buffer is empty and from a flip-flop prefetch in front of the buffer otherwise, decides the context read (parse state and both carry halves of one bank) and inserts control operations
+   * - AD
+     - address stage
+     - drives the read row and read enables of the banks from registers, so the SRAMs capture the read at the end of AD
    * - CF
      - context fetch
-     - SRAM read data of the four banks, selected and registered at the aligner; session compared with the window and the stages ahead
+     - SRAM read data of the four banks, selected per bank pair and then between the pairs, and registered at the aligner; session compared with the window and the stages ahead
    * - CS
      - context select
      - selects 576 bits among the SRAM data, the window entries and the aligner's own result
@@ -207,7 +210,7 @@ Each stage is one register stage of ``clk``.
      - register station of the 512-bit bus, east of the carry field
    * - OUT
      - egress
-     - port registers and a two-entry skid buffer at the east edge
+     - port registers and a three-entry skid buffer at the east edge
 
 A session's bank is ``session[1:0]`` and its row in the bank is ``session[9:2]``.
 
@@ -226,12 +229,32 @@ Flow control
 
 ``m_axis_tready`` is registered at OUT.
 The stages from HD to ST advance together under one registered enable, ``advance``, which drives the clock gates of those stages.
-OUT sees the port's ready one cycle late, and ``advance`` is itself a register, so up to two beats can reach OUT after the port stops taking them.
-The skid buffer of two entries holds them.
+The egress decides ``advance`` two cycles ahead.
+It keeps ``advance`` and ``advance_ahead`` (the value of ``advance`` in the next cycle) in registers, and forms ``advance_far``, the value of ``advance`` two cycles ahead, as the D input of ``advance_ahead``.
+``advance_far`` is high only when the skid buffer has room for every beat that can still arrive, on the assumption that the port takes nothing from the current cycle on.
+With n beats in the skid buffer, a beat arriving in the current cycle and one that may arrive in the next, ``advance_far`` is low when their sum reaches 3.
+Up to three beats can therefore reach OUT after the port stops taking them, and the skid buffer has three entries.
+With the east port always ready the buffer stays empty and the pipeline advances in every cycle.
+A single cycle of ``m_axis_tready`` low costs one cycle of ``advance``.
 
-An SRAM data register captures in the cycle after its read, whether or not the pipeline advances, and then holds its value.
-HD issues a context read only when the pipeline advances both in the current cycle and in the next, using the D input of ``advance``.
-A read can therefore never overwrite data that CS has not yet taken.
+Read rule
+~~~~~~~~~
+
+The SRAM data register of CF captures in the cycle after the SRAM read, whether or not the pipeline advances, and then holds its value.
+A read decided in HD in cycle t is captured by the SRAMs at the end of AD (cycle t+1) and by the data register at the end of cycle t+2.
+HD issues a context read in cycle t only when ``advance`` is high in cycles t, t+1 and t+2, from ``advance``, ``advance_ahead`` and ``advance_far``.
+
+The rule keeps a read from overwriting data that CS has not yet taken.
+With ``advance`` high in t, t+1 and t+2, the item moves to AD, CF and CS in turn and is in CS from cycle t+3, holding the data captured at the end of t+2.
+It takes that data into AL in the first cycle c of t+3 or later in which ``advance`` is high, and leaves CS at the end of c.
+A later read issued in cycle t' is captured at the end of t'+2, and needs ``advance`` high in t'+2.
+If t'+2 came before c, ``advance`` would be high in a cycle of t+3 or later before c, which contradicts the choice of c, so t'+2 is c or later and the capture happens no earlier than the edge at which the item leaves CS.
+The register reads the old value at that edge, so the item always frames on its own context.
+
+A rule of two cycles, as in a pipeline without AD, is not enough.
+Two first beats of different sessions issue in cycles 1 and 2 with ``advance`` high in cycles 1 to 3, and ``advance`` falls in cycle 4.
+The first item then waits in CS while the second read is captured at the end of cycle 4, so the first item would be framed on the second session's context and written back over its own row.
+The context pipeline model finds this case when the rule is cut to two cycles (section Model checking).
 
 Egress backpressure stops the pipeline and fills the ingress buffer.
 The buffer holds 128 beats, in two macros of 64 entries for even and odd beats, with the sideband of each beat (session, byte count and last flag, 17 bits) in flip-flops beside them.
@@ -262,18 +285,18 @@ With the buffer empty and the east port ready, a beat advances one stage per cyc
      - ingress handshake, beat captured in IN
    * - 1
      - beat in HD, context read issued
-   * - 2 to 4
-     - CF, CS, AL
-   * - 5 to 7
+   * - 2 to 5
+     - AD, CF, CS, AL
+   * - 6 to 8
      - VA, PK, ST
-   * - 8
-     - OUT, ``m_axis_tvalid`` high
    * - 9
+     - OUT, ``m_axis_tvalid`` high
+   * - 10
      - egress handshake
 
-A message that starts and ends in one beat therefore takes 9 cycles.
+A message that starts and ends in one beat therefore takes 10 cycles.
 A message takes as many more cycles as there are beats after its first one.
-A 64-byte message can span three beats (1 byte, 32 bytes and 31 bytes), so it takes 11 cycles when its segment's beats arrive in consecutive cycles.
+A 64-byte message can span three beats (1 byte, 32 bytes and 31 bytes), so it takes 12 cycles when its segment's beats arrive in consecutive cycles.
 Idle cycles that the sender leaves between the beats of a message add to its latency one for one.
 
 Buffered path
@@ -281,7 +304,7 @@ Buffered path
 
 When the buffer holds beats, HD takes them from the prefetch at one per cycle, so the prefetch hides the read latency of the buffer macros.
 A beat then waits one cycle for each item that HD issues ahead of it (older beats, inserted control operations and window stalls).
-The bound of 14 cycles leaves 3 such cycles for a message spanning three beats and 5 for a message within one beat.
+The bound of 14 cycles leaves 2 such cycles for a message spanning three beats and 4 for a message within one beat.
 
 At full input rate every bubble that HD issues stays in the buffer, so latency grows by one cycle per bubble.
 The bound therefore applies at the line rate of two 100GbE ports, where idle cycles let the buffer drain.
@@ -292,8 +315,8 @@ Throughput is measured in a full-rate phase of the same workload, as the Wintert
 Context coherence
 -----------------
 
-The SRAM captures a context read at the end of HD and a writeback at the end of VA.
-The read-to-writeback distance is therefore 4 cycles, and a session that recurs within 4 items would read a stale row.
+The SRAMs capture a context read at the end of AD, one cycle after HD decides it, and a writeback at the end of the cycle after VA, from the writeback register of its bank pair (section Writeback).
+An item in HD in cycle t is read at the end of t+1 and written back at the end of t+6, so the read-to-writeback distance is 5 cycles, and a session that recurs within 5 items would read a stale row.
 Two bypasses cover that distance:
 
 - the aligner's own result, when the item one ahead (in AL) is of the same session,
@@ -304,10 +327,37 @@ CS takes, in this order, the aligner's own result, the newest matching window en
 Window
 ~~~~~~
 
-Every context that leaves the aligner enters the window as its newest entry, dirty.
+HD gives every item that carries a context a window entry when it issues the item, the entry of its session if the window holds one, otherwise a clean entry, otherwise a dirty one as a last resort.
+Every context that leaves the aligner enters its entry as the session's newest context, dirty.
 A newer entry of a session makes the older entry of that session clean without a write, so entries of one session coalesce.
 An entry is replaced only once it is clean, and the oldest clean entry goes first.
-A window of fewer entries than the read-to-writeback distance stalls a session that recurs within it.
+A dirty entry taken as a last resort is written back before the new context reaches it, and HD reads nothing of the old session until then.
+
+An entry is reserved from the cycle in which HD issues its item until the context leaves AL, in HD, AD, CF, CS and AL, which is 5 cycles, and it can be given to a new item in the next cycle.
+When every item needs an entry of its own, as with distinct sessions in single-beat segments, each entry therefore serves at most one item in 5 cycles.
+A window of ``WINDOW_DEPTH`` entries then gives ``WINDOW_DEPTH``/5 of the cycles, and one beat per cycle needs at least 5 entries.
+The minimum depth follows from this reservation span, not from the read-to-writeback distance, which it would equal only by chance.
+
+.. list-table:: Beat rate of distinct sessions in single-beat segments, east port ready
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``WINDOW_DEPTH``
+     - this pipeline (with AD)
+     - release 1.1 pipeline (without AD)
+   * - 3
+     - 60%
+     - 75%
+   * - 4
+     - 80%
+     - 100%
+   * - 5 and 6
+     - 100%
+     - 100%
+
+Release 1.1 reserved an entry for 4 cycles (HD, CF, CS and AL) and ran at 75% at depth 3, which its specification did not state.
+``WINDOW_DEPTH`` is 5 (section Size at first synthesis).
+The workload that the testbench runs for these rates is given in the Winterthur-OED interface (section Sustained workload).
 
 Writeback
 ~~~~~~~~~
@@ -318,8 +368,14 @@ The losing context stays dirty in the window.
 There is one writeback bus per bank pair (banks 0 and 1, banks 2 and 3).
 Each is fed from VA or from any dirty window entry, so a deferred writeback drains in a later cycle to any bank that is not being read, and two contexts can be written in one cycle.
 
-HD stalls only when an item needs a window entry and every entry is dirty.
-The decoder therefore keeps one beat per cycle except when more than ``WINDOW_DEPTH`` distinct sessions of one bank send single-beat segments in rotation.
+The choice of the context to write is made in every cycle, among the dirty entries and VA's context, and keeps off the bank that HD claims for a read in the same cycle.
+The chosen context, its row and its bank are captured in the writeback register of the pair, and the SRAMs take the write from that register at the end of the next cycle.
+The address stage delays every read by one cycle in the same way, so each bank sees its reads and writes in the order of their decisions, one cycle later, and a choice that keeps off HD's bank keeps off the bank that AD reads in the next cycle.
+The window itself is unchanged by the register: an entry counts as written, and may be replaced, in the cycle of its choice.
+A read of the same session decided in that cycle or later reaches the SRAM at least one cycle after the write.
+
+HD stalls when an item needs a window entry and none is free (section Window).
+Beyond that, the decoder keeps one beat per cycle except when more than ``WINDOW_DEPTH`` distinct sessions of one bank send single-beat segments in rotation.
 Each of those segments then needs a read and a writeback in the same single-ported bank, and its entry cannot coalesce, so the pipeline runs at about half rate.
 A cycle with a read then alternates with a stall cycle in which a dirty entry drains.
 
