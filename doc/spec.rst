@@ -232,7 +232,7 @@ The stages from HD to ST advance together under one registered enable, ``advance
 The egress decides ``advance`` two cycles ahead.
 It keeps ``advance`` and ``advance_ahead`` (the value of ``advance`` in the next cycle) in registers, and forms ``advance_far``, the value of ``advance`` two cycles ahead, as the D input of ``advance_ahead``.
 ``advance_far`` is high only when the skid buffer has room for every beat that can still arrive, on the assumption that the port takes nothing from the current cycle on.
-With n beats in the skid buffer, a beat arriving in the current cycle and one that may arrive in the next, ``advance_far`` is low when their sum reaches 3.
+With n beats in the skid buffer (not counting the port register), a beat arriving in the current cycle and one that may arrive in the next, ``advance_far`` is low when their sum reaches 3.
 Up to three beats can therefore reach OUT after the port stops taking them, and the skid buffer has three entries.
 With the east port always ready the buffer stays empty and the pipeline advances in every cycle.
 A single cycle of ``m_axis_tready`` low costs one cycle of ``advance``.
@@ -332,6 +332,9 @@ Every context that leaves the aligner enters its entry as the session's newest c
 A newer entry of a session makes the older entry of that session clean without a write, so entries of one session coalesce.
 An entry is replaced only once it is clean, and the oldest clean entry goes first.
 A dirty entry taken as a last resort is written back before the new context reaches it, and HD reads nothing of the old session until then.
+The write has a deadline: while the new item of such an entry is in AL and the old context is still unwritten, the pair's writeback choice takes that entry first, and HD claims no read of its bank in that cycle.
+At most one item is in AL, so the deadline binds at most one entry in a cycle.
+A context that enters an entry sets its dirty bit whatever the writeback chooses in the same cycle, and an entry that is reserved is never replaced.
 
 An entry is reserved from the cycle in which HD issues its item until the context leaves AL, in HD, AD, CF, CS and AL, which is 5 cycles, and it can be given to a new item in the next cycle.
 When every item needs an entry of its own, as with distinct sessions in single-beat segments, each entry therefore serves at most one item in 5 cycles.
@@ -374,10 +377,10 @@ The address stage delays every read by one cycle in the same way, so each bank s
 The window itself is unchanged by the register: an entry counts as written, and may be replaced, in the cycle of its choice.
 A read of the same session decided in that cycle or later reaches the SRAM at least one cycle after the write.
 
-HD stalls when an item needs a window entry and none is free (section Window).
-Beyond that, the decoder keeps one beat per cycle except when more than ``WINDOW_DEPTH`` distinct sessions of one bank send single-beat segments in rotation.
-Each of those segments then needs a read and a writeback in the same single-ported bank, and its entry cannot coalesce, so the pipeline runs at about half rate.
-A cycle with a read then alternates with a stall cycle in which a dirty entry drains.
+HD stalls when an item needs a window entry and none is free (section Window), and when the deadline of a last-resort entry holds its bank.
+Beyond that, the decoder keeps one beat per cycle except when contexts that cannot coalesce crowd one bank.
+Each of them needs a read and a writeback in that single-ported bank, so a bank that carries a share f of them limits the rate to 1/(2f).
+More than ``WINDOW_DEPTH`` distinct sessions of one bank in single-beat segments in rotation therefore run at half rate, a cycle with a read alternating with a stall cycle in which a dirty entry drains, and banks used in the order 1, 1, 1, 2 give 67%.
 
 
 Control operations
@@ -391,6 +394,7 @@ It reads the session's context at HD, receives the coherent context at CS, and i
 Its context then enters the window and is written back like any other.
 A type-table operation does not touch the banks.
 The type table is written or read while the operation is in AL, which drives its address, and read data returns in VA.
+The table is read only in the cycle in which its item leaves AL, and VA keeps the entry in a register that loads in the cycle after the read and then holds, so an item that waits in VA under backpressure keeps its own entry.
 Messages read the table in the same way, so a message whose completing beat leaves HD after a type write sees the new entry.
 
 Every operation completes when it reaches VA.
