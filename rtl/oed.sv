@@ -175,7 +175,8 @@ module oed #(
 
   // context path, HD to VA
   logic         advance;
-  logic         advance_next;
+  logic         advance_ahead;
+  logic         advance_far;
   logic         va_valid;
   logic [9:0]   va_session;
   logic [5:0]   va_verdict;
@@ -187,35 +188,36 @@ module oed #(
   oed_context #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) context_path (
-    .clk          (clk),
-    .core_reset   (core_reset),
-    .scan_en      (scan_en),
-    .advance      (advance),
-    .advance_next (advance_next),
-    .sweep_active (sweep_active),
-    .sweep_row    (sweep_row),
-    .head_valid   (head_valid),
-    .head_data    (head_data),
-    .head_nbytes  (head_nbytes),
-    .head_last    (head_last),
-    .head_first   (head_first),
-    .head_session (head_session),
-    .head_pop     (head_pop),
-    .op_valid     (op_valid),
-    .op_write     (op_write),
-    .op_kind      (op_kind),
-    .op_index     (op_index),
-    .op_wdata     (op_wdata),
-    .op_taken     (op_taken),
-    .op_done      (op_done),
-    .op_rdata     (op_rdata),
-    .va_valid     (va_valid),
-    .va_session   (va_session),
-    .va_verdict   (va_verdict),
-    .va_head      (va_head),
-    .va_carry_len (va_carry_len),
-    .va_payload   (va_payload),
-    .va_length    (va_length)
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .scan_en       (scan_en),
+    .advance       (advance),
+    .advance_ahead (advance_ahead),
+    .advance_far   (advance_far),
+    .sweep_active  (sweep_active),
+    .sweep_row     (sweep_row),
+    .head_valid    (head_valid),
+    .head_data     (head_data),
+    .head_nbytes   (head_nbytes),
+    .head_last     (head_last),
+    .head_first    (head_first),
+    .head_session  (head_session),
+    .head_pop      (head_pop),
+    .op_valid      (op_valid),
+    .op_write      (op_write),
+    .op_kind       (op_kind),
+    .op_index      (op_index),
+    .op_wdata      (op_wdata),
+    .op_taken      (op_taken),
+    .op_done       (op_done),
+    .op_rdata      (op_rdata),
+    .va_valid      (va_valid),
+    .va_session    (va_session),
+    .va_verdict    (va_verdict),
+    .va_head       (va_head),
+    .va_carry_len  (va_carry_len),
+    .va_payload    (va_payload),
+    .va_length     (va_length)
   );
 
   // egress
@@ -272,7 +274,8 @@ module oed #(
     .st_keep       (st_keep),
     .st_user       (st_user),
     .advance       (advance),
-    .advance_next  (advance_next),
+    .advance_ahead (advance_ahead),
+    .advance_far   (advance_far),
     .valid         (egress_valid),
     .m_axis_tready (m_axis_tready),
     .m_axis_tdata  (m_axis_tdata),

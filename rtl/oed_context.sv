@@ -5,7 +5,8 @@ module oed_context #(
   input  logic         core_reset,
   input  logic         scan_en,
   input  logic         advance,
-  input  logic         advance_next,
+  input  logic         advance_ahead,
+  input  logic         advance_far,
 
   input  logic         head_valid,
   input  logic [255:0] head_data,
@@ -54,12 +55,16 @@ module oed_context #(
   // HD
   logic                 read_claim;
   logic [1:0]           read_bank;
-  logic [3:0]           read_enable;
-  logic [7:0]           read_row;
-  logic                 read_issued;
   logic                 allocate;
   logic [SLOT_BITS-1:0] allocate_slot;
   logic [9:0]           allocate_session;
+
+  // AD
+  logic [3:0]           ad_read_enable;
+  logic [1:0][7:0]      ad_read_row;
+  logic                 ad_context;
+  logic [SLOT_BITS-1:0] ad_slot;
+  logic                 read_issued;
 
   // CF
   logic                 cf_valid;
@@ -135,7 +140,8 @@ module oed_context #(
     .core_reset(core_reset),
     .scan_en(scan_en),
     .advance(advance),
-    .advance_next(advance_next),
+    .advance_ahead(advance_ahead),
+    .advance_far(advance_far),
     .head_valid(head_valid),
     .head_data(head_data),
     .head_nbytes(head_nbytes),
@@ -158,12 +164,14 @@ module oed_context #(
     .content_session(content_session),
     .read_claim(read_claim),
     .read_bank(read_bank),
-    .read_enable(read_enable),
-    .read_row(read_row),
+    .ad_read_enable(ad_read_enable),
+    .ad_read_row(ad_read_row),
     .read_issued(read_issued),
     .allocate(allocate),
     .allocate_slot(allocate_slot),
     .allocate_session(allocate_session),
+    .ad_context(ad_context),
+    .ad_slot(ad_slot),
     .cf_valid(cf_valid),
     .cf_op(cf_op),
     .cf_op_write(cf_op_write),
@@ -175,12 +183,12 @@ module oed_context #(
     .cf_hit(cf_hit)
   );
 
-  // banks 0 and 1 share writeback bus 0, banks 2 and 3 bus 1
+  // banks 0 and 1 share writeback bus 0 and read row 0, banks 2 and 3 bus 1 and row 1
   for (genvar bank = 0; bank < 4; bank++) begin : banks
     oed_context_bank context_bank (
       .clk(clk),
-      .read(read_enable[bank]),
-      .read_row(read_row),
+      .read(ad_read_enable[bank]),
+      .read_row(ad_read_row[bank / 2]),
       .write(write_valid[bank / 2] & (write_bank[bank / 2] == bank[0])),
       .write_row(write_row[bank / 2]),
       .write_data(write_data[bank / 2]),
@@ -325,6 +333,8 @@ module oed_context #(
     .allocate(allocate),
     .allocate_slot(allocate_slot),
     .allocate_session(allocate_session),
+    .ad_context(ad_context),
+    .ad_slot(ad_slot),
     .cf_context(cf_context),
     .cf_slot(cf_slot),
     .cs_context(cs_context),
@@ -351,6 +361,9 @@ module oed_context #(
   );
 
   oed_writeback #(.WINDOW_DEPTH(WINDOW_DEPTH)) writeback (
+    .clk(clk),
+    .core_reset(core_reset),
+    .scan_en(scan_en),
     .dirty(dirty),
     .evicting(evicting),
     .urgent(urgent),

@@ -18,8 +18,8 @@ module oed_context_bank (
   logic [7:0]  state_address;
   logic [63:0] state_write_data;
 
-  // the address follows the writeback, which never takes a bank that HD may read, so the
-  // address does not wait for the decision to issue.
+  // Read and write both come from registers. The writeback never takes a bank that HD claimed in
+  // the cycle before, so the two never meet.
   assign carry_address    = write ? write_row : read_row;
   assign state_address    = sweep_active ? sweep_row : carry_address;
   assign state_write_data = sweep_active ? 64'd0 : write_data[575:512];

@@ -10,7 +10,8 @@ module oed_egress (
   input  logic [15:0]  st_user,
 
   output logic         advance,
-  output logic         advance_next,
+  output logic         advance_ahead,
+  output logic         advance_far,
 
   output logic         valid,
   input  logic         m_axis_tready,
@@ -20,15 +21,16 @@ module oed_egress (
 );
 
   localparam int BEAT_WIDTH = 512 + 64 + 16;
+  localparam int SKID_DEPTH = 3;
 
   typedef logic [BEAT_WIDTH-1:0] beat_t;
 
   beat_t      arriving;
-  beat_t      skid [2];
+  beat_t      skid [SKID_DEPTH];
   beat_t      port;
   logic [1:0] skid_count;
-  logic       skid_write;
-  logic       skid_read;
+  logic [1:0] skid_write;
+  logic [1:0] skid_read;
 
   logic arrival;
   logic port_free;
@@ -45,27 +47,35 @@ module oed_egress (
   assign skid_take = port_free & (skid_count != 2'd0);
   assign port_load = port_free & ((skid_count != 2'd0) | arrival);
 
-  // the next advance needs a free place for the beat that ST will hold, whatever the ready does
-  logic station_next;
+  // advance two cycles ahead, as if the port took nothing from now on
+  // Before that advance takes effect, the beat arriving now and the one ST can hand over next
+  // cycle may both go into the skid, so both are counted against its three entries.
+  logic       station_next;
+  logic       arrival_next;
+  logic [2:0] committed;
 
   assign station_next = advance ? pk_valid : st_valid;
-  assign advance_next = ~station_next
-                      | ~((skid_count == 2'd2) | ((skid_count == 2'd1) & arrival));
+  assign arrival_next = advance_ahead & station_next;
+  assign committed    = {1'b0, skid_count} + {2'b0, arrival} + {2'b0, arrival_next};
+  assign advance_far  = committed < 3'(SKID_DEPTH);
 
   always_ff @(posedge clk) begin
-    if (core_reset)
-      advance <= 1'b0;
-    else
-      advance <= advance_next;
+    if (core_reset) begin
+      advance_ahead <= 1'b0;
+      advance       <= 1'b0;
+    end else begin
+      advance_ahead <= advance_far;
+      advance       <= advance_ahead;
+    end
   end
 
   // skid entries, written from flops alone
-  for (genvar entry = 0; entry < 2; entry++) begin : skid_entry
+  for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : skid_entry
     logic entry_clk;
 
     oed_clock_gate gate (
       .clk         (clk),
-      .enable      ((arrival & (skid_write == 1'(entry))) | core_reset),
+      .enable      ((arrival & (skid_write == 2'(entry))) | core_reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -79,17 +89,21 @@ module oed_egress (
     assign skid[entry] = value;
   end
 
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    return (entry == 2'(SKID_DEPTH - 1)) ? 2'd0 : entry + 2'd1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       skid_count <= 2'd0;
-      skid_write <= 1'b0;
-      skid_read  <= 1'b0;
+      skid_write <= 2'd0;
+      skid_read  <= 2'd0;
     end else begin
       skid_count <= skid_count + {1'b0, arrival & ~bypass} - {1'b0, skid_take};
       if (arrival & ~bypass)
-        skid_write <= ~skid_write;
+        skid_write <= next_entry(skid_write);
       if (skid_take)
-        skid_read <= ~skid_read;
+        skid_read <= next_entry(skid_read);
     end
   end
 
@@ -120,7 +134,7 @@ module oed_egress (
 
   always_ff @(posedge clk) begin
     if (!core_reset)
-      assert (!(arrival && skid_count == 2'd2));
+      assert (!(arrival && skid_count == 2'(SKID_DEPTH)));
   end
 
 endmodule

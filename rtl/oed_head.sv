@@ -6,7 +6,8 @@ module oed_head #(
   input  logic                           core_reset,
   input  logic                           scan_en,
   input  logic                           advance,
-  input  logic                           advance_next,
+  input  logic                           advance_ahead,
+  input  logic                           advance_far,
 
   input  logic                           head_valid,
   input  logic [255:0]                   head_data,
@@ -35,13 +36,16 @@ module oed_head #(
 
   output logic                           read_claim,
   output logic [1:0]                     read_bank,
-  output logic [3:0]                     read_enable,
-  output logic [7:0]                     read_row,
+  output logic [3:0]                     ad_read_enable,
+  output logic [1:0][7:0]                ad_read_row,
   output logic                           read_issued,
 
   output logic                           allocate,
   output logic [SLOT_BITS-1:0]           allocate_slot,
   output logic [9:0]                     allocate_session,
+
+  output logic                           ad_context,
+  output logic [SLOT_BITS-1:0]           ad_slot,
 
   output logic                           cf_valid,
   output logic                           cf_op,
@@ -71,7 +75,18 @@ module oed_head #(
   logic                 item_ready;
   logic                 issue;
   logic                 read_now;
+  logic [3:0]           read_enable;
+  logic [7:0]           read_row;
+  logic                 row_clk;
   logic                 stage_clk;
+  logic                 ad_valid;
+  logic                 ad_op;
+  logic                 ad_op_write;
+  logic [1:0]           ad_op_kind;
+  logic [9:0]           ad_session;
+  logic [5:0]           ad_nbytes;
+  logic [255:0]         ad_payload;
+  logic                 ad_hit;
 
   // operations go ahead of beats
   assign item_valid   = op_valid | head_valid;
@@ -118,8 +133,10 @@ module oed_head #(
   // has to be written this cycle
   assign read_claim = item_valid & needs_read & ~bank_blocked[read_bank];
 
-  // issue, with the read only when the next cycle advances too
-  assign issue    = advance & item_valid & item_ready & (~needs_read | advance_next);
+  // A read issues only when the pipeline advances in this cycle and the next two. The SRAM data
+  // register captures two cycles later whatever the pipeline does, so the item must have reached
+  // CF by then and the item in CS must leave as its data is replaced.
+  assign issue    = advance & item_valid & item_ready & (~needs_read | (advance_ahead & advance_far));
   assign read_now = issue & needs_read;
 
   assign head_pop = issue & ~op_valid;
@@ -142,16 +159,35 @@ module oed_head #(
 
   // control state
   always_ff @(posedge clk)
+    if (core_reset)
+      after_op <= 1'b0;
+    else if (issue)
+      after_op <= op_valid;
+
+  // read enables and rows for AD
+  // The enables load every cycle, so an item held in AD never reads again. Each bank pair has its
+  // own copy of the row to split the load.
+  always_ff @(posedge clk)
     if (core_reset) begin
-      after_op    <= 1'b0;
-      read_issued <= 1'b0;
+      ad_read_enable <= '0;
+      read_issued    <= 1'b0;
     end else begin
-      read_issued <= read_now;
-      if (issue)
-        after_op <= op_valid;
+      ad_read_enable <= read_enable;
+      read_issued    <= |ad_read_enable;
     end
 
-  // stage register into CF
+  oed_clock_gate row_gate (
+    .clk(clk),
+    .enable(read_now),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk)
+    for (int pair = 0; pair < 2; pair++)
+      ad_read_row[pair] <= read_row;
+
+  // stage registers into AD and CF
   oed_clock_gate stage_gate (
     .clk(clk),
     .enable(advance | core_reset),
@@ -161,17 +197,34 @@ module oed_head #(
 
   always_ff @(posedge stage_clk) begin
     if (core_reset)
+      ad_valid <= 1'b0;
+    else
+      ad_valid <= issue;
+    ad_op       <= op_valid;
+    ad_op_write <= op_write;
+    ad_op_kind  <= op_kind;
+    ad_session  <= item_session;
+    ad_nbytes   <= head_nbytes;
+    ad_payload  <= op_valid ? {224'b0, op_wdata} : head_data;
+    ad_slot     <= hit ? hit_slot : victim_slot;
+    ad_hit      <= hit;
+  end
+
+  assign ad_context = ad_valid & ~(ad_op & ad_op_kind[1]);
+
+  always_ff @(posedge stage_clk) begin
+    if (core_reset)
       cf_valid <= 1'b0;
     else
-      cf_valid <= issue;
-    cf_op       <= op_valid;
-    cf_op_write <= op_write;
-    cf_op_kind  <= op_kind;
-    cf_session  <= item_session;
-    cf_nbytes   <= head_nbytes;
-    cf_payload  <= op_valid ? {224'b0, op_wdata} : head_data;
-    cf_slot     <= hit ? hit_slot : victim_slot;
-    cf_hit      <= hit;
+      cf_valid <= ad_valid;
+    cf_op       <= ad_op;
+    cf_op_write <= ad_op_write;
+    cf_op_kind  <= ad_op_kind;
+    cf_session  <= ad_session;
+    cf_nbytes   <= ad_nbytes;
+    cf_payload  <= ad_payload;
+    cf_slot     <= ad_slot;
+    cf_hit      <= ad_hit;
   end
 
 endmodule

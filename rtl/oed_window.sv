@@ -10,6 +10,8 @@ module oed_window #(
   input  logic [SLOT_BITS-1:0]                 allocate_slot,
   input  logic [9:0]                           allocate_session,
 
+  input  logic                                 ad_context,
+  input  logic [SLOT_BITS-1:0]                 ad_slot,
   input  logic                                 cf_context,
   input  logic [SLOT_BITS-1:0]                 cf_slot,
   input  logic                                 cs_context,
@@ -47,7 +49,8 @@ module oed_window #(
 
   always_comb
     for (int slot = 0; slot < WINDOW_DEPTH; slot++) begin
-      awaited[slot]   = (cf_context & (cf_slot == SLOT_BITS'(slot))) |
+      awaited[slot]   = (ad_context & (ad_slot == SLOT_BITS'(slot))) |
+                        (cf_context & (cf_slot == SLOT_BITS'(slot))) |
                         (cs_context & (cs_slot == SLOT_BITS'(slot))) |
                         (al_context & (al_slot == SLOT_BITS'(slot)));
       entering[slot]  = exit_valid & (al_slot == SLOT_BITS'(slot));
