@@ -64,6 +64,7 @@ module oed_context #(
   logic [1:0][7:0]      ad_read_row;
   logic                 ad_context;
   logic [SLOT_BITS-1:0] ad_slot;
+  logic [1:0]           ad_bank;
   logic                 read_issued;
 
   // CF
@@ -172,6 +173,7 @@ module oed_context #(
     .allocate_session(allocate_session),
     .ad_context(ad_context),
     .ad_slot(ad_slot),
+    .ad_bank(ad_bank),
     .cf_valid(cf_valid),
     .cf_op(cf_op),
     .cf_op_write(cf_op_write),
@@ -204,6 +206,7 @@ module oed_context #(
     .scan_en(scan_en),
     .advance(advance),
     .read_issued(read_issued),
+    .ad_bank(ad_bank),
     .bank_data(bank_data),
     .fetched(fetched),
     .cf_valid(cf_valid),

@@ -8,6 +8,7 @@ module oed_fetch #(
   input  logic                      advance,
 
   input  logic                      read_issued,
+  input  logic [1:0]                ad_bank,
   input  logic [3:0][575:0]         bank_data,
   output logic [575:0]              fetched,
 
@@ -39,6 +40,31 @@ module oed_fetch #(
   logic                    from_aligner;
   logic [WINDOW_DEPTH+1:0] select;
 
+  // stage clock, shared by the bank select of CF and the CS registers
+  oed_clock_gate stage_gate (
+    .clk(clk),
+    .enable(advance | core_reset),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  // bank select of CF, one register per multiplexer level
+  // Each register drives the select of one 576-bit level only, so that none of them spans the
+  // centre. They load from AD together with the item.
+  logic [1:0]         select_bank;
+  logic               select_pair;
+  logic [1:0][575:0]  pair_data;
+
+  always_ff @(posedge stage_clk) begin
+    select_bank[0] <= ad_bank[0];
+    select_bank[1] <= ad_bank[0];
+    select_pair    <= ad_bank[1];
+  end
+
+  always_comb
+    for (int pair = 0; pair < 2; pair++)
+      pair_data[pair] = select_bank[pair] ? bank_data[2 * pair + 1] : bank_data[2 * pair];
+
   // SRAM data register, loaded only in the cycle after a read
   oed_clock_gate data_gate (
     .clk(clk),
@@ -48,7 +74,7 @@ module oed_fetch #(
   );
 
   always_ff @(posedge data_clk)
-    fetched <= bank_data[cf_session[1:0]];
+    fetched <= select_pair ? pair_data[1] : pair_data[0];
 
   // context source for the CS cycle
   assign cf_context   = cf_valid & ~(cf_op & cf_op_kind[1]);
@@ -64,13 +90,6 @@ module oed_fetch #(
   end
 
   // stage register into CS
-  oed_clock_gate stage_gate (
-    .clk(clk),
-    .enable(advance | core_reset),
-    .test_enable(scan_en),
-    .gated_clk(stage_clk)
-  );
-
   always_ff @(posedge stage_clk) begin
     if (core_reset)
       cs_valid <= 1'b0;

@@ -46,6 +46,7 @@ module oed_head #(
 
   output logic                           ad_context,
   output logic [SLOT_BITS-1:0]           ad_slot,
+  output logic [1:0]                     ad_bank,
 
   output logic                           cf_valid,
   output logic                           cf_op,
@@ -211,6 +212,7 @@ module oed_head #(
   end
 
   assign ad_context = ad_valid & ~(ad_op & ad_op_kind[1]);
+  assign ad_bank    = ad_session[1:0];
 
   always_ff @(posedge stage_clk) begin
     if (core_reset)
