@@ -189,6 +189,7 @@ module oed_context #(
   for (genvar bank = 0; bank < 4; bank++) begin : banks
     oed_context_bank context_bank (
       .clk(clk),
+      .core_reset(core_reset),
       .read(ad_read_enable[bank]),
       .read_row(ad_read_row[bank / 2]),
       .write(write_valid[bank / 2] & (write_bank[bank / 2] == bank[0])),

@@ -1,5 +1,6 @@
 module oed_context_bank (
   input  logic         clk,
+  input  logic         core_reset,
 
   input  logic         read,
   input  logic [7:0]   read_row,
@@ -24,7 +25,8 @@ module oed_context_bank (
   assign state_address    = sweep_active ? sweep_row : carry_address;
   assign state_write_data = sweep_active ? 64'd0 : write_data[575:512];
 
-  single_port: assert property (@(posedge clk) !(read && write));
+  // both enables are registers, unknown until the first edge of the reset
+  single_port: assert property (@(posedge clk) disable iff (core_reset) !(read && write));
 
   oed_sram_256x256 carry_low (
     .clk(clk),
