@@ -4,6 +4,7 @@ Winterthur-OED design review
 The architecture of the block was worked through case by case before design work began, against its requirements and its plan.
 Every fault that could be shown with a concrete case is listed below with the change made to the architecture and the test or run that covers it.
 Rows R1 to R12 come from the first pass over the plan and rows S1 to S3 from a second pass. Row S4 was found after release 1.0 by a four-state simulation of the bench and changed the RTL at commit ``91b6a8b``.
+Row D1 belongs to the address stage AD, which registers the context read address for the bus plan.
 The Winterthur-OED specification describes the architecture as changed.
 
 Bench runs are named by their ``test`` argument.
@@ -115,3 +116,9 @@ The status column gives the result of the test or run at commit ``177052c`` (ben
      - The response register's gate leaves the reset out, as the holding registers' gates do, so the register keeps the read data until the request falls.
      - ``test=reset_crossing`` (``rst_n`` falling 0.25 to 4 ``pclk`` cycles before the end of a read), four-state ``test=reset_core``
      - bench passes
+   * - D1
+     - high
+     - With the address stage AD, two first beats of different sessions issue in consecutive cycles while ``advance`` is high in the current and the next cycle, and ``advance`` falls two cycles after the first. The SRAM data register takes the second session's row while the first beat waits in CS, so the first beat is framed against the wrong context and its row is written back with it.
+     - HD issues a context read only when ``advance`` is high in the current cycle and in the next two. The egress gives both later values (``advance_ahead``, ``advance_far``), and its skid buffer has three entries.
+     - ``test=backpressure``, ``test=reset_apb``
+     - bench passes at commit ``0e738b5``, and both runs fail on a copy of the RTL with the rule cut to two cycles

@@ -186,10 +186,13 @@ Each stage is one register stage of ``clk``.
      - port registers at the west edge
    * - HD
      - ingress buffer head
-     - takes the head beat from IN when the buffer is empty and from a flip-flop prefetch in front of the buffer otherwise, issues the context read (parse state and both carry halves of one bank) and inserts control operations
+     - takes the head beat from IN when the buffer is empty and from a flip-flop prefetch in front of the buffer otherwise, decides the context read (parse state and both carry halves of one bank) and inserts control operations
+   * - AD
+     - context address
+     - read enables and row of the banks from registers, one row register per bank pair
    * - CF
      - context fetch
-     - SRAM read data of the four banks, selected and registered at the aligner; session compared with the window and the stages ahead
+     - SRAM read data of the four banks, selected in two levels and registered at the aligner; session compared with the window and the stages ahead
    * - CS
      - context select
      - selects 576 bits among the SRAM data, the window entries and the aligner's own result
@@ -198,7 +201,7 @@ Each stage is one register stage of ``clk``.
      - appends the payload to the carry ring, frames messages, checks length range, session enable and sequence, updates the parse state, drives the type-table address; its output is a complete context
    * - VA
      - validator and writeback
-     - reads the type entry and forms the verdict, assembles the message from the ring before the append and the payload, writes contexts back
+     - reads the type entry and forms the verdict, assembles the message from the ring before the append and the payload, chooses the contexts to write back
    * - PK
      - egress packer
      - places the message at byte 0 of a 512-bit beat, with keep and verdict
@@ -207,9 +210,12 @@ Each stage is one register stage of ``clk``.
      - register station of the 512-bit bus, east of the carry field
    * - OUT
      - egress
-     - port registers and a two-entry skid buffer at the east edge
+     - port registers and a three-entry skid buffer at the east edge
 
 A session's bank is ``session[1:0]`` and its row in the bank is ``session[9:2]``.
+Every address and control of the context banks comes from a register.
+The read enables and rows are registered in AD, and the writeback bus of each pair is registered one cycle after VA chooses its context.
+The bank select of CF is registered beside its multiplexer, with one register for each pair's choice of bank (``session[0]``) and one for the choice of pair (``session[1]``).
 
 Context reads
 ~~~~~~~~~~~~~
@@ -226,12 +232,34 @@ Flow control
 
 ``m_axis_tready`` is registered at OUT.
 The stages from HD to ST advance together under one registered enable, ``advance``, which drives the clock gates of those stages.
-OUT sees the port's ready one cycle late, and ``advance`` is itself a register, so up to two beats can reach OUT after the port stops taking them.
-The skid buffer of two entries holds them.
+``advance`` is the second of two registers, and the egress decides each cycle the value it takes two cycles later.
 
-An SRAM data register captures in the cycle after its read, whether or not the pipeline advances, and then holds its value.
-HD issues a context read only when the pipeline advances both in the current cycle and in the next, using the D input of ``advance``.
-A read can therefore never overwrite data that CS has not yet taken.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - signal
+     - kind
+     - value
+   * - ``advance``
+     - register
+     - the stages advance in this cycle
+   * - ``advance_ahead``
+     - register
+     - ``advance`` of the next cycle
+   * - ``advance_far``
+     - logic
+     - ``advance`` two cycles ahead, the D input of ``advance_ahead``
+
+``advance_far`` is decided as if the port took nothing from then on.
+With n beats in the skid buffer, a beat arriving in this cycle and a beat that can arrive in the next, it is low when their sum reaches 3.
+The skid buffer of three entries therefore holds every beat that reaches OUT after the port stops taking them.
+While the port takes every beat the skid buffer stays empty, so the pipeline keeps full rate.
+
+The SRAM data register captures two cycles after HD decides a read (the cycle after the read in AD), whether or not the pipeline advances, and then holds its value.
+HD issues a context read only when ``advance`` is high in the current cycle and in the next two.
+The item has then reached CF when the data register captures, and the item ahead of it leaves CS in that cycle, so a read never overwrites data that CS has not yet taken.
+A rule of two cycles fails when two first beats of different sessions issue in consecutive cycles and ``advance`` falls two cycles after the first (design review row D1).
 
 Egress backpressure stops the pipeline and fills the ingress buffer.
 The buffer holds 128 beats, in two macros of 64 entries for even and odd beats, with the sideband of each beat (session, byte count and last flag, 17 bits) in flip-flops beside them.
@@ -261,19 +289,21 @@ With the buffer empty and the east port ready, a beat advances one stage per cyc
    * - 0
      - ingress handshake, beat captured in IN
    * - 1
-     - beat in HD, context read issued
-   * - 2 to 4
+     - beat in HD, context read decided
+   * - 2
+     - AD, context read
+   * - 3 to 5
      - CF, CS, AL
-   * - 5 to 7
+   * - 6 to 8
      - VA, PK, ST
-   * - 8
-     - OUT, ``m_axis_tvalid`` high
    * - 9
+     - OUT, ``m_axis_tvalid`` high
+   * - 10
      - egress handshake
 
-A message that starts and ends in one beat therefore takes 9 cycles.
+A message that starts and ends in one beat therefore takes 10 cycles.
 A message takes as many more cycles as there are beats after its first one.
-A 64-byte message can span three beats (1 byte, 32 bytes and 31 bytes), so it takes 11 cycles when its segment's beats arrive in consecutive cycles.
+A 64-byte message can span three beats (1 byte, 32 bytes and 31 bytes), so it takes 12 cycles when its segment's beats arrive in consecutive cycles.
 Idle cycles that the sender leaves between the beats of a message add to its latency one for one.
 
 Buffered path
@@ -281,7 +311,7 @@ Buffered path
 
 When the buffer holds beats, HD takes them from the prefetch at one per cycle, so the prefetch hides the read latency of the buffer macros.
 A beat then waits one cycle for each item that HD issues ahead of it (older beats, inserted control operations and window stalls).
-The bound of 14 cycles leaves 3 such cycles for a message spanning three beats and 5 for a message within one beat.
+The bound of 14 cycles leaves 2 such cycles for a message spanning three beats and 4 for a message within one beat.
 
 At full input rate every bubble that HD issues stays in the buffer, so latency grows by one cycle per bubble.
 The bound therefore applies at the line rate of two 100GbE ports, where idle cycles let the buffer drain.
@@ -292,8 +322,8 @@ Throughput is measured in a full-rate phase of the same workload, as the Wintert
 Context coherence
 -----------------
 
-The SRAM captures a context read at the end of HD and a writeback at the end of VA.
-The read-to-writeback distance is therefore 4 cycles, and a session that recurs within 4 items would read a stale row.
+The SRAM captures a context read at the end of AD and a writeback at the end of the cycle after VA.
+The read-to-writeback distance is therefore 5 cycles, and a session that recurs within 5 items would read a stale row.
 Two bypasses cover that distance:
 
 - the aligner's own result, when the item one ahead (in AL) is of the same session,
@@ -304,22 +334,25 @@ CS takes, in this order, the aligner's own result, the newest matching window en
 Window
 ~~~~~~
 
+An entry is reserved at HD for the item's session and held while the item is in AD, CF, CS and AL.
 Every context that leaves the aligner enters the window as its newest entry, dirty.
 A newer entry of a session makes the older entry of that session clean without a write, so entries of one session coalesce.
 An entry is replaced only once it is clean, and the oldest clean entry goes first.
 A window of fewer entries than the read-to-writeback distance stalls a session that recurs within it.
+Distinct sessions spread over the banks in single-beat segments then issue in ``WINDOW_DEPTH`` of every 5 cycles, except five sessions at a depth of 4, two of them in bank 0, which send a message in 50.6% of cycles (``test=bank_rotation`` at commit ``0e738b5``).
 
 Writeback
 ~~~~~~~~~
 
 Every cycle has at most one context read and at most one new writeback.
 A single-ported bank cannot do both in one cycle, and the read wins.
+The writeback of each bus is chosen in the cycle in which HD decides its read and kept off the bank of that read, and both reach the banks one cycle later, so a bank sees reads and writes in the order in which they were decided.
 The losing context stays dirty in the window.
 There is one writeback bus per bank pair (banks 0 and 1, banks 2 and 3).
 Each is fed from VA or from any dirty window entry, so a deferred writeback drains in a later cycle to any bank that is not being read, and two contexts can be written in one cycle.
 
 HD stalls only when an item needs a window entry and every entry is dirty.
-The decoder therefore keeps one beat per cycle except when more than ``WINDOW_DEPTH`` distinct sessions of one bank send single-beat segments in rotation.
+At a ``WINDOW_DEPTH`` of 5 or more the decoder therefore keeps one beat per cycle except when more than ``WINDOW_DEPTH`` distinct sessions of one bank send single-beat segments in rotation.
 Each of those segments then needs a read and a writeback in the same single-ported bank, and its entry cannot coalesce, so the pipeline runs at about half rate.
 A cycle with a read then alternates with a stall cycle in which a dirty entry drains.
 
