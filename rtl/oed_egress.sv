@@ -117,8 +117,19 @@ module oed_egress (
     .gated_clk   (port_clk)
   );
 
+  // skid head
+  // Pointer value 3 never occurs and reads entry 0, so that the read is defined for every value.
+  beat_t skid_head;
+
+  always_comb
+    case (skid_read)
+      2'd1:    skid_head = skid[1];
+      2'd2:    skid_head = skid[2];
+      default: skid_head = skid[0];
+    endcase
+
   always_ff @(posedge port_clk) begin
-    port <= (skid_count != 2'd0) ? skid[skid_read] : arriving;
+    port <= (skid_count != 2'd0) ? skid_head : arriving;
   end
 
   always_ff @(posedge clk) begin
