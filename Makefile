@@ -429,10 +429,10 @@ scan_shift_case: $(GATE_NETLIST)
 gate_latency: $(GATE_NETLIST)
 	$(GATE_LATENCY) $(GATESIM) $(GATE_NETLIST)
 
-# The same run held to a bound of 9 cycles must fail on the latency.
+# The same run held to a bound of 10 cycles must fail on the latency.
 gate_latency_case: $(GATE_NETLIST)
-	status=0; LATENCY_LIMITS=tests/cases/latency_bound_9.toml $(GATE_LATENCY) $(GATESIM)_case $(GATE_NETLIST) || status=$$?; test $$status -eq 1
-	grep -q 'over the bound of 9.0' $(GATESIM)_case/workload.txt
+	status=0; LATENCY_LIMITS=tests/cases/latency_bound_10.toml $(GATE_LATENCY) $(GATESIM)_case $(GATE_NETLIST) || status=$$?; test $$status -eq 1
+	grep -q 'over the bound of 10.0' $(GATESIM)_case/workload.txt
 
 # the sign-off command and the project's own checks, on a layout rebuilt to GDS from the checkout
 signoff: $(BUILD)/final/oed.gds
