@@ -339,7 +339,7 @@ Every context that leaves the aligner enters the window as its newest entry, dir
 A newer entry of a session makes the older entry of that session clean without a write, so entries of one session coalesce.
 An entry is replaced only once it is clean, and the oldest clean entry goes first.
 A window of fewer entries than the read-to-writeback distance stalls a session that recurs within it.
-Distinct sessions spread over the banks in single-beat segments then issue in ``WINDOW_DEPTH`` of every 5 cycles, except five sessions at a depth of 4, two of them in bank 0, which send a message in 50.6% of cycles (``test=bank_rotation`` at commit ``0e738b5``).
+Distinct sessions spread over the banks in single-beat segments then issue in ``WINDOW_DEPTH`` of every 5 cycles, except five sessions at a depth of 4, which send a message in 50.6% of cycles whether they share a bank or not (``test=bank_rotation`` at commit ``38734c6``).
 
 Writeback
 ~~~~~~~~~
