@@ -213,6 +213,9 @@ Each stage is one register stage of ``clk``.
      - port registers and a three-entry skid buffer at the east edge
 
 A session's bank is ``session[1:0]`` and its row in the bank is ``session[9:2]``.
+Every address and control of the context banks comes from a register.
+The read enables and rows are registered in AD, with one row register for each bank pair, and the writeback bus of each pair is registered one cycle after its context is chosen (section Writeback).
+The bank select of CF is registered beside its multiplexer, with one register for each pair's choice of bank (``session[0]``) and one for the choice of pair (``session[1]``), so that no register drives the select of more than one pair.
 
 Context reads
 ~~~~~~~~~~~~~
@@ -359,6 +362,8 @@ The minimum depth follows from this reservation span, not from the read-to-write
      - 100%
 
 Release 1.1 reserved an entry for 4 cycles (HD, CF, CS and AL) and ran at 75% at depth 3, which its specification did not state.
+Below depth 5 a session that recurs within 5 items after its entry was given to another session also waits until its old context is written, and the window and bank limits combine.
+On the RTL of this pipeline five sessions spread over the banks ran at 50.6% at depth 4, and a rotation in one bank at 40 to 43% at depth 3 (bench runs ``workload`` and ``bank_rotation`` built at those depths).
 ``WINDOW_DEPTH`` is 5 (section Size at first synthesis).
 The workload that the testbench runs for these rates is given in the Winterthur-OED interface (section Sustained workload).
 
