@@ -265,6 +265,12 @@ module oed_tb;
   bit ready_force_low = 1'b0;
   longint ready_drop_edge = -1;
 
+  // stall_phase pair and the port at the ready drop
+  int     pair_session [2] = '{-1, -1};
+  longint pair_ingress [2] = '{-1, -1};
+  longint pair_egress [2] = '{-1, -1};
+  logic   drop_port_full = 1'b0;
+
   initial begin
     for (int p = 0; p < 16; p++) begin
       phase_valid[p] = 0;
@@ -315,6 +321,9 @@ module oed_tb;
     end
     ingress_count++;
     phase_accept[phase]++;
+    foreach (pair_session[k])
+      if (int'(session) == pair_session[k] && pair_ingress[k] < 0)
+        pair_ingress[k] = cycle;
 
     if (race_active && int'(session) == race_session) begin
       held_data.push_back(data);
@@ -356,6 +365,9 @@ module oed_tb;
   function automatic void on_egress(beat_t seen);
     expect_t entry;
     egress_count++;
+    foreach (pair_session[k])
+      if (int'(seen.user[9:0]) == pair_session[k] && pair_egress[k] < 0)
+        pair_egress[k] = cycle;
     if (expect_q.size() == 0) begin
       fail($sformatf("egress beat with none expected: %s", beat_text(seen)));
       return;
@@ -451,6 +463,9 @@ module oed_tb;
       else if (release_cycle >= 0)
         on_ingress(smp_s_tdata, smp_s_tkeep, smp_s_tlast, smp_s_tuser, smp_phase);
     end
+
+    if (cycle == ready_drop_edge)
+      drop_port_full = smp_m_tvalid;
 
     if (smp_m_tvalid && smp_m_tready) begin
       if (!smp_rst_n)
@@ -993,8 +1008,23 @@ module oed_tb;
       apb_write(control_address(session), 32'h1);
     endtask
 
-    task automatic start_up();
+    // settings of a fresh run, so that tests chained in one run start alike
+    function automatic void traffic_defaults();
+      seq_error_percent = 0;
+      type_error_percent = 0;
+      fixed_length = 0;
+      gap_percent = 0;
+      inside_gap_percent = 0;
+      line_rate = 1'b0;
+      ingress_budget = -1;
+      current_phase = 0;
       ready_percent = 100;
+      ready_force_low = 1'b0;
+      ready_drop_edge = -1;
+    endfunction
+
+    task automatic start_up();
+      traffic_defaults();
       reset_pulse(1, 1, 0.211, 56, 5);
       wait_ready();
       configure_types();
@@ -1645,6 +1675,118 @@ module oed_tb;
         read_session(s);
     endtask
 
+    // Two first beats of different sessions, each a single-beat segment with one 32-byte
+    // message, and m_axis_tready low for one cycle at every offset from the first beat's
+    // ingress handshake. A lead-in of other sessions keeps the east port full while the pair
+    // passes; without it the port is empty until the pair leaves. Both sessions recur behind
+    // the pair, and again once the window has moved on, so that a context framed on the other
+    // session's state or written over its row shows in their verdicts and state.
+    task automatic test_stall_phase();
+      int pairs [2][2] = '{'{8, 13}, '{8, 12}};
+      int leads [2] = '{0, 12};
+      longint start;
+      longint lag;
+      longint latency;
+      start_up();
+      foreach (pairs[p])
+        foreach (pairs[p][k]) begin
+          enable_session(pairs[p][k]);
+          apb_write(sequence_address(pairs[p][k]), 32'h0100_0000 * pairs[p][k]);
+        end
+      fixed_length = 32;
+
+      // delay from the push to the first handshake and the pair's latency, pipeline empty
+      mark_pair(pairs[0][0], pairs[0][1]);
+      push_at_edge(start);
+      push_segment(pair_session[0], 32);
+      push_segment(pair_session[1], 32);
+      wait_drain(30);
+      lag = pair_ingress[0] - start;
+      latency = pair_egress[0] - pair_ingress[0];
+      $display("stall_phase: first handshake %0d cycles after the push, first message out %0d cycles after it",
+               lag, latency);
+
+      foreach (pairs[p])
+        foreach (leads[l]) begin
+          bit reached [29];
+          bit full [29];
+          int full_count;
+          int apart;
+          reached = '{default: 1'b0};
+          full = '{default: 1'b0};
+          full_count = 0;
+          apart = 0;
+          for (int offset = -4; offset <= 24; offset++) begin
+            longint seen;
+            mark_pair(pairs[p][0], pairs[p][1]);
+            push_at_edge(start);
+            ready_drop_edge = start + lag + leads[l] + offset;
+            for (int n = 0; n < leads[l]; n++)
+              push_segment(64 + n, 32);
+            push_segment(pair_session[0], 32);
+            push_segment(pair_session[1], 32);
+            for (int n = 0; n < 3; n++)
+              push_segment(32 + n, 32);
+            push_segment(pair_session[0], 32);
+            push_segment(pair_session[1], 32);
+            wait_drain(30);
+
+            seen = ready_drop_edge - pair_ingress[0];
+            if (pair_ingress[1] != pair_ingress[0] + 1)
+              apart++;
+            else if (seen >= -4 && seen <= 24) begin
+              reached[seen + 4] = 1'b1;
+              full[seen + 4] = drop_port_full;
+              full_count += drop_port_full;
+            end
+            ready_drop_edge = -1;
+            mark_pair(-1, -1);
+
+            // the rows again, read from the banks
+            for (int n = 0; n < 8; n++)
+              push_segment(40 + n, 32);
+            push_segment(pairs[p][0], 32);
+            push_segment(pairs[p][1], 32);
+            wait_drain(30);
+            read_session(pairs[p][0]);
+            read_session(pairs[p][1]);
+          end
+
+          $display("stall_phase: sessions %0d and %0d, lead-in %0d: %0d of 29 drops with the port full, %0d pairs not back to back",
+                   pairs[p][0], pairs[p][1], leads[l], full_count, apart);
+          for (int offset = -4; offset <= 24; offset++)
+            if (!reached[offset + 4])
+              fail($sformatf("stall_phase: sessions %0d and %0d, lead-in %0d: no drop at offset %0d from a back-to-back pair",
+                             pairs[p][0], pairs[p][1], leads[l], offset));
+
+          // the lead-in fills the port up to the second beat's egress, and without it the port
+          // stays empty until the first beat arrives
+          for (int offset = 0; offset <= latency + 1; offset++) begin
+            string state;
+            state = full[offset + 4] ? "full" : "empty";
+            if (leads[l] > 0 ? !full[offset + 4] : full[offset + 4] && offset < latency)
+              fail($sformatf("stall_phase: sessions %0d and %0d, lead-in %0d: port %s at the drop at offset %0d",
+                             pairs[p][0], pairs[p][1], leads[l], state, offset));
+          end
+        end
+      fixed_length = 0;
+    endtask
+
+    function automatic void mark_pair(int first, int second);
+      pair_session = '{first, second};
+      pair_ingress = '{-1, -1};
+      pair_egress = '{-1, -1};
+      drop_port_full = 1'b0;
+    endfunction
+
+    // Pushes made between a clk edge and the ingress driver's update are taken in that cycle,
+    // so the delay to the first handshake repeats.
+    task automatic push_at_edge(output longint start);
+      @(posedge clk);
+      #(clk_drive_ns / 2.0);
+      start = cycle;
+    endtask
+
     task automatic run_traffic(int count, int low, int high);
       for (int n = 0; n < count; n++)
         push_segment(random_session(low, high), 1 + $urandom_range(95));
@@ -2148,25 +2290,39 @@ module oed_tb;
     #0.001;
     void'($urandom(seed));
     $display("test %s, clk %0.3f ns, pclk %0.3f ns, seed %0d", test_name, period_ns, pclk_period_ns, seed);
-    case (test_name)
-      "workload": begin
-        cycle_limit = 200000;
-        tasks.test_workload();
+    // tests joined by '+' run in turn, each from its own reset
+    begin
+      string names [$];
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == "+") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (names[i]) begin
+        case (names[i])
+          "workload": begin
+            cycle_limit = 200000;
+            tasks.test_workload();
+          end
+          "framing": tasks.test_framing();
+          "same_session": tasks.test_same_session();
+          "bank_rotation": tasks.test_bank_rotation();
+          "malformed": tasks.test_malformed();
+          "control_race": tasks.test_control_race();
+          "backpressure": tasks.test_backpressure();
+          "stall_phase": tasks.test_stall_phase();
+          "reset_core": tasks.test_reset_core();
+          "reset_crossing": tasks.test_reset_crossing();
+          "reset_apb": tasks.test_reset_apb();
+          "reset_both": tasks.test_reset_both();
+          "registers": tasks.test_registers();
+          default: fail($sformatf("unknown test %s", names[i]));
+        endcase
+        tasks.wait_drain(20);
       end
-      "framing": tasks.test_framing();
-      "same_session": tasks.test_same_session();
-      "bank_rotation": tasks.test_bank_rotation();
-      "malformed": tasks.test_malformed();
-      "control_race": tasks.test_control_race();
-      "backpressure": tasks.test_backpressure();
-      "reset_core": tasks.test_reset_core();
-      "reset_crossing": tasks.test_reset_crossing();
-      "reset_apb": tasks.test_reset_apb();
-      "reset_both": tasks.test_reset_both();
-      "registers": tasks.test_registers();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    tasks.wait_drain(20);
+    end
     finish_run();
   end
 
