@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=framing",
       "+test=same_session",
-      "+test=bank_rotation",
+      "+test=bank_rotation+depth_rate",
       "+test=malformed",
       "+test=control_race",
       "+test=backpressure+stall_phase",

@@ -1772,6 +1772,69 @@ module oed_tb;
       fixed_length = 0;
     endtask
 
+    // Sessions 1 to 9 in rotation, each segment one beat with one 32-byte message, a beat offered
+    // in every cycle and the east port ready. The shares are taken over 2,000 cycles from 100
+    // cycles after the ingress buffer has filled, shown by the first beat that waits, or from
+    // 1,000 cycles after the first beat if none waits by then.
+    task automatic test_depth_rate();
+      real expected;
+      real beat_rate;
+      real message_rate;
+      longint ingress_start;
+      longint egress_start;
+      longint cycle_start;
+      longint beats;
+      longint messages;
+      longint cycles;
+      start_up();
+      for (int s = 1; s <= 9; s++)
+        enable_session(s);
+      fixed_length = 32;
+      current_phase = 12;
+      for (int n = 0; n < 4000; n++)
+        push_segment(1 + n % 9, 32);
+
+      while (phase_first_valid[12] < 0)
+        @(posedge clk);
+      while (phase_stall[12] == 0 && cycle - phase_first_valid[12] < 1000)
+        @(posedge clk);
+      wait_cycles(100);
+      ingress_start = ingress_count;
+      egress_start = egress_count;
+      cycle_start = cycle;
+      wait_cycles(2000);
+      beats = ingress_count - ingress_start;
+      messages = egress_count - egress_start;
+      cycles = cycle - cycle_start;
+      beat_rate = 100.0 * beats / cycles;
+      message_rate = 100.0 * messages / cycles;
+      if (!s_axis_tvalid)
+        fail("depth_rate: the sender ran out of beats inside the measured phase");
+      wait_drain();
+      fixed_length = 0;
+
+      case (window_depth)
+        3: expected = 60.0;
+        4: expected = 80.0;
+        5, 6: expected = 100.0;
+        default: expected = -1.0;
+      endcase
+      $display("depth_rate: WINDOW_DEPTH %0d, %0d beats in and %0d messages out in %0d cycles, %0.0f%% expected",
+               window_depth, beats, messages, cycles, expected);
+      $display("FIGURE depth_beat_rate_pct %0.1f", $floor(beat_rate * 10.0) / 10.0);
+      $display("FIGURE depth_message_rate_pct %0.1f", $floor(message_rate * 10.0) / 10.0);
+      if (expected < 0.0)
+        fail($sformatf("depth_rate: STATUS.WINDOW_DEPTH %0d has no rate", window_depth));
+      if (beat_rate < expected - 1.0 || beat_rate > expected + 1.0)
+        fail($sformatf("depth_rate: %0.1f%% of cycles accepted a beat at WINDOW_DEPTH %0d, expected %0.0f%%",
+                       beat_rate, window_depth, expected));
+      if (message_rate < expected - 1.0 || message_rate > expected + 1.0)
+        fail($sformatf("depth_rate: %0.1f%% of cycles sent a message at WINDOW_DEPTH %0d, expected %0.0f%%",
+                       message_rate, window_depth, expected));
+      for (int s = 1; s <= 9; s += 4)
+        read_session(s);
+    endtask
+
     function automatic void mark_pair(int first, int second);
       pair_session = '{first, second};
       pair_ingress = '{-1, -1};
@@ -2313,6 +2376,7 @@ module oed_tb;
           "control_race": tasks.test_control_race();
           "backpressure": tasks.test_backpressure();
           "stall_phase": tasks.test_stall_phase();
+          "depth_rate": tasks.test_depth_rate();
           "reset_core": tasks.test_reset_core();
           "reset_crossing": tasks.test_reset_crossing();
           "reset_apb": tasks.test_reset_apb();
