@@ -19,7 +19,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: trim port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: trim port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench bench_depths model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -393,7 +393,17 @@ bus_plan_case:
 	grep -v '^PASS' $(BUILD)/bus_plan_bad.txt | sed 's#$(BUILD)/##' | diff - tests/cases/bus_plan_bad.expected
 
 bench:
-	tests/run_bench.sh
+	tests/run_bench.sh $(BUILD)/bench
+
+# the rate and workload runs at the window depths that are not built
+BENCH_DEPTHS = 3 4 6
+bench_depths:
+	@status=0; \
+	for depth in $(BENCH_DEPTHS); do \
+		echo "bench at WINDOW_DEPTH $$depth"; \
+		tests/run_bench.sh $(BUILD)/bench_depth$$depth 0.941 $$depth || status=1; \
+	done; \
+	exit $$status
 
 model:
 	model/run.sh
@@ -460,10 +470,11 @@ check_vt: $(BUILD)/final/oed.gds
 check_vt_case:
 	! $(PYTHON) scripts/check_vt.py tests/cases/vt_bad.def
 
-# continuous integration: the reference model, the bench through sign-off, the flow through placement
-# with its checks, the equivalence of its netlist, and the early sign-off of the placed design
+# continuous integration: the reference model, the bench through sign-off and at the other window
+# depths, the flow through placement with its checks, the equivalence of its netlist, and the early
+# sign-off of the placed design
 # Every step runs whatever the others gave, and the count printed at the end is that of the steps run.
-CI_STEPS = model_tests ci_function place check_floorplan check_floorplan_case bus_plan_case check_vt_case equivalence ci_early
+CI_STEPS = model_tests ci_function bench_depths place check_floorplan check_floorplan_case bus_plan_case check_vt_case equivalence ci_early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
