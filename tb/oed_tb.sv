@@ -1096,13 +1096,14 @@ module oed_tb;
       $display("FIGURE head_stall_pct %0.1f", $ceil(head_stall * 10.0) / 10.0);
       $display("FIGURE cycles %0d", cycle);
 
-      // Latency and rates against their promised values. A window shallower than the
-      // read-to-writeback distance stalls sessions that recur, so rates count from a depth of 4.
+      // Latency and rates against their promised values. A window entry stays reserved for 5
+      // cycles, so a shallower window stalls segments of distinct sessions and rates count from
+      // a depth of 5.
       if (latency_max > 14)
         fail($sformatf("latency at line rate reached %0d cycles, above 14", latency_max));
-      if (window_depth >= 4 && beat_rate < 99.0)
+      if (window_depth >= 5 && beat_rate < 99.0)
         fail($sformatf("full-rate phase accepted a beat in %0.1f%% of cycles, below one per cycle", beat_rate));
-      if (window_depth >= 4 && message_rate < 99.0)
+      if (window_depth >= 5 && message_rate < 99.0)
         fail($sformatf("32-byte phase sent a message in %0.1f%% of cycles, below one per cycle", message_rate));
     endtask
 
@@ -1193,8 +1194,8 @@ module oed_tb;
 
     // Full rate leaves room for a few bubbles in a phase. Half rate is given only as about
     // half, so its floor sits below the 50% of an exact alternation. A window shallower than
-    // the read-to-writeback distance of 4 stalls any session that recurs within 4 items, so
-    // full rate is then expected only while the window holds every session in rotation.
+    // the 5-cycle reservation span of an entry stalls distinct sessions, so full rate is then
+    // expected only while the window holds every session in rotation.
     function automatic void check_rate(real rate, bit full, string what);
       if (full && rate < 98.0)
         fail($sformatf("%s in rotation sent a message in %0.1f%% of cycles, below full rate", what, rate));
@@ -1237,7 +1238,7 @@ module oed_tb;
           wait_drain(150);
           $display("bank_rotation: %0d sessions %s in rotation, %0.1f%% of cycles send a message", count,
                    spread ? "over all banks" : "of one bank", egress_rate(current_phase));
-          check_rate(egress_rate(current_phase), count <= window_depth || (spread && window_depth >= 4),
+          check_rate(egress_rate(current_phase), count <= window_depth || (spread && window_depth >= 5),
                      $sformatf("%0d sessions %s", count, spread ? "over all banks" : "of one bank"));
         end
       fixed_length = 0;
