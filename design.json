@@ -65,10 +65,10 @@
       "+test=workload",
       "+test=framing",
       "+test=same_session",
-      "+test=bank_rotation",
+      "+test=bank_rotation+depth_rate",
       "+test=malformed",
       "+test=control_race",
-      "+test=backpressure",
+      "+test=backpressure+stall_phase",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
