@@ -141,7 +141,7 @@ timing_report:
 # global route, with the incremental repair of the stock flow
 # An edge that exceeds the capacity left by the layer and region adjustments but still has free tracks is
 # reported, not failed: the adjustments are margins of the plan, and the detailed router judges the rest.
-ROUTE_HOOKS = flow/route.mk flow/fastroute.tcl
+ROUTE_HOOKS = flow/route.mk flow/fastroute.tcl flow/bus_nets.tcl tools/net_layers.tcl
 global_route: $(BUILD)/global_route.odb
 
 $(BUILD)/sums/global_route: $(BUILD)/cts.def FORCE
@@ -177,7 +177,7 @@ $(BUILD)/routed.odb: $(BUILD)/sums/route
 CLOCK_TRIM_EARLY ?= 4
 CLOCK_TRIM_BAND ?= 2
 CLOCK_TRIM_BUFFER ?= BUFx2_ASAP7_75t_SL
-TRIM_HOOKS = flow/clock_trim.tcl flow/clock_groups.tcl flow/clock_gate_balance.tcl flow/fastroute.tcl scripts/read_corner.tcl
+TRIM_HOOKS = flow/clock_trim.tcl flow/clock_groups.tcl flow/clock_gate_balance.tcl flow/fastroute.tcl flow/bus_nets.tcl tools/net_layers.tcl scripts/read_corner.tcl
 trim: $(BUILD)/trimmed.odb
 
 $(BUILD)/sums/trim: $(BUILD)/routed.odb FORCE

@@ -29,15 +29,42 @@ dict for {left macros} $columns {
     set_global_routing_region_adjustment [list $west $bottom $east $top] -layer M2 -adjustment 0.97
 }
 
-# The strips between the core's edges and the die's edges over the carry columns are no route of any bus,
-# though the global router took up to a third of the carry reads through them.
+# strips outside the core over the carry columns
+# The strips between the core's edges and the die's edges over the columns are no route of any bus,
+# though the global router took up to a third of the carry reads through them. A region adjustment of
+# 1.0 there left the gcell row at the die's edge and the row across the core's edge open, so the strips
+# are routing obstructions instead. No pin lies on the north or south edge over a column. The clock
+# trim reads this file again on the routed design, so an obstruction is made only once.
+set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend obstructed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 dict for {left macros} $columns {
-    set right [ord::dbu_to_microns [lindex $macros 0 2]]
+    set right [lindex $macros 0 2]
     foreach {bottom top} [list [$die yMin] [$core yMin] [$core yMax] [$die yMax]] {
         foreach layer {M2 M3 M4 M6} {
-            set_global_routing_region_adjustment [list [ord::dbu_to_microns $left] [ord::dbu_to_microns $bottom] $right [ord::dbu_to_microns $top]] -layer $layer -adjustment 1.0
+            if {[list $layer $left $bottom $right $top] in $obstructed} continue
+            odb::dbObstruction_create $block [$tech findLayer $layer] $left $bottom $right $top
         }
     }
+}
+
+# layers of the bus nets
+# The detailed router keeps to the layers of the global route's guides, so the bus nets get their
+# layers before global routing. Nets across a column leave M2 to the pins. The carry reads and
+# writebacks may use M5 to M7 alone, so they cross on M6, and the addresses M3 to M5, so they cross on
+# M4, which exists only in the spine.
+source [file join [file dirname [info script]] bus_nets.tcl]
+set pending 0
+dict for {range names} $bus_layers {
+    incr pending [llength $names]
+}
+if {[info exists ::env(NET_LAYERS_TCL)] && $::env(NET_LAYERS_TCL) ne ""} {
+    source $::env(NET_LAYERS_TCL)
+} elseif {$pending} {
+    puts "bus nets keep the signal layers: no per-net layer control is set"
 }
