@@ -822,6 +822,77 @@ On a placed DEF the shares, detour and routed tracks print NOT JUDGED, and with 
 The bad-input case (``make bus_plan_case``) breaks one bus in every one of these ways, once routed and once without its wires, and passes only when the check reports exactly the expected failures.
 
 
+Routing
+-------
+
+The bus nets keep to their planned layers by per-net layer ranges, set before global routing, and by routing obstructions over the strips outside the core.
+The detailed router stays within the layers of the global route's guides, so the layers must be decided by the global route.
+
+The router offers these controls, as read in the help of its commands.
+The flow's own documentation covers the variables of the routing stages (``PRE_GLOBAL_ROUTE_TCL``, ``FASTROUTE_TCL``, ``ROUTING_LAYER_ADJUSTMENT``, ``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``), and no guide to the global or detailed router itself was found in the installed flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - control
+     - what it does
+   * - ``set_routing_layers -signal`` and ``-clock``
+     - one layer range for every signal net and one for the clock nets
+   * - ``set_global_routing_layer_adjustment``
+     - cuts the capacity of a layer everywhere, for every net
+   * - ``set_global_routing_region_adjustment``
+     - cuts the capacity of one layer in a box, for every net
+   * - ``detailed_route -bottom_routing_layer`` and ``-top_routing_layer``
+     - one layer range for the whole detailed route
+   * - ``create_ndr`` and ``assign_ndr``
+     - width, spacing and vias of single nets, with no layers
+   * - ``write_guides``, ``read_guides`` and the guides of the database
+     - the global route's guides can be rewritten net by net between the two routers, and the global route does not see the change
+   * - routing obstructions in the database
+     - a box on one layer that no net may enter, in both routers
+   * - the router's per-net layer range
+     - a layer range for each named net, which both routers and repair keep to as far as they can, and whose new buffers take it over; ways into pins may leave it
+
+Only the last sets layers net by net before global routing, so the global route counts the capacity of the layers that each bus may use.
+It is the router's own command and is applied by a hook kept with the tools.
+With a router that lacks it the buses route on every signal layer, and rewriting the guides after global routing would be the fallback.
+
+The hook finds the nets from the netlist, so a new placement or netlist needs no list.
+A net counts when its pins reach more than 2 um into a carry column from one of its edges, and only these nets get a range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - nets
+     - layers
+     - reason
+   * - carry reads, from a carry macro's ``rd_out`` through logic to the next registers, and writebacks, from the window entries and sticky slots through logic to ``wd_in``
+     - M5 to M7
+     - M6 is then the only west-east layer, which is the only one over the macros
+   * - addresses and enables of every bank, from ``addr_in``, ``ce_in`` and ``we_in`` back through logic to the registers
+     - M3 to M5
+     - M4 is then the only west-east layer, and the macros obstruct it, so the wires stay in the spine
+   * - every other signal net
+     - M3 to M7
+     - M2 stays with the pins of the cells in the spine, and M4 and M6 carry the crossing
+   * - clock nets
+     - M4 to M7
+     - the flow's clock range, unchanged
+
+A net on both a carry and an address path takes the address range.
+The 3% of M2 kept in each spine for pin access (section Pin access in the spines) stays as a region adjustment.
+
+The strips between the core's edge and the die's edge over each column are closed by obstructions on M2, M3, M4 and M6.
+A region adjustment of 1.0 there left the gcell row at the die's edge and the row across the core's edge open, without a message (route 42).
+The obstructions stop 0.3 um short of a column's edges, because a macro's end pins lie too close to the core's edge for an obstruction's spacing there (route 42a, nine violations).
+No pin of the block lies on the north or south edge over a column, and the abstract obstructs the whole die on M1 to M7 in any case.
+
+Nothing holds a carry net out of the spine's M6, and a carry net whose cells lie at the spine's height crosses there.
+Taking M6 out of the spines for every net moved the carry nets over the macros but pushed other nets onto M2 in bank 2's spine (route 42), so it is not used.
+
+
 Route 11, the starting point
 ----------------------------
 
@@ -971,12 +1042,52 @@ The detailed router takes buses across the spine on M2 where the global route ha
 The strips were the main loss of the carry crossings in route 11 and are closed to buses in route 32, which moved the shares of the carry reads from 69% and 83% to 86% and 91%.
 
 
+Route 42, layers by net
+-----------------------
+
+Route 42 keeps route 41's placement and clock tree and routes with the layer ranges and obstructions of section Routing (final DEF sha256 ``56696feb60e4732d``).
+It passes 108 of the check's 136 items against route 41's 96 of 137 (``runs/route_42_bus_layers/bus_plan_final.rpt``), routes with no violation, and times at +27.9 ps of setup slack at SS on the extracted design in the flow's report.
+Its runs are recorded in ``runs/route_42_bus_layers.rst``.
+
+.. list-table:: Shares and M2 in the spines, route 41 against route 42
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - route 41
+     - route 42
+   * - carry read, pair A and pair B
+     - 86.7% and 91.3%
+     - 100% and 100%
+   * - carry writeback, pair A and pair B
+     - 96.2% and 83.4%
+     - 97.1% and 86.7%
+   * - payload across banks 0 and 1, on its layers
+     - 92.1% and 96.4%
+     - 100% and 100%
+   * - message across banks 2 and 3, on its layers
+     - 89.2% and 95.9%
+     - 100% and 100%
+   * - core to CF across bank 1, on its layers
+     - 62.8%
+     - 100%
+   * - address across banks 0 to 3, in the spine
+     - 98.3%, 73.1%, 88.3%, 98.5%
+     - 98.1%, 100%, 100%, 98.4%
+   * - M2 in the spines of banks 0 to 3
+     - 3.2%, 5.2%, 20.0%, 3.7%
+     - 0.1%, 0.1%, 0.1%, 0.0%
+
+The writeback of pair B still loses 13% over bank 2 to the spine, mostly to window entries that the placer put in channel B at the spine's height, and the writeback of pair A 3% to repeaters in bank 1's spine.
+The addresses across banks 0 and 3 miss their route share by under 1 um of wire each.
+
+
 Open items
 ----------
 
 - The read address from HD, the bank select and the window address need stations by their limits, and the RTL has none.
 - The fan-out allowances rest on route 11 alone.
-- The CF register and the window are not held in the centre, and M2 in the spines is not held to 3% after detailed routing.
+- The CF register and the window are not held in the centre, so the writeback of pair B crosses bank 2's spine (route 42).
 
 
 Not checked
