@@ -66,6 +66,7 @@ route 38  GDS             +38.5        0            +23.3/+8.5        1 adj.    
 route 39  GDS             +44.1        0            +17.6/+4.9        3 adj.    0        not read     ``route_33_clock_skew.rst``
 route 40  GDS             +40.6        0            +20.5/+0.1        2 adj.    0        not read     ``route_33_clock_skew.rst``
 route 41  GDS             +39.0        0            +16.8/+7.8        5 adj.    0        52.8%        ``route_41_apb_response.rst``
+route 42  GDS             +27.9        0            +14.3/+7.9        1 adj.    0        not read     ``route_42_bus_layers.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
 Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22 and 23 were stopped at global route; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
@@ -74,6 +75,8 @@ The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on
 ``route_11_signoff.rst`` (SIGNOFF PASS), ``route_20_station_regions.rst`` (route 32, SIGNOFF PASS) and
 ``route_33_clock_skew.rst`` (route 38, SIGNOFF PASS) and ``route_41_apb_response.rst`` (route 41, SIGNOFF PASS,
 after the APB response fix), and ``signoff.csv`` holds the figures of the route 41 run.
+Route 42 changed only the routing hook on route 41's placement and tree and was not run through sign-off;
+its row is the second of its two runs, 42b (``route_42_bus_layers.rst``).
 Routes 33 to 35 were stopped after the clock tree, whose figures are the flow's report at that stage.
 Routes 13 to 16 were timed by the sign-off's slack check alone, and route 16 also by its clock and
 electrical checks (``route_13_scan_order.rst``).
