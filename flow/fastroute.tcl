@@ -33,8 +33,10 @@ dict for {left macros} $columns {
 # The strips between the core's edges and the die's edges over the columns are no route of any bus,
 # though the global router took up to a third of the carry reads through them. A region adjustment of
 # 1.0 there left the gcell row at the die's edge and the row across the core's edge open, so the strips
-# are routing obstructions instead. No pin lies on the north or south edge over a column. The clock
-# trim reads this file again on the routed design, so an obstruction is made only once.
+# are routing obstructions instead. No pin lies on the north or south edge over a column. They stop
+# 0.3 um short of the column's edges, because the macros' end pins lie too close to an obstruction
+# there for its spacing (route 42a). The clock trim reads this file again on the routed design, so an
+# obstruction is made only once.
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -43,12 +45,14 @@ foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     lappend obstructed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set inset [ord::microns_to_dbu 0.3]
 dict for {left macros} $columns {
-    set right [lindex $macros 0 2]
+    set west [expr {$left + $inset}]
+    set east [expr {[lindex $macros 0 2] - $inset}]
     foreach {bottom top} [list [$die yMin] [$core yMin] [$core yMax] [$die yMax]] {
         foreach layer {M2 M3 M4 M6} {
-            if {[list $layer $left $bottom $right $top] in $obstructed} continue
-            odb::dbObstruction_create $block [$tech findLayer $layer] $left $bottom $right $top
+            if {[list $layer $west $bottom $east $top] in $obstructed} continue
+            odb::dbObstruction_create $block [$tech findLayer $layer] $west $bottom $east $top
         }
     }
 }
@@ -57,7 +61,7 @@ dict for {left macros} $columns {
 # The detailed router keeps to the layers of the global route's guides, so the bus nets get their
 # layers before global routing. Nets across a column leave M2 to the pins. The carry reads and
 # writebacks may use M5 to M7 alone, so they cross on M6, and the addresses M3 to M5, so they cross on
-# M4, which exists only in the spine.
+# M4, which the macros obstruct, in the spine.
 source [file join [file dirname [info script]] bus_nets.tcl]
 set pending 0
 dict for {range names} $bus_layers {
