@@ -32,7 +32,7 @@ every other signal net that reaches into a column    M3 to M7     M4 in the spin
 ===================================================  ===========  =========================================
 
 At route 42's global route the hook found 2,526, 2,657 and 109 nets in these groups, and the final
-database holds ranges on 5,999 nets. ``report_net_routing -violators`` on it finds 373 nets with wire off
+database holds ranges on 5,999 nets. The router's own report of range violations on it finds 373 nets with wire off
 their range, 51 um in all and at most 1.06 um on one net, which is the length of a way into a pin. The
 nets were not traced one by one.
 
