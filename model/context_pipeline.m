@@ -7,9 +7,11 @@ const
 
   -- rule variants, true as built
   READ_AFTER_OPERATION: true;
-  READ_NEEDS_NEXT_ADVANCE: true;
+  READ_ADVANCE_CYCLES: 3;
   RESERVE_ENTRIES: true;
+  KEEP_AWAITED_ENTRIES: true;
   REUSE_SESSION_ENTRY: true;
+  WRITE_OFF_READ_BANK: true;
 
 type
   session_id: 0..SESSIONS-1;
@@ -46,17 +48,30 @@ type
     sticky: boolean;
   end;
 
+  read_request: record
+    valid: boolean;
+    session: session_id;
+  end;
+
 var
   head: item;
+  address: item;
   fetch: item;
   select: item;
   align: item;
   validate: item;
-  advance: boolean;
 
-  -- window, newest entry at index 0
+  -- advance is a register, and the value after advance_ahead is already decided
+  advance: boolean;
+  advance_ahead: boolean;
+
+  -- window, newest entry at index 0 unless sorted
   window: array[entry_index] of window_entry;
   row: array[session_id] of row_state;
+
+  -- both SRAM buses are registered
+  read_address: read_request;
+  write_register: context_copy;
   read_pending: context_copy;
   data_register: context_copy;
 
@@ -94,6 +109,13 @@ begin
   copy.valid := false;
 end;
 
+-- a stale copy is never read, so its sticky bit is dropped to merge states
+procedure make_stale(var copy: context_copy);
+begin
+  copy.fresh := false;
+  undefine copy.sticky;
+end;
+
 function needs_read(slot: item): boolean;
 begin
   switch slot.kind
@@ -122,13 +144,14 @@ end;
 
 function window_stall(): boolean;
 var
-  claimed: 0..WINDOW_DEPTH + 3;
+  claimed: 0..WINDOW_DEPTH + 4;
 begin
   if !has_context(head) then
     return false;
   end;
   claimed := dirty_entries();
   if RESERVE_ENTRIES then
+    if has_context(address) then claimed := claimed + 1; end;
     if has_context(fetch) then claimed := claimed + 1; end;
     if has_context(select) then claimed := claimed + 1; end;
     if has_context(align) then claimed := claimed + 1; end;
@@ -136,12 +159,19 @@ begin
   return claimed >= WINDOW_DEPTH;
 end;
 
-function head_issues(next_advance: boolean): boolean;
+function advance_held(far_advance: boolean): boolean;
+begin
+  return advance &
+         (READ_ADVANCE_CYCLES >= 2 -> advance_ahead) &
+         (READ_ADVANCE_CYCLES >= 3 -> far_advance);
+end;
+
+function head_issues(far_advance: boolean): boolean;
 begin
   if head.kind = EMPTY | !advance then
     return false;
   end;
-  if READ_NEEDS_NEXT_ADVANCE & needs_read(head) & !next_advance then
+  if needs_read(head) & !advance_held(far_advance) then
     return false;
   end;
   return !window_stall();
@@ -150,12 +180,22 @@ end;
 function writeback_allowed(index: entry_index; read_valid: boolean; read_bank: bank_id): boolean;
 begin
   return window[index].valid & window[index].dirty &
-         !(read_valid & bank_of(window[index].session) = read_bank);
+         !(WRITE_OFF_READ_BANK & read_valid & bank_of(window[index].session) = read_bank);
+end;
+
+-- the entry that an item in AD, CF or CS will select and then take over
+function awaited(index: entry_index): boolean;
+begin
+  return window[index].valid &
+         ((has_context(address) & address.session = window[index].session) |
+          (has_context(fetch) & fetch.session = window[index].session) |
+          (has_context(select) & select.session = window[index].session));
 end;
 
 function victim_allowed(index: entry_index): boolean;
 begin
-  return !window[index].valid | !window[index].dirty;
+  return !window[index].valid |
+         (!window[index].dirty & !(KEEP_AWAITED_ENTRIES & awaited(index)));
 end;
 
 function any_victim(): boolean;
@@ -176,13 +216,13 @@ begin
   return true;
 end;
 
-function writeback_valid(choice: writeback_choice; next_advance: boolean): boolean;
+function writeback_valid(choice: writeback_choice; far_advance: boolean): boolean;
 var
   read_valid: boolean;
   read_bank: bank_id;
   any_writeback: boolean;
 begin
-  read_valid := head_issues(next_advance) & needs_read(head);
+  read_valid := head_issues(far_advance) & needs_read(head);
   if read_valid then
     read_bank := bank_of(head.session);
   else
@@ -195,14 +235,35 @@ begin
   return writeback_allowed(choice, read_valid, read_bank);
 end;
 
+-- with one entry per session the order of the window carries nothing, because victim and
+-- writeback are free choices, so the entries are sorted by session to merge states
+procedure sort_window();
+var
+  swap: window_entry;
+begin
+  for pass: entry_index do
+    for index: 0..WINDOW_DEPTH-2 do
+      if (!window[index].valid & window[index + 1].valid) |
+         (window[index].valid & window[index + 1].valid &
+          window[index].session > window[index + 1].session) then
+        swap := window[index];
+        window[index] := window[index + 1];
+        window[index + 1] := swap;
+      end;
+    end;
+  end;
+end;
+
 startstate "after the reset sweep"
 begin
   empty_item(head);
+  empty_item(address);
   empty_item(fetch);
   empty_item(select);
   empty_item(align);
   empty_item(validate);
   advance := false;
+  advance_ahead := false;
   for index: entry_index do
     undefine window[index];
     window[index].valid := false;
@@ -212,6 +273,9 @@ begin
     row[session].sticky := false;
     sticky_reference[session] := false;
   end;
+  undefine read_address;
+  read_address.valid := false;
+  empty_copy(write_register);
   empty_copy(read_pending);
   empty_copy(data_register);
   segment_open := false;
@@ -243,18 +307,20 @@ ruleset kind: item_kind; session: session_id; last: boolean do
 end;
 
 -- one clock cycle
-ruleset next_advance: boolean; type_error: boolean; victim: entry_index; writeback: writeback_choice do
+ruleset far_advance: boolean; type_error: boolean; victim: entry_index; writeback: writeback_choice do
   rule "clock"
     (type_error -> (advance & align.kind = BEAT)) &
-    (needs_victim() & any_victim() -> victim_allowed(victim)) &
-    (!(needs_victim() & any_victim()) -> victim = 0) &
-    writeback_valid(writeback, next_advance)
+    (writeback = WINDOW_DEPTH | (window[writeback].valid & window[writeback].dirty)) &
+    (victim = 0 | needs_victim()) &
+    (needs_victim() -> (victim_allowed(victim) | (victim = 0 & !any_victim()))) &
+    writeback_valid(writeback, far_advance)
   ==>
   var
     issue: boolean;
     read_valid: boolean;
-    read_bank: bank_id;
-    new_read: context_copy;
+    new_read: read_request;
+    new_write: context_copy;
+    sram_data: context_copy;
     type_or: boolean;
     or_session: session_id;
     align_sticky: boolean;
@@ -268,18 +334,27 @@ ruleset next_advance: boolean; type_error: boolean; victim: entry_index; writeba
     moving: item;
   begin
 
-    -- head issue and bank read
-    issue := head_issues(next_advance);
+    -- head issue
+    issue := head_issues(far_advance);
     read_valid := issue & needs_read(head);
-    empty_copy(new_read);
+    undefine new_read;
+    new_read.valid := read_valid;
     if read_valid then
-      read_bank := bank_of(head.session);
-      new_read.valid := true;
       new_read.session := head.session;
-      new_read.fresh := row[head.session].fresh;
-      new_read.sticky := row[head.session].sticky;
-    else
-      undefine read_bank;
+    end;
+
+    -- SRAM takes the read from AD, and sees every write of earlier cycles
+    empty_copy(sram_data);
+    if read_address.valid then
+      assert !(write_register.valid &
+               bank_of(write_register.session) = bank_of(read_address.session))
+        "bank read and written in one cycle";
+      sram_data.valid := true;
+      sram_data.session := read_address.session;
+      sram_data.fresh := row[read_address.session].fresh;
+      if sram_data.fresh then
+        sram_data.sticky := row[read_address.session].sticky;
+      end;
     end;
 
     -- sticky type error found in VA
@@ -301,15 +376,29 @@ ruleset next_advance: boolean; type_error: boolean; victim: entry_index; writeba
       undefine align_sticky;
     end;
 
-    -- writeback, one bus for the pair, read wins
+    -- registered write of the last cycle reaches the SRAM
+    if write_register.valid then
+      row[write_register.session].fresh := write_register.fresh;
+      if write_register.fresh then
+        row[write_register.session].sticky := write_register.sticky;
+      else
+        undefine row[write_register.session].sticky;
+      end;
+    end;
+
+    -- writeback choice, one bus for the pair, read wins
     victim_ok := victim_allowed(victim);
+    empty_copy(new_write);
     if writeback != WINDOW_DEPTH then
       assert window[writeback].fresh "writeback of a stale context";
-      row[window[writeback].session].fresh := true;
-      row[window[writeback].session].sticky :=
+      new_write.valid := true;
+      new_write.session := window[writeback].session;
+      new_write.fresh := true;
+      new_write.sticky :=
         window[writeback].sticky | (type_or & window[writeback].session = or_session);
       window[writeback].dirty := false;
     end;
+    write_register := new_write;
 
     -- context select in CS
     if advance & has_context(select) then
@@ -343,16 +432,17 @@ ruleset next_advance: boolean; type_error: boolean; victim: entry_index; writeba
       undefine captured_sticky;
     end;
 
-    -- SRAM data register loads in the cycle after the read
+    -- SRAM data register loads in the cycle after the read, whatever advance does
     if read_pending.valid then
       data_register := read_pending;
     end;
-    read_pending := new_read;
+    read_pending := sram_data;
+    read_address := new_read;
 
     -- type error reaches every newer copy
     if type_or then
       for index: entry_index do
-        if window[index].valid & window[index].session = or_session then
+        if window[index].valid & window[index].session = or_session & window[index].fresh then
           window[index].sticky := true;
         end;
       end;
@@ -381,14 +471,19 @@ ruleset next_advance: boolean; type_error: boolean; victim: entry_index; writeba
         if window[index].valid & window[index].session = align.session then
           window[index].dirty := false;
           window[index].fresh := false;
+          undefine window[index].sticky;
         end;
       end;
       row[align.session].fresh := false;
+      undefine row[align.session].sticky;
       if data_register.valid & data_register.session = align.session then
-        data_register.fresh := false;
+        make_stale(data_register);
       end;
       if read_pending.valid & read_pending.session = align.session then
-        read_pending.fresh := false;
+        make_stale(read_pending);
+      end;
+      if write_register.valid & write_register.session = align.session then
+        make_stale(write_register);
       end;
       new_entry.valid := true;
       new_entry.session := align.session;
@@ -416,31 +511,45 @@ ruleset next_advance: boolean; type_error: boolean; victim: entry_index; writeba
         end;
         assert moving.sticky = sticky_reference[moving.session] "sticky errors wrong in VA";
       end;
-      validate := moving;
+
+      -- only a type error is read from VA, so VA keeps nothing else to merge states
+      if type_error then
+        validate := moving;
+        undefine validate.sticky;
+      else
+        empty_item(validate);
+      end;
+
       align := select;
-      if has_context(align) then
+      if align.kind = BEAT then
         align.sticky := captured_sticky;
       end;
       select := fetch;
+      fetch := address;
       if issue then
-        fetch := head;
-        undefine fetch.first;
+        address := head;
+        undefine address.first;
         previous_was_operation := head.kind != BEAT;
         empty_item(head);
       else
-        empty_item(fetch);
+        empty_item(address);
       end;
     end;
 
     -- progress while the egress runs
     if issue | head.kind = EMPTY then
       stalled_cycles := 0;
-    elsif advance & next_advance then
+    elsif advance & advance_ahead & far_advance then
       assert stalled_cycles < STALL_LIMIT "head stalled with the pipeline advancing";
       stalled_cycles := stalled_cycles + 1;
     end;
 
-    advance := next_advance;
+    advance := advance_ahead;
+    advance_ahead := far_advance;
+
+    if REUSE_SESSION_ENTRY then
+      sort_window();
+    end;
   end;
 end;
 
@@ -464,10 +573,14 @@ ruleset session: session_id do
   invariant "SRAM holds the newest context when no entry is dirty"
     (forall index: entry_index do
        !(window[index].valid & window[index].dirty & window[index].session = session)
-     end) -> row[session].fresh;
+     end) ->
+      (row[session].fresh |
+       (write_register.valid & write_register.session = session & write_register.fresh));
 
   invariant "newest copy carries the sticky errors"
     (row[session].fresh -> row[session].sticky = sticky_reference[session]) &
+    ((write_register.valid & write_register.session = session & write_register.fresh) ->
+       write_register.sticky = sticky_reference[session]) &
     (forall index: entry_index do
        (window[index].valid & window[index].fresh & window[index].session = session) ->
          window[index].sticky = sticky_reference[session]

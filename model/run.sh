@@ -87,11 +87,20 @@ variant older_entry_kept context_pipeline \
   's/REUSE_SESSION_ENTRY: true;/REUSE_SESSION_ENTRY: false;/' \
   "CS takes a stale window entry"
 variant read_without_next_advance context_pipeline \
-  's/READ_NEEDS_NEXT_ADVANCE: true;/READ_NEEDS_NEXT_ADVANCE: false;/' \
+  's/READ_ADVANCE_CYCLES: 3;/READ_ADVANCE_CYCLES: 1;/' \
   "CS takes"
+variant read_without_third_advance context_pipeline \
+  's/READ_ADVANCE_CYCLES: 3;/READ_ADVANCE_CYCLES: 2;/' \
+  "CS takes SRAM data of another session"
+variant awaited_entry_replaced context_pipeline \
+  's/KEEP_AWAITED_ENTRIES: true;/KEEP_AWAITED_ENTRIES: false;/' \
+  "CS takes stale SRAM data"
 variant no_read_after_operation context_pipeline \
   's/READ_AFTER_OPERATION: true;/READ_AFTER_OPERATION: false;/' \
   "CS takes SRAM data of another session"
+variant write_on_read_bank context_pipeline \
+  's/WRITE_OFF_READ_BANK: true;/WRITE_OFF_READ_BANK: false;/' \
+  "bank read and written in one cycle"
 variant stall_on_dirty_entries context_pipeline \
   's/RESERVE_ENTRIES: true;/RESERVE_ENTRIES: false;/; s/WINDOW_DEPTH: 3;/WINDOW_DEPTH: 2;/' \
   "no clean window entry for the aligner result"
