@@ -883,19 +883,27 @@ Model checking
 
 Two Murphi models are run by ``make model``.
 The first is the message protocol of one session, in which a message that a state does not expect is an error.
-The second is the context pipeline from HD to VA, cycle by cycle, with the window, dirty bits, both writeback buses, bank conflicts, the one-cycle stall of the read rule, the aligner bypass, sticky bits with clear operations, and control operations.
+The second is the context pipeline from HD to VA, cycle by cycle, with the address stage AD, the registered read and write buses of the SRAM, the window, dirty bits, the writeback bus of one bank pair, bank conflicts, the read rule over three values of ``advance``, the aligner bypass, sticky bits with clear operations, and control operations.
 They check ownership, data, order and deadlock at the smallest size at which requests collide.
-Both models pass at their sizes: the session protocol in 119,382 states, the pipeline with one bank pair, three sessions and ``WINDOW_DEPTH`` 3 in 5,170,184 states, and at depth 2 in 930,929 states, each in under three minutes.
+Both models pass at their sizes in one run of ``make model`` with four threads: the session protocol in 119,382 states (156 s), the pipeline with one bank pair, three sessions and ``WINDOW_DEPTH`` 3 in 8,378,657 states (149 s), and at depth 2 in 1,612,417 states (16 s).
 The models document (Models, section Rules found necessary) gives each counterexample, and ``make model`` turns each rule off in turn and fails unless its counterexample returns.
 
 The pipeline model showed two rules of the plan to be wrong as written.
 A newer entry that only marks an older entry of its session clean can leave the stale older entry in the window after the newer one is replaced, so a session never holds two entries: a newer context takes the place of its session's entry.
-A stall on a full window alone does not count the contexts already in CF, CS and AL, so a context can leave AL with every entry dirty: the entry is reserved at HD.
+A stall on a full window alone does not count the contexts already in AD, CF, CS and AL, so a context can leave AL with every entry dirty: the entry is reserved at HD.
 The RTL reserves one entry per session by tag at HD, which meets both rules.
 When no clean entry is free it may reserve a dirty one, whose contents are overwritten only after their writeback, with HD reading nothing of the old session until then.
 That last resort is checked by an assertion in the RTL and by the bench, but not by the model.
+
+With AD in the pipeline the model needs two more rules.
+A read rule over the current and the next cycle lets two reads issue in consecutive cycles just before ``advance`` falls, and the SRAM data register then takes the second session's row while the first item waits in CS (design review D1).
+HD therefore issues a context read only when ``advance`` is high in the current cycle and in the next two.
+An entry can also be written back in the cycle in which the SRAM takes the read of its session's next item, and then be replaced before that item reaches CS, which would take SRAM data read before the write.
+An entry is therefore never replaced while an item of its session is in AD, CF or CS.
+In the RTL an entry is awaited while its item is in AD, CF, CS or AL.
+The model holds the rule by session and has no RTL entries, so it does not check that the RTL meets the rule.
 The model also confirmed the read rule of review R1, the read after a control operation of case S1, and the FRAMING_NEXT form of case S3.
 
 Decided for the models and kept in this specification: the sequence number and ENABLE are taken when a message ends, RESTART drops a partial message also when the session is not halted, and ENABLE alone never clears HALTED.
 The models leave out byte data and the carry ring, type-table operations, the second bank pair, more than three sessions, depths above 3, the ingress buffer and the egress, the APB crossing, resets and the sweep.
-They check progress only over cycles in which ``advance`` is high in that and the next cycle, because HD issues no read while ``advance_next`` is low.
+They check progress only over cycles in which ``advance`` is high in that and the next two cycles, because HD issues no context read in the others.
