@@ -34,6 +34,8 @@ export CORE_AREA = 1.836 2.16 371.844 201.96
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+# The centre is sized by the north-south tracks of the buses that end in it, and pair B stands east of it.
+export CENTRE_WIDTH = 103.5
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -43,11 +45,13 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_columns.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# VA and PK are held in the east of the centre and ST in channel B during global placement only. The
-# regions for the port registers (ingress_ports, egress_ports) are defined too, but with them hold failed
-# after routing by 11.8 ps at SS (route 28), so they are not used.
+# Regions hold units during global placement only: CF, the window and AL in the centre with VA and PK
+# east of them, APB under its pins, the ingress store west of bank 0, the CF and CS payload in channel A,
+# ST in channel B and the port registers beside their pins.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/station_regions.tcl
-export STATION_REGIONS = validator_packer station
+export STATION_REGIONS = ingress ingress_ports payload context apb validator_packer station egress_ports
+export CONTEXT_REGION_WIDTH = 59
+export APB_REGION_HEIGHT = 8
 export STATION_REGION_WIDTH = 20
 export STATION_REGION_GAP = 1.5
 export PORT_REGION_WIDTH = 12

@@ -42,7 +42,7 @@ lassign [master_size fakeram7_256x256] carry_width carry_height
 set channel 30
 set column(0) [expr {$core_left + 50}]
 set column(1) [expr {$column(0) + $carry_width + $channel}]
-set column(2) [expr {$core_left + 227}]
+set column(2) [expr {$column(1) + $carry_width + $::env(CENTRE_WIDTH)}]
 set column(3) [expr {$column(2) + $carry_width + $channel}]
 foreach {south north} $carry bank {0 1 2 3} {
     if {$bank % 2 == 0} {
@@ -63,10 +63,14 @@ place [lindex $state 1] $state_x [expr {$core_bottom + $state_height + 0.5}] MY
 place [lindex $state 2] $state_x [expr {$core_top - 2 * $state_height - 0.5}] R180
 place [lindex $state 3] $state_x [expr {$core_top - $state_height}] R180
 
-# centre: the type table against bank 2, flush with the top edge, pins west
+# centre: the type table at the north-east corner of AL, flush with the top edge, pins west
+# It stands where the VA and PK region begins, so AL drives its address and VA takes its data across the
+# region gap alone.
 set type_table [lindex [macros_of fakeram7_256x32] 0]
 lassign [master_size fakeram7_256x32] table_width table_height
-place $type_table [expr {$column(2) - 2.5 - $table_width}] [expr {$core_top - $table_height}] MX
+set state_width [lindex [master_size fakeram_256x64] 0]
+set table_x [expr {$state_x + $state_width + 2 + $::env(CONTEXT_REGION_WIDTH) + $::env(STATION_REGION_GAP)}]
+place $type_table $table_x [expr {$core_top - $table_height}] MX
 
 # blockages
 # A gap of under 6 um between the backs of two macros is too narrow for useful logic, so it is closed.

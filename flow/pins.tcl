@@ -50,6 +50,6 @@ set_io_pin_constraint -region bottom:[span 190 225] -group -order -pin_names [po
 set scan_in [ports {scan_in\[*}]
 set scan_out [ports {scan_out\[*}]
 set_io_pin_constraint -region bottom:[span 85 112] -group -order -pin_names [list test_mode scan_en {*}[lrange $scan_in 0 7] {*}[lrange $scan_out 0 7]]
-set_io_pin_constraint -region bottom:[span 262 289] -group -order -pin_names [list {*}[lrange $scan_in 8 end] {*}[lrange $scan_out 8 end]]
+set_io_pin_constraint -region bottom:[span 285 312] -group -order -pin_names [list {*}[lrange $scan_in 8 end] {*}[lrange $scan_out 8 end]]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -20,39 +20,121 @@ proc macro_box {pattern} {
     list $left $bottom $right $top
 }
 
+proc repeater {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
 # station groups
-# A group holds the registers of its units and the logic whose every load lies in that group, found
-# back from the registers' inputs, so the logic of a station goes with it and shared logic stays free.
+# A group holds the registers of its units and the logic that they drive, found forward from the
+# registers' outputs: a cell whose every input comes from a group joins the group that drives most of
+# them. The logic left over joins the group that takes every one of its loads, found back from
+# the inputs. The forward pass goes first, so the shift and keep logic of PK stays with PK and PK to ST
+# carries the 592 message bits, not the packer's outputs. A cell that no group takes is kept out of every
+# region.
 proc station_groups {patterns} {
     set block [ord::get_db_block]
     set member [dict create]
+    set order {}
     foreach {group pattern} $patterns {
+        lappend order $group
         foreach inst [$block getInsts] {
             set name [string map {\\ {}} [$inst getName]]
             if {[sequential $inst] && [regexp $pattern $name]} { dict set member [$inst getName] $group }
         }
     }
-    set work [dict keys $member]
-    while {[llength $work]} {
-        set inst [$block findInst [lindex $work end]]
-        set work [lrange $work 0 end-1]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            foreach source [$net getITerms] {
-                if {![$source isOutputSignal]} continue
-                set cell [$source getInst]
-                if {[dict exists $member [$cell getName]] || [sequential $cell] || [[$cell getMaster] isBlock]} continue
-                set owner [load_owner $cell $member]
-                if {$owner ne ""} {
-                    dict set member [$cell getName] $owner
-                    lappend work [$cell getName]
+
+    set joined 1
+    while {$joined} {
+        set joined 0
+        set work [dict keys $member]
+        while {[llength $work]} {
+            set inst [$block findInst [lindex $work end]]
+            set work [lrange $work 0 end-1]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set cell [$load getInst]
+                    if {[dict exists $member [$cell getName]] || [sequential $cell] || [[$cell getMaster] isBlock]} continue
+                    if {[repeater $cell] && [feeds_registers_only $cell]} continue
+                    set owner [driver_owner $cell $member $order]
+                    if {$owner ne ""} {
+                        dict set member [$cell getName] $owner
+                        lappend work [$cell getName]
+                        incr joined
+                    }
+                }
+            }
+        }
+
+        set work [dict keys $member]
+        while {[llength $work]} {
+            set inst [$block findInst [lindex $work end]]
+            set work [lrange $work 0 end-1]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach source [$net getITerms] {
+                    if {![$source isOutputSignal]} continue
+                    set cell [$source getInst]
+                    if {[dict exists $member [$cell getName]] || [sequential $cell] || [[$cell getMaster] isBlock]} continue
+                    set owner [load_owner $cell $member]
+                    if {$owner ne ""} {
+                        dict set member [$cell getName] $owner
+                        lappend work [$cell getName]
+                        incr joined
+                    }
                 }
             }
         }
     }
     return $member
+}
+
+# A repeater that drives registers alone is left to the registers' own groups, so that a unit's output
+# buffers stand by their loads and a bus crosses a column once.
+proc feeds_registers_only {cell} {
+    foreach out [$cell getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        if {[llength [[$out getNet] getBTerms]]} { return 0 }
+        foreach load [[$out getNet] getITerms] {
+            if {[$load isInputSignal] && ![sequential [$load getInst]] && ![[[$load getInst] getMaster] isBlock]} { return 0 }
+        }
+    }
+    return 1
+}
+
+# the group that drives most inputs of the cell, the earlier one on a tie, when members drive all of them
+# The port registers count with their unit.
+proc driver_owner {cell member order} {
+    set count [dict create]
+    foreach in [$cell getITerms] {
+        if {![$in isInputSignal]} continue
+        set net [$in getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getBTerms]]} { return "" }
+        set driven 0
+        foreach source [$net getITerms] {
+            if {![$source isOutputSignal]} continue
+            set name [[$source getInst] getName]
+            if {![dict exists $member $name]} { return "" }
+            dict incr count [regsub {_ports$} [dict get $member $name] {}]
+            set driven 1
+        }
+        if {!$driven} { return "" }
+    }
+    set owner ""
+    set best 0
+    foreach group $order {
+        if {[dict exists $count $group] && [dict get $count $group] > $best} {
+            set owner $group
+            set best [dict get $count $group]
+        }
+    }
+    return $owner
 }
 
 # the one group that holds every load of the cell, or nothing
@@ -93,25 +175,57 @@ proc make_region {name member box} {
         $name $count [expr {$area / 1e6}] [expr {$box_area / 1e6}] [expr {100 * $area / $box_area}]]
 }
 
+set bank_0 [macro_box {context_path\.banks\[0\]\.context_bank\.carry_(low|high)\.macro}]
+set bank_1 [macro_box {context_path\.banks\[1\]\.context_bank\.carry_(low|high)\.macro}]
 set bank_2 [macro_box {context_path\.banks\[2\]\.context_bank\.carry_(low|high)\.macro}]
+set bank_3 [macro_box {context_path\.banks\[3\]\.context_bank\.carry_(low|high)\.macro}]
 set state [macro_box {context_path\.banks\[\d\]\.context_bank\.parse_state\.macro}]
 set table [macro_box {context_path\.validator\.type_table\.macro}]
+set buffers [macro_box {ingress\.(even|odd)_buffer\.macro}]
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set um [ord::microns_to_dbu 1]
+set gap [expr {round($::env(STATION_REGION_GAP) * $um)}]
 
-# VA and PK in the east of the centre
-# VA reads the type table and feeds its sticky errors back into CS, AL and the window, and VA to PK is the
-# widest bus, so both stay beside AL and the 592 bits that PK sends east take the crossing of bank 2.
-# The region leaves the type table's corner free and spans the middle of the core's height.
-set east_right [expr {[lindex $bank_2 0] - round($::env(STATION_REGION_GAP) * $um)}]
-set east_left [expr {$east_right - round($::env(STATION_REGION_WIDTH) * $um)}]
+# CF, the window and AL in the centre
+# The CF data registers, the window entries and AL end both carry reads and start both writebacks, so they
+# are held between the parse-state column and VA. Without the region part of CF and the window went into
+# channel B and the carry read of pair A crossed bank 2. The strip along the south edge is left to APB.
+set apb_top [expr {[$core yMin] + round($::env(APB_REGION_HEIGHT) * $um)}]
+set context_left [expr {[lindex $state 2] + 2 * $um}]
+set context_right [expr {$context_left + round($::env(CONTEXT_REGION_WIDTH) * $um)}]
+set context [list $context_left [expr {$apb_top + $gap}] $context_right [$core yMax]]
+
+# APB bridge at the south edge under its pins
+# The bridge stays by the APB pins, so its holding registers no longer reach channel A. The core is left
+# free, because its operation valid starts the context read at HD and must stay near HD's issue logic.
+set apb [list $context_left [$core yMin] $context_right $apb_top]
+
+# VA and PK east of AL
+# VA reads the type table, which stands at AL's north-east corner, and feeds its sticky errors back into
+# CS, AL and the window, and VA to PK is the widest bus, so both stay beside AL and the 592 bits that PK
+# sends east take the crossing of bank 2. The region leaves the table's corner free and spans the middle
+# of the core's height.
+set east_left [expr {$context_right + $gap}]
+set east_right [expr {$east_left + round($::env(STATION_REGION_WIDTH) * $um)}]
 set east [list $east_left [expr {$middle - 55 * $um}] $east_right [expr {min([lindex $table 1] - 2 * $um, $middle + 55 * $um)}]]
+
+# ingress store west of bank 0
+# The buffer control, the sideband store and the prefetch fill the ingress region north and south of the
+# buffer macros, so the buffer address and controls stay west of bank 0. HD's issue logic is not held:
+# it drives the read address and enables of all four banks, and held in the ingress region it missed
+# setup on them by over 200 ps at global route.
+set ingress [list [lindex $buffers 0] [$core yMin] [expr {[lindex $bank_0 0] - $gap}] [$core yMax]]
+
+# CF and CS payload in channel A
+# With the payload registers and their sideband in channel A each crossing is a hop of wire only, HD to CF over bank 0 and
+# CS to AL over bank 1. The strips along the channel's edges stay free for the read select and write
+# fan-out at the macro pins.
+set payload [list [expr {[lindex $bank_0 2] + 6 * $um}] [expr {$middle - 70 * $um}] [expr {[lindex $bank_1 0] - 6 * $um}] [expr {$middle + 70 * $um}]]
 
 # port registers beside their pins
 # The IN registers stand in the strip west of the ingress buffer macros, and the OUT registers along the
 # east edge over the height of its pins, so that each port is registered next to its pin.
-set buffers [macro_box {ingress\.(even|odd)_buffer\.macro}]
 set halo [expr {2 * $um}]
 set ingress_ports [list [$core xMin] [lindex $buffers 1] [expr {[lindex $buffers 0] - $halo}] [lindex $buffers 3]]
 set pins {}
@@ -124,18 +238,25 @@ set egress_ports [list [expr {[$core xMax] - round($::env(PORT_REGION_WIDTH) * $
     [expr {[tcl::mathfunc::min {*}$pins] - 5 * $um}] [$core xMax] [expr {[tcl::mathfunc::max {*}$pins] + 5 * $um}]]
 
 # ST in the middle of channel B
-# ST splits the message so that PK to ST crosses bank 2 and ST to OUT crosses bank 3. The strips along the
-# channel's edges stay free for the read select and write fan-out at the macro pins.
-set bank_3 [macro_box {context_path\.banks\[3\]\.context_bank\.carry_(low|high)\.macro}]
+# ST splits the message so that PK to ST crosses bank 2 and ST to OUT crosses bank 3.
 set channel_b [list [expr {[lindex $bank_2 2] + 6 * $um}] [expr {$middle - 40 * $um}] [expr {[lindex $bank_3 0] - 6 * $um}] [expr {$middle + 40 * $um}]]
 
+# A later pattern takes a register from an earlier one. HD's issue logic and the APB core have groups but
+# no region, so that the logic between them and the held units finds its group.
 set member [station_groups {
-    validator_packer {^(context_path\.validator|packer)\.}
+    ingress {^ingress\.}
+    head {^ingress\.(head_|mid_segment|prefetch_(read|count|open)|read_ready)}
     ingress_ports {^ingress\.in_(data|side|valid)}
+    context {^context_path\.(window|aligner)\.|^context_path\.fetch\.(fetched|cs_(select|slot|valid|op))|^context_path\.head\.(cf_(slot|hit|valid|op)|read_issued|after_op)}
+    payload {^context_path\.(head\.cf|fetch\.cs)_(payload|nbytes|session)}
+    apb {^apb_bridge\.}
+    apb_core {^apb_core\.}
+    validator_packer {^(context_path\.validator|packer)\.}
     egress_ports {^egress\.port\[}
     station {^station\.}
 }]
-set boxes [dict create validator_packer $east ingress_ports $ingress_ports egress_ports $egress_ports station $channel_b]
+set boxes [dict create ingress $ingress ingress_ports $ingress_ports context $context payload $payload apb $apb \
+    validator_packer $east egress_ports $egress_ports station $channel_b]
 foreach name $::env(STATION_REGIONS) {
     make_region $name $member [dict get $boxes $name]
 }
