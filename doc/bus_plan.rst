@@ -25,14 +25,26 @@ The stations follow the data flow, and each is placed so that a crossing of a ca
    * - registers
      - place
      - reason
+   * - IN
+     - west edge, west of the ingress macros
+     - port registers next to their pins
+   * - ingress store (buffer control, sideband store, prefetch)
+     - ingress region, north and south of the ingress macros
+     - The buffer address and controls run from the buffer control to the macro pins on the east face of the macros, so the control must stay west of bank 0. HD's issue logic is not held there, because it drives the read address and enables of all four banks.
    * - CF and CS payload (``cf_payload``, ``cs_payload``, with session and byte count)
      - channel A
      - The payload must cross banks 0 and 1 to reach AL in the centre, and it waits two stages for the context anyway. With CF and CS in channel A each crossing is a hop with wire only, HD to CF over bank 0 and CS to AL over bank 1.
+   * - CF data (``fetched``), the window entries and AL
+     - centre, between the parse-state column and VA
+     - They end both carry reads and start both writebacks, so the read of pair A must not reach east of bank 1 and the read of pair B not west of bank 2.
+   * - APB bridge
+     - south edge of the centre, under the APB pins
+     - The bridge's holding registers then stay by the pins and the bridge's hops cross no column.
    * - VA
      - centre, east of AL
-     - VA reads the type table, which stands in the centre against bank 2, ORs the type and length errors back into CS, AL and the window in the same cycle, and returns APB read data to the core at the south of the centre. Every one of these paths stays in the centre.
+     - VA reads the type table, which stands at the north-east corner of AL, ORs the type and length errors back into CS, AL and the window in the same cycle, and returns APB read data to the core at the south of the centre. Every one of these paths stays in the centre.
    * - PK
-     - east edge of the centre, in the spine band beside bank 2
+     - east of AL with VA, in the spine band
      - VA to PK is the widest bus (789 bits), so it stays short. PK's output (592 bits) is the narrowest bus that must leave the centre to the east, so bank 2 is crossed by PK to ST rather than by AL to VA (760) or VA to PK (789).
    * - ST
      - channel B, in the spine band
@@ -111,7 +123,7 @@ Buses that cross no column run within one region and are held to their widths, s
    * - APB
      - pins to bridge 52, bridge to core 45, core to CF 46, VA to core 32, core to bridge 32, bridge to pins 32
      - bridge, core
-     - bank 1 (core to CF 46), M6 over the macros or M4 and M6 in the spine
+     - banks 0 and 1 (core to CF 46 each), M6 over the macros or M4 and M6 in the spine
    * - clock tree
      - nets from ``clk``, ``pclk`` and the clock gates
      - none
@@ -630,10 +642,10 @@ The address pins of the carry macros lie at the spine end of their channel edge,
      - none if ``fetched`` lies in the west of the centre near the spine
      - none
    * - APB, core to CF
-     - about 190 from the south of the centre to channel A
+     - about 190 from the south of the centre to channel A, and about 230 to HD's select west of bank 0
      - 210
-     - none
-     - none
+     - none for CF, one if the operation enters at HD's select
+     - none, an open miss
 
 The read address from HD is the one bus whose length needs a station that the RTL does not give.
 On route 11 it still met timing, with +106.3 ps on its worst path to bank 2, because the placer put HD's select registers (``ingress.head_select``) in the centre, so the limit is not met but the path is.
@@ -707,8 +719,8 @@ The count is stricter than the router's, which judges each gcell edge on its own
    * - bank 0
      - 0
      - 14
-     - 368
-     - 382
+     - 414
+     - 428
      - 3,015
      - 379
    * - bank 1
@@ -971,12 +983,64 @@ The detailed router takes buses across the spine on M2 where the global route ha
 The strips were the main loss of the carry crossings in route 11 and are closed to buses in route 32, which moved the shares of the carry reads from 69% and 83% to 86% and 91%.
 
 
+Placement 42, the floorplan revision
+------------------------------------
+
+The centre is 103.5 um wide (the Winterthur-OED specification, section Centre width), so pair B stands 23 um further east, and regions hold CF, the window and AL between the parse-state column and VA, the ingress store west of bank 0, the IN registers west of the ingress macros, the CF and CS payload in channel A and the APB bridge under its pins.
+The type table stands at the north-east corner of AL's region, and the region of VA and PK begins beside it, so neither is placed against bank 2.
+The runs are recorded in ``runs/place_42_floorplan_revision.rst``.
+
+Corrected items
+~~~~~~~~~~~~~~~
+
+The APB core inserts its operations at HD's select, which also chooses between IN and the prefetch, and the plan places that select west of bank 0 so that HD to CF crosses bank 0 as 256 wires.
+The core's 46 wires to CF therefore cross bank 0 as well as bank 1, and the plan now has a crossing of bank 0 for core to CF with the same 46 wires.
+The earlier plan counted the crossing of bank 1 alone, as if the operation entered at CF.
+With the core at the south of the centre, the distance to HD's select west of bank 0 is about 230 um against the limit of 210, so that hop joins the open items.
+
+Length limits at the new places
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits of AL to the table and of VA to the window and AL are derived from their budgets as above, and the logic of both hops is that of the RTL, so they stay at 180 and 220 um.
+What the floorplan changes is the distance at the planned places, which is derived here from the regions and not taken from a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 10 20
+
+   * - hop
+     - distance at the planned places (um)
+     - limit (um)
+     - holds when
+   * - AL to the table
+     - AL's region is 59 um wide and reaches from 10 um above the south edge to the north edge, and the table's pins lie on its west face from 160 to 202 um up. The far corner of the region lies 60 um west and 148 um south of the lowest pin, about 208 um.
+     - 180
+     - the registers that form the type address stand in the north 150 um of AL's region
+   * - VA to the window and AL
+     - VA's region is 20 um wide and spans 110 um about the middle of the height, east of AL's region. From its west edge to the far corner of AL's region is 60 um west and 100 um north or south, about 160 um, and to its east edge 180 um.
+     - 220
+     - always
+   * - AL to VA
+     - the same regions, up to about 180 um
+     - 290
+     - always
+
+The table no longer stands against bank 2, so the 23 um that the centre gained do not lengthen either hop, and VA takes the table's data across the 1.5 um gap.
+
+Items still missed at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement 42 (run 7) fails 21 items of the check against 22 for route 41's placement under the corrected plan.
+The carry and message crossings of bank 2 now match the plan, and pins to IN, the buffer address, the APB pins, CF to CS and the window write select no longer cross a column that the plan does not give them. The APB core, which is not held, crosses bank 1 from the bridge on 42 nets.
+The items that remain are listed in the run record, among them the read and window addresses (HD to the banks 377 um, window to the banks 341 um), the bank select (242 um), AL to the table (194 um), the scan enable fan-out across banks 0 and 2, and 374 nets from ``al_nbytes`` to AL's placed bytes across bank 1.
+
+
 Open items
 ----------
 
-- The read address from HD, the bank select and the window address need stations by their limits, and the RTL has none.
+- The read address from HD, the bank select and the window address need stations by their limits, and the RTL has none. The core's operation into HD's select (core to CF) needs one too once HD's select is held west of bank 0.
 - The fan-out allowances rest on route 11 alone.
-- The CF register and the window are not held in the centre, and M2 in the spines is not held to 3% after detailed routing.
+- M2 in the spines is not held to 3% after detailed routing, and placement 42 was not routed in detail.
 
 
 Not checked

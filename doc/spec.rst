@@ -477,17 +477,17 @@ Ingress is at the west edge, egress at the east edge, and APB, test, clock and r
      - 0 to 50
      - IN registers along the west edge, both ingress macros stacked with pins east, buffer control, sideband store, prefetch and HD
    * - bank pair A
-     - 50 to 147
-     - banks 0 and 1 as columns of two carry macros flush with the north and south core edges, bank 0 mirrored with pins east and bank 1 with pins west, facing a 30 um channel that holds their read mux and write fanout
+     - 50 to 146.5
+     - banks 0 and 1 as columns of two carry macros flush with the north and south core edges, bank 0 mirrored with pins east and bank 1 with pins west, facing a 30 um channel that holds their read mux and write fanout, and the CF and CS payload registers in the middle of the channel
    * - centre
-     - 147 to 227
-     - the four parse-state macros in a column, the type table, CF, CS, the window sized for ``WINDOW_DEPTH`` 6, AL, VA, and the APB bridge at the south edge
+     - 146.5 to 250
+     - the four parse-state macros in a column, CF, CS, the window sized for ``WINDOW_DEPTH`` 6 and AL, then VA and PK with the type table at the north end of their strip, and the APB bridge at the south edge under its pins
    * - bank pair B
-     - 227 to 324
-     - banks 2 and 3, arranged as pair A around channel B
+     - 250 to 346.5
+     - banks 2 and 3, arranged as pair A around channel B, with ST in the middle of the channel
    * - egress
-     - 324 to 370
-     - ST and the OUT registers along the east edge (PK sits in the spine east of the centre)
+     - 346.5 to 370
+     - the OUT registers along the east edge and the skid buffer
 
 The carry columns leave a spine about 30 um high between their north and south macros, across the whole core.
 It carries the message bus, the address bus, the clock trunk and their repeaters.
@@ -509,7 +509,7 @@ Sizes
    * - bank pair width, 97 um
      - two carry macros (2 x 33.25 um) and a 30 um channel, 96.5 um
    * - core width, 370 um
-     - ingress 50, two bank pairs of 97, centre 80, egress 46
+     - ingress 50, two bank pairs of 96.5, centre 103.5 (see Centre width), egress 23.5
    * - macro area, 28,616 um2
      - 2 x 1,556.1 + 8 x 2,793.0 + 4 x 702.2 + 351.1 um2
    * - cell area, about 8,500 um2 (estimate)
@@ -518,10 +518,12 @@ Sizes
      - (28,616 + 8,500) / (370 x 200) = 50.2%, counted as cells and macros over the core
    * - cell density outside the macros, about 19%
      - 8,500 um2 over 45,384 um2 of free core
-   * - centre free area, 12,840 um2
-     - 80 x 200 um less the parse-state macros and the type table (3,160 um2)
-   * - centre cells, 3,900 to 5,500 um2 (estimate)
-     - about 5,500 flip-flops with selects and byte moves, 30 to 43% of the centre's free area
+   * - centre free area, 17,520 um2
+     - 103.5 x 200 um less the parse-state macros and the type table (3,160 um2)
+   * - centre cells, 5,000 to 5,500 um2
+     - 5,021 um2 placed in the centre in route 41, with part of CF and the window in channel B, 29 to 31% of the centre's free area
+   * - egress, 23.5 um
+     - 942 um2 of OUT and skid cells in route 41, at the placement density of 0.60 a band of 67 um along the edge, against the 57 um of its pins
    * - west pins, 301
      - ``s_axis_`` ports at a pitch of 0.096 um on M4, about 29 um of the edge
    * - east pins, 594
@@ -529,10 +531,60 @@ Sizes
    * - south pins, 130
      - APB, test, clock and reset on M5, APB under the centre and scan under the channels
 
-The outline is fixed at RTL freeze from the real cell area.
-Placement regions hold VA and PK in the east of the centre and ST in channel B during global placement, as the Winterthur-OED bus plan (section Stations) places them (route 32 of the run table).
-Timing is met on that hop, but it departs from the bus plan, and the bus plan document lists it as open.
-The first placed run measures the centre's density and legalization displacement.
+The outline is fixed at RTL freeze from the real cell area, and the floorplan changes only the x positions inside it.
+During global placement, placement regions hold the ingress store west of bank 0, the IN registers west of the ingress macros, the CF and CS payload in channel A, CF, the window and AL in the centre with VA and PK east of them, the APB bridge under its pins, ST in channel B and the OUT registers along the east edge, as the Winterthur-OED bus plan (section Stations) places them.
+
+Centre width
+~~~~~~~~~~~~
+
+The centre is limited by its wiring, not by its area.
+It ends both 512-bit carry reads, starts both 512-bit writebacks, and takes the 256-bit payload, the 576-bit context select and the 760-bit context from AL to VA, 3,640 bits in all.
+The bits arrive at rows set by the macro pins (ring bytes 0 to 31 in the south macros, 32 to 63 in the north), while AL's two byte rotations of the 512-bit ring and the window's entry select spread their registers over the whole height.
+A bit therefore needs a north-south run of a third of the height on average (the mean distance of two points spread evenly over it), so the buses need 3,640 / 3 = 1,213 north-south tracks of the full height.
+The global route of route 41 gives these buses 1,083 such tracks and the rest of the centre's nets 510.
+
+.. list-table:: North-south tracks per um of width
+   :header-rows: 1
+   :widths: 14 14 18 30 24
+
+   * - layer
+     - pitch (um)
+     - tracks per um
+     - blocked by the grid
+     - usable, at 85%
+   * - M3
+     - 0.036
+     - 27.8
+     - 8 of 150 in 5.4 um (the rail stacks under the M5 straps)
+     - 22.4
+   * - M5
+     - 0.048
+     - 20.8
+     - 8 of 112.5 in 5.4 um (two straps of 0.12 um)
+     - 16.4
+   * - M7
+     - 0.064
+     - 15.6
+     - 8 of 168.75 in 10.8 um (two straps of 0.16 um)
+     - 12.7
+   * - total
+     -
+     -
+     -
+     - 51.5
+
+The share of 85% is the router's own margin on every layer but M6.
+Route 41 used 1,593 tracks in the centre, 50.5% of the usable tracks of its 61.3 um east of the parse-state column, and the placer moved part of CF and the window into channel B.
+The plan fills 40% on average, four fifths of that, because the west half of route 41's centre ran 1.4 times the centre's mean on M3, and at 40% its hottest part stays near 56%.
+The logic east of the parse-state column then needs (1,213 + 510) / (51.5 x 0.40) = 83.6 um, and with the column and its gap (2.5 + 16.72 um) the centre needs 102.8 um.
+It is set to 103.5 um, which leaves the egress 23.5 um.
+
+By area the centre would need far less.
+Its cells (5,021 um2 in route 41, with about a tenth more in channel B) at the placement density of 0.60 take about 9,200 um2, 46 um of the height, and with the parse-state column and the type table 67 um.
+
+Inside the centre, the region for CF, the window and AL starts 2 um east of the parse-state column and is 59 um wide, the 84.3 um east of the column less that gap, the strip of VA and PK (20 um) and its two gaps of 1.5 um.
+The APB strip along the south edge (8 um) is kept out of it.
+The type table stands at the north-east corner of that region, where the strip of VA and PK begins, so that the region of VA and PK, the table and AL keep their distances whatever the width of the centre.
 
 Bus plan
 ~~~~~~~~
