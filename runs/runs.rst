@@ -66,9 +66,10 @@ route 38  GDS             +38.5        0            +23.3/+8.5        1 adj.    
 route 39  GDS             +44.1        0            +17.6/+4.9        3 adj.    0        not read     ``route_33_clock_skew.rst``
 route 40  GDS             +40.6        0            +20.5/+0.1        2 adj.    0        not read     ``route_33_clock_skew.rst``
 route 41  GDS             +39.0        0            +16.8/+7.8        5 adj.    0        52.8%        ``route_41_apb_response.rst``
+route 42  global route    -4.9         -4.9         +24.1/+8.0        14 adj.   not run  not read     ``place_42_floorplan_revision.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
-Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22 and 23 were stopped at global route; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
+Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22, 23 and 42 were stopped at global route (route 42 is run 7 of placement 42, the floorplan revision); n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
 
 The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on the static drop) and
 ``route_11_signoff.rst`` (SIGNOFF PASS), ``route_20_station_regions.rst`` (route 32, SIGNOFF PASS) and
