@@ -242,13 +242,15 @@ set egress_ports [list [expr {[$core xMax] - round($::env(PORT_REGION_WIDTH) * $
 set channel_b [list [expr {[lindex $bank_2 2] + 6 * $um}] [expr {$middle - 40 * $um}] [expr {[lindex $bank_3 0] - 6 * $um}] [expr {$middle + 40 * $um}]]
 
 # A later pattern takes a register from an earlier one. HD's issue logic and the APB core have groups but
-# no region, so that the logic between them and the held units finds its group.
+# no region, so that the logic between them and the held units finds its group. AD stands with the CF and
+# CS payload in channel A. The read address, writeback and bank select registers join no group, so each is
+# placed by the macro pins it drives.
 set member [station_groups {
     ingress {^ingress\.}
     head {^ingress\.(head_|mid_segment|prefetch_(read|count|open)|read_ready)}
     ingress_ports {^ingress\.in_(data|side|valid)}
     context {^context_path\.(window|aligner)\.|^context_path\.fetch\.(fetched|cs_(select|slot|valid|op))|^context_path\.head\.(cf_(slot|hit|valid|op)|read_issued|after_op)}
-    payload {^context_path\.(head\.cf|fetch\.cs)_(payload|nbytes|session)}
+    payload {^context_path\.(head\.(ad|cf)|fetch\.cs)_(payload|nbytes|session)|^context_path\.head\.ad_(valid|op|op_write|op_kind|slot|hit)}
     apb {^apb_bridge\.}
     apb_core {^apb_core\.}
     validator_packer {^(context_path\.validator|packer)\.}
