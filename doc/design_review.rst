@@ -4,7 +4,7 @@ Winterthur-OED design review
 The architecture of the block was worked through case by case before design work began, against its requirements and its plan.
 Every fault that could be shown with a concrete case is listed below with the change made to the architecture and the test or run that covers it.
 Rows R1 to R12 come from the first pass over the plan and rows S1 to S3 from a second pass. Row S4 was found after release 1.0 by a four-state simulation of the bench and changed the RTL at commit ``91b6a8b``.
-Row D1 belongs to the address stage AD, which registers the context read address for the bus plan.
+Rows D1 to D4 come from the review of the revision for the bus plan after release 1.1 (the address stage AD, the registered writeback, the wider centre and the placement groups by driver), and rows D5 to D8 from a second review of the specification as revised, by a reviewer who had no part in the revision.
 The Winterthur-OED specification describes the architecture as changed.
 
 Bench runs are named by their ``test`` argument.
@@ -118,7 +118,49 @@ The status column gives the result of the test or run at commit ``177052c`` (ben
      - bench passes
    * - D1
      - high
-     - With the address stage AD, two first beats of different sessions issue in consecutive cycles while ``advance`` is high in the current and the next cycle, and ``advance`` falls two cycles after the first. The SRAM data register takes the second session's row while the first beat waits in CS, so the first beat is framed against the wrong context and its row is written back with it.
+     - With the address stage AD, sessions 8 and 13 in one-beat segments issue in cycles 1 and 2 with ``advance`` high in the current and the next cycle. ``m_axis_tready`` drops in cycle 2 with the port full and ``advance`` falls in cycle 4, so the SRAM data register takes session 13's row while session 8 waits in CS, and session 8 is framed on session 13's context and written back over its own row.
      - HD issues a context read only when ``advance`` is high in the current cycle and in the next two. The egress gives both later values (``advance_ahead``, ``advance_far``), and its skid buffer has three entries.
-     - ``test=backpressure``, ``test=reset_apb``
-     - bench passes at commit ``0e738b5``, and both runs fail on a copy of the RTL with the rule cut to two cycles
+     - ``test=backpressure+stall_phase`` (``m_axis_tready`` low for one cycle at every offset behind two first beats of different sessions, same and different banks, port full and empty, against the model), ``make model`` (the rule cut to two cycles must give the counterexample)
+     - bench and model pass; ``stall_phase`` fails on a copy of the RTL with the rule cut to two cycles, and the model gives the D1 counterexample
+   * - D2
+     - high
+     - With AD at depth 4, sessions 1 to 9 cycling over the banks in one-beat segments of one message stall HD every fifth cycle (80%), because an entry is reserved from HD's issue until the context leaves AL, 5 cycles. Release 1.1 already ran at 75% at depth 3, which its specification did not state.
+     - The minimum depth is derived from the reservation span, ``WINDOW_DEPTH`` stays 5, and the specification states the rates at depths 3 and 4.
+     - ``test=bank_rotation+depth_rate`` at depth 5, and ``make bench_depths`` (``depth_rate``, ``workload`` and ``framing`` at depths 3, 4 and 6)
+     - 60.0%, 80.0%, 100% and 100% at depths 3 to 6; latency 12, 11, 11 and 11 cycles
+   * - D3
+     - medium
+     - Widening the centre by narrowing the ingress brings back the global-route overflow of a 6.7 um ingress gap (route 4). Moving pair B 20 um east carries the type table and the VA/PK region with it, so AL to the table and VA to the window lengthen past their limits.
+     - The centre's width comes from its wiring and the egress alone gives it up. The type table stands by AL and the VA/PK region is anchored to AL's region.
+     - placed and global-routed runs of the new floorplan with ``make bus_plan_placed`` and the overflow map (placement 43 and the routes after it)
+     - see the run table
+   * - D4
+     - medium
+     - PK to ST crosses bank 2 on 789 nets against 592, because the group rule pulls the packer's shift and keep logic, whose loads are all ST registers, into ST's region in channel B. The revision's causes also left out pins to IN, the window write select, the buffer address across bank 0, the APB bridge across banks 0 and 1, and CF to CS across banks 0 and 1.
+     - A cell stays with the group whose registers drive it, and every item that route 41 misses gets a change of its own or a derived change to the plan.
+     - ``make bus_plan`` on the routed database of the redesign, item by item against route 41
+     - see the run table
+   * - D5
+     - high
+     - Distinct sessions all of bank 0 in one-beat segments at depth 5: each new item takes a dirty entry as a last resort while HD reads bank 0 in every cycle, so the writeback never gets bank 0 and the new context overwrites the old session's only copy.
+     - The specification states the deadline that the RTL already keeps: while the new item of a last-resort entry is in AL and the old context is unwritten, the pair's writeback takes that entry first and HD claims no read of its bank. A bank that carries a share f of contexts that cannot coalesce limits the rate to 1/(2f).
+     - ``test=bank_rotation+depth_rate`` (six sessions of bank 0 in rotation at depth 5, every beat against the model, then APB reads of their state)
+     - bench passes at 54.7% of cycles
+   * - D6
+     - high
+     - Messages X and Y of different types issue back to back and ``m_axis_tready`` is low for one cycle, so X waits in VA while Y in AL drives the type table. If the table were read again under the stall, X would take Y's entry, or an unknown one, for its verdict and its sticky errors.
+     - The specification states what the RTL already does: the table is read only in the cycle in which its item leaves AL, and VA holds the entry in a register until it advances.
+     - ``test=backpressure+stall_phase+type_stall``
+     - see the bench record
+   * - D7
+     - low
+     - Two beats of one segment use one window entry. The first is chosen for writeback in VA in the cycle in which the second's context enters the entry; if the choice cleared the dirty bit last, the newer context would be lost when the entry is replaced.
+     - The specification states that an entering context sets the dirty bit whatever the writeback chooses, and that a reserved entry is never replaced.
+     - ``test=backpressure+stall_phase+type_stall+entry_overlap``
+     - see the bench record
+   * - D8
+     - low
+     - The model's progress condition and the specification's Model checking section were still written for the two-cycle rule, under which a repeating ``advance`` pattern of 1, 1, 0 lets no read issue.
+     - The model counts progress only over cycles with ``advance`` high in that and the next two, and the section describes the model with AD.
+     - ``make model``
+     - model passes
