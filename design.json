@@ -68,7 +68,7 @@
       "+test=bank_rotation+depth_rate",
       "+test=malformed",
       "+test=control_race",
-      "+test=backpressure+stall_phase",
+      "+test=backpressure+stall_phase+type_stall",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7 +seed=7",

@@ -271,6 +271,10 @@ module oed_tb;
   longint pair_egress [2] = '{-1, -1};
   logic   drop_port_full = 1'b0;
 
+  // ingress handshake cycles of a trial, kept while recording is on
+  bit     record_handshakes = 1'b0;
+  longint ingress_cycles [$];
+
   initial begin
     for (int p = 0; p < 16; p++) begin
       phase_valid[p] = 0;
@@ -321,6 +325,8 @@ module oed_tb;
     end
     ingress_count++;
     phase_accept[phase]++;
+    if (record_handshakes)
+      ingress_cycles.push_back(cycle);
     foreach (pair_session[k])
       if (int'(session) == pair_session[k] && pair_ingress[k] < 0)
         pair_ingress[k] = cycle;
@@ -1773,6 +1779,131 @@ module oed_tb;
       fixed_length = 0;
     endtask
 
+    // one message of the given type in a segment of its own
+    function automatic void push_message(int session, int type_code, int length = 32);
+      gen_message(session, length, type_code, gen_seq[session], length);
+      gen_seq[session] = gen_seq[session] + 1;
+      push_raw_segment(session, length);
+    endfunction
+
+    // a lead-in of other sessions keeps the east port full
+    localparam int LEAD_IN = 12;
+    localparam int OP_LEAD = 20;
+
+    function automatic void push_lead_in();
+      for (int n = 0; n < LEAD_IN; n++)
+        push_message(64 + n, 1);
+    endfunction
+
+    // One trial of X and Y behind the lead-in. seen is the drop's offset from X's ingress
+    // handshake, or -1 when X and Y were not accepted back to back.
+    task automatic type_stall_trial(int x_session, int y_session, int x_type, int y_type, int op_lead,
+                                    longint drop, output longint seen);
+      longint start;
+      ingress_cycles.delete();
+      record_handshakes = 1'b1;
+      @(posedge pclk);
+      fork
+        apb_read(type_address(11));
+        begin
+          wait_cycles(op_lead);
+          push_at_edge(start);
+          ready_drop_edge = start + drop + LEAD_IN;
+          push_lead_in();
+          push_message(x_session, x_type);
+          push_message(y_session, y_type);
+          for (int n = 0; n < 3; n++)
+            push_message(36 + n, 1);
+        end
+      join
+      wait_drain(20);
+      record_handshakes = 1'b0;
+      seen = -1;
+      if (ingress_cycles.size() == LEAD_IN + 5 && ingress_cycles[LEAD_IN + 1] == ingress_cycles[LEAD_IN] + 1)
+        seen = ready_drop_edge - ingress_cycles[LEAD_IN];
+      ready_drop_edge = -1;
+
+      apb_read(control_address(x_session));
+      if (y_session != x_session)
+        apb_read(control_address(y_session));
+      apb_write(control_address(x_session), 32'h3);
+      if (y_session != x_session)
+        apb_write(control_address(y_session), 32'h3);
+    endtask
+
+    // X and Y are single-beat segments of one 32-byte message each, back to back behind a
+    // lead-in of 12 other sessions that keeps the east port full, so that one cycle of
+    // m_axis_tready low costs one cycle of advance. Each trial drops it at one offset from X's
+    // ingress handshake. One of the two has type 1, whose entry passes it, and the other type 7
+    // (lengths 40 to 48) or type 9 (disabled). A read of type entry 11 starts on a pclk edge and
+    // the burst follows 19, 20 or 21 cycles later. At 941 ps and a pclk of 10.002 ns the read
+    // then lands at HD mostly after Y, between X and Y, or before X. An item held in VA by the
+    // stall keeps the entry read as it left AL, while the item behind it waits in AL.
+    task automatic test_type_stall();
+      int pairs [2][2] = '{'{20, 25}, '{20, 20}};
+      int bad_types [2] = '{7, 9};
+      int apart;
+      int session;
+      longint start;
+      longint lag;
+      start_up();
+      for (int s = 20; s < 36; s++)
+        enable_session(s);
+      for (int s = 64; s < 64 + LEAD_IN; s++)
+        enable_session(s);
+
+      // delay from the push to the handshake, pipeline empty
+      mark_pair(pairs[0][0], -1);
+      push_at_edge(start);
+      push_message(pairs[0][0], 1);
+      wait_drain(20);
+      lag = pair_ingress[0] - start;
+      mark_pair(-1, -1);
+
+      apart = 0;
+      foreach (pairs[p])
+        for (int order = 0; order < 2; order++) begin
+          bit reached [21];
+          reached = '{default: 1'b0};
+          for (int place = 0; place < 3; place++)
+            for (int offset = 0; offset <= 20; offset++) begin
+              int bad;
+              longint seen;
+              bad = bad_types[(offset + place) % 2];
+              type_stall_trial(pairs[p][0], pairs[p][1], order == 0 ? 1 : bad, order == 0 ? bad : 1,
+                               OP_LEAD - 1 + place, lag + offset, seen);
+              if (seen < 0)
+                apart++;
+              else if (seen <= 20)
+                reached[seen] = 1'b1;
+            end
+          for (int offset = 0; offset <= 20; offset++)
+            if (!reached[offset])
+              fail($sformatf("type_stall: sessions %0d and %0d, order %0d: no drop at offset %0d from a back-to-back pair",
+                             pairs[p][0], pairs[p][1], order, offset));
+        end
+      $display("type_stall: %0d pairs not back to back", apart);
+
+      // a type or length error, then the same session after 0 to 2 others, with and without a
+      // stall, and the sticky bits of the session
+      session = 40;
+      for (int s = 40; s < 52; s++)
+        enable_session(s);
+      for (int distance = 1; distance <= 3; distance++)
+        for (int error_type = 7; error_type <= 8; error_type++)
+          for (int stall = -1; stall <= 12; stall++) begin
+            push_at_edge(start);
+            if (stall >= 0)
+              ready_drop_edge = start + lag + LEAD_IN + stall;
+            push_lead_in();
+            push_axc(session, error_type, distance, stall % 2 == 0);
+            wait_drain(20);
+            ready_drop_edge = -1;
+            apb_read(control_address(session));
+            apb_write(control_address(session), 32'h3);
+          end
+    endtask
+
     // Sessions 1 to 9 in rotation, each segment one beat with one 32-byte message, a beat offered
     // in every cycle and the east port ready. The shares are taken over 2,000 cycles from 100
     // cycles after the ingress buffer has filled, shown by the first beat that waits, or from
@@ -2377,6 +2508,7 @@ module oed_tb;
           "control_race": tasks.test_control_race();
           "backpressure": tasks.test_backpressure();
           "stall_phase": tasks.test_stall_phase();
+          "type_stall": tasks.test_type_stall();
           "depth_rate": tasks.test_depth_rate();
           "reset_core": tasks.test_reset_core();
           "reset_crossing": tasks.test_reset_crossing();

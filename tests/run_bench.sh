@@ -50,7 +50,7 @@ else
     "+test=bank_rotation+depth_rate"
     "+test=malformed"
     "+test=control_race"
-    "+test=backpressure+stall_phase"
+    "+test=backpressure+stall_phase+type_stall"
     "+test=reset_core"
     "+test=reset_crossing"
     "+test=reset_apb"
