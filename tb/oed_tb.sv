@@ -1904,6 +1904,45 @@ module oed_tb;
           end
     endtask
 
+    // A two-beat and a three-beat segment of one session, with other sessions ahead of them and
+    // between them, arranged so that a context of the session is chosen for writeback in the
+    // cycle in which its next context enters the same window entry. The others come from the
+    // session's own bank, whose reads keep the writeback off it, from the other bank of its
+    // pair, whose dirty entries compete for the pair's bus, or from the other pair. Eight more
+    // sessions then move the window on, so the session's next segment frames on its context
+    // from the bank.
+    task automatic test_entry_overlap();
+      int others [3][3] = '{'{52, 56, 60}, '{49, 53, 57}, '{50, 51, 54}};
+      int session;
+      session = 48;
+      start_up();
+      for (int s = 48; s < 80; s++)
+        enable_session(s);
+      seq_error_percent = 2;
+      type_error_percent = 2;
+
+      foreach (others[group])
+        for (int lead = 0; lead <= 3; lead++)
+          for (int between = 0; between <= 3; between++)
+            for (int gap = 0; gap < 2; gap++) begin
+              for (int n = 0; n < lead; n++)
+                push_segment(others[group][(n + between) % 3], 1 + $urandom_range(31));
+              push_segment(session, 33 + $urandom_range(31), gap);
+              for (int n = 0; n < between; n++)
+                push_segment(others[group][n], 1 + $urandom_range(31));
+              push_segment(session, 65 + $urandom_range(31));
+
+              // the session again from its bank
+              for (int n = 0; n < 8; n++)
+                push_segment(64 + n, 32);
+              push_segment(session, 1 + $urandom_range(63));
+              wait_drain(20);
+              read_session(session);
+            end
+      seq_error_percent = 0;
+      type_error_percent = 0;
+    endtask
+
     // Sessions 1 to 9 in rotation, each segment one beat with one 32-byte message, a beat offered
     // in every cycle and the east port ready. The shares are taken over 2,000 cycles from 100
     // cycles after the ingress buffer has filled, shown by the first beat that waits, or from
@@ -2509,6 +2548,7 @@ module oed_tb;
           "backpressure": tasks.test_backpressure();
           "stall_phase": tasks.test_stall_phase();
           "type_stall": tasks.test_type_stall();
+          "entry_overlap": tasks.test_entry_overlap();
           "depth_rate": tasks.test_depth_rate();
           "reset_core": tasks.test_reset_core();
           "reset_crossing": tasks.test_reset_crossing();

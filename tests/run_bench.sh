@@ -46,7 +46,7 @@ else
   runs=(
     "+test=workload"
     "+test=framing"
-    "+test=same_session"
+    "+test=same_session+entry_overlap"
     "+test=bank_rotation+depth_rate"
     "+test=malformed"
     "+test=control_race"
