@@ -64,11 +64,11 @@
     "plusargs": [
       "+test=workload",
       "+test=framing",
-      "+test=same_session",
+      "+test=same_session+entry_overlap",
       "+test=bank_rotation+depth_rate",
       "+test=malformed",
       "+test=control_race",
-      "+test=backpressure+stall_phase",
+      "+test=backpressure+stall_phase+type_stall",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7 +seed=7",

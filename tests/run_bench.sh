@@ -46,11 +46,11 @@ else
   runs=(
     "+test=workload"
     "+test=framing"
-    "+test=same_session"
+    "+test=same_session+entry_overlap"
     "+test=bank_rotation+depth_rate"
     "+test=malformed"
     "+test=control_race"
-    "+test=backpressure+stall_phase"
+    "+test=backpressure+stall_phase+type_stall"
     "+test=reset_core"
     "+test=reset_crossing"
     "+test=reset_apb"
