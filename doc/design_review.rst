@@ -150,14 +150,14 @@ The status column gives the result of the test or run at commit ``177052c`` (ben
      - high
      - Messages X and Y of different types issue back to back and ``m_axis_tready`` is low for one cycle, so X waits in VA while Y in AL drives the type table. If the table were read again under the stall, X would take Y's entry, or an unknown one, for its verdict and its sticky errors.
      - The specification states what the RTL already does: the table is read only in the cycle in which its item leaves AL, and VA holds the entry in a register until it advances.
-     - ``test=backpressure+stall_phase+type_stall``
-     - see the bench record
+     - ``test=backpressure+stall_phase+type_stall`` (messages of two types back to back, a one-cycle drop at every offset with the port full, a type-table read among them, every beat and the read data against the model)
+     - bench passes; fails on a copy of the RTL whose table read ignores ``advance``
    * - D7
      - low
      - Two beats of one segment use one window entry. The first is chosen for writeback in VA in the cycle in which the second's context enters the entry; if the choice cleared the dirty bit last, the newer context would be lost when the entry is replaced.
      - The specification states that an entering context sets the dirty bit whatever the writeback chooses, and that a reserved entry is never replaced.
-     - ``test=backpressure+stall_phase+type_stall+entry_overlap``
-     - see the bench record
+     - ``test=same_session+entry_overlap`` (a two-beat and a three-beat segment of one session with 0 to 3 other sessions around them, 96 arrangements, 270 cycles in which a context entered an entry whose older context the writeback chose)
+     - bench passes; fails on a copy of the RTL whose writeback choice clears the dirty bit of an entering context
    * - D8
      - low
      - The model's progress condition and the specification's Model checking section were still written for the two-cycle rule, under which a repeating ``advance`` pattern of 1, 1, 0 lets no read issue.
