@@ -86,11 +86,31 @@ foreach inst [$block getInsts] {
         if {$is_carry && [string match rd_out* $pin]} {
             set carry [dict merge $carry [bus_fanout [list $net]]]
         } elseif {$is_carry && [string match wd_in* $pin]} {
-            set carry [dict merge $carry [bus_fanin $net {^context_path\.(window\.entry|validator\.sticky_slot)}]]
+            set carry [dict merge $carry [bus_fanin $net {^context_path\.writeback\.bus}]]
         } elseif {[regexp {^(addr_in|ce_in|we_in)} $pin]} {
             set address [dict merge $address [bus_fanin $net .]]
         }
     }
+}
+
+# The writeback registers' carry bits are loaded from the window, and that hop crosses a column too.
+foreach inst [$block getInsts] {
+    if {![regexp {^context_path\.writeback\.bus\[\d\]\.data\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bit]} continue
+    if {$bit >= 512} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] ne "D"} continue
+        set carry [dict merge $carry [bus_fanin [$iterm getNet] {^context_path\.(window\.entry|validator\.sticky_slot)}]]
+    }
+}
+
+# The egress decides the read enables at AD two cycles ahead, and those controls run with the addresses
+# in the spines.
+foreach inst [$block getInsts] {
+    if {![regexp {^context_path\.head\.ad_read_enable\[} [string map {\\ {}} [$inst getName]]]} continue
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
+    set address [dict merge $address [bus_fanin [$d getNet] {^egress\.}]]
 }
 
 # nets that reach into a column
