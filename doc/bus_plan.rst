@@ -198,13 +198,16 @@ The ingress pins leave 531 ps after their input delay and the egress pins 441 ps
 The clock crossings of the APB bridge are bounded at 941 ps, and the APB pins leave 5,970 ps of the ``pclk`` period.
 A hop whose sources include a macro takes the budget of the source on its worst path.
 
-The worst path of each hop is found on route 11 from the hop's own sources to its own receivers (``find_timing_paths -from -to`` at SS with the SPEF).
+The worst path of each hop is found on route 43 from the hop's own sources to its own receivers (``find_timing_paths -from -to`` at SS with the SPEF).
+Route 43 is the first routed layout of the pipeline with AD and the registered writeback, whose logic differs from route 11's on the address, writeback, bank select and window paths, so every limit was derived again on its worst paths.
+The delay per um stays that of route 11 (section Wire delay), because route 43's few repeater chains on M4 give no reliable rate.
+The limits are not derived again on later layouts.
 Its logic is the delay of every cell on it that is not a buffer or inverter.
 Its buffering is the delay of its buffers, inverters and wire beyond the wire rate times the path's own distance, which is fan-out or hold buffering that a shorter wire would not remove.
 The clock-to-output and setup are those of the path's own registers, and a macro's clock-to-output or setup is already in its budget.
-The last column gives the longest bit of the hop on route 11.
+The last column gives the longest bit of the hop on route 43.
 
-.. list-table:: Length limits, route 11 at SS
+.. list-table:: Length limits, worst paths of route 43 at SS, delay per um of route 11
    :header-rows: 1
    :widths: 26 8 8 7 8 9 7 8 9
 
@@ -216,378 +219,423 @@ The last column gives the longest bit of the hop on route 11.
      - buffering (ps)
      - ps/um
      - limit (um)
-     - route 11 (um)
+     - route 43 (um)
    * - pins to IN
      - 531
      - 0.0
-     - 13.9
-     - 295.5
-     - 117.1
+     - 16.9
+     - 314.0
+     - 68.4
      - 1.25
-     - 80
-     - 176
+     - 100
+     - 59
    * - IN to buffer
      - 791
-     - 111.7
+     - 102.4
      - 0.0
-     - 102.8
-     - 124.8
+     - 109.2
+     - 244.5
      - 1.25
-     - 360
-     - 105
+     - 260
+     - 159
    * - IN to sideband store
      - 911
-     - 114.3
-     - 24.0
-     - 46.5
-     - 234.2
+     - 61.7
+     - 26.6
+     - 47.3
+     - 356.3
      - 1.25
-     - 390
-     - 192
+     - 330
+     - 222
    * - buffer write select
      - 791
-     - 65.9
+     - 62.0
      - 0.0
-     - 146.3
-     - 182.7
+     - 158.6
+     - 238.0
      - 1.25
-     - 310
-     - 83
+     - 260
+     - 121
    * - buffer address and controls
      - 791
-     - 75.4
+     - 62.0
      - 0.0
-     - 317.8
-     - 125.5
+     - 255.1
+     - 63.1
      - 1.25
-     - 210
-     - 132
+     - 320
+     - 101
    * - buffer to prefetch
      - 741
      - 0.0
-     - 32.5
-     - 148.9
+     - 18.3
+     - 148.1
      - 0.0
-     - 1.25
-     - 440
-     - 126
-   * - prefetch write select
-     - 911
-     - 100.6
-     - 24.9
-     - 148.9
-     - 308.8
-     - 1.25
-     - 260
-     - 180
-   * - sideband read
-     - 911
-     - 75.7
-     - 18.7
-     - 324.2
-     - 0.0
-     - 1.25
-     - 390
-     - 94
-   * - sideband read select
-     - 911
-     - 105.2
-     - 18.6
-     - 405.7
-     - 208.1
-     - 1.25
-     - 130
-     - 26
-   * - HD to CF
-     - 911
-     - 111.7
-     - 15.4
-     - 169.0
-     - 45.6
      - 1.25
      - 450
-     - 164
-   * - HD sideband to CF
+     - 150
+   * - prefetch write select
      - 911
-     - 128.8
-     - 14.5
-     - 69.9
-     - 88.9
+     - 76.7
+     - 25.5
+     - 127.4
+     - 384.8
      - 1.25
-     - 480
-     - 151
+     - 230
+     - 134
+   * - sideband read
+     - 911
+     - 118.9
+     - 34.5
+     - 311.2
+     - 0.0
+     - 1.25
+     - 350
+     - 201
+   * - sideband read select
+     - 911
+     - 92.4
+     - 17.2
+     - 349.2
+     - 182.6
+     - 1.25
+     - 210
+     - 95
+   * - HD to AD
+     - 911
+     - 72.6
+     - 17.9
+     - 166.5
+     - 106.4
+     - 1.25
+     - 430
+     - 180
+   * - HD sideband to AD
+     - 911
+     - 108.8
+     - 38.4
+     - 69.1
+     - 148.3
+     - 1.25
+     - 430
+     - 126
+   * - AD to CF
+     - 911
+     - 70.0
+     - 17.0
+     - 0.0
+     - 125.3
+     - 1.25
+     - 550
+     - 53
+   * - AD sideband to CF
+     - 911
+     - 126.9
+     - 28.6
+     - 0.0
+     - 24.3
+     - 1.25
+     - 580
+     - 5
    * - CF to CS
      - 911
-     - 94.2
-     - 42.2
+     - 68.7
+     - 22.2
      - 0.0
-     - 39.3
+     - 31.7
      - 1.25
-     - 590
-     - 109
+     - 630
+     - 12
    * - CS to AL
      - 911
-     - 85.7
-     - 39.0
+     - 70.0
+     - 33.8
      - 0.0
-     - 28.3
+     - 67.7
      - 1.25
-     - 600
-     - 149
+     - 590
+     - 136
    * - CS sideband to AL
      - 911
-     - 68.9
-     - 34.7
+     - 124.9
+     - 24.5
      - 0.0
-     - 35.4
+     - 0.0
      - 1.25
-     - 610
-     - 87
-   * - HD to the banks
+     - 600
+     - 103
+   * - AD to the banks
      - 791
-     - 50.4
+     - 86.5
      - 0.0
-     - 469.6
-     - 73.9
+     - 49.7
+     - 15.7
      - 1.25
-     - 150
-     - 226
-   * - window to the banks
+     - 510
+     - 191
+   * - writeback register to the banks
      - 791
-     - 71.3
+     - 76.7
      - 0.0
-     - 494.5
+     - 133.5
+     - 22.6
+     - 1.25
+     - 440
+     - 258
+   * - OUT to the AD read enables
+     - 911
+     - 123.3
+     - 23.6
+     - 320.6
      - 0.0
      - 1.25
-     - 180
-     - 261
-   * - OUT to the read enables
-     - 791
-     - 113.6
-     - 0.0
-     - 268.1
-     - 54.6
-     - 1.25
-     - 280
-     - 267
+     - 350
+     - 218
    * - banks 0 and 1 to CF
      - 741
      - 0.0
-     - 40.0
-     - 175.1
-     - 17.3
+     - 34.1
+     - 131.9
+     - 20.4
      - 1.05
-     - 480
-     - 238
+     - 520
+     - 168
    * - banks 2 and 3 to CF
      - 741
      - 0.0
-     - 22.2
-     - 105.2
+     - 33.9
+     - 179.1
      - 0.0
      - 1.05
-     - 580
-     - 166
-   * - window to banks 0 and 1
+     - 500
+     - 162
+   * - window to writeback register A
+     - 911
+     - 92.3
+     - 15.8
+     - 127.4
+     - 106.8
+     - 1.05
+     - 540
+     - 145
+   * - writeback register A to banks 0 and 1
      - 791
-     - 83.4
+     - 106.3
      - 0.0
-     - 205.1
-     - 58.5
+     - 0.0
+     - 122.2
      - 1.05
-     - 420
-     - 152
-   * - window to banks 2 and 3
+     - 530
+     - 212
+   * - window to writeback register B
+     - 911
+     - 91.3
+     - 15.3
+     - 121.0
+     - 82.2
+     - 1.05
+     - 570
+     - 151
+   * - writeback register B to banks 2 and 3
      - 791
-     - 76.8
+     - 125.9
      - 0.0
-     - 191.3
-     - 39.2
+     - 0.0
+     - 76.4
      - 1.05
-     - 460
+     - 560
      - 142
-   * - window to the parse-state column
-     - 791
-     - 109.1
-     - 0.0
-     - 264.1
-     - 64.0
+   * - window to the parse-state writeback registers
+     - 911
+     - 128.9
+     - 26.7
+     - 207.3
+     - 59.8
      - 1.25
-     - 280
-     - 106
+     - 390
+     - 112
+   * - writeback registers to the parse-state column
+     - 791
+     - 115.1
+     - 0.0
+     - 159.2
+     - 0.0
+     - 1.25
+     - 410
+     - 225
    * - parse-state column to CF
      - 741
      - 0.0
-     - 38.6
-     - 128.6
+     - 15.9
+     - 102.7
      - 0.0
      - 1.25
-     - 460
-     - 160
+     - 490
+     - 178
    * - bank select to CF
      - 911
-     - 90.0
-     - 38.6
-     - 190.9
-     - 384.2
+     - 81.3
+     - 32.6
+     - 227.4
+     - 221.2
      - 1.25
-     - 160
-     - 230
+     - 270
+     - 162
    * - CF to AL
      - 911
-     - 87.5
-     - 33.8
-     - 104.2
-     - 97.3
+     - 75.0
+     - 26.1
+     - 83.2
+     - 86.2
      - 1.25
-     - 470
-     - 106
+     - 510
+     - 89
    * - window select to AL
      - 911
-     - 103.5
-     - 22.0
-     - 117.7
-     - 353.1
+     - 69.1
+     - 22.2
+     - 110.0
+     - 422.0
      - 1.25
-     - 250
-     - 131
+     - 230
+     - 144
    * - window write select
      - 911
-     - 50.8
-     - 22.4
-     - 154.4
-     - 480.3
+     - 59.7
+     - 21.8
+     - 207.4
+     - 245.2
      - 1.25
-     - 160
-     - 128
+     - 300
+     - 206
    * - AL to VA
      - 911
-     - 59.6
-     - 29.4
-     - 203.8
-     - 254.3
+     - 56.4
+     - 29.2
+     - 213.5
+     - 142.5
      - 1.25
-     - 290
-     - 181
+     - 370
+     - 195
    * - VA to the window and AL
-     - 911
-     - 109.9
-     - 24.3
-     - 375.9
-     - 126.3
+     - 741
+     - 0.0
+     - 22.6
+     - 369.2
+     - 0.0
      - 1.25
-     - 220
-     - 114
+     - 270
+     - 209
    * - AL to the table
      - 791
-     - 58.0
+     - 56.4
      - 0.0
-     - 446.8
-     - 54.4
+     - 394.1
+     - 60.2
      - 1.25
-     - 180
-     - 151
+     - 220
+     - 184
    * - table to VA
      - 741
      - 0.0
-     - 24.5
+     - 23.5
      - 0.0
      - 0.0
      - 1.25
      - 570
-     - 112
+     - 68
    * - VA to PK
      - 741
      - 0.0
-     - 33.2
-     - 278.8
-     - 0.0
+     - 36.4
+     - 217.6
+     - 2.7
      - 1.25
-     - 340
-     - 206
+     - 380
+     - 130
    * - PK to ST
      - 911
-     - 106.1
-     - 20.7
-     - 334.7
-     - 185.0
+     - 128.5
+     - 22.3
+     - 348.3
+     - 185.4
      - 1.25
-     - 210
-     - 169
+     - 180
+     - 135
    * - ST to OUT
      - 911
-     - 73.8
-     - 31.0
-     - 41.1
-     - 0.0
+     - 142.2
+     - 28.7
+     - 90.8
+     - 70.3
      - 1.25
-     - 610
-     - 162
+     - 460
+     - 111
    * - OUT to pins
      - 441
-     - 79.2
+     - 131.2
      - 0.0
      - 0.0
-     - 95.2
+     - 93.5
      - 1.25
-     - 210
-     - 51
+     - 170
+     - 35
    * - pins to bridge
-     - 5,970
+     - 5970
      - 0.0
-     - 26.1
-     - 277.3
-     - 140.2
+     - 23.1
+     - 257.4
+     - 69.6
      - 1.25
-     - 4,430
-     - 123
+     - 4490
+     - 37
    * - bridge to core
      - 941
-     - 81.1
-     - 35.5
+     - 111.0
+     - 34.4
      - 0.0
      - 0.0
      - 1.25
-     - 660
-     - 146
-   * - core to CF
+     - 630
+     - 226
+   * - core to AD
      - 911
-     - 54.1
-     - 29.3
-     - 430.8
-     - 132.0
+     - 51.1
+     - 32.7
+     - 488.4
+     - 208.0
      - 1.25
-     - 210
-     - 152
+     - 100
+     - 121
    * - VA to core
      - 741
      - 0.0
-     - 38.4
-     - 158.7
+     - 35.2
+     - 124.3
      - 0.0
      - 1.25
-     - 430
-     - 234
+     - 460
+     - 203
    * - core to bridge
      - 941
-     - 75.2
-     - 24.5
-     - 66.3
-     - 15.5
+     - 86.3
+     - 32.1
+     - 92.2
+     - 20.8
      - 1.25
-     - 600
-     - 7
+     - 560
+     - 70
    * - bridge to pins
-     - 5,970
-     - 88.3
+     - 5970
+     - 79.7
      - 0.0
      - 0.0
-     - 39.8
+     - 25.7
      - 1.25
-     - 4,680
-     - 25
+     - 4690
+     - 43
 
-The limits are written into ``scripts/bus_plan.toml`` as ``length_max``, and ``make bus_timing`` prints the table above with any limit that the plan does not match marked.
+The limits are written into ``scripts/bus_plan.toml`` as ``length_max``, and ``make bus_timing`` prints the table above from its own delay per um, with any limit that the plan does not match marked.
 A limit over the core's half-perimeter (570 um) cannot bind.
 The limit assumes that every bit of a hop carries the logic of its worst path, so it is conservative for a hop whose bits differ in depth.
 
