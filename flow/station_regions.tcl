@@ -245,9 +245,10 @@ set egress_ports [list [expr {[$core xMax] - round($::env(PORT_REGION_WIDTH) * $
 # ST splits the message so that PK to ST crosses bank 2 and ST to OUT crosses bank 3.
 set channel_b [list [expr {[lindex $bank_2 2] + 6 * $um}] [expr {$middle - 40 * $um}] [expr {[lindex $bank_3 0] - 6 * $um}] [expr {$middle + 40 * $um}]]
 
-# A later pattern takes a register from an earlier one. HD's issue logic has a group but no region, so
-# that the logic between it and the held units finds its group. The APB core stands with the bridge, so
-# that the bridge to core crossing stays under the pins and only the operation crosses bank 1 to AD. AD stands with the CF and
+# A later pattern takes a register from an earlier one. HD's issue logic and the APB core have groups but
+# no region, so that the logic between them and the held units finds its group. The core stays free
+# because its operation valid takes part in HD's issue decision in the same cycle: held with the bridge
+# (route 44) that path missed setup by 143 ps at global route. AD stands with the CF and
 # CS payload in channel A. The read address, writeback and bank select registers join no group, so each is
 # placed by the macro pins it drives.
 set member [station_groups {
@@ -256,7 +257,8 @@ set member [station_groups {
     ingress_ports {^ingress\.in_(data|side|valid)}
     context {^context_path\.(window|aligner)\.|^context_path\.fetch\.(fetched|cs_(select|slot|valid|op))|^context_path\.head\.(cf_(slot|hit|valid|op)|read_issued|after_op)}
     payload {^context_path\.(head\.(ad|cf)|fetch\.cs)_(payload|nbytes|session)|^context_path\.head\.ad_(valid|op|op_write|op_kind|slot|hit)}
-    apb {^(apb_bridge|apb_core)\.}
+    apb {^apb_bridge\.}
+    apb_core {^apb_core\.}
     validator_packer {^(context_path\.validator|packer)\.}
     egress_ports {^egress\.port\[}
     station {^station\.}
