@@ -68,9 +68,11 @@ route 40  GDS             +40.6        0            +20.5/+0.1        2 adj.    
 route 41  GDS             +39.0        0            +16.8/+7.8        5 adj.    0        52.8%        ``route_41_apb_response.rst``
 route 42  GDS             +27.9        0            +14.3/+7.9        1 adj.    0        not read     ``route_42_bus_layers.rst``
 place 43  global route    -4.9         -4.9         +24.1/+8.0        14 adj.   not run  not read     ``place_43_floorplan_revision.rst``
+route 43  GDS             +20.9        0            +25.2/+7.4        11 adj.   0        not read     ``route_43_pipeline_revision.rst``
+route 44  global route    -143.5       -10087.5     +24.5/+8.2        n.r.      not run  not read     ``route_43_pipeline_revision.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
-Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22 and 23 and placement 43 (run 7 of the floorplan revision) were stopped at global route; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
+Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22, 23 and 44 and placement 43 (run 7 of the floorplan revision) were stopped at global route or soon after it; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
 
 The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on the static drop) and
 ``route_11_signoff.rst`` (SIGNOFF PASS), ``route_20_station_regions.rst`` (route 32, SIGNOFF PASS) and
