@@ -141,7 +141,7 @@ timing_report:
 # global route, with the incremental repair of the stock flow
 # An edge that exceeds the capacity left by the layer and region adjustments but still has free tracks is
 # reported, not failed: the adjustments are margins of the plan, and the detailed router judges the rest.
-ROUTE_HOOKS = flow/route.mk flow/global_route_pre.tcl flow/fastroute.tcl flow/bus_nets.tcl tools/net_layers.tcl
+ROUTE_HOOKS = flow/route.mk flow/fastroute.tcl flow/bus_nets.tcl tools/net_layers.tcl
 global_route: $(BUILD)/global_route.odb
 
 $(BUILD)/sums/global_route: $(BUILD)/cts.def FORCE

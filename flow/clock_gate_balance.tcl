@@ -39,26 +39,6 @@ if {[info exists balance_above_earliest]} {
     set aim [lindex $sorted [expr {int($balance_percentile * ([llength $sorted] - 1))}]]
 }
 
-# A caller on the global route measures each step instead of taking the tolerance: a delay buffer is added
-# when the group lies more than half a buffer's delay early, and a late group skips its tree buffer when
-# it lies more than half that buffer's delay late, so that every change brings the group nearer the aim.
-proc step_delay {master tolerance} {
-    set delays {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $master || ![string match clock_delay_* [$inst getName]]} continue
-        set name [$inst getName]
-        lappend delays [expr {[arrival [get_pins $name/Y]] - [arrival [get_pins $name/A]]}]
-    }
-    if {[llength $delays] < 10} { return [expr {2.0 * $tolerance}] }
-    lindex [lsort -real $delays] [expr {[llength $delays] / 2}]
-}
-if {![info exists balance_measured]} { set balance_measured 0 }
-set early_limit $tolerance
-if {$balance_measured} {
-    set early_limit [expr {[step_delay [$master getName] $tolerance] / 2.0}]
-    utl::info FLW 939 [format "delay buffer step %.1f ps" [expr {2.0 * $early_limit}]]
-}
-
 set added 0
 set hopped {}
 for {set pass 1} {$pass <= 4} {incr pass} {
@@ -80,11 +60,6 @@ for {set pass 1} {$pass <= 4} {incr pass} {
                 if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
             }
             if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} continue
-            if {$balance_measured} {
-                set name [$source getName]
-                set gain [expr {[arrival [get_pins $name/Y]] - [arrival [get_pins $name/A]]}]
-                if {$mean - $aim <= $gain / 2.0} continue
-            }
             set parent [[$source findITerm A] getNet]
             $input disconnect
             $input connect $parent
@@ -101,7 +76,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         }
 
         # early: one more delay buffer a pass
-        if {$aim - $mean < $early_limit} continue
+        if {$aim - $mean < $tolerance} continue
         set delay [odb::dbInst_create $block $master ${balance_prefix}_${pass}_$added]
         $delay setLocation {*}[$inst getLocation]
         $delay setPlacementStatus PLACED
