@@ -6,11 +6,12 @@ Over a column's macros M6 is the only west-east signal layer, and in the spine M
 This plan gives every bus over 100 um its stations, its width, the columns it crosses and the layers it may use there, and the length that its timing budget allows each hop.
 The Winterthur-OED specification (sections Floorplan, Pipeline and Timing budget) gives the regions, stages and budgets that the names below refer to.
 
-Every figure measured on a layout comes from route 11 of the run table, the final database of commit ``b20198a`` (final DEF sha256 ``134d7f5aa0a46005``, with its SPEF at SS).
+Each figure measured on a layout names its route in the run table.
+The wire delay, the tracks and the fan-out allowances are measured on route 11, the final database of commit ``b20198a`` (final DEF sha256 ``134d7f5aa0a46005``, with its SPEF at SS), and the length limits on the worst paths of route 43, the first routed layout of the pipeline with AD (final DEF sha256 ``64b6b94216ce7e85``).
 The plan itself is kept in ``scripts/bus_plan.toml``, with the netlist patterns that find each bus.
 ``scripts/check_bus_plan.py`` holds a placed or routed DEF to it (``make bus_plan`` on the final DEF, ``make bus_plan_placed`` on the placed one), and ``make bus_timing`` measures the wire delay and the hop timing from which the length limits are derived.
 A plan item changes only together with its derivation here.
-The reports of both on route 11 are kept in ``runs/route_11_signoff/``, the check's as ``bus_plan_final.rpt`` and the timing's in ``bus_timing/`` (``limits.rpt``, ``chains.rpt``, ``hops.rpt`` and ``pin_access.rpt``).
+The reports of both on route 11 are kept in ``runs/route_11_signoff/``, the check's as ``bus_plan_final.rpt`` and the timing's in ``bus_timing/`` (``limits.rpt``, ``chains.rpt``, ``hops.rpt`` and ``pin_access.rpt``), and those of route 43 in ``runs/route_43_pipeline_revision/`` (``bus_plan_final.rpt`` and ``bus_timing_limits.rpt``).
 
 
 Stations
