@@ -31,19 +31,31 @@ The stations follow the data flow, and each is placed so that a crossing of a ca
      - port registers next to their pins
    * - ingress store (buffer control, sideband store, prefetch)
      - ingress region, north and south of the ingress macros
-     - The buffer address and controls run from the buffer control to the macro pins on the east face of the macros, so the control must stay west of bank 0. HD's issue logic is not held there, because it drives the read address and enables of all four banks.
-   * - CF and CS payload (``cf_payload``, ``cs_payload``, with session and byte count)
+     - The buffer address and controls run from the buffer control to the macro pins on the east face of the macros, so the control must stay west of bank 0.
+   * - HD's select and issue logic, and the APB core (``ingress.head_*``, ``apb_core``)
+     - not held, between the ingress store and AD
+     - HD's issue decision takes in the core's operation valid, the window's tags and the egress controls in one cycle and drives AD. Held in the ingress region with the core at the south edge, the path from ``apb_core.op_valid`` to the read enables missed setup by 223 ps at global route (placement 43, run 5), and with the core alone held beside the bridge the path to HD's select missed by 143.5 ps (route 44). The core therefore stays beside HD, and the 45 held bits of the access cross bank 1 from the bridge (bridge to core).
+   * - AD, CF and CS payload (``ad_payload``, ``cf_payload``, ``cs_payload``, with session and byte count, and AD's valid, operation, slot and hit)
      - channel A
-     - The payload must cross banks 0 and 1 to reach AL in the centre, and it waits two stages for the context anyway. With CF and CS in channel A each crossing is a hop with wire only, HD to CF over bank 0 and CS to AL over bank 1.
+     - The payload must cross banks 0 and 1 to reach AL in the centre, and it waits three stages for the context anyway. With AD, CF and CS in channel A each crossing is a hop with wire only, HD to AD over bank 0 and CS to AL over bank 1.
+   * - AD read rows and enables (``ad_read_row[0..1]``, ``ad_read_enable[0..3]``)
+     - not held, by the macro pins they drive
+     - The row of pair A and the enables of banks 0 and 1 drive only pair A's carry macros in channel A and its parse-state macros in the centre, and those of pair B only pair B's, so each register crosses one column (bank 1 or bank 2) and none spans the centre.
+   * - writeback registers (``context_path.writeback.bus[p].data``, ``row`` and ``bank``, ``write_valid``)
+     - not held, by the macro pins they drive
+     - A register of pair A drives only pair A's macros and one of pair B only pair B's. The 512 carry bits of a pair cross the column next to the centre on the hop from the window or on the hop to the macros.
+   * - CF bank select (``context_path.fetch.select_bank[0..1]``, ``select_pair``)
+     - not held, each beside the multiplexer it drives
+     - ``select_bank[0]`` drives pair A's multiplexer of the carry bits in channel A and of the parse-state bits in the centre, ``select_bank[1]`` that of pair B, and ``select_pair`` the choice between the pairs at ``fetched``, so no select register spans the centre.
    * - CF data (``fetched``), the window entries and AL
      - centre, between the parse-state column and VA
      - They end both carry reads and start both writebacks, so the read of pair A must not reach east of bank 1 and the read of pair B not west of bank 2.
    * - APB bridge
      - south edge of the centre, under the APB pins
-     - The bridge's holding registers then stay by the pins and the bridge's hops cross no column.
+     - The bridge's holding registers then stay by the pins, and its pin hops cross no column.
    * - VA
      - centre, east of AL
-     - VA reads the type table, which stands at the north-east corner of AL, ORs the type and length errors back into CS, AL and the window in the same cycle, and returns APB read data to the core at the south of the centre. Every one of these paths stays in the centre.
+     - VA reads the type table, which stands at the north-east corner of AL, and ORs the type and length errors back into CS, AL and the window in the same cycle, so it stays beside AL.
    * - PK
      - east of AL with VA, in the spine band
      - VA to PK is the widest bus (789 bits), so it stays short. PK's output (592 bits) is the narrowest bus that must leave the centre to the east, so bank 2 is crossed by PK to ST rather than by AL to VA (760) or VA to PK (789).
@@ -52,11 +64,9 @@ The stations follow the data flow, and each is placed so that a crossing of a ca
      - ST splits the 592-bit message so that each hop crosses one column, PK to ST over bank 2 and ST to OUT over bank 3.
    * - OUT
      - east edge
-     - port registers next to their pins
+     - Port registers next to their pins, with the skid buffer and the registers of ``advance`` and ``advance_ahead`` beside them.
 
-The specification places ST with OUT at the east edge, and this plan moves it into channel B.
 The carry read of each pair meets its first select stage in the channel that the pair faces, so one 512-bit read bus per pair crosses the column next to the centre (bank 1 or bank 2), and the writeback of each pair crosses the same column the other way.
-
 
 Buses
 -----
