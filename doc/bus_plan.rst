@@ -92,35 +92,39 @@ Buses that cross no column run within one region and are held to their widths, s
      - prefetch, read register
      - none
    * - payload
-     - HD to CF 256, HD sideband to CF 16, CF to CS 256, CS to AL 256, CS sideband to AL 16
-     - CF, CS
-     - bank 0 (HD to CF 256, sideband 16) and bank 1 (CS to AL 256, sideband 16), M6 over the macros or M4 and M6 in the spine
+     - HD to AD 256, HD sideband to AD 16, AD to CF 256, AD sideband to CF 16, CF to CS 256, CS to AL 256, CS sideband to AL 16
+     - AD, CF, CS
+     - bank 0 (HD to AD 256, sideband 16) and bank 1 (CS to AL 256, sideband 16), M6 over the macros or M4 and M6 in the spine
    * - context address and controls
-     - HD to the banks 10, window to the banks 10, OUT to the read enables 3
-     - none
+     - AD to the banks 9, writeback register to the banks 10, OUT to the AD read enables 4
+     - AD's read registers, writeback registers
      - in the spines on M4 and M6, with 14 wires over bank 0 and channel A, 24 over bank 1, 22 over bank 2, 2 over channel B and bank 3
    * - carry read, pair A and pair B
-     - banks to CF 512 each
+     - banks 0 and 1 to CF 512, banks 2 and 3 to CF 512
      - none
      - bank 1 (pair A) and bank 2 (pair B), 512 each, M6 over the macros
    * - carry writeback, pair A and pair B
-     - window to the banks 512 each
+     - window to writeback register A 512, writeback register A to banks 0 and 1 512, and the same for B and banks 2 and 3
+     - writeback register
+     - bank 1 (pair A) and bank 2 (pair B), 512 each on either hop, M6 over the macros
+   * - parse-state writeback
+     - window to the parse-state writeback registers 64, writeback registers to the parse-state column 64
+     - writeback registers
      - none
-     - bank 1 (pair A) and bank 2 (pair B), 512 each, M6 over the macros
-   * - parse-state read and writeback
-     - 64 each
+   * - parse-state read
+     - parse-state column to CF 64
      - none
      - none
    * - context select
-     - bank select to CF 2, CF to AL 576, window select to AL 7, window write select 7
+     - bank select to CF 3, CF to AL 576, window select to AL 7, window write select 7
      - none
-     - bank 1 (bank select 2), M4 and M6 in the spine
+     - bank 1 (bank select to CF 2), M4 and M6 in the spine
    * - context to VA
      - AL to VA 760
      - none
      - none
    * - sticky feedback
-     - VA to the sticky bits of the window and AL 12
+     - VA to the window and AL 12
      - none
      - none
    * - type table
@@ -132,9 +136,9 @@ Buses that cross no column run within one region and are held to their widths, s
      - PK, ST, OUT
      - bank 2 (PK to ST) and bank 3 (ST to OUT), 592 each, M4 and M6 in the spine and M6 over the macros where the spine is full
    * - APB
-     - pins to bridge 52, bridge to core 45, core to CF 46, VA to core 32, core to bridge 32, bridge to pins 32
+     - pins to bridge 52, bridge to core 45, core to AD 46, VA to core 32, core to bridge 32, bridge to pins 32
      - bridge, core
-     - banks 0 and 1 (core to CF 46 each), M6 over the macros or M4 and M6 in the spine
+     - bank 1 (bridge to core 45), banks 0 and 1 (core to AD 46 each), M6 over the macros or M4 and M6 in the spine
    * - clock tree
      - nets from ``clk``, ``pclk`` and the clock gates
      - none
@@ -152,9 +156,25 @@ Buses that cross no column run within one region and are held to their widths, s
      - none
      - 16 over every column and channel
 
-The address wires follow from the RTL of the bank wrapper.
-HD drives the read row (8) and the four read enables west to east, the window drives the write row, write valid and write bank of each pair (10) from the centre, and OUT drives ``advance`` and its next value (2) from the east edge to HD.
-Bank 0 and channel A are crossed by the read row, the read enables and the two flow-control wires (14), bank 1 also by the writeback address of pair A (24), bank 2 by the read row, the enables of banks 2 and 3, the writeback address of pair B and the flow-control wires (22), and channel B and bank 3 by the flow-control wires alone.
+The address wires follow from the RTL of AD, the writeback and the bank wrapper.
+The carry macros of a pair take their address and enables at the channel that the pair faces, and its parse-state macros in the centre, so every address net of a pair runs between that channel and the centre.
+The count follows each signal from where it is formed to the pins that it reaches, which is the least that any place of its register between them gives.
+
+- AD's read row of pair A (8) and the read enables of banks 0 and 1 (2) run from AD in channel A to the centre, across bank 1.
+- The row and enables of pair B (10) run from AD in channel A to the centre and channel B, across bank 1 and bank 2. The row is the item's session (bits 9 to 2), which HD forms for the sideband as well.
+- The writeback row, write valid and bank of each pair (10) run from the choice in the centre to the pair's channel, across bank 1 for pair A and bank 2 for pair B. Each bank decodes its write enable at its pins.
+- The egress forms ``advance_far`` beside the ``advance_ahead`` register that it loads and sends it with ``advance`` and ``advance_ahead`` (3) from the east edge to HD's issue logic, which decodes AD's read enables. With that logic by AD, they cross bank 3, channel B, bank 2 and bank 1.
+
+By the RTL the bus therefore has 33 wires over bank 1, 23 over bank 2, 3 over channel B and bank 3, and none over bank 0 and channel A.
+If HD's issue logic stands by HD's select west of bank 0 instead, the controls and the four enables add 7 wires over bank 0 and 5 over channel A.
+A register placed apart from both its input and part of its loads, such as a writeback register of pair A in channel A, crosses the column a second time.
+The crossings of the plan still hold the counts of the pipeline without AD, in which HD drove one read row and the enables across every column (14 over bank 0 and channel A, 24 over bank 1, 22 over bank 2, 2 over channel B and bank 3), so they are 9 wires short at bank 1 and 1 wire short at bank 2, channel B and bank 3 (section Open items).
+
+The bank select is counted the same way.
+It is formed from AD's session bits 0 and 1 in channel A, ``select_bank[0]`` drives pair A's multiplexer in channel A and its parse-state bits in the centre, ``select_bank[1]`` those of pair B in channel B and the centre, and ``select_pair`` the choice between the pairs at ``fetched``.
+It therefore crosses bank 1 three times and bank 2 once, on the inputs of its registers or on their outputs.
+The plan gives the hop from the select registers 2 wires over bank 1 and none over bank 2, where one wire is within the 7 that a bus may have across a column without a planned crossing.
+An input that shares its net with AD sideband to CF is counted with that hop, which has no crossing of bank 1.
 
 The four fan-out buses are made by the flow's tree builders and repair, not by the RTL, so their wires are allowances.
 Each is twice the most nets that route 11 has across any column or channel, rounded up to a multiple of 16 (clock 16, scan enable 15, scan links 8, reset 5).
