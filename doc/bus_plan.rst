@@ -666,14 +666,15 @@ The last column gives the longest bit of the hop on route 43.
      - 4690
      - 43
 
-The limits are written into ``scripts/bus_plan.toml`` as ``length_max``, and ``make bus_timing`` prints the table above from its own delay per um, with any limit that the plan does not match marked.
+The limits are written into ``scripts/bus_plan.toml`` as ``length_max``.
+``make bus_timing`` prints such a table from the delay per um that it measures on the layout, and marks every limit that the plan does not match, so on route 43 it marks nearly every hop (``bus_timing_limits.rpt``, with 1.42 ps/um on M4 from one chain and 0.67 ps/um on M6).
 A limit over the core's half-perimeter (570 um) cannot bind.
 The limit assumes that every bit of a hop carries the logic of its worst path, so it is conservative for a hop whose bits differ in depth.
 
 Stations needed
 ~~~~~~~~~~~~~~~
 
-The distance that each long bus must travel at its planned places, against the limit of its first hop, gives the stations that its length needs.
+The distance that each long bus must travel at its planned places, against the limit of its hops, gives the stations that its length needs.
 The address pins of the carry macros lie at the spine end of their channel edge, so the address runs west to east along the spine band.
 
 .. list-table::
@@ -687,49 +688,43 @@ The address pins of the carry macros lie at the spine end of their channel edge,
      - RTL
    * - payload, HD to AL
      - up to about 290 (190 west to east)
-     - 450
+     - 430 (HD to AD)
      - none
-     - CF and CS, which the context wait needs anyway
+     - AD, CF and CS, which the context read needs anyway
    * - carry read and writeback
      - channel pins to the centre, up to about 140 and the height of a macro
-     - 420 to 580
+     - 500 to 570
      - none
-     - none
+     - the writeback registers
    * - message, VA to the east pins
      - about 190, and about 200 from PK to OUT without ST
-     - 210 (PK to ST)
-     - none, with 10 um to spare
-     - PK, ST and OUT, so ST leaves PK to ST and ST to OUT well inside their limits
-   * - address, HD to the banks
-     - about 240, from the ingress region to bank 3's pins in channel B
-     - 150
+     - 180 (PK to ST)
      - one
-     - none, an open miss
-   * - address, window to the banks
-     - up to about 140 from the centre to either channel
-     - 180
+     - PK, ST and OUT, so ST leaves PK to ST and ST to OUT inside their limits
+   * - address, AD and the writeback registers to the banks
+     - about 140 from the channel's spine end to the far parse-state pins of the pair (191 and 258 on route 43)
+     - 510 and 440
      - none
-     - none
-   * - address, OUT to the read enables
-     - up to about 280 from the east edge to bank 0's pins
-     - 280
-     - none if ``advance`` and the skid count are placed towards the middle
+     - AD's read registers and the writeback registers
+   * - address, OUT to the AD read enables
+     - about 270 west to east from the east edge to AD in channel A
+     - 350
+     - none if the egress controls are placed towards the middle of the height
      - none
    * - bank select to CF
-     - up to about 140 from channel A to ``fetched`` and the height of the centre
-     - 160
-     - none if ``fetched`` lies in the west of the centre near the spine
+     - up to about 140 from a pair's select register to ``fetched`` and the height of the centre
+     - 270
      - none
-   * - APB, core to CF
-     - about 190 from the south of the centre to channel A, and about 230 to HD's select west of bank 0
-     - 210
-     - none for CF, one if the operation enters at HD's select
-     - none, an open miss
+     - the per-pair select registers
+   * - APB, core to AD
+     - from the core beside HD to AD in channel A
+     - 100
+     - none if the core's registers stand within 100 um of AD's
+     - none
 
-The read address from HD is the one bus whose length needs a station that the RTL does not give.
-On route 11 it still met timing, with +106.3 ps on its worst path to bank 2, because the placer put HD's select registers (``ingress.head_select``) in the centre, so the limit is not met but the path is.
-A station would add a cycle to every context read, which the frozen RTL does not allow, so the miss is listed under Open items.
-
+The address stage gives the read address the station that the previous plan found missing, and the writeback registers and the per-pair bank select take the logic off their hops.
+AD to the banks therefore has 510 um and the writeback registers to the banks 440 um, where HD to the banks had 150 um and the window to the banks 180 um, and the bank select has 270 um where it had 160 um.
+The core's operation valid runs through HD's issue decision (488 ps of logic on route 43), which leaves core to AD 100 um, and route 43 has 121 um (section Open items).
 
 Tracks
 ------
