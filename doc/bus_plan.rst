@@ -789,50 +789,51 @@ The count is stricter than the router's, which judges each gcell edge on its own
      - either
      - total
      - usable
-     - nets across on route 11
+     - nets across on route 43
    * - bank 0
      - 0
      - 14
      - 414
      - 428
      - 3,015
-     - 379
+     - 511
    * - bank 1
      - 1,024
      - 26
-     - 414
-     - 1,464
+     - 459
+     - 1,509
      - 3,015
-     - 1,362
+     - 1,968
    * - bank 2
      - 1,024
      - 22
      - 688
      - 1,734
      - 3,015
-     - 2,108
+     - 1,656
    * - bank 3
      - 0
      - 2
      - 688
      - 690
      - 3,015
-     - 596
+     - 577
    * - channel A
      - 
      - 110
      - 
      - 110
      - 4,968
-     - 2
+     - 12
    * - channel B
      - 
      - 98
      - 
      - 98
      - 4,968
-     - 12
+     - 2
 
+The nets across are those of the check on route 43 (``bus_plan_final.rpt``), whose plan did not yet have the bridge to core crossing of bank 1, so it counted 1,464 planned wires there.
 The carry read and writeback of a pair take 1,024 of the 2,215 tracks over the column next to the centre.
 At bank 2 the message, the address and the fan-out allowances need 710 tracks if all of them stay in the spine, 89% of its 800, and the message may take M6 over the macros where the spine is full.
 The 25% derate of the previous plan and its count of M6 alone over the column gave 2,007 tracks at bank 2, and the router's own rule with M4 in the spine gives 3,015.
@@ -954,10 +955,10 @@ A net counts when its pins reach more than 2 um into a carry column from one of 
    * - nets
      - layers
      - reason
-   * - carry reads, from a carry macro's ``rd_out`` through logic to the next registers, and writebacks, from the window entries and sticky slots through logic to ``wd_in``
+   * - carry reads, from a carry macro's ``rd_out`` through logic to the next registers, and writebacks, from the writeback registers through logic to ``wd_in`` and from the window entries and sticky slots to the writeback registers' carry bits
      - M5 to M7
      - M6 is then the only west-east layer, which is the only one over the macros
-   * - addresses and enables of every bank, from ``addr_in``, ``ce_in`` and ``we_in`` back through logic to the registers
+   * - addresses and enables of every bank, from ``addr_in``, ``ce_in`` and ``we_in`` back through logic to the registers, and the egress controls of AD's read enables
      - M3 to M5
      - M4 is then the only west-east layer, and the macros obstruct it, so the wires stay in the spine
    * - every other signal net
