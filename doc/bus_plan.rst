@@ -983,7 +983,7 @@ Taking M6 out of the spines for every net moved the carry nets over the macros b
 Route 11, the starting point
 ----------------------------
 
-Route 11 was placed before this plan, and the check fails it on 36 items (``bus_plan_final.rpt``).
+Route 11 was placed before the bus plan, and the check of that time fails it on 36 items (``bus_plan_final.rpt``).
 The placer put VA's and PK's registers in channel B, ST at the east edge, and 155 of the 576 ``fetched`` bits in channel B.
 
 .. list-table:: Nets across bank 2 on route 11, 2,108 in all
@@ -1042,7 +1042,7 @@ The placer put VA's and PK's registers in channel B, ST at the east edge, and 15
 The previous plan counted 1,784 wires over bank 2 (both pair B buses and the context to VA), and the buses that it lacked there are the ``fetched`` bits and VA's output in channel B, and the fan-out nets.
 All 2,108 fit the 3,015 usable tracks, and the router used 1,486 M6 tracks over the macros and 726 in the spine at the column's middle (M2 152, M4 349, M6 225).
 
-.. list-table:: Route 11 against this plan
+.. list-table:: Route 11 against the plan of that time
    :header-rows: 1
    :widths: 30 70
 
@@ -1061,15 +1061,15 @@ The carry reads do not lose their shares to the spine, as the previous plan read
 Of the read of pair A over bank 1, 31% runs there on M2, M4 and M6, and of pair B over bank 2, 17%.
 The context to VA has 81% of its wire over bank 2 in the spine, 41% on M4, 21% on M6 and 19% on M2.
 Every width, station and detour check passes, and so does the survey.
-With this plan the CF to CS hop is held to 590 um and was 109 um, and the APB bridge to its core to 660 um and was 146 um.
+That plan held CF to CS to 590 um, where route 11 had 109 um, and the APB bridge to its core to 660 um, where it had 146 um.
 
 
-Route 32, the release layout
-----------------------------
+Route 32, the layout of release 1.0
+-----------------------------------
 
-The flow places VA and PK and ST by placement regions during global placement (``flow/station_regions.tcl``), keeps 3% of M2 in each spine and no capacity in the strips outside the core over the columns (``flow/fastroute.tcl``).
+For route 32 the flow placed VA, PK and ST by placement regions during global placement (``flow/station_regions.tcl``), and kept 3% of M2 in each spine and no capacity in the strips outside the core over the columns (``flow/fastroute.tcl``).
 Route 32 (commit ``aa71b41``, final DEF sha256 ``f876df98c13f5d8d``) passes 91 of the check's 133 items (``runs/route_32_closing/bus_plan_final.rpt``).
-Routes 20 to 31 and the attempts that were rejected are recorded in ``runs/route_20_station_regions.rst``.
+Routes 20 to 31 and the attempts that were rejected are recorded in the run record of route 20.
 
 .. list-table:: Nets across bank 2, route 11 against route 32
    :header-rows: 1
@@ -1108,7 +1108,7 @@ Routes 20 to 31 and the attempts that were rejected are recorded in ``runs/route
      - 157
      - 96
 
-.. list-table:: Route 32 against this plan
+.. list-table:: Route 32 against the plan of that time
    :header-rows: 1
    :widths: 30 70
 
@@ -1134,7 +1134,7 @@ Route 42, layers by net
 
 Route 42 keeps route 41's placement and clock tree and routes with the layer ranges and obstructions of section Routing (final DEF sha256 ``56696feb60e4732d``).
 It passes 108 of the check's 136 items against route 41's 96 of 137 (``runs/route_42_bus_layers/bus_plan_final.rpt``), routes with no violation, and times at +27.9 ps of setup slack at SS on the extracted design in the flow's report.
-Its runs are recorded in ``runs/route_42_bus_layers.rst``.
+Its runs are recorded in the run record of route 42.
 
 .. list-table:: Shares and M2 in the spines, route 41 against route 42
    :header-rows: 1
@@ -1171,9 +1171,9 @@ The addresses across banks 0 and 3 miss their route share by under 1 um of wire 
 Placement 43, the floorplan revision
 ------------------------------------
 
-The centre is 103.5 um wide (the Winterthur-OED specification, section Centre width), so pair B stands 23 um further east, and regions hold CF, the window and AL between the parse-state column and VA, the ingress store west of bank 0, the IN registers west of the ingress macros, the CF and CS payload in channel A and the APB bridge under its pins.
+Placement 43 was made on route 41's netlist, before the RTL of AD. Its centre is 103.5 um wide (the Winterthur-OED specification, section Centre width), so pair B stands 23 um further east, and regions hold CF, the window and AL between the parse-state column and VA, the ingress store west of bank 0, the IN registers west of the ingress macros, the CF and CS payload in channel A and the APB bridge under its pins.
 The type table stands at the north-east corner of AL's region, and the region of VA and PK begins beside it, so neither is placed against bank 2.
-The runs are recorded in ``runs/place_43_floorplan_revision.rst``.
+The runs are recorded in the run record of placement 43.
 
 Corrected items
 ~~~~~~~~~~~~~~~
@@ -1181,12 +1181,13 @@ Corrected items
 The APB core inserts its operations at HD's select, which also chooses between IN and the prefetch, and the plan places that select west of bank 0 so that HD to CF crosses bank 0 as 256 wires.
 The core's 46 wires to CF therefore cross bank 0 as well as bank 1, and the plan now has a crossing of bank 0 for core to CF with the same 46 wires.
 The earlier plan counted the crossing of bank 1 alone, as if the operation entered at CF.
-With the core at the south of the centre, the distance to HD's select west of bank 0 is about 230 um against the limit of 210, so that hop joins the open items.
+With the core at the south of the centre, the distance to HD's select west of bank 0 was about 230 um against the limit of 210 um of that time.
+The hop is now core to AD, the core is left free beside HD (section Stations), and the bridge to core hop crosses bank 1 instead.
 
 Length limits at the new places
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The limits of AL to the table and of VA to the window and AL are derived from their budgets as above, and the logic of both hops is that of the RTL, so they stay at 180 and 220 um.
+The limits of AL to the table, VA to the window and AL, and AL to VA are those derived on route 43 (section Length limits), 220, 270 and 370 um.
 What the floorplan changes is the distance at the planned places, which is derived here from the regions and not taken from a run.
 
 .. list-table::
@@ -1199,15 +1200,15 @@ What the floorplan changes is the distance at the planned places, which is deriv
      - holds when
    * - AL to the table
      - AL's region is 59 um wide and reaches from 10 um above the south edge to the north edge, and the table's pins lie on its west face from 160 to 202 um up. The far corner of the region lies 60 um west and 148 um south of the lowest pin, about 208 um.
-     - 180
-     - the registers that form the type address stand in the north 150 um of AL's region
+     - 220
+     - always, with 12 um to spare
    * - VA to the window and AL
      - VA's region is 20 um wide and spans 110 um about the middle of the height, east of AL's region. From its west edge to the far corner of AL's region is 60 um west and 100 um north or south, about 160 um, and to its east edge 180 um.
-     - 220
+     - 270
      - always
    * - AL to VA
      - the same regions, up to about 180 um
-     - 290
+     - 370
      - always
 
 The table no longer stands against bank 2, so the 23 um that the centre gained do not lengthen either hop, and VA takes the table's data across the 1.5 um gap.
@@ -1215,7 +1216,7 @@ The table no longer stands against bank 2, so the 23 um that the centre gained d
 Items still missed at placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Placement 43 (run 7) fails 21 items of the check against 22 for route 41's placement under the corrected plan.
+On route 41's netlist and under the plan of that time, placement 43 (run 7) fails 21 items of the check against 22 for route 41's placement.
 The carry and message crossings of bank 2 now match the plan, and pins to IN, the buffer address, the APB pins, CF to CS and the window write select no longer cross a column that the plan does not give them. The APB core, which is not held, crosses bank 1 from the bridge on 42 nets.
 The items that remain are listed in the run record, among them the read and window addresses (HD to the banks 377 um, window to the banks 341 um), the bank select (242 um), AL to the table (194 um), the scan enable fan-out across banks 0 and 2, and 374 nets from ``al_nbytes`` to AL's placed bytes across bank 1.
 
