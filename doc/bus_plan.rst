@@ -1221,21 +1221,66 @@ The carry and message crossings of bank 2 now match the plan, and pins to IN, th
 The items that remain are listed in the run record, among them the read and window addresses (HD to the banks 377 um, window to the banks 341 um), the bank select (242 um), AL to the table (194 um), the scan enable fan-out across banks 0 and 2, and 374 nets from ``al_nbytes`` to AL's placed bytes across bank 1.
 
 
+Route 43, the new pipeline
+--------------------------
+
+Route 43 is the first routed layout of the RTL with AD, the writeback registers and the per-pair bank select, on the floorplan of placement 43 with the layer ranges of route 42 (the run record of routes 43 and 44).
+Under the plan of its time it passes 104 of the check's 122 items (``runs/route_43_pipeline_revision/bus_plan_final.rpt``), among them the carry read of pair B, PK to ST with 590 nets across bank 2, ST to OUT across bank 3, the payload's crossings on their layers and M2 in every spine (at most 0.2%).
+Three changes followed it, and no layout with them has been routed in detail: the limits were derived again on its worst paths, the bridge to core hop was given its crossing of bank 1, and the layer hook ranges the window's hop into the writeback registers and the egress controls of AD's read enables.
+
+.. list-table:: Items that route 43 misses
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - route 43
+     - plan
+   * - bank select to CF, window write select, AL to the table, longest bit
+     - 162, 206 and 184 um
+     - 160, 160 and 180 um then, 270, 300 and 220 um now
+   * - carry read of pair A over bank 1
+     - 97.4%
+     - 99%
+   * - carry writeback of pair A and pair B over the macros
+     - 83.4% and 90.0%
+     - 99%
+   * - address in the spines of banks 1, 2 and 3
+     - 87.5%, 87.0% and 0.1%
+     - 99%
+   * - nets across bank 0, by bus
+     - HD to AD 315, HD sideband to AD 20, core to AD 49, IN to sideband store 10
+     - 256, 16, 46 and none
+   * - nets across bank 1, by bus
+     - bridge to core 45, scan links 19, sticky feedback 12
+     - none then and 45 now, 16, none
+   * - nets of no bus
+     - 90 across bank 0 in 11 groups (the largest 41 from the window's sessions to ``apb_core.op_valid``), 530 across bank 1 in 37 groups (the largest 358 from ``al_nbytes`` to AL's placed bytes)
+     - none in groups of 8 or more
+   * - survey
+     - 4 groups, the largest 112 nets from logic to logic up to 524 um
+     - none
+
+Read against the limits of section Length limits, route 43's longest bits stay within every limit but that of core to AD (121 um against 100 um).
+The check has not been run on route 43 under the present plan.
+
+
 Open items
 ----------
 
-- The read address from HD, the bank select and the window address need stations by their limits, and the RTL has none. The core's operation into HD's select (core to CF) needs one too once HD's select is held west of bank 0.
-- The fan-out allowances rest on route 11 alone.
-- The CF register and the window are not held in the centre, so the writeback of pair B crosses bank 2's spine (route 42).
-
-- M2 in the spines is not held to 3% after detailed routing, and placement 43 was not routed in detail.
+- The crossings of the address bus still hold the wires of the pipeline without AD, 9 short of the RTL's count at bank 1 and 1 short at bank 2, channel B and bank 3, and the bank select has one wire over bank 2 that the plan does not give (section Buses). Route 43's nets fit them (12, 10 and 2 address nets across banks 1 to 3).
+- The inputs of AD's read registers of pair B and of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
+- Core to AD runs 121 um on route 43 against its limit of 100 um, because the core's operation valid takes part in HD's issue decision (488 ps of logic). The core has a group but no region.
+- The writebacks lose 10% to 17% of their wire over the macros, the carry read of pair A 2.6% and the address 13% in the spines of banks 1 and 2 (route 43). No layout with the layer ranges added since then has been routed in detail.
+- HD to AD, its sideband, core to AD and IN to the sideband store cross bank 0 on more nets than planned, and the window's sessions reach ``apb_core.op_valid`` across bank 0 outside the buses, which suggests that the placer put HD's issue logic west of bank 0 (route 43).
+- AL's byte rotation crossed bank 1 on 358 nets with the payload group in route 43. The group rule now keeps it with AL, and no layout with that rule has been routed in detail.
+- The fan-out allowances rest on route 11 alone, and the limits on route 11's delay per um.
 
 
 Not checked
 -----------
 
 The timing of each bus after the clock tree and routing is left to sign-off, and the limits only keep a layout within the wire that the budgets allow.
-The limits rest on the worst path of each hop on route 11, whose logic a new placement will change, and on repeaters that repair placed for slew rather than delay.
+The limits rest on the worst path of each hop on route 43 at route 11's delay per um, and a new placement will change that logic, and on repeaters that repair placed for slew rather than delay.
 The repeated-wire figure is from 18 chains on M4 and 74 on M6, and no chain was measured on M2, M3, M5 or M7.
 The share thresholds and the pin access rest on route 11's pin stubs and repeaters.
 The crossing counts come from pin positions, and the routed count of tracks is read at the middle of each column only.
