@@ -540,19 +540,19 @@ Ingress is at the west edge, egress at the east edge, and APB, test, clock and r
      - contents
    * - ingress
      - 0 to 50
-     - IN registers along the west edge, both ingress macros stacked with pins east, buffer control, sideband store, prefetch and HD
+     - IN registers along the west edge, both ingress macros stacked with pins east, buffer control, sideband store, prefetch and HD's select, with HD's issue logic and the APB core placed freely between that select and AD
    * - bank pair A
      - 50 to 146.5
-     - banks 0 and 1 as columns of two carry macros flush with the north and south core edges, bank 0 mirrored with pins east and bank 1 with pins west, facing a 30 um channel that holds their read mux and write fanout, and the CF and CS payload registers in the middle of the channel
+     - banks 0 and 1 as columns of two carry macros flush with the north and south core edges, bank 0 mirrored with pins east and bank 1 with pins west, facing a 30 um channel that holds their read multiplexer, bank select, read row and enables, and writeback registers at the macro pins, and AD and the CF and CS payload registers in the middle of the channel
    * - centre
      - 146.5 to 250
-     - the four parse-state macros in a column, CF, CS, the window sized for ``WINDOW_DEPTH`` 6 and AL, then VA and PK with the type table at the north end of their strip, and the APB bridge at the south edge under its pins
+     - the four parse-state macros in a column on the west side, the region of CF, the window sized for ``WINDOW_DEPTH`` 6 and AL, the type table at its north-east corner, VA and PK in a strip east of it over the middle of the height, and the APB bridge at the south edge under its pins
    * - bank pair B
      - 250 to 346.5
-     - banks 2 and 3, arranged as pair A around channel B, with ST in the middle of the channel
+     - banks 2 and 3, arranged as pair A around channel B, with the registers of pair B at the macro pins and ST in the middle of the channel
    * - egress
      - 346.5 to 370
-     - the OUT registers along the east edge and the skid buffer
+     - the OUT registers along the east edge, the three-entry skid buffer and the registers of ``advance`` and ``advance_ahead``
 
 The carry columns leave a spine about 30 um high between their north and south macros, across the whole core.
 It carries the message bus, the address bus, the clock trunk and their repeaters.
@@ -577,18 +577,18 @@ Sizes
      - ingress 50, two bank pairs of 96.5, centre 103.5 (see Centre width), egress 23.5
    * - macro area, 28,616 um2
      - 2 x 1,556.1 + 8 x 2,793.0 + 4 x 702.2 + 351.1 um2
-   * - cell area, about 8,500 um2 (estimate)
-     - 50,000 cells at about 0.17 um2 each
-   * - utilization, 50%
-     - (28,616 + 8,500) / (370 x 200) = 50.2%, counted as cells and macros over the core
-   * - cell density outside the macros, about 19%
-     - 8,500 um2 over 45,384 um2 of free core
+   * - cell area, about 9,540 um2 (estimate)
+     - 8,416 um2 at synthesis at ``WINDOW_DEPTH`` 5 (section Size at first synthesis), and 1,127 um2 for the swap of its 15,460 flip-flops to their scan twins, at the 0.073 um2 each that the swap added at RTL freeze
+   * - utilization, about 52%
+     - (28,616 + 9,540) / (370 x 200) = 51.6%, counted as cells and macros over the core, against the 50% that set the outline
+   * - cell density outside the macros, about 21%
+     - 9,540 um2 over 45,384 um2 of free core
    * - centre free area, 17,520 um2
      - 103.5 x 200 um less the parse-state macros and the type table (3,160 um2)
    * - centre cells, 5,000 to 5,500 um2
-     - 5,021 um2 placed in the centre in route 41, with part of CF and the window in channel B, 29 to 31% of the centre's free area
+     - 5,021 um2 placed in the centre in route 41, the pipeline without AD, with part of CF and the window in channel B, 29 to 31% of the centre's free area (not measured on placement 43)
    * - egress, 23.5 um
-     - 942 um2 of OUT and skid cells in route 41, at the placement density of 0.60 a band of 67 um along the edge, against the 57 um of its pins
+     - 942 um2 of OUT and skid cells with two skid entries in route 41, and about 225 um2 for the third entry (182 um2 at synthesis and the scan swap of its 592 flip-flops), at the placement density of 0.60 a band of 83 um along the edge, which holds the 57 um of its pins
    * - west pins, 301
      - ``s_axis_`` ports at a pitch of 0.096 um on M4, about 29 um of the edge
    * - east pins, 594
@@ -597,7 +597,9 @@ Sizes
      - APB, test, clock and reset on M5, APB under the centre and scan under the channels
 
 The outline is fixed at RTL freeze from the real cell area, and the floorplan changes only the x positions inside it.
-During global placement, placement regions hold the ingress store west of bank 0, the IN registers west of the ingress macros, the CF and CS payload in channel A, CF, the window and AL in the centre with VA and PK east of them, the APB bridge under its pins, ST in channel B and the OUT registers along the east edge, as the Winterthur-OED bus plan (section Stations) places them.
+During global placement, placement regions hold the ingress store west of bank 0, the IN registers west of the ingress macros, AD and the CF and CS payload in channel A, CF, the window and AL in the centre with VA and PK east of them, the APB bridge under its pins, ST in channel B and the OUT registers along the east edge, as the Winterthur-OED bus plan (section Stations) places them.
+HD's issue logic and the APB core have groups but no region, because the core's operation valid takes part in HD's issue decision in the same cycle.
+AD's read rows and enables, the writeback registers and the bank select registers join no group, so each is placed by the macro pins or the multiplexer that it drives.
 
 Centre width
 ~~~~~~~~~~~~
