@@ -656,54 +656,47 @@ The type table stands at the north-east corner of that region, where the strip o
 Bus plan
 ~~~~~~~~
 
-Every bus over 100 um is planned below.
-The routed design is checked against this table.
+The Winterthur-OED bus plan gives every bus over 100 um its stations, the width of each hop, the columns it crosses with their layers, and the length limit of each hop, derived from its budget on the worst paths of route 43.
+The routed design is checked against that plan.
+The main buses are these.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 10 25 10 10 30
+   :widths: 15 12 27 16 30
 
    * - bus
      - width
      - from, to
-     - length (um)
      - stations
-     - route
+     - crossing
    * - payload
-     - 256 + 17
-     - HD to the CF and CS registers at the aligner
-     - 150
-     - none
-     - M6 over bank 1, or the spine
+     - 256 + 16
+     - HD to AL
+     - AD, CF and CS in channel A
+     - bank 0 and bank 1, M6 over the macros or M4 and M6 in the spine
    * - context address
-     - 8 + controls
-     - HD to the four banks and the parse-state column
-     - 250
-     - none
-     - M4 and M6 in the spine, M5 into the channels
+     - 8 + controls per pair
+     - AD and the writeback registers to the carry and parse-state macros, the egress controls to HD and AD
+     - AD's read registers, the writeback registers
+     - banks 1 and 2, and the egress controls every column, M4 and M6 in the spine
    * - carry read
      - 2 x 512
-     - channel muxes to CF
-     - 100
+     - channel multiplexers to CF
      - none
-     - M6 over banks 1 and 2
+     - bank 1 or bank 2, M6 over the macros
    * - carry writeback
      - 2 x 512
-     - VA and window to channels A and B
-     - 100 each
-     - none
-     - M6 over banks 1 and 2
+     - window and VA to the writeback register of each pair, and on to the macros
+     - writeback registers
+     - bank 1 or bank 2, M6 over the macros
    * - message
      - 512 + 80
      - PK to ST to OUT
-     - 170
-     - ST
-     - M4 and M6 in the spine
+     - ST in channel B
+     - bank 2 and bank 3, M4 and M6 in the spine or M6 over the macros
 
-Over one carry column the carry read, the writeback of that side and the message bus would need about 1,616 west-east wires, against about 1,560 usable M6 tracks once straps and derating are taken off.
-The spine takes the message bus and M6 carries no straps there, which leaves the carry buses within the M6 tracks.
-Global route congestion over each carry column checks this margin.
-
+At bank 2, the busiest column, the plan puts 1,734 wires against 3,015 usable tracks, 2,215 on M6 over the macros and 800 in the spine.
+The carry read and writeback of pair B take 1,024 of the tracks over the macros, and the message, the address and the fan-out allowances need 710, which fit the spine or may take M6 over the macros where it is full (the Winterthur-OED bus plan, section Tracks).
 
 Clocking
 --------
