@@ -702,7 +702,8 @@ Clocking
 --------
 
 ``clk`` enters at the middle of the south edge, runs north to the spine as a trunk, and branches west and east along it.
-Clock gates (``oed_clock_gate``, the kit cell ICGx2_ASAP7_75t_L) serve every stage and every window entry, with their test enable on ``scan_en``.
+Clock gates (``oed_clock_gate``, the kit cell ICGx2_ASAP7_75t_L) serve every stage, every window and skid entry, AD's read rows and the writeback register of each pair, with their test enable on ``scan_en``.
+The bank select registers share the stage gate of CS, and each writeback gate drives registers at its pair's channel and at the parse-state column, so both gates span a column and are copied by cluster before the tree.
 ``pclk`` enters at the south edge beside the APB pins and serves only the bridge.
 
 .. list-table:: Clock targets
@@ -730,6 +731,9 @@ After the tree and the SRAM branches, each gate or leaf buffer whose registers a
 The SRAM branches then take their lead from the balanced mean.
 After routing, on extracted parasitics, each gate or leaf buffer whose registers lie within 4 ps of the earliest gets one delay buffer beside it, and only the nets whose pins changed are routed again.
 Then the clock cells at both ends of the spread change between LVT and SLVT, which share one footprint and need no new wires.
+
+On route 43, the first layout of this pipeline, the flow's clock report gives 32.1 ps of register skew at SS, over the target.
+The tree left 22.7 ps, and routing moved the ingress groups about 10 ps later than the bulk, which the trim, working on the earliest groups, did not take back (the run record of routes 43 and 44).
 
 
 Power grid
@@ -848,9 +852,13 @@ The path from a reset port through its synchronizer's asynchronous clear and the
    * - path
      - derivation
    * - carry read to CF
-     - The macro clock arrives 70 ps early, so the derated 240 ps of clock-to-output end about 170 ps after the register edge. Of the 941 ps period, 30 ps of uncertainty, about 47 ps of OCV derate and the CF setup leave some 650 ps for the bank mux, about 100 um of wire and the CF register.
+     - The macro clock arrives 70 ps early, so the derated 240 ps of clock-to-output end about 170 ps after the register edge. Of the 941 ps period, 30 ps of uncertainty, about 47 ps of OCV derate and the CF setup leave some 650 ps for the pair and bank multiplexers, about 100 um of wire and the CF register. The bank select is registered beside each multiplexer, so its own path (227 ps of logic on route 43) runs in parallel with the read.
+   * - SRAM inputs
+     - A macro input must arrive 50 ps before the macro clock, which arrives 70 ps early, so a register that launches into a macro has 791 ps after the uncertainty. Every address, enable and write data bit comes from AD or a writeback register through at most the bank's select, 50 to 160 ps of logic on route 43's worst paths.
    * - SRAM input hold
-     - At SS the 70 ps early arrival exceeds the 55 ps hold and 10 ps uncertainty, so the inputs meet hold with any positive delay. At FF the early arrival of 40 ps leaves about 25 ps that the launching register and wire must cover, and shorter paths get hold buffers.
+     - At SS the 70 ps early arrival exceeds the 55 ps hold and 10 ps uncertainty, so the inputs meet hold with any positive delay. At FF the early arrival of 40 ps leaves about 25 ps that the launching register and wire must cover, and shorter paths get hold buffers. The registers of AD and the writeback stand by the macro pins, so these paths are short. Route 43 has 4,170 hold buffers at global route against 3,622 in route 41, and their split by path was not counted.
+   * - HD's issue decision
+     - HD decides a read in one cycle from the core's operation valid, the window's tags, ``advance_ahead`` and ``advance_far``, and loads AD. On route 43's worst paths it has 488 ps of logic from ``apb_core.op_valid`` to AD and 321 ps from ``egress.advance`` to AD's read enables, so the core must stand within 100 um of AD and the egress controls within 350 um (the Winterthur-OED bus plan, section Length limits).
    * - aligner state loop
      - About 760 ps of logic, about 800 ps with the 5% derate. With 30 ps uncertainty about 110 ps remain for the clock-to-output and setup of the state flip-flops. This is the binding loop of the block.
 
