@@ -902,70 +902,107 @@ Route 16, built with both, met hold at sign-off with +8.2 ps at FF in both modes
 Size at first synthesis
 -----------------------
 
-The first synthesis of the full design, with every register kept and scan flip-flops not yet swapped in, gave 46,890 cells at the planned depth of 4.
-Each window entry costs about 1,200 cells, so ``WINDOW_DEPTH`` is set to 5, the depth nearest 50,000 cells.
-The run is placement 8 of the run table, at commit ``141137f``.
+Synthesis of the RTL of this pipeline at commit ``38734c6``, with every register kept and scan flip-flops not yet swapped in, gives 53,210 standard cells and 15 macros at ``WINDOW_DEPTH`` 5.
+The same synthesis of copies of the RTL with the default of ``WINDOW_DEPTH`` set to 4 and to 6 gives 50,494 and 54,955 cells.
+Each counts its cells by unit with ``scripts/cell_count.py``, which every run of ``make synth`` prints.
 
-.. list-table:: Cells after synthesis at ``WINDOW_DEPTH`` 5
+.. list-table:: Cells after synthesis by ``WINDOW_DEPTH``, flip-flops and macros at depth 5
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 12 12 12 14 14
 
    * - unit
-     - cells
+     - cells at 4
+     - cells at 5
+     - cells at 6
      - flip-flops
      - macros
    * - ingress, with the buffer, sideband store and prefetch
-     - 9,906
+     - 9,907
+     - 10,039
+     - 9,927
      - 3,611
      - 2
-   * - HD
-     - 1,243
-     - 283
+   * - HD and AD
+     - 1,859
+     - 1,861
+     - 1,953
+     - 584
      - 0
-   * - CF
-     - 2,340
-     - 863
+   * - CF, with the bank select
+     - 2,336
+     - 2,344
+     - 2,341
+     - 866
      - 0
    * - banks, the logic at the macro pins
-     - 4,612
+     - 1,247
+     - 1,246
+     - 1,247
      - 0
      - 12
+   * - writeback choice and registers
+     - 4,119
+     - 4,478
+     - 5,009
+     - 1,172
+     - 0
    * - window
-     - 8,978
+     - 7,290
+     - 10,097
+     - 10,437
      - 2,990
      - 0
    * - AL
-     - 7,345
+     - 7,530
+     - 7,456
+     - 8,198
      - 1,432
      - 0
    * - VA, with the type table
-     - 4,893
+     - 5,811
+     - 5,083
+     - 5,401
      - 860
      - 1
    * - PK, ST and OUT with the skid buffer
-     - 8,622
-     - 3,165
+     - 9,243
+     - 9,436
+     - 9,296
+     - 3,760
      - 0
-   * - APB bridge, resets and sweep
-     - 512
+   * - APB bridge and core, resets and sweep
+     - 508
+     - 526
+     - 502
      - 185
      - 0
    * - logic at the ports
      - 644
+     - 644
+     - 644
      - 0
      - 0
    * - total
-     - 49,095
-     - 13,389
+     - 50,494
+     - 53,210
+     - 54,955
+     - 15,460
      - 15
 
-At depth 4 the design had 46,890 cells and at depth 6 it had 51,572.
+A window entry adds 598 flip-flops and, with the selects and the writeback choice that grow with it, 2,716 cells from depth 4 to 5 and 1,745 from 5 to 6.
+The steps differ because synthesis maps the other units differently at each depth (VA has 728 fewer cells at depth 5 than at 4).
+``WINDOW_DEPTH`` is 5, the least depth at which distinct sessions in single-beat segments keep one beat per cycle, because an entry is reserved for 5 cycles (section Window).
+Depth 4 is nearer the planned 50,000 cells, but it runs that traffic at 80%.
 
-The planned size of about 50,000 cells is held by this count, which every run of ``make synth`` prints by unit.
+At depth 5 the design is 3,210 cells (6.4%) over the planned 50,000, and 3,859 cells over the 49,351 of the RTL of release 1.1 (route 41).
+The new pipeline adds 2,071 flip-flops to the 13,389 of the frozen RTL at this depth.
+AD takes 301 of them (281 for the item and 20 for the read rows and enables), the writeback registers 1,172 (576 data bits, 8 row bits and a bank bit for each pair, and the two write valids), and the third skid entry 592, and the bank select and flow control take the other 6.
+The per-pair bank select replaces the select that CF took from the session, so CF grows by its 3 registers alone.
+
+The planned size of about 50,000 cells is held by this count.
 The size limit of the sign-off configuration is a ceiling of 100,000 cells, twice the planned size, because synthesis settings alone (the mapping of adders, the threshold voltages offered, whether constant and equal registers are kept) move the count by about half.
 The ceiling catches a design that has grown by a unit or lost its keep rules, while the planned size is judged against the table above.
-The planned estimate of 8,500 um2 of cells holds: the placed design has 9,466 um2 of cells, which with the macros fills 51.5% of the 369.9 x 199.8 um core.
-
+The cells take 8,416 um2 at synthesis against the 8,500 um2 planned, and about 9,540 um2 once the flip-flops are swapped to their scan twins (section Sizes).
 
 RTL freeze and outline
 ----------------------
