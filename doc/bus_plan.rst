@@ -6,11 +6,12 @@ Over a column's macros M6 is the only west-east signal layer, and in the spine M
 This plan gives every bus over 100 um its stations, its width, the columns it crosses and the layers it may use there, and the length that its timing budget allows each hop.
 The Winterthur-OED specification (sections Floorplan, Pipeline and Timing budget) gives the regions, stages and budgets that the names below refer to.
 
-Every figure measured on a layout comes from route 11 of the run table, the final database of commit ``b20198a`` (final DEF sha256 ``134d7f5aa0a46005``, with its SPEF at SS).
+Each figure measured on a layout names its route in the run table.
+The wire delay, the tracks and the fan-out allowances are measured on route 11, the final database of commit ``b20198a`` (final DEF sha256 ``134d7f5aa0a46005``, with its SPEF at SS), and the length limits on the worst paths of route 43, the first routed layout of the pipeline with AD (final DEF sha256 ``64b6b94216ce7e85``).
 The plan itself is kept in ``scripts/bus_plan.toml``, with the netlist patterns that find each bus.
 ``scripts/check_bus_plan.py`` holds a placed or routed DEF to it (``make bus_plan`` on the final DEF, ``make bus_plan_placed`` on the placed one), and ``make bus_timing`` measures the wire delay and the hop timing from which the length limits are derived.
 A plan item changes only together with its derivation here.
-The reports of both on route 11 are kept in ``runs/route_11_signoff/``, the check's as ``bus_plan_final.rpt`` and the timing's in ``bus_timing/`` (``limits.rpt``, ``chains.rpt``, ``hops.rpt`` and ``pin_access.rpt``).
+The reports of both on route 11 are kept in ``runs/route_11_signoff/``, the check's as ``bus_plan_final.rpt`` and the timing's in ``bus_timing/`` (``limits.rpt``, ``chains.rpt``, ``hops.rpt`` and ``pin_access.rpt``), and those of route 43 in ``runs/route_43_pipeline_revision/`` (``bus_plan_final.rpt`` and ``bus_timing_limits.rpt``).
 
 
 Stations
@@ -30,19 +31,31 @@ The stations follow the data flow, and each is placed so that a crossing of a ca
      - port registers next to their pins
    * - ingress store (buffer control, sideband store, prefetch)
      - ingress region, north and south of the ingress macros
-     - The buffer address and controls run from the buffer control to the macro pins on the east face of the macros, so the control must stay west of bank 0. HD's issue logic is not held there, because it drives the read address and enables of all four banks.
-   * - CF and CS payload (``cf_payload``, ``cs_payload``, with session and byte count)
+     - The buffer address and controls run from the buffer control to the macro pins on the east face of the macros, so the control must stay west of bank 0.
+   * - HD's select and issue logic, and the APB core (``ingress.head_*``, ``apb_core``)
+     - not held, between the ingress store and AD
+     - HD's issue decision takes in the core's operation valid, the window's tags and the egress controls in one cycle and drives AD. Held in the ingress region with the core at the south edge, the path from ``apb_core.op_valid`` to the read enables missed setup by 223 ps at global route (placement 43, run 5), and with the core alone held beside the bridge the path to HD's select missed by 143.5 ps (route 44). The core therefore stays beside HD, and the 45 held bits of the access cross bank 1 from the bridge (bridge to core).
+   * - AD, CF and CS payload (``ad_payload``, ``cf_payload``, ``cs_payload``, with session and byte count, and AD's valid, operation, slot and hit)
      - channel A
-     - The payload must cross banks 0 and 1 to reach AL in the centre, and it waits two stages for the context anyway. With CF and CS in channel A each crossing is a hop with wire only, HD to CF over bank 0 and CS to AL over bank 1.
+     - The payload must cross banks 0 and 1 to reach AL in the centre, and it waits three stages for the context anyway. With AD, CF and CS in channel A each crossing is a hop with wire only, HD to AD over bank 0 and CS to AL over bank 1.
+   * - AD read rows and enables (``ad_read_row[0..1]``, ``ad_read_enable[0..3]``)
+     - not held, by the macro pins they drive
+     - The row of pair A and the enables of banks 0 and 1 drive only pair A's carry macros in channel A and its parse-state macros in the centre, and those of pair B only pair B's, so each register crosses one column (bank 1 or bank 2) and none spans the centre.
+   * - writeback registers (``context_path.writeback.bus[p].data``, ``row`` and ``bank``, ``write_valid``)
+     - not held, by the macro pins they drive
+     - A register of pair A drives only pair A's macros and one of pair B only pair B's. The 512 carry bits of a pair cross the column next to the centre on the hop from the window or on the hop to the macros.
+   * - CF bank select (``context_path.fetch.select_bank[0..1]``, ``select_pair``)
+     - not held, each beside the multiplexer it drives
+     - ``select_bank[0]`` drives pair A's multiplexer of the carry bits in channel A and of the parse-state bits in the centre, ``select_bank[1]`` that of pair B, and ``select_pair`` the choice between the pairs at ``fetched``, so no select register spans the centre.
    * - CF data (``fetched``), the window entries and AL
      - centre, between the parse-state column and VA
      - They end both carry reads and start both writebacks, so the read of pair A must not reach east of bank 1 and the read of pair B not west of bank 2.
    * - APB bridge
      - south edge of the centre, under the APB pins
-     - The bridge's holding registers then stay by the pins and the bridge's hops cross no column.
+     - The bridge's holding registers then stay by the pins, and its pin hops cross no column.
    * - VA
      - centre, east of AL
-     - VA reads the type table, which stands at the north-east corner of AL, ORs the type and length errors back into CS, AL and the window in the same cycle, and returns APB read data to the core at the south of the centre. Every one of these paths stays in the centre.
+     - VA reads the type table, which stands at the north-east corner of AL, and ORs the type and length errors back into CS, AL and the window in the same cycle, so it stays beside AL.
    * - PK
      - east of AL with VA, in the spine band
      - VA to PK is the widest bus (789 bits), so it stays short. PK's output (592 bits) is the narrowest bus that must leave the centre to the east, so bank 2 is crossed by PK to ST rather than by AL to VA (760) or VA to PK (789).
@@ -51,11 +64,9 @@ The stations follow the data flow, and each is placed so that a crossing of a ca
      - ST splits the 592-bit message so that each hop crosses one column, PK to ST over bank 2 and ST to OUT over bank 3.
    * - OUT
      - east edge
-     - port registers next to their pins
+     - Port registers next to their pins, with the skid buffer and the registers of ``advance`` and ``advance_ahead`` beside them.
 
-The specification places ST with OUT at the east edge, and this plan moves it into channel B.
 The carry read of each pair meets its first select stage in the channel that the pair faces, so one 512-bit read bus per pair crosses the column next to the centre (bank 1 or bank 2), and the writeback of each pair crosses the same column the other way.
-
 
 Buses
 -----
@@ -81,35 +92,39 @@ Buses that cross no column run within one region and are held to their widths, s
      - prefetch, read register
      - none
    * - payload
-     - HD to CF 256, HD sideband to CF 16, CF to CS 256, CS to AL 256, CS sideband to AL 16
-     - CF, CS
-     - bank 0 (HD to CF 256, sideband 16) and bank 1 (CS to AL 256, sideband 16), M6 over the macros or M4 and M6 in the spine
+     - HD to AD 256, HD sideband to AD 16, AD to CF 256, AD sideband to CF 16, CF to CS 256, CS to AL 256, CS sideband to AL 16
+     - AD, CF, CS
+     - bank 0 (HD to AD 256, sideband 16) and bank 1 (CS to AL 256, sideband 16), M6 over the macros or M4 and M6 in the spine
    * - context address and controls
-     - HD to the banks 10, window to the banks 10, OUT to the read enables 3
-     - none
+     - AD to the banks 9, writeback register to the banks 10, OUT to the AD read enables 4
+     - AD's read registers, writeback registers
      - in the spines on M4 and M6, with 14 wires over bank 0 and channel A, 24 over bank 1, 22 over bank 2, 2 over channel B and bank 3
    * - carry read, pair A and pair B
-     - banks to CF 512 each
+     - banks 0 and 1 to CF 512, banks 2 and 3 to CF 512
      - none
      - bank 1 (pair A) and bank 2 (pair B), 512 each, M6 over the macros
    * - carry writeback, pair A and pair B
-     - window to the banks 512 each
+     - window to writeback register A 512, writeback register A to banks 0 and 1 512, and the same for B and banks 2 and 3
+     - writeback register
+     - bank 1 (pair A) and bank 2 (pair B), 512 each on either hop, M6 over the macros
+   * - parse-state writeback
+     - window to the parse-state writeback registers 64, writeback registers to the parse-state column 64
+     - writeback registers
      - none
-     - bank 1 (pair A) and bank 2 (pair B), 512 each, M6 over the macros
-   * - parse-state read and writeback
-     - 64 each
+   * - parse-state read
+     - parse-state column to CF 64
      - none
      - none
    * - context select
-     - bank select to CF 2, CF to AL 576, window select to AL 7, window write select 7
+     - bank select to CF 3, CF to AL 576, window select to AL 7, window write select 7
      - none
-     - bank 1 (bank select 2), M4 and M6 in the spine
+     - bank 1 (bank select to CF 2), M4 and M6 in the spine
    * - context to VA
      - AL to VA 760
      - none
      - none
    * - sticky feedback
-     - VA to the sticky bits of the window and AL 12
+     - VA to the window and AL 12
      - none
      - none
    * - type table
@@ -121,9 +136,9 @@ Buses that cross no column run within one region and are held to their widths, s
      - PK, ST, OUT
      - bank 2 (PK to ST) and bank 3 (ST to OUT), 592 each, M4 and M6 in the spine and M6 over the macros where the spine is full
    * - APB
-     - pins to bridge 52, bridge to core 45, core to CF 46, VA to core 32, core to bridge 32, bridge to pins 32
+     - pins to bridge 52, bridge to core 45, core to AD 46, VA to core 32, core to bridge 32, bridge to pins 32
      - bridge, core
-     - banks 0 and 1 (core to CF 46 each), M6 over the macros or M4 and M6 in the spine
+     - bank 1 (bridge to core 45), banks 0 and 1 (core to AD 46 each), M6 over the macros or M4 and M6 in the spine
    * - clock tree
      - nets from ``clk``, ``pclk`` and the clock gates
      - none
@@ -141,9 +156,25 @@ Buses that cross no column run within one region and are held to their widths, s
      - none
      - 16 over every column and channel
 
-The address wires follow from the RTL of the bank wrapper.
-HD drives the read row (8) and the four read enables west to east, the window drives the write row, write valid and write bank of each pair (10) from the centre, and OUT drives ``advance`` and its next value (2) from the east edge to HD.
-Bank 0 and channel A are crossed by the read row, the read enables and the two flow-control wires (14), bank 1 also by the writeback address of pair A (24), bank 2 by the read row, the enables of banks 2 and 3, the writeback address of pair B and the flow-control wires (22), and channel B and bank 3 by the flow-control wires alone.
+The address wires follow from the RTL of AD, the writeback and the bank wrapper.
+The carry macros of a pair take their address and enables at the channel that the pair faces, and its parse-state macros in the centre, so every address net of a pair runs between that channel and the centre.
+The count follows each signal from where it is formed to the pins that it reaches, which is the least that any place of its register between them gives.
+
+- AD's read row of pair A (8) and the read enables of banks 0 and 1 (2) run from AD in channel A to the centre, across bank 1.
+- The row and enables of pair B (10) run from AD in channel A to the centre and channel B, across bank 1 and bank 2. The row is the item's session (bits 9 to 2), which HD forms for the sideband as well.
+- The writeback row, write valid and bank of each pair (10) run from the choice in the centre to the pair's channel, across bank 1 for pair A and bank 2 for pair B. Each bank decodes its write enable at its pins.
+- The egress forms ``advance_far`` beside the ``advance_ahead`` register that it loads and sends it with ``advance`` and ``advance_ahead`` (3) from the east edge to HD's issue logic, which decodes AD's read enables. With that logic by AD, they cross bank 3, channel B, bank 2 and bank 1.
+
+By the RTL the bus therefore has 33 wires over bank 1, 23 over bank 2, 3 over channel B and bank 3, and none over bank 0 and channel A.
+If HD's issue logic stands by HD's select west of bank 0 instead, the controls and the four enables add 7 wires over bank 0 and 5 over channel A.
+A register placed apart from both its input and part of its loads, such as a writeback register of pair A in channel A, crosses the column a second time.
+The crossings of the plan still hold the counts of the pipeline without AD, in which HD drove one read row and the enables across every column (14 over bank 0 and channel A, 24 over bank 1, 22 over bank 2, 2 over channel B and bank 3), so they are 9 wires short at bank 1 and 1 wire short at bank 2, channel B and bank 3 (section Open items).
+
+The bank select is counted the same way.
+It is formed from AD's session bits 0 and 1 in channel A, ``select_bank[0]`` drives pair A's multiplexer in channel A and its parse-state bits in the centre, ``select_bank[1]`` those of pair B in channel B and the centre, and ``select_pair`` the choice between the pairs at ``fetched``.
+It therefore crosses bank 1 three times and bank 2 once, on the inputs of its registers or on their outputs.
+The plan gives the hop from the select registers 2 wires over bank 1 and none over bank 2, where one wire is within the 7 that a bus may have across a column without a planned crossing.
+An input that shares its net with AD sideband to CF is counted with that hop, which has no crossing of bank 1.
 
 The four fan-out buses are made by the flow's tree builders and repair, not by the RTL, so their wires are allowances.
 Each is twice the most nets that route 11 has across any column or channel, rounded up to a multiple of 16 (clock 16, scan enable 15, scan links 8, reset 5).
@@ -635,14 +666,15 @@ The last column gives the longest bit of the hop on route 43.
      - 4690
      - 43
 
-The limits are written into ``scripts/bus_plan.toml`` as ``length_max``, and ``make bus_timing`` prints the table above from its own delay per um, with any limit that the plan does not match marked.
+The limits are written into ``scripts/bus_plan.toml`` as ``length_max``.
+``make bus_timing`` prints such a table from the delay per um that it measures on the layout, and marks every limit that the plan does not match, so on route 43 it marks nearly every hop (``bus_timing_limits.rpt``, with 1.42 ps/um on M4 from one chain and 0.67 ps/um on M6).
 A limit over the core's half-perimeter (570 um) cannot bind.
 The limit assumes that every bit of a hop carries the logic of its worst path, so it is conservative for a hop whose bits differ in depth.
 
 Stations needed
 ~~~~~~~~~~~~~~~
 
-The distance that each long bus must travel at its planned places, against the limit of its first hop, gives the stations that its length needs.
+The distance that each long bus must travel at its planned places, against the limit of its hops, gives the stations that its length needs.
 The address pins of the carry macros lie at the spine end of their channel edge, so the address runs west to east along the spine band.
 
 .. list-table::
@@ -656,49 +688,43 @@ The address pins of the carry macros lie at the spine end of their channel edge,
      - RTL
    * - payload, HD to AL
      - up to about 290 (190 west to east)
-     - 450
+     - 430 (HD to AD)
      - none
-     - CF and CS, which the context wait needs anyway
+     - AD, CF and CS, which the context read needs anyway
    * - carry read and writeback
      - channel pins to the centre, up to about 140 and the height of a macro
-     - 420 to 580
+     - 500 to 570
      - none
-     - none
+     - the writeback registers
    * - message, VA to the east pins
      - about 190, and about 200 from PK to OUT without ST
-     - 210 (PK to ST)
-     - none, with 10 um to spare
-     - PK, ST and OUT, so ST leaves PK to ST and ST to OUT well inside their limits
-   * - address, HD to the banks
-     - about 240, from the ingress region to bank 3's pins in channel B
-     - 150
+     - 180 (PK to ST)
      - one
-     - none, an open miss
-   * - address, window to the banks
-     - up to about 140 from the centre to either channel
-     - 180
+     - PK, ST and OUT, so ST leaves PK to ST and ST to OUT inside their limits
+   * - address, AD and the writeback registers to the banks
+     - about 140 from the channel's spine end to the far parse-state pins of the pair (191 and 258 on route 43)
+     - 510 and 440
      - none
-     - none
-   * - address, OUT to the read enables
-     - up to about 280 from the east edge to bank 0's pins
-     - 280
-     - none if ``advance`` and the skid count are placed towards the middle
+     - AD's read registers and the writeback registers
+   * - address, OUT to the AD read enables
+     - about 270 west to east from the east edge to AD in channel A
+     - 350
+     - none if the egress controls are placed towards the middle of the height
      - none
    * - bank select to CF
-     - up to about 140 from channel A to ``fetched`` and the height of the centre
-     - 160
-     - none if ``fetched`` lies in the west of the centre near the spine
+     - up to about 140 from a pair's select register to ``fetched`` and the height of the centre
+     - 270
      - none
-   * - APB, core to CF
-     - about 190 from the south of the centre to channel A, and about 230 to HD's select west of bank 0
-     - 210
-     - none for CF, one if the operation enters at HD's select
-     - none, an open miss
+     - the per-pair select registers
+   * - APB, core to AD
+     - from the core beside HD to AD in channel A
+     - 100
+     - none if the core's registers stand within 100 um of AD's
+     - none
 
-The read address from HD is the one bus whose length needs a station that the RTL does not give.
-On route 11 it still met timing, with +106.3 ps on its worst path to bank 2, because the placer put HD's select registers (``ingress.head_select``) in the centre, so the limit is not met but the path is.
-A station would add a cycle to every context read, which the frozen RTL does not allow, so the miss is listed under Open items.
-
+The address stage gives the read address the station that the previous plan found missing, and the writeback registers and the per-pair bank select take the logic off their hops.
+AD to the banks therefore has 510 um and the writeback registers to the banks 440 um, where HD to the banks had 150 um and the window to the banks 180 um, and the bank select has 270 um where it had 160 um.
+The core's operation valid runs through HD's issue decision (488 ps of logic on route 43), which leaves core to AD 100 um, and route 43 has 121 um (section Open items).
 
 Tracks
 ------
@@ -763,50 +789,51 @@ The count is stricter than the router's, which judges each gcell edge on its own
      - either
      - total
      - usable
-     - nets across on route 11
+     - nets across on route 43
    * - bank 0
      - 0
      - 14
      - 414
      - 428
      - 3,015
-     - 379
+     - 511
    * - bank 1
      - 1,024
      - 26
-     - 414
-     - 1,464
+     - 459
+     - 1,509
      - 3,015
-     - 1,362
+     - 1,968
    * - bank 2
      - 1,024
      - 22
      - 688
      - 1,734
      - 3,015
-     - 2,108
+     - 1,656
    * - bank 3
      - 0
      - 2
      - 688
      - 690
      - 3,015
-     - 596
+     - 577
    * - channel A
      - 
      - 110
      - 
      - 110
      - 4,968
-     - 2
+     - 12
    * - channel B
      - 
      - 98
      - 
      - 98
      - 4,968
-     - 12
+     - 2
 
+The nets across are those of the check on route 43 (``bus_plan_final.rpt``), whose plan did not yet have the bridge to core crossing of bank 1, so it counted 1,464 planned wires there.
 The carry read and writeback of a pair take 1,024 of the 2,215 tracks over the column next to the centre.
 At bank 2 the message, the address and the fan-out allowances need 710 tracks if all of them stay in the spine, 89% of its 800, and the message may take M6 over the macros where the spine is full.
 The 25% derate of the previous plan and its count of M6 alone over the column gave 2,007 tracks at bank 2, and the router's own rule with M4 in the spine gives 3,015.
@@ -928,10 +955,10 @@ A net counts when its pins reach more than 2 um into a carry column from one of 
    * - nets
      - layers
      - reason
-   * - carry reads, from a carry macro's ``rd_out`` through logic to the next registers, and writebacks, from the window entries and sticky slots through logic to ``wd_in``
+   * - carry reads, from a carry macro's ``rd_out`` through logic to the next registers, and writebacks, from the writeback registers through logic to ``wd_in`` and from the window entries and sticky slots to the writeback registers' carry bits
      - M5 to M7
      - M6 is then the only west-east layer, which is the only one over the macros
-   * - addresses and enables of every bank, from ``addr_in``, ``ce_in`` and ``we_in`` back through logic to the registers
+   * - addresses and enables of every bank, from ``addr_in``, ``ce_in`` and ``we_in`` back through logic to the registers, and the egress controls of AD's read enables
      - M3 to M5
      - M4 is then the only west-east layer, and the macros obstruct it, so the wires stay in the spine
    * - every other signal net
@@ -956,7 +983,7 @@ Taking M6 out of the spines for every net moved the carry nets over the macros b
 Route 11, the starting point
 ----------------------------
 
-Route 11 was placed before this plan, and the check fails it on 36 items (``bus_plan_final.rpt``).
+Route 11 was placed before the bus plan, and the check of that time fails it on 36 items (``bus_plan_final.rpt``).
 The placer put VA's and PK's registers in channel B, ST at the east edge, and 155 of the 576 ``fetched`` bits in channel B.
 
 .. list-table:: Nets across bank 2 on route 11, 2,108 in all
@@ -1015,7 +1042,7 @@ The placer put VA's and PK's registers in channel B, ST at the east edge, and 15
 The previous plan counted 1,784 wires over bank 2 (both pair B buses and the context to VA), and the buses that it lacked there are the ``fetched`` bits and VA's output in channel B, and the fan-out nets.
 All 2,108 fit the 3,015 usable tracks, and the router used 1,486 M6 tracks over the macros and 726 in the spine at the column's middle (M2 152, M4 349, M6 225).
 
-.. list-table:: Route 11 against this plan
+.. list-table:: Route 11 against the plan of that time
    :header-rows: 1
    :widths: 30 70
 
@@ -1034,15 +1061,15 @@ The carry reads do not lose their shares to the spine, as the previous plan read
 Of the read of pair A over bank 1, 31% runs there on M2, M4 and M6, and of pair B over bank 2, 17%.
 The context to VA has 81% of its wire over bank 2 in the spine, 41% on M4, 21% on M6 and 19% on M2.
 Every width, station and detour check passes, and so does the survey.
-With this plan the CF to CS hop is held to 590 um and was 109 um, and the APB bridge to its core to 660 um and was 146 um.
+That plan held CF to CS to 590 um, where route 11 had 109 um, and the APB bridge to its core to 660 um, where it had 146 um.
 
 
-Route 32, the release layout
-----------------------------
+Route 32, the layout of release 1.0
+-----------------------------------
 
-The flow places VA and PK and ST by placement regions during global placement (``flow/station_regions.tcl``), keeps 3% of M2 in each spine and no capacity in the strips outside the core over the columns (``flow/fastroute.tcl``).
+For route 32 the flow placed VA, PK and ST by placement regions during global placement (``flow/station_regions.tcl``), and kept 3% of M2 in each spine and no capacity in the strips outside the core over the columns (``flow/fastroute.tcl``).
 Route 32 (commit ``aa71b41``, final DEF sha256 ``f876df98c13f5d8d``) passes 91 of the check's 133 items (``runs/route_32_closing/bus_plan_final.rpt``).
-Routes 20 to 31 and the attempts that were rejected are recorded in ``runs/route_20_station_regions.rst``.
+Routes 20 to 31 and the attempts that were rejected are recorded in the run record of route 20.
 
 .. list-table:: Nets across bank 2, route 11 against route 32
    :header-rows: 1
@@ -1081,7 +1108,7 @@ Routes 20 to 31 and the attempts that were rejected are recorded in ``runs/route
      - 157
      - 96
 
-.. list-table:: Route 32 against this plan
+.. list-table:: Route 32 against the plan of that time
    :header-rows: 1
    :widths: 30 70
 
@@ -1107,7 +1134,7 @@ Route 42, layers by net
 
 Route 42 keeps route 41's placement and clock tree and routes with the layer ranges and obstructions of section Routing (final DEF sha256 ``56696feb60e4732d``).
 It passes 108 of the check's 136 items against route 41's 96 of 137 (``runs/route_42_bus_layers/bus_plan_final.rpt``), routes with no violation, and times at +27.9 ps of setup slack at SS on the extracted design in the flow's report.
-Its runs are recorded in ``runs/route_42_bus_layers.rst``.
+Its runs are recorded in the run record of route 42.
 
 .. list-table:: Shares and M2 in the spines, route 41 against route 42
    :header-rows: 1
@@ -1144,9 +1171,9 @@ The addresses across banks 0 and 3 miss their route share by under 1 um of wire 
 Placement 43, the floorplan revision
 ------------------------------------
 
-The centre is 103.5 um wide (the Winterthur-OED specification, section Centre width), so pair B stands 23 um further east, and regions hold CF, the window and AL between the parse-state column and VA, the ingress store west of bank 0, the IN registers west of the ingress macros, the CF and CS payload in channel A and the APB bridge under its pins.
+Placement 43 was made on route 41's netlist, before the RTL of AD. Its centre is 103.5 um wide (the Winterthur-OED specification, section Centre width), so pair B stands 23 um further east, and regions hold CF, the window and AL between the parse-state column and VA, the ingress store west of bank 0, the IN registers west of the ingress macros, the CF and CS payload in channel A and the APB bridge under its pins.
 The type table stands at the north-east corner of AL's region, and the region of VA and PK begins beside it, so neither is placed against bank 2.
-The runs are recorded in ``runs/place_43_floorplan_revision.rst``.
+The runs are recorded in the run record of placement 43.
 
 Corrected items
 ~~~~~~~~~~~~~~~
@@ -1154,12 +1181,13 @@ Corrected items
 The APB core inserts its operations at HD's select, which also chooses between IN and the prefetch, and the plan places that select west of bank 0 so that HD to CF crosses bank 0 as 256 wires.
 The core's 46 wires to CF therefore cross bank 0 as well as bank 1, and the plan now has a crossing of bank 0 for core to CF with the same 46 wires.
 The earlier plan counted the crossing of bank 1 alone, as if the operation entered at CF.
-With the core at the south of the centre, the distance to HD's select west of bank 0 is about 230 um against the limit of 210, so that hop joins the open items.
+With the core at the south of the centre, the distance to HD's select west of bank 0 was about 230 um against the limit of 210 um of that time.
+The hop is now core to AD, the core is left free beside HD (section Stations), and the bridge to core hop crosses bank 1 instead.
 
 Length limits at the new places
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The limits of AL to the table and of VA to the window and AL are derived from their budgets as above, and the logic of both hops is that of the RTL, so they stay at 180 and 220 um.
+The limits of AL to the table, VA to the window and AL, and AL to VA are those derived on route 43 (section Length limits), 220, 270 and 370 um.
 What the floorplan changes is the distance at the planned places, which is derived here from the regions and not taken from a run.
 
 .. list-table::
@@ -1172,15 +1200,15 @@ What the floorplan changes is the distance at the planned places, which is deriv
      - holds when
    * - AL to the table
      - AL's region is 59 um wide and reaches from 10 um above the south edge to the north edge, and the table's pins lie on its west face from 160 to 202 um up. The far corner of the region lies 60 um west and 148 um south of the lowest pin, about 208 um.
-     - 180
-     - the registers that form the type address stand in the north 150 um of AL's region
+     - 220
+     - always, with 12 um to spare
    * - VA to the window and AL
      - VA's region is 20 um wide and spans 110 um about the middle of the height, east of AL's region. From its west edge to the far corner of AL's region is 60 um west and 100 um north or south, about 160 um, and to its east edge 180 um.
-     - 220
+     - 270
      - always
    * - AL to VA
      - the same regions, up to about 180 um
-     - 290
+     - 370
      - always
 
 The table no longer stands against bank 2, so the 23 um that the centre gained do not lengthen either hop, and VA takes the table's data across the 1.5 um gap.
@@ -1188,26 +1216,71 @@ The table no longer stands against bank 2, so the 23 um that the centre gained d
 Items still missed at placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Placement 43 (run 7) fails 21 items of the check against 22 for route 41's placement under the corrected plan.
+On route 41's netlist and under the plan of that time, placement 43 (run 7) fails 21 items of the check against 22 for route 41's placement.
 The carry and message crossings of bank 2 now match the plan, and pins to IN, the buffer address, the APB pins, CF to CS and the window write select no longer cross a column that the plan does not give them. The APB core, which is not held, crosses bank 1 from the bridge on 42 nets.
 The items that remain are listed in the run record, among them the read and window addresses (HD to the banks 377 um, window to the banks 341 um), the bank select (242 um), AL to the table (194 um), the scan enable fan-out across banks 0 and 2, and 374 nets from ``al_nbytes`` to AL's placed bytes across bank 1.
+
+
+Route 43, the new pipeline
+--------------------------
+
+Route 43 is the first routed layout of the RTL with AD, the writeback registers and the per-pair bank select, on the floorplan of placement 43 with the layer ranges of route 42 (the run record of routes 43 and 44).
+Under the plan of its time it passes 104 of the check's 122 items (``runs/route_43_pipeline_revision/bus_plan_final.rpt``), among them the carry read of pair B, PK to ST with 590 nets across bank 2, ST to OUT across bank 3, the payload's crossings on their layers and M2 in every spine (at most 0.2%).
+Three changes followed it, and no layout with them has been routed in detail: the limits were derived again on its worst paths, the bridge to core hop was given its crossing of bank 1, and the layer hook ranges the window's hop into the writeback registers and the egress controls of AD's read enables.
+
+.. list-table:: Items that route 43 misses
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - route 43
+     - plan
+   * - bank select to CF, window write select, AL to the table, longest bit
+     - 162, 206 and 184 um
+     - 160, 160 and 180 um then, 270, 300 and 220 um now
+   * - carry read of pair A over bank 1
+     - 97.4%
+     - 99%
+   * - carry writeback of pair A and pair B over the macros
+     - 83.4% and 90.0%
+     - 99%
+   * - address in the spines of banks 1, 2 and 3
+     - 87.5%, 87.0% and 0.1%
+     - 99%
+   * - nets across bank 0, by bus
+     - HD to AD 315, HD sideband to AD 20, core to AD 49, IN to sideband store 10
+     - 256, 16, 46 and none
+   * - nets across bank 1, by bus
+     - bridge to core 45, scan links 19, sticky feedback 12
+     - none then and 45 now, 16, none
+   * - nets of no bus
+     - 90 across bank 0 in 11 groups (the largest 41 from the window's sessions to ``apb_core.op_valid``), 530 across bank 1 in 37 groups (the largest 358 from ``al_nbytes`` to AL's placed bytes)
+     - none in groups of 8 or more
+   * - survey
+     - 4 groups, the largest 112 nets from logic to logic up to 524 um
+     - none
+
+Read against the limits of section Length limits, route 43's longest bits stay within every limit but that of core to AD (121 um against 100 um).
+The check has not been run on route 43 under the present plan.
 
 
 Open items
 ----------
 
-- The read address from HD, the bank select and the window address need stations by their limits, and the RTL has none. The core's operation into HD's select (core to CF) needs one too once HD's select is held west of bank 0.
-- The fan-out allowances rest on route 11 alone.
-- The CF register and the window are not held in the centre, so the writeback of pair B crosses bank 2's spine (route 42).
-
-- M2 in the spines is not held to 3% after detailed routing, and placement 43 was not routed in detail.
+- The crossings of the address bus still hold the wires of the pipeline without AD, 9 short of the RTL's count at bank 1 and 1 short at bank 2, channel B and bank 3, and the bank select has one wire over bank 2 that the plan does not give (section Buses). Route 43's nets fit them (12, 10 and 2 address nets across banks 1 to 3).
+- The inputs of AD's read registers of pair B and of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
+- Core to AD runs 121 um on route 43 against its limit of 100 um, because the core's operation valid takes part in HD's issue decision (488 ps of logic). The core has a group but no region.
+- The writebacks lose 10% to 17% of their wire over the macros, the carry read of pair A 2.6% and the address 13% in the spines of banks 1 and 2 (route 43). No layout with the layer ranges added since then has been routed in detail.
+- HD to AD, its sideband, core to AD and IN to the sideband store cross bank 0 on more nets than planned, and the window's sessions reach ``apb_core.op_valid`` across bank 0 outside the buses, which suggests that the placer put HD's issue logic west of bank 0 (route 43).
+- AL's byte rotation crossed bank 1 on 358 nets with the payload group in route 43. The group rule now keeps it with AL, and no layout with that rule has been routed in detail.
+- The fan-out allowances rest on route 11 alone, and the limits on route 11's delay per um.
 
 
 Not checked
 -----------
 
 The timing of each bus after the clock tree and routing is left to sign-off, and the limits only keep a layout within the wire that the budgets allow.
-The limits rest on the worst path of each hop on route 11, whose logic a new placement will change, and on repeaters that repair placed for slew rather than delay.
+The limits rest on the worst path of each hop on route 43 at route 11's delay per um, and a new placement will change that logic, and on repeaters that repair placed for slew rather than delay.
 The repeated-wire figure is from 18 chains on M4 and 74 on M6, and no chain was measured on M2, M3, M5 or M7.
 The share thresholds and the pin access rest on route 11's pin stubs and repeaters.
 The crossing counts come from pin positions, and the routed count of tracks is read at the middle of each column only.

@@ -540,19 +540,19 @@ Ingress is at the west edge, egress at the east edge, and APB, test, clock and r
      - contents
    * - ingress
      - 0 to 50
-     - IN registers along the west edge, both ingress macros stacked with pins east, buffer control, sideband store, prefetch and HD
+     - IN registers along the west edge, both ingress macros stacked with pins east, buffer control, sideband store, prefetch and HD's select, with HD's issue logic and the APB core placed freely between that select and AD
    * - bank pair A
      - 50 to 146.5
-     - banks 0 and 1 as columns of two carry macros flush with the north and south core edges, bank 0 mirrored with pins east and bank 1 with pins west, facing a 30 um channel that holds their read mux and write fanout, and the CF and CS payload registers in the middle of the channel
+     - banks 0 and 1 as columns of two carry macros flush with the north and south core edges, bank 0 mirrored with pins east and bank 1 with pins west, facing a 30 um channel that holds their read multiplexer, bank select, read row and enables, and writeback registers at the macro pins, and AD and the CF and CS payload registers in the middle of the channel
    * - centre
      - 146.5 to 250
-     - the four parse-state macros in a column, CF, CS, the window sized for ``WINDOW_DEPTH`` 6 and AL, then VA and PK with the type table at the north end of their strip, and the APB bridge at the south edge under its pins
+     - the four parse-state macros in a column on the west side, the region of CF, the window sized for ``WINDOW_DEPTH`` 6 and AL, the type table at its north-east corner, VA and PK in a strip east of it over the middle of the height, and the APB bridge at the south edge under its pins
    * - bank pair B
      - 250 to 346.5
-     - banks 2 and 3, arranged as pair A around channel B, with ST in the middle of the channel
+     - banks 2 and 3, arranged as pair A around channel B, with the registers of pair B at the macro pins and ST in the middle of the channel
    * - egress
      - 346.5 to 370
-     - the OUT registers along the east edge and the skid buffer
+     - the OUT registers along the east edge, the three-entry skid buffer and the registers of ``advance`` and ``advance_ahead``
 
 The carry columns leave a spine about 30 um high between their north and south macros, across the whole core.
 It carries the message bus, the address bus, the clock trunk and their repeaters.
@@ -577,18 +577,18 @@ Sizes
      - ingress 50, two bank pairs of 96.5, centre 103.5 (see Centre width), egress 23.5
    * - macro area, 28,616 um2
      - 2 x 1,556.1 + 8 x 2,793.0 + 4 x 702.2 + 351.1 um2
-   * - cell area, about 8,500 um2 (estimate)
-     - 50,000 cells at about 0.17 um2 each
-   * - utilization, 50%
-     - (28,616 + 8,500) / (370 x 200) = 50.2%, counted as cells and macros over the core
-   * - cell density outside the macros, about 19%
-     - 8,500 um2 over 45,384 um2 of free core
+   * - cell area, about 9,540 um2 (estimate)
+     - 8,416 um2 at synthesis at ``WINDOW_DEPTH`` 5 (section Size at first synthesis), and 1,127 um2 for the swap of its 15,460 flip-flops to their scan twins, at the 0.073 um2 each that the swap added at RTL freeze
+   * - utilization, about 52%
+     - (28,616 + 9,540) / (370 x 200) = 51.6%, counted as cells and macros over the core, against the 50% that set the outline
+   * - cell density outside the macros, about 21%
+     - 9,540 um2 over 45,384 um2 of free core
    * - centre free area, 17,520 um2
      - 103.5 x 200 um less the parse-state macros and the type table (3,160 um2)
    * - centre cells, 5,000 to 5,500 um2
-     - 5,021 um2 placed in the centre in route 41, with part of CF and the window in channel B, 29 to 31% of the centre's free area
+     - 5,021 um2 placed in the centre in route 41, the pipeline without AD, with part of CF and the window in channel B, 29 to 31% of the centre's free area (not measured on placement 43)
    * - egress, 23.5 um
-     - 942 um2 of OUT and skid cells in route 41, at the placement density of 0.60 a band of 67 um along the edge, against the 57 um of its pins
+     - 942 um2 of OUT and skid cells with two skid entries in route 41, and about 225 um2 for the third entry (182 um2 at synthesis and the scan swap of its 592 flip-flops), at the placement density of 0.60 a band of 83 um along the edge, which holds the 57 um of its pins
    * - west pins, 301
      - ``s_axis_`` ports at a pitch of 0.096 um on M4, about 29 um of the edge
    * - east pins, 594
@@ -597,7 +597,9 @@ Sizes
      - APB, test, clock and reset on M5, APB under the centre and scan under the channels
 
 The outline is fixed at RTL freeze from the real cell area, and the floorplan changes only the x positions inside it.
-During global placement, placement regions hold the ingress store west of bank 0, the IN registers west of the ingress macros, the CF and CS payload in channel A, CF, the window and AL in the centre with VA and PK east of them, the APB bridge under its pins, ST in channel B and the OUT registers along the east edge, as the Winterthur-OED bus plan (section Stations) places them.
+During global placement, placement regions hold the ingress store west of bank 0, the IN registers west of the ingress macros, AD and the CF and CS payload in channel A, CF, the window and AL in the centre with VA and PK east of them, the APB bridge under its pins, ST in channel B and the OUT registers along the east edge, as the Winterthur-OED bus plan (section Stations) places them.
+HD's issue logic and the APB core have groups but no region, because the core's operation valid takes part in HD's issue decision in the same cycle.
+AD's read rows and enables, the writeback registers and the bank select registers join no group, so each is placed by the macro pins or the multiplexer that it drives.
 
 Centre width
 ~~~~~~~~~~~~
@@ -654,60 +656,54 @@ The type table stands at the north-east corner of that region, where the strip o
 Bus plan
 ~~~~~~~~
 
-Every bus over 100 um is planned below.
-The routed design is checked against this table.
+The Winterthur-OED bus plan gives every bus over 100 um its stations, the width of each hop, the columns it crosses with their layers, and the length limit of each hop, derived from its budget on the worst paths of route 43.
+The routed design is checked against that plan.
+The main buses are these.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 10 25 10 10 30
+   :widths: 15 12 27 16 30
 
    * - bus
      - width
      - from, to
-     - length (um)
      - stations
-     - route
+     - crossing
    * - payload
-     - 256 + 17
-     - HD to the CF and CS registers at the aligner
-     - 150
-     - none
-     - M6 over bank 1, or the spine
+     - 256 + 16
+     - HD to AL
+     - AD, CF and CS in channel A
+     - bank 0 and bank 1, M6 over the macros or M4 and M6 in the spine
    * - context address
-     - 8 + controls
-     - HD to the four banks and the parse-state column
-     - 250
-     - none
-     - M4 and M6 in the spine, M5 into the channels
+     - 8 + controls per pair
+     - AD and the writeback registers to the carry and parse-state macros, the egress controls to HD and AD
+     - AD's read registers, the writeback registers
+     - banks 1 and 2, and the egress controls every column, M4 and M6 in the spine
    * - carry read
      - 2 x 512
-     - channel muxes to CF
-     - 100
+     - channel multiplexers to CF
      - none
-     - M6 over banks 1 and 2
+     - bank 1 or bank 2, M6 over the macros
    * - carry writeback
      - 2 x 512
-     - VA and window to channels A and B
-     - 100 each
-     - none
-     - M6 over banks 1 and 2
+     - window and VA to the writeback register of each pair, and on to the macros
+     - writeback registers
+     - bank 1 or bank 2, M6 over the macros
    * - message
      - 512 + 80
      - PK to ST to OUT
-     - 170
-     - ST
-     - M4 and M6 in the spine
+     - ST in channel B
+     - bank 2 and bank 3, M4 and M6 in the spine or M6 over the macros
 
-Over one carry column the carry read, the writeback of that side and the message bus would need about 1,616 west-east wires, against about 1,560 usable M6 tracks once straps and derating are taken off.
-The spine takes the message bus and M6 carries no straps there, which leaves the carry buses within the M6 tracks.
-Global route congestion over each carry column checks this margin.
-
+At bank 2, the busiest column, the plan puts 1,734 wires against 3,015 usable tracks, 2,215 on M6 over the macros and 800 in the spine.
+The carry read and writeback of pair B take 1,024 of the tracks over the macros, and the message, the address and the fan-out allowances need 710, which fit the spine or may take M6 over the macros where it is full (the Winterthur-OED bus plan, section Tracks).
 
 Clocking
 --------
 
 ``clk`` enters at the middle of the south edge, runs north to the spine as a trunk, and branches west and east along it.
-Clock gates (``oed_clock_gate``, the kit cell ICGx2_ASAP7_75t_L) serve every stage and every window entry, with their test enable on ``scan_en``.
+Clock gates (``oed_clock_gate``, the kit cell ICGx2_ASAP7_75t_L) serve every stage, every window and skid entry, AD's read rows and the writeback register of each pair, with their test enable on ``scan_en``.
+The bank select registers share the stage gate of CS, and each writeback gate drives registers at its pair's channel and at the parse-state column, so both gates span a column and are copied by cluster before the tree.
 ``pclk`` enters at the south edge beside the APB pins and serves only the bridge.
 
 .. list-table:: Clock targets
@@ -735,6 +731,9 @@ After the tree and the SRAM branches, each gate or leaf buffer whose registers a
 The SRAM branches then take their lead from the balanced mean.
 After routing, on extracted parasitics, each gate or leaf buffer whose registers lie within 4 ps of the earliest gets one delay buffer beside it, and only the nets whose pins changed are routed again.
 Then the clock cells at both ends of the spread change between LVT and SLVT, which share one footprint and need no new wires.
+
+On route 43, the first layout of this pipeline, the flow's clock report gives 32.1 ps of register skew at SS, over the target.
+The tree left 22.7 ps, and routing moved the ingress groups about 10 ps later than the bulk, which the trim, working on the earliest groups, did not take back (the run record of routes 43 and 44).
 
 
 Power grid
@@ -853,9 +852,13 @@ The path from a reset port through its synchronizer's asynchronous clear and the
    * - path
      - derivation
    * - carry read to CF
-     - The macro clock arrives 70 ps early, so the derated 240 ps of clock-to-output end about 170 ps after the register edge. Of the 941 ps period, 30 ps of uncertainty, about 47 ps of OCV derate and the CF setup leave some 650 ps for the bank mux, about 100 um of wire and the CF register.
+     - The macro clock arrives 70 ps early, so the derated 240 ps of clock-to-output end about 170 ps after the register edge. Of the 941 ps period, 30 ps of uncertainty, about 47 ps of OCV derate and the CF setup leave some 650 ps for the pair and bank multiplexers, about 100 um of wire and the CF register. The bank select is registered beside each multiplexer, so its own path (227 ps of logic on route 43) runs in parallel with the read.
+   * - SRAM inputs
+     - A macro input must arrive 50 ps before the macro clock, which arrives 70 ps early, so a register that launches into a macro has 791 ps after the uncertainty. Every address, enable and write data bit comes from AD or a writeback register through at most the bank's select, 50 to 160 ps of logic on route 43's worst paths.
    * - SRAM input hold
-     - At SS the 70 ps early arrival exceeds the 55 ps hold and 10 ps uncertainty, so the inputs meet hold with any positive delay. At FF the early arrival of 40 ps leaves about 25 ps that the launching register and wire must cover, and shorter paths get hold buffers.
+     - At SS the 70 ps early arrival exceeds the 55 ps hold and 10 ps uncertainty, so the inputs meet hold with any positive delay. At FF the early arrival of 40 ps leaves about 25 ps that the launching register and wire must cover, and shorter paths get hold buffers. The registers of AD and the writeback stand by the macro pins, so these paths are short. Route 43 has 4,170 hold buffers at global route against 3,622 in route 41, and their split by path was not counted.
+   * - HD's issue decision
+     - HD decides a read in one cycle from the core's operation valid, the window's tags, ``advance_ahead`` and ``advance_far``, and loads AD. On route 43's worst paths it has 488 ps of logic from ``apb_core.op_valid`` to AD and 321 ps from ``egress.advance`` to AD's read enables, so the core must stand within 100 um of AD and the egress controls within 350 um (the Winterthur-OED bus plan, section Length limits).
    * - aligner state loop
      - About 760 ps of logic, about 800 ps with the 5% derate. With 30 ps uncertainty about 110 ps remain for the clock-to-output and setup of the state flip-flops. This is the binding loop of the block.
 
@@ -899,70 +902,107 @@ Route 16, built with both, met hold at sign-off with +8.2 ps at FF in both modes
 Size at first synthesis
 -----------------------
 
-The first synthesis of the full design, with every register kept and scan flip-flops not yet swapped in, gave 46,890 cells at the planned depth of 4.
-Each window entry costs about 1,200 cells, so ``WINDOW_DEPTH`` is set to 5, the depth nearest 50,000 cells.
-The run is placement 8 of the run table, at commit ``141137f``.
+Synthesis of the RTL of this pipeline at commit ``38734c6``, with every register kept and scan flip-flops not yet swapped in, gives 53,210 standard cells and 15 macros at ``WINDOW_DEPTH`` 5.
+The same synthesis of copies of the RTL with the default of ``WINDOW_DEPTH`` set to 4 and to 6 gives 50,494 and 54,955 cells.
+Each counts its cells by unit with ``scripts/cell_count.py``, which every run of ``make synth`` prints.
 
-.. list-table:: Cells after synthesis at ``WINDOW_DEPTH`` 5
+.. list-table:: Cells after synthesis by ``WINDOW_DEPTH``, flip-flops and macros at depth 5
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 12 12 12 14 14
 
    * - unit
-     - cells
+     - cells at 4
+     - cells at 5
+     - cells at 6
      - flip-flops
      - macros
    * - ingress, with the buffer, sideband store and prefetch
-     - 9,906
+     - 9,907
+     - 10,039
+     - 9,927
      - 3,611
      - 2
-   * - HD
-     - 1,243
-     - 283
+   * - HD and AD
+     - 1,859
+     - 1,861
+     - 1,953
+     - 584
      - 0
-   * - CF
-     - 2,340
-     - 863
+   * - CF, with the bank select
+     - 2,336
+     - 2,344
+     - 2,341
+     - 866
      - 0
    * - banks, the logic at the macro pins
-     - 4,612
+     - 1,247
+     - 1,246
+     - 1,247
      - 0
      - 12
+   * - writeback choice and registers
+     - 4,119
+     - 4,478
+     - 5,009
+     - 1,172
+     - 0
    * - window
-     - 8,978
+     - 7,290
+     - 10,097
+     - 10,437
      - 2,990
      - 0
    * - AL
-     - 7,345
+     - 7,530
+     - 7,456
+     - 8,198
      - 1,432
      - 0
    * - VA, with the type table
-     - 4,893
+     - 5,811
+     - 5,083
+     - 5,401
      - 860
      - 1
    * - PK, ST and OUT with the skid buffer
-     - 8,622
-     - 3,165
+     - 9,243
+     - 9,436
+     - 9,296
+     - 3,760
      - 0
-   * - APB bridge, resets and sweep
-     - 512
+   * - APB bridge and core, resets and sweep
+     - 508
+     - 526
+     - 502
      - 185
      - 0
    * - logic at the ports
      - 644
+     - 644
+     - 644
      - 0
      - 0
    * - total
-     - 49,095
-     - 13,389
+     - 50,494
+     - 53,210
+     - 54,955
+     - 15,460
      - 15
 
-At depth 4 the design had 46,890 cells and at depth 6 it had 51,572.
+A window entry adds 598 flip-flops and, with the selects and the writeback choice that grow with it, 2,716 cells from depth 4 to 5 and 1,745 from 5 to 6.
+The steps differ because synthesis maps the other units differently at each depth (VA has 728 fewer cells at depth 5 than at 4).
+``WINDOW_DEPTH`` is 5, the least depth at which distinct sessions in single-beat segments keep one beat per cycle, because an entry is reserved for 5 cycles (section Window).
+Depth 4 is nearer the planned 50,000 cells, but it runs that traffic at 80%.
 
-The planned size of about 50,000 cells is held by this count, which every run of ``make synth`` prints by unit.
+At depth 5 the design is 3,210 cells (6.4%) over the planned 50,000, and 3,859 cells over the 49,351 of the RTL of release 1.1 (route 41).
+The new pipeline adds 2,071 flip-flops to the 13,389 of the frozen RTL at this depth.
+AD takes 301 of them (281 for the item and 20 for the read rows and enables), the writeback registers 1,172 (576 data bits, 8 row bits and a bank bit for each pair, and the two write valids), and the third skid entry 592, and the bank select and flow control take the other 6.
+The per-pair bank select replaces the select that CF took from the session, so CF grows by its 3 registers alone.
+
+The planned size of about 50,000 cells is held by this count.
 The size limit of the sign-off configuration is a ceiling of 100,000 cells, twice the planned size, because synthesis settings alone (the mapping of adders, the threshold voltages offered, whether constant and equal registers are kept) move the count by about half.
 The ceiling catches a design that has grown by a unit or lost its keep rules, while the planned size is judged against the table above.
-The planned estimate of 8,500 um2 of cells holds: the placed design has 9,466 um2 of cells, which with the macros fills 51.5% of the 369.9 x 199.8 um core.
-
+The cells take 8,416 um2 at synthesis against the 8,500 um2 planned, and about 9,540 um2 once the flip-flops are swapped to their scan twins (section Sizes).
 
 RTL freeze and outline
 ----------------------
