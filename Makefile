@@ -190,7 +190,7 @@ $(BUILD)/trimmed.odb: $(BUILD)/sums/trim
 		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 TRIM_REPORT_DIR=$(BUILD)/reports/trim ECO_ODB=$@ \
 		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/clock_trim.tcl > $(BUILD)/reports/trim/clock_trim.log 2>&1 \
 		|| (tail -5 $(BUILD)/reports/trim/clock_trim.log; rm -f $@; false)
-	grep 'FLW-093[5678]' $(BUILD)/reports/trim/clock_trim.log
+	grep 'FLW-09\(3[5678]\|40\)' $(BUILD)/reports/trim/clock_trim.log
 	@echo "router violations $$(grep -c '^violation type' $(BUILD)/reports/trim/clock_trim_drc.rpt 2>/dev/null || true)"
 
 # final database, netlist, DEF, parasitics and the merged GDS
