@@ -98,7 +98,7 @@ Buses that cross no column run within one region and are held to their widths, s
    * - context address and controls
      - AD to the banks 9, writeback register to the banks 10, OUT to the AD read enables 4
      - AD's read registers, writeback registers
-     - in the spines on M4 and M6, with 14 wires over bank 0 and channel A, 24 over bank 1, 22 over bank 2, 2 over channel B and bank 3
+     - in the spines on M4 and M6, with 7 wires over bank 0, 5 over channel A, 33 over bank 1, 23 over bank 2, 3 over channel B and bank 3
    * - carry read, pair A and pair B
      - banks 0 and 1 to CF 512, banks 2 and 3 to CF 512
      - none
@@ -168,7 +168,7 @@ The count follows each signal from where it is formed to the pins that it reache
 By the RTL the bus therefore has 33 wires over bank 1, 23 over bank 2, 3 over channel B and bank 3, and none over bank 0 and channel A.
 If HD's issue logic stands by HD's select west of bank 0 instead, the controls and the four enables add 7 wires over bank 0 and 5 over channel A.
 A register placed apart from both its input and part of its loads, such as a writeback register of pair A in channel A, crosses the column a second time.
-The crossings of the plan still hold the counts of the pipeline without AD, in which HD drove one read row and the enables across every column (14 over bank 0 and channel A, 24 over bank 1, 22 over bank 2, 2 over channel B and bank 3), so they are 9 wires short at bank 1 and 1 wire short at bank 2, channel B and bank 3 (section Open items).
+The placer puts HD's issue logic west of bank 0 (routes 43 and 46), so the plan takes the second count: 7 wires over bank 0, 5 over channel A, 33 over bank 1, 23 over bank 2, and 3 over channel B and bank 3.
 
 The bank select is counted the same way.
 It is formed from AD's session bits 0 and 1 in channel A, ``select_bank[0]`` drives pair A's multiplexer in channel A and its parse-state bits in the centre, ``select_bank[1]`` those of pair B in channel B and the centre, and ``select_pair`` the choice between the pairs at ``fetched``.
@@ -1267,7 +1267,6 @@ The check has not been run on route 43 under the present plan.
 Open items
 ----------
 
-- The crossings of the address bus still hold the wires of the pipeline without AD, 9 short of the RTL's count at bank 1 and 1 short at bank 2, channel B and bank 3, and the bank select has one wire over bank 2 that the plan does not give (section Buses). Route 43's nets fit them (12, 10 and 2 address nets across banks 1 to 3).
 - The inputs of AD's read registers of pair B and of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
 - Core to AD runs 121 um on route 43 against its limit of 100 um, because the core's operation valid takes part in HD's issue decision (488 ps of logic). The core has a group but no region.
 - The writebacks lose 10% to 17% of their wire over the macros, the carry read of pair A 2.6% and the address 13% in the spines of banks 1 and 2 (route 43). No layout with the layer ranges added since then has been routed in detail.
