@@ -1007,8 +1007,11 @@ The cells take 8,416 um2 at synthesis against the 8,500 um2 planned, and about 9
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit ``141137f``, the RTL of placement 8 and of routes 1 to 8 in the run table.
-No run, review finding or failing test has called for an RTL change since then, and a later change needs such a reason.
+The RTL was frozen at commit ``141137f``, the RTL of placement 8 and of routes 1 to 8 in the run table, and the outline below was fixed from it.
+Two changes since then each had a reason of their own.
+Commit ``91b6a8b`` took the reset out of the APB response register's gate (design review S4).
+The merge at commit ``abfaf01`` added the address stage, the registered writeback and the per-pair bank select, because the read address, window write address and bank select missed the bus plan's length limits on route 41, and the three-cycle read rule that the address stage needs (design review D1).
+The outline stayed as frozen, so the new pipeline's 53,210 cells fill more of the same core (section Size at first synthesis).
 
 The outline follows from 50% utilization, counted as cells and macros over the core.
 Synthesis at that commit gives 7,218 um2 of cells, and the swap of the 13,385 flip-flops to their scan twins adds 976 um2, so the cells take 8,194 um2 and the macros 28,616 um2.
