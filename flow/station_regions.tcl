@@ -142,6 +142,8 @@ proc driver_owner {cell member order} {
 }
 
 # the one group that holds every load of the cell, or nothing
+# A bus station takes only the repeaters in front of its registers, so that the last stage of HD's item
+# select stays with HD and each payload bit crosses bank 0 once (route 43: 316 nets for 256 bits).
 proc load_owner {cell member} {
     set owner ""
     foreach out [$cell getITerms] {
@@ -155,6 +157,7 @@ proc load_owner {cell member} {
             if {$owner eq ""} { set owner $group } elseif {$owner ne $group} { return "" }
         }
     }
+    if {$owner in $::bus_stations && ![repeater $cell]} { return "" }
     return $owner
 }
 
