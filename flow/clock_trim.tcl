@@ -78,48 +78,51 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
     # ps later than the bulk (route 46), more than the threshold-voltage step below can take back. A group
     # later than the median takes its clock from the net ahead of its tree buffer when that buffer's own
     # delay, read on the extracted design, brings the group nearer the median without making it earlier
-    # than the earliest group. Each group moves once, and only the nets whose pins change are routed again.
+    # than the earliest group, in up to two rounds, and only the nets whose pins change are routed again.
     set groups [register_groups]
-    set means [group_means $groups]
-    set values [lsort -real [dict values $means]]
-    set median [lindex $values [expr {[llength $values] / 2}]]
-    set earliest [lindex $values 0]
-    balance_begin
-    set touched {}
-    set hops 0
-    dict for {driver mean} $means {
-        if {$mean <= $median} continue
-        set inst [$block findInst $driver]
-        set input [clock_input $inst]
-        if {$input eq "NULL"} continue
-        set net [$input getNet]
-        set source NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    for {set round 1} {$round <= 2} {incr round} {
+        set means [group_means $groups]
+        set values [lsort -real [dict values $means]]
+        set median [lindex $values [expr {[llength $values] / 2}]]
+        set earliest [lindex $values 0]
+        balance_begin
+        set touched {}
+        set hops 0
+        dict for {driver mean} $means {
+            if {$mean <= $median} continue
+            set inst [$block findInst $driver]
+            set input [clock_input $inst]
+            if {$input eq "NULL"} continue
+            set net [$input getNet]
+            set source NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+            }
+            if {$source eq "NULL" || ![string match BUF* [[$source getMaster] getName]] || [$source isDoNotTouch]} continue
+            set name [$source getName]
+            set gain [expr {[arrival [get_pins $name/Y]] - [arrival [get_pins $name/A]]}]
+            if {$mean - $median <= $gain / 2.0 || $mean - $gain < $earliest} continue
+            set parent [[$source findITerm A] getNet]
+            $input disconnect
+            $input connect $parent
+            lappend touched [$parent getName]
+            if {[llength [$net getITerms]] == 1} {
+                odb::dbInst_destroy $source
+                odb::dbNet_destroy $net
+            } else {
+                lappend touched [$net getName]
+            }
+            incr hops
         }
-        if {$source eq "NULL" || ![string match BUF* [[$source getMaster] getName]] || [$source isDoNotTouch]} continue
-        set name [$source getName]
-        set gain [expr {[arrival [get_pins $name/Y]] - [arrival [get_pins $name/A]]}]
-        if {$mean - $median <= $gain / 2.0 || $mean - $gain < $earliest} continue
-        set parent [[$source findITerm A] getNet]
-        $input disconnect
-        $input connect $parent
-        lappend touched [$parent getName]
-        if {[llength [$net getITerms]] == 1} {
-            odb::dbInst_destroy $source
-            odb::dbNet_destroy $net
-        } else {
-            lappend touched [$net getName]
-        }
-        incr hops
+        if {!$hops} break
+        balance_refresh [lsort -unique $touched]
+        set values [lsort -real [dict values [group_means $groups]]]
+        utl::info FLW 940 [format "round %d: %d late groups moved up the tree; register groups from %.1f to %.1f ps" \
+            $round $hops [lindex $values 0] [lindex $values end]]
     }
-    balance_refresh [lsort -unique $touched]
-    set means [group_means $groups]
-    set values [lsort -real [dict values $means]]
-    utl::info FLW 940 [format "%d late groups moved up the tree; register groups from %.1f to %.1f ps" \
-        $hops [lindex $values 0] [lindex $values end]]
 
     foreach name $tree_delays {
+        if {[$block findInst $name] eq "NULL"} continue
         set_dont_touch [get_cells $name]
         set_dont_touch [get_nets [[[[$block findInst $name] findITerm Y] getNet] getName]]
     }
