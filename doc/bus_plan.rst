@@ -115,10 +115,14 @@ Buses that cross no column run within one region and are held to their widths, s
      - parse-state column to CF 64
      - none
      - none
-   * - context select
-     - bank select to CF 3, CF to AL 576, window select to AL 7, window write select 7
+   * - window state to HD
+     - window tags to the issue decision 110, window sessions to the issue 60
      - none
-     - bank 1 (bank select to CF 2), M4 and M6 in the spine
+     - bank 1, channel A and bank 0, 110 each, M6 over the macros or M4 and M6 in the spine
+   * - context select
+     - bank select to CF 3, CF session to the select 10, CF to AL 576, window select to AL 7, window write select 7
+     - none
+     - bank 1 (bank select to CF 2, CF session to the select 10), M4 and M6 in the spine
    * - context to VA
      - AL to VA 760
      - none
@@ -233,6 +237,7 @@ The worst path of each hop is found on route 43 from the hop's own sources to it
 Route 43 is the first routed layout of the pipeline with AD and the registered writeback, whose logic differs from route 11's on the address, writeback, bank select and window paths, so every limit was derived again on its worst paths.
 The delay per um stays that of route 11 (section Wire delay), because route 43's few repeater chains on M4 give no reliable rate.
 The limits are not derived again on later layouts.
+The window state's two hops to HD's issue decision and CF's session to the select were planned after route 43, so their limits come from route 47's worst paths in the same way: 210 um for the window tags (534.9 ps of logic), 170 um for the window sessions (557.1 ps of logic and 32.3 ps of buffering) and 390 um for CF's session (287.4 ps of logic).
 Its logic is the delay of every cell on it that is not a buffer or inverter.
 Its buffering is the delay of its buffers, inverters and wire beyond the wire rate times the path's own distance, which is fan-out or hold buffering that a shorter wire would not remove.
 The clock-to-output and setup are those of the path's own registers, and a macro's clock-to-output or setup is already in its budget.
