@@ -17,8 +17,8 @@ UNITS = [
     (r"^packer\.", (245, 150, 40)),
     (r"^station\.", (240, 220, 60)),
     (r"^egress\.", (170, 120, 220)),
-    (r"^context_path\.(fetch|head)\.(cf|cs)_payload", (60, 200, 230)),
-    (r"^context_path\.(window|aligner|fetch)\.", (70, 130, 240)),
+    (r"^context_path\.(fetch|head)\.(ad|cf|cs)_payload", (60, 200, 230)),
+    (r"^context_path\.(window|aligner|fetch|writeback)\.", (70, 130, 240)),
     (r"^ingress\.", (90, 200, 120)),
     (r"^apb_", (200, 200, 200)),
 ]
