@@ -5,87 +5,88 @@ segments of 1,024 sessions on a 256-bit AXI4-Stream at the west edge, cuts each 
 into messages of 32 to 64 bytes, checks every message against the session's context and a type table,
 and sends one message per beat with its verdict on a 512-bit AXI4-Stream at the east edge. An APB4 port
 on its own clock loads the type table and controls the sessions. The block is implemented flat in ASAP7
-at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with 15 SRAM macros and 49,351 standard cells after
+at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with 15 SRAM macros and 53,210 standard cells after
 synthesis, on a core of 370 x 200 um.
 
-![floorplan of route 41](runs/route_41_closing/floorplan.png)
+![floorplan of route 47](runs/route_47_closing/floorplan.png)
 
-The picture is the final layout of route 41 without wires: the SRAM columns of the four banks and the
-parse-state column (green), the spines between their north and south macros, the ingress store and HD
-west of bank pair A (green), the CF and CS payload registers in channel A (cyan), the centre with the
-window, CF and AL (blue) and VA (red) and PK (orange) at its east side, ST (yellow) in channel B, and the
-egress skid buffer and port registers at the east edge (purple). The routed picture is
-runs/route_41_closing/layout.png.
+The picture is the final layout of route 47 without wires: the SRAM columns of the four banks and the
+parse-state column (green), the spines between their north and south macros, the ingress store, its port
+registers and HD west of bank pair A (green), the AD, CF and CS payload registers in channel A (cyan),
+the centre of 103.5 um with the window, CF, AL and the writeback registers (blue) and VA (red) and PK
+(orange) at its east side, ST (yellow) in channel B, and the egress skid buffer and port registers at the
+east edge (purple). The routed picture is runs/route_47_closing/layout.png.
 
 The design is described in doc/spec.rst (the specification with its floorplan and clocking),
 doc/interface.rst (ports, stream formats and registers), doc/bus_plan.rst (every bus over 100 um),
 doc/integration.rst (what the chip needs beyond the views) and doc/design_review.rst (the review
-findings and the test or run that covers each). The RTL was frozen at commit `141137f`; one fault
-found after release 1.0 changed it at commit `91b6a8b` (design review row S4).
+findings and the test or run that covers each). The RTL was frozen at commit `141137f`. It changed at
+commit `91b6a8b` for a fault found after release 1.0 (design review row S4), and at the merge `abfaf01`
+for the bus plan: an address stage AD launches the context SRAMs' read address from registers, the
+writeback of each bank pair is registered, bank select is registered per pair, and the read rule covers
+three cycles (design review rows D1 to D8). Latency grew by one cycle.
 
-**Release 1.1 is commit `ab39a1b`, and the block is not signed off**, because the routed database does
-not match the bus plan (signoff/pending, key `bus_plan`). `make signoff` from a clean checkout of that
-commit rebuilt route 41 and gave SIGNOFF PASS (29 passed, with the record check), and every check of
-the project's own passed but the bus plan; the release run and the views are recorded in runs/release_1.1.rst and
-runs/views_route_41.rst, and doc/integration.rst gives route 41's figures.
-
-Release 1.0 (commit `aa71b41`, route 32, runs/release_1.0.rst) returns wrong APB read data in a narrow
-window across a core reset (design review row S4) and misses the register skew target. Route 38 closed
-the skew on route 32's placement (runs/route_33_clock_skew.rst), and route 41 took in the fix of the APB
-read data, with a new placement, tree and trim (runs/route_41_apb_response.rst).
+**Release 1.2 is route 47, and the block is not signed off**, because the routed database misses the bus
+plan on 7 of its 134 items (signoff/pending, key `bus_plan`). runs/release_1.2.rst names the release
+commit and records `make signoff` from a clean checkout, the `--release` run, the extra drc draws and
+the views. Release 1.1 (commit `ab39a1b`, route 41, runs/release_1.1.rst) missed the bus plan on 41 of
+137 items and stays buildable from its commit. Release 1.0 (commit `aa71b41`, route 32) returns wrong
+APB read data in a narrow window across a core reset (design review row S4).
 
 ## Targets and results
 
-Every figure is from route 41 (final DEF sha256 `8304a17af21b8121`, commit `ab39a1b`, the sign-off
-report of `signoff run --record`, runs/signoff.csv) unless named.
+Every figure is from route 47 (final DEF sha256 `5c830a731cb5946a`), read by the sign-off command in
+`make signoff` from a clean checkout of commit `5d3d825`, whose layout the release commit rebuilds
+unchanged (runs/release_1.2.rst, runs/signoff.csv), unless named.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed in `make signoff` from a clean checkout; SIGNOFF PASS, 29 passed, in the `--release` run | route 41; runs/release_1.1.rst | passed |
-| core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +49.9 ps (TT +184.8, FF +245.3), extracted | route 41 | met |
-| hold at SS, TT, FF | 10 ps uncertainty | +17.1, +13.0, +7.9 ps in `func`; +7.9 ps at FF in `shift` | route 41 | met |
-| scan shift | 100 MHz, 16 chains | setup +5,490 ps; 16 chains shift in simulation | route 41; `make scan_shift` in `make signoff` | met |
-| beat rate | 100% | 100.0% in the full-rate phase | bench `test=workload` in sign-off | met |
+| sign-off | SIGNOFF PASS | every check passed but `record` (28 passed) at `5d3d825`, whose runs/signoff.csv held route 41's figures; the release commit records route 47 | route 47; runs/release_1.2.rst | see the release record |
+| core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +101.2 ps (TT +205.5, FF +257.2), extracted | route 47 | met |
+| hold at SS, TT, FF | 10 ps uncertainty | +16.3, +8.8, +2.3 ps in `func` and in `shift` | route 47 | met, with 2.3 ps at FF on a scan link |
+| scan shift | 100 MHz, 16 chains | setup +5,523 ps; 16 chains shift in simulation | route 47; `make scan_shift` in `make signoff` | met |
+| beat rate | 100% | 100.0% in the full-rate phase; 60.0%, 80.0%, 100% and 100% at depths 3 to 6 for distinct sessions in single-beat segments, as specified | bench `test=workload`, `test=bank_rotation+depth_rate`; `make bench_depths` | met |
 | message rate | 100% | 100.0% with back-to-back 32-byte messages | bench `test=workload` in sign-off | met |
-| west-to-east latency | at most 14 cycles | 10 cycles on the RTL and on the final netlist | bench; `make gate_latency` in `make signoff` | met |
-| I/O budgets | 380, 470 and 4,000 ps | met in both modes at every corner; port registers within 10.7 ps of the mean (limit 47.05) | route 41 | met |
-| clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 25.4 ps skew at SS, 35.9 ps slew, memories 58 to 72 ps early (flow report) | route 41; `make clock_report` | met |
-| static IR drop | 3% per rail | 1.71% on the worse rail, estimate | route 41 | met |
-| cells | about 50,000 | 49,351 after synthesis; 62,768 placed, of them 3,622 hold buffers | route 41 | met |
-| hold buffers | a few percent of the cells | 3,622, 5.8% of the placed cells (14,320 in route 11) | route 41; runs/route_13_scan_order.rst | met |
-| `WINDOW_DEPTH` | 3 to 6, planned 4 | 5, the depth nearest 50,000 cells | placement 8, `141137f` | set |
-| outline | twice as wide as tall, from 50% utilization at RTL freeze | die 373.68 x 204.12 um (76,276 um2, the locked goal); 52.8% after routing | `141137f`, route 41 | frozen |
-| SLVT share | at most 35% of cells | 8.9% of the standard cells | route 41; `make check_vt` | met |
-| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 41 | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | every run passes (12, with `reset_crossing`); 98.5% lines, 95.8% branches; 100% and 85% (17 of 20) | route 41 sign-off | met; three survivors listed below |
-| bus plan | the routed database matches the plan, whose limits derive from the budgets | 96 of 137 items pass; VA, PK and ST stand as planned | route 41; `make bus_plan` | open |
-| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back by `make views`, each read-back seen to fail on a broken view | route 41 (release 1.1); runs/views_route_41.rst | delivered |
+| west-to-east latency | at most 14 cycles | 11 cycles on the RTL and on the final netlist | bench; `make gate_latency` in `make signoff` | met |
+| I/O budgets | 380, 470 and 4,000 ps | met in both modes at every corner; port registers within 8.7 ps of the mean (limit 47.05) | route 47 | met |
+| clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 25.4 ps skew, 36.4 ps slew | route 47 | met |
+| static IR drop | 3% per rail | 1.68% on the worse rail, estimate | route 47 | met |
+| cells | about 50,000 | 53,210 after synthesis at `WINDOW_DEPTH` 5 (50,494 at 4, 54,955 at 6); 68,924 placed | route 47 | 6.4% over, from the address stage, the writeback registers and the third skid entry |
+| hold buffers | a few percent of the cells | 2,129 at global route, 3.1% of the placed cells | route 47 | met |
+| `WINDOW_DEPTH` | 3 to 6, planned 4 | 5, the least depth at full rate, from the 5-cycle reservation span of an entry | doc/spec.rst, section Window | set |
+| outline | twice as wide as tall, from 50% utilization at RTL freeze | die 373.68 x 204.12 um (76,276 um2, the locked goal); 54.5% after routing | `141137f`, route 47 | frozen |
+| SLVT share | at most 35% of cells | 7.4% of the standard cells | route 47; `make check_vt` | met |
+| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 47 | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | every run passes (12); 98.6% lines, 96.0% branches; 100% and 85% (17 of 20) | route 47 sign-off | met; three survivors listed below |
+| bus plan | the routed database matches the plan, whose limits derive from the budgets | 127 of 134 items pass | route 47; `make bus_plan`; runs/route_47_closing/bus_plan_final.rpt | open |
+| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | see runs/release_1.2.rst | route 47 | see the release record |
 
 The macro power that the static drop analysis uses is the macros' Liberty power plus the specification's
-estimates (8, 5, 3 and 2 mW), 133 mW in all, and the macros have typical views only, so power, drop and
-every path through a macro are estimates.
+estimates (8, 5, 3 and 2 mW), 134 mW of the 172.2 mW in all, and the macros have typical views only, so
+power, drop and every path through a macro are estimates.
 
 ## Open items and known weaknesses
 
-- The bus plan (signoff/pending, key `bus_plan`): VA and PK stand in the centre and ST in channel B as
-  the plan places them. In route 41, 126 carry-read and 13 writeback nets of pair A still cross bank 2
-  because part of the CF register and some window entries are placed in channel B, and pair B's
-  writeback crosses it on 584 nets against 512; the carry crossings keep 83 to 96% of their wire over
-  the macros against 99%; M2 takes 20.0% of the bank-2 spine against 3%, because the detailed router
-  leaves the global route's guides there; and the read address, bank select and window address hops
-  exceed their derived limits and would need stations that the RTL does not have. Thirteen runs
-  (routes 20 to 32) tried regions for the stations and for the whole centre, routing adjustments in the
-  spines and the strips, an M2 obstruction, and regions for the port registers.
-- The register skew passes with 25.4 ps in route 41 and 29.5 ps in route 38, after the large gates were
-  split, the gates balanced against the timer and the routed tree trimmed. The balance is sensitive to
-  its settings (a tolerance of 4 ps instead of 6 gave 48.4 ps in route 39), so a new netlist needs the
-  skew read again.
+- The bus plan (signoff/pending, key `bus_plan`), after the redesign of routes 43 to 47 (address stage,
+  registered writeback, a centre widened to 103.5 um with pair B east, regions and groups by driver,
+  per-net layer ranges): core to AD runs 117 um against 100, because the APB core's operation valid
+  takes part in HD's issue decision and the core held by the bridge missed setup by 143.5 ps (route 44);
+  the carry writebacks keep 90.0% and 94.6% of their wire over the macros against 99%, crossing on M6
+  through the spines at the height of the window entries and writeback registers; HD to AD and its
+  sideband cross bank 0 on 302 and 22 nets against 256 and 16, and 41 nets of IN to the sideband store
+  cross it where none is planned; and the survey finds 68 repeated logic-to-logic nets outside the
+  planned buses. The limits were derived again on route 43's worst paths at route 11's delay per um.
+- Hold at FF is +2.3 ps on one scan link in the ingress (the next endpoint +8.1 ps): the clock trim
+  moves late groups up the tree without weighing the hold of the paths that they launch.
+- The register skew (25.4 ps) rests on the clock trim of the routed design, which moved 7 late groups
+  up the tree in route 47 and 260 in route 46; the tree stage alone left 40.0 ps after routing in
+  route 46 (runs/route_45_late_groups.rst).
 - Three mutants survive (17 of 20 in control logic against a bar of 14). The reset term in a
   sideband-store clock-gate enable loads data that nothing reads before a beat overwrites it; the reset
   value of the APB core's `armed` flag is set again before any access can be accepted, since the bridge
-  drops its request during the 256-cycle sweep; and a window-slot term matters only when CF, CS and AL
-  hold more items than the window has free entries, which needs a depth below 4. None of them changes
-  what is seen at the ports at `WINDOW_DEPTH` 5.
+  drops its request during the 256-cycle sweep; and a window-slot term (`spare_found` in HD's
+  `slot_ready`) matters only below depth 5, where the depth-3 runs of `make bench_depths` kill it, but
+  the sign-off mutant run builds depth 5 alone.
 - Release 1.0 (route 32) returns wrong read data without an error on a session or type read whose
   acknowledge has crossed to the APB side when `rst_n` falls, 1.4 to 2.9 `pclk` cycles before the access
   ends (design review row S4). Commit `91b6a8b` fixes it from route 41 on, and test `reset_crossing`
@@ -95,7 +96,7 @@ every path through a macro are estimates.
 - Case S2 of the design review (reset skew in the APB holding registers) is met by structure, and no
   simulation has the skew that would show it.
 - The drc check runs the deck on a sample of the die's 798 windows (160 a draw); three draws ran on
-  route 32 (runs/release_1.0.rst) and the sign-off draws alone on route 41. ASAP7 has no antenna rules and no LVS deck of devices, and the
+  route 32 (runs/release_1.0.rst), and runs/release_1.2.rst gives the draws on route 47. ASAP7 has no antenna rules and no LVS deck of devices, and the
   memories are black boxes in the GDS.
 
 ## Building
