@@ -7,8 +7,15 @@ The chip connects to it on M4 and M5 at the edges and joins its supply from M8.
 Ports, stream formats and registers are defined in the Winterthur-OED interface, and the budgets and limits quoted here are those of the Winterthur-OED specification.
 
 These notes give what the chip needs beyond the views.
-Every figure is taken from route 41, the layout of release 1.1, whose final DEF has the sha256 ``8304a17af21b8121``, by the command named with it on the build of commit ``7a176ce``, whose layout files equal those of the release commit ``ab39a1b``, unless another run is named.
+Every figure is taken from route 47, the layout of release 1.2, whose final DEF has the sha256 ``5c830a731cb5946a``, by the command named with it in the ``make signoff`` run on a clean checkout of commit ``5d3d825``, unless another run is named.
+A figure whose command had not been run on route 47 is still that of route 41, the layout of release 1.1 (final DEF sha256 ``8304a17af21b8121``, build of commit ``7a176ce``, release commit ``ab39a1b``), and is marked as route 41's wherever it appears.
+These are chiefly the views and their read-back, the abstract, and the port registers of ``make port_registers`` with their distances from the pins.
 The views and reports are rebuilt from whatever final layout the build holds, so a later layout needs the figures read again from its own reports.
+
+The sign-off command passed 28 checks on route 47 and failed one, ``record``, so route 47 is not signed off yet.
+That check compares the figures with those recorded in the run list, which still holds route 41's.
+Nine of them differ from the record (for example a longest latency of 11 cycles against 10 and a setup slack of 101.2 ps against 49.9 ps), and two are not recorded at all.
+The project's own checks in the same run passed, except for the bus plan, with 127 of its 134 items met.
 
 
 Outline and abstract
@@ -33,7 +40,8 @@ The block is a rectangle with its origin at the lower left corner.
      - 2.16 to 201.96
      - 370.008 x 199.8
 
-The abstract has one obstruction box over the whole die on each of M1 to M7 and on the implant layers LVTN, LVTP, SLVTN and SLVTP.
+The abstract below is route 41's, because the views of route 47 have not been built yet.
+It has one obstruction box over the whole die on each of M1 to M7 and on the implant layers LVTN, LVTP, SLVTN and SLVTP.
 It has no obstruction on the cut layers and none above M7, so the chip may route over the block on M8 and M9 only and may place nothing inside it.
 The pin shapes lie inside the obstructions of their own layers, so the signal pins are reached from outside the die edge on their layer, and the supply pins from M8 through V7.
 The GDS holds no shape above M7.
@@ -84,7 +92,40 @@ Each bus of the west and east edges runs in rising bit order from south to north
 The pin placer sets the exact heights in every run, so the receive engine and the order multiplexer take them from ``pin_order_west.txt`` and ``pin_order_east.txt`` among the views.
 These list every pin of their edge from north to south with its layer and height, and then the span of each bus.
 Both are written from the abstract, and the read-back of the views compares them with the abstract pin by pin.
-Against route 32 of release 1.0, the final DEF of route 41 has every west pin 1.056 um higher and every east pin 2.4 um lower, the test and scan A group 1.152 um further west and the scan B group 0.096 um further east, with the order, layers and sizes unchanged.
+Route 47's views have not been built, so until they are the positions below, read from the final DEF of route 47, are the ones to use.
+
+.. list-table:: Pin centres, route 47 final DEF
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - group
+     - first pin
+     - last pin
+   * - west, y (um)
+     - ``s_axis_tvalid`` 90.444
+     - ``s_axis_tdata[255]`` 119.244
+   * - east, y (um)
+     - ``m_axis_tvalid`` 73.452
+     - ``m_axis_tdata[511]`` 130.380
+   * - test and scan A, x (um)
+     - ``test_mode`` 105.516
+     - ``scan_out[7]`` 107.148
+   * - APB control, x (um)
+     - ``pclk`` 169.836
+     - ``apb_paddr[15]`` 172.620
+   * - core clock and reset, x (um)
+     - ``rst_n`` 184.860
+     - ``clk`` 186.828
+   * - APB data, x (um)
+     - ``apb_pwdata[0]`` 191.916
+     - ``apb_prdata[31]`` 197.964
+   * - scan B, x (um)
+     - ``scan_in[8]`` 288.588
+     - ``scan_out[15]`` 290.028
+
+Release 1.2 moves the pin placer's region for the scan B group 23 um east, from 262 to 289 um to 285 to 312 um past the west edge of the core (286.84 to 313.84 um on the die).
+Its order, layer and size are unchanged, and the regions of the other groups are as in release 1.1.
+The route 47 positions have not been compared with those of route 41 pin by pin, so a chip that placed its wires on route 41's pin-order files must read them again for the west and east edges as well.
 
 
 Clocks
@@ -95,12 +136,14 @@ The block contains its own clock trees from these pins.
 ``pclk`` is asynchronous to ``clk``, and every signal between the two domains passes a two-stage synchronizer or is held stable by the four-phase handshake of the APB crossing, so the chip need not balance ``pclk`` against ``clk``.
 
 The trees are built in three steps (Winterthur-OED specification, section Clocking).
-Every clock gate that drives more than 64 registers is split by location before the tree, the gates are balanced against the timer with delay buffers after it, and a trim after routing gives the earliest register groups a delay buffer each and changes the threshold voltage of the clock cells at both ends.
+Every clock gate that drives more than 64 registers is split by location before the tree, and the gates are balanced against the timer with delay buffers after it.
+A trim after routing then gives the earliest register groups a delay buffer each, moves the latest groups up the tree to the net ahead of their tree buffer, and changes the threshold voltage of the clock cells at both ends.
 
-The insertion delay below runs from the clock pin to the clock pins of the block's registers, taken midway between early and late arrival (``make clock_report``).
-The memories are left out, because their clock pins hang from an early branch.
+The insertion delay below runs from the clock pin to the clock pins of the block's registers, taken midway between early and late arrival (``make clock_report``, whose reports of route 47 are ``clock_SS.rpt``, ``clock_TT.rpt`` and ``clock_FF.rpt`` among the final reports).
+The 15,372 ``clk`` and 88 ``pclk`` registers are counted.
+The memories are left out of the mean, because their clock pins hang from an early branch.
 
-.. list-table:: Insertion delay, route 41 (ps)
+.. list-table:: Insertion delay, route 47 (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -110,23 +153,46 @@ The memories are left out, because their clock pins hang from an early branch.
      - ``pclk`` mean
      - ``pclk`` range
    * - SS
-     - 282.9
-     - 272.8 to 296.6
-     - 107.7
-     - 104.9 to 110.1
+     - 332.7
+     - 323.2 to 347.0
+     - 98.2
+     - 95.3 to 99.8
    * - TT
-     - 215.3
-     - 204.5 to 226.2
-     - 77.8
-     - 72.7 to 80.1
+     - 249.1
+     - 240.2 to 261.7
+     - 70.7
+     - 68.1 to 72.3
    * - FF
-     - 177.2
-     - 165.0 to 187.2
-     - 60.9
-     - 54.3 to 63.4
+     - 202.7
+     - 192.9 to 215.8
+     - 55.8
+     - 51.6 to 58.3
 
-The sign-off command gives a mean ``clk`` arrival of 287.6, 219.3 and 180.9 ps and a mean ``pclk`` arrival of 106.9, 77.2 and 60.6 ps at SS, TT and FF for the same layout (``clock_arrival`` figures of its report).
-Its ``clk`` means are 3.7 to 4.7 ps later than those of the clock report and its ``pclk`` means 0.3 to 0.8 ps earlier, and the difference has not been traced.
+The 15 memories take their clock well ahead of the registers, as the same reports give it.
+The carry_low macro of a context bank is the earliest at every corner (``banks[2]`` at SS, ``banks[0]`` at TT and FF).
+
+.. list-table:: Memory clock pins, route 47 (ps)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - arrival
+     - ahead of the ``clk`` mean
+   * - SS
+     - 258.5 to 274.9
+     - 57.8 to 74.2
+   * - TT
+     - 190.7 to 205.0
+     - 44.1 to 58.4
+   * - FF
+     - 152.0 to 168.7
+     - 34.0 to 50.7
+
+The worst slew at a register clock pin is 55.0, 37.7 and 29.8 ps at SS, TT and FF in the clock reports, and 36.4 ps at TT against a limit of 60 ps in sign-off.
+
+The sign-off command gives a mean ``clk`` arrival of 337.7, 253.9 and 207.2 ps and a mean ``pclk`` arrival of 97.0, 69.9 and 55.2 ps at SS, TT and FF for route 47 (``clock_arrival`` figures of its report).
+Its ``clk`` means are 4.5 to 5.0 ps later than those of the clock report and its ``pclk`` means 0.6 to 1.2 ps earlier.
+Route 41 showed the same pattern, and the difference has not been traced.
 
 The port budgets are counted from the mean arrival, so the chip's tree must clock the port registers of the receive engine and of the order multiplexer at the block's mean arrival at each corner.
 That is, the branch to the block's ``clk`` pin must be shorter than the branches to those neighbours' registers by the mean insertion delay.
@@ -139,15 +205,16 @@ Port timing
 
 Every budget applies in both directions and is counted from the mean clock arrival at the block's registers, less 30 ps of setup uncertainty on the inside.
 The SDCs place each port's delay on a reference register, the one nearest that mean at the corner being timed (``at_mean_arrival``).
-In route 41 at SS these are ``context_path.aligner.al_state[384]`` for ``clk`` and ``apb_bridge.hold_wdata[17]`` for ``pclk``, as the resolved SDCs among the views show.
+In route 47 at SS these are ``context_path.fetch.cs_payload[245]`` for ``clk`` and ``apb_bridge.apb_prdata[6]`` for ``pclk``, as the sign-off command's effective SDC of mode ``func`` shows.
+The resolved SDCs among the views are still route 41's, with ``context_path.aligner.al_state[384]`` and ``apb_bridge.hold_wdata[17]``.
 
 The specification holds the registers at the ports within 47 ps (5% of the period) of the mean arrival.
 The sign-off command judges this at every corner, with limits of 47.05 ps for ``clk`` and 500 ps for ``pclk``.
-``make clock_report`` measures it too, with 47 ps for both clocks and over a different set of registers (1,038 of ``clk`` and 84 of ``pclk`` against 901 and 82).
-At SS both find the farthest register of ``clk`` at ``egress.port[19]``.
-At TT and FF the sign-off command finds it at ``ingress.in_valid`` and the clock report at ``ingress.odd_address[1]``.
+``make clock_report`` measures it too, with 47 ps for both clocks and over a different set of registers (1,048 of ``clk`` and 85 of ``pclk`` against 903 and 83 on route 47).
+The clock report finds the farthest register of ``clk`` at ``context_path.window.tag_session[37]`` at every corner.
+The sign-off command finds it at ``ingress.in_data[92]`` at SS, ``ingress.in_data[188]`` at TT and ``egress.port[325]`` at FF.
 
-.. list-table:: Port registers from the mean arrival, route 41 (ps)
+.. list-table:: Port registers from the mean arrival, route 47 (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -157,20 +224,20 @@ At TT and FF the sign-off command finds it at ``ingress.in_valid`` and the clock
      - ``clk``, ``make clock_report``
      - ``pclk``, ``make clock_report``
    * - SS
-     - 10.1
-     - 4.2
-     - 10.1
-     - 2.8
+     - 8.7
+     - 3.3
+     - 11.1
+     - 2.9
    * - TT
-     - 7.7
-     - 6.0
-     - 8.3
-     - 5.1
+     - 6.8
+     - 2.6
+     - 12.4
+     - 2.6
    * - FF
-     - 10.7
-     - 7.4
-     - 10.7
-     - 6.6
+     - 7.0
+     - 4.3
+     - 13.2
+     - 4.2
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -221,8 +288,9 @@ The reset arcs from ``rst_n`` to ``s_axis_tready`` and ``m_axis_tvalid`` and fro
 Every port is registered.
 Each input reaches only flip-flops and clock-gate latches of its own clock, and each output comes from a flip-flop, the three handshake outputs through an AND with their domain's reset synchronizer.
 The registers below come from ``make port_registers`` and carry the netlist's names, to which synthesis adds a suffix (for example ``ingress.in_data[5]$_DFF_P_``).
+That command has not been run on route 47, so the table and the counts of gate parts and copies after it are route 41's.
 
-.. list-table:: Port registers, route 41
+.. list-table:: Port registers, route 41, not yet read on route 47
    :header-rows: 1
    :widths: 24 52 24
 
@@ -267,16 +335,21 @@ The registers below come from ``make port_registers`` and carry the netlist's na
      -
 
 The parts of a gate split before the tree carry the prefix ``split_N_`` and the copies that the tree builder makes the prefix ``clone_N_`` (for example ``clone_5_split_7_ingress_in_gate_latch_gate``).
-At the ports these are 7 parts and 18 copies of ``ingress.in_gate``, 15 parts and 31 copies of ``egress.port_gate``, 8 copies of ``hold_gate`` and 3 of ``response_gate``.
+At the ports of route 41 these are 7 parts and 18 copies of ``ingress.in_gate``, 15 parts and 31 copies of ``egress.port_gate``, 8 copies of ``hold_gate`` and 3 of ``response_gate``.
 
 Not every register sits next to its pin.
 In route 41, 13 of the 17 ingress sideband registers lie 85 to 160 um from the west edge, and the ingress valid and ready registers about 110 um.
 The egress valid and skid registers sit about 40 um west of the east edge, and every egress port register lies within 36 um of it.
 The APB read data registers lie within 21 um of their pins, while 30 of the 32 APB write data registers lie 80 to 97 um west of theirs.
 For the IN registers this departs from the floorplan of the specification (section Floorplan), which places them along the west edge.
-The paths meet the inside budgets, and the worst setup path from a port at SS is ``s_axis_tkeep[3]`` to ``ingress.in_side[11]``, with a slack of +50.7 ps in sign-off and +51.8 ps at that register in the flow's own extracted report (``make final``).
-It is followed in sign-off by ``m_axis_tready`` to ``egress.skid_count[1]`` at +70.8 ps.
-The worst setup path of the whole block at SS lies inside it, from ``context_path.window.tag_session[28]`` to the parse-state macro of ``context_path.banks[3]``, at +49.9 ps in sign-off and +39.0 ps in the flow's report, both estimates because the macro has a typical view only.
+Release 1.2 places the port registers by regions of the floorplan.
+On route 47 the bus-plan check gives the hop from the west pins to IN as 25 um (longest 52 um), from OUT to the east pins as 13 um (longest 45 um), and from the APB pins to the bridge and back as 20 and 34 um (longest 43 and 40 um).
+Route 47's distances per register have not been read.
+
+The paths meet the inside budgets.
+On route 47 the worst setup path from a port at SS is ``s_axis_tkeep[3]`` to ``ingress.in_side[11]``, with a slack of +104.2 ps in sign-off and +96.0 ps in the flow's own extracted report (``make final``).
+It is followed in sign-off by ``m_axis_tready`` to ``egress.skid_count[1]`` at +104.6 ps, which is the worst path of the whole block at SS in the flow's report, at +94.8 ps.
+The worst setup path of the whole block at SS in sign-off lies inside it, from ``context_path.window.tag_session[22]`` to ``context_path.writeback.bus[1].data[72]``, at +101.2 ps, and at +96.2 ps in the flow's report.
 
 
 Latency
@@ -290,9 +363,11 @@ The sender fills 73.5% of the cycles with segments of 16 to 126 bytes, three qua
 Two percent of the messages carry a wrong sequence number and two percent a type that fails its check.
 A message is timed when the ingress beat that brought its first byte belongs to the same segment as the beat that completes it, and framing reports are not timed.
 Both handshakes are counted on one counter of rising edges, and the longest interval of the phase is the figure.
-This is the measure of the specification (section Latency), whose bypass path takes 9 cycles for a message within one beat.
+This is the measure of the specification (section Latency).
+In release 1.2 its bypass path takes 10 cycles for a message within one beat, one more than in release 1.1, and a message takes one more cycle for every beat after its first.
 
 ``make gate_latency GATE_STAGE=final`` runs the same test on the final netlist, zero-delay, and ``make signoff`` runs it among the project's own checks.
+The sign-off command's own bench gives the same longest latency of 11 cycles on the RTL.
 
 .. list-table:: Latency on the final netlist
    :header-rows: 1
@@ -302,19 +377,20 @@ This is the measure of the specification (section Latency), whose bypass path ta
      - messages timed
      - longest (cycles)
      - bound (cycles)
-   * - route 41, ``make THREADS=4 SIDE_THREADS=2 gate_latency GATE_STAGE=final``
+   * - route 47, ``make gate_latency GATE_STAGE=final`` within ``make signoff``
      - 791
-     - 10
+     - 11
      - 14
 
-The run ended with ``BENCH PASS``, with 100% beat and message rates in the full-rate and 32-byte phases.
+The run ended with ``BENCH PASS``, with 100% beat and message rates.
+The longest latency is one cycle more than route 41's 10 cycles and stays within the bound.
 
 
 Supply
 ------
 
 The block has one supply pair, ``VDD`` at the nominal voltage of the corner and ``VSS``.
-Both are pins on M7, as vertical straps 0.16 um wide that run from y 2.151 to 201.969 um.
+Both are pins on M7, as vertical straps 0.16 um wide that run from y 2.151 to 201.969 um, which the final DEF of route 47 gives as in route 41.
 
 .. list-table::
    :header-rows: 1
@@ -339,14 +415,15 @@ Both are pins on M7, as vertical straps 0.16 um wide that run from y 2.151 to 20
 The chip must join these straps from M8, with vias at every crossing of an M8 strap of the same net.
 The block's static drop is analysed with horizontal M8 straps of each net every 20 um, the first ``VDD`` strap 5 um and the first ``VSS`` strap 15 um above the lower die edge.
 The analysis feeds each net at every crossing of such a strap with an M7 strap, 350 points a net (``make power_sources``).
-The chip's M8 straps over the block must be at least this dense and cross every M7 strap, otherwise the block's drop rises above the figure below.
+The chip's M8 straps over the block must be at least this dense and cross every M7 strap, otherwise the block's drop rises above the figures below.
 
 The specification's limit is 3% per rail (21 mV at 0.7 V) at the cells.
 The drops of the chip's grid down to the M7 straps and of the block's grid below them add, so the limit is shared between the two levels.
 The sign-off command measures the block's share from the feed points.
-In route 41 its ir check gave 1.71% (11.9 mV) on ``VDD`` and 1.33% (9.3 mV) on ``VSS``, an estimate resting on the macros' Liberty power and the specification's macro estimates.
+In route 47 its ir check gave 1.676% (11.7 mV) on ``VDD`` and 1.532% (10.7 mV) on ``VSS``, an estimate resting on the macros' Liberty power and the specification's macro estimates.
+Against route 41 (1.71% and 1.33%) the ``VSS`` drop has risen, so the chip's share of it is 1.4 mV smaller.
 
-.. list-table:: Static drop and the chip's share, route 41
+.. list-table:: Static drop and the chip's share, route 47
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -355,13 +432,13 @@ In route 41 its ir check gave 1.71% (11.9 mV) on ``VDD`` and 1.33% (9.3 mV) on `
      - left to the chip
      - worst point in the block
    * - ``VDD``
-     - 1.71% (11.9 mV)
-     - 1.29% (9.1 mV at 0.7 V)
+     - 1.676% (11.7 mV)
+     - 1.32% (9.3 mV at 0.7 V)
      - the macro of ``context_path.validator.type_table``
    * - ``VSS``
-     - 1.33% (9.3 mV)
-     - 1.67% (11.7 mV at 0.7 V)
-     - the parse-state macro of ``context_path.banks[1]``
+     - 1.532% (10.7 mV)
+     - 1.47% (10.3 mV at 0.7 V)
+     - the macro of ``context_path.validator.type_table``
 
 The chip's share runs from its supply down to the block's M7 straps.
 
@@ -412,10 +489,10 @@ Each length covers the synchronizer, the stage enable register and the clock-gat
      - after ``rst_n`` rises
      - after ``presetn`` rises
    * - ingress
-     - ``s_axis_tready`` stays low through the synchronizer and the 256-cycle sweep. In the RTL it is first high at the 259th rising edge of ``clk``, where the first beat is accepted.
+     - ``s_axis_tready`` stays low through the synchronizer and the 256-cycle sweep. In the RTL it is first high at the 259th rising edge of ``clk``, where the first beat is accepted, and the four-state check of route 47 finds the same 259 cycles on the RTL and on the final netlist.
      - not affected
    * - egress
-     - ``m_axis_tvalid`` stays low until a message has passed the pipeline, at the earliest 9 cycles after the first accepted beat (the 268th edge).
+     - ``m_axis_tvalid`` stays low until a message has passed the pipeline. By the 10-cycle bypass path of release 1.2 the first message is handed over at the earliest 10 cycles after the first accepted beat (the 269th edge), which has not been simulated.
      - not affected
    * - APB, ID and STATUS
      - not affected, STATUS.READY reads 0 until the sweep has ended and up to three ``pclk`` cycles later
@@ -451,7 +528,7 @@ The edges of the ingress and APB rows were measured in a four-state simulation o
 That simulation found a fault in the RTL of release 1.0 (Winterthur-OED design review, row S4).
 A read whose acknowledge had already crossed to the APB side when ``rst_n`` fell completed normally, without an error, but with data that the reset had overwritten (unknown in four states, zero in two).
 The core's response register took the reset in its clock-gate enable and was loaded again during the reset.
-Release 1.1 contains the fix of commit ``91b6a8b``, with which the register holds the read data through a core reset, and test ``reset_crossing`` covers the window.
+Releases 1.1 and 1.2 contain the fix of commit ``91b6a8b``, with which the register holds the read data through a core reset, and test ``reset_crossing`` covers the window.
 Release 1.0 does not contain it, so with release 1.0 the chip must not rely on the read data of an access that completes within three ``pclk`` cycles after ``rst_n`` falls.
 
 
@@ -462,12 +539,12 @@ Every flip-flop but the two reset synchronizers is a scan flip-flop, stitched by
 ASAP7's SDFH has only the output QN, so every link of a chain inverts.
 The polarity below says whether ``scan_out[i]`` is the complement of the bit shifted into ``scan_in[i]`` as many shifts earlier as the chain is long.
 It follows from the length and from the inverters on the chain, which the trace of the final netlist by ``make scan_shift GATE_STAGE=final`` counts.
-In route 41 these are 6, 4, 4, 42, 12, 10, 14, 6 and 4 inverters on chains 0, 1, 3, 4, 5, 6, 7, 8 and 9, an even number on each, so the polarity follows from the length alone.
+In route 47 these are 6, 10, 50, 2, 2, 10, 16 and 2 inverters on chains 0, 2, 4, 6, 7, 8, 9 and 11, an even number on each, so the polarity follows from the length alone.
 The trace does not say which step inserted them.
-Read by instance name from the final netlist, 89 of the 102 carry the names of the timing repair's rebuffering and none those of hold repair.
-The lengths are those that the stitch reported in the global placement log.
+On route 41, 89 of its 102 inverters carried the names of the timing repair's rebuffering and none those of hold repair, and the names of route 47's have not been read.
+The lengths are those that the stitch reported in the global placement log, and the chains hold 15,456 scan flip-flops.
 
-.. list-table:: Scan chains, route 41
+.. list-table:: Scan chains, route 47
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -475,13 +552,13 @@ The lengths are those that the stitch reported in the global placement log.
      - clock
      - flip-flops
      - ``scan_out``
-   * - 0, 2, 5, 7, 10, 12
+   * - 0, 3, 6, 9, 12
      - ``clk``
-     - 886
+     - 1024
      - not inverted
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
      - ``clk``
-     - 887
+     - 1025
      - inverted
    * - 15
      - ``pclk``
@@ -510,8 +587,8 @@ The lengths are those that the stitch reported in the global placement log.
      - ``func`` timing, ``clk`` at 941 ps
 
 ``scan_en`` opens every clock gate, and ``test_mode`` hands both resets to their ports, where they reach the flip-flops directly.
-A load of the longest chain takes 887 shifts, 8.87 us at 10 ns.
-The shift simulation of route 41 (``make THREADS=4 SIDE_THREADS=2 scan_shift GATE_STAGE=final``) had ``clk`` and ``pclk`` rising together and passed on all 16 chains, while capture and shift with the clocks apart have not been simulated.
+A load of the longest chain takes 1025 shifts, 10.25 us at 10 ns.
+The shift simulation of route 47 (``make scan_shift GATE_STAGE=final`` within ``make signoff``) ran 1425 shifts of every chain with ``clk`` and ``pclk`` rising together and passed on all 16 chains, while capture and shift with the clocks apart have not been simulated.
 
 
 Views
@@ -519,6 +596,7 @@ Views
 
 ``make views`` builds every view into ``build/oed/views/`` from the final database and reads each one back.
 ``sources.txt`` records the commit and the checksums of the database, the parasitics, the GDS, the DEF and the constraints that they were made from.
+The views of route 47 have not been built or read back yet, because ``make views`` runs after sign-off, so every figure of this section is route 41's.
 The read-back of route 41 is recorded in the run record Views of route 41, read back, and what it leaves unchecked is listed in Views of route 11, read back (section Not checked).
 
 .. list-table::
@@ -556,7 +634,7 @@ The read-back of route 41 by ``make views`` gave the following figures for each 
    * - view
      - voltage
      - temperature
-     - route 41, ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup, 4 fF (ps)
+     - route 41, not yet read on route 47, ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup, 4 fF (ps)
    * - ``oed_SS.lib``
      - 0.63 V
      - 100 C
@@ -583,3 +661,51 @@ The timing views have the following limits:
 
 ``func.sdc`` and ``shift.sdc`` source the sign-off command's SDC procedures in ``/opt/signoff/sdc.tcl``, which place each port budget at the mean clock arrival of the layout being timed.
 The resolved files need none of them, but their reference registers hold only for this layout.
+
+
+Changes from release 1.1
+------------------------
+
+The table compares route 41 with route 47 on the figures that the chip depends on.
+Each figure is taken from the report named in its section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - route 41, release 1.1
+     - route 47, release 1.2
+   * - bypass path (specification)
+     - 9 cycles
+     - 10 cycles
+   * - longest latency, final netlist
+     - 10 cycles
+     - 11 cycles
+   * - scan B pin region past the core's west edge
+     - 262 to 289 um
+     - 285 to 312 um
+   * - mean ``clk`` insertion, SS / TT / FF
+     - 282.9 / 215.3 / 177.2 ps
+     - 332.7 / 249.1 / 202.7 ps
+   * - mean ``pclk`` insertion, SS / TT / FF
+     - 107.7 / 77.8 / 60.9 ps
+     - 98.2 / 70.7 / 55.8 ps
+   * - memory clock pins ahead of the ``clk`` mean, SS
+     - not given
+     - 57.8 to 74.2 ps
+   * - farthest ``clk`` port register from the mean, sign-off
+     - 7.7 to 10.7 ps
+     - 6.8 to 8.7 ps
+   * - farthest ``pclk`` port register from the mean, sign-off
+     - 4.2 to 7.4 ps
+     - 2.6 to 4.3 ps
+   * - static drop, ``VDD`` / ``VSS``
+     - 1.71% / 1.33%
+     - 1.676% / 1.532%
+   * - longest scan chain
+     - 887 flip-flops
+     - 1025 flip-flops
+
+The chip's tree must shorten its branch to ``clk`` by the larger mean insertion, 49.8 ps more at SS, 33.8 ps at TT and 25.5 ps at FF, and lengthen its branch to ``pclk`` by 9.5, 7.1 and 5.1 ps.
+The chip's share of the ``VSS`` drop falls from 1.67% to 1.47%.
