@@ -8,7 +8,7 @@ Rows D1 to D4 come from the review of the revision for the bus plan after releas
 The Winterthur-OED specification describes the architecture as changed.
 
 Bench runs are named by their ``test`` argument.
-The status column gives the result of the test or run at commit ``177052c`` (bench), ``0f393a7`` (models), placement 8 and route 11 of the run table, the four-state reset simulation and the gate-level runs of the sign-off on route 11, and for S4 the bench at commit ``91b6a8b``.
+The status column gives the result of the test or run at commit ``177052c`` (bench), ``0f393a7`` (models), placement 8 and route 11 of the run table, the four-state reset simulation and the gate-level runs of the sign-off on route 11, for S4 the bench at commit ``91b6a8b``, and for D1 to D8 the bench, ``make bench_depths`` and ``make model`` at the merges of the revision and route 47's ``make signoff`` at commit ``5d3d825``.
 
 .. list-table::
    :header-rows: 1
@@ -133,13 +133,13 @@ The status column gives the result of the test or run at commit ``177052c`` (ben
      - Widening the centre by narrowing the ingress brings back the global-route overflow of a 6.7 um ingress gap (route 4). Moving pair B 20 um east carries the type table and the VA/PK region with it, so AL to the table and VA to the window lengthen past their limits.
      - The centre's width comes from its wiring and the egress alone gives it up. The type table stands by AL and the VA/PK region is anchored to AL's region.
      - placed and global-routed runs of the new floorplan with ``make bus_plan_placed`` and the overflow map (placement 43 and the routes after it)
-     - see the run table
+     - no overflow at global route in routes 43 to 47 (11 to 15 edges over the adjusted capacity with free tracks); AL to the table 184 um on route 43 against its limit of 220 um derived again on that route
    * - D4
      - medium
      - PK to ST crosses bank 2 on 789 nets against 592, because the group rule pulls the packer's shift and keep logic, whose loads are all ST registers, into ST's region in channel B. The revision's causes also left out pins to IN, the window write select, the buffer address across bank 0, the APB bridge across banks 0 and 1, and CF to CS across banks 0 and 1.
      - A cell stays with the group whose registers drive it, and every item that route 41 misses gets a change of its own or a derived change to the plan.
      - ``make bus_plan`` on the routed database of the redesign, item by item against route 41
-     - see the run table
+     - route 47 passes 127 of 134 items (route 41: 96 of 137); PK to ST crosses bank 2 on 592 nets; the seven misses are listed in signoff/pending
    * - D5
      - high
      - Distinct sessions all of bank 0 in one-beat segments at depth 5: each new item takes a dirty entry as a last resort while HD reads bank 0 in every cycle, so the writeback never gets bank 0 and the new context overwrites the old session's only copy.
