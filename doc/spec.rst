@@ -730,10 +730,12 @@ Before the tree, every clock gate that drives more than 64 registers is copied o
 After the tree and the SRAM branches, each gate or leaf buffer whose registers arrive more than 6 ps before the mean of the latest tenth gets delay buffers at its clock input, and a later one takes its clock from the net ahead of its tree buffer.
 The SRAM branches then take their lead from the balanced mean.
 After routing, on extracted parasitics, each gate or leaf buffer whose registers lie within 4 ps of the earliest gets one delay buffer beside it, and only the nets whose pins changed are routed again.
+Each gate or leaf buffer whose registers lie later than the median then takes its clock from the net ahead of its tree buffer, in up to two rounds, when that buffer's own delay on the extracted design brings the group nearer the median without making it the earliest, and again only the changed nets are routed.
 Then the clock cells at both ends of the spread change between LVT and SLVT, which share one footprint and need no new wires.
 
-On route 43, the first layout of this pipeline, the flow's clock report gives 32.1 ps of register skew at SS, over the target.
-The tree left 22.7 ps, and routing moved the ingress groups about 10 ps later than the bulk, which the trim, working on the earliest groups, did not take back (the run record of routes 43 and 44).
+Routing leaves the west end of the tree, the ingress and its port registers, later than the placement estimate that the tree stage balances on: route 46 left 40.0 ps of skew without the move of late groups and 27.0 ps with it (the run record of routes 45 to 47).
+Route 47, the release layout, has 25.4 ps in sign-off.
+A group moved up the tree shortens the hold of the paths that it launches into groups that stayed, and the move does not weigh that, so route 47's hold at FF is +2.3 ps on one scan link.
 
 
 Power grid
