@@ -317,7 +317,8 @@ views_check: views_gds views_lef views_liberty views_netlist views_spef views_sd
 # Each check on a broken copy of its view must fail, with the faults of tests/cases/views_bad.expected: a
 # GDS broken by break_gds.py, two pins exchanged in the west pin order, the SS read-back given for TT,
 # the parasitics of the SPEF's first net taken out, and a resolved SDC with a pin that does not exist.
-# Pin heights and the name of that net's driver change with the layout, so they are masked.
+# Pin heights, the removed macro's position and the name of that net's driver change with the layout,
+# so they are masked.
 VIEWS_CASE = $(BUILD)/views_case
 views_check_case: views_check
 	@mkdir -p $(VIEWS_CASE)
@@ -340,7 +341,7 @@ views_check_case: views_check
 	if $(call sdc_matched,$(VIEWS_CASE)/sdc.log) > /dev/null; then false; fi
 	cd $(VIEWS_CASE) && grep -H '^FAIL\|^Error\|not found' gds.log lef.log corners.log netlist.log sdc.log \
 		| sed 's/Error: \([a-z_]*\.tcl\), [0-9]*/Error: \1/; s#$(VIEWS_CASE)/##g; s#$(VIEWS)/##g' \
-		| sed 's/ M4 [0-9.]*/ M4/g; s/driver [^ ]* has [0-9]* loads/driver DRIVER has loads/' | tee faults.txt \
+		| sed 's/ M4 [0-9.]*/ M4/g; s/ at ([0-9.]*, [0-9.]*) / at (X, Y) /; s/driver [^ ]* has [0-9]* loads/driver DRIVER has loads/' | tee faults.txt \
 		| diff - $(CURDIR)/tests/cases/views_bad.expected
 
 # IR-drop feed points where the chip's M8 straps cross the block's M7 straps
