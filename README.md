@@ -41,7 +41,7 @@ unchanged (runs/release_1.2.rst, runs/signoff.csv), unless named.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | every check passed but `record` (28 passed) at `5d3d825`, whose runs/signoff.csv held route 41's figures; the release commit records route 47 | route 47; runs/release_1.2.rst | see the release record |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, in `make signoff` from a clean checkout of release commit `1f16910` and in the `--release` run | route 47; runs/release_1.2.rst | passed; own bus-plan check fails |
 | core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +101.2 ps (TT +205.5, FF +257.2), extracted | route 47 | met |
 | hold at SS, TT, FF | 10 ps uncertainty | +16.3, +8.8, +2.3 ps in `func` and in `shift` | route 47 | met, with 2.3 ps at FF on a scan link |
 | scan shift | 100 MHz, 16 chains | setup +5,523 ps; 16 chains shift in simulation | route 47; `make scan_shift` in `make signoff` | met |
@@ -59,7 +59,7 @@ unchanged (runs/release_1.2.rst, runs/signoff.csv), unless named.
 | layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 47 | met |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | every run passes (12); 98.6% lines, 96.0% branches; 100% and 85% (17 of 20) | route 47 sign-off | met; three survivors listed below |
 | bus plan | the routed database matches the plan, whose limits derive from the budgets | 127 of 134 items pass | route 47; `make bus_plan`; runs/route_47_closing/bus_plan_final.rpt | open |
-| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | see runs/release_1.2.rst | route 47 | see the release record |
+| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back by `make views`, each read-back seen to fail on a broken view | route 47; runs/release_1.2.rst | delivered |
 
 The macro power that the static drop analysis uses is the macros' Liberty power plus the specification's
 estimates (8, 5, 3 and 2 mW), 134 mW of the 172.2 mW in all, and the macros have typical views only, so
