@@ -19,7 +19,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: trim port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench bench_depths model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: trim port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench bench_depths mutant_window_slot mutant_window_slot_case model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -406,6 +406,31 @@ bench_depths:
 	done; \
 	exit $$status
 
+# HD's slot_ready with spare_found stuck at 1, on a copy of the RTL and bench: at WINDOW_DEPTH 3 the
+# bench must pass on the RTL and fail on the copy. At depth 5 and above the term cannot change anything,
+# so the mutants check of the sign-off, which builds the default depth alone, never kills it.
+WINDOW_SLOT = $(BUILD)/mutant_window_slot
+WINDOW_SLOT_DEPTH ?= 3
+WINDOW_SLOT_EDIT ?= s/(assign slot_ready = [^;]*)\| spare_found;/\1| 1'b1;/
+mutant_window_slot:
+	rm -rf $(WINDOW_SLOT)
+	mkdir -p $(WINDOW_SLOT)/copy/tests
+	cp -r rtl tb $(WINDOW_SLOT)/copy/
+	cp tests/run_bench.sh $(WINDOW_SLOT)/copy/tests/
+	sed -E -i "$(WINDOW_SLOT_EDIT)" $(WINDOW_SLOT)/copy/rtl/oed_head.sv
+	diff rtl/oed_head.sv $(WINDOW_SLOT)/copy/rtl/oed_head.sv | tee $(WINDOW_SLOT)/edit.diff | grep -c '^>' | grep -qx 1 \
+		|| (echo "the mutant did not change exactly one line of rtl/oed_head.sv"; false)
+	cat $(WINDOW_SLOT)/edit.diff
+	tests/run_bench.sh $(WINDOW_SLOT)/rtl 0.941 $(WINDOW_SLOT_DEPTH)
+	status=0; $(WINDOW_SLOT)/copy/tests/run_bench.sh $(WINDOW_SLOT)/mutant 0.941 $(WINDOW_SLOT_DEPTH) \
+		> $(WINDOW_SLOT)/mutant.txt || status=$$?; cat $(WINDOW_SLOT)/mutant.txt; test $$status -ne 0
+	grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(WINDOW_SLOT)/mutant.txt
+
+# The mutant at depth 5 must survive, so the target must fail there with every run of the copy passing.
+mutant_window_slot_case:
+	status=0; $(MAKE) --no-print-directory mutant_window_slot WINDOW_SLOT_DEPTH=5 || status=$$?; test $$status -ne 0
+	grep -qx '3 passed, 0 failed' $(WINDOW_SLOT)/mutant.txt
+
 model:
 	model/run.sh
 
@@ -475,7 +500,7 @@ check_vt_case:
 # depths, the flow through placement with its checks, the equivalence of its netlist, and the early
 # sign-off of the placed design
 # Every step runs whatever the others gave, and the count printed at the end is that of the steps run.
-CI_STEPS = model_tests ci_function bench_depths place check_floorplan check_floorplan_case bus_plan_case check_vt_case equivalence ci_early
+CI_STEPS = model_tests ci_function bench_depths mutant_window_slot mutant_window_slot_case place check_floorplan check_floorplan_case bus_plan_case check_vt_case equivalence ci_early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
