@@ -81,12 +81,14 @@ power, drop and every path through a macro are estimates.
 - The register skew (25.4 ps) rests on the clock trim of the routed design, which moved 7 late groups
   up the tree in route 47 and 260 in route 46; the tree stage alone left 40.0 ps after routing in
   route 46 (runs/route_45_late_groups.rst).
-- Three mutants survive (17 of 20 in control logic against a bar of 14). The reset term in a
-  sideband-store clock-gate enable loads data that nothing reads before a beat overwrites it; the reset
-  value of the APB core's `armed` flag is set again before any access can be accepted, since the bridge
-  drops its request during the 256-cycle sweep; and a window-slot term (`spare_found` in HD's
-  `slot_ready`) matters only below depth 5, where the depth-3 runs of `make bench_depths` kill it, but
-  the sign-off mutant run builds depth 5 alone.
+- Three mutants survive the sign-off check (17 of 20 in control logic against a bar of 14), and
+  runs/mutants_release_1.2.rst shows by hand that no test at the ports can kill them at depth 5. The
+  reset term in the clock-gate enable of a sideband-store entry loads data that every read finds
+  overwritten. The reset value of the APB core's `armed` flag is set again within the first 15 cycles
+  of the 256-cycle sweep, because the bridge drops its request once it sees the core's ready state
+  fall, with `pclk` running at its period. HD's window-slot term (`spare_found` in `slot_ready`)
+  matters only below depth 5, and `make mutant_window_slot` in `make ci` kills it at depth 3, which the
+  sign-off check, building depth 5 alone, cannot.
 - Release 1.0 (route 32) returns wrong read data without an error on a session or type read whose
   acknowledge has crossed to the APB side when `rst_n` falls, 1.4 to 2.9 `pclk` cycles before the access
   ends (design review row S4). Commit `91b6a8b` fixes it from route 41 on, and test `reset_crossing`
@@ -108,6 +110,7 @@ power, drop and every path through a macro are estimates.
 | `make views` | the hand-off views in build/oed/views/: GDS, LEF and pin order, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes and each of them read back; `make views_check_case` passes only when every read-back fails on a broken copy of its view |
 | `make clock_report`, `port_registers` | insertion delay and skew at SS, TT and FF, and the registers at every port, in build/oed/reports/final/ |
 | `make bench` | every run of the self-checking testbench in the simulator |
+| `make mutant_window_slot` | HD's window-slot mutant on a copy of the RTL at `WINDOW_DEPTH` 3, which must fail the bench while the RTL passes it; `mutant_window_slot_case` passes only when the target fails at depth 5 |
 | `make model` | the Murphi models of the session protocol and the context pipeline (needs the Debian package rumur) |
 | `make signoff` | the layout to GDS, the full sign-off run and the project's own checks |
 | `make ci` | what CI runs (`.ci/run` calls it) |
