@@ -382,14 +382,19 @@ bus_timing: $(BUILD)/final/oed.gds
 	cat $(BUS_TIMING)/limits.rpt
 
 # The case breaks the plan of one bus in every way that is reported, once routed and once with its
-# wires taken out, where the routed check must fail for want of wires.
+# wires taken out, where the routed check must fail for want of wires. A third run raises the survey's
+# group size, so that only the net whose driver cannot be named fails the survey.
 bus_plan_case:
 	@mkdir -p $(BUILD)
 	grep -v 'ROUTED\|NEW M' tests/cases/bus_plan_bad.def | sed 's/+ USE SIGNAL$$/+ USE SIGNAL ;/' > $(BUILD)/bus_plan_unrouted.def
+	sed 's/^bits_min = 1$$/bits_min = 8/' tests/cases/bus_plan_bad.toml > $(BUILD)/bus_plan_unnamed.toml
 	status=0; $(PYTHON) scripts/check_bus_plan.py --def tests/cases/bus_plan_bad.def --plan tests/cases/bus_plan_bad.toml --routed \
 		> $(BUILD)/bus_plan_bad.txt || status=$$?; test $$status -eq 1
 	status=0; $(PYTHON) scripts/check_bus_plan.py --def $(BUILD)/bus_plan_unrouted.def --plan tests/cases/bus_plan_bad.toml --routed \
 		>> $(BUILD)/bus_plan_bad.txt || status=$$?; test $$status -eq 1
+	status=0; $(PYTHON) scripts/check_bus_plan.py --def tests/cases/bus_plan_bad.def --plan $(BUILD)/bus_plan_unnamed.toml --routed \
+		> $(BUILD)/bus_plan_unnamed.txt || status=$$?; test $$status -eq 1
+	sed -n '/^[A-Z]* survey: /,$$p' $(BUILD)/bus_plan_unnamed.txt >> $(BUILD)/bus_plan_bad.txt
 	cat $(BUILD)/bus_plan_bad.txt
 	grep -v '^PASS' $(BUILD)/bus_plan_bad.txt | sed 's#$(BUILD)/##' | diff - tests/cases/bus_plan_bad.expected
 

@@ -906,12 +906,22 @@ Each hop's receiving pins are found by their instance and pin names, and each on
    * - routed tracks
      - M2 in each spine stays within the 3% kept for pin access
    * - survey
-     - no group of 8 or more nets over 100 um between one pair of units lies outside the planned buses
+     - no group of 8 or more nets over 100 um between one pair of units lies outside the planned buses, and every such net is named at both ends
 
 A net is across a region when it has pins both west and east of it, and a macro pin within 1 um of the region counts as inside it, since the pins lie just inside the banks' edges.
 A net belongs to a bus when it lies on a path from the hop's sources to its receivers, and to a fan-out bus when every register or port behind it (or, for the scan links, every one it reaches) matches the bus's pattern.
+
+The survey follows the net of every driver that is not a buffer or inverter through its repeaters to the far pins, and it takes each chain that spans 100 um or more, holds no net of a hop and reaches more than scan and clock pins.
+Synthesis keeps the hierarchy only in the names of registers, clock gates and macros and names its logic flat, as repair and the tree builder name their repeaters, resized gates and cloned clock gates.
+An end without a hierarchical name is therefore followed through logic to the registers, macros and ports behind the driver and beyond the loads, and a cloned clock gate to the registers that it clocks.
+A unit is a top-level instance, or an instance inside the context path (such as ``context_path.window``), which holds no cells of its own, and every port is a unit.
+A net is counted between the unit that holds most of the pins behind its driver and the unit that holds most of its loads.
+The report gives each failing group's register patterns with the number of its nets that reach each, and a pattern reached through a cloned clock gate ends in ``/CLK``.
+A net whose driver or loads lead to no register, macro or port cannot be named, and it fails the survey whatever the size of its group.
+
 On a placed DEF the shares, detour and routed tracks print NOT JUDGED, and with ``--routed`` the check fails on a DEF without wires.
 The bad-input case (``make bus_plan_case``) breaks one bus in every one of these ways, once routed and once without its wires, and passes only when the check reports exactly the expected failures.
+A third run of the case raises the survey's group size to 8, so that the long net from a tie cell, which cannot be named, fails the survey alone.
 
 
 Routing

@@ -14,6 +14,7 @@ import tomllib
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC|ICG|fakeram)")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
+SCAN_AND_CLOCK = ("SI", "SE", "CLK")
 SUPPLY_PINS = {"VDD", "VSS"}
 CONE_LIMIT = 20000
 EDGE = 1.0
@@ -309,6 +310,8 @@ class Design:
                     self.driver[net] = (instance, pin)
                 else:
                     self.sinks[net].append((instance, pin))
+        levels = [stem((name, "")).split(".") for name in self.components if "." in name]
+        self.holders = {parts[0] for parts in levels if len(parts) == 2}
 
     def master(self, instance):
         name = self.components[instance][0]
@@ -404,6 +407,55 @@ class Design:
                     queue.append(self.pin_net.get((instance, pin)))
         return inside
 
+    def unit(self, pattern):
+        """A top-level instance, or an instance below a top level that holds no cells of its own. A port is a unit
+        of its own."""
+        if pattern.startswith("PIN/"):
+            return pattern
+        parts = pattern.split(".")
+        if parts[0] in self.holders or len(parts) < 3:
+            return parts[0]
+        return ".".join(parts[:2]).removesuffix("[]")
+
+    def behind(self, driver):
+        """Registers, macros and ports that a driver is formed from, through logic."""
+        if named(driver):
+            return {driver}
+        instance = driver[0]
+        found = set()
+        for pin in self.master(instance)["inputs"]:
+            if pin not in SCAN_AND_CLOCK:
+                found |= self.cone((instance, pin))[1]
+        return {source for source in found if named(source)}
+
+    def beyond(self, ends):
+        """Registers, macros and ports that the far ends of a repeated net load, through logic and through the
+        clock gates that the tree builder cloned, as pins marked when they lie behind such a gate."""
+        found = set()
+        queue = [(end, False) for end in ends]
+        seen = set()
+        nets = set()
+        while queue:
+            end, gated = queue.pop()
+            if end in seen:
+                continue
+            seen.add(end)
+            if named(end):
+                found.add((end, gated))
+                continue
+            instance, pin = end
+            if self.is_sequential(instance):
+                if pin in SCAN_AND_CLOCK:
+                    continue
+                gated = True
+            for output in self.master(instance)["outputs"]:
+                net = self.pin_net.get((instance, output))
+                nets.add(net)
+                queue += [(sink, gated) for sink in self.sinks.get(net, [])]
+            if len(nets) > CONE_LIMIT:
+                raise Failure(f"fan-out of {ends[0][0]}/{ends[0][1]} passes {CONE_LIMIT} nets")
+        return found
+
 
 def matcher(pattern):
     expression = re.compile(pattern)
@@ -432,6 +484,15 @@ def clipped(piece, box):
     return max(0.0, min(max(x0, x1), right) - max(min(x0, x1), left))
 
 
+def listing(members, shown=3):
+    """The leading patterns with the number of nets that reach each, ties broken by their pins."""
+    nets = collections.Counter(pattern for patterns in members for pattern in patterns)
+    pins = sum(members, collections.Counter())
+    ranked = sorted(nets, key=lambda pattern: (-nets[pattern], -pins[pattern], pattern))
+    text = ", ".join(f"{pattern} {nets[pattern]}" for pattern in ranked[:shown])
+    return text + (f", {len(ranked) - shown} more" if len(ranked) > shown else "")
+
+
 def stem(end):
     """The register or port name of a pin with its indices taken out, which names its group."""
     if end[0] == "PIN":
@@ -439,6 +500,12 @@ def stem(end):
     if "." not in end[0]:
         return "logic"
     return re.sub(r"\[\d+\]", "[]", end[0]).split("$")[0]
+
+
+def named(end):
+    """Synthesis keeps the hierarchy only in the names of registers, clock gates and macros and names its logic
+    flat, as repair and the tree builder name their buffers, resized gates and cloned clock gates."""
+    return end[0] == "PIN" or "." in end[0]
 
 
 class Region:
@@ -857,25 +924,70 @@ class Checker:
         return nets, ends
 
     def survey(self, threshold, minimum_bits):
-        """Repeated nets over the threshold that no planned bus contains, grouped by their end registers."""
+        """Repeated nets over the threshold that no planned bus contains, grouped by the units that hold most of the
+        registers behind their driver and most of their loads. An end without a hierarchical name is followed to
+        the registers, macros and ports behind or beyond it, and a net that stays unnamed fails the survey."""
         groups = collections.defaultdict(list)
+        unnamed = collections.defaultdict(list)
         for net, driver in self.design.driver.items():
             if self.design.is_repeater(driver[0]):
                 continue
             nets, ends = self.repeated(net)
-            ends = [end for end in ends if end[1] not in ("SI", "SE", "CLK")]
+            ends = [end for end in ends if end[1] not in SCAN_AND_CLOCK]
             if not ends or driver == ("PIN", "clk") or self.covered.intersection(nets):
                 continue
             length = hpwl([self.design.position(*driver)] + [self.design.position(*end) for end in ends])
             if length < threshold:
                 continue
-            groups[(stem(driver), min(stem(end) for end in ends))].append(length)
-        problems = [f"{len(lengths)} nets from {source} to {sink}, up to {max(lengths):.0f} um"
-                    for (source, sink), lengths in sorted(groups.items(), key=lambda item: (-len(item[1]), item[0]))
-                    if len(lengths) >= minimum_bits]
+
+            try:
+                sources = self.design.behind(driver)
+            except Failure as error:
+                unnamed["driver"].append(f"{net} ({error})")
+                continue
+            if not sources:
+                unnamed["driver"].append(f"{net} from {driver[0]} ({self.design.components[driver[0]][0]})")
+                continue
+            try:
+                reached = self.design.beyond(ends)
+            except Failure as error:
+                unnamed["loads"].append(f"{net} ({error})")
+                continue
+            # A net that reaches only scan and clock pins is named by them.
+            loads = [(end, gated) for end, gated in reached if gated or end[1] not in SCAN_AND_CLOCK] or sorted(reached)
+            if not loads:
+                unnamed["loads"].append(f"{net} to {ends[0][0]} ({self.design.components[ends[0][0]][0]})")
+                continue
+
+            source_patterns = collections.Counter(stem(source) for source in sources)
+            load_patterns = collections.Counter(stem(end) + ("/CLK" if gated else "") for end, gated in loads)
+            key = tuple(self.leading(patterns) for patterns in (source_patterns, load_patterns))
+            groups[key].append((length, source_patterns, load_patterns))
+
+        problems = []
+        for (source, sink), members in sorted(groups.items(), key=lambda item: (-len(item[1]), item[0])):
+            if len(members) < minimum_bits:
+                continue
+            drivers = [patterns for _, patterns, _ in members]
+            loads = [patterns for _, _, patterns in members]
+            problems.append(f"{len(members)} nets from {source} ({listing(drivers)}) to {sink} ({listing(loads)}), "
+                            f"up to {max(length for length, _, _ in members):.0f} um")
+        failing = len(problems)
+        for side in ("driver", "loads"):
+            if unnamed[side]:
+                problems.append(f"{len(unnamed[side])} nets whose {side} cannot be named, such as {unnamed[side][0]}")
+        figure = (f"{sum(map(len, groups.values()))} nets named in {len(groups)} groups, {failing} of them with {minimum_bits} or more nets, "
+                  f"{sum(map(len, unnamed.values()))} nets not named")
         self.report(f"survey: {minimum_bits} or more nets over {threshold} um between one pair of units outside the planned buses",
-                    problems, f"{len(problems)} groups")
+                    problems, figure)
         return groups
+
+    def leading(self, patterns):
+        """The unit with the most pins among the given patterns."""
+        units = collections.Counter()
+        for pattern, count in patterns.items():
+            units[self.design.unit(pattern.removesuffix("/CLK"))] += count
+        return min(units.items(), key=lambda item: (-item[1], item[0]))[0]
 
 
 def main():
