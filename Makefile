@@ -177,7 +177,12 @@ $(BUILD)/routed.odb: $(BUILD)/sums/route
 CLOCK_TRIM_EARLY ?= 4
 CLOCK_TRIM_BAND ?= 2
 CLOCK_TRIM_BUFFER ?= BUFx2_ASAP7_75t_SL
-TRIM_HOOKS = flow/clock_trim.tcl flow/clock_groups.tcl flow/clock_gate_balance.tcl flow/fastroute.tcl flow/bus_nets.tcl tools/net_layers.tcl scripts/read_corner.tcl
+TRIM_HOOKS = flow/clock_trim.tcl flow/trim_hold.tcl flow/clock_groups.tcl flow/clock_gate_balance.tcl flow/fastroute.tcl flow/bus_nets.tcl tools/net_layers.tcl scripts/read_corner.tcl
+# The trim keeps the hold and setup margins of the flow's timing repair on every path that it moves, and
+# reads FF hold up to this window above the hold margin.
+TRIM_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/clock_tree.mk)
+TRIM_SETUP_MARGIN := $(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' flow/clock_tree.mk)
+TRIM_HOLD_WINDOW ?= 30
 trim: $(BUILD)/trimmed.odb
 
 $(BUILD)/sums/trim: $(BUILD)/routed.odb FORCE
@@ -185,7 +190,13 @@ $(BUILD)/sums/trim: $(BUILD)/routed.odb FORCE
 
 $(BUILD)/trimmed.odb: $(BUILD)/sums/trim
 	@mkdir -p $(BUILD)/reports/trim
-	CORNER=SS LAYOUT_ODB=$(BUILD)/routed.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) \
+	CORNER=FF LAYOUT_ODB=$(BUILD)/routed.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) TRIM_HOLD_TABLE=$(BUILD)/reports/trim/hold_table.tcl \
+		TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) TRIM_HOLD_WINDOW=$(TRIM_HOLD_WINDOW) \
+		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/trim_hold.tcl > $(BUILD)/reports/trim/trim_hold.log 2>&1 \
+		|| (tail -5 $(BUILD)/reports/trim/trim_hold.log; rm -f $@; false)
+	grep 'FLW-0946' $(BUILD)/reports/trim/trim_hold.log
+	CORNER=SS LAYOUT_ODB=$(BUILD)/routed.odb TRIM_HOLD_TABLE=$(BUILD)/reports/trim/hold_table.tcl \
+		TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) TRIM_HOLD_WINDOW=$(TRIM_HOLD_WINDOW) TRIM_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) \
 		CLOCK_TRIM_EARLY=$(CLOCK_TRIM_EARLY) CLOCK_TRIM_BAND=$(CLOCK_TRIM_BAND) CLOCK_DELAY_BUFFER=$(CLOCK_TRIM_BUFFER) \
 		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 TRIM_REPORT_DIR=$(BUILD)/reports/trim ECO_ODB=$@ \
 		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/clock_trim.tcl > $(BUILD)/reports/trim/clock_trim.log 2>&1 \

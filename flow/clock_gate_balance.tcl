@@ -77,6 +77,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 
         # early: one more delay buffer a pass
         if {$aim - $mean < $tolerance} continue
+        if {[info commands balance_allowed] ne "" && ![balance_allowed $driver]} continue
         set delay [odb::dbInst_create $block $master ${balance_prefix}_${pass}_$added]
         $delay setLocation {*}[$inst getLocation]
         $delay setPlacementStatus PLACED

@@ -65,6 +65,49 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
         extract_parasitics -for_timing -ext_model_file $::rules
     }
 
+    # hold of the moved groups
+    # A move is made only when the FF hold of every path between groups that it makes earlier, read at
+    # FF ahead of the trim, keeps the hold margin of the flow's repair, counting the moves already made at
+    # both ends of the path, and a late group's move only when the setup of the paths that it captures
+    # keeps the setup margin at SS. A path that was not read had more slack than the margin and the window.
+    source $::env(TRIM_HOLD_TABLE)
+    set hold_margin $::env(TRIM_HOLD_MARGIN)
+    set launch_loss [dict create]
+    set capture_loss [dict create]
+    set hold_report [open $::env(TRIM_REPORT_DIR)/clock_trim_hold.txt w]
+    proc lost {losses driver} {
+        if {[dict exists $losses $driver]} { return [dict get $losses $driver] }
+        return 0.0
+    }
+
+    # the least FF hold slack left on the paths from (launch) or into (capture) a group after a step
+    proc hold_left {side driver step} {
+        set left [expr {$::hold_margin + $::env(TRIM_HOLD_WINDOW) - $step}]
+        if {$side eq "launch"} { set table $::hold_launch } else { set table $::hold_capture }
+        if {![dict exists $table $driver]} { return $left }
+        foreach entry [dict get $table $driver] {
+            lassign $entry other slack
+            if {$side eq "launch"} {
+                set slack [expr {$slack - [lost $::launch_loss $driver] - [lost $::capture_loss $other] - $step}]
+            } else {
+                set slack [expr {$slack - [lost $::launch_loss $other] - [lost $::capture_loss $driver] - $step}]
+            }
+            set left [expr {min($left, $slack)}]
+        }
+        return $left
+    }
+
+    proc balance_allowed {driver} {
+        set left [hold_left capture $driver $::hold_added_delay]
+        if {$left < $::hold_margin} {
+            puts $::hold_report [format "early %s kept: FF hold %.1f ps after a delay buffer" $driver $left]
+            return 0
+        }
+        dict set ::capture_loss $driver [expr {[lost $::capture_loss $driver] + $::hold_added_delay}]
+        puts $::hold_report [format "early %s delayed: FF hold %.1f ps after a delay buffer" $driver $left]
+        return 1
+    }
+
     set balance_routed 1
     set balance_prefix clock_trim
     set balance_hops 0
@@ -88,6 +131,7 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
         balance_begin
         set touched {}
         set hops 0
+        set held 0
         dict for {driver mean} $means {
             if {$mean <= $median} continue
             set inst [$block findInst $driver]
@@ -102,6 +146,23 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
             set name [$source getName]
             set gain [expr {[arrival [get_pins $name/Y]] - [arrival [get_pins $name/A]]}]
             if {$mean - $median <= $gain / 2.0 || $mean - $gain < $earliest} continue
+            if {![dict exists $hold_buffer_delay $name]} {
+                puts $hold_report [format "late %s kept: buffer %s not read at FF" $driver $name]
+                incr held
+                continue
+            }
+            set step [dict get $hold_buffer_delay $name]
+            set left [hold_left launch $driver $step]
+            set captured [find_timing_paths -to [lmap pin [dict get $groups $driver] { get_property $pin instance }] \
+                -path_delay max -group_path_count 1]
+            set setup [expr {[llength $captured] ? [get_property [lindex $captured 0] slack] - $gain : 1e6}]
+            if {$left < $hold_margin || $setup < $::env(TRIM_SETUP_MARGIN)} {
+                puts $hold_report [format "late %s kept: FF hold %.1f ps, SS setup %.1f ps after the move" $driver $left $setup]
+                incr held
+                continue
+            }
+            dict set launch_loss $driver [expr {[lost $launch_loss $driver] + $step}]
+            puts $hold_report [format "late %s moved: FF hold %.1f ps, SS setup %.1f ps after the move" $driver $left $setup]
             set parent [[$source findITerm A] getNet]
             $input disconnect
             $input connect $parent
@@ -114,12 +175,16 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
             }
             incr hops
         }
-        if {!$hops} break
+        if {!$hops} {
+            utl::info FLW 940 [format "round %d: no late group moved up the tree, %d kept for hold or setup" $round $held]
+            break
+        }
         balance_refresh [lsort -unique $touched]
         set values [lsort -real [dict values [group_means $groups]]]
-        utl::info FLW 940 [format "round %d: %d late groups moved up the tree; register groups from %.1f to %.1f ps" \
-            $round $hops [lindex $values 0] [lindex $values end]]
+        utl::info FLW 940 [format "round %d: %d late groups moved up the tree, %d kept for hold or setup; register groups from %.1f to %.1f ps" \
+            $round $hops $held [lindex $values 0] [lindex $values end]]
     }
+    close $hold_report
 
     foreach name $tree_delays {
         if {[$block findInst $name] eq "NULL"} continue
