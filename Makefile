@@ -227,8 +227,8 @@ LAYOUT_PYTHON ?= $(PYTHON_EXE)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 MEMORY_LEFS = $(foreach memory,fakeram7_256x256 fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(memory).lef)
 
-.PHONY: views views_gds views_lef views_liberty views_netlist views_spef views_sdc views_check views_check_case
-views: views_gds views_lef views_liberty views_netlist views_spef views_sdc views_check
+.PHONY: views views_gds views_lef views_liberty views_netlist views_spef views_sdc views_check views_check_case pin_list pin_compare pin_compare_case
+views: views_gds views_lef views_liberty views_netlist views_spef views_sdc views_check pin_compare
 
 views_gds: $(VIEWS)/oed.gds $(VIEWS)/sources.txt
 views_lef: $(VIEWS)/oed.lef $(VIEWS)/pin_order_west.txt $(VIEWS)/pin_order_east.txt $(VIEWS)/sources.txt
@@ -343,6 +343,39 @@ views_check_case: views_check
 		| sed 's/Error: \([a-z_]*\.tcl\), [0-9]*/Error: \1/; s#$(VIEWS_CASE)/##g; s#$(VIEWS)/##g' \
 		| sed 's/ M4 [0-9.]*/ M4/g; s/ at ([0-9.]*, [0-9.]*) / at (X, Y) /; s/driver [^ ]* has [0-9]* loads/driver DRIVER has loads/' | tee faults.txt \
 		| diff - $(CURDIR)/tests/cases/views_bad.expected
+
+# pins of a layout database by edge, in order along it
+# The stock flow's IO placement (3_2_place_iop) places the pins again after the floorplan, within the
+# regions and order of flow/pins.tcl, and no later stage moves them, so a list from the floorplan is wrong.
+PIN_ODB ?= $(BUILD)/global_place.odb
+PIN_LIST ?= $(BUILD)/reports/pins.txt
+PIN_TITLE ?= pins of $(PIN_ODB)
+pin_list:
+	@mkdir -p $(BUILD)/reports
+	$(call to_def,$(PIN_ODB),$(BUILD)/reports/pins.def) > $(BUILD)/reports/pins_def.log 2>&1
+	$(PYTHON) scripts/pin_list.py --title "$(PIN_TITLE)" $(BUILD)/reports/pins.def > $(PIN_LIST).new
+	mv $(PIN_LIST).new $(PIN_LIST)
+
+# the views' pins against those of release 1.1, pin by pin
+# A new layout is expected to move pins, so differences are reported for the neighbours and only an
+# input that cannot be read fails the target (exit 2).
+PIN_REFERENCE ?= tests/fixtures/pins_release_1.1.txt
+PIN_SUBJECT ?= $(VIEWS)/oed.lef
+PIN_REPORT ?= $(VIEWS)/checks/pin_compare.txt
+pin_compare: $(PIN_SUBJECT)
+	@mkdir -p $(dir $(PIN_REPORT))
+	status=0; $(PYTHON) scripts/pin_compare.py $(PIN_REFERENCE) $(PIN_SUBJECT) > $(PIN_REPORT) || status=$$?; \
+		grep -v '^  ' $(PIN_REPORT); test $$status -le 1
+
+# Two pins exchanged in the release 1.1 list must be reported, those two and nothing else.
+PIN_CASE = $(BUILD)/pin_compare_case
+pin_compare_case:
+	@mkdir -p $(PIN_CASE)
+	awk '$$1 == "s_axis_tdata[0]" { $$1 = "s_axis_tdata[1]"; print; next } $$1 == "s_axis_tdata[1]" { $$1 = "s_axis_tdata[0]" } { print }' \
+		$(PIN_REFERENCE) > $(PIN_CASE)/pins_exchanged.txt
+	status=0; $(PYTHON) scripts/pin_compare.py $(PIN_REFERENCE) $(PIN_CASE)/pins_exchanged.txt > $(PIN_CASE)/compare.txt \
+		|| status=$$?; cat $(PIN_CASE)/compare.txt; test $$status -eq 1
+	grep -v '^first\|^second' $(PIN_CASE)/compare.txt | diff - tests/cases/pin_compare_bad.expected
 
 # IR-drop feed points where the chip's M8 straps cross the block's M7 straps
 power_sources: $(BUILD)/final/oed.gds
@@ -475,7 +508,7 @@ check_vt_case:
 # depths, the flow through placement with its checks, the equivalence of its netlist, and the early
 # sign-off of the placed design
 # Every step runs whatever the others gave, and the count printed at the end is that of the steps run.
-CI_STEPS = model_tests ci_function bench_depths place check_floorplan check_floorplan_case bus_plan_case check_vt_case equivalence ci_early
+CI_STEPS = model_tests ci_function bench_depths place check_floorplan check_floorplan_case bus_plan_case check_vt_case pin_compare_case equivalence ci_early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
