@@ -40,14 +40,15 @@ foreach port [concat [all_inputs] [all_outputs]] {
         set label [regsub -all {\[\d+\]} "[get_full_name $instance]/[get_property $pin lib_pin_name]" {[*]}]
         dict set groups $bus registers $label 1
         set far [distance $place [centre [[$block findInst [get_full_name $instance]] getBBox]]]
-        if {![dict exists $groups $bus far $label] || $far > [dict get $groups $bus far $label]} {
-            dict set groups $bus far $label $far
+        set key [list $label [get_full_name $instance]]
+        if {![dict exists $groups $bus far $key] || $far > [dict get $groups $bus far $key]} {
+            dict set groups $bus far $key $far
         }
     }
 }
 
 set file [open $::env(REPORT_FILE) w]
-puts $file "corner $corner, registers at each port, with the farthest from its port's pin"
+puts $file "corner $corner, registers at each port: instances, and the nearest and farthest from their ports' pins"
 dict for {bus group} $groups {
     set registers [dict keys [dict get $group registers]]
     if {![llength $registers]} {
@@ -56,8 +57,15 @@ dict for {bus group} $groups {
     }
     puts $file [format "%-16s %-3s %4d ports" $bus [dict get $group kind] [dict get $group ports]]
     foreach register [lsort $registers] {
-        if {[dict exists $group far $register]} {
-            puts $file [format "    %-56s %7.1f um" $register [dict get $group far $register]]
+        set distances {}
+        if {[dict exists $group far]} {
+            dict for {key far} [dict get $group far] {
+                if {[lindex $key 0] eq $register} { lappend distances $far }
+            }
+        }
+        if {[llength $distances]} {
+            set distances [lsort -real $distances]
+            puts $file [format "    %-56s %4d %7.1f to %5.1f um" $register [llength $distances] [lindex $distances 0] [lindex $distances end]]
         } else {
             puts $file "    $register"
         }

@@ -50,26 +50,26 @@ def read_netlist(path):
 def next_link(net, loads):
     """Follow a net through buffers and inverters to the scan inputs and ports it reaches."""
     reached = []
-    inversions = {net: 0}
+    inverters = {net: []}
     pending = [net]
     while pending:
         current = pending.pop()
         if current.startswith("scan_out["):
-            reached.append(("port", current, inversions[current]))
+            reached.append(("port", current, inverters[current]))
         for kind, name, pins in loads.get(current, []):
             if kind == "flop":
-                reached.append(("flop", name, inversions[current]))
+                reached.append(("flop", name, inverters[current]))
                 continue
             output = pins.get("Y")
-            if output and output not in inversions:
-                inversions[output] = inversions[current] + (kind == "inverter")
+            if output and output not in inverters:
+                inverters[output] = inverters[current] + ([name] if kind == "inverter" else [])
                 pending.append(output)
     return reached
 
 
 def trace(start, flops, loads):
     order = []
-    inverters = 0
+    inverters = []
     net = start
     seen = set()
     while True:
@@ -107,9 +107,14 @@ def main():
     faults = []
     owner = {}
     table = []
+    names = {}
     print(f"{'chain':>5}  {'clock':<5}  {'stitched':>8}  {'traced':>6}  {'inverters':>9}  end")
     for chain, (clock, length) in sorted(record.items()):
-        order, inverters, end, problem = trace(f"scan_in[{chain}]", flops, loads)
+        order, found, end, problem = trace(f"scan_in[{chain}]", flops, loads)
+        inverters = len(found)
+        for name in found:
+            prefix = re.match(r"[A-Za-z]*", name.lstrip("\\")).group(0) or "numbered"
+            names[prefix] = names.get(prefix, 0) + 1
         print(f"{chain:>5}  {clock:<5}  {length:>8}  {len(order):>6}  {inverters:>9}  {end or problem}")
         if problem:
             faults.append(f"chain {chain}: broken after {len(order)} flip-flops, {problem}")
@@ -127,6 +132,8 @@ def main():
     if missing:
         faults.append(f"{missing} of {len(flops)} scan flip-flops are on no chain")
     print(f"{len(flops)} scan flip-flops, {len(owner)} on chains, {sum(length for _, length in record.values())} stitched")
+    # inverters by the leading letters of their names, which tell the step that inserted them
+    print("inverters by name: " + (", ".join(f"{prefix} {count}" for prefix, count in sorted(names.items())) or "none"))
 
     with open(table_path, "w") as handle:
         handle.write("\n".join(table) + "\n")
