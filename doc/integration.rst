@@ -7,15 +7,12 @@ The chip connects to it on M4 and M5 at the edges and joins its supply from M8.
 Ports, stream formats and registers are defined in the Winterthur-OED interface, and the budgets and limits quoted here are those of the Winterthur-OED specification.
 
 These notes give what the chip needs beyond the views.
-Every figure is taken from route 47, the layout of release 1.2, whose final DEF has the sha256 ``5c830a731cb5946a``, by the command named with it in the ``make signoff`` run on a clean checkout of commit ``5d3d825``, unless another run is named.
-A figure whose command had not been run on route 47 is still that of route 41, the layout of release 1.1 (final DEF sha256 ``8304a17af21b8121``, build of commit ``7a176ce``, release commit ``ab39a1b``), and is marked as route 41's wherever it appears.
-These are chiefly the views and their read-back, the abstract, and the port registers of ``make port_registers`` with their distances from the pins.
+Every figure is taken from route 47, the layout of release 1.2, whose final DEF has the sha256 ``5c830a731cb5946a``, by the command named with it in the ``make signoff`` run on a clean checkout of the release commit ``1f16910``, unless another run is named.
+The views, their read-back and the pin comparison come from ``make views`` on the same final database, and the port registers and the names of the scan chains' inverters from ``make port_registers`` and ``make scan_shift GATE_STAGE=final`` on a copy of that build (run record Views of route 47, read back).
 The views and reports are rebuilt from whatever final layout the build holds, so a later layout needs the figures read again from its own reports.
 
-The sign-off command passed 28 checks on route 47 and failed one, ``record``, so route 47 is not signed off yet.
-That check compares the figures with those recorded in the run list, which still holds route 41's.
-Nine of them differ from the record (for example a longest latency of 11 cycles against 10 and a setup slack of 101.2 ps against 49.9 ps), and two are not recorded at all.
-The project's own checks in the same run passed, except for the bus plan, with 127 of its 134 items met.
+The sign-off command passed all 29 of its checks on route 47, among them ``record``, which compares the figures with those of the run list.
+The project's own checks in the same run passed, except for the bus plan, with 127 of its 134 items met, so route 47 is not signed off.
 
 
 Outline and abstract
@@ -40,8 +37,7 @@ The block is a rectangle with its origin at the lower left corner.
      - 2.16 to 201.96
      - 370.008 x 199.8
 
-The abstract below is route 41's, because the views of route 47 have not been built yet.
-It has one obstruction box over the whole die on each of M1 to M7 and on the implant layers LVTN, LVTP, SLVTN and SLVTP.
+The abstract has one obstruction box over the whole die on each of M1 to M7 and on the implant layers LVTN, LVTP, SLVTN and SLVTP.
 It has no obstruction on the cut layers and none above M7, so the chip may route over the block on M8 and M9 only and may place nothing inside it.
 The pin shapes lie inside the obstructions of their own layers, so the signal pins are reached from outside the die edge on their layer, and the supply pins from M8 through V7.
 The GDS holds no shape above M7.
@@ -89,12 +85,13 @@ Pins of the south edge are on M5, 0.024 um wide and 0.084 um deep, except ``clk`
      - ``scan_in[8:15]``, ``scan_out[8:15]``
 
 Each bus of the west and east edges runs in rising bit order from south to north, and each bus of the south edge in rising bit order from west to east.
-The pin placer sets the exact heights in every run, so the receive engine and the order multiplexer take them from ``pin_order_west.txt`` and ``pin_order_east.txt`` among the views.
+The groups, their regions and their order are fixed by the floorplan, and the pin placer sets the exact positions within them at the IO placement of every run, so they can move with any change of the netlist or the floorplan.
+The receive engine and the order multiplexer therefore take the heights from ``pin_order_west.txt`` and ``pin_order_east.txt`` among the views.
 These list every pin of their edge from north to south with its layer and height, and then the span of each bus.
 Both are written from the abstract, and the read-back of the views compares them with the abstract pin by pin.
-Route 47's views have not been built, so until they are the positions below, read from the final DEF of route 47, are the ones to use.
+The positions on the south edge are read from the abstract or from the final database by ``make pin_list``.
 
-.. list-table:: Pin centres, route 47 final DEF
+.. list-table:: Pin centres, route 47
    :header-rows: 1
    :widths: 30 35 35
 
@@ -123,9 +120,47 @@ Route 47's views have not been built, so until they are the positions below, rea
      - ``scan_in[8]`` 288.588
      - ``scan_out[15]`` 290.028
 
+``make pin_compare``, which ``make views`` runs, compares every pin of the abstract with the pin list of release 1.1 in ``tests/fixtures/pins_release_1.1.txt``.
+That list was written from the database of commit ``ab39a1b`` after its IO placement, and it equals the final DEF of route 41 on every pin (run record Pins of release 1.1).
+The comparison reports, edge by edge, every pin whose edge, layer, position, size or order differs, and it writes them to ``checks/pin_compare.txt`` among the views.
+
+.. list-table:: Pins of route 47 against release 1.1
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - group
+     - pins
+     - equal
+     - change
+   * - west
+     - 301
+     - 0
+     - every pin 1.056 um further north
+   * - east
+     - 594
+     - 0
+     - every pin 1.728 um further north
+   * - test and scan A
+     - 18
+     - 0
+     - every pin 1.440 um further east
+   * - APB control, core clock and reset, APB data
+     - 96
+     - 96
+     - none
+   * - scan B
+     - 16
+     - 0
+     - every pin 21.312 um further east
+   * - ``VDD`` and ``VSS`` straps
+     - 70
+     - 70
+     - none
+
+No pin changed its edge, layer, size or order.
 Release 1.2 moves the pin placer's region for the scan B group 23 um east, from 262 to 289 um to 285 to 312 um past the west edge of the core (286.84 to 313.84 um on the die).
-Its order, layer and size are unchanged, and the regions of the other groups are as in release 1.1.
-The route 47 positions have not been compared with those of route 41 pin by pin, so a chip that placed its wires on route 41's pin-order files must read them again for the west and east edges as well.
+The regions of the other groups are as in release 1.1, so their moves are the pin placer's own.
+A chip that placed its wires on the pin-order files of release 1.1 must read both of them again, as the section Changes from release 1.1 lists.
 
 
 Clocks
@@ -205,8 +240,9 @@ Port timing
 
 Every budget applies in both directions and is counted from the mean clock arrival at the block's registers, less 30 ps of setup uncertainty on the inside.
 The SDCs place each port's delay on a reference register, the one nearest that mean at the corner being timed (``at_mean_arrival``).
-In route 47 at SS these are ``context_path.fetch.cs_payload[245]`` for ``clk`` and ``apb_bridge.apb_prdata[6]`` for ``pclk``, as the sign-off command's effective SDC of mode ``func`` shows.
-The resolved SDCs among the views are still route 41's, with ``context_path.aligner.al_state[384]`` and ``apb_bridge.hold_wdata[17]``.
+In route 47 at SS the sign-off command's effective SDC of mode ``func`` takes ``context_path.fetch.cs_payload[245]`` for ``clk`` and ``apb_bridge.apb_prdata[6]`` for ``pclk``.
+The resolved SDCs among the views, which the layout timer writes, take ``ingress.side_entry[1].value[2]`` and ``apb_bridge.apb_prdata[1]``.
+Each timer takes the register nearest its own mean, and the two means differ by up to 5 ps (section Clocks).
 
 The specification holds the registers at the ports within 47 ps (5% of the period) of the mean arrival.
 The sign-off command judges this at every corner, with limits of 47.05 ps for ``clk`` and 500 ps for ``pclk``.
@@ -288,63 +324,58 @@ The reset arcs from ``rst_n`` to ``s_axis_tready`` and ``m_axis_tvalid`` and fro
 Every port is registered.
 Each input reaches only flip-flops and clock-gate latches of its own clock, and each output comes from a flip-flop, the three handshake outputs through an AND with their domain's reset synchronizer.
 The registers below come from ``make port_registers`` and carry the netlist's names, to which synthesis adds a suffix (for example ``ingress.in_data[5]$_DFF_P_``).
-That command has not been run on route 47, so the table and the counts of gate parts and copies after it are route 41's.
+The distance is that of a register's centre from the centre of its port's pin, given from the nearest to the farthest register of the group.
 
-.. list-table:: Port registers, route 41, not yet read on route 47
+.. list-table:: Port registers, route 47
    :header-rows: 1
-   :widths: 24 52 24
+   :widths: 24 50 26
 
    * - ports
      - registers
-     - farthest from the pin (um)
+     - distance from the pin (um)
    * - ``s_axis_tdata``
      - ``ingress.in_data[*]``
-     - 56.6
+     - 2.6 to 48.3
    * - ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tuser``
      - ``ingress.in_side[*]``, the keep through its byte count
-     - 161.0
+     - 3.9 to 37.4
    * - ``s_axis_tvalid``
      - ``ingress.in_valid`` and the enable latches of ``ingress.in_gate``, its parts and their copies
-     - 111.6, a gate copy 134.9
+     - 10.8, the latches 4.0 to 57.8
    * - ``s_axis_tready``
      - ``ingress.ready``, gated by ``core_reset_sync.stages[1]``
-     - 111.8, the synchronizer 189.2
+     - 72.2, the synchronizer 153.9
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``
      - ``egress.port[*]``
-     - 37.5
+     - 2.6 to 35.5
    * - ``m_axis_tvalid``
      - ``egress.valid``, gated by ``core_reset_sync.stages[1]``
-     - 41.6, the synchronizer 211.1
+     - 23.0, the synchronizer 220.2
    * - ``m_axis_tready``
-     - ``egress.valid``, ``egress.skid_count[*]``, ``egress.skid_read``, ``egress.skid_write`` and the enable latches of ``egress.port_gate``, its parts and their copies
-     - 44.3, a gate part 54.6
+     - ``egress.valid``, ``egress.skid_count[*]``, ``egress.skid_read[*]``, ``egress.skid_write[*]`` and the enable latches of ``egress.port_gate``, its parts and their copies
+     - 19.3 to 23.7, the latches 4.1 to 57.7
    * - ``apb_psel``, ``apb_pwrite``, ``apb_pstrb``, ``apb_paddr``
      - ``apb_bridge.state[*]``, ``ready``, ``apb_pslverr``, ``hold_kind[*]``, ``hold_index[*]``, ``hold_write``, ``apb_prdata[*]`` (from ``apb_paddr`` and ``apb_pwrite``) and the enable latches of ``hold_gate`` and ``response_gate`` with their copies
-     - 73.9
+     - 3.0 to 55.5, the latches 5.8 to 57.0
    * - ``apb_pwdata``
      - ``apb_bridge.hold_wdata[*]``
-     - 96.8
+     - 5.3 to 35.6
    * - ``apb_prdata``, ``apb_pslverr``
      - ``apb_bridge.apb_prdata[*]``, ``apb_bridge.apb_pslverr``
-     - 20.1
+     - 13.8 to 32.5
    * - ``apb_pready``
      - ``apb_bridge.ready``, gated by ``apb_reset_sync.stages[1]``
-     - 6.3, the synchronizer 5.5
+     - 15.6, the synchronizer 31.2
    * - ``apb_penable``, ``apb_pprot``
      - none, the bridge does not read them
      -
 
-The parts of a gate split before the tree carry the prefix ``split_N_`` and the copies that the tree builder makes the prefix ``clone_N_`` (for example ``clone_5_split_7_ingress_in_gate_latch_gate``).
-At the ports of route 41 these are 7 parts and 18 copies of ``ingress.in_gate``, 15 parts and 31 copies of ``egress.port_gate``, 8 copies of ``hold_gate`` and 3 of ``response_gate``.
+The parts of a gate split before the tree carry the prefix ``split_N_`` and the copies that the tree builder makes the prefix ``clone_N_`` (for example ``clone_3_split_7_ingress_in_gate_latch_gate``).
+At the ports of route 47 these are 7 parts and 20 copies of ``ingress.in_gate``, 15 parts and 38 copies of ``egress.port_gate``, 5 copies of ``hold_gate`` and 2 of ``response_gate``.
 
-Not every register sits next to its pin.
-In route 41, 13 of the 17 ingress sideband registers lie 85 to 160 um from the west edge, and the ingress valid and ready registers about 110 um.
-The egress valid and skid registers sit about 40 um west of the east edge, and every egress port register lies within 36 um of it.
-The APB read data registers lie within 21 um of their pins, while 30 of the 32 APB write data registers lie 80 to 97 um west of theirs.
-For the IN registers this departs from the floorplan of the specification (section Floorplan), which places them along the west edge.
-Release 1.2 places the port registers by regions of the floorplan.
+Every register of the two streams but ``ingress.ready``, and every APB data register, lies within 48.3 um of its pin, so the IN and OUT registers stand beside their pins as the floorplan of the specification (section Floorplan) places them.
+Farther lie the ingress ready register (72.2 um) and the core reset synchronizer, which gates ``s_axis_tready`` and ``m_axis_tvalid`` from the middle of the south edge (153.9 and 220.2 um).
 On route 47 the bus-plan check gives the hop from the west pins to IN as 25 um (longest 52 um), from OUT to the east pins as 13 um (longest 45 um), and from the APB pins to the bridge and back as 20 and 34 um (longest 43 and 40 um).
-Route 47's distances per register have not been read.
 
 The paths meet the inside budgets.
 On route 47 the worst setup path from a port at SS is ``s_axis_tkeep[3]`` to ``ingress.in_side[11]``, with a slack of +104.2 ps in sign-off and +96.0 ps in the flow's own extracted report (``make final``).
@@ -390,7 +421,7 @@ Supply
 ------
 
 The block has one supply pair, ``VDD`` at the nominal voltage of the corner and ``VSS``.
-Both are pins on M7, as vertical straps 0.16 um wide that run from y 2.151 to 201.969 um, which the final DEF of route 47 gives as in route 41.
+Both are pins on M7, as vertical straps 0.16 um wide that run from y 2.151 to 201.969 um, and the pin comparison finds all 70 straps as in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -540,8 +571,8 @@ ASAP7's SDFH has only the output QN, so every link of a chain inverts.
 The polarity below says whether ``scan_out[i]`` is the complement of the bit shifted into ``scan_in[i]`` as many shifts earlier as the chain is long.
 It follows from the length and from the inverters on the chain, which the trace of the final netlist by ``make scan_shift GATE_STAGE=final`` counts.
 In route 47 these are 6, 10, 50, 2, 2, 10, 16 and 2 inverters on chains 0, 2, 4, 6, 7, 8, 9 and 11, an even number on each, so the polarity follows from the length alone.
-The trace does not say which step inserted them.
-On route 41, 89 of its 102 inverters carried the names of the timing repair's rebuffering and none those of hold repair, and the names of route 47's have not been read.
+The trace also counts them by their instance names.
+Of route 47's 98 inverters, 78 carry the names of the timing repair's rebuffering (``rebuffer``), 2 the prefix ``remap`` and 18 a bare number, and none the name of hold repair.
 The lengths are those that the stitch reported in the global placement log, and the chains hold 15,456 scan flip-flops.
 
 .. list-table:: Scan chains, route 47
@@ -596,8 +627,8 @@ Views
 
 ``make views`` builds every view into ``build/oed/views/`` from the final database and reads each one back.
 ``sources.txt`` records the commit and the checksums of the database, the parasitics, the GDS, the DEF and the constraints that they were made from.
-The views of route 47 have not been built or read back yet, because ``make views`` runs after sign-off, so every figure of this section is route 41's.
-The read-back of route 41 is recorded in the run record Views of route 41, read back, and what it leaves unchecked is listed in Views of route 11, read back (section Not checked).
+It also compares the abstract's pins with those of release 1.1 and writes ``checks/pin_compare.txt`` (section Pins).
+The views of route 47 and their read-back are recorded in the run record Views of route 47, read back, and what the read-back leaves unchecked is listed in Views of route 11, read back (section Not checked).
 
 .. list-table::
    :header-rows: 1
@@ -625,7 +656,7 @@ The read-back of route 41 is recorded in the run record Views of route 41, read 
      - ``func.sdc``, ``shift.sdc``, ``func_resolved.sdc``, ``shift_resolved.sdc``
      - both modes as delivered and as written by the timer at SS with each reference register resolved, all read on ``oed.v`` with no name unmatched
 
-The read-back of route 41 by ``make views`` gave the following figures for each corner, in a checkout of commit ``ab39a1b``, whose layout files and final database are those of ``7a176ce``.
+The read-back of route 47 by ``make views`` gave the following figures for each corner (``checks/corners.log``), in a checkout of the release commit ``1f16910`` on the final database of route 47.
 
 .. list-table:: Corners of the timing views
    :header-rows: 1
@@ -634,19 +665,19 @@ The read-back of route 41 by ``make views`` gave the following figures for each 
    * - view
      - voltage
      - temperature
-     - route 41, not yet read on route 47, ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup, 4 fF (ps)
+     - ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup, 4 fF (ps)
    * - ``oed_SS.lib``
      - 0.63 V
      - 100 C
-     - 368.62 to 558.42, -20.44
+     - 460.26 to 576.56, -126.62
    * - ``oed_TT.lib``
      - 0.70 V
      - 25 C
-     - 278.98 to 415.83, -34.93
+     - 336.57 to 430.37, -109.19
    * - ``oed_FF.lib``
      - 0.77 V
      - 0 C
-     - 228.00 to 335.67, -36.77
+     - 265.69 to 350.24, -92.67
 
 Each timing view is written in a session that has only its own corner loaded, because a view written with several corners loaded takes the slow corner's clock-to-output at the fast one.
 The views are written from ``func.sdc`` without its ``set_driving_cell`` lines, so no arc contains the delay of a driver at the clock port, and the chip applies its own drivers.
@@ -667,7 +698,7 @@ Changes from release 1.1
 ------------------------
 
 The table compares route 41 with route 47 on the figures that the chip depends on.
-Each figure is taken from the report named in its section.
+Each figure of route 47 is taken from the report named in its section, each of route 41 as the integration notes of release 1.1 gave it from the same command, and the pins of route 41 from the pin list of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -682,9 +713,21 @@ Each figure is taken from the report named in its section.
    * - longest latency, final netlist
      - 10 cycles
      - 11 cycles
+   * - west pins, ``s_axis_tvalid`` to ``s_axis_tdata[255]``, y
+     - 89.388 to 118.188 um
+     - 90.444 to 119.244 um
+   * - east pins, ``m_axis_tvalid`` to ``m_axis_tdata[511]``, y
+     - 71.724 to 128.652 um
+     - 73.452 to 130.380 um
+   * - test and scan A pins, x
+     - 104.076 to 105.708 um
+     - 105.516 to 107.148 um
    * - scan B pin region past the core's west edge
      - 262 to 289 um
      - 285 to 312 um
+   * - scan B pins, x
+     - 267.276 to 268.716 um
+     - 288.588 to 290.028 um
    * - mean ``clk`` insertion, SS / TT / FF
      - 282.9 / 215.3 / 177.2 ps
      - 332.7 / 249.1 / 202.7 ps
@@ -703,9 +746,53 @@ Each figure is taken from the report named in its section.
    * - static drop, ``VDD`` / ``VSS``
      - 1.71% / 1.33%
      - 1.676% / 1.532%
+   * - farthest ingress sideband register from its pin
+     - 161.0 um
+     - 37.4 um
+   * - reference registers of the resolved SDCs, ``clk`` and ``pclk``
+     - ``context_path.aligner.al_state[384]``, ``apb_bridge.hold_wdata[17]``
+     - ``ingress.side_entry[1].value[2]``, ``apb_bridge.apb_prdata[1]``
+   * - ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup, ``oed_SS.lib``
+     - 368.62 to 558.42 ps, -20.44 ps
+     - 460.26 to 576.56 ps, -126.62 ps
    * - longest scan chain
      - 887 flip-flops
      - 1025 flip-flops
+   * - inverters on the scan chains
+     - 102
+     - 98
 
 The chip's tree must shorten its branch to ``clk`` by the larger mean insertion, 49.8 ps more at SS, 33.8 ps at TT and 25.5 ps at FF, and lengthen its branch to ``pclk`` by 9.5, 7.1 and 5.1 ps.
 The chip's share of the ``VSS`` drop falls from 1.67% to 1.47%.
+
+A neighbour that built on the views of release 1.1 must read the following again.
+The outline, the obstructions, the layers and order of the pins, the supply straps, the delivered SDCs with their port budgets, and the pins of the APB groups and of ``clk`` and ``rst_n`` are unchanged.
+
+.. list-table:: Views to read again
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - neighbour
+     - change
+     - read from
+   * - receive engine
+     - Every west pin lies 1.056 um further north.
+     - ``pin_order_west.txt``, ``oed.lef``
+   * - order multiplexer
+     - Every east pin lies 1.728 um further north.
+     - ``pin_order_east.txt``, ``oed.lef``
+   * - chip wiring at the south edge
+     - The test and scan A pins lie 1.440 um and the scan B pins 21.312 um further east.
+     - ``oed.lef``
+   * - chip clock tree
+     - The branches to ``clk`` and ``pclk`` change by the differences of the mean insertion above.
+     - section Clocks, the clock-tree arcs of the timing views
+   * - chip timing
+     - The timing views are those of the new layout (for example the clock-to-output of ``m_axis_tvalid`` above), and the resolved SDCs name new reference registers.
+     - ``oed_SS.lib``, ``oed_TT.lib``, ``oed_FF.lib``, ``func_resolved.sdc``, ``shift_resolved.sdc``
+   * - chip layout and netlist
+     - The netlist, the layout and the parasitics are those of the new layout.
+     - ``oed.gds``, ``oed.v``, ``oed_physical.v``, ``oed.spef``
+   * - chip power grid
+     - The straps and feed points are unchanged, and the share of the ``VSS`` drop left to the chip is smaller.
+     - section Supply

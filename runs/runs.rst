@@ -88,3 +88,6 @@ Routes 33 to 35 were stopped after the clock tree, whose figures are the flow's 
 Routes 13 to 16 were timed by the sign-off's slack check alone, and route 16 also by its clock and
 electrical checks (``route_13_scan_order.rst``).
 The hand-off views of route 11 and what reading them back gave are recorded in ``views_route_11.rst``.
+Those of route 47, with the source of every figure of the integration notes, are recorded in
+``views_route_47.rst``, and the pin list of release 1.1 that ``make pin_compare`` reads in
+``pins_release_1.1.rst``.

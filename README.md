@@ -59,7 +59,7 @@ unchanged (runs/release_1.2.rst, runs/signoff.csv), unless named.
 | layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 47 | met |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | every run passes (12); 98.6% lines, 96.0% branches; 100% and 85% (17 of 20) | route 47 sign-off | met; three survivors listed below |
 | bus plan | the routed database matches the plan, whose limits derive from the budgets | 127 of 134 items pass | route 47; `make bus_plan`; runs/route_47_closing/bus_plan_final.rpt | open |
-| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back by `make views`, each read-back seen to fail on a broken view | route 47; runs/release_1.2.rst | delivered |
+| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back by `make views`, each read-back seen to fail on a broken view; against release 1.1 every west pin 1.056 um and every east pin 1.728 um further north, the scan pins of the south edge further east, no pin on another edge, layer or order | route 47; runs/release_1.2.rst, runs/views_route_47.rst | delivered |
 
 The macro power that the static drop analysis uses is the macros' Liberty power plus the specification's
 estimates (8, 5, 3 and 2 mW), 134 mW of the 172.2 mW in all, and the macros have typical views only, so
@@ -106,7 +106,8 @@ power, drop and every path through a macro are estimates.
 | `make synth` | synthesized netlist in build/oed/synth/, with the cell count by unit |
 | `make floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `final` | the layout database after each stage; `final` gives the DEF, GDS, netlist and parasitics in build/oed/final/ |
 | `make views` | the hand-off views in build/oed/views/: GDS, LEF and pin order, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes and each of them read back; `make views_check_case` passes only when every read-back fails on a broken copy of its view |
-| `make clock_report`, `port_registers` | insertion delay and skew at SS, TT and FF, and the registers at every port, in build/oed/reports/final/ |
+| `make clock_report`, `port_registers` | insertion delay and skew at SS, TT and FF, and the registers at every port with their distances from the pins, in build/oed/reports/final/ |
+| `make pin_list`, `pin_compare` | the pins of a layout database by edge and in order (build/oed/reports/pins.txt), and the views' pins compared pin by pin with those of release 1.1 (tests/fixtures/pins_release_1.1.txt), which `make views` runs; `make pin_compare_case` passes only when two exchanged pins are found |
 | `make bench` | every run of the self-checking testbench in the simulator |
 | `make model` | the Murphi models of the session protocol and the context pipeline (needs the Debian package rumur) |
 | `make signoff` | the layout to GDS, the full sign-off run and the project's own checks |
