@@ -73,6 +73,7 @@ route 44  global route    -143.5       -10087.5     +24.5/+8.2        n.r.      
 route 45  global route    not run      not run      not run           n.r.      not run  not read     ``route_45_late_groups.rst``
 route 46  GDS             +45.9        0            +12.3/+3.1        n.r.      0        not read     ``route_45_late_groups.rst``
 route 47  GDS             +94.8        0            +17.9/+2.6        15 adj.   0        not read     ``route_45_late_groups.rst``
+route 48  GDS             +94.8        0            +17.9/+8.1        15 adj.   0        not read     ``route_48_trim_hold.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
 Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22, 23 and 44 and placement 43 (run 7 of the floorplan revision) were stopped at global route or soon after it; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
