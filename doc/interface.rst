@@ -481,11 +481,36 @@ Ordering
 
 Session and type accesses become control operations, which are placed in the pipeline between input beats.
 Each operation takes effect for every input beat processed after it and for none before it.
-Where the operation lands among the beats is fixed by the crossing and by the traffic, and the following bounds hold.
+Where the operation lands among the beats is fixed by the crossing and by the traffic.
+The bridge raises its request to the core at the ``pclk`` edge that ends the first cycle of the access phase.
+Counting ``clk`` cycles from the first ``clk`` edge after that ``pclk`` edge as cycle 0, the operation reaches HD in cycle 3 and goes ahead of every beat that HD has not issued by then (Winterthur-OED specification, section APB crossing).
+A beat whose ingress handshake is at the edge that begins cycle 3, or later, is processed after the operation.
+With the ingress buffer empty and the pipeline advancing, a beat whose handshake is at the edge that begins cycle 2, or earlier, is processed before it.
+In silicon the synchronizer can move the place by one cycle, and the following bounds hold in every case.
 
 - A beat accepted at ingress after the access has completed is processed after the operation.
 - A beat whose output left the east port before the access started was processed before it.
-- Between these the place is free, but there is only one, so every beat before it sees none of the effect and every beat after it sees all of it.
+- There is only one place, so every beat before it sees none of the effect and every beat after it sees all of it.
+
+A message takes the effect of an operation when its completing beat is processed after the operation, because the checks of a message are made with its completing beat.
+The outcome at each phase of a session ENABLE write or a TYPE_ENTRY write, for a message of that session or type, is as follows.
+
+.. list-table:: Outcome by phase of the operation
+   :header-rows: 1
+   :widths: 30 70
+
+   * - phase of the operation
+     - message of the same session or type
+   * - crossing and the core's copy (cycles 0 to 2)
+     - A completing beat that HD issues in these cycles is processed before the operation and is checked with the old enable or entry.
+   * - waiting at HD (cycle 3 until HD can issue)
+     - The operation goes ahead of the head beat, so every completing beat still at HD or in the buffer is checked with the new value.
+   * - in the pipeline (AD to VA)
+     - Beats ahead of it are checked with the old value and beats behind it with the new one. A message waiting in VA under backpressure keeps the type entry that it read in AL.
+   * - abandoned by an APB reset
+     - If HD issued the operation before the abandonment reached it, it takes effect in full at its place, and otherwise not at all. Which one is free at the ports.
+   * - cut off by a core reset
+     - The access completes with an error. The sweep then clears every session and type, whatever the operation did.
 
 A read returns the state after every beat processed before it, including the sticky bits of messages still in the pipeline ahead of it.
 

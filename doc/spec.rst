@@ -393,6 +393,7 @@ Control operations
 
 Session and type-table accesses from APB become control operations that HD inserts into the pipeline.
 An operation takes effect for every beat that leaves HD after it and for none before it.
+HD takes each operation from an operation register of its own (``op_held``), which the APB core loads one cycle after it presents the operation, so the issue decision reads no signal of the core (section APB crossing).
 
 A session operation is handled like a first beat.
 It reads the session's context at HD, receives the coherent context at CS, and is applied in AL (a control or sequence write, or a read).
@@ -467,9 +468,45 @@ The holding registers have neither a reset nor a reset-forced clock enable.
 An APB reset that meets the edge raising the request can clear the request flip-flop but never a part of the access, so the core receives either the whole access or none of it.
 
 The core copies the access into its own registers when the synchronized request rises, so the data crossing is qualified by that request and is stable for two ``clk`` cycles before it is used.
-The core raises the acknowledge when the operation reaches VA, with the read data held until the request falls.
-If the request falls while an operation is pending, the access was abandoned.
-The core then finishes the operation if it has entered the pipeline and drops it otherwise, sends no acknowledge, and only then looks at the request again.
+It then raises its operation valid, and HD's operation register takes the valid and the access one cycle later.
+HD's issue decision reads that register only, so the core stands beside the bridge and its outputs reach HD through wire alone (Winterthur-OED bus plan, section Stations).
+When HD issues the operation it empties its register and raises its taken flag for one cycle, and the core lowers the valid in the next cycle.
+The register ignores the valid while the taken flag is high, because the valid is still high in that cycle.
+
+Cycle n in the table below is the ``clk`` cycle that begins at the n-th ``clk`` edge after the ``pclk`` edge that raises the request, counting from 0, in a simulation without metastability.
+In silicon the synchronizer can take one more cycle.
+
+.. list-table:: Control operation cycle by cycle
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - event
+   * - 0
+     - The first synchronizer stage holds the request.
+   * - 1
+     - The synchronized request is high, and the core accepts the access when it is idle, armed and the sweep has ended.
+   * - 2
+     - The core's copy registers hold the access, and its operation valid is high.
+   * - 3
+     - HD's operation register holds the operation. HD issues it in this cycle or in the first later cycle in which it can issue, ahead of the head beat.
+   * - t + 1
+     - The operation is in AD and HD's taken flag is high (t is the cycle of issue).
+   * - t + 2
+     - The core's valid is low, and the core waits for the operation to reach VA.
+   * - t + 5 or later
+     - The operation leaves VA with the pipeline's advance, and the core raises the acknowledge in the next cycle.
+
+A beat whose ingress handshake is at the edge that begins cycle 3, or later, is therefore processed after the operation.
+With the buffer empty and HD issuing every cycle, a beat whose handshake is at the edge that begins cycle 2, or earlier, is processed before it.
+The register adds one cycle to every session and type-table access, against a core that HD read directly.
+
+If the request falls while the operation waits at HD, the access was abandoned.
+The core lowers its valid, but HD's register still holds the operation in the first cycle with the valid low, so HD can issue it in that cycle or in the last cycle with the valid high.
+The core therefore watches the taken flag for two cycles after lowering the valid.
+If the flag rises, the operation has entered the pipeline and the core finishes it without an acknowledge, and otherwise HD's register is empty and the operation is dropped.
+If the request falls after the operation has entered the pipeline, the core finishes it in the same way.
+Only then does the core look at the request again.
 
 The pclk side also receives the core's ready state (out of reset and sweep finished) through a synchronizer.
 While that state is low, accesses to core resources complete with an error at once and are not passed on, and an access still pending when it falls completes with an error, unless its acknowledge has already crossed.
@@ -598,7 +635,7 @@ Sizes
 
 The outline is fixed at RTL freeze from the real cell area, and the floorplan changes only the x positions inside it.
 During global placement, placement regions hold the ingress store west of bank 0, the IN registers west of the ingress macros, AD and the CF and CS payload in channel A, CF, the window and AL in the centre with VA and PK east of them, the APB bridge under its pins, ST in channel B and the OUT registers along the east edge, as the Winterthur-OED bus plan (section Stations) places them.
-HD's issue logic and the APB core have groups but no region, because the core's operation valid takes part in HD's issue decision in the same cycle.
+HD's issue logic and its operation register have a group but no region, and the APB core stands with the bridge under the APB pins, because HD's issue decision reads the operation from HD's own register (section APB crossing).
 AD's read rows and enables, the writeback registers and the bank select registers join no group, so each is placed by the macro pins or the multiplexer that it drives.
 
 Centre width
@@ -860,7 +897,7 @@ The path from a reset port through its synchronizer's asynchronous clear and the
    * - SRAM input hold
      - At SS the 70 ps early arrival exceeds the 55 ps hold and 10 ps uncertainty, so the inputs meet hold with any positive delay. At FF the early arrival of 40 ps leaves about 25 ps that the launching register and wire must cover, and shorter paths get hold buffers. The registers of AD and the writeback stand by the macro pins, so these paths are short. Route 43 has 4,170 hold buffers at global route against 3,622 in route 41, and their split by path was not counted.
    * - HD's issue decision
-     - HD decides a read in one cycle from the core's operation valid, the window's tags, ``advance_ahead`` and ``advance_far``, and loads AD. On route 43's worst paths it has 488 ps of logic from ``apb_core.op_valid`` to AD and 321 ps from ``egress.advance`` to AD's read enables, so the core must stand within 100 um of AD and the egress controls within 350 um (the Winterthur-OED bus plan, section Length limits).
+     - HD decides a read in one cycle from its operation register, the window's tags, ``advance_ahead`` and ``advance_far``, and loads AD. On route 43's worst paths it had 488 ps of logic from the operation valid to AD, when the valid came from the APB core, and 321 ps from ``egress.advance`` to AD's read enables. The valid now comes from HD's own register, so the core's hop to HD carries wire only, and the egress controls must stand within 350 um of AD (the Winterthur-OED bus plan, section Length limits).
    * - aligner state loop
      - About 760 ps of logic, about 800 ps with the 5% derate. With 30 ps uncertainty about 110 ps remain for the clock-to-output and setup of the state flip-flops. This is the binding loop of the block.
 
@@ -1010,9 +1047,10 @@ RTL freeze and outline
 ----------------------
 
 The RTL was frozen at commit ``141137f``, the RTL of placement 8 and of routes 1 to 8 in the run table, and the outline below was fixed from it.
-Two changes since then each had a reason of their own.
+Three changes since then each had a reason of their own.
 Commit ``91b6a8b`` took the reset out of the APB response register's gate (design review S4).
 The merge at commit ``abfaf01`` added the address stage, the registered writeback and the per-pair bank select, because the read address, window write address and bank select missed the bus plan's length limits on route 41, and the three-cycle read rule that the address stage needs (design review D1).
+HD's operation register was added after release 1.2, because route 47's bus-plan report has the APB core to AD hop at 117 um against its limit of 100 um: the core's operation valid took part in HD's issue decision, so the core had to stand beside HD (design review D9).
 The outline stayed as frozen, so the new pipeline's 53,210 cells fill more of the same core (section Size at first synthesis).
 
 The outline follows from 50% utilization, counted as cells and macros over the core.
