@@ -7,7 +7,7 @@ OPENROAD ?= /usr/local/bin/openroad
 FLOW_HOME ?= /opt/orfs/flow
 
 # synth OUT_DIR SDC SOURCES
-SYNTHESIZE = $(GATESYN) --run-record $(BUILD)/synth/run.json tools/synth.tcl
+SYNTHESIZE = THREADS=$(THREADS) $(GATESYN) --run-record $(BUILD)/synth/run.json tools/synth.tcl
 
 # The tree builder of laypnr spends skew on timing unless it is bounded. The slew aim holds at SS, so
 # the clock pins stay well under 60 ps at the typical corner. Clock gates may be copied, because a gated

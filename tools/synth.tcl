@@ -3,7 +3,8 @@ lassign $argv out_dir sdc
 set sources [lrange $argv 2 end]
 file mkdir $out_dir
 
-set_thread_count 8
+# The netlist is the same at any thread count, so make's THREADS sets it.
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # libraries
 # LVT comes first and sets the units, SLVT may be chosen where it pays, the memories come last.
