@@ -24,11 +24,13 @@ module oed_apb_core (
 );
 
   typedef enum logic [2:0] {
-    IDLE     = 3'd0,
-    PRESENT  = 3'd1,
-    INFLIGHT = 3'd2,
-    DRAIN    = 3'd3,
-    RESPOND  = 3'd4
+    IDLE          = 3'd0,
+    PRESENT       = 3'd1,
+    INFLIGHT      = 3'd2,
+    DRAIN         = 3'd3,
+    RESPOND       = 3'd4,
+    WITHDRAW      = 3'd5,
+    WITHDRAW_LAST = 3'd6
   } state_t;
 
   state_t state;
@@ -104,8 +106,16 @@ module oed_apb_core (
             state    <= request_sync ? INFLIGHT : DRAIN;
           end else if (!request_sync) begin
             op_valid <= 1'b0;
-            state    <= IDLE;
+            state    <= WITHDRAW;
           end
+        end
+        // A withdrawn operation can still issue in the last cycle of the valid or in the first cycle
+        // after it, and HD's taken flag comes one cycle later, so the flag is watched for two cycles.
+        WITHDRAW: begin
+          state <= op_taken ? DRAIN : WITHDRAW_LAST;
+        end
+        WITHDRAW_LAST: begin
+          state <= op_taken ? DRAIN : IDLE;
         end
         INFLIGHT: begin
           if (op_done) begin

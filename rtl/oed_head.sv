@@ -59,6 +59,13 @@ module oed_head #(
   output logic                           cf_hit
 );
 
+  logic                 op_held;
+  logic                 op_held_write;
+  logic [1:0]           op_held_kind;
+  logic [9:0]           op_held_index;
+  logic [31:0]          op_held_wdata;
+  logic                 op_arrive;
+  logic                 op_clk;
   logic                 after_op;
   logic                 item_valid;
   logic [9:0]           item_session;
@@ -89,14 +96,41 @@ module oed_head #(
   logic [255:0]         ad_payload;
   logic                 ad_hit;
 
+  // operation register
+  // The core's valid is still high in the cycle of the taken flag, so the register ignores it then.
+  assign op_arrive = op_valid & ~op_taken & ~op_held;
+
+  always_ff @(posedge clk)
+    if (core_reset) begin
+      op_held  <= 1'b0;
+      op_taken <= 1'b0;
+    end else begin
+      op_held  <= op_arrive | (op_held & op_valid & ~issue);
+      op_taken <= op_held & issue;
+    end
+
+  oed_clock_gate op_gate (
+    .clk(clk),
+    .enable(op_arrive | core_reset),
+    .test_enable(scan_en),
+    .gated_clk(op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    op_held_write <= op_write;
+    op_held_kind  <= op_kind;
+    op_held_index <= op_index;
+    op_held_wdata <= op_wdata;
+  end
+
   // operations go ahead of beats
-  assign item_valid   = op_valid | head_valid;
-  assign item_session = op_valid ? op_index : head_session;
-  assign item_context = item_valid & ~(op_valid & op_kind[1]);
+  assign item_valid   = op_held | head_valid;
+  assign item_session = op_held ? op_held_index : head_session;
+  assign item_context = item_valid & ~(op_held & op_held_kind[1]);
 
   // a beat inside a segment reads its context again after a control operation, because the
   // operation may have taken the window entry that held the previous beat's context.
-  assign needs_read = op_valid ? ~op_kind[1] : (head_first | after_op);
+  assign needs_read = op_held ? ~op_held_kind[1] : (head_first | after_op);
 
   // window entry of the session, else a free entry, else a dirty one
   always_comb begin
@@ -140,8 +174,7 @@ module oed_head #(
   assign issue    = advance & item_valid & item_ready & (~needs_read | (advance_ahead & advance_far));
   assign read_now = issue & needs_read;
 
-  assign head_pop = issue & ~op_valid;
-  assign op_taken = issue & op_valid;
+  assign head_pop = issue & ~op_held;
 
   assign read_bank = item_session[1:0];
   assign read_row  = item_session[9:2];
@@ -156,14 +189,14 @@ module oed_head #(
 
   // a beat that reads no context finds the previous beat's entry
   continuation_hit: assert property (@(posedge clk) disable iff (core_reset)
-    (issue && !op_valid && !needs_read) |-> hit);
+    (issue && !op_held && !needs_read) |-> hit);
 
   // control state
   always_ff @(posedge clk)
     if (core_reset)
       after_op <= 1'b0;
     else if (issue)
-      after_op <= op_valid;
+      after_op <= op_held;
 
   // read enables and rows for AD
   // The enables load every cycle, so an item held in AD never reads again. Each bank pair has its
@@ -201,12 +234,12 @@ module oed_head #(
       ad_valid <= 1'b0;
     else
       ad_valid <= issue;
-    ad_op       <= op_valid;
-    ad_op_write <= op_write;
-    ad_op_kind  <= op_kind;
+    ad_op       <= op_held;
+    ad_op_write <= op_held_write;
+    ad_op_kind  <= op_held_kind;
     ad_session  <= item_session;
     ad_nbytes   <= head_nbytes;
-    ad_payload  <= op_valid ? {224'b0, op_wdata} : head_data;
+    ad_payload  <= op_held ? {224'b0, op_held_wdata} : head_data;
     ad_slot     <= hit ? hit_slot : victim_slot;
     ad_hit      <= hit;
   end
