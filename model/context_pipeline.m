@@ -5,6 +5,10 @@ const
   SESSIONS: 3;
   STALL_LIMIT: 8;
 
+  -- clears come from the APB core through HD's operation register, one at a time, when true,
+  -- and otherwise reach the head in stream order like beats, any number of them in flight
+  CORE_OPERATIONS: false;
+
   -- rule variants, true as built
   READ_AFTER_OPERATION: true;
   READ_ADVANCE_CYCLES: 3;
@@ -12,6 +16,8 @@ const
   KEEP_AWAITED_ENTRIES: true;
   REUSE_SESSION_ENTRY: true;
   WRITE_OFF_READ_BANK: true;
+  IGNORE_VALID_WHEN_TAKEN: true;
+  WITHDRAW_WATCH_CYCLES: 2;
 
 type
   session_id: 0..SESSIONS-1;
@@ -19,6 +25,7 @@ type
   entry_index: 0..WINDOW_DEPTH-1;
   writeback_choice: 0..WINDOW_DEPTH;
   item_kind: enum { EMPTY, BEAT, SESSION_CLEAR };
+  core_state: enum { IDLE, PRESENT, INFLIGHT, WITHDRAW, WITHDRAW_LAST };
 
   item: record
     kind: item_kind;
@@ -79,6 +86,14 @@ var
   segment_session: session_id;
   previous_was_operation: boolean;
 
+  -- APB core, HD's operation register and its taken flag
+  core: core_state;
+  core_session: session_id;
+  operation: item;
+  taken: boolean;
+  operation_issued: boolean;
+  validate_operation: boolean;
+
   -- reference state in HD order
   sticky_reference: array[session_id] of boolean;
   stalled_cycles: 0..STALL_LIMIT;
@@ -116,6 +131,21 @@ begin
   undefine copy.sticky;
 end;
 
+-- the operation register goes ahead of the head beat
+function candidate(): item;
+begin
+  if operation.kind != EMPTY then
+    return operation;
+  end;
+  return head;
+end;
+
+function operation_in_pipeline(): boolean;
+begin
+  return address.kind = SESSION_CLEAR | fetch.kind = SESSION_CLEAR | select.kind = SESSION_CLEAR |
+         align.kind = SESSION_CLEAR | validate_operation;
+end;
+
 function needs_read(slot: item): boolean;
 begin
   switch slot.kind
@@ -146,7 +176,7 @@ function window_stall(): boolean;
 var
   claimed: 0..WINDOW_DEPTH + 4;
 begin
-  if !has_context(head) then
+  if !has_context(candidate()) then
     return false;
   end;
   claimed := dirty_entries();
@@ -167,11 +197,14 @@ begin
 end;
 
 function head_issues(far_advance: boolean): boolean;
+var
+  next: item;
 begin
-  if head.kind = EMPTY | !advance then
+  next := candidate();
+  if next.kind = EMPTY | !advance then
     return false;
   end;
-  if needs_read(head) & !advance_held(far_advance) then
+  if needs_read(next) & !advance_held(far_advance) then
     return false;
   end;
   return !window_stall();
@@ -221,10 +254,12 @@ var
   read_valid: boolean;
   read_bank: bank_id;
   any_writeback: boolean;
+  next: item;
 begin
-  read_valid := head_issues(far_advance) & needs_read(head);
+  next := candidate();
+  read_valid := head_issues(far_advance) & needs_read(next);
   if read_valid then
-    read_bank := bank_of(head.session);
+    read_bank := bank_of(next.session);
   else
     read_bank := 0;
   end;
@@ -282,14 +317,31 @@ begin
   undefine segment_session;
   previous_was_operation := false;
   stalled_cycles := 0;
+  core := IDLE;
+  undefine core_session;
+  empty_item(operation);
+  taken := false;
+  operation_issued := false;
+  validate_operation := false;
 end;
 
--- input beats and control operations reach the head in stream order
+-- the APB core takes an access and raises its operation valid
+ruleset session: session_id do
+  rule "core accepts an access"
+    CORE_OPERATIONS & core = IDLE
+  ==>
+  begin
+    core := PRESENT;
+    core_session := session;
+  end;
+end;
+
+-- input beats, and clears unless the core sends them, reach the head in stream order
 ruleset kind: item_kind; session: session_id; last: boolean do
   rule "head item arrives"
     head.kind = EMPTY & kind != EMPTY &
     (kind = BEAT -> (!segment_open | segment_session = session)) &
-    (kind != BEAT -> !last)
+    (kind != BEAT -> (!last & !CORE_OPERATIONS))
   ==>
   begin
     head.kind := kind;
@@ -307,8 +359,10 @@ ruleset kind: item_kind; session: session_id; last: boolean do
 end;
 
 -- one clock cycle
-ruleset far_advance: boolean; type_error: boolean; victim: entry_index; writeback: writeback_choice do
+ruleset far_advance: boolean; type_error: boolean; victim: entry_index; writeback: writeback_choice;
+        request_low: boolean do
   rule "clock"
+    (request_low -> core = PRESENT) &
     (type_error -> (advance & align.kind = BEAT)) &
     (writeback = WINDOW_DEPTH | (window[writeback].valid & window[writeback].dirty)) &
     (victim = 0 | needs_victim()) &
@@ -332,16 +386,28 @@ ruleset far_advance: boolean; type_error: boolean; victim: entry_index; writebac
     slot: entry_index;
     new_entry: window_entry;
     moving: item;
+    issued: item;
+    held: boolean;
+    presented: boolean;
+    taken_now: boolean;
+    operation_issue: boolean;
+    done: boolean;
   begin
 
-    -- head issue
+    -- head issue, the operation register first
     issue := head_issues(far_advance);
-    read_valid := issue & needs_read(head);
+    issued := candidate();
+    read_valid := issue & needs_read(issued);
     undefine new_read;
     new_read.valid := read_valid;
     if read_valid then
-      new_read.session := head.session;
+      new_read.session := issued.session;
     end;
+    held := operation.kind != EMPTY;
+    presented := core = PRESENT;
+    taken_now := taken;
+    operation_issue := issue & held;
+    done := advance & validate_operation;
 
     -- SRAM takes the read from AD, and sees every write of earlier cycles
     empty_copy(sram_data);
@@ -519,6 +585,7 @@ ruleset far_advance: boolean; type_error: boolean; victim: entry_index; writebac
       else
         empty_item(validate);
       end;
+      validate_operation := CORE_OPERATIONS & moving.kind = SESSION_CLEAR;
 
       align := select;
       if align.kind = BEAT then
@@ -527,17 +594,65 @@ ruleset far_advance: boolean; type_error: boolean; victim: entry_index; writebac
       select := fetch;
       fetch := address;
       if issue then
-        address := head;
+        address := issued;
         undefine address.first;
-        previous_was_operation := head.kind != BEAT;
-        empty_item(head);
+        previous_was_operation := issued.kind != BEAT;
+        if !held then
+          empty_item(head);
+        end;
       else
         empty_item(address);
       end;
     end;
 
+    -- HD's operation register loads from the core's valid a cycle late
+    if operation_issue then
+      assert !operation_issued "operation issued twice";
+      operation_issued := true;
+    end;
+    if presented & !(IGNORE_VALID_WHEN_TAKEN & taken_now) & !held then
+      operation.kind := SESSION_CLEAR;
+      operation.session := core_session;
+    elsif !(held & presented & !operation_issue) then
+      empty_item(operation);
+    end;
+    taken := operation_issue;
+
+    -- APB core, which lowers its valid as it leaves PRESENT
+    switch core
+      case PRESENT:
+        if taken_now then
+          core := INFLIGHT;
+          undefine core_session;
+        elsif request_low then
+          core := WITHDRAW;
+          undefine core_session;
+        end;
+      case WITHDRAW:
+        if taken_now then
+          core := INFLIGHT;
+        elsif WITHDRAW_WATCH_CYCLES >= 2 then
+          core := WITHDRAW_LAST;
+        else
+          assert !operation_issued "withdrawn operation dropped after it was issued";
+          core := IDLE;
+        end;
+      case WITHDRAW_LAST:
+        if taken_now then
+          core := INFLIGHT;
+        else
+          assert !operation_issued "withdrawn operation dropped after it was issued";
+          core := IDLE;
+        end;
+      case INFLIGHT:
+        if done then
+          core := IDLE;
+          operation_issued := false;
+        end;
+    end;
+
     -- progress while the egress runs
-    if issue | head.kind = EMPTY then
+    if issue | issued.kind = EMPTY then
       stalled_cycles := 0;
     elsif advance & advance_ahead & far_advance then
       assert stalled_cycles < STALL_LIMIT "head stalled with the pipeline advancing";
@@ -586,3 +701,22 @@ ruleset session: session_id do
          window[index].sticky = sticky_reference[session]
      end);
 end;
+
+-- the APB core and HD's operation register agree
+invariant "HD's register holds the operation that the core presents or has just withdrawn"
+  operation.kind != EMPTY ->
+    (!operation_issued & ((core = PRESENT & operation.session = core_session) | core = WITHDRAW));
+
+invariant "taken flag follows the issue of the core's operation"
+  taken -> (operation.kind = EMPTY & operation_issued &
+            (core = PRESENT | core = WITHDRAW | core = WITHDRAW_LAST));
+
+invariant "an operation that HD issued while the core watches raises the flag"
+  ((core = PRESENT | core = WITHDRAW | core = WITHDRAW_LAST) & operation_issued) -> taken;
+
+invariant "an operation that the core waits for is in the pipeline"
+  core = INFLIGHT -> (operation_issued & !taken & operation_in_pipeline());
+
+invariant "no operation is left behind an idle core"
+  (CORE_OPERATIONS & core = IDLE) ->
+    (operation.kind = EMPTY & !taken & !operation_issued & !operation_in_pipeline());

@@ -78,6 +78,9 @@ check context_pipeline "$here/context_pipeline.m" pass
 variant context_pipeline_depth2 context_pipeline \
   's/WINDOW_DEPTH: 3;/WINDOW_DEPTH: 2;/' \
   pass
+# clears from the APB core through HD's operation register, at depth 2 for the time limit
+core='s/WINDOW_DEPTH: 3;/WINDOW_DEPTH: 2;/; s/CORE_OPERATIONS: false;/CORE_OPERATIONS: true;/'
+variant context_pipeline_core context_pipeline "$core" pass
 
 # each rule turned off must give its counterexample
 variant separate_framing_report session_protocol \
@@ -104,6 +107,12 @@ variant write_on_read_bank context_pipeline \
 variant stall_on_dirty_entries context_pipeline \
   's/RESERVE_ENTRIES: true;/RESERVE_ENTRIES: false;/; s/WINDOW_DEPTH: 3;/WINDOW_DEPTH: 2;/' \
   "no clean window entry for the aligner result"
+variant valid_taken_again context_pipeline \
+  "$core; s/IGNORE_VALID_WHEN_TAKEN: true;/IGNORE_VALID_WHEN_TAKEN: false;/" \
+  "HD's register holds the operation that the core presents or has just withdrawn"
+variant withdraw_watched_one_cycle context_pipeline \
+  "$core; s/WITHDRAW_WATCH_CYCLES: 2;/WITHDRAW_WATCH_CYCLES: 1;/" \
+  "withdrawn operation dropped after it was issued"
 
 echo "logs in $work"
 exit $status
