@@ -501,8 +501,8 @@ A beat whose ingress handshake is at the edge that begins cycle 3, or later, is 
 With the buffer empty and HD issuing every cycle, a beat whose handshake is at the edge that begins cycle 2, or earlier, is processed before it.
 The register adds one cycle to every session and type-table access, against a core that HD read directly.
 
-If the request falls while the operation waits at HD, the access was abandoned.
-The core lowers its valid, but HD's register still holds the operation in the first cycle with the valid low, so HD can issue it in that cycle or in the last cycle with the valid high.
+If the request falls while the core presents the operation, from cycle 2 until the core sees the taken flag, the access was abandoned.
+The core lowers its valid, but HD's register holds the operation in the first cycle with the valid low, also when the request falls in cycle 2 before the register has loaded, so HD can issue it in that cycle or in the last cycle with the valid high.
 The core therefore watches the taken flag for two cycles after lowering the valid.
 If the flag rises, the operation has entered the pipeline and the core finishes it without an acknowledge, and otherwise HD's register is empty and the operation is dropped.
 If the request falls after the operation has entered the pipeline, the core finishes it in the same way.
