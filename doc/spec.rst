@@ -1038,6 +1038,11 @@ The new pipeline adds 2,071 flip-flops to the 13,389 of the frozen RTL at this d
 AD takes 301 of them (281 for the item and 20 for the read rows and enables), the writeback registers 1,172 (576 data bits, 8 row bits and a bank bit for each pair, and the two write valids), and the third skid entry 592, and the bank select and flow control take the other 6.
 The per-pair bank select replaces the select that CF took from the session, so CF grows by its 3 registers alone.
 
+With HD's operation register (commit ``2e4dbcf``) the same synthesis at ``WINDOW_DEPTH`` 5 gives 52,753 cells and 15,507 flip-flops.
+The register adds 47 flip-flops (the valid, the 45 bits of the access and the taken flag), and HD and AD grow by 154 cells to 2,015.
+Synthesis maps the other units differently, from 528 cells fewer in the writeback choice to 508 more in VA, so the total is 457 cells lower than above.
+Depths 4 and 6 were not synthesized with the register.
+
 The planned size of about 50,000 cells is held by this count.
 The size limit of the sign-off configuration is a ceiling of 100,000 cells, twice the planned size, because synthesis settings alone (the mapping of adders, the threshold voltages offered, whether constant and equal registers are kept) move the count by about half.
 The ceiling catches a design that has grown by a unit or lost its keep rules, while the planned size is judged against the table above.
@@ -1085,7 +1090,7 @@ Two Murphi models are run by ``make model``.
 The first is the message protocol of one session, in which a message that a state does not expect is an error.
 The second is the context pipeline from HD to VA, cycle by cycle, with the address stage AD, the registered read and write buses of the SRAM, the window, dirty bits, the writeback bus of one bank pair, bank conflicts, the read rule over three values of ``advance``, the aligner bypass, sticky bits with clear operations, and control operations.
 They check ownership, data, order and deadlock at the smallest size at which requests collide.
-Both models pass at their sizes in one run of ``make model`` with four threads: the session protocol in 119,382 states (156 s), the pipeline with one bank pair, three sessions and ``WINDOW_DEPTH`` 3 in 8,378,657 states (149 s), and at depth 2 in 1,612,417 states (16 s).
+Both models pass at their sizes in one run of ``make model`` with four threads: the session protocol in 119,382 states (161 s), the pipeline with one bank pair, three sessions and ``WINDOW_DEPTH`` 3 in 8,378,657 states (182 s), at depth 2 in 1,612,417 states (19 s), and at depth 2 with its clears sent by the APB core through HD's operation register in 5,535,569 states (97 s).
 The models document (Models, section Rules found necessary) gives each counterexample, and ``make model`` turns each rule off in turn and fails unless its counterexample returns.
 
 The pipeline model showed two rules of the plan to be wrong as written.
@@ -1105,5 +1110,5 @@ The model holds the rule by session and has no RTL entries, so it does not check
 The model also confirmed the read rule of review R1, the read after a control operation of case S1, and the FRAMING_NEXT form of case S3.
 
 Decided for the models and kept in this specification: the sequence number and ENABLE are taken when a message ends, RESTART drops a partial message also when the session is not halted, and ENABLE alone never clears HALTED.
-The models leave out byte data and the carry ring, type-table operations, the second bank pair, more than three sessions, depths above 3, the ingress buffer and the egress, the APB crossing, resets and the sweep.
+The models leave out byte data and the carry ring, type-table operations, the second bank pair, more than three sessions, depths above 3, the ingress buffer and the egress, the APB bridge and crossing, resets and the sweep, and they check the core's handshake with HD's operation register at depth 2 alone.
 They check progress only over cycles in which ``advance`` is high in that and the next two cycles, because HD issues no context read in the others.
