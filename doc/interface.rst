@@ -470,7 +470,7 @@ An access completes with ``apb_pslverr`` high and changes nothing in the followi
 
 The core's ready state reaches the APB side through a synchronizer, so READY follows the core up to three ``pclk`` cycles late.
 A core access that starts within three ``pclk`` cycles after the sweep ends may complete either with an error or normally, which one is free.
-A core access that is pending or starts while ``rst_n`` is low completes with an error, except a read whose acknowledge reached the APB side before the reset was asserted.
+A core access that is pending or starts while ``rst_n`` is low completes with an error, except an access whose acknowledge reached the APB side before the core's ready state fell there, which completes as usual (a write then has its effect until the sweep clears it).
 That read completes normally with its data, which can happen when ``rst_n`` falls up to three ``pclk`` cycles before the access ends.
 
 After reset every session reads as 0 (disabled, not halted, nothing carried, position 0, no errors), every SESSION_SEQUENCE as 0 and every TYPE_ENTRY as 0, which disables every type.
@@ -483,9 +483,10 @@ Session and type accesses become control operations, which are placed in the pip
 Each operation takes effect for every input beat processed after it and for none before it.
 Where the operation lands among the beats is fixed by the crossing and by the traffic.
 The bridge raises its request to the core at the ``pclk`` edge that ends the first cycle of the access phase.
-Counting ``clk`` cycles from the first ``clk`` edge after that ``pclk`` edge as cycle 0, the operation reaches HD in cycle 3 and goes ahead of every beat that HD has not issued by then (Winterthur-OED specification, section APB crossing).
+Counting ``clk`` cycles from the first ``clk`` edge after that ``pclk`` edge as cycle 0, the operation reaches HD in cycle 3, when the core is idle as the request rises, and goes ahead of every beat that HD has not issued by then (Winterthur-OED specification, section APB crossing).
+While it waits at HD no beat passes it.
 A beat whose ingress handshake is at the edge that begins cycle 3, or later, is processed after the operation.
-With the ingress buffer empty and the pipeline advancing, a beat whose handshake is at the edge that begins cycle 2, or earlier, is processed before it.
+With the ingress buffer empty and HD issuing in cycles 1 and 2 (the pipeline advancing, no window or bank stall), a beat whose handshake is at the edge that begins cycle 2, or earlier, is processed before it.
 In silicon the synchronizer can move the place by one cycle, and the following bounds hold in every case.
 
 - A beat accepted at ingress after the access has completed is processed after the operation.
@@ -510,7 +511,7 @@ The outcome at each phase of a session ENABLE write or a TYPE_ENTRY write, for a
    * - abandoned by an APB reset
      - If HD issued the operation before the abandonment reached it, it takes effect in full at its place, and otherwise not at all. Which one is free at the ports.
    * - cut off by a core reset
-     - The access completes with an error. The sweep then clears every session and type, whatever the operation did.
+     - The access completes with an error, unless its acknowledge reached the APB side before the core's ready state fell there. The sweep then clears every session and type, whatever the operation did.
 
 A read returns the state after every beat processed before it, including the sticky bits of messages still in the pipeline ahead of it.
 

@@ -472,6 +472,9 @@ It then raises its operation valid, and HD's operation register takes the valid 
 HD's issue decision reads that register only, so the core stands beside the bridge and its outputs reach HD through wire alone (Winterthur-OED bus plan, section Stations).
 When HD issues the operation it empties its register and raises its taken flag for one cycle, and the core lowers the valid in the next cycle.
 The register ignores the valid while the taken flag is high, because the valid is still high in that cycle.
+The register and the taken flag are not held by ``advance``: they load in every cycle in which their value changes, so that the register follows the core's valid even while the pipeline is stopped, and the taken flag is high for exactly one cycle.
+While the register holds an operation, HD issues no beat, so a beat never passes a waiting operation.
+The core is armed once it has seen the request low after a reset or after the end of its last access, so that a request left high across a core reset is not taken.
 
 Cycle n in the table below is the ``clk`` cycle that begins at the n-th ``clk`` edge after the ``pclk`` edge that raises the request, counting from 0, in a simulation without metastability.
 In silicon the synchronizer can take one more cycle.
@@ -497,14 +500,17 @@ In silicon the synchronizer can take one more cycle.
    * - t + 5 or later
      - The operation leaves VA with the pipeline's advance, and the core raises the acknowledge in the next cycle.
 
+On the bypass path HD's item is the IN register itself, so a beat whose ingress handshake is at the edge that begins cycle n is HD's item in cycle n.
 A beat whose ingress handshake is at the edge that begins cycle 3, or later, is therefore processed after the operation.
-With the buffer empty and HD issuing every cycle, a beat whose handshake is at the edge that begins cycle 2, or earlier, is processed before it.
-The register adds one cycle to every session and type-table access, against a core that HD read directly.
+With the buffer empty and HD issuing in cycles 1 and 2, a beat whose handshake is at the edge that begins cycle 2, or earlier, is processed before it.
+The table holds when the core is idle and armed as the request rises, and an access that rises while the core still finishes an abandoned operation is accepted once that operation has left VA.
+The register delays an operation by one ``clk`` cycle where HD could have issued it in cycle 2, and not at all where backpressure, a window stall or a bank deadline would have held it to cycle 3 or later, which is at most one more wait state at the APB port.
 
 If the request falls while the operation waits at HD, the access was abandoned.
-The core lowers its valid, but HD's register still holds the operation in the first cycle with the valid low, so HD can issue it in that cycle or in the last cycle with the valid high.
-The core therefore watches the taken flag for two cycles after lowering the valid.
-If the flag rises, the operation has entered the pipeline and the core finishes it without an acknowledge, and otherwise HD's register is empty and the operation is dropped.
+Let w be the first cycle in which the core sees the synchronized request low.
+HD may have issued the operation in cycle w - 1, and the core's valid is still high in cycle w, so HD's register still holds the operation in cycle w + 1 and HD can issue it in cycles w - 1, w and w + 1.
+The core lowers its valid at the start of cycle w + 1 and watches the taken flag in cycles w, w + 1 and w + 2.
+If the flag is high in one of them, the operation has entered the pipeline and the core finishes it without an acknowledge, and otherwise HD's register is empty from cycle w + 2 and the operation is dropped.
 If the request falls after the operation has entered the pipeline, the core finishes it in the same way.
 Only then does the core look at the request again.
 
@@ -577,13 +583,13 @@ Ingress is at the west edge, egress at the east edge, and APB, test, clock and r
      - contents
    * - ingress
      - 0 to 50
-     - IN registers along the west edge, both ingress macros stacked with pins east, buffer control, sideband store, prefetch and HD's select, with HD's issue logic and the APB core placed freely between that select and AD
+     - IN registers along the west edge, both ingress macros stacked with pins east, buffer control, sideband store, prefetch, HD's select and HD's operation register, with HD's issue logic placed freely between that select and AD
    * - bank pair A
      - 50 to 146.5
      - banks 0 and 1 as columns of two carry macros flush with the north and south core edges, bank 0 mirrored with pins east and bank 1 with pins west, facing a 30 um channel that holds their read multiplexer, bank select, read row and enables, and writeback registers at the macro pins, and AD and the CF and CS payload registers in the middle of the channel
    * - centre
      - 146.5 to 250
-     - the four parse-state macros in a column on the west side, the region of CF, the window sized for ``WINDOW_DEPTH`` 6 and AL, the type table at its north-east corner, VA and PK in a strip east of it over the middle of the height, and the APB bridge at the south edge under its pins
+     - the four parse-state macros in a column on the west side, the region of CF, the window sized for ``WINDOW_DEPTH`` 6 and AL, the type table at its north-east corner, VA and PK in a strip east of it over the middle of the height, and the APB bridge and core at the south edge under their pins
    * - bank pair B
      - 250 to 346.5
      - banks 2 and 3, arranged as pair A around channel B, with the registers of pair B at the macro pins and ST in the middle of the channel
