@@ -161,11 +161,15 @@ proc load_owner {cell member} {
     return $owner
 }
 
-proc make_region {name member box} {
+proc make_region {name member boxes} {
     set block [ord::get_db_block]
-    lassign $box left bottom right top
     set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region $left $bottom $right $top
+    set box_area 0.0
+    foreach box $boxes {
+        lassign $box left bottom right top
+        odb::dbBox_create $region $left $bottom $right $top
+        set box_area [expr {$box_area + double($right - $left) * ($top - $bottom)}]
+    }
     set group [odb::dbGroup_create $region $name]
     set area 0
     set count 0
@@ -177,7 +181,6 @@ proc make_region {name member box} {
         set area [expr {$area + [$master getWidth] * [$master getHeight]}]
         incr count
     }
-    set box_area [expr {double($right - $left) * ($top - $bottom)}]
     utl::info FLW 942 [format "region %s: %d cells, %.0f um2 of cells in %.0f um2 (%.0f%%)" \
         $name $count [expr {$area / 1e6}] [expr {$box_area / 1e6}] [expr {100 * $area / $box_area}]]
 }
@@ -203,10 +206,26 @@ set context_left [expr {[lindex $state 2] + 2 * $um}]
 set context_right [expr {$context_left + round($::env(CONTEXT_REGION_WIDTH) * $um)}]
 set context [list $context_left [expr {$apb_top + $gap}] $context_right [$core yMax]]
 
-# APB bridge at the south edge under its pins
-# The bridge stays by the APB pins, so its holding registers no longer reach channel A. The core is left
-# free, because its operation valid starts the context read at HD and must stay near HD's issue logic.
+# APB bridge and core at the south edge under its pins
+# The bridge stays by the APB pins, so its holding registers no longer reach channel A. The core stands
+# with it, because HD takes the operation from a register of its own and no path from the core enters
+# HD's issue decision.
 set apb [list $context_left [$core yMin] $context_right $apb_top]
+
+# writeback registers at the rows of their macros
+# Each pair's writeback register stands at the edge of the centre that faces its pair, the bits of the
+# north carry macros (ring bytes 0 to 31) north of the spine and those of the south macros south of it,
+# so that each bit crosses the column next to the centre over its own macro. Placed at the spine's height
+# they crossed on M6 through the spine (route 47: 90.0% and 94.6% of the wire over the macros).
+set north [macro_box {context_path\.banks\[1\]\.context_bank\.carry_low\.macro}]
+set south [macro_box {context_path\.banks\[1\]\.context_bank\.carry_high\.macro}]
+set writeback_width [expr {round($::env(WRITEBACK_REGION_WIDTH) * $um)}]
+set north_rows [list [expr {[lindex $north 1] + $gap}] [$core yMax]]
+set south_rows [list [expr {$apb_top + $gap}] [expr {[lindex $south 3] - $gap}]]
+set writeback_a_north [list $context_left [lindex $north_rows 0] [expr {$context_left + $writeback_width}] [lindex $north_rows 1]]
+set writeback_a_south [list $context_left [lindex $south_rows 0] [expr {$context_left + $writeback_width}] [lindex $south_rows 1]]
+set writeback_b_north [list [expr {$context_right - $writeback_width}] [lindex $north_rows 0] $context_right [lindex $north_rows 1]]
+set writeback_b_south [list [expr {$context_right - $writeback_width}] [lindex $south_rows 0] $context_right [lindex $south_rows 1]]
 
 # VA and PK east of AL
 # VA reads the type table, which stands at AL's north-east corner, and feeds its sticky errors back into
@@ -219,10 +238,20 @@ set east [list $east_left [expr {$middle - 55 * $um}] $east_right [expr {min([li
 
 # ingress store west of bank 0
 # The buffer control, the sideband store and the prefetch fill the ingress region north and south of the
-# buffer macros, so the buffer address and controls stay west of bank 0. HD's issue logic is not held:
-# it drives the read address and enables of all four banks, and held in the ingress region it missed
-# setup on them by over 200 ps at global route.
-set ingress [list [lindex $buffers 0] [$core yMin] [expr {[lindex $bank_0 0] - $gap}] [$core yMax]]
+# buffer macros, so the buffer address and controls stay west of bank 0. HD's item select between IN and
+# the prefetch is held there too, so that each payload and sideband bit crosses bank 0 once, from the
+# select to AD (route 47: 302 nets for 256 bits), and IN's sideband reaches the store without a detour
+# through channel A. HD's issue logic is not held: it drives the read address and enables of all four
+# banks, and held in the ingress region it missed setup on them by over 200 ps at global route.
+set ingress_right [expr {[lindex $bank_0 0] - $gap}]
+set select_left [expr {[lindex $buffers 2] + 2 * $um}]
+set select_bottom [expr {$middle - 45 * $um}]
+set select_top [expr {$middle + 45 * $um}]
+set head [list [list $select_left $select_bottom $ingress_right $select_top]]
+set ingress [list \
+    [list [lindex $buffers 0] [$core yMin] $select_left [$core yMax]] \
+    [list $select_left [$core yMin] $ingress_right $select_bottom] \
+    [list $select_left $select_top $ingress_right [$core yMax]]]
 
 # CF and CS payload in channel A
 # With the payload registers and their sideband in channel A each crossing is a hop of wire only, HD to CF over bank 0 and
@@ -248,26 +277,41 @@ set egress_ports [list [expr {[$core xMax] - round($::env(PORT_REGION_WIDTH) * $
 # ST splits the message so that PK to ST crosses bank 2 and ST to OUT crosses bank 3.
 set channel_b [list [expr {[lindex $bank_2 2] + 6 * $um}] [expr {$middle - 40 * $um}] [expr {[lindex $bank_3 0] - 6 * $um}] [expr {$middle + 40 * $um}]]
 
-# A later pattern takes a register from an earlier one. HD's issue logic and the APB core have groups but
-# no region, so that the logic between them and the held units finds its group. The core stays free
-# because its operation valid takes part in HD's issue decision in the same cycle: held with the bridge
-# (route 44) that path missed setup by 143 ps at global route. AD stands with the CF and
-# CS payload in channel A. The read address, writeback and bank select registers join no group, so each is
-# placed by the macro pins it drives.
-set member [station_groups {
-    ingress {^ingress\.}
-    head {^ingress\.(head_|mid_segment|prefetch_(read|count|open)|read_ready)}
-    ingress_ports {^ingress\.in_(data|side|valid)}
-    context {^context_path\.(window|aligner)\.|^context_path\.fetch\.(fetched|cs_(select|slot|valid|op))|^context_path\.head\.(cf_(slot|hit|valid|op)|read_issued|after_op)}
-    payload {^context_path\.(head\.(ad|cf)|fetch\.cs)_(payload|nbytes|session)|^context_path\.head\.ad_(valid|op|op_write|op_kind|slot|hit)}
-    apb {^apb_bridge\.}
-    apb_core {^apb_core\.}
-    validator_packer {^(context_path\.validator|packer)\.}
-    egress_ports {^egress\.port\[}
-    station {^station\.}
-}]
-set boxes [dict create ingress $ingress ingress_ports $ingress_ports context $context payload $payload apb $apb \
-    validator_packer $east egress_ports $egress_ports station $channel_b]
+# A later pattern takes a register from an earlier one. HD's issue logic has a group but no region, so
+# that the logic between it and the held units finds its group. AD stands with the CF and CS payload in
+# channel A. The read address and bank select registers join no group, so each is placed by the macro
+# pins or the multiplexer that it drives. The writeback registers' carry bits are grouped by the macro
+# that each bit is written to, and their parse-state bits join no group.
+set writeback_bits {^context_path\.writeback\.bus\[PAIR\]\.data\[BITS\]}
+set north_bits [string map {PAIR 0 BITS {(\d|\d\d|1\d\d|2[0-4]\d|25[0-5])}} $writeback_bits]
+set south_bits [string map {PAIR 0 BITS {(25[6-9]|2[6-9]\d|[34]\d\d|50\d|51[01])}} $writeback_bits]
+set member [station_groups [list \
+    ingress {^ingress\.} \
+    head {^ingress\.(head_|mid_segment|prefetch_(read|count|open)|read_ready)} \
+    ingress_ports {^ingress\.in_(data|side|valid)} \
+    context {^context_path\.(window|aligner)\.|^context_path\.fetch\.(fetched|cs_(select|slot|valid|op))|^context_path\.head\.(cf_(slot|hit|valid|op)|read_issued|after_op)} \
+    writeback_a_north $north_bits \
+    writeback_a_south $south_bits \
+    writeback_b_north [string map {bus\\[0 bus\\[1} $north_bits] \
+    writeback_b_south [string map {bus\\[0 bus\\[1} $south_bits] \
+    payload {^context_path\.(head\.(ad|cf)|fetch\.cs)_(payload|nbytes|session)|^context_path\.head\.ad_(valid|op|op_write|op_kind|slot|hit)} \
+    apb {^apb_bridge\.} \
+    apb_core {^apb_core\.} \
+    validator_packer {^(context_path\.validator|packer)\.} \
+    egress_ports {^egress\.port\[} \
+    station {^station\.} \
+]]
+set boxes [dict create ingress $ingress head $head validator_packer [list $east] station [list $channel_b]]
+# The context region leaves the writeback registers' rows to them, so that no two regions overlap.
+set inner_left [expr {$context_left + $writeback_width}]
+set inner_right [expr {$context_right - $writeback_width}]
+dict set boxes context [list \
+    [list $inner_left [lindex $context 1] $inner_right [lindex $context 3]] \
+    [list $context_left [lindex $south_rows 1] $inner_left [lindex $north_rows 0]] \
+    [list $inner_right [lindex $south_rows 1] $context_right [lindex $north_rows 0]]]
+foreach name {ingress_ports payload apb writeback_a_north writeback_a_south writeback_b_north writeback_b_south egress_ports} {
+    dict set boxes $name [list [set $name]]
+}
 foreach name $::env(STATION_REGIONS) {
     make_region $name $member [dict get $boxes $name]
 }
