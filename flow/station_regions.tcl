@@ -277,8 +277,10 @@ set egress_ports [list [expr {[$core xMax] - round($::env(PORT_REGION_WIDTH) * $
 # ST splits the message so that PK to ST crosses bank 2 and ST to OUT crosses bank 3.
 set channel_b [list [expr {[lindex $bank_2 2] + 6 * $um}] [expr {$middle - 40 * $um}] [expr {[lindex $bank_3 0] - 6 * $um}] [expr {$middle + 40 * $um}]]
 
-# A later pattern takes a register from an earlier one. HD's issue logic has a group but no region, so
-# that the logic between it and the held units finds its group. AD stands with the CF and CS payload in
+# A later pattern takes a register from an earlier one. HD's operation register joins HD's select, so
+# that the operation's data merges into the payload west of bank 0 and the operation valid stands within
+# its hop's limit of AD. HD's issue logic has a group but no region, so that the logic between it and the
+# held units finds its group. AD stands with the CF and CS payload in
 # channel A. The read address and bank select registers join no group, so each is placed by the macro
 # pins or the multiplexer that it drives. The writeback registers' carry bits are grouped by the macro
 # that each bit is written to, and their parse-state bits join no group.
@@ -287,7 +289,7 @@ set north_bits [string map {PAIR 0 BITS {(\d|\d\d|1\d\d|2[0-4]\d|25[0-5])}} $wri
 set south_bits [string map {PAIR 0 BITS {(25[6-9]|2[6-9]\d|[34]\d\d|50\d|51[01])}} $writeback_bits]
 set member [station_groups [list \
     ingress {^ingress\.} \
-    head {^ingress\.(head_|mid_segment|prefetch_(read|count|open)|read_ready)} \
+    head {^ingress\.(head_|mid_segment|prefetch_(read|count|open)|read_ready)|^context_path\.head\.op_(held|taken)} \
     ingress_ports {^ingress\.in_(data|side|valid)} \
     context {^context_path\.(window|aligner)\.|^context_path\.fetch\.(fetched|cs_(select|slot|valid|op))|^context_path\.head\.(cf_(slot|hit|valid|op)|read_issued|after_op)} \
     writeback_a_north $north_bits \
@@ -295,8 +297,7 @@ set member [station_groups [list \
     writeback_b_north [string map {bus\\[0 bus\\[1} $north_bits] \
     writeback_b_south [string map {bus\\[0 bus\\[1} $south_bits] \
     payload {^context_path\.(head\.(ad|cf)|fetch\.cs)_(payload|nbytes|session)|^context_path\.head\.ad_(valid|op|op_write|op_kind|slot|hit)} \
-    apb {^apb_bridge\.} \
-    apb_core {^apb_core\.} \
+    apb {^apb_(bridge|core)\.} \
     validator_packer {^(context_path\.validator|packer)\.} \
     egress_ports {^egress\.port\[} \
     station {^station\.} \
