@@ -67,7 +67,7 @@
       "+test=same_session+entry_overlap",
       "+test=bank_rotation+depth_rate",
       "+test=malformed",
-      "+test=control_race",
+      "+test=control_race+apb_phase",
       "+test=backpressure+stall_phase+type_stall",
       "+test=reset_core",
       "+test=reset_apb",

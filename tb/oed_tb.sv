@@ -229,7 +229,9 @@ module oed_tb;
   session_t race_start;
   logic [255:0] held_data [$];
   int held_nbytes [$];
+  longint held_cycles [$];
   int held_deferred [$];
+  longint deferred_egress [$];
   session_t race_candidates [$];
   int race_positions [$];
 
@@ -264,6 +266,7 @@ module oed_tb;
   int ready_percent = 100;
   bit ready_force_low = 1'b0;
   longint ready_drop_edge = -1;
+  int ready_drop_length = 1;
 
   // stall_phase pair and the port at the ready drop
   int     pair_session [2] = '{-1, -1};
@@ -334,6 +337,7 @@ module oed_tb;
     if (race_active && int'(session) == race_session) begin
       held_data.push_back(data);
       held_nbytes.push_back(nbytes);
+      held_cycles.push_back(cycle);
     end
 
     model_beat(sessions[session], data, nbytes, session, has_out, out, first_here, open_here);
@@ -354,6 +358,7 @@ module oed_tb;
         entry.deferred_index = deferred_seen.size();
         held_deferred.push_back(deferred_seen.size());
         deferred_seen.push_back('0);
+        deferred_egress.push_back(-1);
       end
       expect_q.push_back(entry);
     end else if (race_active && int'(session) == race_session) begin
@@ -384,6 +389,7 @@ module oed_tb;
         fail($sformatf("egress beat %0d: expected %s, seen %s", egress_count, beat_text(entry.beat),
                        beat_text(seen)));
       deferred_seen[entry.deferred_index] = {1'b1, seen.user[15:10]};
+      deferred_egress[entry.deferred_index] = cycle;
     end else if (seen != entry.beat) begin
       fail($sformatf("egress beat %0d: expected %s, seen %s", egress_count, beat_text(entry.beat),
                      beat_text(seen)));
@@ -405,8 +411,10 @@ module oed_tb;
   function automatic void on_core_reset();
     expect_q.delete();
     deferred_seen.delete();
+    deferred_egress.delete();
     held_data.delete();
     held_nbytes.delete();
+    held_cycles.delete();
     held_deferred.delete();
     race_active = 1'b0;
     model_reset();
@@ -443,6 +451,16 @@ module oed_tb;
     last_apb_release = $realtime;
   end
 
+  // The request edge of the latest access is the pclk edge that ends the first cycle of its
+  // access phase, and cycle 0 begins at the first clk edge after it.
+  realtime last_clk_time = 0.0;
+  bit      access_phase_seen = 1'b0;
+  bit      request_edge_pending = 1'b0;
+  realtime request_edge_time = 0.0;
+  longint  request_phase_ps = 0;
+  longint  request_cycle = -1;
+  int      request_count = 0;
+
   // port monitor
   logic         egress_held = 1'b0;
   logic [591:0] egress_held_beat = '0;
@@ -450,6 +468,12 @@ module oed_tb;
 
   always @(posedge clk) begin
     cycle++;
+    if (request_edge_pending && $realtime > request_edge_time) begin
+      request_cycle = cycle;
+      request_edge_pending = 1'b0;
+      request_count++;
+    end
+    last_clk_time = $realtime;
 
     if (smp_s_tvalid) begin
       phase_valid[smp_phase]++;
@@ -506,6 +530,14 @@ module oed_tb;
   end
 
   always @(posedge pclk) begin
+    if (!smp_psel) begin
+      access_phase_seen = 1'b0;
+    end else if (smp_penable && !access_phase_seen) begin
+      access_phase_seen = 1'b1;
+      request_edge_time = $realtime;
+      request_phase_ps = longint'(($realtime - last_clk_time) * 1000.0);
+      request_edge_pending = 1'b1;
+    end
     if (!smp_presetn && smp_psel && smp_penable && smp_pready)
       fail("APB transfer completed while presetn is low");
     if (smp_presetn && apb_released && $isunknown(smp_pready))
@@ -607,7 +639,7 @@ module oed_tb;
       #(clk_drive_ns);
       if (ready_force_low)
         m_axis_tready = 1'b0;
-      else if (cycle + 1 == ready_drop_edge)
+      else if (ready_drop_edge >= 0 && cycle + 1 >= ready_drop_edge && cycle + 1 < ready_drop_edge + ready_drop_length)
         m_axis_tready = 1'b0;
       else if (ready_percent >= 100)
         m_axis_tready = 1'b1;
@@ -1027,6 +1059,7 @@ module oed_tb;
       ready_percent = 100;
       ready_force_low = 1'b0;
       ready_drop_edge = -1;
+      ready_drop_length = 1;
     endfunction
 
     task automatic start_up();
@@ -1356,6 +1389,18 @@ module oed_tb;
       end
     endtask
 
+    function automatic void race_begin(int session);
+      race_start = sessions[session];
+      held_data.delete();
+      held_nbytes.delete();
+      held_cycles.delete();
+      held_deferred.delete();
+      deferred_seen.delete();
+      deferred_egress.delete();
+      race_session = session;
+      race_active = 1'b1;
+    endfunction
+
     // Places a write somewhere among a burst of beats of one session and resolves where it
     // landed from the verdicts seen. Every position consistent with the egress beats is kept
     // as a candidate for the state read that follows. A type-table write is placed the same
@@ -1517,13 +1562,7 @@ module oed_tb;
               value = types[12] ^ 32'h8000_0000;
               address = type_address(12);
             end
-            race_start = sessions[session];
-            held_data.delete();
-            held_nbytes.delete();
-            held_deferred.delete();
-            deferred_seen.delete();
-            race_session = session;
-            race_active = 1'b1;
+            race_begin(session);
             fork
               apb_access(1, address, value, 4'hF, result);
               begin
@@ -1563,13 +1602,7 @@ module oed_tb;
         apb_result_t result;
         session_t st;
         int found;
-        race_start = sessions[session];
-        held_data.delete();
-        held_nbytes.delete();
-        held_deferred.delete();
-        deferred_seen.delete();
-        race_session = session;
-        race_active = 1'b1;
+        race_begin(session);
         fork
           apb_access(0, control_address(session), '0, 4'h0, result);
           begin
@@ -1941,6 +1974,458 @@ module oed_tb;
             end
       seq_error_percent = 0;
       type_error_percent = 0;
+    endtask
+
+    // A SESSION_CONTROL or TYPE_ENTRY write crosses from APB while session PHASE_SESSION sends
+    // whole messages in segments of their own, every third one of 64 bytes in two beats. The
+    // request edge and cycle 0 are taken from the ports, and a beat accepted at cycle 3 or later
+    // must see the write while one accepted at cycle 2 or earlier must not.
+    localparam int PHASE_SESSION = 44;
+    localparam int PHASE_TYPE = 13;
+    localparam int PHASE_MESSAGES = 12;
+    localparam int REFERENCE = 6;
+    localparam int PHASE_BINS = 10;
+    localparam int FIRST_OFFSET = -2;
+    localparam int LAST_OFFSET = 6;
+
+    int phase_lag = 0;
+    int phase_latency = 0;
+    int phase_misses = 0;
+
+    function automatic int phase_length(int message);
+      return message % 3 == 0 ? 64 : 32;
+    endfunction
+
+    // Passing, disabled, 40 to 64 bytes and 32 to 48 bytes: every step changes the verdict of
+    // the 32-byte messages, the 64-byte ones or both. Bits 23:16 have no effect and keep the
+    // entries apart from those of other types.
+    function automatic logic [31:0] phase_type_value(int step);
+      case (step % 4)
+        0: return 32'h8011_4020;
+        1: return 32'h0012_4020;
+        2: return 32'h8013_4028;
+        default: return 32'h8014_3020;
+      endcase
+    endfunction
+
+    // The first and last bins hold request edges within 20 ps after and before a clk edge.
+    function automatic int phase_bin(longint phase_ps);
+      longint period_ps;
+      period_ps = clk_high_ps + clk_low_ps;
+      if (phase_ps <= 0 || phase_ps >= period_ps)
+        return -1;
+      if (phase_ps <= 20)
+        return 0;
+      if (phase_ps >= period_ps - 20)
+        return PHASE_BINS - 1;
+      return 1 + int'((phase_ps - 21) * (PHASE_BINS - 2) / (period_ps - 41));
+    endfunction
+
+    function automatic string kind_name(int kind);
+      if (kind == K_CONTROL)
+        return "control";
+      return "type entry";
+    endfunction
+
+    function automatic longint to_ps(realtime value);
+      return longint'(value * 1000.0);
+    endfunction
+
+    // An access queued just after a pclk edge has its setup phase at the next edge and raises
+    // the request two edges after it.
+    task automatic wait_request_phase(int bin, output longint predicted);
+      longint period_ps;
+      longint edge_ps;
+      longint since;
+      period_ps = clk_high_ps + clk_low_ps;
+      forever begin
+        @(posedge pclk);
+        edge_ps = to_ps($realtime);
+        #0.2;
+        since = edge_ps + 6 * pclk_half_ps - to_ps(last_clk_time);
+        if (phase_bin(since % period_ps) == bin) begin
+          predicted = cycle + since / period_ps + 1;
+          return;
+        end
+      end
+    endtask
+
+    // The cycle counter is read after the monitor has counted the edge.
+    task automatic wait_for_cycle(longint target);
+      while (cycle < target) begin
+        @(posedge clk);
+        #(clk_drive_ns / 4.0);
+      end
+    endtask
+
+    function automatic void push_phase_message(int kind, int length, bit wrong_sequence);
+      logic [31:0] sequence_number;
+      sequence_number = gen_seq[PHASE_SESSION] + (wrong_sequence ? 32'h100 : 32'h0);
+      gen_message(PHASE_SESSION, length, kind == K_TYPE ? PHASE_TYPE : 1, sequence_number, length);
+      gen_seq[PHASE_SESSION] = sequence_number + 32'd1;
+      push_raw_segment(PHASE_SESSION, length);
+    endfunction
+
+    // an ENABLE toggle with CLEAR, or the next type entry of the four
+    function automatic void phase_operation(int kind, output logic [15:0] address, output logic [31:0] value);
+      int step;
+      if (kind == K_CONTROL) begin
+        address = control_address(PHASE_SESSION);
+        value = {30'b0, 1'b1, !sessions[PHASE_SESSION].enable};
+      end else begin
+        step = 0;
+        for (int s = 0; s < 4; s++)
+          if (phase_type_value(s) == types[PHASE_TYPE])
+            step = s + 1;
+        address = type_address(PHASE_TYPE);
+        value = phase_type_value(step);
+      end
+    endfunction
+
+    // Replays the held beats with the write ahead of beat place, or without it when place is
+    // past the last beat, and counts the verdicts that differ from those seen.
+    function automatic int replay_write(int kind, int index, logic [31:0] value, int place, longint cycle0,
+                                        output session_t st, output string first);
+      logic [31:0] old_type;
+      int misses;
+      st = race_start;
+      misses = 0;
+      first = "";
+      old_type = types[PHASE_TYPE];
+      for (int j = 0; j <= held_data.size(); j++) begin
+        bit has_out;
+        bit first_here;
+        bit open_here;
+        beat_t out;
+        if (j == place) begin
+          if (kind == K_CONTROL)
+            model_control_write(st, value);
+          else
+            types[index] = value;
+        end
+        if (j == held_data.size())
+          break;
+        model_beat(st, held_data[j], held_nbytes[j], race_session[9:0], has_out, out, first_here, open_here);
+        if (has_out && held_deferred[j] >= 0) begin
+          logic [6:0] seen;
+          seen = deferred_seen[held_deferred[j]];
+          if (!seen[6] || seen[5:0] != out.user[15:10]) begin
+            if (misses == 0)
+              first = $sformatf("the message completing in cycle %0d has verdict %06b, expected %06b",
+                                held_cycles[j] - cycle0, seen[5:0], out.user[15:10]);
+            misses++;
+          end
+        end
+      end
+      types[PHASE_TYPE] = old_type;
+      return misses;
+    endfunction
+
+    // places that explain the verdicts
+    function automatic string fitting_places(int kind, int index, logic [31:0] value, longint cycle0);
+      string text;
+      session_t st;
+      string first;
+      text = "";
+      for (int p = 0; p <= held_data.size(); p++)
+        if (replay_write(kind, index, value, p, cycle0, st, first) == 0)
+          text = {text, text == "" ? "" : " or", p == 0 ? " before every beat" : $sformatf(" after the beat of cycle %0d", held_cycles[p - 1] - cycle0)};
+      return text == "" ? " nowhere" : text;
+    endfunction
+
+    task automatic phase_trial(int kind, int bin, int offset, int lead, int drop, int drop_length,
+                               output int seen_bin, output int seen_offset);
+      logic [15:0] address;
+      logic [31:0] value;
+      apb_result_t result;
+      longint predicted;
+      longint cycle0;
+      int index;
+      int beats;
+      int reference_beat;
+      int place;
+      int misses;
+      string first;
+      string what;
+      session_t st;
+
+      // stream shape
+      beats = lead;
+      reference_beat = 0;
+      for (int m = 0; m < PHASE_MESSAGES; m++) begin
+        beats += phase_length(m) / 32;
+        if (m == REFERENCE)
+          reference_beat = beats - 1;
+      end
+      index = kind == K_TYPE ? PHASE_TYPE : PHASE_SESSION;
+      phase_operation(kind, address, value);
+      race_begin(PHASE_SESSION);
+      wait_request_phase(bin, predicted);
+      fork
+        apb_access(1, address, value, 4'hF, result);
+        begin
+          longint start;
+          longint first_beat;
+          int position;
+          start = predicted + offset - reference_beat - phase_lag;
+          wait_for_cycle(start - 1);
+          push_at_edge(first_beat);
+          if (drop >= 0) begin
+            ready_drop_edge = predicted + drop;
+            ready_drop_length = drop_length;
+          end
+
+          // Messages completing in cycles 1 to 3 carry a wrong sequence number, so that the
+          // sticky bit read back shows a CLEAR applied twice.
+          position = int'(first_beat + phase_lag - predicted);
+          for (int n = 0; n < lead; n++) begin
+            push_phase_message(kind, 32, kind == K_CONTROL && position >= 1 && position <= 3);
+            position++;
+          end
+          for (int m = 0; m < PHASE_MESSAGES; m++) begin
+            position += phase_length(m) / 32;
+            push_phase_message(kind, phase_length(m), kind == K_CONTROL && position >= 2 && position <= 4);
+          end
+        end
+      join
+      wait_drain(40);
+      race_active = 1'b0;
+      ready_drop_edge = -1;
+      ready_drop_length = 1;
+
+      // place of the write
+      cycle0 = request_cycle;
+      seen_bin = phase_bin(request_phase_ps);
+      seen_offset = FIRST_OFFSET - 1;
+      what = $sformatf("apb_phase: %s write with its request edge %0d ps after a clk edge",
+                       kind_name(kind), request_phase_ps);
+      if (drop >= 0)
+        what = {what, $sformatf(" and m_axis_tready low for %0d cycles from cycle %0d", drop_length, drop)};
+      if (result.aborted || result.slverr)
+        fail({what, ": the write did not complete normally"});
+      if (held_cycles.size() != beats) begin
+        fail($sformatf("%s: %0d beats of session %0d accepted, %0d sent", what, held_cycles.size(), PHASE_SESSION,
+                       beats));
+      end else begin
+        seen_offset = int'(held_cycles[reference_beat] - cycle0);
+        place = 0;
+        foreach (held_cycles[j])
+          if (held_cycles[j] <= cycle0 + 2)
+            place++;
+        if (place == 0 || place == beats)
+          fail($sformatf("%s: every beat of the stream landed on one side of cycle 3", what));
+        misses = replay_write(kind, index, value, place, cycle0, st, first);
+        phase_misses += misses > 0;
+        if (misses > 0)
+          fail($sformatf("%s, message %0d completing in cycle %0d: %0d verdicts differ from the write after cycle 2, %s; they fit the write%s",
+                         what, REFERENCE, seen_offset, misses, first, fitting_places(kind, index, value, cycle0)));
+
+        // The stream ahead of the write must have taken the bypass path for the rule to hold,
+        // and the write takes one slot at HD, so every message behind it leaves a cycle later.
+        if (drop < 0)
+          foreach (held_cycles[j])
+            if (held_deferred[j] >= 0) begin
+              longint latency;
+              longint expected;
+              latency = deferred_egress[held_deferred[j]] - held_cycles[j];
+              expected = held_cycles[j] <= cycle0 + 2 ? phase_latency : phase_latency + 1;
+              if (latency != expected)
+                fail($sformatf("%s: the message completing in cycle %0d left %0d cycles after its beat, not %0d",
+                               what, held_cycles[j] - cycle0, latency, expected));
+            end
+      end
+
+      // state read back
+      sessions[PHASE_SESSION] = st;
+      if (kind == K_TYPE)
+        types[PHASE_TYPE] = value;
+      apb_read(control_address(PHASE_SESSION));
+      apb_read(sequence_address(PHASE_SESSION));
+      if (kind == K_TYPE)
+        apb_read(type_address(PHASE_TYPE));
+    endtask
+
+    // The east port stops while other sessions fill the pipeline, so the write waits at HD with
+    // the session's messages in the ingress buffer. presetn falls in the middle of the pclk cycle
+    // after the request edge, and the port runs for run cycles from cycle restart. The write
+    // must take effect ahead of every waiting message or not at all. The next access starts
+    // while the port is stopped again, so it reaches the core while a write that HD issued may
+    // still be in the pipeline, and it must return the state with that write.
+    task automatic abandon_trial(int kind, int restart, int run, output int outcome);
+      logic [15:0] address;
+      logic [15:0] read_address;
+      logic [31:0] value;
+      logic [31:0] expected;
+      apb_result_t result;
+      apb_result_t readback;
+      int index;
+      int requests;
+      int misses_applied;
+      int misses_dropped;
+      string first;
+      session_t applied;
+      session_t dropped;
+
+      // pipeline held full
+      ready_force_low = 1'b1;
+      for (int n = 0; n < 32; n++)
+        push_message(64 + n, 1);
+      wait_ingress_idle();
+      wait_cycles(20);
+      race_begin(PHASE_SESSION);
+      for (int m = 0; m < 6; m++)
+        push_phase_message(kind, phase_length(m), 1'b0);
+      wait_ingress_idle();
+      wait_cycles(4);
+
+      index = kind == K_TYPE ? PHASE_TYPE : PHASE_SESSION;
+      phase_operation(kind, address, value);
+      read_address = address;
+      @(posedge pclk);
+      #0.2;
+      requests = request_count;
+      fork
+        apb_access(1, address, value, 4'hF, result);
+        begin
+          realtime fall;
+          wait (request_count != requests);
+          #0.1;
+          fall = request_edge_time + 1.5 * pclk_period_ns;
+          reset_pulse(0, 1, fall - last_clk_time - period_ns);
+        end
+        begin
+          wait (request_count != requests);
+          wait_for_cycle(request_cycle + restart - 1);
+          ready_force_low = 1'b0;
+          wait_for_cycle(request_cycle + restart + run - 1);
+          ready_force_low = 1'b1;
+        end
+      join
+      fork
+        apb_access(0, read_address, '0, 4'h0, readback);
+        begin
+          wait_for_cycle(request_cycle + 160);
+          ready_force_low = 1'b0;
+        end
+      join
+      wait_drain(40);
+      race_active = 1'b0;
+
+      // all or nothing
+      misses_applied = replay_write(kind, index, value, 0, request_cycle, applied, first);
+      misses_dropped = replay_write(kind, index, value, held_data.size() + 1, request_cycle, dropped, first);
+      if (!result.aborted)
+        fail($sformatf("apb_phase: %s write with presetn asserted in its access phase completed", kind_name(kind)));
+      if (misses_applied == 0) begin
+        outcome = 1;
+      end else if (misses_dropped == 0) begin
+        outcome = 0;
+      end else begin
+        outcome = -1;
+        fail($sformatf("apb_phase: abandoned %s write, port run from cycle %0d: %0d verdicts differ from the write ahead of the waiting messages and %0d from no write",
+                       kind_name(kind), restart, misses_applied, misses_dropped));
+      end
+      sessions[PHASE_SESSION] = outcome == 1 ? applied : dropped;
+      if (kind == K_TYPE && outcome == 1)
+        types[PHASE_TYPE] = value;
+
+      // The next access reaches HD ahead of the waiting messages.
+      if (kind == K_TYPE) begin
+        expected = types[PHASE_TYPE];
+      end else begin
+        session_t st;
+        st = race_start;
+        if (outcome == 1)
+          model_control_write(st, value);
+        expected = model_control_read(st);
+      end
+      if (readback.aborted || readback.slverr || readback.rdata != expected)
+        fail($sformatf("apb_phase: read of 0x%04h after an abandoned %s write %s, port run from cycle %0d: error %0d, data 0x%08h, expected 0x%08h",
+                       read_address, kind_name(kind), outcome == 1 ? "that took effect" : "that was dropped", restart,
+                       readback.slverr, readback.rdata, expected));
+      apb_read(control_address(PHASE_SESSION));
+      apb_read(sequence_address(PHASE_SESSION));
+      if (kind == K_TYPE)
+        apb_read(type_address(PHASE_TYPE));
+    endtask
+
+    task automatic test_apb_phase();
+      bit reached [2][PHASE_BINS][LAST_OFFSET - FIRST_OFFSET + 1];
+      int outcomes [2][2];
+      int kinds [2] = '{K_CONTROL, K_TYPE};
+      int lengths [3] = '{1, 4, 8};
+      longint start;
+      int trials;
+      start_up();
+      enable_session(PHASE_SESSION);
+      apb_write(type_address(PHASE_TYPE), phase_type_value(0));
+
+      // delay from a push to the handshake and the bypass latency, pipeline empty
+      mark_pair(PHASE_SESSION, -1);
+      push_at_edge(start);
+      push_phase_message(K_CONTROL, 32, 1'b0);
+      wait_drain(20);
+      phase_lag = int'(pair_ingress[0] - start);
+      phase_latency = int'(pair_egress[0] - pair_ingress[0]);
+      mark_pair(-1, -1);
+      $display("apb_phase: handshake %0d cycles after the push, bypass latency %0d cycles", phase_lag, phase_latency);
+
+      // every offset and phase on the bypass path
+      foreach (reached[k, b, o])
+        reached[k][b][o] = 1'b0;
+      trials = 0;
+      phase_misses = 0;
+      foreach (kinds[k])
+        for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++)
+          for (int bin = 0; bin < PHASE_BINS; bin++) begin
+            int seen_bin;
+            int seen_offset;
+            phase_trial(kinds[k], bin, offset, 0, -1, 1, seen_bin, seen_offset);
+            trials++;
+            if (seen_bin >= 0 && seen_offset >= FIRST_OFFSET && seen_offset <= LAST_OFFSET)
+              reached[k][seen_bin][seen_offset - FIRST_OFFSET] = 1'b1;
+          end
+      foreach (reached[k, b, o])
+        if (!reached[k][b][o])
+          fail($sformatf("apb_phase: no %s write with its request edge in phase bin %0d and message %0d completing in cycle %0d",
+                         kind_name(kinds[k]), b, REFERENCE, o + FIRST_OFFSET));
+      $display("apb_phase: %0d trials on the bypass path, %0d phase bins, message %0d completing in cycles %0d to %0d, verdicts off the rule in %0d",
+               trials, PHASE_BINS, REFERENCE, FIRST_OFFSET, LAST_OFFSET, phase_misses);
+
+      // the east port stopped while the write is applied, with a lead-in that keeps it full
+      trials = 0;
+      phase_misses = 0;
+      foreach (kinds[k])
+        foreach (lengths[l])
+          for (int drop = 3; drop <= 14; drop++) begin
+            int seen_bin;
+            int seen_offset;
+            phase_trial(kinds[k], (drop + l) % PHASE_BINS, 4, 12, drop, lengths[l], seen_bin, seen_offset);
+            trials++;
+          end
+      $display("apb_phase: %0d trials with m_axis_tready low for 1, 4 or 8 cycles from cycle 3 to 14, verdicts off the rule in %0d",
+               trials, phase_misses);
+
+      // presetn abandoning the write while it waits at HD, the port run for 1 to 4 cycles from cycles 14 to 28
+      foreach (outcomes[k, o])
+        outcomes[k][o] = 0;
+      trials = 0;
+      foreach (kinds[k])
+        for (int run = 1; run <= 4; run++)
+          for (int restart = 14; restart <= 28; restart++) begin
+            int outcome;
+            abandon_trial(kinds[k], restart, run, outcome);
+            trials++;
+            if (outcome >= 0)
+              outcomes[k][outcome]++;
+          end
+      foreach (kinds[k]) begin
+        $display("apb_phase: abandoned %s write applied %0d times and dropped %0d times in %0d trials",
+                 kind_name(kinds[k]), outcomes[k][1], outcomes[k][0], trials / 2);
+        if (outcomes[k][0] == 0 || outcomes[k][1] == 0)
+          fail($sformatf("apb_phase: the abandoned %s write was never %s", kind_name(kinds[k]),
+                         outcomes[k][0] == 0 ? "dropped" : "applied"));
+      end
     endtask
 
     // Sessions 1 to 9 in rotation, each segment one beat with one 32-byte message, a beat offered
@@ -2549,6 +3034,7 @@ module oed_tb;
           "stall_phase": tasks.test_stall_phase();
           "type_stall": tasks.test_type_stall();
           "entry_overlap": tasks.test_entry_overlap();
+          "apb_phase": tasks.test_apb_phase();
           "depth_rate": tasks.test_depth_rate();
           "reset_core": tasks.test_reset_core();
           "reset_crossing": tasks.test_reset_crossing();
