@@ -395,7 +395,7 @@ Two percent of the messages carry a wrong sequence number and two percent a type
 A message is timed when the ingress beat that brought its first byte belongs to the same segment as the beat that completes it, and framing reports are not timed.
 Both handshakes are counted on one counter of rising edges, and the longest interval of the phase is the figure.
 This is the measure of the specification (section Latency).
-In release 1.2 its bypass path takes 10 cycles for a message within one beat, one more than in release 1.1, and a message takes one more cycle for every beat after its first.
+Its bypass path takes 9 cycles for a message within one beat (the bench's test ``apb_phase`` measures it), one more than in release 1.1, whose pipeline had no address stage (the release 1.1 notes gave 9 and 10 cycles, counting HD as a stage of its own), and a message takes one more cycle for every beat after its first.
 
 ``make gate_latency GATE_STAGE=final`` runs the same test on the final netlist, zero-delay, and ``make signoff`` runs it among the project's own checks.
 The sign-off command's own bench gives the same longest latency of 11 cycles on the RTL.
@@ -523,7 +523,7 @@ Each length covers the synchronizer, the stage enable register and the clock-gat
      - ``s_axis_tready`` stays low through the synchronizer and the 256-cycle sweep. In the RTL it is first high at the 259th rising edge of ``clk``, where the first beat is accepted, and the four-state check of route 47 finds the same 259 cycles on the RTL and on the final netlist.
      - not affected
    * - egress
-     - ``m_axis_tvalid`` stays low until a message has passed the pipeline. By the 10-cycle bypass path of release 1.2 the first message is handed over at the earliest 10 cycles after the first accepted beat (the 269th edge), which has not been simulated.
+     - ``m_axis_tvalid`` stays low until a message has passed the pipeline. By the 9-cycle bypass path the first message is handed over at the earliest 9 cycles after the first accepted beat (the 268th edge), which has not been simulated.
      - not affected
    * - APB, ID and STATUS
      - not affected, STATUS.READY reads 0 until the sweep has ended and up to three ``pclk`` cycles later
@@ -707,9 +707,9 @@ Each figure of route 47 is taken from the report named in its section, each of r
    * - figure
      - route 41, release 1.1
      - route 47, release 1.2
-   * - bypass path (specification)
+   * - bypass path, one beat
+     - 8 cycles
      - 9 cycles
-     - 10 cycles
    * - longest latency, final netlist
      - 10 cycles
      - 11 cycles

@@ -559,7 +559,7 @@ Sustained workload
 The latency bound is 14 ``clk`` cycles from the ingress transfer of the beat holding a message's first byte to the egress transfer of its beat, for a message complete within its segment and without backpressure.
 It is measured at the line rate of two 100GbE ports, which fills 73.5% of the ingress cycles, with the east port always ready and idle cycles placed between segments.
 Throughput is one beat per cycle at ingress and one message per cycle at egress with back-to-back 32-byte messages.
-A message that starts and ends in one beat leaves 10 cycles after its first byte when it meets no other traffic.
+A message that starts and ends in one beat leaves 9 cycles after its first byte when it meets no other traffic, and one that spans three beats 11 cycles.
 
 Rate by window depth
 ~~~~~~~~~~~~~~~~~~~~

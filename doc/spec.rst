@@ -285,21 +285,19 @@ With the buffer empty and the east port ready, a beat advances one stage per cyc
    * - edge
      - event
    * - 0
-     - ingress handshake, beat captured in IN
-   * - 1
-     - beat in HD, context read issued
-   * - 2 to 5
+     - ingress handshake, beat captured in IN, which is HD's item, and context read issued
+   * - 1 to 4
      - AD, CF, CS, AL
-   * - 6 to 8
+   * - 5 to 7
      - VA, PK, ST
-   * - 9
+   * - 8
      - OUT, ``m_axis_tvalid`` high
-   * - 10
+   * - 9
      - egress handshake
 
-A message that starts and ends in one beat therefore takes 10 cycles.
+A message that starts and ends in one beat therefore takes 9 cycles, as the bench measures (test ``apb_phase`` prints the bypass latency).
 A message takes as many more cycles as there are beats after its first one.
-A 64-byte message can span three beats (1 byte, 32 bytes and 31 bytes), so it takes 12 cycles when its segment's beats arrive in consecutive cycles.
+A 64-byte message can span three beats (1 byte, 32 bytes and 31 bytes), so it takes 11 cycles when its segment's beats arrive in consecutive cycles, the longest latency that the sustained workload measures.
 Idle cycles that the sender leaves between the beats of a message add to its latency one for one.
 
 Buffered path
@@ -307,7 +305,7 @@ Buffered path
 
 When the buffer holds beats, HD takes them from the prefetch at one per cycle, so the prefetch hides the read latency of the buffer macros.
 A beat then waits one cycle for each item that HD issues ahead of it (older beats, inserted control operations and window stalls).
-The bound of 14 cycles leaves 2 such cycles for a message spanning three beats and 4 for a message within one beat.
+The bound of 14 cycles leaves 3 such cycles for a message spanning three beats and 5 for a message within one beat.
 
 At full input rate every bubble that HD issues stays in the buffer, so latency grows by one cycle per bubble.
 The bound therefore applies at the line rate of two 100GbE ports, where idle cycles let the buffer drain.
@@ -1062,7 +1060,7 @@ The RTL was frozen at commit ``141137f``, the RTL of placement 8 and of routes 1
 Three changes since then each had a reason of their own.
 Commit ``91b6a8b`` took the reset out of the APB response register's gate (design review S4).
 The merge at commit ``abfaf01`` added the address stage, the registered writeback and the per-pair bank select, because the read address, window write address and bank select missed the bus plan's length limits on route 41, and the three-cycle read rule that the address stage needs (design review D1).
-HD's operation register was added after release 1.2, because route 47's bus-plan report has the APB core to AD hop at 117 um against its limit of 100 um: the core's operation valid took part in HD's issue decision, so the core had to stand beside HD (design review D9).
+HD's operation register was added after release 1.2, because route 47's bus-plan report has the APB core to AD hop at 117 um against its limit of 100 um: the core's operation valid took part in HD's issue decision, so the core had to stand beside HD (design review D9 to D17).
 The outline stayed as frozen, so the new pipeline's 53,210 cells fill more of the same core (section Size at first synthesis).
 
 The outline follows from 50% utilization, counted as cells and macros over the core.
