@@ -177,12 +177,13 @@ $(BUILD)/routed.odb: $(BUILD)/sums/route
 CLOCK_TRIM_EARLY ?= 4
 CLOCK_TRIM_BAND ?= 2
 CLOCK_TRIM_BUFFER ?= BUFx2_ASAP7_75t_SL
-TRIM_HOOKS = flow/clock_trim.tcl flow/trim_hold.tcl flow/clock_groups.tcl flow/clock_gate_balance.tcl flow/fastroute.tcl flow/bus_nets.tcl tools/net_layers.tcl scripts/read_corner.tcl
+TRIM_HOOKS = flow/clock_trim.tcl flow/trim_hold.tcl flow/hold_repair.tcl flow/clock_groups.tcl flow/clock_gate_balance.tcl flow/fastroute.tcl flow/bus_nets.tcl tools/net_layers.tcl scripts/read_corner.tcl
 # The trim keeps the hold and setup margins of the flow's timing repair on every path that it moves, and
 # reads FF hold up to this window above the hold margin.
 TRIM_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/clock_tree.mk)
 TRIM_SETUP_MARGIN := $(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' flow/clock_tree.mk)
 TRIM_HOLD_WINDOW ?= 30
+TRIM_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
 trim: $(BUILD)/trimmed.odb
 
 $(BUILD)/sums/trim: $(BUILD)/routed.odb FORCE
@@ -198,11 +199,18 @@ $(BUILD)/trimmed.odb: $(BUILD)/sums/trim
 	CORNER=SS LAYOUT_ODB=$(BUILD)/routed.odb TRIM_HOLD_TABLE=$(BUILD)/reports/trim/hold_table.tcl \
 		TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) TRIM_HOLD_WINDOW=$(TRIM_HOLD_WINDOW) TRIM_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) \
 		CLOCK_TRIM_EARLY=$(CLOCK_TRIM_EARLY) CLOCK_TRIM_BAND=$(CLOCK_TRIM_BAND) CLOCK_DELAY_BUFFER=$(CLOCK_TRIM_BUFFER) \
-		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 TRIM_REPORT_DIR=$(BUILD)/reports/trim ECO_ODB=$@ \
+		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 TRIM_REPORT_DIR=$(BUILD)/reports/trim ECO_ODB=$(BUILD)/clock_trimmed.odb \
 		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/clock_trim.tcl > $(BUILD)/reports/trim/clock_trim.log 2>&1 \
 		|| (tail -5 $(BUILD)/reports/trim/clock_trim.log; rm -f $@; false)
 	grep 'FLW-09\(3[5678]\|40\)' $(BUILD)/reports/trim/clock_trim.log
 	@echo "router violations $$(grep -c '^violation type' $(BUILD)/reports/trim/clock_trim_drc.rpt 2>/dev/null || true)"
+	CORNER=FF LAYOUT_ODB=$(BUILD)/clock_trimmed.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) HOLD_REPAIR_MARGIN=$(TRIM_HOLD_MARGIN) \
+		HOLD_REPAIR_DONT_USE="$(TRIM_DONT_USE)" HOLD_REPAIR_REPORT_DIR=$(BUILD)/reports/trim ECO_ODB=$@ \
+		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/hold_repair.tcl > $(BUILD)/reports/trim/hold_repair.log 2>&1 \
+		|| (tail -5 $(BUILD)/reports/trim/hold_repair.log; rm -f $@; false)
+	grep 'FLW-0948' $(BUILD)/reports/trim/hold_repair.log
+	@echo "router violations $$(grep -c '^violation type' $(BUILD)/reports/trim/hold_repair_drc.rpt 2>/dev/null || true)"
 
 # final database, netlist, DEF, parasitics and the merged GDS
 final: $(BUILD)/final/oed.gds

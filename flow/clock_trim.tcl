@@ -66,10 +66,13 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
     }
 
     # hold of the moved groups
-    # A move is made only when the FF hold of every path between groups that it makes earlier, read at
-    # FF ahead of the trim, keeps the hold margin of the flow's repair, counting the moves already made at
-    # both ends of the path, and a late group's move only when the setup of the paths that it captures
-    # keeps the setup margin at SS. A path that was not read had more slack than the margin and the window.
+    # Each move is weighed against the FF hold of the paths between groups that it makes earlier, read at
+    # FF ahead of the trim, counting the moves already made at both ends of the path. A move that leaves a
+    # path under the hold margin of the flow's repair is made all the same, because the skew needs it
+    # (route 50: 76 late groups held back left 42.8 ps), and the hold repair after the trim gives those
+    # paths their margin back. A late group's move is made only when the setup of the paths that it
+    # captures keeps the setup margin at SS. A path that was not read had more slack than the margin and
+    # the window.
     source $::env(TRIM_HOLD_TABLE)
     set hold_margin $::env(TRIM_HOLD_MARGIN)
     set launch_loss [dict create]
@@ -99,12 +102,9 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
 
     proc balance_allowed {driver} {
         set left [hold_left capture $driver $::hold_added_delay]
-        if {$left < $::hold_margin} {
-            puts $::hold_report [format "early %s kept: FF hold %.1f ps after a delay buffer" $driver $left]
-            return 0
-        }
         dict set ::capture_loss $driver [expr {[lost $::capture_loss $driver] + $::hold_added_delay}]
-        puts $::hold_report [format "early %s delayed: FF hold %.1f ps after a delay buffer" $driver $left]
+        set verdict [expr {$left < $::hold_margin ? "under the margin" : "within the margin"}]
+        puts $::hold_report [format "early %s delayed: FF hold %.1f ps after a delay buffer, %s" $driver $left $verdict]
         return 1
     }
 
@@ -156,13 +156,14 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
             set captured [find_timing_paths -to [lmap pin [dict get $groups $driver] { get_property $pin instance }] \
                 -path_delay max -group_path_count 1]
             set setup [expr {[llength $captured] ? [get_property [lindex $captured 0] slack] - $gain : 1e6}]
-            if {$left < $hold_margin || $setup < $::env(TRIM_SETUP_MARGIN)} {
+            if {$setup < $::env(TRIM_SETUP_MARGIN)} {
                 puts $hold_report [format "late %s kept: FF hold %.1f ps, SS setup %.1f ps after the move" $driver $left $setup]
                 incr held
                 continue
             }
             dict set launch_loss $driver [expr {[lost $launch_loss $driver] + $step}]
-            puts $hold_report [format "late %s moved: FF hold %.1f ps, SS setup %.1f ps after the move" $driver $left $setup]
+            set verdict [expr {$left < $hold_margin ? "under the margin" : "within the margin"}]
+            puts $hold_report [format "late %s moved: FF hold %.1f ps, SS setup %.1f ps after the move, %s" $driver $left $setup $verdict]
             set parent [[$source findITerm A] getNet]
             $input disconnect
             $input connect $parent
@@ -176,12 +177,12 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
             incr hops
         }
         if {!$hops} {
-            utl::info FLW 940 [format "round %d: no late group moved up the tree, %d kept for hold or setup" $round $held]
+            utl::info FLW 940 [format "round %d: no late group moved up the tree, %d kept for setup or a buffer not read at FF" $round $held]
             break
         }
         balance_refresh [lsort -unique $touched]
         set values [lsort -real [dict values [group_means $groups]]]
-        utl::info FLW 940 [format "round %d: %d late groups moved up the tree, %d kept for hold or setup; register groups from %.1f to %.1f ps" \
+        utl::info FLW 940 [format "round %d: %d late groups moved up the tree, %d kept for setup or a buffer not read at FF; register groups from %.1f to %.1f ps" \
             $round $hops $held [lindex $values 0] [lindex $values end]]
     }
     close $hold_report
