@@ -49,8 +49,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # east of them, APB under its pins, the ingress store west of bank 0, the CF and CS payload in channel A,
 # ST in channel B and the port registers beside their pins.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/station_regions.tcl
-export STATION_REGIONS = ingress head ingress_ports payload context writeback_a_north writeback_a_south writeback_b_north \
-	writeback_b_south apb validator_packer station egress_ports
+export STATION_REGIONS = ingress ingress_ports payload context writeback_a_north writeback_a_south writeback_b_north \
+	writeback_b_south apb validator_packer station skid egress_ports
 export CONTEXT_REGION_WIDTH = 59
 export WRITEBACK_REGION_WIDTH = 10
 export APB_REGION_HEIGHT = 8

@@ -58,8 +58,8 @@ proc station_groups {patterns} {
                     if {![$load isInputSignal]} continue
                     set cell [$load getInst]
                     if {[dict exists $member [$cell getName]] || [sequential $cell] || [[$cell getMaster] isBlock]} continue
-                    if {[repeater $cell] && [feeds_registers_only $cell]} continue
                     set owner [driver_owner $cell $member $order]
+                    if {[repeater $cell] && [feeds_registers_only $cell] && $owner ni $::macro_rows} continue
                     if {$owner ne ""} {
                         dict set member [$cell getName] $owner
                         lappend work [$cell getName]
@@ -95,7 +95,10 @@ proc station_groups {patterns} {
 }
 
 # A repeater that drives registers alone is left to the registers' own groups, so that a unit's output
-# buffers stand by their loads and a bus crosses a column once.
+# buffers stand by their loads and a bus crosses a column once. The writeback registers keep theirs,
+# which drive macro pins, so that a bit leaves the rows of its macro only across the column (route 50:
+# output inverters at the spine's height took 2.5% of pair A's writeback through the spine).
+set ::macro_rows {writeback_a_north writeback_a_south writeback_b_north writeback_b_south}
 proc feeds_registers_only {cell} {
     foreach out [$cell getITerms] {
         if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
@@ -110,10 +113,13 @@ proc feeds_registers_only {cell} {
 # the group that drives most inputs of the cell, the earlier one on a tie, when members drive all of them
 # The port registers count with their unit. A bus station's registers count as members but give no
 # owner, because the logic that they feed belongs to the unit at the station's far end: the payload's
-# byte rotation goes with AL, not with CS in channel A.
-set ::bus_stations {payload station}
+# byte rotation goes with AL, not with CS in channel A. HD's select registers give no owner either, so that
+# the payload and sideband select joins the data that it selects, west of bank 0, while the registers stay
+# free beside HD's issue logic, whose decision feeds them back in the same cycle.
+set ::bus_stations {payload station head}
 proc driver_owner {cell member order} {
     set count [dict create]
+    set stations [dict create]
     foreach in [$cell getITerms] {
         if {![$in isInputSignal]} continue
         set net [$in getNet]
@@ -125,11 +131,14 @@ proc driver_owner {cell member order} {
             set name [[$source getInst] getName]
             if {![dict exists $member $name]} { return "" }
             set group [regsub {_ports$} [dict get $member $name] {}]
-            if {$group ni $::bus_stations} { dict incr count $group }
+            if {$group ni $::bus_stations} { dict incr count $group } else { dict set stations $group 1 }
             set driven 1
         }
         if {!$driven} { return "" }
     }
+    # A repeater of HD's select registers stays with them, so that the select lines count as members and
+    # the select itself joins the data that it selects.
+    if {![dict size $count] && [repeater $cell] && [dict keys $stations] eq "head"} { return head }
     set owner ""
     set best 0
     foreach group $order {
@@ -238,20 +247,13 @@ set east [list $east_left [expr {$middle - 55 * $um}] $east_right [expr {min([li
 
 # ingress store west of bank 0
 # The buffer control, the sideband store and the prefetch fill the ingress region north and south of the
-# buffer macros, so the buffer address and controls stay west of bank 0. HD's item select between IN and
-# the prefetch is held there too, so that each payload and sideband bit crosses bank 0 once, from the
-# select to AD (route 47: 302 nets for 256 bits), and IN's sideband reaches the store without a detour
-# through channel A. HD's issue logic is not held: it drives the read address and enables of all four
-# banks, and held in the ingress region it missed setup on them by over 200 ps at global route.
-set ingress_right [expr {[lindex $bank_0 0] - $gap}]
-set select_left [expr {[lindex $buffers 2] + 2 * $um}]
-set select_bottom [expr {$middle - 45 * $um}]
-set select_top [expr {$middle + 45 * $um}]
-set head [list [list $select_left $select_bottom $ingress_right $select_top]]
-set ingress [list \
-    [list [lindex $buffers 0] [$core yMin] $select_left [$core yMax]] \
-    [list $select_left [$core yMin] $ingress_right $select_bottom] \
-    [list $select_left $select_top $ingress_right [$core yMax]]]
+# buffer macros, so the buffer address and controls stay west of bank 0. HD's item select between IN, the
+# prefetch and the operation joins the data that it selects there, so that each payload and sideband bit
+# crosses bank 0 once, from the select to AD (route 47: 302 nets for 256 bits), and IN's sideband reaches
+# the store without a detour through channel A. HD's issue logic is not held: it drives the read address
+# and enables of all four banks, and held in the ingress region it missed setup on them by over 200 ps at
+# global route.
+set ingress [list [list [lindex $buffers 0] [$core yMin] [expr {[lindex $bank_0 0] - $gap}] [$core yMax]]]
 
 # CF and CS payload in channel A
 # With the payload registers and their sideband in channel A each crossing is a hop of wire only, HD to CF over bank 0 and
@@ -273,14 +275,27 @@ foreach bterm [$block getBTerms] {
 set egress_ports [list [expr {[$core xMax] - round($::env(PORT_REGION_WIDTH) * $um)}] \
     [expr {[tcl::mathfunc::min {*}$pins] - 5 * $um}] [$core xMax] [expr {[tcl::mathfunc::max {*}$pins] + 5 * $um}]]
 
+# skid buffer east of bank 3
+# The skid entries feed only the OUT registers, so they fill the egress strip east of bank 3 around the
+# port registers' region. Left free, a few of them stood west of bank 3 (route 50: 15 nets of no bus across
+# it).
+set egress_left [expr {[lindex $bank_3 2] + $gap}]
+set port_left [lindex $egress_ports 0]
+set skid [list \
+    [list $egress_left [$core yMin] $port_left [$core yMax]] \
+    [list $port_left [$core yMin] [$core xMax] [lindex $egress_ports 1]] \
+    [list $port_left [lindex $egress_ports 3] [$core xMax] [$core yMax]]]
+
 # ST in the middle of channel B
 # ST splits the message so that PK to ST crosses bank 2 and ST to OUT crosses bank 3.
 set channel_b [list [expr {[lindex $bank_2 2] + 6 * $um}] [expr {$middle - 40 * $um}] [expr {[lindex $bank_3 0] - 6 * $um}] [expr {$middle + 40 * $um}]]
 
-# A later pattern takes a register from an earlier one. HD's operation register joins HD's select, so
-# that the operation's data merges into the payload west of bank 0 and the operation valid stands within
-# its hop's limit of AD. HD's issue logic has a group but no region, so that the logic between it and the
-# held units finds its group. AD stands with the CF and CS payload in
+# A later pattern takes a register from an earlier one. HD's select registers and the control part of its
+# operation register have a group but no region, so that the logic between them and the held units finds
+# its group, and they stand beside HD's issue logic, which decides their next state in the same cycle
+# (route 50: held west of bank 0, the loop from the window through the issue decision back to the select
+# crossed bank 0 twice and left 28 ps of setup). The operation's write data joins the ingress, so that it
+# merges into the payload west of bank 0. AD stands with the CF and CS payload in
 # channel A. The read address and bank select registers join no group, so each is placed by the macro
 # pins or the multiplexer that it drives. The writeback registers' carry bits are grouped by the macro
 # that each bit is written to, and their parse-state bits join no group.
@@ -290,6 +305,7 @@ set south_bits [string map {PAIR 0 BITS {(25[6-9]|2[6-9]\d|[34]\d\d|50\d|51[01])
 set member [station_groups [list \
     ingress {^ingress\.} \
     head {^ingress\.(head_|mid_segment|prefetch_(read|count|open)|read_ready)|^context_path\.head\.op_(held|taken)} \
+    ingress {^context_path\.head\.op_held_wdata} \
     ingress_ports {^ingress\.in_(data|side|valid)} \
     context {^context_path\.(window|aligner)\.|^context_path\.fetch\.(fetched|cs_(select|slot|valid|op))|^context_path\.head\.(cf_(slot|hit|valid|op)|read_issued|after_op)} \
     writeback_a_north $north_bits \
@@ -299,10 +315,11 @@ set member [station_groups [list \
     payload {^context_path\.(head\.(ad|cf)|fetch\.cs)_(payload|nbytes|session)|^context_path\.head\.ad_(valid|op|op_write|op_kind|slot|hit)} \
     apb {^apb_(bridge|core)\.} \
     validator_packer {^(context_path\.validator|packer)\.} \
+    skid {^egress\.skid_} \
     egress_ports {^egress\.port\[} \
     station {^station\.} \
 ]]
-set boxes [dict create ingress $ingress head $head validator_packer [list $east] station [list $channel_b]]
+set boxes [dict create ingress $ingress skid $skid validator_packer [list $east] station [list $channel_b]]
 # The context region leaves the writeback registers' rows to them, so that no two regions overlap.
 set inner_left [expr {$context_left + $writeback_width}]
 set inner_right [expr {$context_right - $writeback_width}]
