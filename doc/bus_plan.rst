@@ -32,27 +32,30 @@ The stations follow the data flow, and each is placed so that a crossing of a ca
    * - ingress store (buffer control, sideband store, prefetch)
      - ingress region, north and south of the ingress macros
      - The buffer address and controls run from the buffer control to the macro pins on the east face of the macros, so the control must stay west of bank 0.
-   * - HD's select and issue logic, and the APB core (``ingress.head_*``, ``apb_core``)
-     - not held, between the ingress store and AD
-     - HD's issue decision takes in the core's operation valid, the window's tags and the egress controls in one cycle and drives AD. Held in the ingress region with the core at the south edge, the path from ``apb_core.op_valid`` to the read enables missed setup by 223 ps at global route (placement 43, run 5), and with the core alone held beside the bridge the path to HD's select missed by 143.5 ps (route 44). The core therefore stays beside HD, and the 45 held bits of the access cross bank 1 from the bridge (bridge to core).
+   * - HD's select and operation register (``ingress.head_*``, ``context_path.head.op_held*``)
+     - west of bank 0, in a strip between the ingress macros and bank 0 over the middle of the height
+     - The select chooses among IN, the prefetch and the operation, so with it west of bank 0 every payload and sideband bit crosses bank 0 once, from the select to AD, and IN's sideband reaches the store without a detour through channel A (route 47 had parts of the select in channel A: 302 nets for 256 bits and 41 nets of IN to the store across bank 0). The operation register stands with the select, because the operation's data merges into the payload there and its valid must stay within the limit of its hop to AD.
+   * - HD's issue logic
+     - not held, between the select and AD
+     - It takes the window's tags and the egress controls in one cycle and drives AD. Held in the ingress region it missed setup on the read enables by 223 ps at global route (placement 43, run 5).
    * - AD, CF and CS payload (``ad_payload``, ``cf_payload``, ``cs_payload``, with session and byte count, and AD's valid, operation, slot and hit)
      - channel A
      - The payload must cross banks 0 and 1 to reach AL in the centre, and it waits three stages for the context anyway. With AD, CF and CS in channel A each crossing is a hop with wire only, HD to AD over bank 0 and CS to AL over bank 1.
    * - AD read rows and enables (``ad_read_row[0..1]``, ``ad_read_enable[0..3]``)
      - not held, by the macro pins they drive
      - The row of pair A and the enables of banks 0 and 1 drive only pair A's carry macros in channel A and its parse-state macros in the centre, and those of pair B only pair B's, so each register crosses one column (bank 1 or bank 2) and none spans the centre.
-   * - writeback registers (``context_path.writeback.bus[p].data``, ``row`` and ``bank``, ``write_valid``)
-     - not held, by the macro pins they drive
-     - A register of pair A drives only pair A's macros and one of pair B only pair B's. The 512 carry bits of a pair cross the column next to the centre on the hop from the window or on the hop to the macros.
+   * - writeback registers (``context_path.writeback.bus[p].data``)
+     - the centre's edge facing the pair, each carry bit at the rows of the macro that it is written to: ring bytes 0 to 31 north of the spine, 32 to 63 south of it
+     - A register of pair A drives only pair A's macros and one of pair B only pair B's, so the 512 carry bits of a pair cross the column next to the centre on the hop to the macros. A bit at the rows of its own macro crosses over that macro on M6; placed at the spine's height, route 47's bits crossed on M6 through the spine (90.0% and 94.6% of the wire over the macros). The parse-state bits, row, bank and write valid are not held.
    * - CF bank select (``context_path.fetch.select_bank[0..1]``, ``select_pair``)
      - not held, each beside the multiplexer it drives
      - ``select_bank[0]`` drives pair A's multiplexer of the carry bits in channel A and of the parse-state bits in the centre, ``select_bank[1]`` that of pair B, and ``select_pair`` the choice between the pairs at ``fetched``, so no select register spans the centre.
    * - CF data (``fetched``), the window entries and AL
      - centre, between the parse-state column and VA
      - They end both carry reads and start both writebacks, so the read of pair A must not reach east of bank 1 and the read of pair B not west of bank 2.
-   * - APB bridge
+   * - APB bridge and core
      - south edge of the centre, under the APB pins
-     - The bridge's holding registers then stay by the pins, and its pin hops cross no column.
+     - The bridge's holding registers stay by the pins, and its pin hops cross no column. The core stands with the bridge, because HD takes the operation from its own register and no path from the core enters HD's issue decision, so the hop from the core to that register carries wire only.
    * - VA
      - centre, east of AL
      - VA reads the type table, which stands at the north-east corner of AL, and ORs the type and length errors back into CS, AL and the window in the same cycle, so it stays beside AL.
