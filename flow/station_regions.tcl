@@ -295,7 +295,9 @@ set channel_b [list [expr {[lindex $bank_2 2] + 6 * $um}] [expr {$middle - 40 * 
 # its group, and they stand beside HD's issue logic, which decides their next state in the same cycle
 # (route 50: held west of bank 0, the loop from the window through the issue decision back to the select
 # crossed bank 0 twice and left 28 ps of setup). The operation's write data joins the ingress, so that it
-# merges into the payload west of bank 0. AD stands with the CF and CS payload in
+# merges into the payload west of bank 0. The context comes first, so that a cell of HD's issue decision
+# that the item and the window's tags drive equally, the session compare, joins the window and not the
+# ingress. AD stands with the CF and CS payload in
 # channel A. The read address and bank select registers join no group, so each is placed by the macro
 # pins or the multiplexer that it drives. The writeback registers' carry bits are grouped by the macro
 # that each bit is written to, and their parse-state bits join no group.
@@ -303,11 +305,11 @@ set writeback_bits {^context_path\.writeback\.bus\[PAIR\]\.data\[BITS\]}
 set north_bits [string map {PAIR 0 BITS {(\d|\d\d|1\d\d|2[0-4]\d|25[0-5])}} $writeback_bits]
 set south_bits [string map {PAIR 0 BITS {(25[6-9]|2[6-9]\d|[34]\d\d|50\d|51[01])}} $writeback_bits]
 set member [station_groups [list \
+    context {^context_path\.(window|aligner)\.|^context_path\.fetch\.(fetched|cs_(select|slot|valid|op))|^context_path\.head\.(cf_(slot|hit|valid|op)|read_issued|after_op)} \
     ingress {^ingress\.} \
     head {^ingress\.(head_|mid_segment|prefetch_(read|count|open)|read_ready)|^context_path\.head\.op_(held|taken)} \
     ingress {^context_path\.head\.op_held_wdata} \
     ingress_ports {^ingress\.in_(data|side|valid)} \
-    context {^context_path\.(window|aligner)\.|^context_path\.fetch\.(fetched|cs_(select|slot|valid|op))|^context_path\.head\.(cf_(slot|hit|valid|op)|read_issued|after_op)} \
     writeback_a_north $north_bits \
     writeback_a_south $south_bits \
     writeback_b_north [string map {bus\\[0 bus\\[1} $north_bits] \
