@@ -70,7 +70,7 @@
       "+test=control_race+apb_phase",
       "+test=backpressure+stall_phase+type_stall",
       "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_apb+apb_withdraw",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
       "+test=registers",
       "+test=reset_crossing"

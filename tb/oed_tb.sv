@@ -278,6 +278,10 @@ module oed_tb;
   bit     record_handshakes = 1'b0;
   longint ingress_cycles [$];
 
+  // egress handshake cycles of a trial
+  bit     record_egress = 1'b0;
+  longint egress_cycles [$];
+
   initial begin
     for (int p = 0; p < 16; p++) begin
       phase_valid[p] = 0;
@@ -376,6 +380,8 @@ module oed_tb;
   function automatic void on_egress(beat_t seen);
     expect_t entry;
     egress_count++;
+    if (record_egress)
+      egress_cycles.push_back(cycle);
     foreach (pair_session[k])
       if (int'(seen.user[9:0]) == pair_session[k] && pair_egress[k] < 0)
         pair_egress[k] = cycle;
@@ -441,8 +447,12 @@ module oed_tb;
 
   bit apb_released = 1'b0;
 
-  always @(negedge presetn)
+  realtime apb_fall_time = 0.0;
+
+  always @(negedge presetn) begin
     apb_reset_count++;
+    apb_fall_time = $realtime;
+  end
 
   realtime last_apb_release = 0.0;
 
@@ -2428,6 +2438,708 @@ module oed_tb;
       end
     endtask
 
+    localparam int OTHER_SESSION = 45;
+    localparam int OTHER_TYPE = 14;
+
+    int withdraw_count = 0;
+
+    // The bridge clears its request at the first pclk edge after presetn falls, and the core's
+    // synchronizer shows it low from the second clk edge after that edge.
+    function automatic int low_cycle(realtime fall, realtime request_edge, realtime edge0);
+      longint pclk_ps;
+      longint request_ps;
+      longint clear_ps;
+      pclk_ps = 2 * pclk_half_ps;
+      request_ps = to_ps(request_edge);
+      clear_ps = request_ps + ((to_ps(fall) - request_ps) / pclk_ps + 1) * pclk_ps;
+      return int'((clear_ps - to_ps(edge0)) / (clk_high_ps + clk_low_ps)) + 2;
+    endfunction
+
+    // The acknowledge rises at the clk edge that begins cycle ack, passes the two synchronizer
+    // stages at the next two pclk edges, and the bridge's registered ready is sampled at the
+    // edge after them.
+    function automatic longint completion_ps(realtime edge0, int ack);
+      longint pclk_ps;
+      longint request_ps;
+      longint ack_ps;
+      pclk_ps = 2 * pclk_half_ps;
+      request_ps = to_ps(request_edge_time);
+      ack_ps = to_ps(edge0) + longint'(ack) * (clk_high_ps + clk_low_ps);
+      return request_ps + ((ack_ps - request_ps) / pclk_ps + 4) * pclk_ps;
+    endfunction
+
+    // Replays the first count held beats of the race session with control writes ahead of the
+    // given beats, in order, and counts the verdicts that differ from those seen.
+    function automatic int replay_controls(int places [$], logic [31:0] values [$], int count,
+                                           output session_t st);
+      int misses;
+      st = race_start;
+      misses = 0;
+      for (int j = 0; j <= count; j++) begin
+        bit has_out;
+        bit first_here;
+        bit open_here;
+        beat_t out;
+        foreach (places[i])
+          if (places[i] == j)
+            model_control_write(st, values[i]);
+        if (j == count)
+          break;
+        model_beat(st, held_data[j], held_nbytes[j], race_session[9:0], has_out, out, first_here, open_here);
+        if (has_out && held_deferred[j] >= 0) begin
+          logic [6:0] seen;
+          seen = deferred_seen[held_deferred[j]];
+          if (!seen[6] || seen[5:0] != out.user[15:10])
+            misses++;
+        end
+      end
+      return misses;
+    endfunction
+
+    // the first place among the held beats where a read of the session returns data
+    function automatic int read_place(int places [$], logic [31:0] values [$], int kind, logic [31:0] data);
+      for (int p = 0; p <= held_data.size(); p++) begin
+        session_t st;
+        void'(replay_controls(places, values, p, st));
+        if ((kind == K_SEQUENCE ? st.expected : model_control_read(st)) == data)
+          return p;
+      end
+      return -1;
+    endfunction
+
+    // the east port held stopped with the pipeline full and six messages of the session waiting
+    task automatic fill_stopped(int kind);
+      ready_force_low = 1'b1;
+      for (int n = 0; n < 32; n++)
+        push_message(64 + n, 1);
+      wait_ingress_idle();
+      wait_cycles(20);
+      race_begin(PHASE_SESSION);
+      for (int m = 0; m < 6; m++)
+        push_phase_message(kind, phase_length(m), kind == K_CONTROL && m % 2 == 1);
+      wait_ingress_idle();
+      wait_cycles(4);
+    endtask
+
+    // A session write in an idle pipeline. The acknowledge rises in cycle 9 with the operation
+    // register, and would in cycle 8 without it.
+    task automatic wait_state_trial(int bin, output int waits, output int expected, output int unregistered);
+      apb_result_t result;
+      longint predicted;
+      longint request_ps;
+      realtime edge0;
+      int requests;
+      wait_request_phase(bin, predicted);
+      requests = request_count;
+      withdraw_count++;
+      fork
+        apb_check(1, sequence_address(300), 32'h3000_0000 + 32'(withdraw_count), 4'hF, result);
+        begin
+          wait (request_count != requests);
+          #0.1;
+          edge0 = last_clk_time;
+        end
+      join
+      request_ps = to_ps(request_edge_time);
+      waits = int'((to_ps(result.end_time) - request_ps) / (2 * pclk_half_ps));
+      expected = int'((completion_ps(edge0, 9) - request_ps) / (2 * pclk_half_ps));
+      unregistered = int'((completion_ps(edge0, 8) - request_ps) / (2 * pclk_half_ps));
+    endtask
+
+    // An ENABLE write reaches HD in cycle 3 while m_axis_tready stops the port at edge drop,
+    // behind a lead-in that keeps the port full with a beat arriving at OUT in every cycle. The
+    // beats arriving in cycles drop - 1 and drop go to the skid buffer, so advance_far is low
+    // from cycle drop and advance from drop + 2. In cycles drop and drop + 1 HD could issue a
+    // beat that reads no context, but not the write. The session's 64-byte message comes as a
+    // two-beat segment, its first beat at cycle first and its second gap + 1 cycles later, and
+    // four 32-byte messages follow.
+    task automatic rule_trial(int bin, int drop, int first, int gap, output int hold_cycle);
+      logic [15:0] address;
+      logic [31:0] value;
+      apb_result_t result;
+      longint predicted;
+      longint cycle0;
+      longint drop_edge;
+      int ahead;
+      int place;
+      int seen_drop;
+      int seen_first;
+      int seen_second;
+      bit port_running;
+      string what;
+      session_t st;
+
+      phase_operation(K_CONTROL, address, value);
+      race_begin(PHASE_SESSION);
+      egress_cycles.delete();
+      record_egress = 1'b1;
+      wait_request_phase(bin, predicted);
+      fork
+        apb_access(1, address, value, 4'hF, result);
+        begin
+          longint start;
+          longint pushed;
+          start = predicted + first - LEAD_IN - phase_lag;
+          wait_for_cycle(start - 1);
+          push_at_edge(pushed);
+          ready_drop_edge = predicted + drop;
+          ready_drop_length = 6;
+          push_lead_in();
+          gen_message(PHASE_SESSION, 64, 1, gen_seq[PHASE_SESSION], 64);
+          gen_seq[PHASE_SESSION] = gen_seq[PHASE_SESSION] + 32'd1;
+          push_raw_segment(PHASE_SESSION, 64, gap);
+          for (int m = 0; m < 4; m++)
+            push_phase_message(K_CONTROL, 32, 1'b0);
+        end
+      join
+      drop_edge = ready_drop_edge;
+      wait_drain(40);
+      race_active = 1'b0;
+      record_egress = 1'b0;
+      ready_drop_edge = -1;
+      ready_drop_length = 1;
+
+      cycle0 = request_cycle;
+      hold_cycle = -1;
+      what = $sformatf("apb_withdraw: ENABLE write with m_axis_tready low from edge %0d", drop_edge - cycle0);
+      if (result.aborted || result.slverr)
+        fail({what, ": the write did not complete normally"});
+      if (held_cycles.size() != 6) begin
+        fail($sformatf("%s: %0d beats of session %0d accepted, 6 sent", what, held_cycles.size(), PHASE_SESSION));
+        return;
+      end
+      seen_drop = int'(drop_edge - cycle0);
+      seen_first = int'(held_cycles[0] - cycle0);
+      seen_second = int'(held_cycles[1] - cycle0);
+      what = {what, $sformatf(", the message's beats at cycles %0d and %0d", seen_first, seen_second)};
+
+      // The write goes ahead of every beat accepted at cycle 3 or later.
+      ahead = 0;
+      foreach (held_cycles[j])
+        if (held_cycles[j] <= cycle0 + 2)
+          ahead++;
+      place = -1;
+      for (int p = ahead; p >= 0; p--)
+        if (place < 0 && replay_controls('{p}, '{value}, held_data.size(), st) == 0)
+          place = p;
+      if (place < 0) begin
+        string places;
+        places = "";
+        for (int p = 0; p <= held_data.size(); p++)
+          if (replay_controls('{p}, '{value}, held_data.size(), st) == 0)
+            places = {places, $sformatf(" %0d", p)};
+        fail($sformatf("%s: the verdicts do not fit the write ahead of beat %0d or earlier, they fit it ahead of beat%s",
+                       what, ahead, places == "" ? " none" : places));
+        void'(replay_controls('{ahead}, '{value}, held_data.size(), st));
+      end
+      sessions[PHASE_SESSION] = st;
+
+      // The read rule holds the write in cycle c when c is drop or drop + 1 and 3 or later, and
+      // no earlier cycle from 3 let it issue. The second beat is then HD's item if it was
+      // accepted at cycle 3 or later and at c or earlier, and the first beat issued before it.
+      port_running = drop_port_full;
+      for (longint at = drop_edge - 3; at < drop_edge; at++) begin
+        bit taken;
+        taken = 1'b0;
+        foreach (egress_cycles[k])
+          if (egress_cycles[k] == at)
+            taken = 1'b1;
+        port_running &= taken;
+      end
+      if (port_running && seen_drop <= 3 && seen_first <= seen_drop - 1)
+        for (int c = 3; c <= seen_drop + 1; c++)
+          if (hold_cycle < 0 && c >= seen_drop && seen_second >= 3 && seen_second <= c)
+            hold_cycle = c;
+
+      apb_read(control_address(PHASE_SESSION));
+      apb_read(sequence_address(PHASE_SESSION));
+    endtask
+
+    // The write waits at HD with the east port stopped. presetn falls in the middle of the second
+    // pclk cycle after the request edge, so the core first sees the request low in cycle low. The
+    // port takes a beat again at edge take, and with the skid buffer full HD can issue from
+    // cycle take + 2, which is placed at low - offset. With held_read the port stops again after
+    // three beats, which leaves a write issued in cycle take + 2 in CS, and the read of another
+    // register that follows the reset at once must pass the core while that write is there.
+    task automatic withdraw_trial(int kind, int bin, int offset, bit held_read, output int outcome);
+      logic [15:0] address;
+      logic [15:0] other;
+      logic [31:0] value;
+      logic [31:0] expected;
+      apb_result_t result;
+      apb_result_t readback;
+      longint predicted;
+      longint cycle0;
+      longint take;
+      longint first_take;
+      realtime edge0;
+      realtime release_time;
+      realtime request_edge;
+      int low;
+      int index;
+      int requests;
+      int misses_applied;
+      int misses_dropped;
+      string first;
+      string what;
+      session_t applied;
+      session_t dropped;
+
+      withdraw_count++;
+      if (kind == K_TYPE) begin
+        other = type_address(OTHER_TYPE);
+        apb_write(other, 32'h8000_4020 | 32'(withdraw_count) << 16);
+      end else begin
+        other = sequence_address(OTHER_SESSION);
+        apb_write(other, 32'h4500_0000 + 32'(withdraw_count));
+      end
+      fill_stopped(kind);
+      index = kind == K_TYPE ? PHASE_TYPE : PHASE_SESSION;
+      phase_operation(kind, address, value);
+      wait_request_phase(bin, predicted);
+      requests = request_count;
+      egress_cycles.delete();
+      record_egress = 1'b1;
+      fork
+        apb_access(1, address, value, 4'hF, result);
+        begin
+          wait (request_count != requests);
+          #0.1;
+          reset_pulse(0, 1, request_edge_time + 1.5 * pclk_period_ns - last_clk_time - period_ns);
+        end
+        begin
+          wait (request_count != requests);
+          #0.1;
+          cycle0 = request_cycle;
+          edge0 = last_clk_time;
+          request_edge = request_edge_time;
+          low = low_cycle(request_edge + 1.5 * pclk_period_ns, request_edge, edge0);
+          take = cycle0 + low - offset - 2;
+          wait_for_cycle(take - 1);
+          ready_force_low = 1'b0;
+          if (held_read) begin
+            wait_for_cycle(take + 2);
+            ready_force_low = 1'b1;
+          end
+        end
+      join
+      release_time = $realtime;
+      fork
+        apb_access(0, other, '0, 4'h0, readback);
+        if (held_read) begin
+          wait_for_cycle(cycle0 + 160);
+          release_time = $realtime;
+          ready_force_low = 1'b0;
+        end
+      join
+      wait_drain(40);
+      race_active = 1'b0;
+      record_egress = 1'b0;
+
+      what = $sformatf("apb_withdraw: %s write with the request seen low in cycle %0d and HD free to issue from cycle %0d",
+                       kind_name(kind), low, low - offset);
+      if (held_read)
+        what = {what, ", port stopped again"};
+      first_take = -1;
+      foreach (egress_cycles[k])
+        if (first_take < 0 && egress_cycles[k] > cycle0)
+          first_take = egress_cycles[k];
+      if (first_take != take)
+        fail($sformatf("%s: the port took its first beat at edge %0d, not %0d", what, first_take - cycle0, take - cycle0));
+      if (low_cycle(apb_fall_time, request_edge, edge0) != low)
+        fail($sformatf("%s: presetn fell at %0t, out of cycle %0d", what, apb_fall_time, low));
+      if (!result.aborted)
+        fail({what, ": the write completed across presetn"});
+
+      // Once or not at all. Without metastability HD issues the write when it is free to in
+      // cycle low + 1 or earlier, and finds its register empty from cycle low + 2.
+      misses_applied = replay_write(kind, index, value, 0, cycle0, applied, first);
+      misses_dropped = replay_write(kind, index, value, held_data.size() + 1, cycle0, dropped, first);
+      if (misses_applied == 0) begin
+        outcome = 1;
+      end else if (misses_dropped == 0) begin
+        outcome = 0;
+      end else begin
+        outcome = -1;
+        fail($sformatf("%s: %0d verdicts differ from the write ahead of the waiting messages and %0d from no write",
+                       what, misses_applied, misses_dropped));
+      end
+      if (outcome >= 0 && outcome != (offset >= -1))
+        fail($sformatf("%s: the write was %s", what, outcome == 1 ? "applied" : "dropped"));
+      sessions[PHASE_SESSION] = outcome == 1 ? applied : dropped;
+      if (kind == K_TYPE && outcome == 1)
+        types[PHASE_TYPE] = value;
+
+      expected = model_read(kind == K_TYPE ? K_TYPE : K_SEQUENCE, kind == K_TYPE ? OTHER_TYPE : OTHER_SESSION);
+      if (readback.aborted || readback.slverr || readback.rdata != expected)
+        fail($sformatf("%s: read of 0x%04h after the reset: error %0d, data 0x%08h, expected 0x%08h",
+                       what, other, readback.slverr, readback.rdata, expected));
+      else if (readback.end_time < release_time)
+        fail($sformatf("%s: the read of 0x%04h completed at %0t, before the port ran at %0t", what, other,
+                       readback.end_time, release_time));
+      apb_read(control_address(PHASE_SESSION));
+      apb_read(sequence_address(PHASE_SESSION));
+      if (kind == K_TYPE)
+        apb_read(type_address(PHASE_TYPE));
+    endtask
+
+    // The write is withdrawn while the east port has been stopped long enough to hold the
+    // pipeline, so HD cannot issue it in cycles low - 1 to low + 1, and the port stays stopped
+    // until cycle low + 100. The write must never take effect, and a read of the same register
+    // that starts as the port runs again must return the state without it.
+    task automatic stopped_trial(int kind, int bin, int delay);
+      logic [15:0] address;
+      logic [31:0] value;
+      apb_result_t result;
+      apb_result_t second;
+      longint predicted;
+      longint cycle0;
+      int low;
+      int index;
+      int requests;
+      int misses;
+      string first;
+      string what;
+      session_t dropped;
+
+      fill_stopped(kind);
+      index = kind == K_TYPE ? PHASE_TYPE : PHASE_SESSION;
+      phase_operation(kind, address, value);
+      wait_request_phase(bin, predicted);
+      requests = request_count;
+      fork
+        apb_access(1, address, value, 4'hF, result);
+        begin
+          realtime fall;
+          wait (request_count != requests);
+          #0.1;
+          cycle0 = request_cycle;
+          fall = request_edge_time + (0.5 + delay) * pclk_period_ns;
+          low = low_cycle(fall, request_edge_time, last_clk_time);
+          reset_pulse(0, 1, fall - last_clk_time - period_ns);
+        end
+      join
+      wait_for_cycle(cycle0 + low + 99);
+      ready_force_low = 1'b0;
+      apb_access(0, address, '0, 4'h0, second);
+      wait_drain(40);
+      race_active = 1'b0;
+
+      what = $sformatf("apb_withdraw: %s write withdrawn in cycle %0d with the port stopped", kind_name(kind), low);
+      if (!result.aborted)
+        fail({what, ": the write completed across presetn"});
+      misses = replay_write(kind, index, value, held_data.size() + 1, cycle0, dropped, first);
+      if (misses > 0)
+        fail($sformatf("%s: %0d verdicts differ from no write, %s; they fit the write%s", what, misses, first,
+                       fitting_places(kind, index, value, cycle0)));
+      sessions[PHASE_SESSION] = dropped;
+      if (second.aborted || second.slverr)
+        fail($sformatf("%s: the next read of 0x%04h did not complete normally", what, address));
+      else if (kind == K_TYPE ? second.rdata != types[PHASE_TYPE] : read_place('{}, '{}, K_CONTROL, second.rdata) < 0)
+        fail($sformatf("%s: the next read of 0x%04h returned 0x%08h, which no place among the messages without the write gives",
+                       what, address, second.rdata));
+      apb_read(control_address(PHASE_SESSION));
+      if (kind == K_TYPE)
+        apb_read(type_address(PHASE_TYPE));
+    endtask
+
+    // The session's 24 messages fill the stopped pipeline and the ingress buffer, and an ENABLE
+    // write reaches HD in cycle 3. The port takes beats at edges 5 to 7, so HD issues the write
+    // in cycle 7 and the pipeline stops again with the write in CS. presetn abandons it in cycle
+    // 22 or 23, after its taken flag, so it takes effect. The next access follows the reset at
+    // once, and the port runs again from cycle 160. That access must not be accepted before the
+    // write has left VA, so waiting beats of the session come between the two.
+    task automatic drain_trial(int bin, bit write_next, output int between);
+      logic [15:0] address;
+      logic [31:0] value;
+      logic [31:0] next_value;
+      apb_result_t result;
+      apb_result_t second;
+      longint predicted;
+      longint cycle0;
+      realtime release_time;
+      int requests;
+      int place;
+      int next_place;
+      string what;
+      session_t st;
+
+      ready_force_low = 1'b1;
+      race_begin(PHASE_SESSION);
+      for (int m = 0; m < 24; m++)
+        push_phase_message(K_CONTROL, 32, 1'b0);
+      wait_ingress_idle();
+      wait_cycles(20);
+      phase_operation(K_CONTROL, address, value);
+      next_value = {31'b0, race_start.enable};
+      wait_request_phase(bin, predicted);
+      requests = request_count;
+      fork
+        apb_access(1, address, value, 4'hF, result);
+        begin
+          wait (request_count != requests);
+          #0.1;
+          reset_pulse(0, 1, request_edge_time + 1.5 * pclk_period_ns - last_clk_time - period_ns);
+        end
+        begin
+          wait (request_count != requests);
+          #0.1;
+          cycle0 = request_cycle;
+          wait_for_cycle(cycle0 + 4);
+          ready_force_low = 1'b0;
+          wait_for_cycle(cycle0 + 7);
+          ready_force_low = 1'b1;
+        end
+      join
+      fork
+        if (write_next)
+          apb_access(1, address, next_value, 4'hF, second);
+        else
+          apb_access(0, sequence_address(PHASE_SESSION), '0, 4'h0, second);
+        begin
+          wait_for_cycle(cycle0 + 160);
+          release_time = $realtime;
+          ready_force_low = 1'b0;
+        end
+      join
+      wait_drain(40);
+      race_active = 1'b0;
+
+      what = "apb_withdraw: sequence read after an abandoned ENABLE write held in CS";
+      if (write_next)
+        what = "apb_withdraw: ENABLE write after an abandoned ENABLE write held in CS";
+      between = -1;
+      if (!result.aborted)
+        fail({what, ": the first write completed across presetn"});
+      if (second.aborted || second.slverr)
+        fail({what, ": the access did not complete normally"});
+      else if (second.end_time < release_time)
+        fail($sformatf("%s: the access completed at %0t, before the port ran at %0t", what, second.end_time, release_time));
+
+      place = -1;
+      next_place = -1;
+      if (write_next) begin
+        for (int p = 0; p <= held_data.size(); p++)
+          for (int q = p; q <= held_data.size(); q++)
+            if (place < 0 && replay_controls('{p, q}, '{value, next_value}, held_data.size(), st) == 0) begin
+              place = p;
+              next_place = q;
+            end
+        if (place < 0)
+          fail({what, ": the verdicts fit the two writes at no places in order"});
+      end else begin
+        for (int p = 0; p <= held_data.size(); p++)
+          if (place < 0 && replay_controls('{p}, '{value}, held_data.size(), st) == 0)
+            place = p;
+        if (place < 0)
+          fail({what, ": the verdicts fit the abandoned write at no place"});
+      end
+      if (!write_next && place >= 0) begin
+        next_place = read_place('{place}, '{value}, K_SEQUENCE, second.rdata);
+        if (next_place < place)
+          fail($sformatf("%s: the read returned 0x%08h, which no place after beat %0d gives", what, second.rdata, place));
+      end
+      // The write needs three advance cycles to leave VA from CS, and HD issues a waiting beat in
+      // each of them.
+      if (place >= 0 && next_place >= place) begin
+        between = next_place - place;
+        if (write_next && between == 0)
+          fail({what, ": the verdicts fit the two writes only with no waiting beat between them"});
+        else if (between < 3)
+          fail($sformatf("%s: %0d waiting beats between the abandoned write at beat %0d and the access, not 3 or more",
+                         what, between, place));
+      end
+      if (write_next && next_place >= 0)
+        void'(replay_controls('{place, next_place}, '{value, next_value}, held_data.size(), st));
+      else
+        void'(replay_controls('{place < 0 ? 0 : place}, '{value}, held_data.size(), st));
+      sessions[PHASE_SESSION] = st;
+      apb_read(control_address(PHASE_SESSION));
+      apb_read(sequence_address(PHASE_SESSION));
+    endtask
+
+    // rst_n falls lead pclk cycles ahead of the predicted completion edge of an access in an
+    // idle pipeline. The acknowledge has crossed two pclk edges before that edge.
+    task automatic crossing_trial(bit write, bit type_target, real lead, output real seen);
+      logic [15:0] address;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      apb_result_t result;
+      longint end_ps;
+      int requests;
+      string what;
+      withdraw_count++;
+      address = type_target ? type_address(20) : sequence_address(200);
+      old_value = type_target ? 32'h8000_4020 | 32'(withdraw_count) << 16 : 32'h5EC0_0000 + 32'(withdraw_count);
+      new_value = ~old_value;
+      apb_write(address, old_value);
+      @(posedge pclk);
+      #0.2;
+      requests = request_count;
+      fork
+        apb_access(write, address, write ? new_value : '0, write ? 4'hF : 4'h0, result);
+        begin
+          realtime fall;
+          wait (request_count != requests);
+          #0.1;
+          end_ps = completion_ps(last_clk_time, 9);
+          fall = real'(end_ps) / 1000.0 - lead * pclk_period_ns;
+          reset_pulse(1, 0, fall - last_clk_time - period_ns);
+        end
+      join
+      seen = (result.end_time - core_fall_times[core_fall_times.size() - 1]) / pclk_period_ns;
+      what = $sformatf("apb_withdraw: read of 0x%04h with rst_n falling %0.2f pclk cycles before its end", address, seen);
+      if (write)
+        what = $sformatf("apb_withdraw: write of 0x%04h with rst_n falling %0.2f pclk cycles before its end", address, seen);
+      if (to_ps(result.end_time) != end_ps)
+        fail($sformatf("%s: the access ended at %0t, not at the predicted %0.3f ns", what, result.end_time,
+                       real'(end_ps) / 1000.0));
+      if (result.aborted)
+        fail({what, ": the access was abandoned"});
+      else if (seen > 0.0 && seen < 2.0) begin
+        if (result.slverr)
+          fail({what, ": the access completed with an error"});
+        else if (!write && result.rdata != old_value)
+          fail($sformatf("%s: data 0x%08h, expected 0x%08h", what, result.rdata, old_value));
+      end
+      wait_ready();
+      configure_types();
+    endtask
+
+    task automatic test_apb_withdraw();
+      int kinds [2] = '{K_CONTROL, K_TYPE};
+      int outcomes [2][5][2];
+      int histogram [8];
+      int holds [2][2];
+      int trials;
+      int caught;
+      longint start;
+      start_up();
+      enable_session(PHASE_SESSION);
+      apb_write(type_address(PHASE_TYPE), phase_type_value(0));
+
+      mark_pair(PHASE_SESSION, -1);
+      push_at_edge(start);
+      push_phase_message(K_CONTROL, 32, 1'b0);
+      wait_drain(20);
+      phase_lag = int'(pair_ingress[0] - start);
+      mark_pair(-1, -1);
+
+      // wait states of a session write at every phase, pipeline idle
+      begin
+        int most;
+        int added;
+        int off;
+        most = 0;
+        added = 0;
+        off = 0;
+        for (int step = 0; step < 2 * PHASE_BINS; step++) begin
+          int waits;
+          int expected;
+          int unregistered;
+          wait_state_trial(step % PHASE_BINS, waits, expected, unregistered);
+          if (waits > most)
+            most = waits;
+          added += expected - unregistered;
+          if (waits != expected) begin
+            off++;
+            fail($sformatf("apb_withdraw: session write with its request edge %0d ps after a clk edge took %0d wait states, %0d expected",
+                           request_phase_ps, waits, expected));
+          end
+          if (waits > unregistered + 1)
+            fail($sformatf("apb_withdraw: session write with its request edge %0d ps after a clk edge took %0d wait states, %0d without the operation register",
+                           request_phase_ps, waits, unregistered));
+        end
+        $display("apb_withdraw: %0d session writes in an idle pipeline, at most %0d wait states, %0d off the prediction, %0d with one more than without the operation register",
+                 2 * PHASE_BINS, most, off, added);
+      end
+
+      // the read rule holding an ENABLE write while the head beat needs no read
+      trials = 0;
+      caught = 0;
+      holds = '{'{0, 0}, '{0, 0}};
+      for (int bin = 2; bin < PHASE_BINS; bin += 5)
+        for (int drop = 1; drop <= 4; drop++)
+          for (int first = 0; first <= 2; first++)
+            for (int gap = 0; gap <= 2; gap++) begin
+              int hold_cycle;
+              rule_trial(bin, drop, first, gap, hold_cycle);
+              trials++;
+              if (hold_cycle >= 0) begin
+                caught++;
+                holds[hold_cycle - 3][drop - 2]++;
+              end
+            end
+      $display("apb_withdraw: %0d ENABLE writes against a stopping port, the read rule holding the write with the message's second beat at HD in %0d (cycle 3 with the port stopped at edge 2: %0d, at edge 3: %0d; cycle 4 at edge 3: %0d)",
+               trials, caught, holds[0][0], holds[0][1], holds[1][1]);
+      if (holds[0][0] == 0 || holds[0][1] == 0 || holds[1][1] == 0)
+        fail("apb_withdraw: the read rule did not hold the ENABLE write with the message's second beat at HD in each of its three cycles");
+
+      // presetn at every offset from the cycle in which HD can issue the waiting write
+      foreach (outcomes[k, o, r])
+        outcomes[k][o][r] = 0;
+      trials = 0;
+      foreach (kinds[k])
+        for (int offset = -2; offset <= 2; offset++)
+          for (int held_read = 0; held_read < 2; held_read++)
+            for (int bin = 1; bin < PHASE_BINS; bin += 3) begin
+              int outcome;
+              withdraw_trial(kinds[k], bin, offset, held_read, outcome);
+              trials++;
+              if (outcome >= 0)
+                outcomes[k][offset + 2][outcome]++;
+            end
+      $display("apb_withdraw: %0d writes abandoned while waiting at HD, the request seen low in cycles t - 2 to t + 2 of HD's first chance t",
+               trials);
+      foreach (kinds[k])
+        for (int offset = -2; offset <= 2; offset++)
+          $display("apb_withdraw: abandoned %s write, request seen low in cycle t %s %0d: applied %0d, dropped %0d",
+                   kind_name(kinds[k]), offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
+                   outcomes[k][offset + 2][1], outcomes[k][offset + 2][0]);
+
+      // withdrawn with the port stopped through the watch
+      trials = 0;
+      foreach (kinds[k])
+        for (int delay = 0; delay < 4; delay++)
+          for (int bin = 0; bin < 2; bin++) begin
+            stopped_trial(kinds[k], 3 + 4 * bin, delay);
+            trials++;
+          end
+      $display("apb_withdraw: %0d writes withdrawn with the port stopped", trials);
+
+      // an access behind an abandoned write in the pipeline
+      histogram = '{default: 0};
+      for (int write_next = 0; write_next < 2; write_next++)
+        for (int bin = 0; bin < PHASE_BINS; bin += 2) begin
+          int between;
+          drain_trial(bin, write_next, between);
+          if (between >= 0)
+            histogram[between > 7 ? 7 : between]++;
+        end
+      $display("apb_withdraw: beats between an abandoned write and the next access: %0d, %0d, %0d, %0d, %0d, %0d, %0d and %0d times 0 to 7 or more",
+               histogram[0], histogram[1], histogram[2], histogram[3], histogram[4], histogram[5], histogram[6],
+               histogram[7]);
+
+      // rst_n after the acknowledge has crossed, before the access ends
+      histogram = '{default: 0};
+      trials = 0;
+      for (int write = 0; write < 2; write++)
+        for (int type_target = 0; type_target < 2; type_target++)
+          for (int step = 0; step < 8; step++) begin
+            real seen;
+            crossing_trial(write, type_target, 0.1 + 0.25 * step, seen);
+            if (seen > 0.0 && seen < 2.0) begin
+              histogram[int'($floor(seen * 4.0))]++;
+              trials++;
+            end
+          end
+      foreach (histogram[b])
+        if (histogram[b] == 0)
+          fail($sformatf("apb_withdraw: no access with rst_n falling %0.2f to %0.2f pclk cycles before its end",
+                         0.25 * b, 0.25 * (b + 1)));
+      $display("apb_withdraw: %0d of 32 accesses with rst_n falling 0 to 2 pclk cycles before their end", trials);
+    endtask
+
     // Sessions 1 to 9 in rotation, each segment one beat with one 32-byte message, a beat offered
     // in every cycle and the east port ready. The shares are taken over 2,000 cycles from 100
     // cycles after the ingress buffer has filled, shown by the first beat that waits, or from
@@ -3035,6 +3747,7 @@ module oed_tb;
           "type_stall": tasks.test_type_stall();
           "entry_overlap": tasks.test_entry_overlap();
           "apb_phase": tasks.test_apb_phase();
+          "apb_withdraw": tasks.test_apb_withdraw();
           "depth_rate": tasks.test_depth_rate();
           "reset_core": tasks.test_reset_core();
           "reset_crossing": tasks.test_reset_crossing();
