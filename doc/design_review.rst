@@ -5,10 +5,11 @@ The architecture of the block was worked through case by case before design work
 Every fault that could be shown with a concrete case is listed below with the change made to the architecture and the test or run that covers it.
 Rows R1 to R12 come from the first pass over the plan and rows S1 to S3 from a second pass. Row S4 was found after release 1.0 by a four-state simulation of the bench and changed the RTL at commit ``91b6a8b``.
 Rows D1 to D4 come from the review of the revision for the bus plan after release 1.1 (the address stage AD, the registered writeback, the wider centre and the placement groups by driver), and rows D5 to D8 from a second review of the specification as revised, by a reviewer who had no part in the revision.
+Rows D9 to D17 come from the review of HD's operation register after release 1.2, by a reviewer who had no part in it and read only the requirements, the plan and the specification and interface as changed; the RTL followed the corrected specification.
 The Winterthur-OED specification describes the architecture as changed.
 
 Bench runs are named by their ``test`` argument.
-The status column gives the result of the test or run at commit ``177052c`` (bench), ``0f393a7`` (models), placement 8 and route 11 of the run table, the four-state reset simulation and the gate-level runs of the sign-off on route 11, for S4 the bench at commit ``91b6a8b``, and for D1 to D8 the bench, ``make bench_depths`` and ``make model`` at the merges of the revision and route 47's ``make signoff`` at commit ``5d3d825``.
+The status column gives the result of the test or run at commit ``177052c`` (bench), ``0f393a7`` (models), placement 8 and route 11 of the run table, the four-state reset simulation and the gate-level runs of the sign-off on route 11, for S4 the bench at commit ``91b6a8b``, for D1 to D8 the bench, ``make bench_depths`` and ``make model`` at the merges of the revision and route 47's ``make signoff`` at commit ``5d3d825``, and for D9 to D17 the bench at the merge ``8b0325c``, ``make model`` at commit ``bcbf004`` and the layout named in the row.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +165,57 @@ The status column gives the result of the test or run at commit ``177052c`` (ben
      - The model counts progress only over cycles with ``advance`` high in that and the next two, and the section describes the model with AD.
      - ``make model``
      - model passes
+   * - D9
+     - high
+     - An operation waits in HD's register while ``presetn`` is asserted, and the pipeline advances again so that HD issues it one cycle before the core first sees the request low (cycle w - 1). The taken flag is then high in cycle w itself, and a watch of the two cycles after the valid falls would miss it, so the core would drop an operation already in AD and acknowledge the next access with its response.
+     - The withdrawal watch covers cycles w, w + 1 and w + 2, and a taken flag in the cycle in which the fall is seen counts as entry into the pipeline.
+     - ``test=reset_apb+apb_withdraw`` (``presetn`` timed so that the core first sees the request low two cycles before to two after HD's issue, session and type writes, each followed by a read of another register with the port stopped or running), ``make model`` (the watch cut to one cycle must give its counterexample)
+     - bench passes (60 trials: dropped at t - 2, applied from t - 1 on, every read its own data); fails on a copy that looks at the request before the taken flag; the model gives the counterexample
+   * - D10
+     - high
+     - HD's operation register behind HD's stage gate keeps a withdrawn operation while ``advance`` is low, issues it later, and the core takes its taken flag for the next access, whose operation is lost and whose APB completion carries the old response.
+     - The register and the taken flag are not held by ``advance``, so the register follows the core's valid while the pipeline is stopped and the flag is high for exactly one cycle.
+     - ``test=reset_apb+apb_withdraw`` (a write withdrawn with ``m_axis_tready`` low through the watch and 100 cycles after, then the port runs and a read follows), ``test=control_race+apb_phase`` (abandoned writes), ``make model`` (the register reloading under the taken flag must give its counterexample)
+     - bench passes (16 trials, never applied); fails on a copy whose register is held by ``advance`` (86 errors) and on one that ignores the mask (900 errors)
+   * - D11
+     - medium
+     - The cycle table could be read with a beat one cycle later at HD than its ingress handshake, which would move the place of the operation among the beats by one.
+     - The specification states that HD's item on the bypass path is the IN register, so a beat whose handshake begins cycle n is HD's item in cycle n.
+     - ``test=control_race+apb_phase`` (TYPE_ENTRY and SESSION_CONTROL writes against a steady stream of their own type and session, the request edge over 10 phases of ``clk`` and the reference message completing in cycles -2 to 6)
+     - bench passes (180 bypass trials); fails on the RTL that issued in cycle 2 (485 errors)
+   * - D12
+     - medium
+     - A session operation waits at HD while the read rule holds it, and the last beat of that session's message needs no read. If the beat passed the operation, the message would be checked with the old enable, against the outcome table's row for a waiting operation.
+     - The specification states that HD issues no beat while its register holds an operation.
+     - ``test=reset_apb+apb_withdraw`` (an ENABLE write held by the read rule while the head beat is the last beat of that session's message)
+     - bench passes (72 trials, 14 in the held case); fails on a copy that lets the beat pass, in exactly those 14
+   * - D13
+     - medium
+     - A core reset falls after a write's acknowledge has reached the bridge. The specification completes such an access as usual, and the interface allowed that for reads only.
+     - Both documents state one rule for reads and writes: an access whose acknowledge reached the APB side before the core's ready state fell there completes as usual.
+     - ``test=reset_apb+apb_withdraw`` (``rst_n`` 0.1 to 1.85 ``pclk`` cycles before the end of a write and of a read, session and type), ``test=reset_crossing``
+     - bench passes (32 trials, no error, read data right); fails on a copy whose bridge takes the error from the unsynchronized ready state
+   * - D14
+     - medium
+     - The path from the operation valid to AD keeps its 488 ps of logic, but the change removed its length limit, and a register with a group and no region can stand far from AD as the core did.
+     - The operation's write data stands with the ingress west of bank 0 and merges into the payload there, the register's control part stands beside HD's issue decision within the limit of its hop to AD, and the bus plan holds both new hops (core to the operation register, the operation register to AD) with limits derived on their worst paths.
+     - ``make bus_plan`` (hops core to the operation register and the operation register to AD, with their limits derived on route 50's worst paths)
+     - STATUS_D14_PENDING
+   * - D15
+     - low
+     - The floorplan table still placed the APB core freely between HD's select and AD.
+     - The table places the core with the bridge under the APB pins and the operation register with HD's select.
+     - ``make check_floorplan``, ``make bus_plan``
+     - STATUS_D15_PENDING
+   * - D16
+     - low
+     - The statement that the register adds one cycle to every access is wrong where backpressure or a stall would have held the operation anyway.
+     - The specification states the delay as one ``clk`` cycle where HD could have issued in cycle 2 and none otherwise, at most one more wait state at the APB port.
+     - ``test=reset_apb+apb_withdraw`` (wait states of a session write in an idle pipeline over the phases of ``pclk``)
+     - bench passes (20 trials, 4 wait states each, none added at the bench's ``pclk`` of 10.002 ns, so the added state was not reached); fails on a copy that raises the acknowledge one cycle late
+   * - D17
+     - low
+     - The interface puts the operation at HD in cycle 3 without conditions, which fails for an access raised while the core still finishes an abandoned operation, and "armed" was used without a definition.
+     - The cycle-3 statement holds for a core that is idle and armed as the request rises, armed is defined, and the later acceptance is stated.
+     - ``test=reset_apb+apb_withdraw`` (an access raised while an abandoned write is held in CS)
+     - bench passes (10 trials, session writes only); fails on a copy that accepts while draining (34 errors)
