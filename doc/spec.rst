@@ -582,7 +582,7 @@ Ingress is at the west edge, egress at the east edge, and APB, test, clock and r
      - contents
    * - ingress
      - 0 to 50
-     - IN registers along the west edge, both ingress macros stacked with pins east, buffer control, sideband store, prefetch, HD's select and HD's operation register, with HD's issue logic placed freely between that select and AD
+     - IN registers along the west edge, both ingress macros stacked with pins east, buffer control, sideband store, prefetch, HD's select and the operation's write data, with HD's select registers, the control of its operation register and its issue logic placed freely between that select and AD
    * - bank pair A
      - 50 to 146.5
      - banks 0 and 1 as columns of two carry macros flush with the north and south core edges, bank 0 mirrored with pins east and bank 1 with pins west, facing a 30 um channel that holds their read multiplexer, bank select, read row and enables, and writeback registers at the macro pins, and AD and the CF and CS payload registers in the middle of the channel
@@ -639,8 +639,9 @@ Sizes
      - APB, test, clock and reset on M5, APB under the centre and scan under the channels
 
 The outline is fixed at RTL freeze from the real cell area, and the floorplan changes only the x positions inside it.
-During global placement, placement regions hold the ingress store west of bank 0, the IN registers west of the ingress macros, AD and the CF and CS payload in channel A, CF, the window and AL in the centre with VA and PK east of them, the APB bridge under its pins, ST in channel B and the OUT registers along the east edge, as the Winterthur-OED bus plan (section Stations) places them.
-HD's issue logic and its operation register have a group but no region, and the APB core stands with the bridge under the APB pins, because HD's issue decision reads the operation from HD's own register (section APB crossing).
+During global placement, placement regions hold the ingress store with HD's select west of bank 0, the IN registers west of the ingress macros, AD and the CF and CS payload in channel A, CF, the window and AL in the centre with VA and PK east of them, each pair's writeback register at the centre's edge facing the pair with its carry bits at the rows of their macros, the APB bridge and core under the APB pins, ST in channel B, the skid buffer east of bank 3 and the OUT registers along the east edge, as the Winterthur-OED bus plan (section Stations) places them.
+HD's select registers and the control of its operation register have a group but no region, because HD's issue decision sets their next state in the same cycle, and the select joins the data that it selects.
+The APB core stands with the bridge, because HD's issue decision reads the operation from HD's own register (section APB crossing).
 AD's read rows and enables, the writeback registers and the bank select registers join no group, so each is placed by the macro pins or the multiplexer that it drives.
 
 Centre width
