@@ -136,9 +136,10 @@ proc driver_owner {cell member order} {
         }
         if {!$driven} { return "" }
     }
-    # A repeater of HD's select registers stays with them, so that the select lines count as members and
-    # the select itself joins the data that it selects.
-    if {![dict size $count] && [repeater $cell] && [dict keys $stations] eq "head"} { return head }
+    # A cell driven by HD's select registers alone, a repeater or the decode of the select with the
+    # operation's valid, stays with them, so that the select lines count as members and the select itself
+    # joins the data that it selects.
+    if {![dict size $count] && [dict keys $stations] eq "head"} { return head }
     set owner ""
     set best 0
     foreach group $order {
