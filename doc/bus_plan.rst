@@ -91,7 +91,7 @@ Buses that cross no column run within one region and are held to their widths, s
      - IN
      - none
    * - ingress buffer
-     - buffer write select 2, buffer address and controls 8, buffer to prefetch 256, prefetch write select 3, sideband read 17, sideband read select 7
+     - buffer write select 2, buffer address and controls 8, buffer to prefetch 256, prefetch write select 3, sideband store write select 12, sideband read 17, sideband read select 7
      - prefetch, read register
      - none
    * - payload
@@ -143,9 +143,9 @@ Buses that cross no column run within one region and are held to their widths, s
      - PK, ST, OUT
      - bank 2 (PK to ST) and bank 3 (ST to OUT), 592 each, M4 and M6 in the spine and M6 over the macros where the spine is full
    * - APB
-     - pins to bridge 52, bridge to core 45, core to AD 46, VA to core 32, core to bridge 32, bridge to pins 32
-     - bridge, core
-     - bank 1 (bridge to core 45), banks 0 and 1 (core to AD 46 each), M6 over the macros or M4 and M6 in the spine
+     - pins to bridge 52, bridge to core 45, core to the operation register 46, operation register to AD 46, VA to core 32, core to bridge 32, bridge to pins 32
+     - bridge, core, HD's operation register
+     - banks 0 and 1 (core to the operation register 46 each), M6 over the macros or M4 and M6 in the spine
    * - clock tree
      - nets from ``clk``, ``pclk`` and the clock gates
      - none
@@ -241,6 +241,7 @@ Route 43 is the first routed layout of the pipeline with AD and the registered w
 The delay per um stays that of route 11 (section Wire delay), because route 43's few repeater chains on M4 give no reliable rate.
 The limits are not derived again on later layouts.
 The window state's two hops to HD's issue decision and CF's session to the select were planned after route 43, so their limits come from route 47's worst paths in the same way: 210 um for the window tags (534.9 ps of logic), 170 um for the window sessions (557.1 ps of logic and 32.3 ps of buffering) and 390 um for CF's session (287.4 ps of logic).
+The hops of HD's operation register and the sideband store's write select were planned after release 1.2, so their limits come from route 50's worst paths in the same way: 590 um for the core to the register (77.7 ps of logic), 240 um for the register to AD (425.5 ps of logic and 111.0 ps of buffering) and 200 um for the store's write select (236.1 ps of logic, 255.4 ps of buffering and the 92.4 ps setup of the entries' clock-gate enables), and the last column gives route 50's longest bit for them.
 Its logic is the delay of every cell on it that is not a buffer or inverter.
 Its buffering is the delay of its buffers, inverters and wire beyond the wire rate times the path's own distance, which is fan-out or hold buffering that a shorter wire would not remove.
 The clock-to-output and setup are those of the path's own registers, and a macro's clock-to-output or setup is already in its budget.
@@ -322,6 +323,15 @@ The last column gives the longest bit of the hop on route 43.
      - 1.25
      - 230
      - 134
+   * - sideband store write select
+     - 911
+     - 72.9
+     - 92.4
+     - 236.1
+     - 255.4
+     - 1.25
+     - 200
+     - 198
    * - sideband read
      - 911
      - 118.9
@@ -637,15 +647,24 @@ The last column gives the longest bit of the hop on route 43.
      - 1.25
      - 630
      - 226
-   * - core to AD
+   * - core to the operation register
      - 911
-     - 51.1
-     - 32.7
-     - 488.4
-     - 208.0
+     - 70.1
+     - 22.5
+     - 77.7
+     - 0.0
      - 1.25
-     - 100
-     - 121
+     - 590
+     - 284
+   * - operation register to AD
+     - 911
+     - 52.0
+     - 20.4
+     - 425.5
+     - 111.0
+     - 1.25
+     - 240
+     - 103
    * - VA to core
      - 741
      - 0.0
