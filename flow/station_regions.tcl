@@ -113,13 +113,10 @@ proc feeds_registers_only {cell} {
 # the group that drives most inputs of the cell, the earlier one on a tie, when members drive all of them
 # The port registers count with their unit. A bus station's registers count as members but give no
 # owner, because the logic that they feed belongs to the unit at the station's far end: the payload's
-# byte rotation goes with AL, not with CS in channel A. HD's select registers give no owner either, so that
-# the payload and sideband select joins the data that it selects, west of bank 0, while the registers stay
-# free beside HD's issue logic, whose decision feeds them back in the same cycle.
-set ::bus_stations {payload station head}
+# byte rotation goes with AL, not with CS in channel A.
+set ::bus_stations {payload station}
 proc driver_owner {cell member order} {
     set count [dict create]
-    set stations [dict create]
     foreach in [$cell getITerms] {
         if {![$in isInputSignal]} continue
         set net [$in getNet]
@@ -131,15 +128,11 @@ proc driver_owner {cell member order} {
             set name [[$source getInst] getName]
             if {![dict exists $member $name]} { return "" }
             set group [regsub {_ports$} [dict get $member $name] {}]
-            if {$group ni $::bus_stations} { dict incr count $group } else { dict set stations $group 1 }
+            if {$group ni $::bus_stations} { dict incr count $group }
             set driven 1
         }
         if {!$driven} { return "" }
     }
-    # A cell driven by HD's select registers alone, a repeater or the decode of the select with the
-    # operation's valid, stays with them, so that the select lines count as members and the select itself
-    # joins the data that it selects.
-    if {![dict size $count] && [dict keys $stations] eq "head"} { return head }
     set owner ""
     set best 0
     foreach group $order {
@@ -249,11 +242,10 @@ set east [list $east_left [expr {$middle - 55 * $um}] $east_right [expr {min([li
 # ingress store west of bank 0
 # The buffer control, the sideband store and the prefetch fill the ingress region north and south of the
 # buffer macros, so the buffer address and controls stay west of bank 0. HD's item select between IN, the
-# prefetch and the operation joins the data that it selects there, so that each payload and sideband bit
-# crosses bank 0 once, from the select to AD (route 47: 302 nets for 256 bits), and IN's sideband reaches
-# the store without a detour through channel A. HD's issue logic is not held: it drives the read address
-# and enables of all four banks, and held in the ingress region it missed setup on them by over 200 ps at
-# global route.
+# prefetch and the operation is not held there: it lies in the loop of HD's issue decision, and held west
+# of bank 0 with its registers (route 50) or by the data that it selects (route 53) it cost 60 to 70 ps
+# of setup. HD's issue logic is not held either: it drives the read address and enables of all four
+# banks, and held in the ingress region it missed setup on them by over 200 ps at global route.
 set ingress [list [list [lindex $buffers 0] [$core yMin] [expr {[lindex $bank_0 0] - $gap}] [$core yMax]]]
 
 # CF and CS payload in channel A
@@ -276,17 +268,6 @@ foreach bterm [$block getBTerms] {
 set egress_ports [list [expr {[$core xMax] - round($::env(PORT_REGION_WIDTH) * $um)}] \
     [expr {[tcl::mathfunc::min {*}$pins] - 5 * $um}] [$core xMax] [expr {[tcl::mathfunc::max {*}$pins] + 5 * $um}]]
 
-# skid buffer east of bank 3
-# The skid entries feed only the OUT registers, so they fill the egress strip east of bank 3 around the
-# port registers' region. Left free, a few of them stood west of bank 3 (route 50: 15 nets of no bus across
-# it).
-set egress_left [expr {[lindex $bank_3 2] + $gap}]
-set port_left [lindex $egress_ports 0]
-set skid [list \
-    [list $egress_left [$core yMin] $port_left [$core yMax]] \
-    [list $port_left [$core yMin] [$core xMax] [lindex $egress_ports 1]] \
-    [list $port_left [lindex $egress_ports 3] [$core xMax] [$core yMax]]]
-
 # ST in the middle of channel B
 # ST splits the message so that PK to ST crosses bank 2 and ST to OUT crosses bank 3.
 set channel_b [list [expr {[lindex $bank_2 2] + 6 * $um}] [expr {$middle - 40 * $um}] [expr {[lindex $bank_3 0] - 6 * $um}] [expr {$middle + 40 * $um}]]
@@ -296,9 +277,7 @@ set channel_b [list [expr {[lindex $bank_2 2] + 6 * $um}] [expr {$middle - 40 * 
 # its group, and they stand beside HD's issue logic, which decides their next state in the same cycle
 # (route 50: held west of bank 0, the loop from the window through the issue decision back to the select
 # crossed bank 0 twice and left 28 ps of setup). The operation's write data joins the ingress, so that it
-# merges into the payload west of bank 0. The context comes first, so that a cell of HD's issue decision
-# that the item and the window's tags drive equally, the session compare, joins the window and not the
-# ingress. AD stands with the CF and CS payload in
+# merges into the payload west of bank 0. AD stands with the CF and CS payload in
 # channel A. The read address and bank select registers join no group, so each is placed by the macro
 # pins or the multiplexer that it drives. The writeback registers' carry bits are grouped by the macro
 # that each bit is written to, and their parse-state bits join no group.
@@ -306,11 +285,11 @@ set writeback_bits {^context_path\.writeback\.bus\[PAIR\]\.data\[BITS\]}
 set north_bits [string map {PAIR 0 BITS {(\d|\d\d|1\d\d|2[0-4]\d|25[0-5])}} $writeback_bits]
 set south_bits [string map {PAIR 0 BITS {(25[6-9]|2[6-9]\d|[34]\d\d|50\d|51[01])}} $writeback_bits]
 set member [station_groups [list \
-    context {^context_path\.(window|aligner)\.|^context_path\.fetch\.(fetched|cs_(select|slot|valid|op))|^context_path\.head\.(cf_(slot|hit|valid|op)|read_issued|after_op)} \
     ingress {^ingress\.} \
     head {^ingress\.(head_|mid_segment|prefetch_(read|count|open)|read_ready)|^context_path\.head\.op_(held|taken)} \
     ingress {^context_path\.head\.op_held_wdata} \
     ingress_ports {^ingress\.in_(data|side|valid)} \
+    context {^context_path\.(window|aligner)\.|^context_path\.fetch\.(fetched|cs_(select|slot|valid|op))|^context_path\.head\.(cf_(slot|hit|valid|op)|read_issued|after_op)} \
     writeback_a_north $north_bits \
     writeback_a_south $south_bits \
     writeback_b_north [string map {bus\\[0 bus\\[1} $north_bits] \
@@ -318,11 +297,10 @@ set member [station_groups [list \
     payload {^context_path\.(head\.(ad|cf)|fetch\.cs)_(payload|nbytes|session)|^context_path\.head\.ad_(valid|op|op_write|op_kind|slot|hit)} \
     apb {^apb_(bridge|core)\.} \
     validator_packer {^(context_path\.validator|packer)\.} \
-    skid {^egress\.skid_} \
     egress_ports {^egress\.port\[} \
     station {^station\.} \
 ]]
-set boxes [dict create ingress $ingress skid $skid validator_packer [list $east] station [list $channel_b]]
+set boxes [dict create ingress $ingress validator_packer [list $east] station [list $channel_b]]
 # The context region leaves the writeback registers' rows to them, so that no two regions overlap.
 set inner_left [expr {$context_left + $writeback_width}]
 set inner_right [expr {$context_right - $writeback_width}]
