@@ -273,11 +273,14 @@ set egress_ports [list [expr {[$core xMax] - round($::env(PORT_REGION_WIDTH) * $
 set channel_b [list [expr {[lindex $bank_2 2] + 6 * $um}] [expr {$middle - 40 * $um}] [expr {[lindex $bank_3 0] - 6 * $um}] [expr {$middle + 40 * $um}]]
 
 # A later pattern takes a register from an earlier one. HD's select registers and the control part of its
-# operation register have a group but no region, so that the logic between them and the held units finds
+# operation register have groups but no region, so that the logic between them and the held units finds
 # its group, and they stand beside HD's issue logic, which decides their next state in the same cycle
 # (route 50: held west of bank 0, the loop from the window through the issue decision back to the select
-# crossed bank 0 twice and left 28 ps of setup). The operation's write data joins the ingress, so that it
-# merges into the payload west of bank 0. AD stands with the CF and CS payload in
+# crossed bank 0 twice and left 28 ps of setup). The operation's control comes after the context, so that
+# the session compare, which the item and the window's tags drive equally, joins the window as it did
+# when the core's registers fed it (route 54: with the control in HD's group it joined the ingress and
+# missed setup by 256 ps). The operation's write data joins the ingress, so that it merges into the
+# payload west of bank 0. AD stands with the CF and CS payload in
 # channel A. The read address and bank select registers join no group, so each is placed by the macro
 # pins or the multiplexer that it drives. The writeback registers' carry bits are grouped by the macro
 # that each bit is written to, and their parse-state bits join no group.
@@ -286,10 +289,11 @@ set north_bits [string map {PAIR 0 BITS {(\d|\d\d|1\d\d|2[0-4]\d|25[0-5])}} $wri
 set south_bits [string map {PAIR 0 BITS {(25[6-9]|2[6-9]\d|[34]\d\d|50\d|51[01])}} $writeback_bits]
 set member [station_groups [list \
     ingress {^ingress\.} \
-    head {^ingress\.(head_|mid_segment|prefetch_(read|count|open)|read_ready)|^context_path\.head\.op_(held|taken)} \
-    ingress {^context_path\.head\.op_held_wdata} \
+    head {^ingress\.(head_|mid_segment|prefetch_(read|count|open)|read_ready)} \
     ingress_ports {^ingress\.in_(data|side|valid)} \
     context {^context_path\.(window|aligner)\.|^context_path\.fetch\.(fetched|cs_(select|slot|valid|op))|^context_path\.head\.(cf_(slot|hit|valid|op)|read_issued|after_op)} \
+    operation {^context_path\.head\.op_(held|taken)} \
+    ingress {^context_path\.head\.op_held_wdata} \
     writeback_a_north $north_bits \
     writeback_a_south $south_bits \
     writeback_b_north [string map {bus\\[0 bus\\[1} $north_bits] \
