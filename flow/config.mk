@@ -50,7 +50,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # ST in channel B and the port registers beside their pins.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/station_regions.tcl
 export STATION_REGIONS = ingress ingress_ports payload context writeback_a_north writeback_a_south writeback_b_north \
-	writeback_b_south apb validator_packer station egress_ports
+	writeback_b_south apb validator_packer station egress egress_ports
 export CONTEXT_REGION_WIDTH = 59
 export WRITEBACK_REGION_WIDTH = 10
 export APB_REGION_HEIGHT = 8
