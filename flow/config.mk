@@ -57,6 +57,7 @@ export APB_REGION_HEIGHT = 8
 export STATION_REGION_WIDTH = 20
 export STATION_REGION_GAP = 1.5
 export PORT_REGION_WIDTH = 12
+export PORT_BUFFER_WIDTH = 4
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/station_regions_end.tcl
 export SCAN_CHAINS = 16
 

@@ -269,16 +269,18 @@ set egress_ports [list [expr {[$core xMax] - round($::env(PORT_REGION_WIDTH) * $
     [expr {[tcl::mathfunc::min {*}$pins] - 5 * $um}] [$core xMax] [expr {[tcl::mathfunc::max {*}$pins] + 5 * $um}]]
 
 # egress east of bank 3
-# The skid buffer, the egress controls and the output port buffers fill the egress strip east of bank 3
-# around the port registers' region. Left free, some skid entries stood west of bank 3 (route 56: 30 nets
-# of no bus across it), and a region for the skid entries alone kept the port buffers out of the strip
-# (route 52: OUT to pins across bank 3 on 810 nets).
+# The skid buffer and the egress controls fill the egress strip east of bank 3 up to a column beside the
+# port registers' region. Left free, some skid entries stood west of bank 3 (route 56: 30 nets of no bus
+# across it). The flow adds the output port buffers after the regions are made, so they join no group, and
+# a region is closed to them: a column beside the port registers stays open for them, since a region over
+# the whole strip put them in channel B (routes 52 and 57: OUT to pins across bank 3 on 670 to 810 nets).
 set egress_left [expr {[lindex $bank_3 2] + $gap}]
 set port_left [lindex $egress_ports 0]
+set column [expr {$port_left - round($::env(PORT_BUFFER_WIDTH) * $um)}]
 set egress [list \
-    [list $egress_left [$core yMin] $port_left [$core yMax]] \
-    [list $port_left [$core yMin] [$core xMax] [lindex $egress_ports 1]] \
-    [list $port_left [lindex $egress_ports 3] [$core xMax] [$core yMax]]]
+    [list $egress_left [$core yMin] $column [$core yMax]] \
+    [list $column [$core yMin] [$core xMax] [lindex $egress_ports 1]] \
+    [list $column [lindex $egress_ports 3] [$core xMax] [$core yMax]]]
 
 # ST in the middle of channel B
 # ST splits the message so that PK to ST crosses bank 2 and ST to OUT crosses bank 3.
