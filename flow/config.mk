@@ -50,14 +50,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # ST in channel B and the port registers beside their pins.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/station_regions.tcl
 export STATION_REGIONS = ingress ingress_ports payload context writeback_a_north writeback_a_south writeback_b_north \
-	writeback_b_south apb validator_packer station egress egress_ports
+	writeback_b_south apb validator_packer station egress_ports
 export CONTEXT_REGION_WIDTH = 59
 export WRITEBACK_REGION_WIDTH = 10
 export APB_REGION_HEIGHT = 8
 export STATION_REGION_WIDTH = 20
 export STATION_REGION_GAP = 1.5
 export PORT_REGION_WIDTH = 12
-export PORT_BUFFER_WIDTH = 4
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/station_regions_end.tcl
 export SCAN_CHAINS = 16
 

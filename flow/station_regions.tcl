@@ -268,20 +268,6 @@ foreach bterm [$block getBTerms] {
 set egress_ports [list [expr {[$core xMax] - round($::env(PORT_REGION_WIDTH) * $um)}] \
     [expr {[tcl::mathfunc::min {*}$pins] - 5 * $um}] [$core xMax] [expr {[tcl::mathfunc::max {*}$pins] + 5 * $um}]]
 
-# egress east of bank 3
-# The skid buffer and the egress controls fill the egress strip east of bank 3 up to a column beside the
-# port registers' region. Left free, some skid entries stood west of bank 3 (route 56: 30 nets of no bus
-# across it). The flow adds the output port buffers after the regions are made, so they join no group, and
-# a region is closed to them: a column beside the port registers stays open for them, since a region over
-# the whole strip put them in channel B (routes 52 and 57: OUT to pins across bank 3 on 670 to 810 nets).
-set egress_left [expr {[lindex $bank_3 2] + $gap}]
-set port_left [lindex $egress_ports 0]
-set column [expr {$port_left - round($::env(PORT_BUFFER_WIDTH) * $um)}]
-set egress [list \
-    [list $egress_left [$core yMin] $column [$core yMax]] \
-    [list $column [$core yMin] [$core xMax] [lindex $egress_ports 1]] \
-    [list $column [lindex $egress_ports 3] [$core xMax] [$core yMax]]]
-
 # ST in the middle of channel B
 # ST splits the message so that PK to ST crosses bank 2 and ST to OUT crosses bank 3.
 set channel_b [list [expr {[lindex $bank_2 2] + 6 * $um}] [expr {$middle - 40 * $um}] [expr {[lindex $bank_3 0] - 6 * $um}] [expr {$middle + 40 * $um}]]
@@ -315,11 +301,10 @@ set member [station_groups [list \
     payload {^context_path\.(head\.(ad|cf)|fetch\.cs)_(payload|nbytes|session)|^context_path\.head\.ad_(valid|op|op_write|op_kind|slot|hit)} \
     apb {^apb_(bridge|core)\.} \
     validator_packer {^(context_path\.validator|packer)\.} \
-    egress {^egress\.} \
     egress_ports {^egress\.port\[} \
     station {^station\.} \
 ]]
-set boxes [dict create ingress $ingress egress $egress validator_packer [list $east] station [list $channel_b]]
+set boxes [dict create ingress $ingress validator_packer [list $east] station [list $channel_b]]
 # The context region leaves the writeback registers' rows to them, so that no two regions overlap.
 set inner_left [expr {$context_left + $writeback_width}]
 set inner_right [expr {$context_right - $writeback_width}]
