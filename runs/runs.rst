@@ -74,6 +74,16 @@ route 45  global route    not run      not run      not run           n.r.      
 route 46  GDS             +45.9        0            +12.3/+3.1        n.r.      0        not read     ``route_45_late_groups.rst``
 route 47  GDS             +94.8        0            +17.9/+2.6        15 adj.   0        not read     ``route_45_late_groups.rst``
 route 48  GDS             +94.8        0            +17.9/+8.1        15 adj.   0        not read     ``route_48_trim_hold.rst``
+place 49  global route    +49.0        0            +25.4/+8.3        38 adj.   not run  not read     ``route_50_operation_register.rst``
+route 50  GDS             +28.0        0            +28.2/+10.2       9 adj.    0        not read     ``route_50_operation_register.rst``
+route 51  GDS             +29.9        0            +27.2/+9.8        13 adj.   0        not read     ``route_51_select_placement.rst``
+route 52  GDS             +74.6        0            +28.0/+10.3       10 adj.   0        not read     ``route_51_select_placement.rst``
+route 53  GDS             -170.1       -685.9       -0.2/+10.6        12 adj.   0        not read     ``route_51_select_placement.rst``
+route 54  global route    -255.8       -6780.6      +21.5/n.r.        1 adj.    not run  not read     ``route_51_select_placement.rst``
+route 55b global route    +82.5        0            n.r.              n.r.      not run  not read     ``route_51_select_placement.rst``
+route 56  GDS             +74.9        0            +31.4/+9.8        16 adj.   0        not read     ``route_51_select_placement.rst``
+route 57  global route    +44.8        0            n.r.              n.r.      not run  not read     ``route_51_select_placement.rst``
+route 58  global route    -105.6       -3788.7      n.r.              n.r.      not run  not read     ``route_51_select_placement.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
 Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22, 23 and 44 and placement 43 (run 7 of the floorplan revision) were stopped at global route or soon after it; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
