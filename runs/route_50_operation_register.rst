@@ -9,6 +9,16 @@ It went through the whole flow twice: first with the clock trim that holds back 
 leave an FF hold path under 8 ps (route 48's trim), then with a trim that makes those moves and a hold
 repair at FF after it.
 
+Placement 49, before the RTL change
+-----------------------------------
+
+The writeback regions and a region for HD's select were first placed and globally routed on release
+1.2's netlist (placement 49). By the global route's guides pair A's writeback kept 99% of its wire over
+bank 1 and pair B's 99% over bank 2 (route 47's guides: 89.8% and 94.7%), with no overflow (38 edges over
+the adjusted capacity with free tracks) and setup +49.0 ps at SS (route 47: +75.9 ps at the same stage).
+The select's region took only its 138 registers, because the last stage of the payload select merged the
+APB core's write data, which still came from the core.
+
 Placement, global route and the first trim
 ------------------------------------------
 
