@@ -9,7 +9,7 @@ Rows D9 to D17 come from the review of HD's operation register after release 1.2
 The Winterthur-OED specification describes the architecture as changed.
 
 Bench runs are named by their ``test`` argument.
-The status column gives the result of the test or run at commit ``177052c`` (bench), ``0f393a7`` (models), placement 8 and route 11 of the run table, the four-state reset simulation and the gate-level runs of the sign-off on route 11, for S4 the bench at commit ``91b6a8b``, for D1 to D8 the bench, ``make bench_depths`` and ``make model`` at the merges of the revision and route 47's ``make signoff`` at commit ``5d3d825``, and for D9 to D17 the bench at the merge ``8b0325c``, ``make model`` at commit ``bcbf004`` and the layout named in the row.
+The status column gives the result of the test or run at commit ``177052c`` (bench), ``0f393a7`` (models), placement 8 and route 11 of the run table, the four-state reset simulation and the gate-level runs of the sign-off on route 11, for S4 the bench at commit ``91b6a8b``, for D1 to D8 the bench, ``make bench_depths`` and ``make model`` at the merges of the revision and route 47's ``make signoff`` at commit ``5d3d825``, and for D9 to D17 the bench at the merge ``a1613f5``, ``make model`` at commit ``f2de371`` and the layout named in the row.
 
 .. list-table::
    :header-rows: 1

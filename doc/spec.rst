@@ -1044,7 +1044,7 @@ The new pipeline adds 2,071 flip-flops to the 13,389 of the frozen RTL at this d
 AD takes 301 of them (281 for the item and 20 for the read rows and enables), the writeback registers 1,172 (576 data bits, 8 row bits and a bank bit for each pair, and the two write valids), and the third skid entry 592, and the bank select and flow control take the other 6.
 The per-pair bank select replaces the select that CF took from the session, so CF grows by its 3 registers alone.
 
-With HD's operation register (commit ``2e4dbcf``) the same synthesis at ``WINDOW_DEPTH`` 5 gives 52,753 cells and 15,507 flip-flops.
+With HD's operation register (commit ``43d7fe0``) the same synthesis at ``WINDOW_DEPTH`` 5 gives 52,753 cells and 15,507 flip-flops.
 The register adds 47 flip-flops (the valid, the 45 bits of the access and the taken flag), and HD and AD grow by 154 cells to 2,015.
 Synthesis maps the other units differently, from 528 cells fewer in the writeback choice to 508 more in VA, so the total is 457 cells lower than above.
 Depths 4 and 6 were not synthesized with the register.

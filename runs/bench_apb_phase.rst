@@ -36,16 +36,16 @@ Results
 
 Each broken copy is a patched copy of the RTL in the build folder, never committed.
 
-============================================================  =====================================
-RTL                                                           ``apb_phase``
-============================================================  =====================================
-this branch before the merge, operation at HD in cycle 2      fails, 485 errors
-``op-register`` (``2e4dbcf``) merged                          passes
-merged, HD's register loading while the taken flag is high    fails, 900 errors
-merged, the withdrawal watching the taken flag for one cycle  fails, 3 errors
-============================================================  =====================================
+==================================================================  ====================
+RTL                                                                 ``apb_phase``
+==================================================================  ====================
+RTL before HD's operation register, operation at HD in cycle 2      fails, 485 errors
+RTL of commit ``43d7fe0``                                           passes
+that RTL, HD's register loading while the taken flag is high        fails, 900 errors
+that RTL, the withdrawal watching the taken flag for one cycle      fails, 3 errors
+==================================================================  ====================
 
-Before the merge the verdicts fit the write one beat early in 130 of the 180 bypass trials and 63 of
+Before the register the verdicts fit the write one beat early in 130 of the 180 bypass trials and 63 of
 the 72 trials with the port stopped, and the message of cycle 2 leaves one cycle late::
 
     apb_phase: control write with its request edge 12 ps after a clk edge, message 6 completing in cycle -2: 1 verdicts differ from the write after cycle 2, the message completing in cycle 2 has verdict 001100, expected 000100; they fit the write after the beat of cycle 0 or after the beat of cycle 1
@@ -64,7 +64,7 @@ abandoned write's completion and returns another entry::
 
     apb_phase: read of 0x8034 after an abandoned type entry write that took effect, port run from cycle 21: error 0, data 0x80004020, expected 0x80134028
 
-On the merged RTL the abandoned control write took effect 16 times and was dropped 44 times, and the
+On the RTL with the register the abandoned control write took effect 16 times and was dropped 44 times, and the
 type entry write 34 and 26 times. ``make bench`` passed 12 of 12 runs (7.3 s) and ``make
 bench_depths`` 9 of 9. The run of ``control_race+apb_phase`` ends at 270 us of simulated time in 2.5 s.
 No existing test needed a change for the new cycle. ``signoff run signoff/oed.toml --only bench -j 4``
@@ -81,13 +81,13 @@ Not checked
   (``stall_phase`` prints 9 as well).
 - With the port stopped the latency of each message is not checked. The stream has a gap at the first
   beat of every 64-byte message and at the write, so a single cycle of ``m_axis_tready`` low is taken
-  up by the skid buffer. A probe of ``advance`` on the RTL before the merge, not part of the test,
+  up by the skid buffer. A probe of ``advance`` on the RTL before the register, not part of the test,
   showed drops of 4 cycles from cycles 3 and 4 holding the pipeline in cycles 6 to 9, where the write is
   in AL and the message ahead of it in VA.
 - The withdrawal copy is caught in 3 of the 60 trials of the abandoned type entry write and in none of
   the control write.
 - The test runs at ``WINDOW_DEPTH`` 5 alone, and not on a netlist.
-- After the merge ``control_race`` places its racing state read between A and C in 1 of 40 trials,
+- With the register ``control_race`` places its racing state read between A and C in 1 of 40 trials,
   against 2 before, and fails if none lands there. The placement figures that the comment of
   ``type_stall`` gives for its type-table read were not measured again.
 
@@ -170,7 +170,7 @@ those of the run ``reset_apb+apb_withdraw``.
 =================================================================  ================================
 RTL                                                                ``reset_apb+apb_withdraw``
 =================================================================  ================================
-merged RTL                                                         passes
+RTL of commit ``43d7fe0``                                           passes
 the core in PRESENT tests the low request before the taken flag    fails, 6 errors
 HD lets a beat that reads no context pass a waiting operation      fails, 14 errors
 HD's register keeps the operation while ``advance`` is low         fails, 86 errors

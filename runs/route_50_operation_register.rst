@@ -1,7 +1,7 @@
 Route 50: HD's operation register and the placement of HD's select
 ===================================================================
 
-Route 50 is the first layout of the RTL with HD's operation register (merge ``ec2a866``), with the APB
+Route 50 is the first layout of the RTL with HD's operation register (merge ``73d7a08``), with the APB
 core held beside the bridge, HD's select registers and the operation register held in a strip west of
 bank 0 (the ``head`` region, 43.1 to 50.3 um in x over the middle 90 um of the height), and each pair's
 writeback register held at the centre's edge facing the pair, its carry bits at the rows of their macros.
@@ -51,14 +51,15 @@ margin delay buffers (``flow/hold_repair.tcl``):
     [INFO FLW-0938] 7 clock cells changed threshold voltage; register groups from 377.6 to 401.0 ps
     [INFO FLW-0948] hold at FF from -0.3 to 10.2 ps with 666 buffers on 1316 nets, margin 8.0 ps
 
-=====================================  ==========  ==================  ==================
-figure (flow reports, final)           route 47    route 50, trim 1    route 50, trim 2
-=====================================  ==========  ==================  ==================
-setup, SS                              +94.8 ps    +15.9 ps            +28.0 ps
-hold, FF                               +2.6 ps     +1.6 ps             +10.2 ps
-register skew, SS / TT / FF            23.8 / 21.5 42.8 / 41.7 / 50.9  26.1 / 32.7 / 43.9
-                                       / 22.9 ps
-=====================================  ==========  ==================  ==================
+==================================  ==================  ==================  ==================
+figure (flow reports, final)        route 47            route 50, trim 1    route 50, trim 2
+==================================  ==================  ==================  ==================
+setup, SS                           +94.8 ps            +15.9 ps            +28.0 ps
+hold, FF                            +2.6 ps             +1.6 ps             +10.2 ps
+register skew, SS / TT / FF         23.8 / 21.5 / 22.9  42.8 / 41.7 / 50.9  26.1 / 32.7 / 43.9
+==================================  ==================  ==================  ==================
+
+The skews are in ps.
 
 The worst path at the end, +28.0 ps, runs from ``context_path.window.entry[0].session[8]`` in the
 centre through HD's issue decision in channel A back to ``ingress.head_select[1]`` west of bank 0, whose

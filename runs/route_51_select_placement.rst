@@ -34,10 +34,10 @@ the repair. The run was not used; the balance's fault on that tree was not trace
 Route 54 went back to route 47's groups, with HD's select registers and the operation register's control
 in one group and the ingress first in the order of ties. The session compare, which the item's session
 and the window's tags drive equally, then joined the ingress, pulled HD's issue logic west of bank 0 and
-missed setup by 255.8 ps at global route; the run was stopped in detailed routing. Route 55a, route 53's
-settings without the skid region, was stopped as well.
+missed setup by 255.8 ps at global route; the run was stopped in detailed routing. A run of route 53's
+settings without the skid region was stopped as well.
 
-Route 55b is route 52 without the skid region. It reached +82.5 ps at global route, but HD's select
+Route 55 is route 52 without the skid region. It reached +82.5 ps at global route, but HD's select
 stayed in channel A (834 nets across bank 0) and was stopped in detailed routing for route 56.
 
 Route 56 is route 47's groups with the operation register's control in a group of its own after the
@@ -56,18 +56,18 @@ pins across bank 3 on 670 nets at global route, route 57). With a column beside 
 open for them (route 58) the placement missed setup by 105.6 ps at global route, on the operation
 register to HD's row gate, and both runs were stopped in detailed routing.
 
-=========  ==============  ===========  =============  =============  =================  ===============
-run        stage reached   WNS ps (SS)  hold ps SS/FF  skew ps SS/FF  HD to AD, bank 0   hold repair
-=========  ==============  ===========  =============  =============  =================  ===============
-route 51   GDS             +29.9        +27.2/+9.8     24.7/33.0      896 (global route) 858 buffers
-route 52   GDS             +74.6        +28.0/+10.3    20.9/19.1      929                879 buffers
-route 53   GDS             -170.1       -0.2/+10.6     129.7/122.8    266 (global route) 4,299 buffers
-route 54   global route    -255.8       n.r.           n.r.           n.r.               n.r.
-route 55b  global route    +82.5        n.r.           n.r.           834                n.r.
-route 56   GDS             +74.9        +31.4/+9.8     26.7/33.0      279                537 buffers
-route 57   global route    +44.8        n.r.           n.r.           259                n.r.
-route 58   global route    -105.6       n.r.           n.r.           258                n.r.
-=========  ==============  ===========  =============  =============  =================  ===============
+=========  ==============  ===========  =============  =============  ===================  ===============
+run        stage reached   WNS ps (SS)  hold ps SS/FF  skew ps SS/FF  HD to AD, bank 0     hold repair
+=========  ==============  ===========  =============  =============  ===================  ===============
+route 51   GDS             +29.9        +27.2/+9.8     24.7/33.0      896 (global route)   858 buffers
+route 52   GDS             +74.6        +28.0/+10.3    20.9/19.1      929                  879 buffers
+route 53   GDS             -170.1       -0.2/+10.6     129.7/122.8    266 (global route)   4,299 buffers
+route 54   global route    -255.8       n.r.           n.r.           n.r.                 n.r.
+route 55   global route    +82.5        n.r.           n.r.           834                  n.r.
+route 56   GDS             +74.9        +31.4/+9.8     26.7/33.0      279                  537 buffers
+route 57   global route    +44.8        n.r.           n.r.           259                  n.r.
+route 58   global route    -105.6       n.r.           n.r.           258                  n.r.
+=========  ==============  ===========  =============  =============  ===================  ===============
 
 The slacks are the flow's own final reports at SS and FF (``make final``), or its report at global route
 where the run stopped there, and the skew that of ``make clock_report``. The crossings of HD to AD are

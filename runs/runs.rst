@@ -80,7 +80,7 @@ route 51  GDS             +29.9        0            +27.2/+9.8        13 adj.   
 route 52  GDS             +74.6        0            +28.0/+10.3       10 adj.   0        not read     ``route_51_select_placement.rst``
 route 53  GDS             -170.1       -685.9       -0.2/+10.6        12 adj.   0        not read     ``route_51_select_placement.rst``
 route 54  global route    -255.8       -6780.6      +21.5/n.r.        1 adj.    not run  not read     ``route_51_select_placement.rst``
-route 55b global route    +82.5        0            n.r.              n.r.      not run  not read     ``route_51_select_placement.rst``
+route 55  global route    +82.5        0            n.r.              n.r.      not run  not read     ``route_51_select_placement.rst``
 route 56  GDS             +74.9        0            +31.4/+9.8        16 adj.   0        not read     ``route_51_select_placement.rst``
 route 57  global route    +44.8        0            n.r.              n.r.      not run  not read     ``route_51_select_placement.rst``
 route 58  global route    -105.6       -3788.7      n.r.              n.r.      not run  not read     ``route_51_select_placement.rst``
