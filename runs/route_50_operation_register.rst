@@ -83,3 +83,9 @@ holds only the operation's write data in the ingress, makes HD's registers give 
 select itself joins the data west of bank 0, and keeps the writeback registers' output inverters in
 their groups.
 Route 50 was not run through sign-off.
+
+The limits of the operation register's hops and of the sideband store's write select were derived on
+route 50's worst paths (second trim, final DEF sha256 ``8e230055c46da255``) by the steps of
+``make bus_timing``, whose report is kept as ``route_50_operation_register/bus_timing_limits.rpt``; its
+own limits use the delay per um that it measures on route 50, where the plan keeps route 11's (the
+Winterthur-OED bus plan, section Length limits).
