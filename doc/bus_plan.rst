@@ -1301,14 +1301,45 @@ Read against the limits of section Length limits, route 43's longest bits stay w
 The check has not been run on route 43 under the present plan.
 
 
+Route 56, the operation register
+--------------------------------
+
+Route 56 is the layout of release 1.3 (the run records of routes 50 and 51 to 58).
+HD takes the APB operation from a register of its own, so the core stands with the bridge under the APB pins and its hop to that register carries wire alone, and each pair's writeback register stands at the centre's edge facing the pair, its carry bits at the rows of their macros.
+Under the present plan it passes 120 of the check's 126 items (``runs/route_56_closing/bus_plan_final.rpt``): the core's hops are within their limits (the core to the operation register 345 um of 590, the register to AD within 240), both carry writebacks keep 99% or more of their wire over the macros, and IN to the sideband store, which route 47 missed on 41 nets, crosses bank 0 on 8.
+
+.. list-table:: Items that route 56 misses
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - route 56
+     - plan
+   * - nets across bank 0: HD to AD, its sideband, IN to the sideband store
+     - 279, 19 and 8
+     - 256, 16 and none
+   * - nets across bank 0: the core to the operation register
+     - 51
+     - 46
+   * - nets of no bus across bank 3
+     - 30 from the skid entries to the OUT registers
+     - none in groups of 8 or more
+   * - survey
+     - 11 nets of the writeback choice's select, up to 271 um
+     - none
+
+HD's select lies in the loop of HD's issue decision, which sets the select's next state in the same cycle from the window's tags in the centre.
+Held west of bank 0 with its registers (route 50) or by the data that it selects (route 53), it put two crossings of bank 0 into that loop and cost 60 to 70 ps of setup, so route 56 leaves the select to its group, and some of its last stages stand east of bank 0.
+The writeback choice selects one of five window entries for each pair in the cycle in which the writeback is chosen, from the window's state and HD's read claim, and its select reaches the 576 bits of a register that spans the centre's height.
+As a hop its derived limit is 130 to 170 um (route 50's worst paths), against 250 to 340 um that the select must span, so it is not in the plan.
+A region for the egress east of bank 3 keeps the output port buffers, which the flow adds after the regions are made, out of the strip (routes 52, 57 and 58), so the skid entries are not held and some stand west of bank 3.
+
+
 Open items
 ----------
 
+- The six misses of route 56 above (signoff/pending, key ``bus_plan``).
 - The inputs of AD's read registers of pair B and of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
-- Core to AD runs 121 um on route 43 against its limit of 100 um, because the core's operation valid takes part in HD's issue decision (488 ps of logic). The core has a group but no region.
-- The writebacks lose 10% to 17% of their wire over the macros, the carry read of pair A 2.6% and the address 13% in the spines of banks 1 and 2 (route 43). No layout with the layer ranges added since then has been routed in detail.
-- HD to AD, its sideband, core to AD and IN to the sideband store cross bank 0 on more nets than planned, and the window's sessions reach ``apb_core.op_valid`` across bank 0 outside the buses, which suggests that the placer put HD's issue logic west of bank 0 (route 43).
-- AL's byte rotation crossed bank 1 on 358 nets with the payload group in route 43. The group rule now keeps it with AL, and no layout with that rule has been routed in detail.
 - The fan-out allowances rest on route 11 alone, and the limits on route 11's delay per um.
 
 
@@ -1316,7 +1347,7 @@ Not checked
 -----------
 
 The timing of each bus after the clock tree and routing is left to sign-off, and the limits only keep a layout within the wire that the budgets allow.
-The limits rest on the worst path of each hop on route 43 at route 11's delay per um, and a new placement will change that logic, and on repeaters that repair placed for slew rather than delay.
+The limits rest on the worst path of each hop on route 43, route 47 or route 50 at route 11's delay per um, and a new placement will change that logic, and on repeaters that repair placed for slew rather than delay.
 The repeated-wire figure is from 18 chains on M4 and 74 on M6, and no chain was measured on M2, M3, M5 or M7.
 The share thresholds and the pin access rest on route 11's pin stubs and repeaters.
 The crossing counts come from pin positions, and the routed count of tracks is read at the middle of each column only.
