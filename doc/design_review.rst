@@ -200,13 +200,13 @@ The status column gives the result of the test or run at commit ``177052c`` (ben
      - The path from the operation valid to AD keeps its 488 ps of logic, but the change removed its length limit, and a register with a group and no region can stand far from AD as the core did.
      - The operation's write data stands with the ingress west of bank 0 and merges into the payload there, the register's control part stands beside HD's issue decision within the limit of its hop to AD, and the bus plan holds both new hops (core to the operation register, the operation register to AD) with limits derived on their worst paths.
      - ``make bus_plan`` (hops core to the operation register and the operation register to AD, with their limits derived on route 50's worst paths)
-     - STATUS_D14_PENDING
+     - route 56: both hops pass their length limits (core to the operation register 254 um and its longest net 345 um against 590 um, the register to AD 106 um and 147 um against 240 um); across bank 0 the first hop takes 51 nets against the 46 planned, a listed miss of the bus plan
    * - D15
      - low
      - The floorplan table still placed the APB core freely between HD's select and AD.
      - The table places the core with the bridge under the APB pins and the operation register with HD's select.
      - ``make check_floorplan``, ``make bus_plan``
-     - STATUS_D15_PENDING
+     - route 56: ``make check_floorplan`` passes, and the bus plan's bridge to core hop is 4 um (longest net 23 um)
    * - D16
      - low
      - The statement that the register adds one cycle to every access is wrong where backpressure or a stall would have held the operation anyway.
