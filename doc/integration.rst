@@ -7,12 +7,16 @@ The chip connects to it on M4 and M5 at the edges and joins its supply from M8.
 Ports, stream formats and registers are defined in the Winterthur-OED interface, and the budgets and limits quoted here are those of the Winterthur-OED specification.
 
 These notes give what the chip needs beyond the views.
-Every figure is taken from route 47, the layout of release 1.2, whose final DEF has the sha256 ``5c830a731cb5946a``, by the command named with it in the ``make signoff`` run on a clean checkout of the release commit ``1f16910``, unless another run is named.
-The views, their read-back and the pin comparison come from ``make views`` on the same final database, and the port registers and the names of the scan chains' inverters from ``make port_registers`` and ``make scan_shift GATE_STAGE=final`` on a copy of that build (run record Views of route 47, read back).
+Every figure is taken from route 56, the layout of release 1.3, whose final DEF has the sha256 ``e06efda71e1d9164``, unless another run is named.
+The sign-off figures come from the sign-off command's run on route 56, whose figures are recorded in ``runs/signoff.csv``.
+The clock and timing reports come from ``make final``, and the four-state checks, the scan trace and shift, the latency on the final netlist and the bus plan from ``make own_checks`` on the same build.
+The views, their read-back and the pin comparison come from ``make views`` at commit ``a88dd82`` on the same final database, and the port registers and the pin list from ``make port_registers`` and ``make pin_list PIN_ODB=build/oed/final/oed.odb`` after it (run record Views of route 56, read back).
 The views and reports are rebuilt from whatever final layout the build holds, so a later layout needs the figures read again from its own reports.
 
-The sign-off command passed all 29 of its checks on route 47, among them ``record``, which compares the figures with those of the run list.
-The project's own checks in the same run passed, except for the bus plan, with 127 of its 134 items met, so route 47 is not signed off.
+The sign-off command passed 28 of its checks on route 56 and failed none.
+Six did not apply, among them ``record``, which in this run wrote the figures to the run list instead of comparing them.
+The project's own checks passed, except for the bus plan, with 120 of its 126 items met, so route 56 is not signed off.
+The register skew also misses the specification's target (section Clocks).
 
 
 Outline and abstract
@@ -91,7 +95,7 @@ These list every pin of their edge from north to south with its layer and height
 Both are written from the abstract, and the read-back of the views compares them with the abstract pin by pin.
 The positions on the south edge are read from the abstract or from the final database by ``make pin_list``.
 
-.. list-table:: Pin centres, route 47
+.. list-table:: Pin centres, route 56
    :header-rows: 1
    :widths: 30 35 35
 
@@ -99,14 +103,14 @@ The positions on the south edge are read from the abstract or from the final dat
      - first pin
      - last pin
    * - west, y (um)
-     - ``s_axis_tvalid`` 90.444
-     - ``s_axis_tdata[255]`` 119.244
+     - ``s_axis_tvalid`` 84.492
+     - ``s_axis_tdata[255]`` 113.292
    * - east, y (um)
-     - ``m_axis_tvalid`` 73.452
-     - ``m_axis_tdata[511]`` 130.380
+     - ``m_axis_tvalid`` 73.164
+     - ``m_axis_tdata[511]`` 130.092
    * - test and scan A, x (um)
-     - ``test_mode`` 105.516
-     - ``scan_out[7]`` 107.148
+     - ``test_mode`` 104.652
+     - ``scan_out[7]`` 106.284
    * - APB control, x (um)
      - ``pclk`` 169.836
      - ``apb_paddr[15]`` 172.620
@@ -117,14 +121,14 @@ The positions on the south edge are read from the abstract or from the final dat
      - ``apb_pwdata[0]`` 191.916
      - ``apb_prdata[31]`` 197.964
    * - scan B, x (um)
-     - ``scan_in[8]`` 288.588
-     - ``scan_out[15]`` 290.028
+     - ``scan_in[8]`` 286.860
+     - ``scan_out[15]`` 288.300
 
 ``make pin_compare``, which ``make views`` runs, compares every pin of the abstract with the pin list of release 1.1 in ``tests/fixtures/pins_release_1.1.txt``.
 That list was written from the database of commit ``ab39a1b`` after its IO placement, and it equals the final DEF of route 41 on every pin (run record Pins of release 1.1).
 The comparison reports, edge by edge, every pin whose edge, layer, position, size or order differs, and it writes them to ``checks/pin_compare.txt`` among the views.
 
-.. list-table:: Pins of route 47 against release 1.1
+.. list-table:: Pins of route 56 against release 1.1
    :header-rows: 1
    :widths: 30 10 10 50
 
@@ -135,15 +139,15 @@ The comparison reports, edge by edge, every pin whose edge, layer, position, siz
    * - west
      - 301
      - 0
-     - every pin 1.056 um further north
+     - every pin 4.896 um further south
    * - east
      - 594
      - 0
-     - every pin 1.728 um further north
+     - every pin 1.440 um further north
    * - test and scan A
      - 18
      - 0
-     - every pin 1.440 um further east
+     - every pin 0.576 um further east
    * - APB control, core clock and reset, APB data
      - 96
      - 96
@@ -151,16 +155,17 @@ The comparison reports, edge by edge, every pin whose edge, layer, position, siz
    * - scan B
      - 16
      - 0
-     - every pin 21.312 um further east
+     - every pin 19.584 um further east
    * - ``VDD`` and ``VSS`` straps
      - 70
      - 70
      - none
 
 No pin changed its edge, layer, size or order.
-Release 1.2 moves the pin placer's region for the scan B group 23 um east, from 262 to 289 um to 285 to 312 um past the west edge of the core (286.84 to 313.84 um on the die).
+Release 1.2 moved the pin placer's region for the scan B group 23 um east, from 262 to 289 um to 285 to 312 um past the west edge of the core (286.84 to 313.84 um on the die), and release 1.3 keeps it there (IO placement log of route 56).
 The regions of the other groups are as in release 1.1, so their moves are the pin placer's own.
-A chip that placed its wires on the pin-order files of release 1.1 must read both of them again, as the section Changes from release 1.1 lists.
+Against route 47 every west pin lies 5.952 um further south, every east pin 0.288 um further south, the test and scan A pins 0.864 um and the scan B pins 1.728 um further west.
+A chip that placed its wires on the pin-order files of release 1.1 or 1.2 must therefore read both of them again, as the section Changes from release 1.1 lists.
 
 
 Clocks
@@ -173,12 +178,13 @@ The block contains its own clock trees from these pins.
 The trees are built in three steps (Winterthur-OED specification, section Clocking).
 Every clock gate that drives more than 64 registers is split by location before the tree, and the gates are balanced against the timer with delay buffers after it.
 A trim after routing then gives the earliest register groups a delay buffer each, moves the latest groups up the tree to the net ahead of their tree buffer, and changes the threshold voltage of the clock cells at both ends.
+A repair at FF then gives delay buffers to the paths that the trim left under 8 ps of hold, and only the nets whose pins change are routed again.
 
-The insertion delay below runs from the clock pin to the clock pins of the block's registers, taken midway between early and late arrival (``make clock_report``, whose reports of route 47 are ``clock_SS.rpt``, ``clock_TT.rpt`` and ``clock_FF.rpt`` among the final reports).
-The 15,372 ``clk`` and 88 ``pclk`` registers are counted.
+The insertion delay below runs from the clock pin to the clock pins of the block's registers, taken midway between early and late arrival (``make clock_report``, whose reports of route 56 are ``clock_SS.rpt``, ``clock_TT.rpt`` and ``clock_FF.rpt`` among the final reports).
+The 15,419 ``clk`` and 88 ``pclk`` registers are counted.
 The memories are left out of the mean, because their clock pins hang from an early branch.
 
-.. list-table:: Insertion delay, route 47 (ps)
+.. list-table:: Insertion delay, route 56 (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -188,25 +194,26 @@ The memories are left out of the mean, because their clock pins hang from an ear
      - ``pclk`` mean
      - ``pclk`` range
    * - SS
-     - 332.7
-     - 323.2 to 347.0
-     - 98.2
-     - 95.3 to 99.8
+     - 336.2
+     - 320.8 to 347.6
+     - 97.1
+     - 95.4 to 97.8
    * - TT
-     - 249.1
-     - 240.2 to 261.7
-     - 70.7
-     - 68.1 to 72.3
+     - 257.7
+     - 242.3 to 269.8
+     - 71.4
+     - 70.3 to 73.0
    * - FF
-     - 202.7
-     - 192.9 to 215.8
-     - 55.8
-     - 51.6 to 58.3
+     - 213.5
+     - 193.7 to 226.7
+     - 57.2
+     - 55.5 to 59.3
 
 The 15 memories take their clock well ahead of the registers, as the same reports give it.
-The carry_low macro of a context bank is the earliest at every corner (``banks[2]`` at SS, ``banks[0]`` at TT and FF).
+The type table's macro is the earliest at SS and TT (with the parse_state macro of ``banks[2]`` at SS) and the two ingress buffers are the earliest at FF.
+The carry_low macro of a context bank is the latest at every corner (``banks[3]`` at SS, ``banks[0]`` at TT and FF).
 
-.. list-table:: Memory clock pins, route 47 (ps)
+.. list-table:: Memory clock pins, route 56 (ps)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -214,25 +221,30 @@ The carry_low macro of a context bank is the earliest at every corner (``banks[2
      - arrival
      - ahead of the ``clk`` mean
    * - SS
-     - 258.5 to 274.9
-     - 57.8 to 74.2
+     - 240.9 to 275.2
+     - 60.9 to 95.3
    * - TT
-     - 190.7 to 205.0
-     - 44.1 to 58.4
+     - 185.9 to 206.8
+     - 50.9 to 71.8
    * - FF
-     - 152.0 to 168.7
-     - 34.0 to 50.7
+     - 154.2 to 175.1
+     - 38.4 to 59.3
 
-The worst slew at a register clock pin is 55.0, 37.7 and 29.8 ps at SS, TT and FF in the clock reports, and 36.4 ps at TT against a limit of 60 ps in sign-off.
+The worst slew at a register clock pin is 52.6, 38.5 and 31.7 ps at SS, TT and FF in the clock reports, and 36.7 ps at TT against a limit of 60 ps in sign-off.
 
-The sign-off command gives a mean ``clk`` arrival of 337.7, 253.9 and 207.2 ps and a mean ``pclk`` arrival of 97.0, 69.9 and 55.2 ps at SS, TT and FF for route 47 (``clock_arrival`` figures of its report).
-Its ``clk`` means are 4.5 to 5.0 ps later than those of the clock report and its ``pclk`` means 0.6 to 1.2 ps earlier.
-Route 41 showed the same pattern, and the difference has not been traced.
+The sign-off command gives a mean ``clk`` arrival of 342.9, 263.9 and 219.6 ps and a mean ``pclk`` arrival of 96.7, 71.2 and 57.1 ps at SS, TT and FF for route 56 (``clock_arrival`` figures of its report).
+Its ``clk`` means are 6.1 to 6.7 ps later than those of the clock report and its ``pclk`` means 0.1 to 0.4 ps earlier.
+Routes 41 and 47 showed the same pattern (4.5 to 5.0 ps later on route 47), and the difference has not been traced.
 
 The port budgets are counted from the mean arrival, so the chip's tree must clock the port registers of the receive engine and of the order multiplexer at the block's mean arrival at each corner.
 That is, the branch to the block's ``clk`` pin must be shorter than the branches to those neighbours' registers by the mean insertion delay.
 Any difference between the neighbours' clock and the block's mean arrival comes out of the outside budget for setup and adds to the hold requirement at the boundary.
 The timing views carry the same insertion as the clock-tree path arcs of ``clk`` and ``pclk``, so a tree builder that reads those arcs can balance the block as a sink.
+
+The register skew of route 56 is 34.6 ps in sign-off (figure ``clock_skew_ns``) and 26.7, 27.5 and 33.0 ps at SS, TT and FF in the clock reports, which misses the specification's target of 30 ps (route 47 had 25.4 ps in sign-off).
+The trim balances the register groups at SS alone, and at FF the groups at the two ends of the die keep a gradient that SS does not show, with the egress skid entries by the east edge early and the ingress registers at the west end late.
+Sign-off times the block with this skew and passes setup and hold at every corner.
+The skew lies between the block's own registers, so it changes nothing that the chip's tree must do.
 
 
 Port timing
@@ -240,17 +252,17 @@ Port timing
 
 Every budget applies in both directions and is counted from the mean clock arrival at the block's registers, less 30 ps of setup uncertainty on the inside.
 The SDCs place each port's delay on a reference register, the one nearest that mean at the corner being timed (``at_mean_arrival``).
-In route 47 at SS the sign-off command's effective SDC of mode ``func`` takes ``context_path.fetch.cs_payload[245]`` for ``clk`` and ``apb_bridge.apb_prdata[6]`` for ``pclk``.
-The resolved SDCs among the views, which the layout timer writes, take ``ingress.side_entry[1].value[2]`` and ``apb_bridge.apb_prdata[1]``.
-Each timer takes the register nearest its own mean, and the two means differ by up to 5 ps (section Clocks).
+In route 56 at SS the sign-off command's effective SDC of mode ``func`` takes ``egress.skid_entry[2].value[4]`` for ``clk`` and ``apb_bridge.hold_wdata[11]`` for ``pclk``.
+The resolved SDCs among the views, which the layout timer writes, take ``context_path.writeback.bus[1].data[274]`` and ``apb_bridge.hold_wdata[20]``.
+Each timer takes the register nearest its own mean, and the two means differ by up to 6.7 ps (section Clocks).
 
 The specification holds the registers at the ports within 47 ps (5% of the period) of the mean arrival.
 The sign-off command judges this at every corner, with limits of 47.05 ps for ``clk`` and 500 ps for ``pclk``.
-``make clock_report`` measures it too, with 47 ps for both clocks and over a different set of registers (1,048 of ``clk`` and 85 of ``pclk`` against 903 and 83 on route 47).
-The clock report finds the farthest register of ``clk`` at ``context_path.window.tag_session[37]`` at every corner.
-The sign-off command finds it at ``ingress.in_data[92]`` at SS, ``ingress.in_data[188]`` at TT and ``egress.port[325]`` at FF.
+``make clock_report`` measures it too, with 47 ps for both clocks and over a different set of registers (1,050 of ``clk`` and 85 of ``pclk`` against 903 and 84 on route 56).
+The clock report finds the farthest register of ``clk`` at ``ingress.in_valid`` at SS and at ``egress.skid_entry[1].value[417]`` at TT and FF.
+The sign-off command finds the same registers at SS and TT and ``egress.port[567]`` at FF.
 
-.. list-table:: Port registers from the mean arrival, route 47 (ps)
+.. list-table:: Port registers from the mean arrival, route 56 (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -260,20 +272,20 @@ The sign-off command finds it at ``ingress.in_data[92]`` at SS, ``ingress.in_dat
      - ``clk``, ``make clock_report``
      - ``pclk``, ``make clock_report``
    * - SS
-     - 8.7
-     - 3.3
      - 11.1
-     - 2.9
+     - 1.7
+     - 10.1
+     - 1.7
    * - TT
-     - 6.8
-     - 2.6
-     - 12.4
-     - 2.6
+     - 13.0
+     - 1.7
+     - 14.2
+     - 1.5
    * - FF
-     - 7.0
-     - 4.3
-     - 13.2
-     - 4.2
+     - 17.9
+     - 2.2
+     - 18.5
+     - 2.0
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -326,7 +338,7 @@ Each input reaches only flip-flops and clock-gate latches of its own clock, and 
 The registers below come from ``make port_registers`` and carry the netlist's names, to which synthesis adds a suffix (for example ``ingress.in_data[5]$_DFF_P_``).
 The distance is that of a register's centre from the centre of its port's pin, given from the nearest to the farthest register of the group.
 
-.. list-table:: Port registers, route 47
+.. list-table:: Port registers, route 56
    :header-rows: 1
    :widths: 24 50 26
 
@@ -335,52 +347,52 @@ The distance is that of a register's centre from the centre of its port's pin, g
      - distance from the pin (um)
    * - ``s_axis_tdata``
      - ``ingress.in_data[*]``
-     - 2.6 to 48.3
+     - 2.6 to 52.5
    * - ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tuser``
      - ``ingress.in_side[*]``, the keep through its byte count
-     - 3.9 to 37.4
+     - 7.2 to 32.6
    * - ``s_axis_tvalid``
      - ``ingress.in_valid`` and the enable latches of ``ingress.in_gate``, its parts and their copies
-     - 10.8, the latches 4.0 to 57.8
+     - 5.8, the latches 4.0 to 62.4
    * - ``s_axis_tready``
      - ``ingress.ready``, gated by ``core_reset_sync.stages[1]``
-     - 72.2, the synchronizer 153.9
+     - 60.2, the synchronizer 113.7
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``
      - ``egress.port[*]``
-     - 2.6 to 35.5
+     - 2.6 to 25.2
    * - ``m_axis_tvalid``
      - ``egress.valid``, gated by ``core_reset_sync.stages[1]``
-     - 23.0, the synchronizer 220.2
+     - 63.9, the synchronizer 260.4
    * - ``m_axis_tready``
      - ``egress.valid``, ``egress.skid_count[*]``, ``egress.skid_read[*]``, ``egress.skid_write[*]`` and the enable latches of ``egress.port_gate``, its parts and their copies
-     - 19.3 to 23.7, the latches 4.1 to 57.7
+     - 61.0 to 64.3, the latches 2.6 to 56.9
    * - ``apb_psel``, ``apb_pwrite``, ``apb_pstrb``, ``apb_paddr``
-     - ``apb_bridge.state[*]``, ``ready``, ``apb_pslverr``, ``hold_kind[*]``, ``hold_index[*]``, ``hold_write``, ``apb_prdata[*]`` (from ``apb_paddr`` and ``apb_pwrite``) and the enable latches of ``hold_gate`` and ``response_gate`` with their copies
-     - 3.0 to 55.5, the latches 5.8 to 57.0
+     - ``apb_bridge.state[*]``, ``ready``, ``request``, ``apb_pslverr``, ``hold_kind[*]``, ``hold_index[*]``, ``hold_write``, ``apb_prdata[*]`` (from ``apb_paddr`` and ``apb_pwrite``) and the enable latches of ``hold_gate`` and ``response_gate`` with their copies
+     - 4.4 to 51.8, the latches 5.6 to 55.6
    * - ``apb_pwdata``
      - ``apb_bridge.hold_wdata[*]``
-     - 5.3 to 35.6
+     - 5.7 to 11.5
    * - ``apb_prdata``, ``apb_pslverr``
      - ``apb_bridge.apb_prdata[*]``, ``apb_bridge.apb_pslverr``
-     - 13.8 to 32.5
+     - 7.5 to 31.5
    * - ``apb_pready``
      - ``apb_bridge.ready``, gated by ``apb_reset_sync.stages[1]``
-     - 15.6, the synchronizer 31.2
+     - 7.5, the synchronizer 59.7
    * - ``apb_penable``, ``apb_pprot``
      - none, the bridge does not read them
      -
 
 The parts of a gate split before the tree carry the prefix ``split_N_`` and the copies that the tree builder makes the prefix ``clone_N_`` (for example ``clone_3_split_7_ingress_in_gate_latch_gate``).
-At the ports of route 47 these are 7 parts and 20 copies of ``ingress.in_gate``, 15 parts and 38 copies of ``egress.port_gate``, 5 copies of ``hold_gate`` and 2 of ``response_gate``.
+At the ports of route 56 these are 7 parts and 18 copies of ``ingress.in_gate``, 15 parts and 41 copies of ``egress.port_gate``, 6 copies of ``hold_gate`` and 4 of ``response_gate``.
 
-Every register of the two streams but ``ingress.ready``, and every APB data register, lies within 48.3 um of its pin, so the IN and OUT registers stand beside their pins as the floorplan of the specification (section Floorplan) places them.
-Farther lie the ingress ready register (72.2 um) and the core reset synchronizer, which gates ``s_axis_tready`` and ``m_axis_tvalid`` from the middle of the south edge (153.9 and 220.2 um).
-On route 47 the bus-plan check gives the hop from the west pins to IN as 25 um (longest 52 um), from OUT to the east pins as 13 um (longest 45 um), and from the APB pins to the bridge and back as 20 and 34 um (longest 43 and 40 um).
+Every data register of the two streams (``ingress.in_data``, ``ingress.in_side`` and ``egress.port``) and every APB data register lies within 52.5 um of its pin, so the IN and OUT registers stand beside their pins as the floorplan of the specification (section Floorplan) places them.
+Farther lie the ingress ready register (60.2 um), the egress valid register and skid pointers that ``m_axis_tready`` reaches (61.0 to 64.3 um), and the core reset synchronizer, which gates ``s_axis_tready`` and ``m_axis_tvalid`` from about x 113 um, y 88 um in the final DEF (113.7 and 260.4 um).
+On route 56 the bus-plan check gives the hop from the west pins to IN as 27 um (longest 58 um), from OUT to the east pins as 13 um (longest 34 um), and from the APB pins to the bridge and back as 11 and 32 um (longest 16 and 39 um).
 
 The paths meet the inside budgets.
-On route 47 the worst setup path from a port at SS is ``s_axis_tkeep[3]`` to ``ingress.in_side[11]``, with a slack of +104.2 ps in sign-off and +96.0 ps in the flow's own extracted report (``make final``).
-It is followed in sign-off by ``m_axis_tready`` to ``egress.skid_count[1]`` at +104.6 ps, which is the worst path of the whole block at SS in the flow's report, at +94.8 ps.
-The worst setup path of the whole block at SS in sign-off lies inside it, from ``context_path.window.tag_session[22]`` to ``context_path.writeback.bus[1].data[72]``, at +101.2 ps, and at +96.2 ps in the flow's report.
+On route 56 the worst setup path of the whole block at SS runs from a port, from ``s_axis_tkeep[3]`` to ``ingress.in_side[10]``, with a slack of +81.5 ps in sign-off and +74.9 ps in the flow's own extracted report (``make final``).
+It is followed in both by the same port to ``ingress.in_side[11]``, at +88.2 and +83.2 ps.
+The worst setup path inside the block at SS in sign-off runs from ``context_path.window.tag_session[17]`` to ``context_path.writeback.bus[0].data[202]`` at +103.8 ps, and the flow's report gives that endpoint +100.8 ps.
 
 
 Latency
@@ -395,9 +407,9 @@ Two percent of the messages carry a wrong sequence number and two percent a type
 A message is timed when the ingress beat that brought its first byte belongs to the same segment as the beat that completes it, and framing reports are not timed.
 Both handshakes are counted on one counter of rising edges, and the longest interval of the phase is the figure.
 This is the measure of the specification (section Latency).
-Its bypass path takes 9 cycles for a message within one beat (the bench's test ``apb_phase`` measures it), one more than in release 1.1, whose pipeline had no address stage (the release 1.1 notes gave 9 and 10 cycles, counting HD as a stage of its own), and a message takes one more cycle for every beat after its first.
+Its bypass path takes 9 cycles for a message within one beat (the bench's test ``apb_phase`` measures it, 9 cycles in the sign-off command's run on route 56), one more than in release 1.1, whose pipeline had no address stage (the release 1.1 notes gave 9 and 10 cycles, counting HD as a stage of its own), and a message takes one more cycle for every beat after its first.
 
-``make gate_latency GATE_STAGE=final`` runs the same test on the final netlist, zero-delay, and ``make signoff`` runs it among the project's own checks.
+``make gate_latency GATE_STAGE=final`` runs the same test on the final netlist, zero-delay, and ``make own_checks`` runs it among the project's own checks.
 The sign-off command's own bench gives the same longest latency of 11 cycles on the RTL.
 
 .. list-table:: Latency on the final netlist
@@ -408,13 +420,13 @@ The sign-off command's own bench gives the same longest latency of 11 cycles on 
      - messages timed
      - longest (cycles)
      - bound (cycles)
-   * - route 47, ``make gate_latency GATE_STAGE=final`` within ``make signoff``
+   * - route 56, ``make gate_latency GATE_STAGE=final`` within ``make own_checks``
      - 791
      - 11
      - 14
 
 The run ended with ``BENCH PASS``, with 100% beat and message rates.
-The longest latency is one cycle more than route 41's 10 cycles and stays within the bound.
+The longest latency equals route 47's, is one cycle more than route 41's 10 cycles and stays within the bound.
 
 
 Supply
@@ -451,10 +463,11 @@ The chip's M8 straps over the block must be at least this dense and cross every 
 The specification's limit is 3% per rail (21 mV at 0.7 V) at the cells.
 The drops of the chip's grid down to the M7 straps and of the block's grid below them add, so the limit is shared between the two levels.
 The sign-off command measures the block's share from the feed points.
-In route 47 its ir check gave 1.676% (11.7 mV) on ``VDD`` and 1.532% (10.7 mV) on ``VSS``, an estimate resting on the macros' Liberty power and the specification's macro estimates.
-Against route 41 (1.71% and 1.33%) the ``VSS`` drop has risen, so the chip's share of it is 1.4 mV smaller.
+In route 56 its ir check gave 1.631% (11.4 mV) on ``VDD`` and 1.496% (10.5 mV) on ``VSS``, an estimate resting on the macros' Liberty power and the specification's macro estimates.
+Against route 41 (1.71% and 1.33%) the ``VSS`` drop has risen, so the chip's share of it is 1.2 mV smaller.
+Against route 47 (1.676% and 1.532%) both drops have fallen slightly.
 
-.. list-table:: Static drop and the chip's share, route 47
+.. list-table:: Static drop and the chip's share, route 56
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -463,12 +476,12 @@ Against route 41 (1.71% and 1.33%) the ``VSS`` drop has risen, so the chip's sha
      - left to the chip
      - worst point in the block
    * - ``VDD``
-     - 1.676% (11.7 mV)
-     - 1.32% (9.3 mV at 0.7 V)
+     - 1.631% (11.4 mV)
+     - 1.37% (9.6 mV at 0.7 V)
      - the macro of ``context_path.validator.type_table``
    * - ``VSS``
-     - 1.532% (10.7 mV)
-     - 1.47% (10.3 mV at 0.7 V)
+     - 1.496% (10.5 mV)
+     - 1.50% (10.5 mV at 0.7 V)
      - the macro of ``context_path.validator.type_table``
 
 The chip's share runs from its supply down to the block's M7 straps.
@@ -520,7 +533,7 @@ Each length covers the synchronizer, the stage enable register and the clock-gat
      - after ``rst_n`` rises
      - after ``presetn`` rises
    * - ingress
-     - ``s_axis_tready`` stays low through the synchronizer and the 256-cycle sweep. In the RTL it is first high at the 259th rising edge of ``clk``, where the first beat is accepted, and the four-state check of route 47 finds the same 259 cycles on the RTL and on the final netlist.
+     - ``s_axis_tready`` stays low through the synchronizer and the 256-cycle sweep. In the RTL it is first high at the 259th rising edge of ``clk``, where the first beat is accepted, and the four-state check of route 56 finds the same 259 cycles on the RTL and on the final netlist.
      - not affected
    * - egress
      - ``m_axis_tvalid`` stays low until a message has passed the pipeline. By the 9-cycle bypass path the first message is handed over at the earliest 9 cycles after the first accepted beat (the 268th edge), which has not been simulated.
@@ -559,7 +572,7 @@ The edges of the ingress and APB rows were measured in a four-state simulation o
 That simulation found a fault in the RTL of release 1.0 (Winterthur-OED design review, row S4).
 A read whose acknowledge had already crossed to the APB side when ``rst_n`` fell completed normally, without an error, but with data that the reset had overwritten (unknown in four states, zero in two).
 The core's response register took the reset in its clock-gate enable and was loaded again during the reset.
-Releases 1.1 and 1.2 contain the fix of commit ``91b6a8b``, with which the register holds the read data through a core reset, and test ``reset_crossing`` covers the window.
+Releases 1.1 to 1.3 contain the fix of commit ``91b6a8b``, with which the register holds the read data through a core reset, and test ``reset_crossing`` covers the window.
 Release 1.0 does not contain it, so with release 1.0 the chip must not rely on the read data of an access that completes within three ``pclk`` cycles after ``rst_n`` falls.
 
 
@@ -570,12 +583,12 @@ Every flip-flop but the two reset synchronizers is a scan flip-flop, stitched by
 ASAP7's SDFH has only the output QN, so every link of a chain inverts.
 The polarity below says whether ``scan_out[i]`` is the complement of the bit shifted into ``scan_in[i]`` as many shifts earlier as the chain is long.
 It follows from the length and from the inverters on the chain, which the trace of the final netlist by ``make scan_shift GATE_STAGE=final`` counts.
-In route 47 these are 6, 10, 50, 2, 2, 10, 16 and 2 inverters on chains 0, 2, 4, 6, 7, 8, 9 and 11, an even number on each, so the polarity follows from the length alone.
+In route 56 these are 6, 2, 4, 4, 50, 10, 8, 12, 14, 18 and 2 inverters on chains 0 to 9 and 11, an even number on each, so the polarity follows from the length alone.
 The trace also counts them by their instance names.
-Of route 47's 98 inverters, 78 carry the names of the timing repair's rebuffering (``rebuffer``), 2 the prefix ``remap`` and 18 a bare number, and none the name of hold repair.
-The lengths are those that the stitch reported in the global placement log, and the chains hold 15,456 scan flip-flops.
+Of route 56's 130 inverters, 96 carry the names of the timing repair's rebuffering (``rebuffer``), 4 the prefix ``remap`` and 30 a bare number, and none the name of hold repair.
+The lengths are those that the stitch reported in the global placement log, and the chains hold 15,503 scan flip-flops.
 
-.. list-table:: Scan chains, route 47
+.. list-table:: Scan chains, route 56
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -583,14 +596,14 @@ The lengths are those that the stitch reported in the global placement log, and 
      - clock
      - flip-flops
      - ``scan_out``
-   * - 0, 3, 6, 9, 12
+   * - 0, 5, 10
      - ``clk``
-     - 1024
-     - not inverted
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
-     - ``clk``
-     - 1025
+     - 1027
      - inverted
+   * - 1 to 4, 6 to 9, 11 to 14
+     - ``clk``
+     - 1028
+     - not inverted
    * - 15
      - ``pclk``
      - 86
@@ -618,8 +631,8 @@ The lengths are those that the stitch reported in the global placement log, and 
      - ``func`` timing, ``clk`` at 941 ps
 
 ``scan_en`` opens every clock gate, and ``test_mode`` hands both resets to their ports, where they reach the flip-flops directly.
-A load of the longest chain takes 1025 shifts, 10.25 us at 10 ns.
-The shift simulation of route 47 (``make scan_shift GATE_STAGE=final`` within ``make signoff``) ran 1425 shifts of every chain with ``clk`` and ``pclk`` rising together and passed on all 16 chains, while capture and shift with the clocks apart have not been simulated.
+A load of the longest chain takes 1028 shifts, 10.28 us at 10 ns.
+The shift simulation of route 56 (``make scan_shift GATE_STAGE=final`` within ``make own_checks``) ran 1428 shifts of every chain with ``clk`` and ``pclk`` rising together and passed on all 16 chains, while capture and shift with the clocks apart have not been simulated.
 
 
 Views
@@ -628,7 +641,7 @@ Views
 ``make views`` builds every view into ``build/oed/views/`` from the final database and reads each one back.
 ``sources.txt`` records the commit and the checksums of the database, the parasitics, the GDS, the DEF and the constraints that they were made from.
 It also compares the abstract's pins with those of release 1.1 and writes ``checks/pin_compare.txt`` (section Pins).
-The views of route 47 and their read-back are recorded in the run record Views of route 47, read back, and what the read-back leaves unchecked is listed in Views of route 11, read back (section Not checked).
+The views of route 56 and their read-back are recorded in the run record Views of route 56, read back, and what the read-back leaves unchecked is listed in Views of route 11, read back (section Not checked).
 
 .. list-table::
    :header-rows: 1
@@ -656,7 +669,7 @@ The views of route 47 and their read-back are recorded in the run record Views o
      - ``func.sdc``, ``shift.sdc``, ``func_resolved.sdc``, ``shift_resolved.sdc``
      - both modes as delivered and as written by the timer at SS with each reference register resolved, all read on ``oed.v`` with no name unmatched
 
-The read-back of route 47 by ``make views`` gave the following figures for each corner (``checks/corners.log``), in a checkout of the release commit ``1f16910`` on the final database of route 47.
+The read-back of route 56 by ``make views`` gave the following figures for each corner (``checks/corners.log``), at commit ``a88dd82`` on the final database of route 56.
 
 .. list-table:: Corners of the timing views
    :header-rows: 1
@@ -669,19 +682,19 @@ The read-back of route 47 by ``make views`` gave the following figures for each 
    * - ``oed_SS.lib``
      - 0.63 V
      - 100 C
-     - 460.26 to 576.56, -126.62
+     - 478.21 to 599.38, -61.21
    * - ``oed_TT.lib``
      - 0.70 V
      - 25 C
-     - 336.57 to 430.37, -109.19
+     - 354.30 to 455.04, -72.31
    * - ``oed_FF.lib``
      - 0.77 V
      - 0 C
-     - 265.69 to 350.24, -92.67
+     - 283.29 to 373.58, -74.42
 
 Each timing view is written in a session that has only its own corner loaded, because a view written with several corners loaded takes the slow corner's clock-to-output at the fast one.
 The views are written from ``func.sdc`` without its ``set_driving_cell`` lines, so no arc contains the delay of a driver at the clock port, and the chip applies its own drivers.
-The later clock-to-output of ``m_axis_tvalid`` is that of its reset gate, driven from the core synchronizer at the middle of the south edge.
+The later clock-to-output of ``m_axis_tvalid`` is that of its reset gate, driven from the core synchronizer about 260 um from the pin (section Port timing).
 
 The timing views have the following limits:
 
@@ -697,76 +710,110 @@ The resolved files need none of them, but their reference registers hold only fo
 Changes from release 1.1
 ------------------------
 
-The table compares route 41 with route 47 on the figures that the chip depends on.
-Each figure of route 47 is taken from the report named in its section, each of route 41 as the integration notes of release 1.1 gave it from the same command, and the pins of route 41 from the pin list of release 1.1.
+The table compares route 41 and route 47 with route 56 on the figures that the chip depends on.
+Each figure of route 56 is taken from the report named in its section, each of route 41 and route 47 as the integration notes of releases 1.1 and 1.2 gave it from the same command, and the pins of route 41 from the pin list of release 1.1.
+The register skew of route 47 is that of the run record Release 1.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - figure
      - route 41, release 1.1
      - route 47, release 1.2
+     - route 56, release 1.3
    * - bypass path, one beat
      - 8 cycles
+     - 9 cycles
      - 9 cycles
    * - longest latency, final netlist
      - 10 cycles
      - 11 cycles
+     - 11 cycles
+   * - session and type accesses
+     - no operation register
+     - no operation register
+     - HD's operation register, up to one more ``clk`` cycle
    * - west pins, ``s_axis_tvalid`` to ``s_axis_tdata[255]``, y
      - 89.388 to 118.188 um
      - 90.444 to 119.244 um
+     - 84.492 to 113.292 um
    * - east pins, ``m_axis_tvalid`` to ``m_axis_tdata[511]``, y
      - 71.724 to 128.652 um
      - 73.452 to 130.380 um
+     - 73.164 to 130.092 um
    * - test and scan A pins, x
      - 104.076 to 105.708 um
      - 105.516 to 107.148 um
+     - 104.652 to 106.284 um
    * - scan B pin region past the core's west edge
      - 262 to 289 um
+     - 285 to 312 um
      - 285 to 312 um
    * - scan B pins, x
      - 267.276 to 268.716 um
      - 288.588 to 290.028 um
+     - 286.860 to 288.300 um
    * - mean ``clk`` insertion, SS / TT / FF
      - 282.9 / 215.3 / 177.2 ps
      - 332.7 / 249.1 / 202.7 ps
+     - 336.2 / 257.7 / 213.5 ps
    * - mean ``pclk`` insertion, SS / TT / FF
      - 107.7 / 77.8 / 60.9 ps
      - 98.2 / 70.7 / 55.8 ps
+     - 97.1 / 71.4 / 57.2 ps
    * - memory clock pins ahead of the ``clk`` mean, SS
      - not given
      - 57.8 to 74.2 ps
+     - 60.9 to 95.3 ps
+   * - register skew, sign-off
+     - not given
+     - 25.4 ps
+     - 34.6 ps, over the target of 30 ps
    * - farthest ``clk`` port register from the mean, sign-off
      - 7.7 to 10.7 ps
      - 6.8 to 8.7 ps
+     - 11.1 to 17.9 ps
    * - farthest ``pclk`` port register from the mean, sign-off
      - 4.2 to 7.4 ps
      - 2.6 to 4.3 ps
+     - 1.7 to 2.2 ps
    * - static drop, ``VDD`` / ``VSS``
      - 1.71% / 1.33%
      - 1.676% / 1.532%
+     - 1.631% / 1.496%
    * - farthest ingress sideband register from its pin
      - 161.0 um
      - 37.4 um
+     - 32.6 um
    * - reference registers of the resolved SDCs, ``clk`` and ``pclk``
      - ``context_path.aligner.al_state[384]``, ``apb_bridge.hold_wdata[17]``
      - ``ingress.side_entry[1].value[2]``, ``apb_bridge.apb_prdata[1]``
+     - ``context_path.writeback.bus[1].data[274]``, ``apb_bridge.hold_wdata[20]``
    * - ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup, ``oed_SS.lib``
      - 368.62 to 558.42 ps, -20.44 ps
      - 460.26 to 576.56 ps, -126.62 ps
+     - 478.21 to 599.38 ps, -61.21 ps
    * - longest scan chain
      - 887 flip-flops
      - 1025 flip-flops
+     - 1028 flip-flops
    * - inverters on the scan chains
      - 102
      - 98
+     - 130
 
-The chip's tree must shorten its branch to ``clk`` by the larger mean insertion, 49.8 ps more at SS, 33.8 ps at TT and 25.5 ps at FF, and lengthen its branch to ``pclk`` by 9.5, 7.1 and 5.1 ps.
-The chip's share of the ``VSS`` drop falls from 1.67% to 1.47%.
+Release 1.3 gives HD an operation register, from which its issue decision reads a session or type operation instead of from the APB core (Winterthur-OED interface, section Ordering).
+The register delays an operation by one ``clk`` cycle where HD could have issued it in cycle 2, so such an access can take one more wait state at the APB port (Winterthur-OED specification, section APB crossing).
+The registers and their addresses are unchanged.
+
+The chip's tree must shorten its branch to ``clk`` by the larger mean insertion, 53.3 ps more at SS, 42.4 ps at TT and 36.3 ps at FF than for release 1.1, and lengthen its branch to ``pclk`` by 10.6, 6.4 and 3.7 ps.
+Against release 1.2 the branch to ``clk`` must be shorter by a further 3.5, 8.6 and 10.8 ps, and the branch to ``pclk`` longer by 1.1 ps at SS and shorter by 0.7 and 1.4 ps at TT and FF.
+The chip's share of the ``VSS`` drop falls from 1.67% in release 1.1 to 1.50%, and rises from the 1.47% of release 1.2.
 
 A neighbour that built on the views of release 1.1 must read the following again.
 The outline, the obstructions, the layers and order of the pins, the supply straps, the delivered SDCs with their port budgets, and the pins of the APB groups and of ``clk`` and ``rst_n`` are unchanged.
+A neighbour that built on the views of release 1.2 must read the same views again, because the same pins have also moved since route 47, by the amounts that the section Pins gives.
 
 .. list-table:: Views to read again
    :header-rows: 1
@@ -776,13 +823,13 @@ The outline, the obstructions, the layers and order of the pins, the supply stra
      - change
      - read from
    * - receive engine
-     - Every west pin lies 1.056 um further north.
+     - Every west pin lies 4.896 um further south.
      - ``pin_order_west.txt``, ``oed.lef``
    * - order multiplexer
-     - Every east pin lies 1.728 um further north.
+     - Every east pin lies 1.440 um further north.
      - ``pin_order_east.txt``, ``oed.lef``
    * - chip wiring at the south edge
-     - The test and scan A pins lie 1.440 um and the scan B pins 21.312 um further east.
+     - The test and scan A pins lie 0.576 um and the scan B pins 19.584 um further east.
      - ``oed.lef``
    * - chip clock tree
      - The branches to ``clk`` and ``pclk`` change by the differences of the mean insertion above.
@@ -794,5 +841,8 @@ The outline, the obstructions, the layers and order of the pins, the supply stra
      - The netlist, the layout and the parasitics are those of the new layout.
      - ``oed.gds``, ``oed.v``, ``oed_physical.v``, ``oed.spef``
    * - chip power grid
-     - The straps and feed points are unchanged, and the share of the ``VSS`` drop left to the chip is smaller.
+     - The straps and feed points are unchanged, and the share of the ``VSS`` drop left to the chip is smaller than in release 1.1.
      - section Supply
+   * - chip software
+     - A session or type access can take one more wait state.
+     - Winterthur-OED specification, section APB crossing
