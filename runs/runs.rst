@@ -102,3 +102,4 @@ The hand-off views of route 11 and what reading them back gave are recorded in `
 Those of route 47, with the source of every figure of the integration notes, are recorded in
 ``views_route_47.rst``, and the pin list of release 1.1 that ``make pin_compare`` reads in
 ``pins_release_1.1.rst``.
+Those of route 56, the layout of release 1.3, are recorded in ``views_route_56.rst``.
