@@ -183,6 +183,8 @@ TRIM_HOOKS = flow/clock_trim.tcl flow/trim_hold.tcl flow/hold_repair.tcl flow/cl
 TRIM_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/clock_tree.mk)
 TRIM_SETUP_MARGIN := $(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' flow/clock_tree.mk)
 TRIM_HOLD_WINDOW ?= 30
+# corner at which the trim balances the groups
+TRIM_CORNER ?= SS
 TRIM_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
 trim: $(BUILD)/trimmed.odb
 
@@ -196,7 +198,7 @@ $(BUILD)/trimmed.odb: $(BUILD)/sums/trim
 		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/trim_hold.tcl > $(BUILD)/reports/trim/trim_hold.log 2>&1 \
 		|| (tail -5 $(BUILD)/reports/trim/trim_hold.log; rm -f $@; false)
 	grep 'FLW-0946' $(BUILD)/reports/trim/trim_hold.log
-	CORNER=SS LAYOUT_ODB=$(BUILD)/routed.odb TRIM_HOLD_TABLE=$(BUILD)/reports/trim/hold_table.tcl \
+	CORNER=$(TRIM_CORNER) LAYOUT_ODB=$(BUILD)/routed.odb TRIM_HOLD_TABLE=$(BUILD)/reports/trim/hold_table.tcl \
 		TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) TRIM_HOLD_WINDOW=$(TRIM_HOLD_WINDOW) TRIM_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) \
 		CLOCK_TRIM_EARLY=$(CLOCK_TRIM_EARLY) CLOCK_TRIM_BAND=$(CLOCK_TRIM_BAND) CLOCK_DELAY_BUFFER=$(CLOCK_TRIM_BUFFER) \
 		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 TRIM_REPORT_DIR=$(BUILD)/reports/trim ECO_ODB=$(BUILD)/clock_trimmed.odb \
