@@ -777,8 +777,11 @@ Each gate or leaf buffer whose registers lie later than the median then takes it
 Then the clock cells at both ends of the spread change between LVT and SLVT, which share one footprint and need no new wires.
 
 Routing leaves the west end of the tree, the ingress and its port registers, later than the placement estimate that the tree stage balances on: route 46 left 40.0 ps of skew without the move of late groups and 27.0 ps with it (the run record of routes 45 to 47).
-Route 47, the release layout, has 25.4 ps in sign-off.
-A group moved up the tree shortens the hold of the paths that it launches into groups that stayed, and the move does not weigh that, so route 47's hold at FF is +2.3 ps on one scan link.
+A group moved up the tree shortens the hold of the paths that it launches, and a delay buffer that of the paths that a group captures, so both moves are weighed against the FF hold of those paths read before the trim, and a repair at FF then gives every path that the trim left under the flow's hold margin of 8 ps its margin back.
+The trim balances the groups at SS alone.
+At FF the two ends of the die move apart: on route 56, the release layout, the egress skid entries by the east edge arrive 22 ps before the median of the groups at FF and the ingress registers at the west end 13 ps after it, while at SS both lie within 10 ps of the median.
+The likely cause is a larger share of wire delay, which does not scale with the corner, in their clock paths, but the paths were not split into wire and cell delay.
+Route 56 has 34.6 ps of skew in sign-off, over the 30 ps target, and a trim read at FF instead gave 22.0 ps there and 57.1 ps at SS (the run record of route 59).
 
 
 Power grid

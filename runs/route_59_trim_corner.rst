@@ -9,18 +9,21 @@ where route 47 had 25.4 ps. ``make clock_report`` gives the spread at each corne
     corner FF  clk   registers  15419  insertion  193.7 to  226.7 ps, mean  213.5 ps, skew  33.0 ps
 
 The clock trim (``make trim``) balances the register groups at SS alone. The arrival of every ``clk``
-register was read at SS and at FF on route 56's final database and parasitics, one corner a session, and
-the group means were compared. The earliest groups at FF are the egress skid entries by the east edge,
-22 ps before the median of the 1,571 groups there and within 3 ps of it at SS. The latest at FF are the
-ingress hold and prefetch registers at the west end, window entry 4 and a validator stage, 10 to 13 ps
-after the median there and within 10 ps of the top at SS. Wire delay has a larger share of these groups'
-clock paths, so the two ends of the die move apart at FF, which the trim at SS does not see.
+register was read at SS and at FF on route 56's final database and parasitics, one corner a session, by a
+short probe script that the project does not keep, and the group means were compared. The earliest groups
+at FF are the egress skid entries by the east edge, 22 ps before the median of the 1,571 groups there and
+within 4 ps of it at SS. The latest at FF are the ingress hold and prefetch registers at the west end,
+window entry 4 and a validator stage, 10 to 13 ps after the median there and within 6 ps of the latest
+group at SS. The two ends of the die move apart at FF, which the trim at SS does not see. The likely cause
+is a larger share of wire delay, which does not scale with the corner, in these groups' clock paths, but
+the paths were not split into wire and cell delay.
 
-Neither move of the trim serves both corners. A delay buffer on an egress group (19.2 ps at FF) would put it
-above the latest group at SS. Moving the late groups up the tree, the trim's other move, was tried on the
-same arrivals with a greedy choice that kept both corners' spreads from growing: it stopped after 12 groups
-at 33.5 ps at FF (register spread by that reading, 35.5 ps before), for any buffer delay from 15 to 30 ps at
-SS and two thirds of it at FF. This is an estimate on the read arrivals, not a routed run.
+Neither move of the trim serves both corners. A delay buffer on an egress group would put it above the
+latest group at SS, because the buffer is slower there than its 19.2 ps at FF. Moving the late groups up
+the tree, the trim's other move, was tried on the same arrivals with a greedy choice that kept both
+corners' spreads from growing: with a buffer delay of 15 to 25 ps at SS and two thirds of it at FF it
+stopped after 12 groups at 33.5 ps at FF (register spread by that reading, 35.5 ps before), and with 30 ps
+it did no better. This is an estimate on the read arrivals, not a routed run.
 
 Route 59
 --------
