@@ -6,15 +6,16 @@ import sys
 import klayout.db as db
 
 # The drc check cuts the die into a grid of windows and runs the deck on a sample of them, each from a
-# clipped GDS of its own (window*.gds in the check's folder). A window's clipped layers reach its edges
-# plus a border, so the layer extents that are one window and its border wide give the window's centre.
-# A window with too few shapes for that is placed by the overlap of its layers' extents instead.
+# clipped GDS of its own (window*.gds in the check's folder). A clipped layer that fills its window reaches
+# the window's edges plus a border, cut at the die's edge, so such an extent names the window exactly.
+# A window with too few shapes for that is placed by the centre of its clipped layers instead.
 parser = argparse.ArgumentParser()
 parser.add_argument("--columns", type=int, default=38)
 parser.add_argument("--rows", type=int, default=21)
 parser.add_argument("--width", type=float, default=373.68)
 parser.add_argument("--height", type=float, default=204.12)
 parser.add_argument("--boundary-layer", type=int, default=235)
+parser.add_argument("--border", type=float, default=0.615)
 parser.add_argument("folders", nargs="+", help="output folders of drc draws")
 args = parser.parse_args()
 
@@ -22,12 +23,31 @@ pitch_x = args.width / args.columns
 pitch_y = args.height / args.rows
 
 
+def matching(low, high, pitch, size):
+    index = round((low + args.border) / pitch)
+    if abs(max(0.0, index * pitch - args.border) - low) > 0.06:
+        index = 0 if low < 0.06 else None
+    if index is None:
+        return None
+    if abs(min(size, (index + 1) * pitch + args.border) - high) > 0.06:
+        return None
+    return index
+
+
+# the centre of the widest extent no wider than a window and its border, which whole cells do not pass
+def clipped_centre(spans, pitch, fallback):
+    clipped = [(high - low, (low + high) / 2) for low, high in spans if high - low <= pitch + 2 * args.border + 0.1]
+    if not clipped:
+        return fallback
+    return max(clipped)[1]
+
+
 def window_of(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    widths = []
-    heights = []
+    spans_x = []
+    spans_y = []
     left = bottom = -1e9
     right = top_edge = 1e9
     for index in layout.layer_indexes():
@@ -41,17 +61,15 @@ def window_of(path):
         bottom = max(bottom, box.bottom)
         right = min(right, box.right)
         top_edge = min(top_edge, box.top)
-        widths.append((box.width(), box.center().x))
-        heights.append((box.height(), box.center().y))
-    full_x = [centre for size, centre in widths if pitch_x + 0.9 < size < pitch_x + 1.5]
-    full_y = [centre for size, centre in heights if pitch_y + 0.9 < size < pitch_y + 1.5]
-    centre_x = full_x[0] if full_x else (left + right) / 2
-    centre_y = full_y[0] if full_y else (bottom + top_edge) / 2
-    column = int(centre_x // pitch_x)
-    row = int(centre_y // pitch_y)
-    exact = bool(full_x and full_y)
-    if exact and (abs(centre_x - (column + 0.5) * pitch_x) > 0.3 or abs(centre_y - (row + 0.5) * pitch_y) > 0.3):
-        sys.exit(f"{path}: centre {centre_x:.2f} {centre_y:.2f} is off the grid of {args.columns} x {args.rows}")
+        spans_x.append((box.left, box.right))
+        spans_y.append((box.bottom, box.top))
+    columns = [index for low, high in spans_x for index in [matching(low, high, pitch_x, args.width)] if index is not None]
+    rows = [index for low, high in spans_y for index in [matching(low, high, pitch_y, args.height)] if index is not None]
+    exact = bool(columns and rows)
+    if exact and (len(set(columns)) > 1 or len(set(rows)) > 1):
+        sys.exit(f"{path}: its layers name more than one window ({sorted(set(columns))}, {sorted(set(rows))})")
+    column = columns[0] if columns else int(clipped_centre(spans_x, pitch_x, (left + right) / 2) // pitch_x)
+    row = rows[0] if rows else int(clipped_centre(spans_y, pitch_y, (bottom + top_edge) / 2) // pitch_y)
     return (column, row), exact
 
 
@@ -67,9 +85,11 @@ for folder in args.folders:
         windows.add(window)
         estimated += not exact
         covered[window] = covered.get(window, True) and exact
+    if estimated > len(files) / 2:
+        sys.exit(f"{folder}: {estimated} of {len(files)} windows match no window of the grid of {args.columns} x {args.rows}")
     if len(windows) != len(files):
         sys.exit(f"{folder}: {len(files)} window files give only {len(windows)} windows")
-    print(f"{folder}: {len(files)} windows, {estimated} placed by their layers' overlap")
+    print(f"{folder}: {len(files)} windows, {estimated} placed by their clipped layers' centre")
 
 total = args.columns * args.rows
-print(f"covered: {len(covered)} of {total} windows, {sum(1 for exact in covered.values() if not exact)} of them placed by overlap alone")
+print(f"covered: {len(covered)} of {total} windows, {sum(1 for exact in covered.values() if not exact)} of them placed by that centre alone")
