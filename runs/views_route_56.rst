@@ -8,8 +8,10 @@ build, and no layout stage ran. ``sources.txt`` names commit ``ac4b52a`` with ``
 changed in the checkout, and ``a88dd82`` changes that file alone, so the views come from the tree of
 ``a88dd82``. Every read-back passed. ``make views_check_case`` was not run on these views.
 
-The views will be built again in a clean checkout of the release commit and compared with these byte
-for byte. That comparison follows in the release record, Release 1.3.
+The views were built again in a clean checkout of the release commit ``f52bd2d``, where
+``make views_check_case`` passed, and every view but ``oed.gds`` is equal byte for byte to those below. The two GDS files compare equal as
+layouts in KLayout and differ in 1,374 bytes, as the streaming timestamps of the library and its 232 cells
+would (run record Release 1.3, section Views).
 
 =======================  ================  ===============================================
 file                     sha256, first 16  read by

@@ -5,90 +5,100 @@ segments of 1,024 sessions on a 256-bit AXI4-Stream at the west edge, cuts each 
 into messages of 32 to 64 bytes, checks every message against the session's context and a type table,
 and sends one message per beat with its verdict on a 512-bit AXI4-Stream at the east edge. An APB4 port
 on its own clock loads the type table and controls the sessions. The block is implemented flat in ASAP7
-at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with 15 SRAM macros and 53,210 standard cells after
+at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with 15 SRAM macros and 52,753 standard cells after
 synthesis, on a core of 370 x 200 um.
 
-![floorplan of route 47](runs/route_47_closing/floorplan.png)
+![floorplan of route 56](runs/route_56_closing/floorplan.png)
 
-The picture is the final layout of route 47 without wires: the SRAM columns of the four banks and the
+The picture is the final layout of route 56 without wires: the SRAM columns of the four banks and the
 parse-state column (green), the spines between their north and south macros, the ingress store, its port
 registers and HD west of bank pair A (green), the AD, CF and CS payload registers in channel A (cyan),
 the centre of 103.5 um with the window, CF, AL and the writeback registers (blue) and VA (red) and PK
 (orange) at its east side, ST (yellow) in channel B, and the egress skid buffer and port registers at the
-east edge (purple). The routed picture is runs/route_47_closing/layout.png.
+east edge (purple). The routed picture is runs/route_56_closing/layout.png.
 
 The design is described in doc/spec.rst (the specification with its floorplan and clocking),
 doc/interface.rst (ports, stream formats and registers), doc/bus_plan.rst (every bus over 100 um),
 doc/integration.rst (what the chip needs beyond the views) and doc/design_review.rst (the review
 findings and the test or run that covers each). The RTL was frozen at commit `141137f`. It changed at
-commit `91b6a8b` for a fault found after release 1.0 (design review row S4), and at the merge `abfaf01`
-for the bus plan: an address stage AD launches the context SRAMs' read address from registers, the
-writeback of each bank pair is registered, bank select is registered per pair, and the read rule covers
-three cycles (design review rows D1 to D8). Latency grew by one cycle.
+commit `91b6a8b` for a fault found after release 1.0 (design review row S4), at the merge `abfaf01`
+for the bus plan (an address stage AD, a registered writeback per bank pair, bank select registered per
+pair and a read rule over three cycles, design review rows D1 to D8), and at commit `43d7fe0` for the
+bus plan's hop from the APB core to AD: HD takes the core's operation from a register of its own, so that
+the core stands by the APB bridge (design review rows D9 to D17). An APB access to the type table or a
+session then takes effect one `clk` cycle later where HD could have issued it at once, as the interface
+states.
 
-**Release 1.2 is route 47, and the block is not signed off**, because the routed database misses the bus
-plan on 7 of its 134 items (signoff/pending, key `bus_plan`). runs/release_1.2.rst names the release
-commit and records `make signoff` from a clean checkout, the `--release` run, the extra drc draws and
-the views. Release 1.1 (commit `ab39a1b`, route 41, runs/release_1.1.rst) missed the bus plan on 41 of
-137 items and stays buildable from its commit. Release 1.0 (commit `aa71b41`, route 32) returns wrong
-APB read data in a narrow window across a core reset (design review row S4).
+**Release 1.3 is route 56, and the block is not signed off.** The sign-off command passes, but the routed
+database misses the bus plan on 6 of its 126 items and the register skew is 34.6 ps against the
+specification's 30 ps (signoff/pending, keys `bus_plan` and `clock_skew`). runs/release_1.3.rst names the
+release commit `f52bd2d` and records `make signoff` from a clean checkout, the `--release` run, the drc
+draws and the views. Release 1.2 (commit `1f16910`, route 47, runs/release_1.2.rst) missed the bus plan on
+7 of 134 items, and release 1.1 (commit `ab39a1b`, route 41) on 41 of 137; both stay buildable from their
+commits. Release 1.0 (commit `aa71b41`, route 32) returns wrong APB read data in a narrow window across a
+core reset (design review row S4).
 
 ## Targets and results
 
-Every figure is from route 47 (final DEF sha256 `5c830a731cb5946a`), read by the sign-off command in
-`make signoff` from a clean checkout of commit `5d3d825`, whose layout the release commit rebuilds
-unchanged (runs/release_1.2.rst, runs/signoff.csv), unless named.
+Every figure is from route 56 (final DEF sha256 `e06efda71e1d9164`), read by the sign-off command in the
+`--record` run on the build of commit `a88dd82`, whose layout the release commit `f52bd2d` rebuilds
+unchanged (runs/release_1.3.rst, runs/signoff.csv), unless named. The last column compares with route 47,
+the layout of release 1.2.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, in `make signoff` from a clean checkout of release commit `1f16910` and in the `--release` run | route 47; runs/release_1.2.rst | passed; own bus-plan check fails |
-| core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +101.2 ps (TT +205.5, FF +257.2), extracted | route 47 | met |
-| hold at SS, TT, FF | 10 ps uncertainty | +16.3, +8.8, +2.3 ps in `func` and in `shift` | route 47 | met, with 2.3 ps at FF on a scan link |
-| scan shift | 100 MHz, 16 chains | setup +5,523 ps; 16 chains shift in simulation | route 47; `make scan_shift` in `make signoff` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, in `make signoff` from a clean checkout of release commit `f52bd2d` and in the `--release` run | route 56; runs/release_1.3.rst | passed; the bus-plan check fails and the register skew misses its target |
+| core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +81.5 ps (TT +208.2, FF +252.1), extracted, on the port path `s_axis_tkeep[3]` to `ingress.in_side[10]`, which carries three hold buffers | route 56 | met; 19.7 ps less than route 47 |
+| hold at SS, TT, FF | 10 ps uncertainty | +29.4, +16.4, +9.8 ps in `func` and in `shift` | route 56 | met; FF 7.5 ps better than route 47 |
+| scan shift | 100 MHz, 16 chains | setup +5,516 ps; 16 chains shift in simulation | route 56; `make scan_shift` | met |
 | beat rate | 100% | 100.0% in the full-rate phase; 60.0%, 80.0%, 100% and 100% at depths 3 to 6 for distinct sessions in single-beat segments, as specified | bench `test=workload`, `test=bank_rotation+depth_rate`; `make bench_depths` | met |
 | message rate | 100% | 100.0% with back-to-back 32-byte messages | bench `test=workload` in sign-off | met |
-| west-to-east latency | at most 14 cycles | 11 cycles on the RTL and on the final netlist | bench; `make gate_latency` in `make signoff` | met |
-| I/O budgets | 380, 470 and 4,000 ps | met in both modes at every corner; port registers within 8.7 ps of the mean (limit 47.05) | route 47 | met |
-| clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 25.4 ps skew, 36.4 ps slew | route 47 | met |
-| static IR drop | 3% per rail | 1.68% on the worse rail, estimate | route 47 | met |
-| cells | about 50,000 | 53,210 after synthesis at `WINDOW_DEPTH` 5 (50,494 at 4, 54,955 at 6); 68,924 placed | route 47 | 6.4% over, from the address stage, the writeback registers and the third skid entry |
-| hold buffers | a few percent of the cells | 2,129 at global route, 3.1% of the placed cells | route 47 | met |
+| west-to-east latency | at most 14 cycles | 11 cycles on the RTL and on the final netlist | bench; `make gate_latency` | met |
+| I/O budgets | 380, 470 and 4,000 ps | met in both modes at every corner; port registers within 17.9 ps of the mean at FF (limit 47.05) | route 56 | met; route 47 had 8.7 ps |
+| clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 34.6 ps skew (`make clock_report`: 26.7, 27.5 and 33.0 ps at SS, TT and FF), 36.7 ps slew | route 56; route 59 (runs/route_59_trim_corner.rst) | skew missed (route 47 25.4 ps); slew met |
+| static IR drop | 3% per rail | 1.63% on `VDD`, 1.50% on `VSS`, estimate | route 56 | met |
+| cells | about 50,000 | 52,753 after synthesis at `WINDOW_DEPTH` 5; 69,906 placed | route 56 | 5.5% over, from the address stage, the writeback registers and the third skid entry |
+| hold buffers | a few percent of the cells | 2,543 at global route (3.6% of the placed cells), and 537 after the clock trim | route 56 | met; route 47 had 2,129 |
 | `WINDOW_DEPTH` | 3 to 6, planned 4 | 5, the least depth at full rate, from the 5-cycle reservation span of an entry | doc/spec.rst, section Window | set |
-| outline | twice as wide as tall, from 50% utilization at RTL freeze | die 373.68 x 204.12 um (76,276 um2, the locked goal); 54.5% after routing | `141137f`, route 47 | frozen |
-| SLVT share | at most 35% of cells | 7.4% of the standard cells | route 47; `make check_vt` | met |
-| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 47 | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | every run passes (12); 98.6% lines, 96.0% branches; 100% and 85% (17 of 20) | route 47 sign-off | met; three survivors listed below |
-| bus plan | the routed database matches the plan, whose limits derive from the budgets | 127 of 134 items pass | route 47; `make bus_plan`; runs/route_47_closing/bus_plan_final.rpt | open |
-| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back by `make views`, each read-back seen to fail on a broken view; against release 1.1 every west pin 1.056 um and every east pin 1.728 um further north, the scan pins of the south edge further east, no pin on another edge, layer or order | route 47; runs/release_1.2.rst, runs/views_route_47.rst | delivered |
+| outline | twice as wide as tall, from 50% utilization at RTL freeze | die 373.68 x 204.12 um (76,276 um2, the locked goal); 54.5% after routing | `141137f`, route 56 | frozen |
+| SLVT share | at most 35% of cells | 8.2% of the standard cells | route 56; `make check_vt` | met; route 47 had 7.4% |
+| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 56 | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | every run passes (12); 99.5% lines, 98.1% branches; 100% and 90% (18 of 20) | route 56 sign-off | met; two survivors listed below |
+| bus plan | the routed database matches the plan, whose limits derive from the budgets | 120 of 126 items pass | route 56; `make bus_plan`; runs/route_56_closing/bus_plan_final.rpt | open |
+| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back by `make views`; against release 1.1 every west pin 4.896 um further south and every east pin 1.440 um further north, against release 1.2 every west pin 5.952 um and every east pin 0.288 um further south, the scan pins of the south edge moved along it, no pin on another edge, layer or order, so both neighbours must read the pin order again | route 56; runs/views_route_56.rst, runs/release_1.3.rst | delivered |
 
 The macro power that the static drop analysis uses is the macros' Liberty power plus the specification's
-estimates (8, 5, 3 and 2 mW), 134 mW of the 172.2 mW in all, and the macros have typical views only, so
+estimates (8, 5, 3 and 2 mW), 133.9 mW of the 171.8 mW in all, and the macros have typical views only, so
 power, drop and every path through a macro are estimates.
 
 ## Open items and known weaknesses
 
-- The bus plan (signoff/pending, key `bus_plan`), after the redesign of routes 43 to 47 (address stage,
-  registered writeback, a centre widened to 103.5 um with pair B east, regions and groups by driver,
-  per-net layer ranges): core to AD runs 117 um against 100, because the APB core's operation valid
-  takes part in HD's issue decision and the core held by the bridge missed setup by 143.5 ps (route 44);
-  the carry writebacks keep 90.0% and 94.6% of their wire over the macros against 99%, crossing on M6
-  through the spines at the height of the window entries and writeback registers; HD to AD and its
-  sideband cross bank 0 on 302 and 22 nets against 256 and 16, and 41 nets of IN to the sideband store
-  cross it where none is planned; and the survey finds 68 repeated logic-to-logic nets outside the
-  planned buses. The limits were derived again on route 43's worst paths at route 11's delay per um.
-- Hold at FF is +2.3 ps on one scan link in the ingress (the next endpoint +8.1 ps): the clock trim
-  moves late groups up the tree without weighing the hold of the paths that they launch.
-- The register skew (25.4 ps) rests on the clock trim of the routed design, which moved 7 late groups
-  up the tree in route 47 and 260 in route 46; the tree stage alone left 40.0 ps after routing in
-  route 46 (runs/route_45_late_groups.rst).
-- Three mutants survive the sign-off check (17 of 20 in control logic against a bar of 14), and
+- The bus plan (signoff/pending, key `bus_plan`): after HD's operation register, the writeback registers
+  at their macros' rows and the placements of HD's select and of the egress tried in routes 50 to 58,
+  route 56 misses 6 of 126 items. HD to AD crosses bank 0 on 279 nets against 256 and its sideband on 19
+  against 16, and 8 nets of IN to the sideband store cross it where none is planned, because HD's select
+  lies in the loop of HD's issue decision, and holding it west of bank 0 cost 60 to 70 ps of setup
+  (routes 50 and 53). The core to the operation register crosses bank 0 on 51 nets against 46, 30 nets
+  from skid entries placed west of bank 3 cross it outside any bus, and the survey finds 11 nets of the
+  writeback choice's select up to 271 um, which were not added to the plan. The limits still use route
+  11's delay per um.
+- The register skew (signoff/pending, key `clock_skew`) is 34.6 ps against 30. The clock trim balances the
+  groups at SS, and at FF the egress skid entries by the east edge arrive 22 ps before the median and the
+  ingress registers at the west end 13 ps after it. Read at FF (route 59) the trim gave 22.0 ps there and
+  57.1 ps at SS. The next change belongs in the clock tree stage, read at both corners.
+- Against route 47, setup at SS is 19.7 ps lower, the port registers lie 17.9 ps from the mean against
+  8.7, the SLVT share is 8.2% against 7.4%, and there are 2,543 hold buffers at global route against 2,129,
+  plus 537 from the repair after the trim. Each stays within its target.
+- The clock tree stage's balance of the clock gates failed once, on route 53 (groups from 343.6 to 477 ps),
+  and the cause was not traced.
+- Two mutants survive the sign-off check (18 of 20 in control logic against a bar of 14), and
   runs/mutants_release_1.2.rst shows by hand that no test at the ports can kill them at depth 5. The
   reset term in the clock-gate enable of a sideband-store entry loads data that every read finds
-  overwritten. The reset value of the APB core's `armed` flag is set again within the first 15 cycles
-  of the 256-cycle sweep, because the bridge drops its request once it sees the core's ready state
-  fall, with `pclk` running at its period. HD's window-slot term (`spare_found` in `slot_ready`)
-  matters only below depth 5, and `make mutant_window_slot` in `make ci` kills it at depth 3, which the
-  sign-off check, building depth 5 alone, cannot.
+  overwritten. HD's window-slot term (`spare_found` in `slot_ready`) matters only below depth 5, and
+  `make mutant_window_slot` in `make ci` kills it at depth 3, which the sign-off check, building depth 5
+  alone, cannot. The reset value of the APB core's `armed` flag, a survivor of release 1.2, is killed
+  since the operation register.
+- The added APB wait state of design review row D16 is not reached at the bench's `pclk` of 10.002 ns.
 - Release 1.0 (route 32) returns wrong read data without an error on a session or type read whose
   acknowledge has crossed to the APB side when `rst_n` falls, 1.4 to 2.9 `pclk` cycles before the access
   ends (design review row S4). Commit `91b6a8b` fixes it from route 41 on, and test `reset_crossing`
@@ -97,9 +107,9 @@ power, drop and every path through a macro are estimates.
   both resets at 1 ps, so every run starts from a reset.
 - Case S2 of the design review (reset skew in the APB holding registers) is met by structure, and no
   simulation has the skew that would show it.
-- The drc check runs the deck on a sample of the die's 798 windows (160 a draw); three draws ran on
-  route 32 (runs/release_1.0.rst), and runs/release_1.2.rst gives the draws on route 47. ASAP7 has no antenna rules and no LVS deck of devices, and the
-  memories are black boxes in the GDS.
+- The drc check runs the deck on a sample of the die's 798 windows (160 a draw); runs/release_1.3.rst
+  gives the draws on route 56 and how many windows they cover. ASAP7 has no antenna rules and no LVS deck
+  of devices, and the memories are black boxes in the GDS.
 
 ## Building
 
