@@ -781,7 +781,7 @@ A group moved up the tree shortens the hold of the paths that it launches, and a
 The trim balances the groups at SS alone.
 At FF the two ends of the die move apart: on route 56, the release layout, the egress skid entries by the east edge arrive 22 ps before the median of the groups at FF and the ingress registers at the west end 13 ps after it, while at SS both lie within 10 ps of the median.
 The likely cause is a larger share of wire delay, which does not scale with the corner, in their clock paths, but the paths were not split into wire and cell delay.
-Route 56 has 34.6 ps of skew in sign-off, over the 30 ps target, and a trim read at FF instead gave 22.0 ps there and 57.1 ps at SS (the run record of route 59).
+Route 56 has 34.6 ps of skew in sign-off, over the 30 ps target, and a trim read at FF instead gave 22.0 ps there and 57.1 ps at SS, one read at TT 35.9 ps at SS and 25.6 ps at FF (the run record of routes 59 and 60).
 
 
 Power grid

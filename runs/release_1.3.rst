@@ -77,7 +77,7 @@ bus plan                        127 of 134 items                 120 of 126 item
 
 The hold figures are the same in both modes. The worst setup path at SS is the port path
 ``s_axis_tkeep[3]`` to ``ingress.in_side[10]``, which carries three hold buffers. The skew, the port registers, the SLVT share and the setup slack are worse than in release 1.2,
-each within its limit except the skew, whose cause and attempt are in the run record of route 59. The
+each within its limit except the skew, whose cause and the trims at FF and at TT are in the run record of routes 59 and 60. The
 global route placed 2,543 hold buffers against route 47's 2,129, and the repair after the trim 537 more.
 
 Views
@@ -106,6 +106,6 @@ Not signed off
 --------------
 
 The bus plan's six misses and the register skew stand in ``signoff/pending``. The bus plan was changed at
-each cause that release 1.2 listed (routes 50 to 58), and the skew by the trim at the other corner
-(route 59). Releases 1.1 (commit ``ab39a1b``) and 1.2 (commit ``1f16910``) keep their commits and were not
+each cause that release 1.2 listed (routes 50 to 58), and the skew by the trim at FF and at TT (routes 59
+and 60). Releases 1.1 (commit ``ab39a1b``) and 1.2 (commit ``1f16910``) keep their commits and were not
 rebuilt for this release.

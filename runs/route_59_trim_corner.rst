@@ -1,5 +1,5 @@
-Route 59: the clock trim read at FF
-===================================
+Routes 59 and 60: the clock trim read at FF and at TT
+=====================================================
 
 Route 56 has a register skew of 34.6 ps in sign-off (``clock_skew_ns``) against the specification's 30 ps,
 where route 47 had 25.4 ps. ``make clock_report`` gives the spread at each corner::
@@ -40,18 +40,33 @@ hold repair and ``make final``::
 
 The trim moved 204 late groups at FF, and SS opened to 57.1 ps.
 
-=========================  ==================  ==================
-figure (``make final``)    route 56, SS trim   route 59, FF trim
-=========================  ==================  ==================
-skew SS / TT / FF          26.7 / 27.5 / 33.0  57.1 / 30.0 / 22.0
-port registers, worst      18.5 ps (FF)        21.5 ps (SS)
-setup WNS, SS              +74.9 ps            +87.1 ps
-hold WNS, SS / FF          +31.4 / +9.8 ps     +26.3 / +9.8 ps
-FF hold repair buffers     537                 591
-router violations          0                   0
-=========================  ==================  ==================
+Route 60
+--------
 
-Route 59 was not run through sign-off, because its SS skew is worse than route 56's FF skew. Route 56 stays
-the release layout, and the skew stands in ``signoff/pending`` (key ``clock_skew``). The gradient comes from
-the tree itself, so the next change belongs in the clock tree stage (the egress skid entries' leaf nets and
-the west end's trunk), read at both corners, and not in the trim.
+Route 60 is the same trim read at TT (``make final THREADS=4 TRIM_CORNER=TT`` on another copy of route
+56's build without its trim), between the two::
+
+    [INFO FLW-0935] 47 clock delay buffers, 0 inputs moved up the tree; 1571 register groups from 265.4 to 289.2 ps, aim 269.3 ps
+    [INFO FLW-0940] round 1: 129 late groups moved up the tree, 0 kept for setup or a buffer not read at FF; register groups from 265.4 to 286.5 ps
+    [INFO FLW-0938] 6 clock cells changed threshold voltage; register groups from 265.6 to 283.2 ps
+    [INFO FLW-0948] hold at FF from -0.4 to 11.8 ps with 573 buffers on 1127 nets, margin 8.0 ps
+
+It balanced TT to 17.6 ps, and SS and FF opened on either side of it, so its worst corner is worse than
+route 56's.
+
+=========================  ==================  ==================  ==================
+figure (``make final``)    route 56, SS trim   route 59, FF trim   route 60, TT trim
+=========================  ==================  ==================  ==================
+skew SS / TT / FF          26.7 / 27.5 / 33.0  57.1 / 30.0 / 22.0  35.9 / 17.6 / 25.6
+port registers, worst      18.5 ps (FF)        21.5 ps (SS)        20.4 ps (SS)
+setup WNS, SS              +74.9 ps            +87.1 ps            +80.2 ps
+hold WNS, SS / FF          +31.4 / +9.8 ps     +26.3 / +9.8 ps     +18.0 / +9.8 ps
+FF hold repair buffers     537                 591                 573
+router violations          0                   0                   0
+=========================  ==================  ==================  ==================
+
+Routes 59 and 60 were not run through sign-off, because the worst corner of each is worse than route 56's
+FF skew. Route 56 stays the release layout, and the skew stands in ``signoff/pending`` (key
+``clock_skew``). Whichever corner the trim balances, the others open, so the gradient comes from the tree
+itself, and the next change belongs in the clock tree stage (the egress skid entries' leaf nets and the
+west end's trunk), read at both corners, and not in the trim.

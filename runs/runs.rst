@@ -85,6 +85,7 @@ route 56  GDS             +74.9        0            +31.4/+9.8        16 adj.   
 route 57  global route    +44.8        0            n.r.              n.r.      not run  not read     ``route_51_select_placement.rst``
 route 58  global route    -105.6       -3788.7      n.r.              n.r.      not run  not read     ``route_51_select_placement.rst``
 route 59  GDS             +87.1        0            +26.3/+9.8        16 adj.   0        not read     ``route_59_trim_corner.rst``
+route 60  GDS             +80.2        0            +18.0/+9.8        16 adj.   0        not read     ``route_59_trim_corner.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
 Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22, 23 and 44 and placement 43 (run 7 of the floorplan revision) were stopped at global route or soon after it; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.

@@ -55,7 +55,7 @@ the layout of release 1.2.
 | message rate | 100% | 100.0% with back-to-back 32-byte messages | bench `test=workload` in sign-off | met |
 | west-to-east latency | at most 14 cycles | 11 cycles on the RTL and on the final netlist | bench; `make gate_latency` | met |
 | I/O budgets | 380, 470 and 4,000 ps | met in both modes at every corner; port registers within 17.9 ps of the mean at FF (limit 47.05) | route 56 | met; route 47 had 8.7 ps |
-| clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 34.6 ps skew (`make clock_report`: 26.7, 27.5 and 33.0 ps at SS, TT and FF), 36.7 ps slew | route 56; route 59 (runs/route_59_trim_corner.rst) | skew missed (route 47 25.4 ps); slew met |
+| clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 34.6 ps skew (`make clock_report`: 26.7, 27.5 and 33.0 ps at SS, TT and FF), 36.7 ps slew | route 56; routes 59 and 60 (runs/route_59_trim_corner.rst) | skew missed (route 47 25.4 ps); slew met |
 | static IR drop | 3% per rail | 1.63% on `VDD`, 1.50% on `VSS`, estimate | route 56 | met |
 | cells | about 50,000 | 52,753 after synthesis at `WINDOW_DEPTH` 5; 69,906 placed | route 56 | 5.5% over, from the address stage, the writeback registers and the third skid entry |
 | hold buffers | a few percent of the cells | 2,543 at global route (3.6% of the placed cells), and 537 after the clock trim | route 56 | met; route 47 had 2,129 |
@@ -85,7 +85,8 @@ power, drop and every path through a macro are estimates.
 - The register skew (signoff/pending, key `clock_skew`) is 34.6 ps against 30. The clock trim balances the
   groups at SS, and at FF the egress skid entries by the east edge arrive 22 ps before the median and the
   ingress registers at the west end 13 ps after it. Read at FF (route 59) the trim gave 22.0 ps there and
-  57.1 ps at SS. The next change belongs in the clock tree stage, read at both corners.
+  57.1 ps at SS, and read at TT (route 60) 35.9 ps at SS and 25.6 ps at FF. The next change belongs in
+  the clock tree stage, read at both corners.
 - Against route 47, setup at SS is 19.7 ps lower, the port registers lie 17.9 ps from the mean against
   8.7, the SLVT share is 8.2% against 7.4%, and there are 2,543 hold buffers at global route against 2,129,
   plus 537 from the repair after the trim. Each stays within its target.
