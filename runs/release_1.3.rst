@@ -98,9 +98,20 @@ DRC
 
 The drc check draws 160 of the die's 798 windows (a grid of 38 by 21), and a run without ``--seed`` draws
 the same 160 each time. ``signoff run signoff/oed.toml --only drc --seed N``, each with its own ``--out``,
-ran on route 56 for DRC_SEEDS. ``scripts/drc_windows.py`` found the windows of each draw from the clipped
-GDS of every window in the draw's folder, and counted DRC_COVERED of the 798 windows covered by the draws
-together. DRC_RESULT
+ran on route 56 for the 22 seeds 2 to 16, 18, 20, 21, 23, 25, 27 and 29, in two or three draws side by
+side, and every draw passed with no violation, with 76,599 to 84,598 markers of rules that stock blocks
+break too. ``scripts/drc_windows.py`` found the windows of each draw from the clipped GDS of every window
+in the draw's folder. The 23 draws with the release run's cover 589 of the 798 windows::
+
+    covered: 589 of 798 windows, 221 of them placed by that centre alone
+
+Of the 3,680 windows drawn, 3,064 were placed exactly by their clipped extents, and 616 by the centre of
+their widest clipped extent, which agreed with the exact placement on all 396 exactly placed windows of
+three draws. The draws overlap far more than a uniform draw would (59 to 89 shared windows for each pair
+of draws, 73 on average, against 32), and 209 windows have not run the deck, 90 of them between x = 59 and
+167 um and 105 between x = 236 and 373 um, over the macros of bank pairs A and B (pair A from x = 52 to
+167 um, pair B from 252 um) and the egress east of them. The die is
+therefore not covered, and further draws add few new windows each.
 
 Not signed off
 --------------
