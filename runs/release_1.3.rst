@@ -113,6 +113,13 @@ of draws, 73 on average, against 32), and 209 windows have not run the deck, 90 
 167 um, pair B from 252 um) and the egress east of them. The die is
 therefore not covered, and further draws add few new windows each.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of ``d3d538f`` (the release commit with the records and notes above, whose
+later commits change only records, notes and ``signoff/pending``) with an empty ``HOME`` passed in 8
+minutes 44 seconds (``ci: 13 passed, 0 failed``).
+
 Not signed off
 --------------
 

@@ -34,16 +34,16 @@ database misses the bus plan on 6 of its 126 items and the register skew is 34.6
 specification's 30 ps (signoff/pending, keys `bus_plan` and `clock_skew`). runs/release_1.3.rst names the
 release commit `f52bd2d` and records `make signoff` from a clean checkout, the `--release` run, the drc
 draws and the views. Release 1.2 (commit `1f16910`, route 47, runs/release_1.2.rst) missed the bus plan on
-7 of 134 items, and release 1.1 (commit `ab39a1b`, route 41) on 41 of 137; both stay buildable from their
-commits. Release 1.0 (commit `aa71b41`, route 32) returns wrong APB read data in a narrow window across a
+7 of 134 items, and release 1.1 (commit `ab39a1b`, route 41) on 41 of 137; both keep their commits, and
+neither was rebuilt for release 1.3. Release 1.0 (commit `aa71b41`, route 32) returns wrong APB read data in a narrow window across a
 core reset (design review row S4).
 
 ## Targets and results
 
 Every figure is from route 56 (final DEF sha256 `e06efda71e1d9164`), read by the sign-off command in the
 `--record` run on the build of commit `a88dd82`, whose layout the release commit `f52bd2d` rebuilds
-unchanged (runs/release_1.3.rst, runs/signoff.csv), unless named. The last column compares with route 47,
-the layout of release 1.2.
+unchanged (runs/release_1.3.rst, runs/signoff.csv), unless named. The state column also compares with route 47,
+the layout of release 1.2, where a figure moved.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
