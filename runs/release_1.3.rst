@@ -116,8 +116,8 @@ therefore not covered, and further draws add few new windows each.
 CI
 --
 
-``.ci/run`` in a fresh clone of ``d3d538f`` (the release commit with the records and notes above, whose
-later commits change only records, notes and ``signoff/pending``) with an empty ``HOME`` passed in 8
+``.ci/run`` in a fresh clone of ``d3d538f`` (the release commit with the records and notes above; the
+later commits change only documents, run records and ``signoff/pending``) with an empty ``HOME`` passed in 8
 minutes 44 seconds (``ci: 13 passed, 0 failed``).
 
 Not signed off
