@@ -96,7 +96,7 @@ equivalence_case: $(BUILD)/global_place.odb
 	grep -q '^Verdict: NOT-EQUIVALENT' $(BUILD)/equivalence_case/summary.txt
 
 # clock tree, with timing repair against the port budgets of the built tree
-CLOCK_TREE_HOOKS = flow/clock_tree.mk flow/cts_macros.tcl flow/clock_gate_split.tcl flow/clock_gate_balance.tcl flow/clock_groups.tcl flow/cts_repair.tcl tools/clock_balance.tcl
+CLOCK_TREE_HOOKS = flow/clock_tree.mk flow/cts_macros.tcl flow/clock_gate_split.tcl flow/clock_groups.tcl flow/cts_repair.tcl tools/clock_balance.tcl
 cts: $(BUILD)/cts.def
 
 $(BUILD)/sums/cts: $(BUILD)/placed.def FORCE

@@ -25,113 +25,126 @@ set register_arrival [register_mean]
 set lead $::env(MEMORY_CLOCK_LEAD)
 set target [expr {$register_arrival - $lead}]
 
-# branch points
-# Every net of the clk tree between its root and the register leaves can feed a memory's own buffer.
-set points {}
-set nets [list [$block findNet clk]]
-while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set next [[$inst findITerm Y] getNet]
-        if {$next eq "NULL"} continue
-        lappend nets $next
-        set places [lmap load [$next getITerms] { lrange [$load getAvgXY] 1 2 }]
-        dict set points [$next getName] [list [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $places]
-    }
-}
-
-# The arrival that a branch point gives a memory buffer at x y is estimated with about 22 ps for the
-# buffer and a quadratic term for an M5 wire from the nearest load of the net.
-proc estimate {point x y} {
-    lassign $point arrival places
-    set nearest 1e12
-    foreach place $places {
-        lassign $place px py
-        set nearest [expr {min($nearest, abs($px - $x) + abs($py - $y))}]
-    }
-    set length [ord::dbu_to_microns [expr {int($nearest)}]]
-    list [expr {$arrival + 22 + 0.0016 * $length * $length}] $length
-}
-
-# Near points rank first among equal estimates, since their estimates are the better ones.
-proc ranked_points {points target x y bias} {
-    set ranked {}
-    dict for {net point} $points {
-        lassign [estimate $point $x $y] time length
-        lappend ranked [list $net [expr {abs($time + $bias - $target) + 0.05 * $length}]]
-    }
-    lmap entry [lsort -real -index 1 $ranked] { lindex $entry 0 }
-}
-
-proc connect_input {buffer net} {
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    $input connect [[ord::get_db_block] findNet $net]
-}
-
-proc memory_error {name target} {
-    expr {[get_property [get_pins $name/clk] arrival_max_rise] - $target}
-}
-
-# memory buffers
-# Each memory gets a buffer beside its clock pin, placed just off the macro edge that holds its pins.
+# memory branch
+# The memories hang on a branch of their own from the clock root, so that no net of the register tree
+# carries their load (route 56: memory buffers hung on the tree's branch nets spread the register groups
+# from 15 to 44 ps at SS, and the delay buffers that evened them out at SS left 31 ps at FF). A buffer
+# beside the clock port feeds one buffer for each column of memories, and each memory has a buffer beside
+# its clock pin.
 set master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
+set root_master [[ord::get_db] findMaster $::env(MEMORY_ROOT_BUFFER)]
+set port [$block findBTerm clk]
+set port_box [$port getBBox]
+set core [$block getCoreArea]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root_y [expr {max([$port_box yMax], [$core yMin])}]
+
+set root [odb::dbInst_create $block $root_master memory_clock_root]
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+[$root findITerm A] connect [$port getNet]
+set distribution [odb::dbNet_create $block memory_clock_distribution]
+$distribution setSigType CLOCK
+[$root findITerm Y] connect $distribution
+
+# Columns are split where the clock pins of neighbouring memories lie more than this far apart in x.
+set column_gap [ord::microns_to_dbu $::env(MEMORY_COLUMN_GAP)]
 set halo [ord::microns_to_dbu 2]
-set buffers {}
+set pins {}
 foreach entry $::memory_clock_pins {
-    lassign $entry name old_net
-    set inst [$block findInst $name]
-    set iterm [$inst findITerm clk]
+    set name [lindex $entry 0]
+    set iterm [[$block findInst $name] findITerm clk]
     lassign [$iterm getAvgXY] found x y
-    set box [$inst getBBox]
-    if {$x < ([$box xMin] + [$box xMax]) / 2} {
-        set place_x [expr {[$box xMin] - $halo - [$master getWidth]}]
-    } else {
-        set place_x [expr {[$box xMax] + $halo}]
+    lappend pins [list $name $x $y]
+}
+set columns {}
+set column {}
+foreach pin [lsort -integer -index 1 $pins] {
+    if {[llength $column] && [lindex $pin 1] - [lindex $column end 1] > $column_gap} {
+        lappend columns $column
+        set column {}
     }
-    set tag [string map {\\ {} [ _ ] {} . _} $name]
-    set buffer [odb::dbInst_create $block $master memory_clock_$tag]
-    $buffer setLocation $place_x [expr {max($y, [$box yMin])}]
-    $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block memory_clock_net_$tag]
-    $leaf setSigType CLOCK
-    [$buffer findITerm Y] connect $leaf
-    $iterm connect $leaf
-    connect_input $buffer [lindex [ranked_points $points $target $x $y 0] 0]
-    dict set buffers $name [list $buffer $x $y]
+    lappend column $pin
+}
+lappend columns $column
+
+set buffers {}
+set memory_cells [list $root]
+set index 0
+foreach column $columns {
+    set xs [lmap pin $column { lindex $pin 1 }]
+    set ys [lmap pin $column { lindex $pin 2 }]
+    set column_buffer [odb::dbInst_create $block $master memory_clock_column_$index]
+    $column_buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $column_buffer setPlacementStatus PLACED
+    [$column_buffer findITerm A] connect $distribution
+    set column_net [odb::dbNet_create $block memory_clock_column_net_$index]
+    $column_net setSigType CLOCK
+    [$column_buffer findITerm Y] connect $column_net
+    lappend memory_cells $column_buffer
+    incr index
+
+    # memory buffers, just off the macro edge that holds the pins
+    foreach pin $column {
+        lassign $pin name x y
+        set inst [$block findInst $name]
+        set iterm [$inst findITerm clk]
+        set box [$inst getBBox]
+        if {$x < ([$box xMin] + [$box xMax]) / 2} {
+            set place_x [expr {[$box xMin] - $halo - [$master getWidth]}]
+        } else {
+            set place_x [expr {[$box xMax] + $halo}]
+        }
+        set tag [string map {\\ {} [ _ ] {} . _} $name]
+        set buffer [odb::dbInst_create $block $master memory_clock_$tag]
+        $buffer setLocation $place_x [expr {max($y, [$box yMin])}]
+        $buffer setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block memory_clock_net_$tag]
+        $leaf setSigType CLOCK
+        [$buffer findITerm Y] connect $leaf
+        $iterm connect $leaf
+        [$buffer findITerm A] connect $column_net
+        dict set buffers $name [list $buffer $x $y]
+    }
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# The estimate misses the wire along the branch net, so each memory takes the error of its first
-# point as a bias and tries the best ranked points in turn, measured, keeping the one nearest its aim.
-# A second pass settles the memories that later moves disturbed.
-for {set pass 0} {$pass < 2} {incr pass} {
-    dict for {name entry} $buffers {
-        lassign $entry buffer x y
-        set best [[[$buffer findITerm A] getNet] getName]
-        set best_error [memory_error $name $target]
-        if {abs($best_error) < 6} continue
-        set bias [expr {$best_error + $target - [lindex [estimate [dict get $points $best] $x $y] 0]}]
-        foreach net [lrange [ranked_points $points $target $x $y $bias] 0 15] {
-            connect_input $buffer $net
-            estimate_parasitics -placement
-            set error [memory_error $name $target]
-            if {abs($error) < abs($best_error)} {
-                set best $net
-                set best_error $error
-            }
-            if {abs($best_error) < 5} break
-        }
-        connect_input $buffer $best
+proc memory_error {name target} {
+    expr {[get_property [get_pins $name/clk] arrival_max_rise] - $target}
+}
+
+# The branch is far shorter than the register tree, so delay buffers after the root buffer bring the
+# memories' mean to the aim, each about 20 ps.
+proc delay_branch {buffers target} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
+    set root [$block findInst memory_clock_root]
+    set added {}
+    for {set stage 1} {$stage <= 12} {incr stage} {
+        set errors [lmap name [dict keys $buffers] { memory_error $name $target }]
+        if {[tcl::mathop::+ {*}$errors] / [llength $errors] > -12} break
+        set net [[$root findITerm Y] getNet]
+        set delay [odb::dbInst_create $block $master memory_clock_shared_$stage]
+        $delay setLocation {*}[$root getLocation]
+        $delay setPlacementStatus PLACED
+        set input [odb::dbNet_create $block memory_clock_shared_net_$stage]
+        $input setSigType CLOCK
+        [$root findITerm Y] disconnect
+        [$root findITerm Y] connect $input
+        [$delay findITerm A] connect $input
+        [$delay findITerm Y] connect $net
+        lappend added $delay
+        global_connect
+        detailed_placement
         estimate_parasitics -placement
     }
+    return $added
 }
+set memory_delays [delay_branch $buffers $target]
+lappend memory_delays {*}$memory_cells
+
 # A memory still well ahead of its aim gets up to two more buffers in front of its own, each about
 # 20 ps.
 proc delay_memories {buffers target round} {
@@ -159,16 +172,28 @@ proc delay_memories {buffers target round} {
     }
     return $added
 }
-set memory_delays [delay_memories $buffers $target ""]
+lappend memory_delays {*}[delay_memories $buffers $target ""]
 
-# clock gate balance
-# The memory buffers load the branch nets that they hang on, so the gates are evened out after them. The
-# balance delays most groups, and the memories then take their lead from the new mean.
-if {[info exists ::env(CLOCK_GATE_TOLERANCE)] && $::env(CLOCK_GATE_TOLERANCE) > 0} {
-    source [file join [file dirname [info script]] clock_gate_balance.tcl]
-    set register_arrival [register_mean]
-    set target [expr {$register_arrival - $lead}]
-    lappend memory_delays {*}[delay_memories $buffers $target _late]
+# tree spread
+# The stage ends here when the register groups spread over the bound at either corner, since the trim
+# after routing moves groups by a few ps only. The session holds SS and FF, so the late arrival is SS's
+# and the early one FF's.
+source [file join [file dirname [info script]] clock_groups.tcl]
+estimate_parasitics -placement
+set spreads {}
+foreach side {max min} {
+    set means {}
+    dict for {driver pins} [register_groups] {
+        set sum 0.0
+        foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_${side}_rise]}] }
+        lappend means [expr {$sum / [llength $pins]}]
+    }
+    lappend spreads [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+}
+lassign $spreads slow_spread fast_spread
+utl::info FLW 939 [format "register groups spread %.1f ps at SS and %.1f ps at FF, bound %s ps" $slow_spread $fast_spread $::env(CLOCK_TREE_SPREAD_LIMIT)]
+if {$slow_spread > $::env(CLOCK_TREE_SPREAD_LIMIT) || $fast_spread > $::env(CLOCK_TREE_SPREAD_LIMIT)} {
+    utl::error FLW 941 [format "register groups spread %.1f ps at SS and %.1f ps at FF, over the bound of %s ps" $slow_spread $fast_spread $::env(CLOCK_TREE_SPREAD_LIMIT)]
 }
 
 estimate_parasitics -placement
