@@ -23,10 +23,15 @@ XCHECK_NETLIST ?=
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
-# checksums that is rewritten only when the sums differ.
+# checksums that is rewritten only when the sums differ. Settings given on make's command line reach the
+# layout flow as well, so they are part of every stage's sums, together with the settings that a stage's
+# recipe passes itself. Thread counts, paths and report settings leave the layout as it is.
+REPORT_SETTINGS = THREADS=% SIDE_THREADS=% SIGNOFF_JOBS=% BUILD=% PYTHON=% LAYOUT_PYTHON=% STA=% GATE_%=% XCHECK_NETLIST=% \
+	CLOCK_ODB=% CLOCK_SPEF=% CLOCK_GUIDES=% CLOCK_REPORTS=% PIN_%=% VIEWS_%=% WINDOW_SLOT%=% BENCH_DEPTHS=%
+STAGE_SETTINGS = $(sort $(filter-out $(REPORT_SETTINGS),$(MAKEOVERRIDES)))
 define checksums
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
+	@(sha256sum $(1) && echo 'settings: $(STAGE_SETTINGS) $(2)') > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -183,22 +188,25 @@ TRIM_HOOKS = flow/clock_trim.tcl flow/trim_hold.tcl flow/hold_repair.tcl flow/cl
 TRIM_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/clock_tree.mk)
 TRIM_SETUP_MARGIN := $(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' flow/clock_tree.mk)
 TRIM_HOLD_WINDOW ?= 30
-# corner at which the trim balances the groups
-TRIM_CORNER ?= SS
+# corners at which the trim reads the groups, together in one session
+TRIM_CORNER ?= SS FF
 TRIM_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
+TRIM_SETTINGS = TRIM_CORNER="$(TRIM_CORNER)" CLOCK_TRIM_EARLY=$(CLOCK_TRIM_EARLY) CLOCK_TRIM_BAND=$(CLOCK_TRIM_BAND) \
+	CLOCK_TRIM_BUFFER=$(CLOCK_TRIM_BUFFER) TRIM_HOLD_WINDOW=$(TRIM_HOLD_WINDOW) TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) \
+	TRIM_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) TRIM_DONT_USE=$(TRIM_DONT_USE)
 trim: $(BUILD)/trimmed.odb
 
 $(BUILD)/sums/trim: $(BUILD)/routed.odb FORCE
-	$(call checksums,$(BUILD)/routed.odb $(FUNC_SDC) $(TRIM_HOOKS))
+	$(call checksums,$(BUILD)/routed.odb $(FUNC_SDC) $(TRIM_HOOKS),$(TRIM_SETTINGS))
 
 $(BUILD)/trimmed.odb: $(BUILD)/sums/trim
 	@mkdir -p $(BUILD)/reports/trim
-	CORNER=FF LAYOUT_ODB=$(BUILD)/routed.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) TRIM_HOLD_TABLE=$(BUILD)/reports/trim/hold_table.tcl \
+	CORNER=FF LAYOUT_ODB=$(BUILD)/routed.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) TRIM_HOLD_TABLE=$(BUILD)/reports/trim/hold_table.tcl CLOCK_DELAY_BUFFER=$(CLOCK_TRIM_BUFFER) \
 		TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) TRIM_HOLD_WINDOW=$(TRIM_HOLD_WINDOW) \
 		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/trim_hold.tcl > $(BUILD)/reports/trim/trim_hold.log 2>&1 \
 		|| (tail -5 $(BUILD)/reports/trim/trim_hold.log; rm -f $@; false)
 	grep 'FLW-0946' $(BUILD)/reports/trim/trim_hold.log
-	CORNER=$(TRIM_CORNER) LAYOUT_ODB=$(BUILD)/routed.odb TRIM_HOLD_TABLE=$(BUILD)/reports/trim/hold_table.tcl \
+	CORNER="$(TRIM_CORNER)" LAYOUT_ODB=$(BUILD)/routed.odb TRIM_HOLD_TABLE=$(BUILD)/reports/trim/hold_table.tcl \
 		TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) TRIM_HOLD_WINDOW=$(TRIM_HOLD_WINDOW) TRIM_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) \
 		CLOCK_TRIM_EARLY=$(CLOCK_TRIM_EARLY) CLOCK_TRIM_BAND=$(CLOCK_TRIM_BAND) CLOCK_DELAY_BUFFER=$(CLOCK_TRIM_BUFFER) \
 		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 TRIM_REPORT_DIR=$(BUILD)/reports/trim ECO_ODB=$(BUILD)/clock_trimmed.odb \

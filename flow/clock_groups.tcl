@@ -1,7 +1,12 @@
 # register groups of clk
-# The flow loads the slow and the fast corner, so the late arrival alone is the slow corner's.
+# The flow loads the slow and the fast corner, so the late arrival alone is the slow corner's, and the
+# early one the fast corner's.
 proc arrival {pin} {
     get_property $pin arrival_max_rise
+}
+
+proc early_arrival {pin} {
+    get_property $pin arrival_min_rise
 }
 
 # The driver of each register's clock net, if that net feeds registers alone, with the registers' pins.
@@ -19,11 +24,11 @@ proc register_groups {} {
     return $groups
 }
 
-proc group_means {groups} {
+proc group_means {groups {side arrival}} {
     set means {}
     dict for {driver pins} $groups {
         set sum 0.0
-        foreach pin $pins { set sum [expr {$sum + [arrival $pin]}] }
+        foreach pin $pins { set sum [expr {$sum + [$side $pin]}] }
         dict set means $driver [expr {$sum / [llength $pins]}]
     }
     return $means

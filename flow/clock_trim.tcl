@@ -2,12 +2,50 @@
 # Routing moves the register groups by different amounts, the east of the core some 10 ps earlier than
 # the centre. At both ends of the spread a gate, leaf buffer or delay buffer changes threshold voltage.
 # LVT and SLVT cells have the same footprint, so the trim needs no new wires.
+# The session holds SS and FF together (the late arrival is SS's, the early one FF's), because a cell
+# delay scales with the corner and a wire delay hardly does: a move that evens out one corner can open
+# the other (routes 59 and 60). A move is made only when it widens the spread at neither corner.
 source [file join [file dirname [info script]] .. scripts read_corner.tcl]
 set rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 source [file join [file dirname [info script]] clock_groups.tcl]
 
 set block [ord::get_db_block]
+set groups [register_groups]
+
+proc extremes {means} {
+    set values [dict values $means]
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# delay of one trim buffer at both corners, read on a buffer put in front of the first group's driver
+# and taken out again
+proc buffer_delays {} {
+    set block [ord::get_db_block]
+    set driver [$block findInst [lindex [dict keys $::groups] 0]]
+    set input [clock_input $driver]
+    set net [$input getNet]
+    set probe [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)] clock_trim_probe]
+    $probe setLocation {*}[$driver getLocation]
+    $probe setPlacementStatus PLACED
+    set probe_net [odb::dbNet_create $block clock_trim_probe_net]
+    [$probe findITerm A] connect $net
+    [$probe findITerm Y] connect $probe_net
+    $input disconnect
+    $input connect $probe_net
+    set delays [list [expr {[arrival [get_pins clock_trim_probe/Y]] - [arrival [get_pins clock_trim_probe/A]]}] \
+        [expr {[early_arrival [get_pins clock_trim_probe/Y]] - [early_arrival [get_pins clock_trim_probe/A]]}]]
+    $input disconnect
+    $input connect $net
+    odb::dbInst_destroy $probe
+    odb::dbNet_destroy $probe_net
+    return $delays
+}
+lassign [buffer_delays] buffer_slow buffer_fast
+lassign [extremes [group_means $groups]] low high
+lassign [extremes [group_means $groups early_arrival]] fast_low fast_high
+utl::info FLW 942 [format "register groups from %.1f to %.1f ps at SS and %.1f to %.1f ps at FF before the trim; trim buffer %.1f ps at SS, %.1f ps at FF" \
+    $low $high $fast_low $fast_high $buffer_slow $buffer_fast]
 
 # earliest groups
 # The groups within a few ps of the earliest get one delay buffer each, placed beside their driver, and
@@ -33,6 +71,10 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
     }
 
     proc balance_begin {} {
+        set ::slow_means [group_means $::groups]
+        set ::fast_means [group_means $::groups early_arrival]
+        set ::slow_high [lindex [extremes $::slow_means] 1]
+        set ::fast_high [lindex [extremes $::fast_means] 1]
         global_route -start_incremental
     }
 
@@ -100,7 +142,15 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
         return $left
     }
 
+    # A delay buffer may not make its group the latest at either corner.
     proc balance_allowed {driver} {
+        set slow [expr {[dict get $::slow_means $driver] + $::buffer_slow}]
+        set fast [expr {[dict get $::fast_means $driver] + $::buffer_fast}]
+        if {$slow > $::slow_high || $fast > $::fast_high} {
+            puts $::hold_report [format "early %s kept: %.1f ps at SS and %.1f ps at FF after a delay buffer, latest %.1f and %.1f ps" \
+                $driver $slow $fast $::slow_high $::fast_high]
+            return 0
+        }
         set left [hold_left capture $driver $::hold_added_delay]
         dict set ::capture_loss $driver [expr {[lost $::capture_loss $driver] + $::hold_added_delay}]
         set verdict [expr {$left < $::hold_margin ? "under the margin" : "within the margin"}]
@@ -128,12 +178,17 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
         set values [lsort -real [dict values $means]]
         set median [lindex $values [expr {[llength $values] / 2}]]
         set earliest [lindex $values 0]
+        set fast_means [group_means $groups early_arrival]
+        set fast_values [lsort -real [dict values $fast_means]]
+        set fast_median [lindex $fast_values [expr {[llength $fast_values] / 2}]]
+        set fast_earliest [lindex $fast_values 0]
         balance_begin
         set touched {}
         set hops 0
         set held 0
         dict for {driver mean} $means {
-            if {$mean <= $median} continue
+            set fast_mean [dict get $fast_means $driver]
+            if {$mean <= $median && $fast_mean <= $fast_median} continue
             set inst [$block findInst $driver]
             set input [clock_input $inst]
             if {$input eq "NULL"} continue
@@ -145,7 +200,9 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
             if {$source eq "NULL" || ![string match BUF* [[$source getMaster] getName]] || [$source isDoNotTouch]} continue
             set name [$source getName]
             set gain [expr {[arrival [get_pins $name/Y]] - [arrival [get_pins $name/A]]}]
-            if {$mean - $median <= $gain / 2.0 || $mean - $gain < $earliest} continue
+            set fast_gain [expr {[early_arrival [get_pins $name/Y]] - [early_arrival [get_pins $name/A]]}]
+            if {$mean - $median <= $gain / 2.0 && $fast_mean - $fast_median <= $fast_gain / 2.0} continue
+            if {$mean - $gain < $earliest || $fast_mean - $fast_gain < $fast_earliest} continue
             if {![dict exists $hold_buffer_delay $name]} {
                 puts $hold_report [format "late %s kept: buffer %s not read at FF" $driver $name]
                 incr held
@@ -181,9 +238,10 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
             break
         }
         balance_refresh [lsort -unique $touched]
-        set values [lsort -real [dict values [group_means $groups]]]
-        utl::info FLW 940 [format "round %d: %d late groups moved up the tree, %d kept for setup or a buffer not read at FF; register groups from %.1f to %.1f ps" \
-            $round $hops $held [lindex $values 0] [lindex $values end]]
+        lassign [extremes [group_means $groups]] low high
+        lassign [extremes [group_means $groups early_arrival]] fast_low fast_high
+        utl::info FLW 940 [format "round %d: %d late groups moved up the tree, %d kept for setup or a buffer not read at FF; register groups from %.1f to %.1f ps at SS and %.1f to %.1f ps at FF" \
+            $round $hops $held $low $high $fast_low $fast_high]
     }
     close $hold_report
 
@@ -239,27 +297,27 @@ proc tree_paths {groups} {
     list $paths $below
 }
 
-proc spread {means} {
-    set values [lsort -real [dict values $means]]
-    list [lindex $values 0] [lindex $values end]
-}
-
 set groups [register_groups]
 set means [group_means $groups]
-lassign [spread $means] low high
-utl::info FLW 937 [format "%d register groups from %.1f to %.1f ps before the trim" [dict size $means] $low $high]
+set fast_means [group_means $groups early_arrival]
+lassign [extremes $means] low high
+lassign [extremes $fast_means] fast_low fast_high
+utl::info FLW 937 [format "%d register groups from %.1f to %.1f ps at SS and %.1f to %.1f ps at FF before the threshold-voltage trim" \
+    [dict size $means] $low $high $fast_low $fast_high]
 
-# Each cell on the way from an end group towards the root is tried in turn, and a change is kept only
-# when it narrows the spread of all groups, measured on the groups below that cell.
+# Each cell on the way from a group at either end of either corner towards the root is tried in turn, and
+# a change is kept only when it narrows the two spreads together and widens neither, measured on the
+# groups below that cell.
 lassign [tree_paths $groups] paths below
 set swapped 0
 for {set pass 1} {$pass <= 8} {incr pass} {
     set tried {}
     set kept 0
     foreach {driver mean} [lsort -stride 2 -index 1 -real $means] {
-        if {$mean > $high - $band} {
+        set fast_mean [dict get $fast_means $driver]
+        if {$mean > $high - $band || $fast_mean > $fast_high - $band} {
             set to SL
-        } elseif {$mean < $low + $band} {
+        } elseif {$mean < $low + $band || $fast_mean < $fast_low + $band} {
             set to L
         } else {
             continue
@@ -273,14 +331,24 @@ for {set pass 1} {$pass <= 8} {incr pass} {
             if {$other eq "NULL" || $other eq $master} continue
             swap $inst $other
             set trial $means
+            set fast_trial $fast_means
             foreach group [dict get $below $name] {
-                dict set trial $group [lindex [dict values [group_means [dict create $group [dict get $groups $group]]]] 0]
+                set members [dict create $group [dict get $groups $group]]
+                dict set trial $group [lindex [dict values [group_means $members]] 0]
+                dict set fast_trial $group [lindex [dict values [group_means $members early_arrival]] 0]
             }
-            lassign [spread $trial] new_low new_high
-            if {$new_high - $new_low < $high - $low - 0.05} {
+            lassign [extremes $trial] new_low new_high
+            lassign [extremes $fast_trial] new_fast_low new_fast_high
+            set slow_spread [expr {$new_high - $new_low}]
+            set fast_spread [expr {$new_fast_high - $new_fast_low}]
+            if {$slow_spread <= $high - $low && $fast_spread <= $fast_high - $fast_low
+                    && $slow_spread + $fast_spread < $high - $low + $fast_high - $fast_low - 0.05} {
                 set means $trial
+                set fast_means $fast_trial
                 set low $new_low
                 set high $new_high
+                set fast_low $new_fast_low
+                set fast_high $new_fast_high
                 incr kept
             } else {
                 swap $inst $master
@@ -289,8 +357,11 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     }
     incr swapped $kept
     set means [group_means $groups]
-    lassign [spread $means] low high
+    set fast_means [group_means $groups early_arrival]
+    lassign [extremes $means] low high
+    lassign [extremes $fast_means] fast_low fast_high
     if {!$kept} break
 }
-utl::info FLW 938 [format "%d clock cells changed threshold voltage; register groups from %.1f to %.1f ps" $swapped $low $high]
+utl::info FLW 938 [format "%d clock cells changed threshold voltage; register groups from %.1f to %.1f ps at SS and %.1f to %.1f ps at FF" \
+    $swapped $low $high $fast_low $fast_high]
 write_db $::env(ECO_ODB)

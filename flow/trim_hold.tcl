@@ -68,7 +68,28 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set added_delay [expr {max($added_delay, [arrival [get_pins $name/Y]] - [arrival [get_pins $name/A]])}]
 }
-if {$added_delay == 0.0} { utl::error FLW 945 "no delay buffer of the tree stage to measure at FF" }
+
+# Without delay buffers from the tree stage, one is put in front of the first group's driver for the
+# reading and taken out again; this session writes no database.
+if {$added_delay == 0.0} {
+    set driver [$block findInst [lindex [dict keys $groups] 0]]
+    set input [clock_input $driver]
+    set net [$input getNet]
+    set probe [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)] trim_hold_probe]
+    $probe setLocation {*}[$driver getLocation]
+    $probe setPlacementStatus PLACED
+    set probe_net [odb::dbNet_create $block trim_hold_probe_net]
+    [$probe findITerm A] connect $net
+    [$probe findITerm Y] connect $probe_net
+    $input disconnect
+    $input connect $probe_net
+    set added_delay [expr {[arrival [get_pins trim_hold_probe/Y]] - [arrival [get_pins trim_hold_probe/A]]}]
+    $input disconnect
+    $input connect $net
+    odb::dbInst_destroy $probe
+    odb::dbNet_destroy $probe_net
+}
+if {$added_delay <= 0.0} { utl::error FLW 945 "no delay buffer read at FF" }
 
 set table [open $::env(TRIM_HOLD_TABLE) w]
 puts $table [list set hold_launch $launch]

@@ -1,16 +1,23 @@
-# one corner a session, as sign-off times it
+# one corner a session, as sign-off times it, or several named corners together (the clock trim's SS FF)
 set corner $::env(CORNER)
 set platform /opt/orfs/flow/platforms/asap7
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    foreach group {SIMPLE AO OA} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
-    }
+set corner_option {}
+if {[llength $corner] > 1} {
+    define_corners {*}$corner
 }
-foreach memory {fakeram7_256x256 fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
-    read_liberty $lib_dir/$memory.lib
+foreach name $corner {
+    if {[llength $corner] > 1} { set corner_option [list -corner $name] }
+    foreach vt {LVT SLVT} {
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${name}_nldm_220123.lib
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${name}_nldm_220122.lib.gz
+        foreach group {SIMPLE AO OA} {
+            read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${name}_nldm_211120.lib.gz
+        }
+    }
+    foreach memory {fakeram7_256x256 fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
+        read_liberty {*}$corner_option $lib_dir/$memory.lib
+    }
 }
 read_db $::env(LAYOUT_ODB)
 set ::clock_tree_built 1
