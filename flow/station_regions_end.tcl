@@ -1,6 +1,162 @@
 # The regions guide global placement only. Repair and the clock tree add cells that join no group, so the
 # groups are dissolved before them and legalization moves the cells no further than it must.
 set block [ord::get_db_block]
+
+# carry columns
+set ::columns {}
+foreach bank {0 1 2 3} {
+    set left {}
+    set right {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp "^context_path\\.banks\\\[$bank\\\]\\.context_bank\\.carry_(low|high)\\.macro" $name]} continue
+        lappend left [[$inst getBBox] xMin]
+        lappend right [[$inst getBBox] xMax]
+    }
+    lappend ::columns [list [tcl::mathfunc::min {*}$left] [tcl::mathfunc::max {*}$right]]
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# cells kept out of the regions
+# The placement's timing repair adds buffers that join no group, and a region is closed to them, so a
+# string of them that serves cells inside a region can stand across a carry column from its driver and
+# from every load (route 56: five bits of the operation's write data crossed bank 0 three times, on
+# buffers in channel A between an inverter and a register that both stood west of bank 0). Such a string,
+# or a lone gate of no group whose pins all lie across a column, is set back on the line from its drivers
+# to its loads before the groups are dissolved.
+proc free_cell {inst} {
+    expr {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]
+        && [$inst getPlacementStatus] eq "PLACED"
+        && ![regexp {^(SDF|DFF|ASYNC|ICG|DHL|DLL|TAP|FILL|DECAP|TIE)} [[$inst getMaster] getName]]}
+}
+
+proc free_repeater {inst} {
+    expr {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [free_cell $inst]}
+}
+
+proc signal_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { return NULL }
+    return $net
+}
+
+# the one load of a net, when it is a free repeater
+proc next_repeater {net} {
+    if {[llength [$net getBTerms]]} { return NULL }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1 || ![free_repeater [lindex $loads 0]]} { return NULL }
+    return [lindex $loads 0]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# pin places of a net's driver (out) or loads (in), ports included, leaving out one cell's own pins
+proc pin_points {net direction {own NULL}} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $own} continue
+        if {$direction eq "out" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend points [list $x $y] }
+    }
+    foreach bterm [$net getBTerms] {
+        if {([$bterm getIoType] eq "INPUT") != ($direction eq "out")} continue
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} { lappend points [list $x $y] }
+    }
+    return $points
+}
+
+# whether every end lies across one column from a cell place
+proc astray {ends places} {
+    set ends_x [lmap end $ends { lindex $end 0 }]
+    foreach column $::columns {
+        lassign $column column_left column_right
+        if {[tcl::mathfunc::max {*}$ends_x] < $column_left && [tcl::mathfunc::max {*}$places] > $column_right} { return 1 }
+        if {[tcl::mathfunc::min {*}$ends_x] > $column_right && [tcl::mathfunc::min {*}$places] < $column_left} { return 1 }
+    }
+    return 0
+}
+
+# repeater strings
+set seen [dict create]
+set moved 0
+set strings 0
+foreach inst [$block getInsts] {
+    if {[dict exists $seen [$inst getName]] || ![free_repeater $inst]} continue
+    set head $inst
+    while {1} {
+        set net [signal_net $head A]
+        if {$net eq "NULL"} break
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [dict exists $seen [$driver getName]] || [next_repeater $net] ne $head || ![free_repeater $driver]} break
+        set head $driver
+    }
+    set chain [list $head]
+    dict set seen [$head getName] 1
+    while {[set net [signal_net [lindex $chain end] Y]] ne "NULL"} {
+        set next [next_repeater $net]
+        if {$next eq "NULL" || [dict exists $seen [$next getName]]} break
+        lappend chain $next
+        dict set seen [$next getName] 1
+    }
+
+    set input [signal_net $head A]
+    set output [signal_net [lindex $chain end] Y]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set sources [pin_points $input out]
+    set sinks [pin_points $output in]
+    if {![llength $sources] || ![llength $sinks]} continue
+    if {![astray [concat $sources $sinks] [lmap member $chain { lindex [$member getLocation] 0 }]]} continue
+
+    lassign [lindex $sources 0] source_x source_y
+    set sink_x [mean [lmap sink $sinks { lindex $sink 0 }]]
+    set sink_y [mean [lmap sink $sinks { lindex $sink 1 }]]
+    set count [llength $chain]
+    for {set index 0} {$index < $count} {incr index} {
+        set share [expr {($index + 1.0) / ($count + 1)}]
+        set member [lindex $chain $index]
+        set x [expr {round($source_x + $share * ($sink_x - $source_x) - [[$member getMaster] getWidth] / 2)}]
+        set y [expr {round($source_y + $share * ($sink_y - $source_y))}]
+        $member setLocation $x $y
+        incr moved
+    }
+    incr strings
+}
+
+# lone gates, again after each pass, since a gate moved can leave its neighbour astray
+set gates 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![free_cell $inst] || [free_repeater $inst]} continue
+        set ends {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            lappend ends {*}[pin_points $net [expr {[$iterm isOutputSignal] ? "in" : "out"}] $inst]
+        }
+        if {![llength $ends] || ![astray $ends [list [lindex [$inst getLocation] 0]]]} continue
+        set x [expr {round([mean [lmap end $ends { lindex $end 0 }]] - [[$inst getMaster] getWidth] / 2)}]
+        $inst setLocation $x [expr {round([mean [lmap end $ends { lindex $end 1 }]])}]
+        incr count
+    }
+    incr gates $count
+    if {!$count} break
+}
+utl::info FLW 949 "$moved repeaters in $strings strings and $gates gates set back across a carry column to their drivers and loads"
+
 foreach region [$block getRegions] {
     foreach group [$region getGroups] {
         foreach inst [$group getInsts] { $group removeInst $inst }
