@@ -20,6 +20,32 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# egress east of bank 3
+# Skid entries and pointers that global placement left west of bank 3 are set into the egress strip at the
+# height of their loads (route 56: 30 nets of no bus across bank 3). They are moved after global
+# placement rather than held by a region, so that the placer sees the same design as in route 56. With the
+# skid buffer in a region over the strip, and the output port buffers added before it so that they could
+# join the port registers' group, the placer put HD's select, which no region holds, east of bank 0, and
+# setup at global route fell to -128 ps (-206 ps with advance and advance_ahead left free).
+set strip_left [expr {[lindex $::columns 3 1] + [ord::microns_to_dbu $::env(STATION_REGION_GAP)]}]
+set egress_moved 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^egress\.(skid_|valid\$|port_gate)} $name] || [lindex [$inst getLocation] 0] >= $strip_left} continue
+    set heights {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend heights [lindex [$load getAvgXY] 2] }
+        }
+    }
+    set y [lindex [$inst getLocation] 1]
+    if {[llength $heights]} { set y [expr {round([mean $heights])}] }
+    $inst setLocation $strip_left $y
+    incr egress_moved
+}
+utl::info FLW 950 "$egress_moved skid cells set east of bank 3"
+
 # cells kept out of the regions
 # The placement's timing repair adds buffers that join no group, and a region is closed to them, so a
 # string of them that serves cells inside a region can stand across a carry column from its driver and
