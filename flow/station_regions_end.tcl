@@ -48,11 +48,12 @@ utl::info FLW 950 "$egress_moved skid cells set east of bank 3"
 
 # cells kept out of the regions
 # The placement's timing repair adds buffers that join no group, and a region is closed to them, so a
-# string of them that serves cells inside a region can stand across a carry column from its driver and
-# from every load (route 56: five bits of the operation's write data crossed bank 0 three times, on
-# buffers in channel A between an inverter and a register that both stood west of bank 0). Such a string,
-# or a lone gate of no group whose pins all lie across a column, is set back on the line from its drivers
-# to its loads before the groups are dissolved.
+# string or tree of them that serves cells inside a region can stand across a carry column from its
+# driver and from every load (route 56: five bits of the operation's write data crossed bank 0 three
+# times, on buffers in channel A between an inverter and a register that both stood west of bank 0, and
+# fan-out trees of the sideband store's write select stood in channel A with every load west of bank 0).
+# Such a string or tree, or a lone gate of no group whose pins all lie across a column, is set back
+# between its drivers and its loads before the groups are dissolved.
 proc free_cell {inst} {
     expr {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]
         && [$inst getPlacementStatus] eq "PLACED"
@@ -69,29 +70,11 @@ proc signal_net {inst pin} {
     return $net
 }
 
-# the one load of a net, when it is a free repeater
-proc next_repeater {net} {
-    if {[llength [$net getBTerms]]} { return NULL }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
-    }
-    if {[llength $loads] != 1 || ![free_repeater [lindex $loads 0]]} { return NULL }
-    return [lindex $loads 0]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return NULL
-}
-
-# pin places of a net's driver (out) or loads (in), ports included, leaving out one cell's own pins
-proc pin_points {net direction {own NULL}} {
+# pin places of a net's driver (out) or loads (in), ports included, leaving out the cells of a set
+proc pin_points {net direction {skip {}}} {
     set points {}
     foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $own} continue
+        if {[dict exists $skip [[$iterm getInst] getName]]} continue
         if {$direction eq "out" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] found x y
         if {$found} { lappend points [list $x $y] }
@@ -115,50 +98,71 @@ proc astray {ends places} {
     return 0
 }
 
-# repeater strings
+# repeater strings and trees, found from each free repeater through the free repeaters that it drives
+# or that drive it
 set seen [dict create]
 set moved 0
-set strings 0
+set trees 0
 foreach inst [$block getInsts] {
     if {[dict exists $seen [$inst getName]] || ![free_repeater $inst]} continue
-    set head $inst
-    while {1} {
-        set net [signal_net $head A]
-        if {$net eq "NULL"} break
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || [dict exists $seen [$driver getName]] || [next_repeater $net] ne $head || ![free_repeater $driver]} break
-        set head $driver
+    set members [dict create [$inst getName] $inst]
+    set work [list $inst]
+    while {[llength $work]} {
+        set cell [lindex $work end]
+        set work [lrange $work 0 end-1]
+        foreach pin {A Y} {
+            set net [signal_net $cell $pin]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set other [$iterm getInst]
+                if {[dict exists $members [$other getName]] || ![free_repeater $other]} continue
+                if {$pin eq "A" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+                dict set members [$other getName] $other
+                lappend work $other
+            }
+        }
     }
-    set chain [list $head]
-    dict set seen [$head getName] 1
-    while {[set net [signal_net [lindex $chain end] Y]] ne "NULL"} {
-        set next [next_repeater $net]
-        if {$next eq "NULL" || [dict exists $seen [$next getName]]} break
-        lappend chain $next
-        dict set seen [$next getName] 1
+    set seen [dict merge $seen $members]
+
+    set ends {}
+    dict for {name member} $members {
+        foreach pin {A Y} direction {out in} {
+            set net [signal_net $member $pin]
+            if {$net ne "NULL"} { lappend ends {*}[pin_points $net $direction $members] }
+        }
     }
+    set places [lmap member [dict values $members] { lindex [$member getLocation] 0 }]
+    if {![llength $ends] || ![astray $ends $places]} continue
 
-    set input [signal_net $head A]
-    set output [signal_net [lindex $chain end] Y]
-    if {$input eq "NULL" || $output eq "NULL"} continue
-    set sources [pin_points $input out]
-    set sinks [pin_points $output in]
-    if {![llength $sources] || ![llength $sinks]} continue
-    if {![astray [concat $sources $sinks] [lmap member $chain { lindex [$member getLocation] 0 }]]} continue
-
-    lassign [lindex $sources 0] source_x source_y
-    set sink_x [mean [lmap sink $sinks { lindex $sink 0 }]]
-    set sink_y [mean [lmap sink $sinks { lindex $sink 1 }]]
-    set count [llength $chain]
-    for {set index 0} {$index < $count} {incr index} {
-        set share [expr {($index + 1.0) / ($count + 1)}]
-        set member [lindex $chain $index]
-        set x [expr {round($source_x + $share * ($sink_x - $source_x) - [[$member getMaster] getWidth] / 2)}]
-        set y [expr {round($source_y + $share * ($sink_y - $source_y))}]
-        $member setLocation $x $y
+    # Every member starts at the middle of the ends and then settles at the mean of the pins that it
+    # connects, the members' own places included.
+    set start [list [mean [lmap end $ends { lindex $end 0 }]] [mean [lmap end $ends { lindex $end 1 }]]]
+    set place [dict create]
+    dict for {name member} $members { dict set place $name $start }
+    for {set round 0} {$round < 12} {incr round} {
+        dict for {name member} $members {
+            set points {}
+            foreach pin {A Y} direction {out in} {
+                set net [signal_net $member $pin]
+                if {$net eq "NULL"} continue
+                lappend points {*}[pin_points $net $direction $members]
+                foreach iterm [$net getITerms] {
+                    set other [[$iterm getInst] getName]
+                    if {$other eq $name || ![dict exists $members $other]} continue
+                    if {$direction eq "out" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} { lappend points [dict get $place $other] }
+                }
+            }
+            if {[llength $points]} {
+                dict set place $name [list [mean [lmap point $points { lindex $point 0 }]] [mean [lmap point $points { lindex $point 1 }]]]
+            }
+        }
+    }
+    dict for {name member} $members {
+        lassign [dict get $place $name] x y
+        $member setLocation [expr {round($x - [[$member getMaster] getWidth] / 2)}] [expr {round($y)}]
         incr moved
     }
-    incr strings
+    incr trees
 }
 
 # lone gates, again after each pass, since a gate moved can leave its neighbour astray
@@ -171,7 +175,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            lappend ends {*}[pin_points $net [expr {[$iterm isOutputSignal] ? "in" : "out"}] $inst]
+            lappend ends {*}[pin_points $net [expr {[$iterm isOutputSignal] ? "in" : "out"}] [dict create [$inst getName] $inst]]
         }
         if {![llength $ends] || ![astray $ends [list [lindex [$inst getLocation] 0]]]} continue
         set x [expr {round([mean [lmap end $ends { lindex $end 0 }]] - [[$inst getMaster] getWidth] / 2)}]
@@ -181,7 +185,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     incr gates $count
     if {!$count} break
 }
-utl::info FLW 949 "$moved repeaters in $strings strings and $gates gates set back across a carry column to their drivers and loads"
+utl::info FLW 949 "$moved repeaters in $trees strings or trees and $gates gates set back across a carry column to their drivers and loads"
 
 foreach region [$block getRegions] {
     foreach group [$region getGroups] {
