@@ -913,6 +913,8 @@ Each hop's receiving pins are found by their instance and pin names, and each on
      - the longest bit is within ``length_max``
    * - route and layer shares
      - each crossing's wire in the span of its region is in its allowed areas and on their layers by the shares above
+   * - hop layers
+     - all the routed wire of a hop that the plan gives layers of its own lies on them
    * - detour
      - the routed wire of the bus is at most 1.5 times the half-perimeter of its nets
    * - usable tracks
@@ -941,7 +943,7 @@ A net is counted between the unit that holds most of the pins behind its driver 
 The report gives each failing group's register patterns with the number of its nets that reach each, and a pattern reached through a cloned clock gate ends in ``/CLK``.
 A net whose driver or loads lead to no register, macro or port cannot be named, and it fails the survey whatever the size of its group.
 
-On a placed DEF the shares, detour and routed tracks print NOT JUDGED, and with ``--routed`` the check fails on a DEF without wires.
+On a placed DEF the shares, hop layers, detour and routed tracks print NOT JUDGED, and with ``--routed`` the check fails on a DEF without wires.
 The bad-input case (``make bus_plan_case``) breaks one bus in every one of these ways, once routed and once without its wires, and passes only when the check reports exactly the expected failures.
 A third run of the case raises the survey's group size to 8, so that the long net from a tie cell, which cannot be named, fails the survey alone.
 

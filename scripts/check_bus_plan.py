@@ -887,6 +887,32 @@ class Checker:
                 layers_text = " ".join(f"{layer} {length / total:.0%}" for layer, length in sorted(by_layer.items()) if length > 0)
                 self.report(item, problems, f"{total:.0f} um west-east, {layers_text}, {route_share:.0%} in its areas, {layer_share:.0%} on {allowed}")
 
+    def hop_layers(self, plan):
+        """The routed wire of each hop that the plan gives layers, in every direction, on those layers."""
+        for bus in plan["bus"]:
+            for hop in bus.get("hop", []):
+                if "layers" not in hop:
+                    continue
+                item = f"{bus['name']}: {hop['name']}: layers"
+                if not self.wired:
+                    print(f"NOT JUDGED {item}: no wires")
+                    if self.routed:
+                        self.failures += 1
+                    continue
+                by_layer = collections.Counter()
+                for layer, x0, y0, x1, y1 in self.pieces(self.bus_nets(bus["name"], hop["name"])):
+                    by_layer[layer] += abs(x1 - x0) + abs(y1 - y0)
+                total = sum(by_layer.values())
+                if not total:
+                    self.report(item, ["no routed wire"])
+                    continue
+                share = sum(length for layer, length in by_layer.items() if layer in hop["layers"]) / total
+                minimum = hop.get("layer_share_min", 1.0)
+                allowed = "/".join(hop["layers"])
+                problems = [f"{share:.1%} on {allowed}, under {minimum:.0%}"] if share < minimum else []
+                layers_text = " ".join(f"{layer} {length / total:.0%}" for layer, length in sorted(by_layer.items()) if length > 0)
+                self.report(item, problems, f"{total:.0f} um routed, {layers_text}, {share:.1%} on {allowed}")
+
     def detours(self, plan):
         for bus in plan["bus"]:
             if "detour_max" not in bus:
@@ -1009,6 +1035,7 @@ def main():
         for bus in plan["bus"]:
             checker.bus(bus)
         checker.shares(plan)
+        checker.hop_layers(plan)
         checker.detours(plan)
         checker.columns(plan)
         survey = plan["survey"]
