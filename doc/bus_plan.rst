@@ -7,11 +7,11 @@ This plan gives every bus over 100 um its stations, its width, the columns it cr
 The Winterthur-OED specification (sections Floorplan, Pipeline and Timing budget) gives the regions, stages and budgets that the names below refer to.
 
 Each figure measured on a layout names its route in the run table.
-The wire delay, the tracks and the fan-out allowances are measured on route 11, the final database of commit ``b20198a`` (final DEF sha256 ``134d7f5aa0a46005``, with its SPEF at SS), and the length limits on the worst paths of route 43, the first routed layout of the pipeline with AD (final DEF sha256 ``64b6b94216ce7e85``).
+The tracks and the fan-out allowances are measured on route 11, the final database of commit ``b20198a`` (final DEF sha256 ``134d7f5aa0a46005``, with its SPEF at SS), and the wire delay and the length limits on route 56, the layout of release 1.3 (final DEF sha256 ``e06efda71e1d9164``, with its SPEF at SS).
 The plan itself is kept in ``scripts/bus_plan.toml``, with the netlist patterns that find each bus.
 ``scripts/check_bus_plan.py`` holds a placed or routed DEF to it (``make bus_plan`` on the final DEF, ``make bus_plan_placed`` on the placed one), and ``make bus_timing`` measures the wire delay and the hop timing from which the length limits are derived.
 A plan item changes only together with its derivation here.
-The reports of both on route 11 are kept in ``runs/route_11_signoff/``, the check's as ``bus_plan_final.rpt`` and the timing's in ``bus_timing/`` (``limits.rpt``, ``chains.rpt``, ``hops.rpt`` and ``pin_access.rpt``), and those of route 43 in ``runs/route_43_pipeline_revision/`` (``bus_plan_final.rpt`` and ``bus_timing_limits.rpt``).
+The reports of both on route 11 are kept in ``runs/route_11_signoff/``, the check's as ``bus_plan_final.rpt`` and the timing's in ``bus_timing/`` (``limits.rpt``, ``chains.rpt``, ``hops.rpt`` and ``pin_access.rpt``), those of route 43 in ``runs/route_43_pipeline_revision/`` (``bus_plan_final.rpt`` and ``bus_timing_limits.rpt``), and the timing of route 56 in ``runs/route_56_bus_plan/bus_timing/``.
 
 
 Stations
@@ -190,36 +190,56 @@ Each is twice the most nets that route 11 has across any column or channel, roun
 Wire delay
 ----------
 
-The delay per um of a repeated wire is measured on the routed long wires of route 11, timed at SS with the SPEF and the sign-off derates.
+The delay per um of a repeated wire is measured on the routed long wires of route 56, timed at SS with the SPEF and the sign-off derates.
 A chain starts at a buffer or inverter that no single-fanout repeater drives and follows single-sink nets through further buffers and inverters to the first other cell.
 Chains that span at least 80 um from the first repeater's input to the far pin and keep at least 70% of their routed wire on one layer are measured, and no other nets.
 The delay of a chain is the worse of its rising and falling arrivals from the first repeater's input to the far pin, so the repeaters' own delay is counted in.
 It is divided by the Manhattan distance of those two pins, which is also how a bit's length is measured.
 
-.. list-table:: Repeated wire at SS, route 11
+.. list-table:: Repeated wire at SS
    :header-rows: 1
-   :widths: 12 12 20 18 20 18
+   :widths: 10 10 10 18 16 18 18
 
    * - layer
+     - route
      - chains
      - repeater spacing, median (um)
      - ps/um, median
      - ps/um, upper quartile
      - ps/um, range
    * - M4
+     - 56
+     - 3
+     - 101
+     - 0.74
+     - 1.01
+     - 0.45 to 1.01
+   * - M4
+     - 11
      - 18
      - 83
      - 1.17
      - 1.25
      - 0.70 to 1.42
    * - M6
+     - 56
+     - 19
+     - 57
+     - 0.40
+     - 0.49
+     - 0.34 to 0.79
+   * - M6
+     - 11
      - 74
      - 87
      - 0.90
      - 1.05
      - 0.34 to 1.49
 
-The limits use the upper quartile, 1.25 ps/um on M4 and 1.05 ps/um on M6, because the repeaters that repair places are sized for slew and load rather than for delay.
+The limits use the upper quartile of route 56, 1.01 ps/um on M4 and 0.49 ps/um on M6, because the repeaters that repair places are sized for slew and load rather than for delay.
+Up to release 1.3 they used route 11's, 1.25 and 1.05 ps/um.
+Route 56 has only three chains on M4, as the layouts routed with the layer ranges of section Routing had before it (one on route 43, three on route 50), so its M4 figure is the slowest of three chains.
+Its M6 figure is less than half of route 11's, and route 50 gave 0.90 ps/um on 25 chains.
 A hop is charged at the slower of the layers that its crossings allow, and a hop that crosses no column at the M4 figure, since it may run on any layer.
 
 
@@ -236,20 +256,16 @@ The ingress pins leave 531 ps after their input delay and the egress pins 441 ps
 The clock crossings of the APB bridge are bounded at 941 ps, and the APB pins leave 5,970 ps of the ``pclk`` period.
 A hop whose sources include a macro takes the budget of the source on its worst path.
 
-The worst path of each hop is found on route 43 from the hop's own sources to its own receivers (``find_timing_paths -from -to`` at SS with the SPEF).
-Route 43 is the first routed layout of the pipeline with AD and the registered writeback, whose logic differs from route 11's on the address, writeback, bank select and window paths, so every limit was derived again on its worst paths.
-The delay per um stays that of route 11 (section Wire delay), because route 43's few repeater chains on M4 give no reliable rate.
-The limits are not derived again on later layouts.
-The window state's two hops to HD's issue decision and CF's session to the select were planned after route 43, so their limits come from route 47's worst paths in the same way: 210 um for the window tags (534.9 ps of logic), 170 um for the window sessions (557.1 ps of logic and 32.3 ps of buffering) and 390 um for CF's session (287.4 ps of logic).
-The hops of HD's operation register and the sideband store's write select were planned after release 1.2, so their limits come from route 50's worst paths in the same way: 590 um for the core to the register (77.7 ps of logic), 240 um for the register to AD (425.5 ps of logic and 111.0 ps of buffering) and 200 um for the store's write select (236.1 ps of logic, 255.4 ps of buffering and the 92.4 ps setup of the entries' clock-gate enables), and the last column gives route 50's longest bit for them.
+The worst path of each hop is found on route 56 from the hop's own sources to its own receivers (``find_timing_paths -from -to`` at SS with the SPEF), and every limit is derived on it at route 56's delay per um.
 Its logic is the delay of every cell on it that is not a buffer or inverter.
 Its buffering is the delay of its buffers, inverters and wire beyond the wire rate times the path's own distance, which is fan-out or hold buffering that a shorter wire would not remove.
 The clock-to-output and setup are those of the path's own registers, and a macro's clock-to-output or setup is already in its budget.
-The last column gives the longest bit of the hop on route 43.
+The previous limit is that of release 1.3's plan, derived at route 11's delay per um on the worst paths of route 43, of route 47 for the window state's hops to HD's issue decision and CF's session to the select, and of route 50 for the hops of HD's operation register and the sideband store's write select.
+The last column gives the longest bit of the hop on route 56.
 
-.. list-table:: Length limits, worst paths of route 43 at SS, delay per um of route 11
+.. list-table:: Length limits, worst paths of route 56 at SS, delay per um of route 56
    :header-rows: 1
-   :widths: 26 8 8 7 8 9 7 8 9
+   :widths: 24 7 7 7 7 8 6 7 8 8
 
    * - hop
      - budget (ps)
@@ -259,443 +275,528 @@ The last column gives the longest bit of the hop on route 43.
      - buffering (ps)
      - ps/um
      - limit (um)
-     - route 43 (um)
+     - previous limit (um)
+     - route 56 (um)
    * - pins to IN
      - 531
      - 0.0
-     - 16.9
-     - 314.0
-     - 68.4
-     - 1.25
+     - 14.2
+     - 251.5
+     - 89.5
+     - 1.01
+     - 170
      - 100
-     - 59
+     - 58
    * - IN to buffer
      - 791
-     - 102.4
+     - 111.0
      - 0.0
-     - 109.2
-     - 244.5
-     - 1.25
+     - 114.5
+     - 221.3
+     - 1.01
+     - 340
      - 260
-     - 159
+     - 168
    * - IN to sideband store
      - 911
-     - 61.7
-     - 26.6
-     - 47.3
-     - 356.3
-     - 1.25
+     - 78.0
+     - 24.4
+     - 44.9
+     - 337.6
+     - 1.01
+     - 420
      - 330
-     - 222
+     - 216
    * - buffer write select
      - 791
-     - 62.0
+     - 116.0
      - 0.0
-     - 158.6
-     - 238.0
-     - 1.25
+     - 146.9
+     - 267.6
+     - 1.01
+     - 250
      - 260
-     - 121
+     - 35
    * - buffer address and controls
      - 791
-     - 62.0
+     - 116.0
      - 0.0
-     - 255.1
-     - 63.1
-     - 1.25
+     - 301.4
+     - 113.6
+     - 1.01
+     - 250
      - 320
-     - 101
+     - 64
    * - buffer to prefetch
      - 741
      - 0.0
-     - 18.3
-     - 148.1
+     - 16.3
+     - 118.7
      - 0.0
-     - 1.25
+     - 1.01
+     - 600
      - 450
-     - 150
+     - 153
    * - prefetch write select
      - 911
-     - 76.7
-     - 25.5
-     - 127.4
-     - 384.8
-     - 1.25
+     - 96.0
+     - 25.0
+     - 86.0
+     - 389.1
+     - 1.01
+     - 310
      - 230
-     - 134
+     - 115
    * - sideband store write select
      - 911
-     - 72.9
-     - 92.4
-     - 236.1
-     - 255.4
-     - 1.25
+     - 116.0
+     - 47.2
+     - 240.3
+     - 156.9
+     - 1.01
+     - 340
      - 200
-     - 198
+     - 178
    * - sideband read
      - 911
-     - 118.9
-     - 34.5
-     - 311.2
+     - 129.2
+     - 20.2
+     - 295.8
      - 0.0
-     - 1.25
+     - 1.01
+     - 460
      - 350
-     - 201
+     - 182
    * - sideband read select
      - 911
-     - 92.4
-     - 17.2
-     - 349.2
-     - 182.6
-     - 1.25
+     - 117.3
+     - 28.9
+     - 213.5
+     - 342.8
+     - 1.01
+     - 200
      - 210
-     - 95
+     - 78
    * - HD to AD
      - 911
-     - 72.6
-     - 17.9
-     - 166.5
-     - 106.4
-     - 1.25
+     - 91.5
+     - 37.9
+     - 88.4
+     - 203.9
+     - 1.01
+     - 480
      - 430
-     - 180
+     - 192
    * - HD sideband to AD
      - 911
-     - 108.8
-     - 38.4
-     - 69.1
-     - 148.3
-     - 1.25
+     - 87.7
+     - 35.3
+     - 76.6
+     - 225.4
+     - 1.01
+     - 480
      - 430
-     - 126
+     - 150
    * - AD to CF
      - 911
-     - 70.0
-     - 17.0
+     - 72.2
+     - 15.5
      - 0.0
-     - 125.3
-     - 1.25
+     - 136.9
+     - 1.01
+     - 680
      - 550
-     - 53
+     - 26
    * - AD sideband to CF
      - 911
-     - 126.9
-     - 28.6
+     - 75.7
+     - 35.0
      - 0.0
-     - 24.3
-     - 1.25
+     - 34.3
+     - 1.01
+     - 760
      - 580
-     - 5
+     - 24
    * - CF to CS
      - 911
-     - 68.7
-     - 22.2
+     - 74.4
+     - 15.5
      - 0.0
-     - 31.7
-     - 1.25
+     - 120.0
+     - 1.01
+     - 690
      - 630
-     - 12
+     - 53
    * - CS to AL
      - 911
-     - 70.0
-     - 33.8
+     - 82.8
+     - 34.7
      - 0.0
-     - 67.7
-     - 1.25
+     - 64.4
+     - 1.01
+     - 720
      - 590
-     - 136
+     - 118
    * - CS sideband to AL
      - 911
-     - 124.9
-     - 24.5
+     - 70.8
+     - 35.2
      - 0.0
-     - 0.0
-     - 1.25
+     - 15.7
+     - 1.01
+     - 780
      - 600
-     - 103
+     - 127
    * - AD to the banks
      - 791
-     - 86.5
+     - 91.5
      - 0.0
-     - 49.7
-     - 15.7
-     - 1.25
+     - 72.4
+     - 26.6
+     - 1.01
+     - 590
      - 510
-     - 191
+     - 189
    * - writeback register to the banks
      - 791
-     - 76.7
+     - 78.1
      - 0.0
-     - 133.5
-     - 22.6
-     - 1.25
+     - 134.1
+     - 118.7
+     - 1.01
+     - 450
      - 440
-     - 258
+     - 184
    * - OUT to the AD read enables
      - 911
-     - 123.3
-     - 23.6
-     - 320.6
-     - 0.0
-     - 1.25
+     - 84.1
+     - 23.1
+     - 372.9
+     - 29.7
+     - 1.01
+     - 390
      - 350
-     - 218
+     - 170
+   * - window tags to the issue decision
+     - 911
+     - 69.4
+     - 24.0
+     - 463.3
+     - 89.4
+     - 1.01
+     - 260
+     - 210
+     - 95
+   * - window sessions to the issue
+     - 911
+     - 69.7
+     - 22.7
+     - 472.3
+     - 62.3
+     - 1.01
+     - 280
+     - 170
+     - 91
    * - banks 0 and 1 to CF
      - 741
      - 0.0
-     - 34.1
-     - 131.9
-     - 20.4
-     - 1.05
+     - 31.7
+     - 138.3
+     - 13.1
+     - 0.49
+     - 1,130
      - 520
-     - 168
+     - 158
    * - banks 2 and 3 to CF
      - 741
      - 0.0
-     - 33.9
-     - 179.1
+     - 24.4
+     - 138.0
      - 0.0
-     - 1.05
+     - 0.49
+     - 1,170
      - 500
-     - 162
+     - 154
    * - window to writeback register A
      - 911
-     - 92.3
-     - 15.8
-     - 127.4
-     - 106.8
-     - 1.05
+     - 85.5
+     - 28.3
+     - 141.3
+     - 76.2
+     - 0.49
+     - 1,170
      - 540
-     - 145
+     - 54
    * - writeback register A to banks 0 and 1
      - 791
-     - 106.3
+     - 123.6
      - 0.0
      - 0.0
-     - 122.2
-     - 1.05
+     - 82.7
+     - 0.49
+     - 1,180
      - 530
-     - 212
+     - 134
    * - window to writeback register B
      - 911
-     - 91.3
-     - 15.3
-     - 121.0
-     - 82.2
-     - 1.05
+     - 110.7
+     - 16.0
+     - 112.0
+     - 21.4
+     - 0.49
+     - 1,320
      - 570
-     - 151
+     - 68
    * - writeback register B to banks 2 and 3
      - 791
-     - 125.9
+     - 120.0
      - 0.0
      - 0.0
-     - 76.4
-     - 1.05
+     - 66.5
+     - 0.49
+     - 1,220
      - 560
-     - 142
+     - 138
    * - window to the parse-state writeback registers
      - 911
-     - 128.9
-     - 26.7
-     - 207.3
-     - 59.8
-     - 1.25
+     - 95.6
+     - 29.8
+     - 172.3
+     - 15.2
+     - 1.01
+     - 590
      - 390
-     - 112
+     - 134
    * - writeback registers to the parse-state column
      - 791
-     - 115.1
+     - 120.4
      - 0.0
-     - 159.2
+     - 161.5
      - 0.0
-     - 1.25
+     - 1.01
+     - 500
      - 410
-     - 225
+     - 228
    * - parse-state column to CF
      - 741
      - 0.0
-     - 15.9
-     - 102.7
+     - 27.0
+     - 114.3
      - 0.0
-     - 1.25
+     - 1.01
+     - 590
      - 490
-     - 178
+     - 181
    * - bank select to CF
      - 911
-     - 81.3
-     - 32.6
-     - 227.4
-     - 221.2
-     - 1.25
+     - 108.4
+     - 17.5
+     - 180.4
+     - 343.1
+     - 1.01
+     - 250
      - 270
-     - 162
+     - 167
+   * - CF session to the select
+     - 911
+     - 122.0
+     - 12.5
+     - 246.6
+     - 0.0
+     - 1.01
+     - 520
+     - 390
+     - 84
    * - CF to AL
      - 911
-     - 75.0
-     - 26.1
-     - 83.2
-     - 86.2
-     - 1.25
+     - 93.0
+     - 34.7
+     - 105.0
+     - 88.8
+     - 1.01
+     - 580
      - 510
-     - 89
+     - 69
    * - window select to AL
      - 911
-     - 69.1
-     - 22.2
-     - 110.0
-     - 422.0
-     - 1.25
+     - 81.5
+     - 22.0
+     - 110.2
+     - 447.4
+     - 1.01
+     - 240
      - 230
-     - 144
+     - 142
    * - window write select
      - 911
-     - 59.7
-     - 21.8
-     - 207.4
-     - 245.2
-     - 1.25
+     - 65.3
+     - 10.4
+     - 122.2
+     - 402.3
+     - 1.01
      - 300
-     - 206
+     - 300
+     - 141
    * - AL to VA
      - 911
-     - 56.4
-     - 29.2
-     - 213.5
-     - 142.5
-     - 1.25
+     - 54.8
+     - 27.0
+     - 230.9
+     - 121.4
+     - 1.01
+     - 470
      - 370
-     - 195
+     - 188
    * - VA to the window and AL
      - 741
      - 0.0
-     - 22.6
-     - 369.2
+     - 14.0
+     - 407.5
      - 0.0
-     - 1.25
+     - 1.01
+     - 310
      - 270
-     - 209
+     - 166
    * - AL to the table
      - 791
-     - 56.4
+     - 64.9
      - 0.0
-     - 394.1
-     - 60.2
-     - 1.25
+     - 490.8
+     - 0.0
+     - 1.01
+     - 230
      - 220
-     - 184
+     - 189
    * - table to VA
      - 741
      - 0.0
-     - 23.5
+     - 25.3
      - 0.0
      - 0.0
-     - 1.25
+     - 1.01
+     - 710
      - 570
-     - 68
+     - 155
    * - VA to PK
      - 741
      - 0.0
-     - 36.4
-     - 217.6
-     - 2.7
-     - 1.25
+     - 20.8
+     - 251.8
+     - 38.9
+     - 1.01
+     - 420
      - 380
-     - 130
+     - 137
    * - PK to ST
      - 911
-     - 128.5
-     - 22.3
-     - 348.3
-     - 185.4
-     - 1.25
+     - 112.4
+     - 27.2
+     - 462.7
+     - 82.1
+     - 1.01
+     - 220
      - 180
-     - 135
+     - 137
    * - ST to OUT
      - 911
-     - 142.2
-     - 28.7
-     - 90.8
-     - 70.3
-     - 1.25
+     - 96.8
+     - 22.5
+     - 95.7
+     - 70.7
+     - 1.01
+     - 620
      - 460
-     - 111
+     - 115
    * - OUT to pins
      - 441
-     - 131.2
+     - 75.7
      - 0.0
      - 0.0
-     - 93.5
-     - 1.25
+     - 159.0
+     - 1.01
+     - 200
      - 170
-     - 35
+     - 34
    * - pins to bridge
-     - 5970
+     - 5,970
      - 0.0
-     - 23.1
-     - 257.4
-     - 69.6
-     - 1.25
-     - 4490
-     - 37
+     - 25.9
+     - 315.9
+     - 84.7
+     - 1.01
+     - 5,500
+     - 4,490
+     - 16
    * - bridge to core
      - 941
-     - 111.0
-     - 34.4
+     - 83.5
+     - 24.2
      - 0.0
-     - 0.0
-     - 1.25
+     - 14.8
+     - 1.01
+     - 810
      - 630
-     - 226
+     - 23
    * - core to the operation register
      - 911
-     - 70.1
-     - 22.5
-     - 77.7
+     - 86.7
+     - 36.0
      - 0.0
-     - 1.25
+     - 95.0
+     - 1.01
+     - 680
      - 590
-     - 284
+     - 345
    * - operation register to AD
      - 911
-     - 52.0
-     - 20.4
-     - 425.5
-     - 111.0
-     - 1.25
+     - 53.8
+     - 17.9
+     - 130.5
+     - 465.2
+     - 1.01
      - 240
-     - 103
+     - 240
+     - 147
    * - VA to core
      - 741
      - 0.0
-     - 35.2
-     - 124.3
+     - 34.5
+     - 109.2
      - 0.0
-     - 1.25
+     - 1.01
+     - 590
      - 460
-     - 203
+     - 236
    * - core to bridge
      - 941
-     - 86.3
-     - 32.1
-     - 92.2
-     - 20.8
-     - 1.25
+     - 118.2
+     - 27.3
+     - 76.0
+     - 24.9
+     - 1.01
+     - 680
      - 560
-     - 70
+     - 4
    * - bridge to pins
-     - 5970
-     - 79.7
+     - 5,970
+     - 89.9
      - 0.0
      - 0.0
-     - 25.7
-     - 1.25
-     - 4690
-     - 43
+     - 66.5
+     - 1.01
+     - 5,770
+     - 4,690
+     - 39
+
+
+Every limit but two moved, and the window write select (300 um) and the operation register to AD (240 um) kept theirs.
+Most rose with the lower delay per um, and those of the carry reads and writebacks, which are charged at the M6 figure, more than doubled.
+Four fell, because their worst paths on route 56 carry more launch, logic or buffering than those of route 43: the buffer write select from 260 to 250 um, the buffer address and controls from 320 to 250 um (301.4 ps of logic against 255.1), the sideband read select from 210 to 200 um and the bank select to CF from 270 to 250 um (343.1 ps of buffering against 221.2).
+Route 56's longest bit stays within the new limit on every hop.
 
 The limits are written into ``scripts/bus_plan.toml`` as ``length_max``.
-``make bus_timing`` prints such a table from the delay per um that it measures on the layout, and marks every limit that the plan does not match, so on route 43 it marks nearly every hop (``bus_timing_limits.rpt``, with 1.42 ps/um on M4 from one chain and 0.67 ps/um on M6).
-A limit over the core's half-perimeter (570 um) cannot bind.
+``make bus_timing`` prints such a table from the delay per um that it measures on the layout, and marks every limit that the plan does not match, and on route 56 it marks none (``limits.rpt``).
+A limit over the core's half-perimeter (570 um) cannot bind, which is now the case for every carry read and writeback.
 The limit assumes that every bit of a hop carries the logic of its worst path, so it is conservative for a hop whose bits differ in depth.
 
 Stations needed
@@ -715,43 +816,45 @@ The address pins of the carry macros lie at the spine end of their channel edge,
      - RTL
    * - payload, HD to AL
      - up to about 290 (190 west to east)
-     - 430 (HD to AD)
+     - 480 (HD to AD)
      - none
      - AD, CF and CS, which the context read needs anyway
    * - carry read and writeback
      - channel pins to the centre, up to about 140 and the height of a macro
-     - 500 to 570
+     - 1,130 to 1,320
      - none
      - the writeback registers
    * - message, VA to the east pins
      - about 190, and about 200 from PK to OUT without ST
-     - 180 (PK to ST)
+     - 220 (PK to ST)
      - one
      - PK, ST and OUT, so ST leaves PK to ST and ST to OUT inside their limits
    * - address, AD and the writeback registers to the banks
      - about 140 from the channel's spine end to the far parse-state pins of the pair (191 and 258 on route 43)
-     - 510 and 440
+     - 590 and 450
      - none
      - AD's read registers and the writeback registers
    * - address, OUT to the AD read enables
      - about 270 west to east from the east edge to AD in channel A
-     - 350
+     - 390
      - none if the egress controls are placed towards the middle of the height
      - none
    * - bank select to CF
      - up to about 140 from a pair's select register to ``fetched`` and the height of the centre
-     - 270
+     - 250
      - none
      - the per-pair select registers
-   * - APB, core to AD
-     - from the core beside HD to AD in channel A
-     - 100
-     - none if the core's registers stand within 100 um of AD's
-     - none
+   * - APB, the core to AD
+     - up to about 350 from the core under the APB pins to HD's operation register west of bank 0, and about 150 on to AD in channel A (345 and 147 on route 56)
+     - 680 and 240
+     - one
+     - HD's operation register
 
 The address stage gives the read address the station that the previous plan found missing, and the writeback registers and the per-pair bank select take the logic off their hops.
-AD to the banks therefore has 510 um and the writeback registers to the banks 440 um, where HD to the banks had 150 um and the window to the banks 180 um, and the bank select has 270 um where it had 160 um.
-The core's operation valid runs through HD's issue decision (488 ps of logic on route 43), which leaves core to AD 100 um, and route 43 has 121 um (section Open items).
+AD to the banks therefore has 590 um and the writeback registers to the banks 450 um, where HD to the banks had 150 um and the window to the banks 180 um before the address stage, and the bank select has 250 um where it had 160 um.
+HD's operation register takes the core's operation, so the core's hop carries wire alone, and the register's hop to AD carries HD's issue decision.
+At route 56's delay per um the message from PK to OUT would fit PK to ST's limit without ST, by about 20 um.
+ST stays, because the RTL is frozen and that margin rests on the M4 figure of three chains.
 
 Tracks
 ------
@@ -870,7 +973,7 @@ Pin access in the spines
 
 The flow will hold the buses off M2 in the spines by global-route region adjustments and must leave M2 for the pins of the repeaters placed there.
 On route 11 a repeater in a spine has M2 wire within 1 um of its cell of 0.56 to 1.12 um in the upper quartile of each spine (``pin_access.rpt``).
-With repeaters every 83 um (the median spacing of the M4 chains) and 1.12 um of M2 each, a crossing bit needs 1.12 / 83 of an M2 track across the spine.
+With repeaters every 83 um (the median spacing of route 11's M4 chains) and 1.12 um of M2 each, a crossing bit needs 1.12 / 83 of an M2 track across the spine.
 At bank 2, 710 bits cross the spine at most, which needs 1.3% of its 714 free M2 tracks.
 The flow therefore keeps 3% of M2 over each spine for pin access, about twice that need (a region adjustment of 0.97 on M2), and the check fails a spine whose M2 wire exceeds 3% of the length of its free M2 tracks.
 M3 runs north to south, and the crossings use it only in their via stacks, so it needs no adjustment.
@@ -1226,7 +1329,7 @@ The hop is now core to AD, the core is left free beside HD (section Stations), a
 Length limits at the new places
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The limits of AL to the table, VA to the window and AL, and AL to VA are those derived on route 43 (section Length limits), 220, 270 and 370 um.
+The limits of AL to the table, VA to the window and AL, and AL to VA were those derived on route 43, 220, 270 and 370 um, and route 56's worst paths give 230, 310 and 470 um (section Length limits).
 What the floorplan changes is the distance at the planned places, which is derived here from the regions and not taken from a run.
 
 .. list-table::
@@ -1276,7 +1379,7 @@ Three changes followed it, and no layout with them has been routed in detail: th
      - plan
    * - bank select to CF, window write select, AL to the table, longest bit
      - 162, 206 and 184 um
-     - 160, 160 and 180 um then, 270, 300 and 220 um now
+     - 160, 160 and 180 um then, 270, 300 and 220 um on route 43's worst paths
    * - carry read of pair A over bank 1
      - 97.4%
      - 99%
@@ -1299,7 +1402,7 @@ Three changes followed it, and no layout with them has been routed in detail: th
      - 4 groups, the largest 112 nets from logic to logic up to 524 um
      - none
 
-Read against the limits of section Length limits, route 43's longest bits stay within every limit but that of core to AD (121 um against 100 um).
+Read against the limits derived on route 43's worst paths, route 43's longest bits stay within every limit but that of core to AD (121 um against 100 um).
 The check has not been run on route 43 under the present plan.
 
 
@@ -1308,7 +1411,7 @@ Route 56, the operation register
 
 Route 56 is the layout of release 1.3 (the run records of routes 50 and 51 to 58).
 HD takes the APB operation from a register of its own, so the core stands with the bridge under the APB pins and its hop to that register carries wire alone, and each pair's writeback register stands at the centre's edge facing the pair, its carry bits at the rows of their macros.
-Under the present plan it passes 120 of the check's 126 items (``runs/route_56_closing/bus_plan_final.rpt``): the core's hops are within their limits (the core to the operation register 345 um of 590, the register to AD within 240), both carry writebacks keep 99% or more of their wire over the macros, and IN to the sideband store, which route 47 missed on 41 nets, crosses bank 0 on 8.
+Under release 1.3's plan it passes 120 of the check's 126 items (``runs/route_56_closing/bus_plan_final.rpt``): the core's hops are within their limits (the core to the operation register 345 um of 590, the register to AD within 240), both carry writebacks keep 99% or more of their wire over the macros, and IN to the sideband store, which route 47 missed on 41 nets, crosses bank 0 on 8.
 
 .. list-table:: Items that route 56 misses
    :header-rows: 1
@@ -1342,15 +1445,15 @@ Open items
 
 - The six misses of route 56 above (signoff/pending, key ``bus_plan``).
 - The inputs of AD's read registers of pair B and of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
-- The fan-out allowances rest on route 11 alone, and the limits on route 11's delay per um.
+- The fan-out allowances rest on route 11 alone, and the limits on route 56's delay per um, whose M4 figure comes from three chains.
 
 
 Not checked
 -----------
 
 The timing of each bus after the clock tree and routing is left to sign-off, and the limits only keep a layout within the wire that the budgets allow.
-The limits rest on the worst path of each hop on route 43, route 47 or route 50 at route 11's delay per um, and a new placement will change that logic, and on repeaters that repair placed for slew rather than delay.
-The repeated-wire figure is from 18 chains on M4 and 74 on M6, and no chain was measured on M2, M3, M5 or M7.
+The limits rest on the worst path of each hop on route 56 at route 56's delay per um, and a new placement will change that logic, and on repeaters that repair placed for slew rather than delay.
+The repeated-wire figure is from 3 chains on M4 and 19 on M6 of route 56, and no chain was measured on M2, M3, M5 or M7.
 The share thresholds and the pin access rest on route 11's pin stubs and repeaters.
 The crossing counts come from pin positions, and the routed count of tracks is read at the middle of each column only.
 Routed length is judged for a bus as a whole against its half-perimeter, not bit by bit.
