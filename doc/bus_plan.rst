@@ -796,6 +796,7 @@ Route 56's longest bit stays within the new limit on every hop.
 
 The limits are written into ``scripts/bus_plan.toml`` as ``length_max``.
 ``make bus_timing`` prints such a table from the delay per um that it measures on the layout, and marks every limit that the plan does not match, and on route 56 it marks none (``limits.rpt``).
+It also lists each hop's worst path cell by cell, with the arrival at every pin (``paths.rpt``).
 A limit over the core's half-perimeter (570 um) cannot bind, which is now the case for every carry read and writeback.
 The limit assumes that every bit of a hop carries the logic of its worst path, so it is conservative for a hop whose bits differ in depth.
 

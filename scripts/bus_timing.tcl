@@ -56,6 +56,7 @@ close $out
 # hops: the worst path from the hop's sources to its receivers, split into its parts
 set in [open $dir/hops.txt]
 set out [open $dir/hops.rpt w]
+set listing [open $dir/paths.rpt w]
 while {[gets $in line] >= 0} {
     set words [split $line " "]
     switch -- [lindex $words 0] {
@@ -96,9 +97,12 @@ while {[gets $in line] >= 0} {
             set repeaters 0
             set wire 0
             set previous {}
+            puts $listing "hop $hop"
             foreach point $points {
                 set instance [instance_of [$point pin]]
                 set time [$point arrival]
+                set cell [expr {$instance eq "" ? "port" : [get_property [get_cells $instance] ref_name]}]
+                puts $listing [format "%9.1f  %-8s  %s  %s" [expr {$time * 1e12}] [kind_of $instance] [get_full_name [$point pin]] $cell]
                 if {$previous ne {}} {
                     lassign $previous last_instance last_time
                     set step [expr {($time - $last_time) * 1e12}]
@@ -124,3 +128,4 @@ while {[gets $in line] >= 0} {
 }
 close $in
 close $out
+close $listing
