@@ -76,7 +76,7 @@ Buses
 
 A bus is named for the stages at its ends, and its hops for the registers between which they run.
 A hop's width is counted at its receiving pins, except for select and control lines, which are counted at their sources.
-Buses that cross no column run within one region and are held to their widths, stations and lengths only.
+Buses that cross no column run within one region and are held to their widths, stations and lengths only, and the writeback choice also to its layers.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +114,10 @@ Buses that cross no column run within one region and are held to their widths, s
      - window to the parse-state writeback registers 64, writeback registers to the parse-state column 64
      - writeback registers
      - none
+   * - writeback choice
+     - window state to the writeback registers 111
+     - none
+     - none, a fan-out over the centre's height on M2 to M7 (section Writeback choice select)
    * - parse-state read
      - parse-state column to CF 64
      - none
@@ -857,6 +861,87 @@ HD's operation register takes the core's operation, so the core's hop carries wi
 At route 56's delay per um the message from PK to OUT would fit PK to ST's limit without ST, by about 20 um.
 ST stays, because the RTL is frozen and that margin rests on the M4 figure of three chains.
 
+Writeback choice select
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The writeback choice picks one of the five window entries for each bank pair in the cycle in which the writeback is chosen, from the entries' sessions, tags and dirty bits, AL's slot and HD's read claim (the Winterthur-OED specification, section Writeback).
+Its select is formed beside the window's tags at the middle of the centre's height.
+It drives the multiplexer of every bit of both writeback registers and the enables of their clock gates, and the carry bits stand at the rows of their macros from the south edge of the core to the north edge.
+The select is therefore a fan-out that spans the centre's height, and it has no register of its own.
+In route 56's netlist it leaves the choice as one line for each entry and a write valid for each pair, some of them split into two buffer trees, and 11 of the trees span more than 100 um (up to 271 um by the half-perimeter of the survey).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - plan
+   * - width
+     - 111 registers at its sources, counted as a select is counted: the entries' sessions (50), their tags (50), the dirty bits (5) and AL's slot, valid and operation (6). It reaches 1,268 pins, the 1,172 bits of the two writeback registers (data, row and bank of each pair and the two write valids) and 96 clock-gate enables.
+   * - stations
+     - none
+   * - layers
+     - M2 to M7, as every net of the centre that reaches into no column (section Routing), with its north-south run on M3, M5 and M7. It crosses no column.
+   * - length
+     - 120 um
+
+HD's read claim reaches the choice from HD's issue logic in channel A and is not a source of the item.
+
+The limit comes from the select's worst path on route 56 by the method above (``hops.rpt``, and ``paths.rpt`` cell by cell), from ``context_path.window.tag_session[17]`` to ``context_path.writeback.bus[0].data[202]``, 18 um apart, with 100.8 ps of slack.
+
+.. list-table:: Worst path of the select, route 56 at SS
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - part
+     - ps
+     - cells
+   * - launch
+     - 69.4
+     - the tag register
+   * - logic
+     - 424.9
+     - about 336 in the choice and 89 in the two gates of the bit's multiplexer
+   * - repeaters and wire
+     - 283.5
+     - 55 in the choice, 126 in the select's tree, 67 in three hold buffers before the register, and 36 of wire
+   * - buffering
+     - 265.2
+     - repeaters and wire less 1.01 ps/um times the 18 um
+   * - setup
+     - 21.7
+     - the writeback register
+
+The limit is (911 - 69.4 - 21.7 - 424.9 - 265.2) / 1.01 = 128 um, or 120 um rounded down, and the same path gives 100 um at route 11's delay per um.
+
+The select must reach from the window's registers at mid-height to the bits at both ends of the rows, which lie 191 um apart on route 56, and across the window from pair A's register column to pair B's, about 45 um.
+On route 56 its sources spread over 33 um of the height, and its longest bit is 164 um, from ``context_path.window.tag_session[30]`` at the south end of the tags to ``context_path.writeback.bus[1].data[23]`` at the north end of pair B's rows.
+Even with all 111 sources at one point at mid-height, halfway between the two register columns, the farthest carry bits would lie about 95 um north or south and 23 um east or west, about 120 um, which leaves nothing against the limit.
+No placement can therefore meet the limit, and the select needs a change to the RTL.
+
+.. list-table:: Changes against the select's limit, estimated from its worst path on route 56
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - change
+     - effect
+     - meets the limit
+   * - placement alone
+     - at best about 120 um against 120 um, as above
+     - no
+   * - a station, the select registered for each pair (one line for each entry and the write valid, 12 bits at ``WINDOW_DEPTH`` 5)
+     - The choice to the register keeps the choice's logic and repeaters, about (911 - 69 - 22 - 336 - 55) / 1.01 = 420 um. The register to the writeback registers keeps the tree, the multiplexer and the hold buffers, about (911 - 69 - 22 - 89 - 265) / 1.01 = 460 um. Both are over the 164 um of route 56.
+     - yes
+   * - a copy of the station's register at the north and the south rows of each bank pair
+     - Each copy drives about 300 pins at its rows, so each tree is shorter, but the single register already meets the limit.
+     - yes, with the station
+
+A station makes the SRAMs take a write two cycles after its choice rather than one, while AD reads one cycle after HD's claim.
+The choice would then have to keep off the bank of the next cycle's claim, and an entry counts as written a cycle before its data is taken, so the writeback rule of the specification (section Writeback) must be worked out again.
+That is a change of the architecture, which needs the design review and the pipeline model again.
+The RTL is frozen, so the station stands as the select's open item, and route 56 misses the select's limit.
+
+
 Tracks
 ------
 
@@ -1437,7 +1522,7 @@ Under release 1.3's plan it passes 120 of the check's 126 items (``runs/route_56
 HD's select lies in the loop of HD's issue decision, which sets the select's next state in the same cycle from the window's tags in the centre.
 Held west of bank 0 with its registers (route 50) or by the data that it selects (route 53), it put two crossings of bank 0 into that loop and cost 60 to 70 ps of setup, so route 56 leaves the select to its group, and some of its last stages stand east of bank 0.
 The writeback choice selects one of five window entries for each pair in the cycle in which the writeback is chosen, from the window's state and HD's read claim, and its select reaches the 576 bits of a register that spans the centre's height.
-As a hop its derived limit is 130 to 170 um (route 50's worst paths), against 250 to 340 um that the select must span, so it is not in the plan.
+Release 1.3's plan left it out, and the plan now holds it as a fan-out of its own (section Writeback choice select).
 A region for the egress east of bank 3 keeps the output port buffers, which the flow adds after the regions are made, out of the strip (routes 52, 57 and 58), so the skid entries are not held and some stand west of bank 3.
 
 
@@ -1445,6 +1530,7 @@ Open items
 ----------
 
 - The six misses of route 56 above (signoff/pending, key ``bus_plan``).
+- The writeback choice's select exceeds its limit wherever it is placed and needs a station with a new writeback rule, an RTL change (section Writeback choice select).
 - The inputs of AD's read registers of pair B and of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
 - The fan-out allowances rest on route 11 alone, and the limits on route 56's delay per um, whose M4 figure comes from three chains.
 
@@ -1458,3 +1544,5 @@ The repeated-wire figure is from 3 chains on M4 and 19 on M6 of route 56, and no
 The share thresholds and the pin access rest on route 11's pin stubs and repeaters.
 The crossing counts come from pin positions, and the routed count of tracks is read at the middle of each column only.
 Routed length is judged for a bus as a whole against its half-perimeter, not bit by bit.
+HD's read claim into the writeback choice is on no hop, so its length is not held.
+The select's limit is charged at the M4 figure, and no chain on its north-south layers (M3, M5 and M7) was measured.
