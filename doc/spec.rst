@@ -699,7 +699,7 @@ The type table stands at the north-east corner of that region, where the strip o
 Bus plan
 ~~~~~~~~
 
-The Winterthur-OED bus plan gives every bus over 100 um its stations, the width of each hop, the columns it crosses with their layers, and the length limit of each hop, derived from its budget on the worst paths of route 43.
+The Winterthur-OED bus plan gives every bus over 100 um its stations, the width of each hop, the columns it crosses with their layers, and the length limit of each hop, derived from its budget on the worst paths of route 56 at route 56's delay per um.
 The routed design is checked against that plan.
 The main buses are these.
 
@@ -906,7 +906,7 @@ The path from a reset port through its synchronizer's asynchronous clear and the
    * - SRAM input hold
      - At SS the 70 ps early arrival exceeds the 55 ps hold and 10 ps uncertainty, so the inputs meet hold with any positive delay. At FF the early arrival of 40 ps leaves about 25 ps that the launching register and wire must cover, and shorter paths get hold buffers. The registers of AD and the writeback stand by the macro pins, so these paths are short. Route 43 has 4,170 hold buffers at global route against 3,622 in route 41, and their split by path was not counted.
    * - HD's issue decision
-     - HD decides a read in one cycle from its operation register, the window's tags, ``advance_ahead`` and ``advance_far``, and loads AD. On route 43's worst paths it had 488 ps of logic from the operation valid to AD, when the valid came from the APB core, and 321 ps from ``egress.advance`` to AD's read enables. The valid now comes from HD's own register, so the core's hop to HD carries wire only, and the egress controls must stand within 350 um of AD (the Winterthur-OED bus plan, section Length limits).
+     - HD decides a read in one cycle from its operation register, the window's tags, ``advance_ahead`` and ``advance_far``, and loads AD. On route 43's worst paths it had 488 ps of logic from the operation valid to AD, when the valid came from the APB core, and 321 ps from ``egress.advance`` to AD's read enables. The valid now comes from HD's own register, so the core's hop to HD carries wire only, and the egress controls must stand within 390 um of AD (the Winterthur-OED bus plan, section Length limits).
    * - aligner state loop
      - About 760 ps of logic, about 800 ps with the 5% derate. With 30 ps uncertainty about 110 ps remain for the clock-to-output and setup of the state flip-flops. This is the binding loop of the block.
 
