@@ -11,7 +11,7 @@ The tracks and the fan-out allowances are measured on route 11, the final databa
 The plan itself is kept in ``scripts/bus_plan.toml``, with the netlist patterns that find each bus.
 ``scripts/check_bus_plan.py`` holds a placed or routed DEF to it (``make bus_plan`` on the final DEF, ``make bus_plan_placed`` on the placed one), and ``make bus_timing`` measures the wire delay and the hop timing from which the length limits are derived.
 A plan item changes only together with its derivation here.
-The reports of both on route 11 are kept in ``runs/route_11_signoff/``, the check's as ``bus_plan_final.rpt`` and the timing's in ``bus_timing/`` (``limits.rpt``, ``chains.rpt``, ``hops.rpt`` and ``pin_access.rpt``), those of route 43 in ``runs/route_43_pipeline_revision/`` (``bus_plan_final.rpt`` and ``bus_timing_limits.rpt``), and the timing of route 56 in ``runs/route_56_bus_plan/bus_timing/``.
+The reports of both on route 11 are kept in ``runs/route_11_signoff/``, the check's as ``bus_plan_final.rpt`` and the timing's in ``bus_timing/`` (``limits.rpt``, ``chains.rpt``, ``hops.rpt`` and ``pin_access.rpt``), those of route 43 in ``runs/route_43_pipeline_revision/`` (``bus_plan_final.rpt`` and ``bus_timing_limits.rpt``), and those of route 56 under the present plan in ``runs/route_56_bus_plan/`` (``bus_plan_final.rpt`` and ``bus_timing/``).
 
 
 Stations
@@ -1526,10 +1526,42 @@ Release 1.3's plan left it out, and the plan now holds it as a fan-out of its ow
 A region for the egress east of bank 3 keeps the output port buffers, which the flow adds after the regions are made, out of the strip (routes 52, 57 and 58), so the skid entries are not held and some stand west of bank 3.
 
 
+Route 56 against the present plan
+---------------------------------
+
+The present plan adds the writeback choice's select and the limits of route 56's delay per um and worst paths to release 1.3's plan.
+Against it route 56 passes 124 of the check's 130 items (``runs/route_56_bus_plan/bus_plan_final.rpt``).
+The four new items are the select's width, stations and length, its layers (all 57,441 um of its wire on M2 to M7) and its nets across bank 1 (3) and channel A (1), which stay under the 8 that a bus may have across a region without a planned crossing.
+The survey passes, since the select's 11 long trees now belong to a bus, and no hop exceeds its new limit.
+
+.. list-table:: Items that route 56 misses under the present plan
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - route 56
+     - plan
+   * - writeback choice select, longest bit
+     - 164 um
+     - 120 um
+   * - nets across bank 0: HD to AD, its sideband, IN to the sideband store
+     - 279, 19 and 8
+     - 256, 16 and none
+   * - nets across bank 0: the core to the operation register
+     - 51
+     - 46
+   * - nets of no bus across bank 3
+     - 30 from the skid entries to the OUT registers
+     - none in groups of 8 or more
+
+The five crossing misses are those of release 1.3's plan, with the causes given above.
+The select's miss needs the station of section Writeback choice select.
+
+
 Open items
 ----------
 
-- The six misses of route 56 above (signoff/pending, key ``bus_plan``).
+- The six misses of route 56 under the present plan (signoff/pending, key ``bus_plan``).
 - The writeback choice's select exceeds its limit wherever it is placed and needs a station with a new writeback rule, an RTL change (section Writeback choice select).
 - The inputs of AD's read registers of pair B and of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
 - The fan-out allowances rest on route 11 alone, and the limits on route 56's delay per um, whose M4 figure comes from three chains.

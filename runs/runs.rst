@@ -106,3 +106,4 @@ Those of route 47, with the source of every figure of the integration notes, are
 ``views_route_47.rst``, and the pin list of release 1.1 that ``make pin_compare`` reads in
 ``pins_release_1.1.rst``.
 Those of route 56, the layout of release 1.3, are recorded in ``views_route_56.rst``.
+The bus plan's delay per um, limits and writeback choice select were measured again on route 56 without a new layout (``route_56_bus_plan.rst``).

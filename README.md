@@ -30,7 +30,7 @@ session then takes effect one `clk` cycle later where HD could have issued it at
 states.
 
 **Release 1.3 is route 56, and the block is not signed off.** The sign-off command passes, but the routed
-database misses the bus plan on 6 of its 126 items and the register skew is 34.6 ps against the
+database misses the bus plan on 6 of its 130 items and the register skew is 34.6 ps against the
 specification's 30 ps (signoff/pending, keys `bus_plan` and `clock_skew`). runs/release_1.3.rst names the
 release commit `f52bd2d` and records `make signoff` from a clean checkout, the `--release` run, the drc
 draws and the views. Release 1.2 (commit `1f16910`, route 47, runs/release_1.2.rst) missed the bus plan on
@@ -64,7 +64,7 @@ the layout of release 1.2, where a figure moved.
 | SLVT share | at most 35% of cells | 8.2% of the standard cells | route 56; `make check_vt` | met; route 47 had 7.4% |
 | layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 56 | met |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | every run passes (12); 99.5% lines, 98.1% branches; 100% and 90% (18 of 20) | route 56 sign-off | met; two survivors listed below |
-| bus plan | the routed database matches the plan, whose limits derive from the budgets | 120 of 126 items pass | route 56; `make bus_plan`; runs/route_56_closing/bus_plan_final.rpt | open |
+| bus plan | the routed database matches the plan, whose limits derive from the budgets | 124 of 130 items pass | route 56; `make bus_plan`; runs/route_56_bus_plan/bus_plan_final.rpt | open |
 | hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back by `make views`; against release 1.1 every west pin 4.896 um further south and every east pin 1.440 um further north, against release 1.2 every west pin 5.952 um and every east pin 0.288 um further south, the scan pins of the south edge moved along it, no pin on another edge, layer or order, so both neighbours must read the pin order again | route 56; runs/views_route_56.rst, runs/release_1.3.rst | delivered |
 
 The macro power that the static drop analysis uses is the macros' Liberty power plus the specification's
@@ -75,13 +75,15 @@ power, drop and every path through a macro are estimates.
 
 - The bus plan (signoff/pending, key `bus_plan`): after HD's operation register, the writeback registers
   at their macros' rows and the placements of HD's select and of the egress tried in routes 50 to 58,
-  route 56 misses 6 of 126 items. HD to AD crosses bank 0 on 279 nets against 256 and its sideband on 19
+  route 56 misses 6 of 130 items. HD to AD crosses bank 0 on 279 nets against 256 and its sideband on 19
   against 16, and 8 nets of IN to the sideband store cross it where none is planned, because HD's select
   lies in the loop of HD's issue decision, and holding it west of bank 0 cost 60 to 70 ps of setup
-  (routes 50 and 53). The core to the operation register crosses bank 0 on 51 nets against 46, 30 nets
-  from skid entries placed west of bank 3 cross it outside any bus, and the survey finds 11 nets of the
-  writeback choice's select up to 271 um, which were not added to the plan. The limits still use route
-  11's delay per um.
+  (routes 50 and 53). The core to the operation register crosses bank 0 on 51 nets against 46, and 30
+  nets from skid entries placed west of bank 3 cross it outside any bus. The writeback choice's select,
+  which the plan now holds as a fan-out over the centre's height, spans 164 um against its limit of
+  120 um, which no placement meets, and it needs a station that changes the writeback rule, an RTL
+  change (runs/route_56_bus_plan.rst). The limits use route 56's delay per um, whose M4 figure rests on
+  three chains.
 - The register skew (signoff/pending, key `clock_skew`) is 34.6 ps against 30. The clock trim balances the
   groups at SS, and at FF the egress skid entries by the east edge arrive 22 ps before the median and the
   ingress registers at the west end 13 ps after it. Read at FF (route 59) the trim gave 22.0 ps there and
