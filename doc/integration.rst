@@ -17,6 +17,7 @@ The sign-off command passed 28 of its checks on route 56 and failed none.
 Six did not apply, among them ``record``, which in this run wrote the figures to the run list instead of comparing them.
 In ``make signoff`` on a clean checkout of the release commit ``f52bd2d``, which rebuilt the same final database, it passed all 29, ``record`` among them, so every figure of that run equals the recorded one, and the views built there equal those above but for the GDS's timestamps (run record Release 1.3).
 The project's own checks passed, except for the bus plan, with 120 of its 126 items met, so route 56 is not signed off.
+Against the present bus plan, which adds the writeback choice's select and takes its limits from route 56's delay per um, route 56 meets 124 of 130 items (run record of route 56's bus plan).
 The register skew also misses the specification's target (section Clocks).
 
 
