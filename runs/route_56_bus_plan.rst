@@ -67,4 +67,6 @@ route 50's (0.90 ps/um on 25 chains), so the raised limits rest on few measureme
 limits are estimates from route 56's worst path and were neither built nor placed. The select's lines
 (one for each entry and a write valid for each pair) were traced from the final DEF with the check's
 netlist reader in a session whose script was not kept. HD's read claim into the choice is on no hop.
-``make bus_plan_placed`` was not run, and no layout was made under the present plan.
+The check was run once by hand on route 56's placed DEF, where the select's layers print NOT JUDGED and
+its length fails at 164 um as on the final DEF, and that report was not kept. No layout was made under
+the present plan.
