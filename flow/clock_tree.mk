@@ -9,6 +9,7 @@ export MEMORY_CLOCK_LEAD = 70
 export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export MEMORY_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export MEMORY_COLUMN_GAP = 50
+export MEMORY_REPEATER_SPACING = 70
 export CLOCK_GATE_SINKS ?= 64
 # The tree builder leaves the register groups within about 15 ps at SS and 17 at FF; a spread over this
 # bound after the tree stage is a fault of the stage.

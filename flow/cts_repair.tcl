@@ -30,7 +30,9 @@ set target [expr {$register_arrival - $lead}]
 # carries their load (route 56: memory buffers hung on the tree's branch nets spread the register groups
 # from 15 to 44 ps at SS, and the delay buffers that evened them out at SS left 31 ps at FF). A buffer
 # beside the clock port feeds one buffer for each column of memories, and each memory has a buffer beside
-# its clock pin.
+# its clock pin. Repeaters stand along the way to each column, so that the branch, like the register tree,
+# is mostly cell delay and keeps its lead at FF (route 65: a bare net of 300 um to the columns left the
+# memories no lead at FF).
 set master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
 set root_master [[ord::get_db] findMaster $::env(MEMORY_ROOT_BUFFER)]
 set port [$block findBTerm clk]
@@ -68,16 +70,42 @@ foreach pin [lsort -integer -index 1 $pins] {
 }
 lappend columns $column
 
+# The way to a column runs north from the root to the column's height and then along it, with a repeater
+# at every step of this length.
+set spacing [ord::microns_to_dbu $::env(MEMORY_REPEATER_SPACING)]
+
 set buffers {}
 set memory_cells [list $root]
 set index 0
 foreach column $columns {
     set xs [lmap pin $column { lindex $pin 1 }]
     set ys [lmap pin $column { lindex $pin 2 }]
+    set column_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set column_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set rise [expr {abs($column_y - $root_y)}]
+    set run [expr {abs($column_x - $root_x)}]
+    set feed $distribution
+    for {set step $spacing} {$step < $rise + $run} {incr step $spacing} {
+        if {$step <= $rise} {
+            set x $root_x
+            set y [expr {$root_y + ($column_y > $root_y ? $step : -$step)}]
+        } else {
+            set x [expr {$root_x + ($column_x > $root_x ? $step - $rise : $rise - $step)}]
+            set y $column_y
+        }
+        set repeater [odb::dbInst_create $block $root_master memory_clock_repeater_${index}_$step]
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $feed
+        set feed [odb::dbNet_create $block memory_clock_repeater_net_${index}_$step]
+        $feed setSigType CLOCK
+        [$repeater findITerm Y] connect $feed
+        lappend memory_cells $repeater
+    }
     set column_buffer [odb::dbInst_create $block $master memory_clock_column_$index]
-    $column_buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $column_buffer setLocation $column_x $column_y
     $column_buffer setPlacementStatus PLACED
-    [$column_buffer findITerm A] connect $distribution
+    [$column_buffer findITerm A] connect $feed
     set column_net [odb::dbNet_create $block memory_clock_column_net_$index]
     $column_net setSigType CLOCK
     [$column_buffer findITerm Y] connect $column_net
