@@ -385,10 +385,10 @@ pin_list:
 	$(PYTHON) scripts/pin_list.py --title "$(PIN_TITLE)" $(BUILD)/reports/pins.def > $(PIN_LIST).new
 	mv $(PIN_LIST).new $(PIN_LIST)
 
-# the views' pins against those of release 1.1, pin by pin
+# the views' pins against those of release 1.3, pin by pin
 # A new layout is expected to move pins, so differences are reported for the neighbours and only an
 # input that cannot be read fails the target (exit 2).
-PIN_REFERENCE ?= tests/fixtures/pins_release_1.1.txt
+PIN_REFERENCE ?= tests/fixtures/pins_release_1.3.txt
 PIN_SUBJECT ?= $(VIEWS)/oed.lef
 PIN_REPORT ?= $(VIEWS)/checks/pin_compare.txt
 pin_compare: $(PIN_SUBJECT)
@@ -398,11 +398,12 @@ pin_compare: $(PIN_SUBJECT)
 
 # Two pins exchanged in the release 1.1 list must be reported, those two and nothing else.
 PIN_CASE = $(BUILD)/pin_compare_case
+PIN_CASE_REFERENCE = tests/fixtures/pins_release_1.1.txt
 pin_compare_case:
 	@mkdir -p $(PIN_CASE)
 	awk '$$1 == "s_axis_tdata[0]" { $$1 = "s_axis_tdata[1]"; print; next } $$1 == "s_axis_tdata[1]" { $$1 = "s_axis_tdata[0]" } { print }' \
-		$(PIN_REFERENCE) > $(PIN_CASE)/pins_exchanged.txt
-	status=0; $(PYTHON) scripts/pin_compare.py $(PIN_REFERENCE) $(PIN_CASE)/pins_exchanged.txt > $(PIN_CASE)/compare.txt \
+		$(PIN_CASE_REFERENCE) > $(PIN_CASE)/pins_exchanged.txt
+	status=0; $(PYTHON) scripts/pin_compare.py $(PIN_CASE_REFERENCE) $(PIN_CASE)/pins_exchanged.txt > $(PIN_CASE)/compare.txt \
 		|| status=$$?; cat $(PIN_CASE)/compare.txt; test $$status -eq 1
 	grep -v '^first\|^second' $(PIN_CASE)/compare.txt | diff - tests/cases/pin_compare_bad.expected
 
