@@ -764,24 +764,28 @@ The bank select registers share the stage gate of CS, and each writeback gate dr
    * - SRAM clock pins ahead of the register leaves
      - about 70 ps at SS, about 40 ps at FF
 
-The SRAM clock pins hang from an early branch of the tree.
+The SRAM clock pins hang from a branch of their own.
+A buffer beside the clock port feeds one buffer for each column of SRAMs through a repeater every 70 um, and each SRAM has a buffer beside its clock pin, so that no net of the register tree carries an SRAM's load.
+Like the register tree, the branch is then mostly cell delay, and its lead shrinks with the tree's delay at FF rather than vanishing.
+Delay buffers after the branch's root bring the SRAMs' mean about 70 ps ahead of the registers at SS, and up to two more per SRAM settle each one.
 The early arrival meets most of the SRAM input hold without delay buffers, and the carry read gains the same amount.
 Because it shrinks at FF, some SRAM inputs will still need hold buffers.
 
-The tree is built in three steps, because the tree builder balances gated branches only coarsely.
 Before the tree, every clock gate that drives more than 64 registers is copied once for each cluster of nearby registers, so that no gate spans the centre and channel B.
-After the tree and the SRAM branches, each gate or leaf buffer whose registers arrive more than 6 ps before the mean of the latest tenth gets delay buffers at its clock input, and a later one takes its clock from the net ahead of its tree buffer.
-The SRAM branches then take their lead from the balanced mean.
-After routing, on extracted parasitics, each gate or leaf buffer whose registers lie within 4 ps of the earliest gets one delay buffer beside it, and only the nets whose pins changed are routed again.
-Each gate or leaf buffer whose registers lie later than the median then takes its clock from the net ahead of its tree buffer, in up to two rounds, when that buffer's own delay on the extracted design brings the group nearer the median without making it the earliest, and again only the changed nets are routed.
-Then the clock cells at both ends of the spread change between LVT and SLVT, which share one footprint and need no new wires.
+The tree builder then builds the register tree with every clock gate, and the tree stage stops with an error when the register groups (the registers on one leaf net) spread over 25 ps at SS or at FF.
+No delay buffers are added in the tree stage.
 
-Routing leaves the west end of the tree, the ingress and its port registers, later than the placement estimate that the tree stage balances on: route 46 left 40.0 ps of skew without the move of late groups and 27.0 ps with it (the run record of routes 45 to 47).
+The paths from the root to every group must track one another across the corners, because a cell's delay at FF is about 55% of its delay at SS and a wire's about 85%.
+A path that makes up for a short wire with cells arrives early at FF.
+This was the cause of route 56's skew: its memory buffers hung on nets of the register tree, which spread the groups from 15 to 44 ps at SS, and 2,783 delay buffers evened them out at SS.
+They went mostly to groups with short wires to the root, so that route 56's east column had 279 ps of cell and 59 ps of wire delay at SS against 243 and 92 ps in the centre and arrived 17 ps before the centre at FF (the run record of routes 61 to 65).
+``make clock_report`` prints this split for every column of the die and for the earliest and latest groups.
+
+After routing, on extracted parasitics, the clock trim reads SS and FF in one session, the late arrival at SS and the early one at FF.
+Each gate or leaf buffer whose registers lie within 4 ps of the earliest gets one delay buffer beside it, but only where the buffer leaves its group no later than the latest group at either corner, and only the nets whose pins changed are routed again.
+Each gate or leaf buffer whose registers lie later than the median at either corner then takes its clock from the net ahead of its tree buffer when that brings it nearer the median and leaves it no earlier than the earliest group at both corners.
+Then the clock cells at both ends of either spread change between LVT and SLVT, which share one footprint and need no new wires, and a change is kept only when it narrows the two spreads together and widens neither.
 A group moved up the tree shortens the hold of the paths that it launches, and a delay buffer that of the paths that a group captures, so both moves are weighed against the FF hold of those paths read before the trim, and a repair at FF then gives every path that the trim left under the flow's hold margin of 8 ps its margin back.
-The trim balances the groups at SS alone.
-At FF the two ends of the die move apart: on route 56, the release layout, the egress skid entries by the east edge arrive 22 ps before the median of the groups at FF and the ingress registers at the west end 13 ps after it, while at SS both lie within 10 ps of the median.
-The likely cause is a larger share of wire delay, which does not scale with the corner, in their clock paths, but the paths were not split into wire and cell delay.
-Route 56 has 34.6 ps of skew in sign-off, over the 30 ps target, and a trim read at FF instead gave 22.0 ps there and 57.1 ps at SS, one read at TT 35.9 ps at SS and 25.6 ps at FF (the run record of routes 59 and 60).
 
 
 Power grid

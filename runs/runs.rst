@@ -86,6 +86,11 @@ route 57  global route    +44.8        0            n.r.              n.r.      
 route 58  global route    -105.6       -3788.7      n.r.              n.r.      not run  not read     ``route_51_select_placement.rst``
 route 59  GDS             +87.1        0            +26.3/+9.8        16 adj.   0        not read     ``route_59_trim_corner.rst``
 route 60  GDS             +80.2        0            +18.0/+9.8        16 adj.   0        not read     ``route_59_trim_corner.rst``
+route 61  GDS             +41.9        0            +27.2/+10.2       16 adj.   0        not read     ``route_61_clock_tree.rst``
+route 62  GDS             +108.9       0            +26.6/+9.9        33 adj.   0        not read     ``route_61_clock_tree.rst``
+route 63  GDS             +72.9        0            +27.8/+9.8        19 adj.   0        not read     ``route_61_clock_tree.rst``
+route 64  GDS             +62.8        0            +28.3/+10.3       15 adj.   0        not read     ``route_64_egress.rst``
+route 65  GDS             +80.5        0            +27.4/+10.1       17 adj.   0        not read     ``route_61_clock_tree.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
 Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22, 23 and 44 and placement 43 (run 7 of the floorplan revision) were stopped at global route or soon after it; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
