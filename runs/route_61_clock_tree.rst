@@ -59,10 +59,14 @@ The trim after routing reads SS and FF in one session (the late arrival is SS's 
 and makes a move only when it widens the groups' spread at neither corner: a delay buffer may not make its
 group the latest at either corner, a late group moves up the tree only when it stays no earlier than the
 earliest at both, and a threshold-voltage change is kept only when it narrows the two spreads together
-and widens neither. ``TRIM_CORNER`` and the trim's other settings are now part of its stage checksum, as
-is every setting given on make's command line for every stage. ``make -n trim TRIM_CORNER=SS`` on route
-65's build lists the trim's three sessions and no earlier stage (below). No test of the Makefile was
-added, because the specification puts tests of the build scripts out of scope.
+and widens neither. ``TRIM_CORNER`` and the trim's other settings are now part of its stage checksum, and
+every setting given on make's command line is part of every stage's checksum. With the Makefile's
+default changed to ``TRIM_CORNER ?= SS`` in a copy, ``make trim THREADS=4`` on route 67's build ran the
+trim's three sessions and no other stage (its first command was the FF hold reading, and it ended with
+exit status 0 and a register spread of 307.6 to 335.1 ps at SS). The same corner given on the command line
+redoes every stage, because such a setting reaches the layout flow too. No test of the Makefile was
+added, because the specification puts tests of the build scripts out of scope. With one corner the trim
+reads the early arrival at that corner, while its messages still call it FF's.
 
 The balanced tree leaves no skew that helps the worst paths, which route 56's tree had by chance, so the
 repair aims further past setup (``SETUP_SLACK_MARGIN``), 36 ps in place of 10.
@@ -70,41 +74,83 @@ repair aims further past setup (``SETUP_SLACK_MARGIN``), 36 ps in place of 10.
 Runs
 ----
 
-Every run started from route 56's placement (routes 61 to 63) or from global placement (routes 64 and
-65, whose placement changed), at ``THREADS=4``. Route 61 kept the old trim, with its delay buffers for the
+Every run started from route 56's placement (routes 61 to 63) or from global placement (routes 64 to
+67, whose placement changed), at ``THREADS=4``. Route 61 kept the old trim, with its delay buffers for the
 earliest groups at SS. Route 62 had the repair aimed 40 ps past setup and the trim's threshold-voltage
 step alone at SS. Route 63 had the trim read at SS and FF together. Route 64 added the egress and the
-repeaters set back after global placement (run record of route 64's bus plan in ``route_64_bus_plan.rst``),
-and route 65 the repair aim of 36 ps.
+repeaters set back after global placement (``route_64_egress.rst``).
 
 ===========================  ==================  ==================  ==================  ==================  ==================  ==================
 figure (``make final``)      route 56            route 61            route 62            route 63            route 64            route 65
 ===========================  ==================  ==================  ==================  ==================  ==================  ==================
 repair aim past setup (ps)   10                  10                  40                  28                  28                  36
-groups after the tree, SS    20.0                15.3                15.3                15.3                15.4                R65_TREE_SS
-groups after the tree, FF    31.2                16.9                16.9                16.9                16.3                R65_TREE_FF
-trim delay buffers           58 (SS)             130 (SS)            none                0 (SS and FF)       43 (SS and FF)      R65_TRIM_BUF
-skew SS / TT / FF (ps)       26.7 / 27.5 / 33.0  26.6 / 22.1 / 20.0  17.4 / 15.7 / 19.6  16.7 / 14.3 / 18.0  21.4 / 17.3 / 17.0  R65_SKEW
-setup WNS, SS (ps)           +74.9               +41.9               +108.9              +72.9               +62.8               R65_SETUP
-hold WNS, FF (ps)            +9.8                +10.2               +9.9                +9.8                +10.3               R65_HOLD
-port registers, worst (ps)   18.5                10.6                8.2                 8.1                 10.5                R65_PORTS
-SLVT share                   8.2%                6.5%                9.1%                6.5%                5.0%                R65_SLVT
-placed cells                 69,906              65,858              66,234              66,008              65,722              R65_CELLS
-FF hold repair buffers       537                 not read            509                 488                 565                 R65_HOLDBUF
-router violations            0                   0                   0                   0                   0                   R65_DRV
+groups after the tree, SS    20.0                15.3                15.3                15.3                15.4                15.4
+groups after the tree, FF    31.2                16.9                16.9                16.9                16.3                16.3
+trim delay buffers           58 (SS)             130 (SS)            none                0 (SS and FF)       43 (SS and FF)      90 (SS and FF)
+skew SS / TT / FF (ps)       26.7 / 27.5 / 33.0  26.6 / 22.1 / 20.0  17.4 / 15.7 / 19.6  16.7 / 14.3 / 18.0  21.4 / 17.3 / 17.0  25.3 / 18.5 / 15.8
+setup WNS, SS (ps)           +74.9               +41.9               +108.9              +72.9               +62.8               +80.5
+hold WNS, FF (ps)            +9.8                +10.2               +9.9                +9.8                +10.3               +10.1
+port registers, worst (ps)   18.5                10.6                8.2                 8.1                 10.5                11.5
+SLVT share                   8.2%                6.5%                9.1%                6.5%                5.0%                9.6%
+placed cells                 69,906              65,858              66,234              66,008              65,722              66,328
+FF hold repair buffers       537                 not read            509                 488                 565                 +10.1BUF
+router violations            0                   0                   0                   0                   0                   0
 ===========================  ==================  ==================  ==================  ==================  ==================  ==================
+
+Routes 65 to 67 are route 64 with the repair aimed further past setup, 36 ps for route 65 and 33 ps for
+route 66, and route 67 is route 65 with repeaters on the memory branch (below).
+
+===========================  ==================  ==================  ==================
+figure (``make final``)      route 65            route 66            route 67
+===========================  ==================  ==================  ==================
+repair aim past setup (ps)   36                  33                  36
+groups after the tree, SS    15.4                15.4                15.4
+groups after the tree, FF    16.3                16.3                16.3
+trim delay buffers           90 (SS and FF)      63 (SS and FF)      53 (SS and FF)
+skew SS / TT / FF (ps)       25.3 / 18.5 / 15.8  24.6 / 19.2 / 17.4  24.5 / 18.1 / 18.0
+setup WNS, SS (ps)           +80.5               +72.5               +80.1
+hold WNS, FF (ps)            +10.1               +10.3               +10.2
+port registers, worst (ps)   11.5                11.7                10.6
+SLVT share                   9.6%                10.1%               5.7%
+placed cells                 66,328              66,182              65,790
+FF hold repair buffers       558                 578                 507
+memories ahead, SS (ps)      not kept            not kept            42.7 to 53.4
+router violations            0                   0                   0
+===========================  ==================  ==================  ==================
+
+The SLVT share moved by several points between runs whose settings differed only slightly (routes 64 to
+67), so it follows the repair's path rather than its aim.
+
+Route 65 went through ``signoff run --only slack,clocks`` (its own ``--out``): both checks passed, setup
++82.0 ps at SS, and the register spread 27.0 ps at SS, 19.5 ps at TT and 18.9 ps at FF. Its hold at FF
+was +4.9 ps, on the write data of bank 3's carry macro: the timing session clocked the macro at 171.9 ps
+and its registers at 172.0 ps, so the branch had no lead at FF. The branch's way to the columns was one
+bare net of about 300 um from the port, whose wire delay hardly shrinks at FF. Route 67 puts a BUFx12f
+every 70 um along the way to each column, so that the branch is mostly cell delay like the register tree.
+The probe on route 56's placement then clocked the memories 52 to 72 ps ahead at SS and 44 to 60 ps
+ahead at FF, and route 67's final layout 42.7 to 53.4 ps ahead at SS and 39.5 ps or more at FF. Route
+67's placement and tree are those of release 1.4 (``release_1.4.rst``).
 
 Route 56's groups after the tree are the probe's figures above. Route 61's trim gave its 130 delay
 buffers at SS alone and moved the groups from 300.6 to 319.0 ps to 293.6 to 337.4 ps at SS, which the
 threshold-voltage step brought back to 293.6 to 324.4 ps; the skew stayed under 30 ps only because the
 tree was balanced before it. Routes 63 to 65 have the two-corner trim::
 
-    R65_TRIM_LINES
+    route 63  [INFO FLW-0942] register groups from 299.3 to 317.4 ps at SS and 154.1 to 172.1 ps at FF before the trim; trim buffer 27.0 ps at SS, 13.0 ps at FF
+              [INFO FLW-0935] 0 clock delay buffers, 0 inputs moved up the tree; 1571 register groups from 299.2 to 317.3 ps, aim 307.3 ps
+              [INFO FLW-0938] 7 clock cells changed threshold voltage; register groups from 299.5 to 315.9 ps at SS and 154.1 to 169.6 ps at FF
+    route 67  [INFO FLW-0942] register groups from 309.1 to 343.6 ps at SS and 164.0 to 182.0 ps at FF before the trim; trim buffer 25.7 ps at SS, 12.5 ps at FF
+              [INFO FLW-0935] 53 clock delay buffers, 0 inputs moved up the tree; 1558 register groups from 307.6 to 343.5 ps, aim 317.1 ps
+              [INFO FLW-0938] 8 clock cells changed threshold voltage; register groups from 307.6 to 334.5 ps at SS and 163.6 to 179.6 ps at FF
+
+On the placements of routes 64 to 67 routing left the ingress groups at the west end 25 to 30 ps after the
+earliest at SS (late arrival), where the tree stage had them within 15 ps; no late group could move up the
+tree without becoming the earliest at one corner, so the trim left them.
 
 Route 62 went through ``signoff run --only slack,clocks`` (its own ``--out``): both checks passed, setup
 +107.4 ps at SS and hold +9.6 ps at FF, and the register spread in the timing session of each corner
 17.0 ps at SS, 18.2 ps at TT and 22.9 ps at FF, the earliest register at FF still in the egress skid
-buffer and the latest in the ingress hold registers. Route 65's sign-off is in the release record.
+buffer and the latest in the ingress hold registers. Route 67's sign-off is that of the release.
 
 Route 53's balance fault
 ------------------------
