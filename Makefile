@@ -3,11 +3,9 @@ SOURCES ?= $(sort $(filter-out rtl/mem/models/%,$(wildcard rtl/*.sv rtl/mem/*.sv
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 FLOW_SDC = constraints/flow.sdc
-# The layout repeats exactly at a fixed THREADS, but the clock tree stage comes out differently at 4 and
-# at 8 threads (release 1.4: +80.1 ps of setup at SS at 4 and +48.7 ps at 8 after make final), and every
-# run of the layout was judged at 4. The sign-off command may use more cores.
-THREADS ?= 4
-SIGNOFF_JOBS ?= 8
+THREADS ?= 8
+# The layout repeats exactly at a fixed THREADS; the sign-off command may use more cores.
+SIGNOFF_JOBS ?= $(THREADS)
 SIDE_THREADS ?= 4
 PYTHON ?= python3
 
