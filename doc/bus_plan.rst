@@ -8,10 +8,11 @@ The Winterthur-OED specification (sections Floorplan, Pipeline and Timing budget
 
 Each figure measured on a layout names its route in the run table.
 The tracks and the fan-out allowances are measured on route 11, the final database of commit ``b20198a`` (final DEF sha256 ``134d7f5aa0a46005``, with its SPEF at SS), and the wire delay and the length limits on route 56, the layout of release 1.3 (final DEF sha256 ``e06efda71e1d9164``, with its SPEF at SS).
+The placed mask's limit alone comes from route 67, the layout of release 1.4 (final DEF sha256 ``143bc66e705cb90f``, with its SPEF at SS).
 The plan itself is kept in ``scripts/bus_plan.toml``, with the netlist patterns that find each bus.
 ``scripts/check_bus_plan.py`` holds a placed or routed DEF to it (``make bus_plan`` on the final DEF, ``make bus_plan_placed`` on the placed one), and ``make bus_timing`` measures the wire delay and the hop timing from which the length limits are derived.
 A plan item changes only together with its derivation here.
-The reports of both on route 11 are kept in ``runs/route_11_signoff/``, the check's as ``bus_plan_final.rpt`` and the timing's in ``bus_timing/`` (``limits.rpt``, ``chains.rpt``, ``hops.rpt`` and ``pin_access.rpt``), those of route 43 in ``runs/route_43_pipeline_revision/`` (``bus_plan_final.rpt`` and ``bus_timing_limits.rpt``), and those of route 56 under the present plan in ``runs/route_56_bus_plan/`` (``bus_plan_final.rpt`` and ``bus_timing/``).
+The reports of both on route 11 are kept in ``runs/route_11_signoff/``, the check's as ``bus_plan_final.rpt`` and the timing's in ``bus_timing/`` (``limits.rpt``, ``chains.rpt``, ``hops.rpt`` and ``pin_access.rpt``), those of route 43 in ``runs/route_43_pipeline_revision/`` (``bus_plan_final.rpt`` and ``bus_timing_limits.rpt``), those of route 56 under the present plan in ``runs/route_56_bus_plan/`` (``bus_plan_final.rpt`` and ``bus_timing/``), and those of route 67 in ``runs/route_67_bus_plan/``.
 
 
 Stations
@@ -127,7 +128,7 @@ Buses that cross no column run within one region and are held to their widths, s
      - none
      - bank 1, channel A and bank 0, 110 each, M6 over the macros or M4 and M6 in the spine
    * - context select
-     - bank select to CF 3, CF session to the select 10, CF to AL 576, window select to AL 7, window write select 7
+     - bank select to CF 3, CF session to the select 10, CF to AL 576, window select to AL 7, window write select 7, placed mask to the window 64
      - none
      - bank 1 (bank select to CF 2, CF session to the select 10), M4 and M6 in the spine
    * - context to VA
@@ -261,6 +262,7 @@ The clock crossings of the APB bridge are bounded at 941 ps, and the APB pins le
 A hop whose sources include a macro takes the budget of the source on its worst path.
 
 The worst path of each hop is found on route 56 from the hop's own sources to its own receivers (``find_timing_paths -from -to`` at SS with the SPEF), and every limit is derived on it at route 56's delay per um.
+The placed mask's hop entered the plan after route 67, so its limit is derived on route 67's worst path at route 56's delay per um (section Placed mask to the window).
 Its logic is the delay of every cell on it that is not a buffer or inverter.
 Its buffering is the delay of its buffers, inverters and wire beyond the wire rate times the path's own distance, which is fan-out or hold buffering that a shorter wire would not remove.
 The clock-to-output and setup are those of the path's own registers, and a macro's clock-to-output or setup is already in its budget.
@@ -942,6 +944,59 @@ That is a change of the architecture, which needs the design review and the pipe
 The RTL is frozen, so the station stands as the select's open item, and route 56 misses the select's limit.
 
 
+Placed mask to the window
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The aligner appends a beat to the session's carry ring byte by byte, and ``al_placed_mask`` picks for each of the 64 ring bytes either the placed payload or the carried ring.
+AL's result is written into the window entry that the window write select names and returns to AL's own state, so each mask register reaches eight bits of each of the five entries, and the entries spread over the centre's height.
+On route 67 eight of the mask's nets span more than 100 um (up to 119 um by the half-perimeter of the survey).
+The mask runs from AL's registers to the window like the window write select and crosses no column, so the plan holds it as a hop of the context select bus beside that select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - plan
+   * - width
+     - 64 registers at its sources, counted as a select is counted. It reaches bits 0 to 511 of every window entry.
+   * - stations
+     - none
+   * - layers
+     - M2 to M7, as the writeback choice, since it reaches into no column
+   * - length
+     - 450 um
+
+The limit comes from the hop's worst path on route 67 by the method above, at route 56's delay per um, from ``context_path.aligner.al_placed_mask[36]`` to ``context_path.window.entry[0].value[288]``, 123 um apart, with 300.1 ps of slack (``runs/route_67_bus_plan/bus_timing/``, ``hops.rpt`` and ``paths.rpt``).
+
+.. list-table:: Worst path of the placed mask, route 67 at SS
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - part
+     - ps
+     - cells
+   * - launch
+     - 138.7
+     - the mask register
+   * - logic
+     - 191.3
+     - a NOR2 (78.6), an OAI22 (72.1) and an AO32 (40.7), the ring append and the entry's input multiplexer
+   * - repeaters and wire
+     - 223.7
+     - two inverters of the mask's fan-out (100.6 and 99.1) and 24.0 of wire
+   * - buffering
+     - 99.6
+     - repeaters and wire less 1.01 ps/um times the 123 um
+   * - setup
+     - 23.7
+     - the window entry
+
+The limit is (911 - 138.7 - 23.7 - 191.3 - 99.6) / 1.01 = 453 um, or 450 um rounded down.
+At route 67's own delay per um (0.74 ps/um on M4, from four chains) the same path gives 570 um.
+Route 67's longest bit is 141 um, from a mask register to the farthest bit that it reaches.
+
+
 Tracks
 ------
 
@@ -1578,3 +1633,4 @@ The crossing counts come from pin positions, and the routed count of tracks is r
 Routed length is judged for a bus as a whole against its half-perimeter, not bit by bit.
 HD's read claim into the writeback choice is on no hop, so its length is not held.
 The select's limit is charged at the M4 figure, and no chain on its north-south layers (M3, M5 and M7) was measured.
+The placed mask also reaches AL's own state through the select of AL's result, and that path is on no hop, so its length is not held.
