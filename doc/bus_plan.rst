@@ -1613,13 +1613,77 @@ The five crossing misses are those of release 1.3's plan, with the causes given 
 The select's miss needs the station of section Writeback choice select.
 
 
+Route 67 against the present plan
+---------------------------------
+
+Route 67 is the layout of release 1.4, with route 56's floorplan and RTL, the clock tree of the run record of route 61 and the placement of the run record of route 64.
+Against the present plan it passes 133 of the check's 134 items (``runs/route_67_bus_plan/bus_plan_final.rpt``).
+Every width, station, length, share, layer and detour item passes but the length of the writeback choice's select, and so do every crossing of banks 0 to 3 and channels A and B, the nets of no bus and the survey.
+Before the placed mask's hop was added it passed 131 of 133, and the survey failed on 8 nets from ``al_placed_mask`` to the window entries, up to 119 um.
+The hop's own items pass, its 64 bits within 450 um (longest 141 um) and all 13,426 um of its wire on M2 to M7.
+
+.. list-table:: Items that route 67 misses under the present plan
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - route 67
+     - plan
+   * - writeback choice select, longest bit
+     - 164 um
+     - 120 um
+
+The select's miss is that of route 56 and needs the station of section Writeback choice select.
+
+.. list-table:: Crossings of bank 0 and bank 3, route 56 against route 67
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - plan
+     - route 56
+     - route 67
+   * - HD to AD across bank 0
+     - 256
+     - 279
+     - 256
+   * - HD sideband to AD across bank 0
+     - 16
+     - 19
+     - 13
+   * - IN to the sideband store across bank 0
+     - none (fewer than 8)
+     - 8
+     - 2
+   * - core to the operation register across bank 0
+     - 46
+     - 51
+     - 34
+   * - nets of no bus across bank 3, largest group
+     - fewer than 8
+     - 30, from the skid entries to the OUT registers
+     - 3
+
+The crossings fell because of two moves that the placement makes after global placement.
+Repeaters and lone gates of no group that stand across a carry column from their driver and every load are set back between them, which takes the operation's write data and the fan-out trees of the sideband store's write select out of channel A.
+The skid entries and pointers that global placement leaves west of bank 3 are moved into the egress strip at the height of their loads (the run record of route 64).
+The operation register to AD crosses bank 1 on 5 nets (7 on route 56), which is within the 8 that a hop may have across a column without a planned crossing.
+
+The limits of route 67's worst paths at route 56's delay per um are kept as ``bus_timing/limits_route_56_rate.rpt``, and route 67's longest bit stays within every one of them.
+By them 21 of the plan's limits would fall, by up to 90 um (IN to the sideband store, 420 to 330 um), and 26 would rise.
+The writeback choice's select would rise from 120 to 270 um, because route 67's worst path of the select runs 128 um from ``context_path.window.entry[2].session[3]`` to ``context_path.writeback.bus[1].data[534]`` with 27.4 ps of buffering, where route 56's ran 18 um with three hold buffers (265.2 ps).
+The plan keeps route 56's limits, so the select's limit stays at 120 um.
+Route 67's own chains give 0.74 ps/um on M4 (4 chains) and 0.59 ps/um on M6 (10 chains) in the upper quartile, and the plan keeps route 56's figures.
+
+
 Open items
 ----------
 
-- The six misses of route 56 under the present plan (signoff/pending, key ``bus_plan``).
-- The writeback choice's select exceeds its limit wherever it is placed and needs a station with a new writeback rule, an RTL change (section Writeback choice select).
+- The one miss of route 67, the layout of release 1.4, under the present plan, the writeback choice's select at 164 um against 120 um (signoff/pending, key ``bus_plan``).
+- The writeback choice's select exceeds its limit wherever it is placed and needs a station with a new writeback rule, an RTL change (section Writeback choice select). On route 67's worst path at route 56's delay per um its limit would be 270 um, so the 120 um rests on route 56's path with its three hold buffers.
 - The inputs of AD's read registers of pair B and of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
 - The fan-out allowances rest on route 11 alone, and the limits on route 56's delay per um, whose M4 figure comes from three chains.
+- The placed mask's limit rests on route 67's worst path and every other limit on route 56's, and on route 67's worst paths 21 limits would be lower (section Route 67 against the present plan).
 
 
 Not checked

@@ -112,3 +112,4 @@ Those of route 47, with the source of every figure of the integration notes, are
 ``pins_release_1.1.rst``.
 Those of route 56, the layout of release 1.3, are recorded in ``views_route_56.rst``.
 The bus plan's delay per um, limits and writeback choice select were measured again on route 56 without a new layout (``route_56_bus_plan.rst``).
+Route 67, the layout of release 1.4, was held against the bus plan with the aligner's placed mask added, without a new layout (``route_67_bus_plan.rst``).
