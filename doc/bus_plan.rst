@@ -1611,6 +1611,7 @@ The survey passes, since the select's 11 long trees now belong to a bus, and no 
 
 The five crossing misses are those of release 1.3's plan, with the causes given above.
 The select's miss needs the station of section Writeback choice select.
+The placed mask's hop came later, and the check has not been run on route 56 with it.
 
 
 Route 67 against the present plan
