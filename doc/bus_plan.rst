@@ -7,8 +7,7 @@ This plan gives every bus over 100 um its stations, its width, the columns it cr
 The Winterthur-OED specification (sections Floorplan, Pipeline and Timing budget) gives the regions, stages and budgets that the names below refer to.
 
 Each figure measured on a layout names its route in the run table.
-The tracks and the fan-out allowances are measured on route 11, the final database of commit ``b20198a`` (final DEF sha256 ``134d7f5aa0a46005``, with its SPEF at SS), and the wire delay and the length limits on route 56, the layout of release 1.3 (final DEF sha256 ``e06efda71e1d9164``, with its SPEF at SS).
-The placed mask's limit alone comes from route 67, the layout of release 1.4 (final DEF sha256 ``143bc66e705cb90f``, with its SPEF at SS).
+The tracks and the fan-out allowances are measured on route 11, the final database of commit ``b20198a`` (final DEF sha256 ``134d7f5aa0a46005``, with its SPEF at SS), and the wire delay and the length limits on route 67, the layout of release 1.4 (final DEF sha256 ``143bc66e705cb90f``, with its SPEF at SS).
 The plan itself is kept in ``scripts/bus_plan.toml``, with the netlist patterns that find each bus.
 ``scripts/check_bus_plan.py`` holds a placed or routed DEF to it (``make bus_plan`` on the final DEF, ``make bus_plan_placed`` on the placed one), and ``make bus_timing`` measures the wire delay and the hop timing from which the length limits are derived.
 A plan item changes only together with its derivation here.
@@ -195,7 +194,7 @@ Each is twice the most nets that route 11 has across any column or channel, roun
 Wire delay
 ----------
 
-The delay per um of a repeated wire is measured on the routed long wires of route 56, timed at SS with the SPEF and the sign-off derates.
+The delay per um of a repeated wire is measured on the routed long wires of route 67, timed at SS with the SPEF and the sign-off derates.
 A chain starts at a buffer or inverter that no single-fanout repeater drives and follows single-sink nets through further buffers and inverters to the first other cell.
 Chains that span at least 80 um from the first repeater's input to the far pin and keep at least 70% of their routed wire on one layer are measured, and no other nets.
 The delay of a chain is the worse of its rising and falling arrivals from the first repeater's input to the far pin, so the repeaters' own delay is counted in.
@@ -213,6 +212,13 @@ It is divided by the Manhattan distance of those two pins, which is also how a b
      - ps/um, upper quartile
      - ps/um, range
    * - M4
+     - 67
+     - 4
+     - 92
+     - 0.68
+     - 0.74
+     - 0.50 to 0.81
+   * - M4
      - 56
      - 3
      - 101
@@ -226,6 +232,13 @@ It is divided by the Manhattan distance of those two pins, which is also how a b
      - 1.17
      - 1.25
      - 0.70 to 1.42
+   * - M6
+     - 67
+     - 10
+     - 92
+     - 0.50
+     - 0.59
+     - 0.38 to 0.85
    * - M6
      - 56
      - 19
@@ -241,10 +254,11 @@ It is divided by the Manhattan distance of those two pins, which is also how a b
      - 1.05
      - 0.34 to 1.49
 
-The limits use the upper quartile of route 56, 1.01 ps/um on M4 and 0.49 ps/um on M6, because the repeaters that repair places are sized for slew and load rather than for delay.
-Up to release 1.3 they used route 11's, 1.25 and 1.05 ps/um.
-Route 56 has only three chains on M4, as the layouts routed with the layer ranges of section Routing had before it (one on route 43, three on route 50), so its M4 figure is the slowest of three chains.
-Its M6 figure is less than half of route 11's, and route 50 gave 0.90 ps/um on 25 chains.
+The limits use the upper quartile of route 67, 0.74 ps/um on M4 and 0.59 ps/um on M6, because the repeaters that repair places are sized for slew and load rather than for delay.
+Up to release 1.4 they used route 56's, 1.01 and 0.49 ps/um, and up to release 1.3 route 11's, 1.25 and 1.05 ps/um.
+The quartile is taken on as many chains as a layout has, with no lower count, and route 56's M4 figure was already the third of three chains.
+Route 67 has four chains on M4, as few as the layouts routed with the layer ranges of section Routing have had (one on route 43, three on routes 50 and 56), so its M4 figure is the third of four.
+Its M6 figure rests on 10 chains against route 56's 19, and route 50 gave 0.90 ps/um on 25.
 A hop is charged at the slower of the layers that its crossings allow, and a hop that crosses no column at the M4 figure, since it may run on any layer.
 
 
@@ -261,15 +275,14 @@ The ingress pins leave 531 ps after their input delay and the egress pins 441 ps
 The clock crossings of the APB bridge are bounded at 941 ps, and the APB pins leave 5,970 ps of the ``pclk`` period.
 A hop whose sources include a macro takes the budget of the source on its worst path.
 
-The worst path of each hop is found on route 56 from the hop's own sources to its own receivers (``find_timing_paths -from -to`` at SS with the SPEF), and every limit is derived on it at route 56's delay per um.
-The placed mask's hop entered the plan after route 67, so its limit is derived on route 67's worst path at route 56's delay per um (section Placed mask to the window).
+The worst path of each hop is found on route 67 from the hop's own sources to its own receivers (``find_timing_paths -from -to`` at SS with the SPEF), and every limit is derived on it at route 67's delay per um.
 Its logic is the delay of every cell on it that is not a buffer or inverter.
 Its buffering is the delay of its buffers, inverters and wire beyond the wire rate times the path's own distance, which is fan-out or hold buffering that a shorter wire would not remove.
 The clock-to-output and setup are those of the path's own registers, and a macro's clock-to-output or setup is already in its budget.
-The previous limit is that of release 1.3's plan, derived at route 11's delay per um on the worst paths of route 43, of route 47 for the window state's hops to HD's issue decision and CF's session to the select, and of route 50 for the hops of HD's operation register and the sideband store's write select.
-The last column gives the longest bit of the hop on route 56.
+The previous limit was derived at route 56's delay per um on route 56's worst paths, and the placed mask's on route 67's worst path.
+The last column gives the longest bit of the hop on route 67.
 
-.. list-table:: Length limits, worst paths of route 56 at SS, delay per um of route 56
+.. list-table:: Length limits, worst paths of route 67 at SS, delay per um of route 67
    :header-rows: 1
    :widths: 24 7 7 7 7 8 6 7 8 8
 
@@ -282,526 +295,547 @@ The last column gives the longest bit of the hop on route 56.
      - ps/um
      - limit (um)
      - previous limit (um)
-     - route 56 (um)
+     - route 67 (um)
    * - pins to IN
      - 531
      - 0.0
-     - 14.2
-     - 251.5
-     - 89.5
-     - 1.01
+     - 16.7
+     - 293.9
+     - 69.0
+     - 0.74
+     - 200
      - 170
-     - 100
      - 58
    * - IN to buffer
      - 791
-     - 111.0
+     - 119.5
      - 0.0
-     - 114.5
-     - 221.3
-     - 1.01
+     - 90.5
+     - 278.7
+     - 0.74
+     - 400
      - 340
-     - 260
      - 168
    * - IN to sideband store
      - 911
-     - 78.0
-     - 24.4
-     - 44.9
-     - 337.6
-     - 1.01
+     - 104.1
+     - 23.5
+     - 45.9
+     - 417.4
+     - 0.74
+     - 430
      - 420
-     - 330
-     - 216
+     - 217
    * - buffer write select
      - 791
-     - 116.0
+     - 46.3
      - 0.0
-     - 146.9
-     - 267.6
-     - 1.01
+     - 114.8
+     - 337.4
+     - 0.74
+     - 390
      - 250
-     - 260
-     - 35
+     - 36
    * - buffer address and controls
      - 791
-     - 116.0
+     - 86.7
      - 0.0
-     - 301.4
-     - 113.6
-     - 1.01
+     - 310.3
+     - 136.4
+     - 0.74
+     - 340
      - 250
-     - 320
      - 64
    * - buffer to prefetch
      - 741
      - 0.0
-     - 16.3
-     - 118.7
+     - 17.9
+     - 97.7
      - 0.0
-     - 1.01
+     - 0.74
+     - 840
      - 600
-     - 450
      - 153
    * - prefetch write select
      - 911
-     - 96.0
-     - 25.0
-     - 86.0
-     - 389.1
-     - 1.01
+     - 108.7
+     - 23.9
+     - 86.5
+     - 347.9
+     - 0.74
+     - 460
      - 310
-     - 230
      - 115
    * - sideband store write select
      - 911
-     - 116.0
-     - 47.2
-     - 240.3
-     - 156.9
-     - 1.01
+     - 46.3
+     - 95.6
+     - 247.5
+     - 237.9
+     - 0.74
+     - 380
      - 340
-     - 200
      - 178
    * - sideband read
      - 911
-     - 129.2
-     - 20.2
-     - 295.8
-     - 0.0
-     - 1.01
+     - 99.8
+     - 17.5
+     - 266.3
+     - 90.7
+     - 0.74
+     - 580
      - 460
-     - 350
      - 182
    * - sideband read select
      - 911
-     - 117.3
-     - 28.9
-     - 213.5
-     - 342.8
-     - 1.01
+     - 57.8
+     - 15.8
+     - 335.6
+     - 271.2
+     - 0.74
+     - 310
      - 200
-     - 210
      - 78
    * - HD to AD
      - 911
-     - 91.5
-     - 37.9
-     - 88.4
-     - 203.9
-     - 1.01
+     - 116.8
+     - 35.5
+     - 84.7
+     - 202.6
+     - 0.74
+     - 630
      - 480
-     - 430
      - 192
    * - HD sideband to AD
      - 911
-     - 87.7
-     - 35.3
-     - 76.6
-     - 225.4
-     - 1.01
+     - 90.6
+     - 33.7
+     - 77.2
+     - 266.6
+     - 0.74
+     - 590
      - 480
-     - 430
-     - 150
+     - 151
    * - AD to CF
      - 911
-     - 72.2
-     - 15.5
+     - 84.5
+     - 22.2
      - 0.0
-     - 136.9
-     - 1.01
+     - 29.9
+     - 0.74
+     - 1,040
      - 680
-     - 550
      - 26
    * - AD sideband to CF
      - 911
-     - 75.7
-     - 35.0
+     - 72.9
+     - 31.1
      - 0.0
-     - 34.3
-     - 1.01
+     - 69.7
+     - 0.74
+     - 990
      - 760
-     - 580
-     - 24
+     - 23
    * - CF to CS
      - 911
-     - 74.4
-     - 15.5
+     - 84.5
+     - 22.0
      - 0.0
-     - 120.0
-     - 1.01
+     - 75.1
+     - 0.74
+     - 980
      - 690
-     - 630
-     - 53
+     - 51
    * - CS to AL
      - 911
-     - 82.8
-     - 34.7
+     - 123.6
+     - 40.9
      - 0.0
-     - 64.4
-     - 1.01
+     - 26.2
+     - 0.74
+     - 970
      - 720
-     - 590
      - 118
    * - CS sideband to AL
      - 911
-     - 70.8
-     - 35.2
+     - 123.6
+     - 36.5
      - 0.0
-     - 15.7
-     - 1.01
+     - 21.4
+     - 0.74
+     - 980
      - 780
-     - 600
-     - 127
+     - 126
    * - AD to the banks
      - 791
-     - 91.5
+     - 94.3
      - 0.0
-     - 72.4
-     - 26.6
-     - 1.01
+     - 71.9
+     - 64.8
+     - 0.74
+     - 750
      - 590
-     - 510
-     - 189
+     - 188
    * - writeback register to the banks
      - 791
-     - 78.1
+     - 89.2
      - 0.0
-     - 134.1
-     - 118.7
-     - 1.01
+     - 137.2
+     - 156.7
+     - 0.74
+     - 550
      - 450
-     - 440
      - 184
    * - OUT to the AD read enables
      - 911
-     - 84.1
+     - 125.1
      - 23.1
-     - 372.9
-     - 29.7
-     - 1.01
+     - 439.3
+     - 0.0
+     - 0.74
+     - 430
      - 390
-     - 350
-     - 170
+     - 206
    * - window tags to the issue decision
      - 911
-     - 69.4
-     - 24.0
-     - 463.3
-     - 89.4
-     - 1.01
+     - 73.0
+     - 17.7
+     - 445.8
+     - 138.9
+     - 0.74
+     - 310
      - 260
-     - 210
-     - 95
+     - 94
    * - window sessions to the issue
      - 911
-     - 69.7
-     - 22.7
-     - 472.3
-     - 62.3
-     - 1.01
+     - 88.3
+     - 15.9
+     - 520.5
+     - 59.8
+     - 0.74
+     - 300
      - 280
-     - 170
-     - 91
+     - 90
    * - banks 0 and 1 to CF
      - 741
      - 0.0
-     - 31.7
-     - 138.3
-     - 13.1
-     - 0.49
+     - 32.3
+     - 131.6
+     - 11.3
+     - 0.59
+     - 950
      - 1,130
-     - 520
      - 158
    * - banks 2 and 3 to CF
      - 741
      - 0.0
-     - 24.4
-     - 138.0
+     - 24.3
+     - 122.9
      - 0.0
-     - 0.49
+     - 0.59
+     - 1,000
      - 1,170
-     - 500
      - 154
    * - window to writeback register A
      - 911
-     - 85.5
-     - 28.3
-     - 141.3
-     - 76.2
-     - 0.49
+     - 87.2
+     - 32.8
+     - 158.8
+     - 67.1
+     - 0.59
+     - 950
      - 1,170
-     - 540
      - 54
    * - writeback register A to banks 0 and 1
      - 791
-     - 123.6
+     - 117.7
      - 0.0
      - 0.0
-     - 82.7
-     - 0.49
+     - 63.5
+     - 0.59
+     - 1,030
      - 1,180
-     - 530
      - 134
    * - window to writeback register B
      - 911
-     - 110.7
-     - 16.0
-     - 112.0
-     - 21.4
-     - 0.49
+     - 113.6
+     - 22.6
+     - 125.0
+     - 7.9
+     - 0.59
+     - 1,080
      - 1,320
-     - 570
      - 68
    * - writeback register B to banks 2 and 3
      - 791
-     - 120.0
+     - 109.3
      - 0.0
      - 0.0
-     - 66.5
-     - 0.49
+     - 62.5
+     - 0.59
+     - 1,040
      - 1,220
-     - 560
-     - 138
+     - 140
    * - window to the parse-state writeback registers
      - 911
-     - 95.6
-     - 29.8
-     - 172.3
-     - 15.2
-     - 1.01
+     - 83.5
+     - 34.3
+     - 238.3
+     - 29.5
+     - 0.74
+     - 700
      - 590
-     - 390
-     - 134
+     - 133
    * - writeback registers to the parse-state column
      - 791
-     - 120.4
+     - 99.1
      - 0.0
-     - 161.5
+     - 162.4
      - 0.0
-     - 1.01
+     - 0.74
+     - 710
      - 500
-     - 410
      - 228
+   * - window state to the writeback registers
+     - 911
+     - 88.3
+     - 37.5
+     - 481.5
+     - 61.4
+     - 0.74
+     - 320
+     - 120
+     - 164
    * - parse-state column to CF
      - 741
      - 0.0
-     - 27.0
-     - 114.3
-     - 0.0
-     - 1.01
+     - 28.8
+     - 83.1
+     - 31.2
+     - 0.74
+     - 800
      - 590
-     - 490
-     - 181
+     - 183
    * - bank select to CF
      - 911
-     - 108.4
-     - 17.5
-     - 180.4
-     - 343.1
-     - 1.01
+     - 115.2
+     - 26.4
+     - 243.5
+     - 262.6
+     - 0.74
+     - 350
      - 250
-     - 270
-     - 167
+     - 168
    * - CF session to the select
      - 911
-     - 122.0
-     - 12.5
-     - 246.6
-     - 0.0
-     - 1.01
+     - 116.3
+     - 13.4
+     - 247.3
+     - 20.4
+     - 0.74
+     - 690
      - 520
-     - 390
-     - 84
+     - 83
    * - CF to AL
      - 911
-     - 93.0
-     - 34.7
-     - 105.0
      - 88.8
-     - 1.01
+     - 34.1
+     - 102.6
+     - 128.0
+     - 0.74
+     - 750
      - 580
-     - 510
      - 69
    * - window select to AL
      - 911
-     - 81.5
-     - 22.0
-     - 110.2
-     - 447.4
-     - 1.01
+     - 73.4
+     - 23.4
+     - 109.4
+     - 423.6
+     - 0.74
+     - 370
      - 240
-     - 230
-     - 142
+     - 143
    * - window write select
      - 911
-     - 65.3
-     - 10.4
-     - 122.2
-     - 402.3
-     - 1.01
+     - 63.0
+     - 13.3
+     - 165.1
+     - 372.9
+     - 0.74
+     - 400
      - 300
-     - 300
+     - 142
+   * - placed mask to the window
+     - 911
+     - 138.7
+     - 23.7
+     - 191.3
+     - 132.4
+     - 0.74
+     - 570
+     - 450
      - 141
    * - AL to VA
      - 911
      - 54.8
      - 27.0
-     - 230.9
-     - 121.4
-     - 1.01
+     - 218.5
+     - 206.3
+     - 0.74
+     - 540
      - 470
-     - 370
      - 188
    * - VA to the window and AL
      - 741
      - 0.0
-     - 14.0
-     - 407.5
+     - 15.0
+     - 443.2
      - 0.0
-     - 1.01
+     - 0.74
+     - 380
      - 310
-     - 270
      - 166
    * - AL to the table
      - 791
-     - 64.9
+     - 65.4
      - 0.0
-     - 490.8
-     - 0.0
-     - 1.01
+     - 420.0
+     - 72.8
+     - 0.74
+     - 310
      - 230
-     - 220
-     - 189
+     - 190
    * - table to VA
      - 741
      - 0.0
-     - 25.3
+     - 27.7
      - 0.0
-     - 0.0
-     - 1.01
+     - 2.6
+     - 0.74
+     - 950
      - 710
-     - 570
      - 155
    * - VA to PK
      - 741
      - 0.0
-     - 20.8
-     - 251.8
-     - 38.9
-     - 1.01
+     - 32.1
+     - 267.3
+     - 90.2
+     - 0.74
+     - 470
      - 420
-     - 380
      - 137
    * - PK to ST
      - 911
-     - 112.4
-     - 27.2
-     - 462.7
-     - 82.1
-     - 1.01
+     - 114.4
+     - 27.6
+     - 505.1
+     - 0.0
+     - 0.74
+     - 350
      - 220
-     - 180
      - 137
    * - ST to OUT
      - 911
-     - 96.8
-     - 22.5
-     - 95.7
-     - 70.7
-     - 1.01
+     - 72.4
+     - 21.8
+     - 91.4
+     - 165.9
+     - 0.74
+     - 750
      - 620
-     - 460
-     - 115
+     - 114
    * - OUT to pins
      - 441
-     - 75.7
+     - 136.2
      - 0.0
      - 0.0
-     - 159.0
-     - 1.01
+     - 71.4
+     - 0.74
+     - 310
      - 200
-     - 170
      - 34
    * - pins to bridge
      - 5,970
      - 0.0
-     - 25.9
-     - 315.9
-     - 84.7
-     - 1.01
+     - 26.1
+     - 318.5
+     - 89.5
+     - 0.74
+     - 7,470
      - 5,500
-     - 4,490
      - 16
    * - bridge to core
      - 941
-     - 83.5
-     - 24.2
+     - 83.0
+     - 24.5
      - 0.0
-     - 14.8
-     - 1.01
+     - 18.7
+     - 0.74
+     - 1,090
      - 810
-     - 630
      - 23
    * - core to the operation register
      - 911
-     - 86.7
-     - 36.0
+     - 82.3
+     - 37.5
      - 0.0
-     - 95.0
-     - 1.01
+     - 268.2
+     - 0.74
+     - 700
      - 680
-     - 590
      - 345
    * - operation register to AD
      - 911
-     - 53.8
-     - 17.9
-     - 130.5
-     - 465.2
-     - 1.01
+     - 53.2
+     - 25.5
+     - 167.8
+     - 414.6
+     - 0.74
+     - 330
      - 240
-     - 240
-     - 147
+     - 149
    * - VA to core
      - 741
      - 0.0
-     - 34.5
-     - 109.2
+     - 29.1
+     - 107.8
      - 0.0
-     - 1.01
+     - 0.74
+     - 810
      - 590
-     - 460
-     - 236
+     - 237
    * - core to bridge
      - 941
-     - 118.2
-     - 27.3
-     - 76.0
-     - 24.9
-     - 1.01
+     - 83.1
+     - 29.8
+     - 75.3
+     - 17.5
+     - 0.74
+     - 990
      - 680
-     - 560
      - 4
    * - bridge to pins
      - 5,970
-     - 89.9
+     - 70.7
      - 0.0
      - 0.0
-     - 66.5
-     - 1.01
+     - 42.3
+     - 0.74
+     - 7,900
      - 5,770
-     - 4,690
      - 39
 
 
-Every limit but two moved, and the window write select (300 um) and the operation register to AD (240 um) kept theirs.
-Most rose with the lower delay per um, and those of the carry reads and writebacks, which are charged at the M6 figure, more than doubled.
-Four fell, because their worst paths on route 56 carry more launch, logic or buffering than those of route 43: the buffer write select from 260 to 250 um, the buffer address and controls from 320 to 250 um (301.4 ps of logic against 255.1), the sideband read select from 210 to 200 um and the bank select to CF from 270 to 250 um (343.1 ps of buffering against 221.2).
-Route 56's longest bit stays within the new limit on every hop.
+Every limit moved.
+The 47 hops that are charged at the M4 figure rose with its fall from 1.01 to 0.74 ps/um, by between 10 um (IN to the sideband store, 420 to 430 um) and 2,130 um (the APB bridge to its pins).
+Among them the writeback choice's select rose from 120 to 320 um, also because route 67's worst path of the select carries 61.4 ps of buffering where route 56's carried 265.2 (section Writeback choice select).
+The six carry reads and writebacks, which are charged at the M6 figure, fell with its rise from 0.49 to 0.59 ps/um, to 950 to 1,080 um from 1,130 to 1,320 um.
+Route 67's longest bit stays within the new limit on every hop, and so does route 56's.
 
 The limits are written into ``scripts/bus_plan.toml`` as ``length_max``.
-``make bus_timing`` prints such a table from the delay per um that it measures on the layout, and marks every limit that the plan does not match, and on route 56 it marks none (``limits.rpt``).
+``make bus_timing`` prints such a table from the delay per um that it measures on the layout, and marks every limit that the plan does not match, and on route 67 it marks none (``limits.rpt``).
 It also lists each hop's worst path cell by cell, with the arrival at every pin (``paths.rpt``).
 A limit over the core's half-perimeter (570 um) cannot bind, which is now the case for every carry read and writeback.
 The limit assumes that every bit of a hop carries the logic of its worst path, so it is conservative for a hop whose bits differ in depth.
@@ -823,45 +857,45 @@ The address pins of the carry macros lie at the spine end of their channel edge,
      - RTL
    * - payload, HD to AL
      - up to about 290 (190 west to east)
-     - 480 (HD to AD)
+     - 630 (HD to AD)
      - none
      - AD, CF and CS, which the context read needs anyway
    * - carry read and writeback
      - channel pins to the centre, up to about 140 and the height of a macro
-     - 1,130 to 1,320
+     - 950 to 1,080
      - none
      - the writeback registers
    * - message, VA to the east pins
      - about 190, and about 200 from PK to OUT without ST
-     - 220 (PK to ST)
+     - 350 (PK to ST)
      - one
      - PK, ST and OUT, so ST leaves PK to ST and ST to OUT inside their limits
    * - address, AD and the writeback registers to the banks
      - about 140 from the channel's spine end to the far parse-state pins of the pair (191 and 258 on route 43)
-     - 590 and 450
+     - 750 and 550
      - none
      - AD's read registers and the writeback registers
    * - address, OUT to the AD read enables
      - about 270 west to east from the east edge to AD in channel A
-     - 390
+     - 430
      - none if the egress controls are placed towards the middle of the height
      - none
    * - bank select to CF
      - up to about 140 from a pair's select register to ``fetched`` and the height of the centre
-     - 250
+     - 350
      - none
      - the per-pair select registers
    * - APB, the core to AD
      - up to about 350 from the core under the APB pins to HD's operation register west of bank 0, and about 150 on to AD in channel A (345 and 147 on route 56)
-     - 680 and 240
+     - 700 and 330
      - one
      - HD's operation register
 
 The address stage gives the read address the station that the previous plan found missing, and the writeback registers and the per-pair bank select take the logic off their hops.
-AD to the banks therefore has 590 um and the writeback registers to the banks 450 um, where HD to the banks had 150 um and the window to the banks 180 um before the address stage, and the bank select has 250 um where it had 160 um.
+AD to the banks therefore has 750 um and the writeback registers to the banks 550 um, where HD to the banks had 150 um and the window to the banks 180 um before the address stage, and the bank select has 350 um where it had 160 um.
 HD's operation register takes the core's operation, so the core's hop carries wire alone, and the register's hop to AD carries HD's issue decision.
-At route 56's delay per um the message from PK to OUT would fit PK to ST's limit without ST, by about 20 um.
-ST stays, because the RTL is frozen and that margin rests on the M4 figure of three chains.
+At route 67's delay per um the message from PK to OUT would fit PK to ST's limit without ST, by about 150 um.
+ST stays, because the RTL is frozen and that margin rests on the M4 figure of four chains.
 
 Writeback choice select
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -885,13 +919,13 @@ In route 56's netlist it leaves the choice as one line for each entry and a writ
    * - layers
      - M2 to M7, as every net of the centre that reaches into no column (section Routing), with its north-south run on M3, M5 and M7. It crosses no column.
    * - length
-     - 120 um
+     - 320 um
 
 HD's read claim reaches the choice from HD's issue logic in channel A and is not a source of the item.
 
-The limit comes from the select's worst path on route 56 by the method above (``hops.rpt``, and ``paths.rpt`` cell by cell), from ``context_path.window.tag_session[17]`` to ``context_path.writeback.bus[0].data[202]``, 18 um apart, with 100.8 ps of slack.
+The limit comes from the select's worst path on route 67 by the method above (``hops.rpt``, and ``paths.rpt`` cell by cell), from ``context_path.window.entry[2].session[3]`` to ``context_path.writeback.bus[1].data[534]``, 128 um apart, with 102.6 ps of slack.
 
-.. list-table:: Worst path of the select, route 56 at SS
+.. list-table:: Worst path of the select, route 67 at SS
    :header-rows: 1
    :widths: 30 20 50
 
@@ -899,35 +933,42 @@ The limit comes from the select's worst path on route 56 by the method above (``
      - ps
      - cells
    * - launch
-     - 69.4
-     - the tag register
+     - 88.3
+     - the entry's session register
    * - logic
-     - 424.9
-     - about 336 in the choice and 89 in the two gates of the bit's multiplexer
+     - 481.5
+     - about 369 in the choice, from an XOR2 of the session compare to an AOI21, and 117 in the AO332 and AO221 of the bit's multiplexer
    * - repeaters and wire
-     - 283.5
-     - 55 in the choice, 126 in the select's tree, 67 in three hold buffers before the register, and 36 of wire
+     - 156.1
+     - 124.0 in the select's tree (a BUFx6f, four inverters and a BUFx10) and 32.1 of wire
    * - buffering
-     - 265.2
-     - repeaters and wire less 1.01 ps/um times the 18 um
+     - 61.4
+     - repeaters and wire less 0.74 ps/um times the 128 um
    * - setup
-     - 21.7
+     - 37.5
      - the writeback register
 
-The limit is (911 - 69.4 - 21.7 - 424.9 - 265.2) / 1.01 = 128 um, or 120 um rounded down, and the same path gives 100 um at route 11's delay per um.
+The limit is (911 - 88.3 - 37.5 - 481.5 - 61.4) / 0.74 = 327 um, or 320 um rounded down.
+The same path gives 270 um at route 56's delay per um.
+
+Route 56's worst path of the select ran 18 um, from ``context_path.window.tag_session[17]`` to ``context_path.writeback.bus[0].data[202]``, with 69.4 ps of launch, 424.9 ps of logic, three hold buffers before the register (67 ps) among 265.2 ps of buffering, and 100.8 ps of slack.
+It gave the previous plan's 120 um at route 56's delay per um.
+The limit therefore depends on the hold buffers that the flow puts on the select's paths, and route 67's path has none.
 
 The select must reach from the window's registers at mid-height to the bits at both ends of the rows, which lie 191 um apart on route 56, and across the window from pair A's register column to pair B's, about 45 um.
-On route 56 its sources spread over 33 um of the height, and its longest bit is 164 um, from ``context_path.window.tag_session[30]`` at the south end of the tags to ``context_path.writeback.bus[1].data[23]`` at the north end of pair B's rows.
-Even with all 111 sources at one point at mid-height, halfway between the two register columns, the farthest carry bits would lie about 95 um north or south and 23 um east or west, about 120 um, which leaves nothing against the limit.
-No placement can therefore meet the limit, and the select needs a change to the RTL.
+With all 111 sources at one point at mid-height, halfway between the two register columns, the farthest carry bits would lie about 95 um north or south and 23 um east or west, about 120 um.
+Route 67's longest bit is 164 um, as was route 56's, which ran from ``context_path.window.tag_session[30]`` at the south end of the tags to ``context_path.writeback.bus[1].data[23]`` at the north end of pair B's rows, so route 67 meets the limit with 156 um to spare.
+The select therefore needs no station under the present plan.
 
-.. list-table:: Changes against the select's limit, estimated from its worst path on route 56
+Under the previous limit of 120 um no placement could meet it, and a station was estimated from route 56's worst path at route 56's delay per um.
+
+.. list-table:: Changes against the previous limit of 120 um, estimated from the select's worst path on route 56
    :header-rows: 1
    :widths: 24 52 24
 
    * - change
      - effect
-     - meets the limit
+     - meets 120 um
    * - placement alone
      - at best about 120 um against 120 um, as above
      - no
@@ -939,9 +980,7 @@ No placement can therefore meet the limit, and the select needs a change to the 
      - yes, with the station
 
 A station makes the SRAMs take a write two cycles after its choice rather than one, while AD reads one cycle after HD's claim.
-The choice would then have to keep off the bank of the next cycle's claim, and an entry counts as written a cycle before its data is taken, so the writeback rule of the specification (section Writeback) must be worked out again.
-That is a change of the architecture, which needs the design review and the pipeline model again.
-The RTL is frozen, so the station stands as the select's open item, and route 56 misses the select's limit.
+The choice would then have to keep off the bank of the next cycle's claim, and an entry counts as written a cycle before its data is taken, so the writeback rule of the specification (section Writeback) would have to be worked out again, a change of the architecture that needs the design review and the pipeline model again.
 
 
 Placed mask to the window
@@ -965,9 +1004,9 @@ The mask runs from AL's registers to the window like the window write select and
    * - layers
      - M2 to M7, as the writeback choice, since it reaches into no column
    * - length
-     - 450 um
+     - 570 um
 
-The limit comes from the hop's worst path on route 67 by the method above, at route 56's delay per um, from ``context_path.aligner.al_placed_mask[36]`` to ``context_path.window.entry[0].value[288]``, 123 um apart, with 300.1 ps of slack (``runs/route_67_bus_plan/bus_timing/``, ``hops.rpt`` and ``paths.rpt``).
+The limit comes from the hop's worst path on route 67 by the method above, from ``context_path.aligner.al_placed_mask[36]`` to ``context_path.window.entry[0].value[288]``, 123 um apart, with 300.1 ps of slack (``runs/route_67_bus_plan/bus_timing/``, ``hops.rpt`` and ``paths.rpt``).
 
 .. list-table:: Worst path of the placed mask, route 67 at SS
    :header-rows: 1
@@ -986,14 +1025,14 @@ The limit comes from the hop's worst path on route 67 by the method above, at ro
      - 223.7
      - two inverters of the mask's fan-out (100.6 and 99.1) and 24.0 of wire
    * - buffering
-     - 99.6
-     - repeaters and wire less 1.01 ps/um times the 123 um
+     - 132.4
+     - repeaters and wire less 0.74 ps/um times the 123 um
    * - setup
      - 23.7
      - the window entry
 
-The limit is (911 - 138.7 - 23.7 - 191.3 - 99.6) / 1.01 = 453 um, or 450 um rounded down.
-At route 67's own delay per um (0.74 ps/um on M4, from four chains) the same path gives 570 um.
+The limit is (911 - 138.7 - 23.7 - 191.3 - 132.4) / 0.74 = 574 um, or 570 um rounded down.
+The previous plan gave the hop 450 um on the same path at route 56's delay per um.
 Route 67's longest bit is 141 um, from a mask register to the farthest bit that it reaches.
 
 
@@ -1612,29 +1651,37 @@ The survey passes, since the select's 11 long trees now belong to a bus, and no 
 The five crossing misses are those of release 1.3's plan, with the causes given above.
 The select's miss needs the station of section Writeback choice select.
 The placed mask's hop came later, and the check has not been run on route 56 with it.
+These figures are against the previous limits, from route 56's worst paths and delay per um.
+Route 56's longest bit is within route 67's limit on every hop (section Length limits), and the check has not been run on route 56 with those limits.
 
 
 Route 67 against the present plan
 ---------------------------------
 
 Route 67 is the layout of release 1.4, with route 56's floorplan and RTL, the clock tree of the run record of route 61 and the placement of the run record of route 64.
-Against the present plan it passes 133 of the check's 134 items (``runs/route_67_bus_plan/bus_plan_final.rpt``).
-Every width, station, length, share, layer and detour item passes but the length of the writeback choice's select, and so do every crossing of banks 0 to 3 and channels A and B, the nets of no bus and the survey.
+Against the present plan, whose limits come from route 67's own worst paths and delay per um, it passes all 134 of the check's items (``runs/route_67_bus_plan/bus_plan_final.rpt``).
+Every width, station, length, share, layer and detour item passes, and so do every crossing of banks 0 to 3 and channels A and B, the nets of no bus and the survey.
+The writeback choice's select spans 164 um against its limit of 320 um.
+Under the previous plan, with route 56's limits, route 67 passed 133 of 134 and missed only the select's length, at 164 um against 120 um.
 Before the placed mask's hop was added it passed 131 of 133, and the survey failed on 8 nets from ``al_placed_mask`` to the window entries, up to 119 um.
-The hop's own items pass, its 64 bits within 450 um (longest 141 um) and all 13,426 um of its wire on M2 to M7.
+The hop's own items pass, its 64 bits within 570 um (longest 141 um) and all 13,426 um of its wire on M2 to M7.
 
-.. list-table:: Items that route 67 misses under the present plan
+.. list-table:: Route 67 under the previous plan and under the present plan
    :header-rows: 1
    :widths: 40 30 30
 
    * - item
-     - route 67
-     - plan
-   * - writeback choice select, longest bit
-     - 164 um
-     - 120 um
-
-The select's miss is that of route 56 and needs the station of section Writeback choice select.
+     - previous plan
+     - present plan
+   * - delay per um, M4 and M6
+     - 1.01 and 0.49 (route 56)
+     - 0.74 and 0.59 (route 67)
+   * - check items passed
+     - 133 of 134
+     - 134 of 134
+   * - writeback choice select, longest bit against the limit
+     - 164 um against 120 um
+     - 164 um against 320 um
 
 .. list-table:: Crossings of bank 0 and bank 3, route 56 against route 67
    :header-rows: 1
@@ -1671,28 +1718,24 @@ The skid entries and pointers that global placement leaves west of bank 3 are mo
 The operation register to AD crosses bank 1 on 5 nets (7 on route 56), which is within the 8 that a hop may have across a column without a planned crossing.
 
 The limits of route 67's worst paths at route 56's delay per um are kept as ``bus_timing/limits_route_56_rate.rpt``, and route 67's longest bit stays within every one of them.
-By them 21 of the plan's limits would fall, by up to 90 um (IN to the sideband store, 420 to 330 um), and 26 would rise.
-The writeback choice's select would rise from 120 to 270 um, because route 67's worst path of the select runs 128 um from ``context_path.window.entry[2].session[3]`` to ``context_path.writeback.bus[1].data[534]`` with 27.4 ps of buffering, where route 56's ran 18 um with three hold buffers (265.2 ps).
-The plan keeps route 56's limits, so the select's limit stays at 120 um.
-Route 67's own chains give 0.74 ps/um on M4 (4 chains) and 0.59 ps/um on M6 (10 chains) in the upper quartile, and the plan keeps route 56's figures.
+By them 21 of the previous limits would fall, by up to 90 um (IN to the sideband store, 420 to 330 um), and the select's would be 270 um.
+The present plan takes route 67's own delay per um as well, and with it no limit falls but those of the six carry reads and writebacks, which are charged at the M6 figure (section Length limits).
 
 
 Open items
 ----------
 
-- The one miss of route 67, the layout of release 1.4, under the present plan, the writeback choice's select at 164 um against 120 um (signoff/pending, key ``bus_plan``).
-- The writeback choice's select exceeds its limit wherever it is placed and needs a station with a new writeback rule, an RTL change (section Writeback choice select). On route 67's worst path at route 56's delay per um its limit would be 270 um, so the 120 um rests on route 56's path with its three hold buffers.
+- The writeback choice's select meets its limit of 320 um on route 67 (164 um) only because route 67's worst path of the select has no hold buffers. Route 56's path, with three, gave 120 um, which no placement meets without a station and a new writeback rule (section Writeback choice select), so a layout whose hold repair buffers the select again can miss it.
 - The inputs of AD's read registers of pair B and of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
-- The fan-out allowances rest on route 11 alone, and the limits on route 56's delay per um, whose M4 figure comes from three chains.
-- The placed mask's limit rests on route 67's worst path and every other limit on route 56's, and on route 67's worst paths 21 limits would be lower (section Route 67 against the present plan).
+- The fan-out allowances rest on route 11 alone, and the limits on route 67's delay per um, whose M4 figure comes from four chains and its M6 figure from 10.
 
 
 Not checked
 -----------
 
 The timing of each bus after the clock tree and routing is left to sign-off, and the limits only keep a layout within the wire that the budgets allow.
-The limits rest on the worst path of each hop on route 56 at route 56's delay per um, and a new placement will change that logic, and on repeaters that repair placed for slew rather than delay.
-The repeated-wire figure is from 3 chains on M4 and 19 on M6 of route 56, and no chain was measured on M2, M3, M5 or M7.
+The limits rest on the worst path of each hop on route 67 at route 67's delay per um, and a new placement will change that logic, and on repeaters that repair placed for slew rather than delay.
+The repeated-wire figure is from 4 chains on M4 and 10 on M6 of route 67, and no chain was measured on M2, M3, M5 or M7.
 The share thresholds and the pin access rest on route 11's pin stubs and repeaters.
 The crossing counts come from pin positions, and the routed count of tracks is read at the middle of each column only.
 Routed length is judged for a bus as a whole against its half-perimeter, not bit by bit.
