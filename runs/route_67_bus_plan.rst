@@ -1,5 +1,5 @@
-Route 67: the bus plan on release 1.4's layout and the aligner's placed mask
-============================================================================
+Route 67: the bus plan on release 1.4's layout, the aligner's placed mask and route 67's limits
+===============================================================================================
 
 No layout was made. Route 67's final database, DEF and SPEF (final DEF sha256 ``143bc66e705cb90f``),
 the layout of release 1.4, were copied into the build folder and measured against the bus plan.
@@ -17,8 +17,9 @@ wrote ``limits_route_56_rate.rpt``, the limits of route 67's worst paths at rout
 ``make bus_plan_case`` was run by make. The reports are kept in ``route_67_bus_plan/``: the check as
 ``bus_plan_final.rpt``, the bad case's output as ``bus_plan_case.txt`` and the timing in
 ``bus_timing/`` (``chains.rpt``, ``hops.rpt``, ``paths.rpt``, ``limits.rpt``,
-``limits_route_56_rate.rpt`` and ``pin_access.rpt``), all written by the project's scripts with the
-plan of this record.
+``limits_route_56_rate.rpt`` and ``pin_access.rpt``), all written by the project's scripts.
+``bus_plan_final.rpt`` and ``limits.rpt`` were written last, with the plan of section Limits from route
+67, and the other reports with the plan of section Placed mask.
 
 Placed mask
 -----------
@@ -61,12 +62,52 @@ set-back of repeaters that stand across a carry column and its move of the skid 
 both after global placement, are the cause. ``make bus_plan_case`` passed, the check failing on the bad
 case exactly as ``tests/cases/bus_plan_bad.expected`` says.
 
+Limits from route 67
+--------------------
+
+Route 67 is the layout of release 1.4, so the delay per um and every limit were derived again on it by
+the method of route 56's record. The three commands above were run again into a fresh folder
+(``build/route67/bus_timing_r3``), and ``chains.rpt``, ``hops.rpt``, ``paths.rpt`` and
+``pin_access.rpt`` came out identical to the first run::
+
+    layer  chains  spacing um  ps/um median  upper quartile  range
+    M4          4          92          0.68            0.74  0.50 to 0.81
+    M6         10          92          0.50            0.59  0.38 to 0.85
+
+The method takes the upper quartile on as many chains as there are and sets no lower count, and route
+56's M4 figure was the third of three chains, so both of route 67's figures were used as they are.
+Every one of the 53 limits moved and was written into the plan. The 47 hops charged at the M4 figure
+rose, the six carry reads and writebacks charged at M6 fell to 950 to 1,080 um (1,130 to 1,320), and the
+placed mask rose from 450 to 570 um. The writeback choice's select rose from 120 to 320 um on route 67's
+worst path of the select, which runs 128 um from ``context_path.window.entry[2].session[3]`` to
+``context_path.writeback.bus[1].data[534]`` with no hold buffer::
+
+    writeback choice|window state to the writeback registers | 911 | 88.3 | 37.5 | 481.5 | 61.4 | 0.74 M4 | 320 | 320 | ... 128 um, slack 102.6
+
+The limits command run again with the new plan marks no limit that the plan differs from, and the
+check passed every item::
+
+    BUS PLAN PASS
+
+==================================  ========================  ==========================
+figure on route 67                  route 56's limits         route 67's limits
+==================================  ========================  ==========================
+delay per um, M4 and M6             1.01 and 0.49             0.74 and 0.59
+check items passed                  133 of 134                134 of 134
+writeback choice select             164 um against 120 um     164 um against 320 um
+placed mask to the window           141 um of 450 um          141 um of 570 um
+==================================  ========================  ==========================
+
+``make bus_plan_case`` passed again, its output unchanged. The bus plan's entry in the pending list
+was removed, since nothing under it fails.
+
 Not checked
 -----------
 
-The mask's limit rests on route 67's worst path while every other limit rests on route 56's. On route
-67's worst paths at route 56's delay per um, 21 limits would fall (IN to the sideband store from 420 to
-330 um the most) and route 67's longest bits stay within all of them, and the writeback choice's select
-would rise from 120 to 270 um, on a path of 128 um with 27.4 ps of buffering. The plan's limits were not
-changed for these. The mask's path back into AL's state is on no hop. The sign-off command was not run,
-and no layout was made under the present plan.
+The select now meets its limit only because route 67's worst path of the select has no hold buffers,
+where route 56's had three (265.2 ps of buffering, 120 um). A layout whose hold repair buffers the
+select again can miss it, and the station that would cure that was not built. The M4 figure rests on
+four chains and the M6 figure on 10. The check was not run on route 56 with route 67's limits, and route
+56's longest bits were compared with them from route 56's kept report alone. The mask's path back into
+AL's state is on no hop. The sign-off command was not run, and no layout was made under the present
+plan.
