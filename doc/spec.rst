@@ -699,7 +699,7 @@ The type table stands at the north-east corner of that region, where the strip o
 Bus plan
 ~~~~~~~~
 
-The Winterthur-OED bus plan gives every bus over 100 um its stations, the width of each hop, the columns it crosses with their layers, and the length limit of each hop, derived from its budget on the worst paths of route 56 at route 56's delay per um.
+The Winterthur-OED bus plan gives every bus over 100 um its stations, the width of each hop, the columns it crosses with their layers, and the length limit of each hop, derived from its budget on the worst paths of route 67 at route 67's delay per um.
 The routed design is checked against that plan.
 The main buses are these.
 

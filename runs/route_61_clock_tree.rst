@@ -128,8 +128,32 @@ and its registers at 172.0 ps, so the branch had no lead at FF. The branch's way
 bare net of about 300 um from the port, whose wire delay hardly shrinks at FF. Route 67 puts a BUFx12f
 every 70 um along the way to each column, so that the branch is mostly cell delay like the register tree.
 The probe on route 56's placement then clocked the memories 52 to 72 ps ahead at SS and 44 to 60 ps
-ahead at FF, and route 67's final layout 42.7 to 53.4 ps ahead at SS and 39.5 ps or more at FF. Route
-67's placement and tree are those of release 1.4 (``release_1.4.rst``).
+ahead at FF, and route 67's final layout 42.7 to 53.4 ps ahead at SS and 39.5 ps or more at FF.
+
+Route 68 is the clean build of route 67's inputs, by ``make signoff`` in a fresh clone with an empty build
+folder. It gave another final DEF (sha256 ``7e904178a60a9c87``), the same at 4 and at 8 threads, than
+route 67 (``143bc66e705cb90f``), whose stages had been redone one by one in a build folder carried over
+from routes 61 to 66. Both have the same placed DEF. Their tree stages part at the slew repair after the
+tree (122 buffers against 121), and the timing repair then goes its own way, so that route 68 ends with
++48.7 ps of setup at SS after ``make final`` where route 67 has +80.1 ps. A clean build is what a
+checkout rebuilds, so route 68 is the layout of release 1.4 (``release_1.4.rst``).
+
+===========================  ==================
+figure (``make final``)      route 68
+===========================  ==================
+trim delay buffers           91 (SS and FF)
+skew SS / TT / FF (ps)       25.1 / 20.5 / 18.2
+setup WNS, SS (ps)           +48.7
+hold WNS, FF (ps)            +10.3
+port registers, worst (ps)   12.4
+SLVT share                   5.1%
+placed cells                 65,694
+FF hold repair buffers       545
+router violations            0
+===========================  ==================
+
+That the repair's result hangs on a single buffer shows how little the setup figure of one run says:
+routes 65 to 68 differ by 32 ps of setup with the same aim.
 
 Route 56's groups after the tree are the probe's figures above. Route 61's trim gave its 130 delay
 buffers at SS alone and moved the groups from 300.6 to 319.0 ps to 293.6 to 337.4 ps at SS, which the
@@ -150,7 +174,7 @@ tree without becoming the earliest at one corner, so the trim left them.
 Route 62 went through ``signoff run --only slack,clocks`` (its own ``--out``): both checks passed, setup
 +107.4 ps at SS and hold +9.6 ps at FF, and the register spread in the timing session of each corner
 17.0 ps at SS, 18.2 ps at TT and 22.9 ps at FF, the earliest register at FF still in the egress skid
-buffer and the latest in the ingress hold registers. Route 67's sign-off is that of the release.
+buffer and the latest in the ingress hold registers. Route 68's sign-off is that of the release.
 
 Route 53's balance fault
 ------------------------

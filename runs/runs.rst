@@ -91,6 +91,9 @@ route 62  GDS             +108.9       0            +26.6/+9.9        33 adj.   
 route 63  GDS             +72.9        0            +27.8/+9.8        19 adj.   0        not read     ``route_61_clock_tree.rst``
 route 64  GDS             +62.8        0            +28.3/+10.3       15 adj.   0        not read     ``route_64_egress.rst``
 route 65  GDS             +80.5        0            +27.4/+10.1       17 adj.   0        not read     ``route_61_clock_tree.rst``
+route 66  GDS             +72.5        0            +28.9/+10.3       21 adj.   0        not read     ``route_61_clock_tree.rst``
+route 67  GDS             +80.1        0            +27.7/+10.2       7 adj.    0        not read     ``route_61_clock_tree.rst``
+route 68  GDS             +48.7        0            +27.7/+10.3       13 adj.   0        not read     ``release_1.4.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
 Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22, 23 and 44 and placement 43 (run 7 of the floorplan revision) were stopped at global route or soon after it; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
