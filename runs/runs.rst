@@ -111,5 +111,6 @@ Those of route 47, with the source of every figure of the integration notes, are
 ``views_route_47.rst``, and the pin list of release 1.1 that ``make pin_compare`` reads in
 ``pins_release_1.1.rst``.
 Those of route 56, the layout of release 1.3, are recorded in ``views_route_56.rst``.
+Those of route 68, the layout of release 1.4, with the sign-off command's record run on it, are recorded in ``views_route_68.rst``.
 The bus plan's delay per um, limits and writeback choice select were measured again on route 56 without a new layout (``route_56_bus_plan.rst``).
 Route 67, the layout of release 1.4, was held against the bus plan with the aligner's placed mask added, without a new layout (``route_67_bus_plan.rst``).
