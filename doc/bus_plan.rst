@@ -7,7 +7,7 @@ This plan gives every bus over 100 um its stations, its width, the columns it cr
 The Winterthur-OED specification (sections Floorplan, Pipeline and Timing budget) gives the regions, stages and budgets that the names below refer to.
 
 Each figure measured on a layout names its route in the run table.
-The tracks and the fan-out allowances are measured on route 11, the final database of commit ``b20198a`` (final DEF sha256 ``134d7f5aa0a46005``, with its SPEF at SS), and the wire delay and the length limits on route 67, the layout of release 1.4 (final DEF sha256 ``143bc66e705cb90f``, with its SPEF at SS).
+The tracks and the fan-out allowances are measured on route 11, the final database of commit ``b20198a`` (final DEF sha256 ``134d7f5aa0a46005``, with its SPEF at SS), and the wire delay and the length limits on route 67, built from the inputs of release 1.4 stage by stage (final DEF sha256 ``143bc66e705cb90f``, with its SPEF at SS); release 1.4's own layout is route 68, the clean build of the same inputs.
 The plan itself is kept in ``scripts/bus_plan.toml``, with the netlist patterns that find each bus.
 ``scripts/check_bus_plan.py`` holds a placed or routed DEF to it (``make bus_plan`` on the final DEF, ``make bus_plan_placed`` on the placed one), and ``make bus_timing`` measures the wire delay and the hop timing from which the length limits are derived.
 A plan item changes only together with its derivation here.
@@ -1658,7 +1658,8 @@ Route 56's longest bit is within route 67's limit on every hop (section Length l
 Route 67 against the present plan
 ---------------------------------
 
-Route 67 is the layout of release 1.4, with route 56's floorplan and RTL, the clock tree of the run record of route 61 and the placement of the run record of route 64.
+Route 67 has route 56's floorplan and RTL, the clock tree of the run record of route 61 and the placement of the run record of route 64.
+Its inputs are those of release 1.4, whose layout is route 68, the clean build of the same inputs (run record Release 1.4).
 Against the present plan, whose limits come from route 67's own worst paths and delay per um, it passes all 134 of the check's items (``runs/route_67_bus_plan/bus_plan_final.rpt``).
 Every width, station, length, share, layer and detour item passes, and so do every crossing of banks 0 to 3 and channels A and B, the nets of no bus and the survey.
 The writeback choice's select spans 164 um against its limit of 320 um.
@@ -1721,6 +1722,16 @@ The limits of route 67's worst paths at route 56's delay per um are kept as ``bu
 By them 21 of the previous limits would fall, by up to 90 um (IN to the sideband store, 420 to 330 um), and the select's would be 270 um.
 The present plan takes route 67's own delay per um as well, and with it no limit falls but those of the six carry reads and writebacks, which are charged at the M6 figure (section Length limits).
 
+
+
+Route 68 against the present plan
+---------------------------------
+
+Route 68, the layout of release 1.4, has route 67's placed design, and its clock tree stage's repair and everything after it differ (run record of routes 61 to 68).
+``make bus_plan`` within ``make signoff`` on the release commit passes 132 of its 134 items on it.
+HD's sideband to AD crosses bank 0 on 18 nets against 16 (13 on route 67), and the operation register to AD crosses bank 1 on 10 nets where none is planned, through buffer chains that the repair after the clock tree stage builds from the operation's valid bit (``op_held``) to the centre (5 to 11 nets on routes 63 to 66, 5 on route 67).
+HD to AD crosses bank 0 on 256 nets, as planned, and the writeback choice's select, the placed mask, the skid buffer's nets across bank 3 and the survey pass.
+Both misses stand in ``signoff/pending`` (key ``bus_plan``).
 
 Open items
 ----------

@@ -12,16 +12,13 @@ Route 68 is the clean build of the release's inputs at commit ``1dddfcb``.
 The sign-off figures come from the sign-off command's record run on route 68, whose figures are recorded in ``runs/signoff.csv``.
 The clock and timing reports come from ``make final``.
 The views, their read-back and the pin comparison come from ``make views`` at commit ``1dddfcb`` on the same final database, and the port registers and the pin list from ``make port_registers`` and ``make pin_list`` after it (run record Views of route 68, read back).
-The four-state checks, the shift simulation, the latency on the final netlist and the bus plan (``make own_checks``) have not run on route 68.
-Where these notes need their figures, they give those of route 56, the layout of release 1.3, and say so.
-The scan trace was run alone on route 68's final netlist.
+The four-state checks, the shift simulation, the latency on the final netlist and the bus plan come from ``make signoff`` in a fresh clone of the release commit ``8c3fa10``, which rebuilt the same final DEF (run record Release 1.4).
 The views and reports are rebuilt from whatever final layout the build holds, so a later layout needs the figures read again from its own reports.
 
 The sign-off command passed 28 of its checks on route 68 and failed none (``SIGNOFF PASS``).
 Six did not apply, among them ``record``, which in this run wrote the figures to the run list instead of comparing them.
-Because the project's own checks have not run on route 68, release 1.4 is not yet shown to be signed off.
-Route 67, which shares route 68's placement and tree settings, passes every one of the 134 items of the present bus plan, whose limits come from route 67's own worst paths (run record of route 67's bus plan).
-Route 68 has not been held against the bus plan in a recorded run.
+In ``make signoff`` on the release commit the sign-off command passed 29 checks, the record among them, and the project's own checks passed but the bus plan, which route 68 meets on 132 of its 134 items, so release 1.4 is not signed off (``signoff/pending``, key ``bus_plan``).
+Route 67, which shares route 68's placement and tree settings, passes every one of the 134 items, whose limits come from route 67's own worst paths (run record of route 67's bus plan).
 The register skew now meets the specification's target (section Clocks).
 
 Outline and abstract
@@ -397,7 +394,7 @@ At the ports of route 68 these are 7 parts and 19 copies of ``ingress.in_gate``,
 Every data register of the two streams (``ingress.in_data``, ``ingress.in_side`` and ``egress.port``) and every APB data register lies within 53.0 um of its pin, so the IN and OUT registers stand beside their pins as the floorplan of the specification (section Floorplan) places them.
 The egress valid register and the skid pointers that ``m_axis_tready`` reaches now lie 26.5 to 29.7 um from their pins (61.0 to 64.3 um in route 56), because the skid entries and pointers are placed east of bank 3 at the height of their loads (run record of route 64).
 Farther lie the ingress ready register (60.4 um) and the core reset synchronizer, which gates ``s_axis_tready`` and ``m_axis_tvalid`` from about x 113 um, y 88 um in the final DEF (113.4 and 260.7 um).
-The bus-plan check has not been recorded on route 68, and on route 56 it gives the hop from the west pins to IN as 27 um (longest 58 um), from OUT to the east pins as 13 um (longest 34 um), and from the APB pins to the bridge and back as 11 and 32 um (longest 16 and 39 um).
+On route 56 the bus-plan check gives the hop from the west pins to IN as 27 um (longest 58 um), from OUT to the east pins as 13 um (longest 34 um), and from the APB pins to the bridge and back as 11 and 32 um (longest 16 and 39 um).
 
 The paths meet the inside budgets.
 On route 68 the worst setup path of the whole block at SS runs from a port, from ``s_axis_tkeep[3]`` to ``ingress.in_side[11]``, with a slack of +58.0 ps in sign-off and +48.7 ps in the flow's own extracted report (``make final``).
@@ -421,7 +418,7 @@ This is the measure of the specification (section Latency).
 Its bypass path takes 9 cycles for a message within one beat (the bench's test ``apb_phase`` measures it, 9 cycles in the sign-off command's record run on route 68), one more than in release 1.1, whose pipeline had no address stage (the release 1.1 notes gave 9 and 10 cycles, counting HD as a stage of its own), and a message takes one more cycle for every beat after its first.
 
 ``make gate_latency GATE_STAGE=final`` runs the same test on the final netlist, zero-delay, and ``make own_checks`` runs it among the project's own checks.
-In the record run on route 68 the sign-off command's own bench gives a longest latency of 11 cycles on the RTL, as the final netlist of route 56 gave.
+In the record run on route 68 the sign-off command's own bench gives a longest latency of 11 cycles on the RTL, and ``make gate_latency`` the same 11 cycles on route 68's final netlist.
 
 .. list-table:: Latency on the final netlist
    :header-rows: 1
@@ -435,14 +432,13 @@ In the record run on route 68 the sign-off command's own bench gives a longest l
      - 791
      - 11
      - 14
-   * - route 68
-     - not run
-     - not run
+   * - route 68, ``make gate_latency GATE_STAGE=final`` within ``make own_checks``
+     - not printed
+     - 11
      - 14
 
-The run on route 56 ended with ``BENCH PASS``, with 100% beat and message rates.
-Its longest latency equals route 47's, is one cycle more than route 41's 10 cycles and stays within the bound.
-Release 1.4 has the RTL of release 1.3, but its final netlist has not been simulated, so the bound is not yet shown on it.
+Both runs ended with ``BENCH PASS``, with 100% beat and message rates.
+The longest latency equals that of routes 47 and 56, is one cycle more than route 41's 10 cycles and stays within the bound.
 
 
 Supply
@@ -549,7 +545,7 @@ Each length covers the synchronizer, the stage enable register and the clock-gat
      - after ``rst_n`` rises
      - after ``presetn`` rises
    * - ingress
-     - ``s_axis_tready`` stays low through the synchronizer and the 256-cycle sweep. In the RTL it is first high at the 259th rising edge of ``clk``, where the first beat is accepted, and the four-state check of route 56 found the same 259 cycles on the RTL and on its final netlist (not run on route 68).
+     - ``s_axis_tready`` stays low through the synchronizer and the 256-cycle sweep. In the RTL it is first high at the 259th rising edge of ``clk``, where the first beat is accepted, and the four-state check of route 68 finds the same 259 cycles on the RTL and on the final netlist.
      - not affected
    * - egress
      - ``m_axis_tvalid`` stays low until a message has passed the pipeline. By the 9-cycle bypass path the first message is handed over at the earliest 9 cycles after the first accepted beat (the 268th edge), which has not been simulated.
@@ -599,7 +595,7 @@ Every flip-flop but the two reset synchronizers is a scan flip-flop, stitched by
 ASAP7's SDFH has only the output QN, so every link of a chain inverts.
 The polarity below says whether ``scan_out[i]`` is the complement of the bit shifted into ``scan_in[i]`` as many shifts earlier as the chain is long.
 It follows from the length and from the inverters on the chain, which the trace of the final netlist by ``make scan_shift GATE_STAGE=final`` counts.
-For route 68 the trace (``tests/scan/scan_chains.py``) was run alone on the final netlist, outside the build, and the shift simulation was not run.
+For route 68 the trace (``tests/scan/scan_chains.py``) was run alone on the final netlist, outside the build, and the shift simulation ran within ``make own_checks`` on the release commit.
 It found every chain whole, with the length that the stitch reported, and 4, 2, 4, 4, 70, 8, 6, 6, 18 and 6 inverters on chains 0 to 9, none on chains 10 to 15, an even number on each, so the polarity follows from the length alone.
 The trace also counts them by their instance names.
 Of route 68's 128 inverters, 102 carry the names of the timing repair's rebuffering (``rebuffer``), 4 the prefix ``remap`` and 22 a bare number, and none the name of hold repair.
@@ -650,8 +646,7 @@ The lengths are those that the stitch reported in the global placement log of ro
 
 ``scan_en`` opens every clock gate, and ``test_mode`` hands both resets to their ports, where they reach the flip-flops directly.
 A load of the longest chain takes 1028 shifts, 10.28 us at 10 ns.
-The shift simulation has not been run on route 68.
-That of route 56 (``make scan_shift GATE_STAGE=final`` within ``make own_checks``) ran 1428 shifts of every chain with ``clk`` and ``pclk`` rising together and passed on all 16 chains, while capture and shift with the clocks apart have not been simulated.
+The shift simulation of route 68 (``make scan_shift GATE_STAGE=final`` within ``make own_checks``) ran 1428 shifts of every chain with ``clk`` and ``pclk`` rising together and passed on all 16 chains, while capture and shift with the clocks apart have not been simulated.
 
 
 Views
@@ -752,7 +747,7 @@ Where a check has not run on route 68, its column gives route 56's figure and sa
      - 10 cycles
      - 11 cycles
      - 11 cycles
-     - not run, 11 cycles in route 56
+     - 11 cycles
    * - session and type accesses
      - no operation register
      - no operation register

@@ -65,7 +65,7 @@ case exactly as ``tests/cases/bus_plan_bad.expected`` says.
 Limits from route 67
 --------------------
 
-Route 67 is the layout of release 1.4, so the delay per um and every limit were derived again on it by
+Route 67 was taken as the layout of release 1.4 when this was run (the release became route 68, the clean build of the same inputs), so the delay per um and every limit were derived again on it by
 the method of route 56's record. The three commands above were run again into a fresh folder
 (``build/route67/bus_timing_r3``), and ``chains.rpt``, ``hops.rpt``, ``paths.rpt`` and
 ``pin_access.rpt`` came out identical to the first run::
