@@ -123,6 +123,13 @@ which ``make views`` runs, compares the abstract with release 1.3's pin list
 No pin moved against release 1.3, so neither neighbour needs to read the pin order again. The views and
 the figures of the integration notes are recorded in ``views_route_68.rst``.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of ``9843f46`` (the release commit with the figures of the README, the
+integration notes and the bus plan; the later commits change only this record and the README) with an
+empty ``HOME`` passed in 9 minutes 37 seconds (``ci: 13 passed, 0 failed``).
+
 Not signed off
 --------------
 

@@ -102,7 +102,8 @@ The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on
 ``route_11_signoff.rst`` (SIGNOFF PASS), ``route_20_station_regions.rst`` (route 32, SIGNOFF PASS) and
 ``route_33_clock_skew.rst`` (route 38, SIGNOFF PASS) and ``route_41_apb_response.rst`` (route 41, SIGNOFF PASS,
 after the APB response fix), ``release_1.2.rst`` (route 47, the release 1.2 layout) and ``release_1.3.rst``
-(route 56, the release 1.3 layout), and ``signoff.csv`` holds the figures of the route 56 run.
+(route 56, the release 1.3 layout) and ``release_1.4.rst`` (route 68, the release 1.4 layout), and ``signoff.csv``
+holds the figures of the route 68 run.
 Routes 43, 46 and 47 are the three routed layouts of the bus-plan redesign, each with its own placement; route 46's row gives its second trim, with the late groups moved (``route_45_late_groups.rst``).
 Route 42 changed only the routing hook on route 41's placement and tree and was not run through sign-off;
 its row is the second of its two runs, 42b (``route_42_bus_layers.rst``).
