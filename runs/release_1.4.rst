@@ -94,14 +94,13 @@ DRC
 
 The drc check draws 160 of the die's 798 windows, and a run without ``--seed`` draws the same 160 each
 time, as in the record run, ``make signoff`` and the release run, which all passed it. ``signoff run
-signoff/oed.toml --only drc --seed N``, each with its own ``--out``, ran on route 68 for seeds 2 and 3, and
-both passed with no violation (78,673 and 79,095 markers of rules that stock blocks break too). Draws for
-seeds 4 and 5 were started and had not ended when the release was recorded. ``scripts/drc_windows.py``
-places the windows of the three finished draws::
+signoff/oed.toml --only drc --seed N``, each with its own ``--out``, ran on route 68 for seeds 2 to 5, and
+every draw passed with no violation (78,458 to 79,104 markers of rules that stock blocks break too).
+``scripts/drc_windows.py`` places the windows of the five draws::
 
-    covered: 296 of 798 windows, 64 of them placed by that centre alone
+    covered: 373 of 798 windows, 103 of them placed by that centre alone
 
-The die is not covered: 502 windows of route 68 have not run the deck. Release 1.3's 23 draws covered 589
+The die is not covered: 425 windows of route 68 have not run the deck. Release 1.3's 23 draws covered 589
 windows of route 56, a different layout with the same floorplan and grid.
 
 Views
