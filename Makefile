@@ -19,7 +19,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: trim port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench bench_depths mutant_window_slot mutant_window_slot_case model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: trim recover port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench bench_depths mutant_window_slot mutant_window_slot_case model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -222,15 +222,36 @@ $(BUILD)/trimmed.odb: $(BUILD)/sums/trim
 	grep 'FLW-0948' $(BUILD)/reports/trim/hold_repair.log
 	@echo "router violations $$(grep -c '^violation type' $(BUILD)/reports/trim/hold_repair_drc.rpt 2>/dev/null || true)"
 
+# setup recovery on the trimmed design: hold buffers taken off the SS paths under RECOVERY_SETUP_TARGET
+# ps where every FF hold path through them keeps the repair's margin and RECOVERY_HOLD_GUARD ps
+RECOVERY_SETUP_TARGET ?= 100
+RECOVERY_HOLD_GUARD ?= 3
+RECOVERY_HOOKS = flow/setup_recovery.tcl flow/fastroute.tcl flow/bus_nets.tcl tools/net_layers.tcl scripts/read_corner.tcl
+RECOVERY_SETTINGS = RECOVERY_SETUP_TARGET=$(RECOVERY_SETUP_TARGET) RECOVERY_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) \
+	RECOVERY_HOLD_GUARD=$(RECOVERY_HOLD_GUARD)
+recover: $(BUILD)/recovered.odb
+
+$(BUILD)/sums/recover: $(BUILD)/trimmed.odb FORCE
+	$(call checksums,$(BUILD)/trimmed.odb $(FUNC_SDC) $(RECOVERY_HOOKS),$(RECOVERY_SETTINGS))
+
+$(BUILD)/recovered.odb: $(BUILD)/sums/recover
+	@mkdir -p $(BUILD)/reports/recover
+	CORNER="SS FF" LAYOUT_ODB=$(BUILD)/trimmed.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) $(RECOVERY_SETTINGS) \
+		RECOVERY_REPORT_DIR=$(BUILD)/reports/recover ECO_ODB=$@ MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/setup_recovery.tcl > $(BUILD)/reports/recover/setup_recovery.log 2>&1 \
+		|| (tail -5 $(BUILD)/reports/recover/setup_recovery.log; rm -f $@; false)
+	grep 'FLW-0949' $(BUILD)/reports/recover/setup_recovery.log
+	@echo "router violations $$(grep -c '^violation type' $(BUILD)/reports/recover/setup_recovery_drc.rpt 2>/dev/null || true)"
+
 # final database, netlist, DEF, parasitics and the merged GDS
 final: $(BUILD)/final/oed.gds
 
-$(BUILD)/sums/final: $(BUILD)/trimmed.odb FORCE
-	$(call checksums,$(BUILD)/trimmed.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/clock_report.tcl scripts/carry_columns.py)
+$(BUILD)/sums/final: $(BUILD)/recovered.odb FORCE
+	$(call checksums,$(BUILD)/recovered.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/clock_report.tcl scripts/carry_columns.py)
 
 $(BUILD)/final/oed.gds: $(BUILD)/sums/final
 	rm -f $(RESULTS)/6_*
-	cp $(BUILD)/trimmed.odb $(RESULTS)/5_route.odb
+	cp $(BUILD)/recovered.odb $(RESULTS)/5_route.odb
 	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@mkdir -p $(BUILD)/final
 	cp $(RESULTS)/6_final.odb $(BUILD)/final/oed.odb
