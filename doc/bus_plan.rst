@@ -123,9 +123,9 @@ Buses that cross no column run within one region and are held to their widths, s
      - none
      - none
    * - window state to HD
-     - window tags to the issue decision 110, window sessions to the issue 60
+     - window tags to the issue decision 110, window sessions to the issue 60, item session to the compare and the read row 50
      - none
-     - bank 1, channel A and bank 0, 110 each, M6 over the macros or M4 and M6 in the spine
+     - bank 1, channel A and bank 0, 110 each, M6 over the macros or M4 and M6 in the spine (section Item session)
    * - context select
      - bank select to CF 3, CF session to the select 10, CF to AL 576, window select to AL 7, window write select 7, placed mask to the window 64
      - none
@@ -190,6 +190,20 @@ An input that shares its net with AD sideband to CF is counted with that hop, wh
 The four fan-out buses are made by the flow's tree builders and repair, not by the RTL, so their wires are allowances.
 Each is twice the most nets that route 11 has across any column or channel, rounded up to a multiple of 16 (clock 16, scan enable 15, scan links 8, reset 5).
 
+
+Item session
+------------
+
+HD's issue decision compares the item's session, which HD selects among IN, the prefetch and the operation register, with the session tag of every window entry (``hit_vector`` in ``oed_head``).
+The compare stands beside the tags in the centre, as the station groups place it (section Stations), and AD's read row and read enable registers stand by the parse-state column, so the item's session runs from HD to the centre and the compare's slot and hit return to AD in channel A.
+Either way the window and the issue decision exchange their state across bank 0, channel A and bank 1, and the plan gives that exchange one crossing of 110 wires for its three hops, the tags' width.
+On route 68 the exchange uses 70 of them over bank 1 (39 tag nets, 18 session nets of the window and 13 of the item's session).
+
+The item's session has a hop of its own, counted at its 50 source registers (the session bits of IN, of the three prefetch entries and of the operation register).
+Up to release 1.4 the plan gave it 16 wires over bank 1 as part of HD's sideband to AD, whose receivers are AD's session and length in channel A, so the check counted the nets that reach the compare and the read row with the operation register to AD instead, because that hop's receivers include AD's slot and hit.
+That was route 68's listed miss of 10 nets across bank 1 (section Route 68 against the present plan).
+Its limit of 360 um is derived by the method of section Length limits on route 69's worst path of the hop, at route 69's M4 figure, which is route 67's 0.74 ps/um, and its row in the table of limits gives route 69's figures.
+The synthesized select drives the compare with both polarities of a bit, and the placer puts part of the select beside the compare, so 13 nets carry the 10 bits over bank 1 on route 68, some bits twice.
 
 Wire delay
 ----------
@@ -516,6 +530,16 @@ The last column gives the longest bit of the hop on route 67.
      - 300
      - 280
      - 90
+   * - item session to the compare and the read row
+     - 911
+     - 59.0
+     - 22.9
+     - 495.2
+     - 60.9
+     - 0.74
+     - 360
+     - none
+     - 212
    * - banks 0 and 1 to CF
      - 741
      - 0.0
@@ -1729,15 +1753,24 @@ Route 68 against the present plan
 
 Route 68, the layout of release 1.4, has route 67's placed design, and its clock tree stage's repair and everything after it differ (run record of routes 61 to 68).
 ``make bus_plan`` within ``make signoff`` on the release commit passes 132 of its 134 items on it.
-HD's sideband to AD crosses bank 0 on 18 nets against 16 (13 on route 67), and the operation register to AD crosses bank 1 on 10 nets where none is planned, through buffer chains that the repair after the clock tree stage builds from the operation's valid bit (``op_held``) to the centre (5 to 11 nets on routes 63 to 66, 5 on route 67).
+HD's sideband to AD crosses bank 0 on 18 nets against 16 (13 on route 67), and the operation register to AD crossed bank 1 on 10 nets where none was planned (5 to 11 nets on routes 63 to 66, 5 on route 67).
+Those 10 nets carry the item's session and its controls from HD's select to the session compare and the read row in the centre, which the plan meant to count with HD's sideband (section Item session).
 HD to AD crosses bank 0 on 256 nets, as planned, and the writeback choice's select, the placed mask, the skid buffer's nets across bank 3 and the survey pass.
-Both misses stand in ``signoff/pending`` (key ``bus_plan``).
+
+Route 69 against the present plan
+---------------------------------
+
+Route 69 is route 68 with the setup recovery stage after the hold repair, which took out 11 hold buffers on the ingress port paths and the skid count and moved no other cell.
+Under the plan with the item session's hop, ``make bus_plan`` passes every item on it but one.
+The item's session crosses bank 1 on 13 nets, within the window state's 110, and the operation register to AD crosses it on 4, below the 8 that a hop may have without a planned crossing.
+HD's sideband to AD crosses bank 0 on 18 nets against 16, which stays in ``signoff/pending`` (key ``bus_plan``).
 
 Open items
 ----------
 
 - The writeback choice's select meets its limit of 320 um on route 67 (164 um) only because route 67's worst path of the select has no hold buffers. Route 56's path, with three, gave 120 um, which no placement meets without a station and a new writeback rule (section Writeback choice select), so a layout whose hold repair buffers the select again can miss it.
-- The inputs of AD's read registers of pair B and of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
+- The inputs of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
+- The item's session crosses bank 1 on 13 nets for its 10 bits on route 68. Holding its select in channel A with AD, so that each bit crosses once, has not been tried.
 - The fan-out allowances rest on route 11 alone, and the limits on route 67's delay per um, whose M4 figure comes from four chains and its M6 figure from 10.
 
 
