@@ -12,7 +12,7 @@ set_dont_use [get_lib_cells $::env(HOLD_REPAIR_DONT_USE)]
 set block [ord::get_db_block]
 set margin $::env(HOLD_REPAIR_MARGIN)
 proc worst_hold {} {
-    set paths [find_timing_paths -path_delay min -group_path_count 1]
+    set paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} { utl::error FLW 947 "no hold path to time" }
     get_property [lindex $paths 0] slack
 }

@@ -63,17 +63,19 @@ foreach path $paths {
         }
         set early [buffer_delay $name min]
         set late [buffer_delay $name max]
-        set reach [expr {$hold_floor + $early + 60.0}]
+        # A path over the reach keeps more than the floor whatever the removals already made take.
+        set lost_most [expr {[dict size $loss] ? [tcl::mathfunc::max {*}[dict values $loss]] : 0.0}]
+        set reach [expr {$hold_floor + $early + $lost_most + 10.0}]
         set holds [find_timing_paths -through [get_pins $name/Y] -path_delay min -slack_max $reach \
             -group_path_count 10000 -endpoint_path_count 1]
-        set least 1e6
+        set least [expr {$reach - $early - $lost_most}]
         foreach hold $holds {
             set end [get_full_name [get_property $hold endpoint]]
             set lost [expr {[dict exists $loss $end] ? [dict get $loss $end] : 0.0}]
             set least [expr {min($least, [get_property $hold slack] - $lost - $early)}]
         }
         if {$least < $hold_floor} {
-            puts $report [format "%s kept on %s: FF hold %.1f ps after removal" $name $endpoint $least]
+            puts $report [format "%s kept on %s: FF hold %.1f ps or less after removal" $name $endpoint $least]
             continue
         }
         foreach hold $holds {
@@ -82,7 +84,7 @@ foreach path $paths {
         }
         dict set chosen $name $late
         set gain [expr {$gain + $late}]
-        puts $report [format "%s removed on %s: SS setup %.1f ps, %.1f ps gained, FF hold %.1f ps after removal" \
+        puts $report [format "%s removed on %s: SS setup %.1f ps, %.1f ps gained, FF hold %.1f ps or more after removal" \
             $name $endpoint $slack $late $least]
     }
 }
