@@ -1770,7 +1770,7 @@ Open items
 
 - The writeback choice's select meets its limit of 320 um on route 67 (164 um) only because route 67's worst path of the select has no hold buffers. Route 56's path, with three, gave 120 um, which no placement meets without a station and a new writeback rule (section Writeback choice select), so a layout whose hold repair buffers the select again can miss it.
 - The inputs of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
-- The item's session crosses bank 1 on 13 nets for its 10 bits on route 68. Holding its select in channel A with AD, so that each bit crosses once, has not been tried.
+- The item's session crosses bank 1 on 13 nets for its 10 bits on route 68. Its select was not held in channel A, because the compare takes both polarities of every bit, so a select there would send two nets a bit across bank 1.
 - The fan-out allowances rest on route 11 alone, and the limits on route 67's delay per um, whose M4 figure comes from four chains and its M6 figure from 10.
 
 

@@ -950,6 +950,11 @@ Because the chains keep the flip-flops of one clock gate together, nearly every 
 On the input paths read, the estimate put the extra delay on the wire from the pin, which the scan order cannot shorten, so the flow's constraints time every data input another 14 ps early for hold, 22 ps in all.
 Route 16, built with both, met hold at sign-off with +8.2 ps at FF in both modes.
 
+The lead and the estimate leave delay buffers that the routed design does not need, most of them on the input paths, where they cost setup at SS.
+After the hold repair on the trimmed design, a setup recovery stage reads SS and FF together on extracted parasitics and, on every SS path with less than 100 ps of slack, takes out the hold buffers from its endpoint back until the path reaches 100 ps.
+A buffer is taken out only when every FF hold path through it keeps the margin of 8 ps and a further 3 ps for its changed wire, counted with the removals already made, and only the nets whose pins changed are routed again.
+On route 68's database it took out 11 buffers, from the ports into ``ingress.in_side`` (the length computed from ``s_axis_tkeep``) and from ``m_axis_tready`` into the skid count, and setup at SS in sign-off went from +58.0 to +84.6 ps with hold at FF unchanged (route 69).
+
 
 Size at first synthesis
 -----------------------
