@@ -19,7 +19,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: trim recover port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench bench_depths mutant_window_slot mutant_window_slot_case model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: trim merge recover port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench bench_depths mutant_window_slot mutant_window_slot_case model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -222,6 +222,27 @@ $(BUILD)/trimmed.odb: $(BUILD)/sums/trim
 	grep 'FLW-0948' $(BUILD)/reports/trim/hold_repair.log
 	@echo "router violations $$(grep -c '^violation type' $(BUILD)/reports/trim/hold_repair_drc.rpt 2>/dev/null || true)"
 
+# one wire a signal across each carry column: the far loads of the timing repair's further copies of a
+# signal move to one buffer or inverter at the column's far edge, fed from the copy nearest its source
+CROSSING_BUFFER ?= BUFx4_ASAP7_75t_L
+CROSSING_INVERTER ?= INVx3_ASAP7_75t_L
+CROSSING_HOOKS = flow/crossing_merge.tcl flow/fastroute.tcl flow/bus_nets.tcl tools/net_layers.tcl scripts/read_corner.tcl
+CROSSING_SETTINGS = CROSSING_BUFFER=$(CROSSING_BUFFER) CROSSING_INVERTER=$(CROSSING_INVERTER) \
+	CROSSING_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) CROSSING_HOLD_MARGIN=$(TRIM_HOLD_MARGIN)
+merge: $(BUILD)/merged.odb
+
+$(BUILD)/sums/merge: $(BUILD)/trimmed.odb FORCE
+	$(call checksums,$(BUILD)/trimmed.odb $(FUNC_SDC) $(CROSSING_HOOKS),$(CROSSING_SETTINGS))
+
+$(BUILD)/merged.odb: $(BUILD)/sums/merge
+	@mkdir -p $(BUILD)/reports/merge
+	CORNER="SS FF" LAYOUT_ODB=$(BUILD)/trimmed.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) $(CROSSING_SETTINGS) \
+		CROSSING_REPORT_DIR=$(BUILD)/reports/merge ECO_ODB=$@ MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/crossing_merge.tcl > $(BUILD)/reports/merge/crossing_merge.log 2>&1 \
+		|| (tail -5 $(BUILD)/reports/merge/crossing_merge.log; rm -f $@; false)
+	grep 'FLW-0954' $(BUILD)/reports/merge/crossing_merge.log
+	@echo "router violations $$(grep -c '^violation type' $(BUILD)/reports/merge/crossing_merge_drc.rpt 2>/dev/null || true)"
+
 # setup recovery on the trimmed design: hold buffers taken off the SS paths under RECOVERY_SETUP_TARGET
 # ps where every FF hold path through them keeps the repair's margin and RECOVERY_HOLD_GUARD ps
 RECOVERY_SETUP_TARGET ?= 100
@@ -231,12 +252,12 @@ RECOVERY_SETTINGS = RECOVERY_SETUP_TARGET=$(RECOVERY_SETUP_TARGET) RECOVERY_HOLD
 	RECOVERY_HOLD_GUARD=$(RECOVERY_HOLD_GUARD)
 recover: $(BUILD)/recovered.odb
 
-$(BUILD)/sums/recover: $(BUILD)/trimmed.odb FORCE
-	$(call checksums,$(BUILD)/trimmed.odb $(FUNC_SDC) $(RECOVERY_HOOKS),$(RECOVERY_SETTINGS))
+$(BUILD)/sums/recover: $(BUILD)/merged.odb FORCE
+	$(call checksums,$(BUILD)/merged.odb $(FUNC_SDC) $(RECOVERY_HOOKS),$(RECOVERY_SETTINGS))
 
 $(BUILD)/recovered.odb: $(BUILD)/sums/recover
 	@mkdir -p $(BUILD)/reports/recover
-	CORNER="SS FF" LAYOUT_ODB=$(BUILD)/trimmed.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) $(RECOVERY_SETTINGS) \
+	CORNER="SS FF" LAYOUT_ODB=$(BUILD)/merged.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) $(RECOVERY_SETTINGS) \
 		RECOVERY_REPORT_DIR=$(BUILD)/reports/recover ECO_ODB=$@ MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/setup_recovery.tcl > $(BUILD)/reports/recover/setup_recovery.log 2>&1 \
 		|| (tail -5 $(BUILD)/reports/recover/setup_recovery.log; rm -f $@; false)
