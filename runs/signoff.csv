@@ -15,11 +15,11 @@ oed,core_area_um2,73927.6
 oed,die_area_um2,76275.6
 oed,excepted_endpoints,6687
 oed,exceptions,17
-oed,hold_slack_ns,0.010102
+oed,hold_slack_ns,0.010103
 oed,max_delays_ns,10.941
 oed,period_ns,0.941
-oed,power_mw,167.461
-oed,setup_slack_ns,0.057964
+oed,power_mw,167.454
+oed,setup_slack_ns,0.084553
 oed,synth_cells,52753
 oed,timed_endpoints,72378
-oed,wire_length_um,1.30189e+06
+oed,wire_length_um,1.30088e+06
