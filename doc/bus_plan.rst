@@ -1763,14 +1763,53 @@ Route 69 against the present plan
 Route 69 is route 68 with the setup recovery stage after the hold repair, which took out 11 hold buffers on the ingress port paths and the skid count and moved no other cell.
 Under the plan with the item session's hop, ``make bus_plan`` passes every item on it but one.
 The item's session crosses bank 1 on 13 nets, within the window state's 110, and the operation register to AD crosses it on 4, below the 8 that a hop may have without a planned crossing.
-HD's sideband to AD crosses bank 0 on 18 nets against 16, which stays in ``signoff/pending`` (key ``bus_plan``).
+HD's sideband to AD crosses bank 0 on 18 nets against 16.
+
+Route 70 against the present plan
+---------------------------------
+
+Of route 69's 18 nets of HD's sideband across bank 0, 12 carried the item's session, three of them bit 0 and two bit 3.
+The timing repair had split each of those bits into copies, buffer and inverter chains of one signal that it placed by HD's select west of the column, and each copy crossed the column to loads of its own in channel A and the centre.
+Route 70 adds a stage after the clock trim that gives every signal one wire across each carry column: the far loads of the further copies move to one buffer, or an inverter for the other polarity, at the column's far edge, fed from the copy nearest the signal's source (the specification, section Bus plan).
+On route 70 it merged 32 copies over the four columns, 13 of them at bank 0, with setup at SS unchanged.
+``make bus_plan`` passes every item of the plan on route 70, 134 items where route 69 had 135, because the scan enable no longer crosses channel B, whose crossing the check then does not list.
+
+.. list-table:: Nets across the carry columns, route 69 against route 70
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - item
+     - plan
+     - route 69
+     - route 70
+   * - HD sideband to AD across bank 0
+     - 16
+     - 18
+     - 15
+   * - item session to the compare and the read row, across bank 0 and bank 1
+     - 110 each
+     - 12 and 13
+     - 9 and 11
+   * - scan enable fan-out across banks 0 to 3
+     - 32 each
+     - 7, 6, 5 and 5
+     - 2, 2, 3 and 1
+   * - all nets across banks 0 to 3
+     - 3,015 tracks each
+     - 457, 1,479, 1,653 and 530
+     - 444, 1,472, 1,649 and 522
+   * - check items passed
+     - 
+     - 134 of 135
+     - 134 of 134
 
 Open items
 ----------
 
 - The writeback choice's select meets its limit of 320 um on route 67 (164 um) only because route 67's worst path of the select has no hold buffers. Route 56's path, with three, gave 120 um, which no placement meets without a station and a new writeback rule (section Writeback choice select), so a layout whose hold repair buffers the select again can miss it.
 - The inputs of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
-- The item's session crosses bank 1 on 13 nets for its 10 bits on route 68. Its select was not held in channel A, because the compare takes both polarities of every bit, so a select there would send two nets a bit across bank 1.
+- The item's session crosses bank 1 on 11 nets for its 10 bits on route 70 (13 on route 68). Its select was not held in channel A, because the compare takes both polarities of every bit, so a select there would send two nets a bit across bank 1.
+- HD's sideband to AD crosses bank 0 on 15 nets against 16 on route 70 only because of the stage that merges the copies of a signal after routing. The placement and the timing repair before it still split the session's bits, and route 69 without that stage crossed on 18.
 - The fan-out allowances rest on route 11 alone, and the limits on route 67's delay per um, whose M4 figure comes from four chains and its M6 figure from 10.
 
 

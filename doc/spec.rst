@@ -741,6 +741,12 @@ The main buses are these.
 At bank 2, the busiest column, the plan puts 1,734 wires against 3,015 usable tracks, 2,215 on M6 over the macros and 800 in the spine.
 The carry read and writeback of pair B take 1,024 of the tracks over the macros, and the message, the address and the fan-out allowances need 710, which fit the spine or may take M6 over the macros where it is full (the Winterthur-OED bus plan, section Tracks).
 
+The timing repair isolates loads behind buffer and inverter chains that it places by the driver, so one signal can cross a carry column on several nets, each a copy of it.
+A stage after the clock trim gives each signal one wire across each column.
+The far loads of every further copy move to one buffer, or an inverter for a copy of the other polarity, placed at the column's far edge and fed from the copy nearest the signal's source, and the chains left without loads are taken out.
+The nearest copy adds the fewest stages to the loads moved onto it, and a load that leads back to that copy stays where it is, because moving it would close a loop.
+The stage stops with an error when setup at SS ends under the repair's margin of 36 ps or hold at FF under 8 ps, each below where it began, and only the nets whose pins changed are routed again.
+
 Clocking
 --------
 

@@ -4,7 +4,7 @@ Route 69: setup recovery after the hold repair, and the item's session in the bu
 Route 69 is route 68, the layout of release 1.4, with one stage added after the hold repair on the
 trimmed design. Every stage up to the trim is route 68's: the build folder was a copy of release 1.4's
 clean build, and make redid only the trim (its hold repair's report line changed), the new stage and
-the final stage. ``make signoff`` on a clean checkout rebuilt it (section Clean build).
+the final stage. ``make signoff`` on a clean checkout rebuilt it (section Clean build and record run).
 
 Setup at SS
 -----------
@@ -103,10 +103,21 @@ HD's sideband across bank 0 (18 against 16) stays listed. No layout change was m
 session: the compare takes both polarities of each bit, so a select held in channel A would send two
 nets a bit across bank 1, more than route 68's 13 for 10 bits.
 
+Clean build and record run
+--------------------------
+
+``make signoff`` in a fresh clone of ``6bf8a07`` with the lock beside it and an empty build folder, at
+the Makefile's default of 8 threads, rebuilt route 69 in 17 minutes to the same final DEF (sha256
+``a0f497e4d78a53b7``), and was stopped when it reached the sign-off run, whose record check would have
+compared route 68's figures. ``signoff run signoff/oed.toml --record -j 12`` on that build gave SIGNOFF
+PASS with 28 passed in 28 minutes: setup +84.6, +206.7 and +262.1 ps at SS, TT and FF, hold +27.4, +15.1
+and +10.1 ps in both modes, register skew 27.8 ps, port registers 8.2 ps from the mean, 65,683 placed
+cells, static drop 1.62%. Its figures were not committed, because route 70 followed.
+
 Not run
 -------
 
 The bus timing's other limits were not taken from route 69: they stay those of route 67. Route 69's
 own worst paths move them by -100 to +60 um (the writeback register to the banks 450 um against 550), and
-the longest bit of every hop on route 69 stays at least 20 um under the limit of route 69's paths. The full sign-off run, the
-project's own checks and the views of route 69 are recorded with release 1.5.
+the longest bit of every hop on route 69 stays at least 20 um under the limit of route 69's paths. The project's own checks
+and the views were not run on route 69. Release 1.5 is route 70 (run record of route 70).

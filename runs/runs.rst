@@ -94,6 +94,8 @@ route 65  GDS             +80.5        0            +27.4/+10.1       17 adj.   
 route 66  GDS             +72.5        0            +28.9/+10.3       21 adj.   0        not read     ``route_61_clock_tree.rst``
 route 67  GDS             +80.1        0            +27.7/+10.2       7 adj.    0        not read     ``route_61_clock_tree.rst``
 route 68  GDS             +48.7        0            +27.7/+10.3       13 adj.   0        not read     ``release_1.4.rst``
+route 69  GDS             +69.7        0            +27.7/+10.3       13 adj.   0        not read     ``route_69_setup_recovery.rst``
+route 70  GDS             +69.7        0            +27.8/+10.3       13 adj.   0        not read     ``route_70_crossing_merge.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
 Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22, 23 and 44 and placement 43 (run 7 of the floorplan revision) were stopped at global route or soon after it; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
@@ -102,8 +104,9 @@ The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on
 ``route_11_signoff.rst`` (SIGNOFF PASS), ``route_20_station_regions.rst`` (route 32, SIGNOFF PASS) and
 ``route_33_clock_skew.rst`` (route 38, SIGNOFF PASS) and ``route_41_apb_response.rst`` (route 41, SIGNOFF PASS,
 after the APB response fix), ``release_1.2.rst`` (route 47, the release 1.2 layout) and ``release_1.3.rst``
-(route 56, the release 1.3 layout) and ``release_1.4.rst`` (route 68, the release 1.4 layout), and ``signoff.csv``
-holds the figures of the route 68 run.
+(route 56, the release 1.3 layout), ``release_1.4.rst`` (route 68, the release 1.4 layout),
+``route_69_setup_recovery.rst`` (route 69, SIGNOFF PASS in its record run) and ``release_1.5.rst``
+(route 70, the release 1.5 layout), and ``signoff.csv`` holds the figures of the route 70 run.
 Routes 43, 46 and 47 are the three routed layouts of the bus-plan redesign, each with its own placement; route 46's row gives its second trim, with the late groups moved (``route_45_late_groups.rst``).
 Route 42 changed only the routing hook on route 41's placement and tree and was not run through sign-off;
 its row is the second of its two runs, 42b (``route_42_bus_layers.rst``).
@@ -116,5 +119,6 @@ Those of route 47, with the source of every figure of the integration notes, are
 ``pins_release_1.1.rst``.
 Those of route 56, the layout of release 1.3, are recorded in ``views_route_56.rst``.
 Those of route 68, the layout of release 1.4, with the sign-off command's record run on it, are recorded in ``views_route_68.rst``.
+Those of route 70, the layout of release 1.5, are recorded in ``views_route_70.rst``.
 The bus plan's delay per um, limits and writeback choice select were measured again on route 56 without a new layout (``route_56_bus_plan.rst``).
-Route 67, the layout of release 1.4, was held against the bus plan with the aligner's placed mask added, without a new layout (``route_67_bus_plan.rst``).
+Route 67, whose placement the release 1.4 layout shares, was held against the bus plan with the aligner's placed mask added, without a new layout (``route_67_bus_plan.rst``).
