@@ -97,6 +97,13 @@ bus plan                        134 of 135 items        134 of 134 items
 Both modes gave the same hold. The worst SS path is the aligner's state update into the window on both
 (``context_path.aligner.al_state[555]`` to ``context_path.window.entry[3].value[552]``, +84.6 ps).
 
+The stage also merged copies of ``_018520_``, the output of an OA222 gate at x 114, y 88 um beside the
+core reset synchronizer, across banks 1 and 2, and one scan link of chain 12, whose flip-flop now takes
+its scan input through one of the new inverters, so that chain 12 holds two inverters where it held
+none. The chain still shifts in simulation on the final netlist (release 1.5). In the SS timing view the
+late end of ``m_axis_tvalid``'s clock-to-output is 5.1 ps later than route 68's (run record Views of
+route 70, read back), and whether one of the merged signals lies on that path was not traced.
+
 Not run
 -------
 

@@ -8,15 +8,15 @@ on its own clock loads the type table and controls the sessions. The block is im
 at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with 15 SRAM macros and 52,753 standard cells after
 synthesis, on a core of 370 x 200 um.
 
-![floorplan of route 67](runs/route_67_closing/floorplan.png)
+![floorplan of route 70](runs/route_70_crossing_merge/floorplan.png)
 
-The picture is the final layout of route 67 without wires, whose placement release 1.4's layout (route
-68) shares: the SRAM columns of the four banks and the parse-state column (green), the spines between
-their north and south macros, the ingress store, its port registers and HD west of bank pair A (green),
-the AD, CF and CS payload registers in channel A (cyan), the centre of 103.5 um with the window, CF, AL
-and the writeback registers (blue) and VA (red) and PK (orange) at its east side, ST (yellow) in channel
-B, and the egress skid buffer and port registers east of bank 3 (purple). The routed picture is
-runs/route_67_closing/layout.png.
+The picture is the final layout of route 70, the layout of release 1.5, without wires: the SRAM columns
+of the four banks and the parse-state column (green), the spines between their north and south macros,
+the ingress store, its port registers and HD west of bank pair A (green), the AD, CF and CS payload
+registers in channel A (cyan), the centre of 103.5 um with the window, CF, AL and the writeback
+registers (blue) and VA (red) and PK (orange) at its east side, ST (yellow) in channel B, and the egress
+skid buffer and port registers east of bank 3 (purple). The routed picture is
+runs/route_70_crossing_merge/layout.png.
 
 The design is described in doc/spec.rst (the specification with its floorplan and clocking),
 doc/interface.rst (ports, stream formats and registers), doc/bus_plan.rst (every bus over 100 um),
@@ -30,46 +30,47 @@ the core stands by the APB bridge (design review rows D9 to D17). An APB access 
 session then takes effect one `clk` cycle later where HD could have issued it at once, as the interface
 states.
 
-**Release 1.4 is route 68, the clean build of its commit.** runs/release_1.4.rst names the release commit `8c3fa10` and records `make signoff`
-from a clean checkout, the `--release` run, the drc draws and the views. **The block is not signed off**: the sign-off command passes, and the register skew now meets the specification at every corner, but the routed database misses the bus plan on 2 of its 134 items (signoff/pending, key `bus_plan`). Against release
-1.3 the clock tree stage hangs the memories on a branch of their own and no longer balances the groups
-with delay buffers, the clock trim reads SS and FF together, the skid buffer and the repeaters that
-stood across a carry column are set back after global placement, and the bus plan takes its limits from
-route 67's delay per um and worst paths and holds the writeback choice's select and the aligner's placed mask. Release
-1.3 (commit `f52bd2d`, route 56, runs/release_1.3.rst) missed the bus plan on 6 of 126 items and the
-register skew target (34.6 ps), release 1.2 (commit `1f16910`, route 47, runs/release_1.2.rst) the bus
-plan on 7 of 134 items, and release 1.1 (commit `ab39a1b`, route 41) on 41 of 137; all keep their commits,
-and none was rebuilt for release 1.4. Release 1.0 (commit `aa71b41`, route 32) returns wrong APB read
-data in a narrow window across a core reset (design review row S4).
+**Release 1.5 is route 70, the clean build of its commit.** runs/release_1.5.rst names the release
+commit `3dd443a` and records `make signoff` from a clean checkout, the `--release` run, the drc draws
+and the views. **The block is signed off**: one `make signoff` from a clean checkout of the release commit gives SIGNOFF PASS, and every own check of the project passes, the bus plan included. Against release 1.4 two stages follow the clock trim on the routed
+database: one takes out the hold buffers that the extracted design does not need on the SS paths under
+100 ps (route 69), and one gives each signal a single wire across each carry column where the timing
+repair had split it into copies (route 70). The bus plan counts the item's session to the window compare
+and the read row as a hop of its own. Release 1.4 (commit `8c3fa10`, route 68, runs/release_1.4.rst)
+missed the bus plan on 2 of 134 items, release 1.3 (commit `f52bd2d`, route 56, runs/release_1.3.rst) on
+6 of 126 items and the register skew target (34.6 ps), release 1.2 (commit `1f16910`, route 47,
+runs/release_1.2.rst) the bus plan on 7 of 134 items, and release 1.1 (commit `ab39a1b`, route 41) on 41
+of 137; all keep their commits, and none was rebuilt for release 1.5. Release 1.0 (commit `aa71b41`,
+route 32) returns wrong APB read data in a narrow window across a core reset (design review row S4).
 
 ## Targets and results
 
-Every figure is from route 68 (final DEF sha256 `7e904178a60a9c87`), read by the sign-off command in the
-`--record` run on the build of commit `1dddfcb`, whose layout the release commit `8c3fa10` rebuilds
-(runs/release_1.4.rst, runs/signoff.csv), unless named. The state column compares with route 56, the
-layout of release 1.3, where a figure moved.
+Every figure is from route 70 (final DEF sha256 `70d094ce8e5057ea`), read by the sign-off command in the
+`--record` run on the build of commit `562e7e1`, whose layout the release commit `3dd443a` rebuilds
+(runs/route_70_crossing_merge.rst, runs/release_1.5.rst, runs/signoff.csv), unless named. The state
+column compares with route 68, the layout of release 1.4, where a figure moved.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, in `make signoff` from a clean checkout of release commit `8c3fa10`, and in the `--release` run | route 68; runs/release_1.4.rst | passed; the bus-plan check fails on 2 items |
-| core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +58.0 ps (TT +190.7, FF +251.0), extracted | route 68 | met; 23.5 ps less than route 56 |
-| hold at SS, TT, FF | 10 ps uncertainty | +27.4, +15.1, +10.1 ps in `func` and in `shift` | route 68 | met; FF 0.3 ps better than route 56 |
-| scan shift | 100 MHz, 16 chains | setup +5,497 ps; 16 chains shift in simulation | route 68; `make scan_shift` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, in `make signoff` from a clean checkout of release commit `3dd443a`, and in the `--release` run | route 70; runs/release_1.5.rst | passed, and every own check passed |
+| core clock at SS, setup | 941 ps, 30 ps uncertainty, 5% OCV | +84.6 ps (TT +207.3, FF +263.3), extracted | route 70 | met; route 68 had +58.0 ps |
+| hold at SS, TT, FF | 10 ps uncertainty | +27.4, +15.1, +10.1 ps in `func` and in `shift` | route 70 | met |
+| scan shift | 100 MHz, 16 chains | setup +5,514 ps; 16 chains shift in simulation on the final netlist | route 70; `make scan_shift` | met |
 | beat rate | 100% | 100.0% in the full-rate phase; 60.0%, 80.0%, 100% and 100% at depths 3 to 6 for distinct sessions in single-beat segments, as specified | bench `test=workload`, `test=bank_rotation+depth_rate`; `make bench_depths` | met |
 | message rate | 100% | 100.0% with back-to-back 32-byte messages | bench `test=workload` in sign-off | met |
 | west-to-east latency | at most 14 cycles | 11 cycles on the RTL; 11 cycles on the final netlist | bench; `make gate_latency` | met |
-| I/O budgets | 380, 470 and 4,000 ps | met in both modes at every corner; port registers within 8.2 ps of the mean (limit 47.05) | route 68 | met; route 56 had 17.9 ps |
-| clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 27.8 ps skew in sign-off (22.9 ps at TT and 20.4 ps at FF in its timing sessions; `make clock_report`: 25.1, 20.5 and 18.2 ps), 36.6 ps slew; memories 43 to 53 ps early at SS on route 67 | route 68; runs/route_61_clock_tree.rst | skew and slew met (route 56 34.6 ps); memory lead short of 70 ps |
-| static IR drop | 3% per rail | 1.62% on `VDD`, 1.49% on `VSS`, estimate | route 68 | met |
-| cells | about 50,000 | 52,753 after synthesis at `WINDOW_DEPTH` 5; 65,694 placed | route 68 | 5.5% over, from the address stage, the writeback registers and the third skid entry |
-| hold buffers | a few percent of the cells | 1,655 at global route (2.5% of the placed cells), and 545 after the clock trim | route 68 | met; route 56 had 2,543 and 537 |
+| I/O budgets | 380, 470 and 4,000 ps | met in both modes at every corner; port registers within 8.3 ps of the mean (limit 47.05) | route 70 | met |
+| clock tree | skew under 30 ps, clock-pin slew under 60 ps at TT, memories about 70 ps early | 27.7 ps skew in sign-off (22.9 ps at TT and 20.4 ps at FF in its timing sessions), 36.6 ps slew; memories 47.7 to 60.2 ps early at SS (`make clock_report`) | route 70; runs/route_61_clock_tree.rst | skew and slew met; memory lead short of 70 ps |
+| static IR drop | 3% per rail | 1.62% on `VDD`, 1.49% on `VSS`, estimate | route 70 | met |
+| cells | about 50,000 | 52,753 after synthesis at `WINDOW_DEPTH` 5; 65,691 placed | route 70 | 5.5% over, from the address stage, the writeback registers and the third skid entry |
+| hold buffers | a few percent of the cells | 1,655 at global route (2.5% of the placed cells), 545 after the clock trim, 11 taken out again | route 70 | met |
 | `WINDOW_DEPTH` | 3 to 6, planned 4 | 5, the least depth at full rate, from the 5-cycle reservation span of an entry | doc/spec.rst, section Window | set |
 | outline | twice as wide as tall, from 50% utilization at RTL freeze | die 373.68 x 204.12 um (76,276 um2, the locked goal) | `141137f` | frozen |
-| SLVT share | at most 35% of cells | 5.1% of the standard cells | route 68; `make check_vt` | met; route 56 had 8.2% |
-| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 68 | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | every run passes (12); 99.5% lines, 98.1% branches; 100% and 90% (18 of 20) | route 68 sign-off | met; two survivors listed below |
-| bus plan | the routed database matches the plan, whose limits derive from the budgets | 132 of 134 items pass | route 68; `make bus_plan` | open |
-| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back by `make views`; every pin equal to release 1.3's | route 68; runs/views_route_68.rst, runs/release_1.4.rst | delivered |
+| SLVT share | at most 35% of cells | 5.1% of the standard cells (3,375 of 65,691) | route 70; `make check_vt` | met |
+| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | route 70 | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | every run passes (12); 99.5% lines, 98.1% branches; 100% and 90% (18 of 20) | route 70 sign-off | met; two survivors listed below |
+| bus plan | the routed database matches the plan, whose limits derive from the budgets | 134 of 134 items pass; HD sideband to AD across bank 0 on 15 nets against 16 | route 70; `make bus_plan` | met; route 68 missed 2 items |
+| hand-off views | GDS, LEF with pin order, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back by `make views` on the release layout; every pin equal to releases 1.3 and 1.4 | route 70; runs/views_route_70.rst, runs/release_1.5.rst | delivered |
 
 The macro power that the static drop analysis uses is the macros' Liberty power plus the specification's
 estimates (8, 5, 3 and 2 mW), 133.9 mW of the 167.5 mW in all, and the macros have typical views only, so
@@ -77,26 +78,30 @@ power, drop and every path through a macro are estimates.
 
 ## Open items and known weaknesses
 
-- The bus plan (signoff/pending, key `bus_plan`): route 68 misses 2 of 134 items. HD's sideband to AD
-  crosses bank 0 on 18 nets against 16, because HD's select lies in the loop of HD's issue decision and
-  holding it west of bank 0 cost 60 to 70 ps of setup (routes 50 and 53), and the operation register to
-  AD crosses bank 1 on 10 nets where none is planned, through buffer chains that the repair after the
-  clock tree stage builds from the operation's valid bit to the centre. The limits come from route 67's
-  delay per um and worst paths, which shares route 68's placement but not its repair, and rest on 4
-  chains on M4 and 10 on M6. The writeback choice's select meets its limit of 320 um only because its
-  worst path on route 67 has no hold buffers (route 56's had three and gave 120 um), and the station that
-  would free it from that is an RTL change that was not made.
-- Setup at SS is +58.0 ps in sign-off against route 56's +81.5. Route 67, built from the same inputs stage
-  by stage, reached +80.1 ps in the flow's report against route 68's +48.7, and the two builds part at a
-  single buffer of the slew repair in the clock tree stage (runs/route_61_clock_tree.rst), so the figure
-  rests on the timing repair's path more than on its aim. The SLVT share (5.1%) and the hold buffers fell
-  against route 56.
-- The register skew meets its target with 2.2 ps to spare at SS (27.8 ps). Routing leaves the ingress
+- The bus plan's HD sideband to AD crosses bank 0 on 15 nets against 16 on route 70 only because of the
+  stage after the clock trim that gives each signal one wire across a column. The placement and the
+  timing repair before it still split the item's session into copies by HD's select, and route 69
+  without that stage crossed on 18. HD's select stays west of bank 0 by the placement alone, because it
+  lies in the loop of HD's issue decision, and holding it there by a region cost 60 to 70 ps of setup
+  (routes 50 and 53). The limits come from route 67's delay per um and worst paths and rest on 4 chains
+  on M4 and 10 on M6, and they were not derived again on route 70, whose merged signals carry one more
+  cell on the moved loads. The writeback choice's select meets its limit of 320 um only because its worst
+  path on route 67 has no hold buffers (route 56's had three and gave 120 um), and the station that would
+  free it from that is an RTL change that was not made.
+- Setup at SS (+84.6 ps) rests on the setup recovery, which took out 11 hold buffers that the hold repair
+  at global route had put on the ingress port paths and the skid count (route 69). Before it, route 68
+  reached +48.7 ps in the flow's report where route 67, built from the same inputs stage by stage,
+  reached +80.1 ps, and the two builds part at a single buffer of the slew repair in the clock tree stage
+  (runs/route_61_clock_tree.rst), so the figure rests on the timing repair's path more than on its aim.
+- The register skew meets its target with 2.3 ps to spare at SS (27.7 ps). Routing leaves the ingress
   groups at the west end 25 to 30 ps after the earliest at SS where the tree stage has them within 15 ps,
   and no late group can move up the tree without becoming the earliest at one corner. The memories lead
-  the registers by 43 to 53 ps at SS on route 67, short of the specification's 70 ps.
+  the registers by 47.7 to 60.2 ps at SS on route 70, short of the specification's 70 ps.
 - With one corner given (`TRIM_CORNER=SS`) the trim's messages still call the early arrival FF's, and a
-  setting given on make's command line redoes every stage, not only those that read it.
+  setting given on make's command line, other than the thread counts and the build folder, redoes every
+  stage, not only those that read it (`make pin_list` takes `PIN_ODB` from the environment for that
+  reason). The setup recovery's messages FLW-0949 and FLW-0950 share their numbers with the placement's
+  set-back of repeaters, so a search of the logs must name the stage's own log.
 - Two mutants survive the sign-off check (18 of 20 in control logic against a bar of 14), and
   runs/mutants_release_1.2.rst shows by hand that no test at the ports can kill them at depth 5. The
   reset term in the clock-gate enable of a sideband-store entry loads data that every read finds
@@ -113,17 +118,17 @@ power, drop and every path through a macro are estimates.
   both resets at 1 ps, so every run starts from a reset.
 - Case S2 of the design review (reset skew in the APB holding registers) is met by structure, and no
   simulation has the skew that would show it.
-- The drc check runs the deck on a sample of the die's 798 windows (160 a draw); five draws on route 68
-  ran on 373 of them and passed, and 425 windows have not run the deck (runs/release_1.4.rst; release
-  1.3's 23 draws on route 56 covered 589). ASAP7 has no antenna rules and no LVS deck
-  of devices, and the memories are black boxes in the GDS.
+- The drc check runs the deck on a sample of the die's 798 windows (160 a draw); five draws on route 70
+  ran on 373 of them and passed, and 425 windows have not run the deck (runs/release_1.5.rst; release
+  1.3's 23 draws on route 56 covered 589). ASAP7 has no antenna rules and no LVS deck of devices, and
+  the memories are black boxes in the GDS.
 
 ## Building
 
 | command | result |
 |---|---|
 | `make synth` | synthesized netlist in build/oed/synth/, with the cell count by unit |
-| `make floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `final` | the layout database after each stage; `final` gives the DEF, GDS, netlist and parasitics in build/oed/final/ |
+| `make floorplan`, `global_place`, `place`, `cts`, `global_route`, `route`, `trim`, `merge`, `recover`, `final` | the layout database after each stage; `trim` evens the clock groups and repairs hold on the routed design, `merge` gives each signal one wire across a carry column, `recover` takes out hold buffers that the SS paths under 100 ps do not need, and `final` gives the DEF, GDS, netlist and parasitics in build/oed/final/ |
 | `make views` | the hand-off views in build/oed/views/: GDS, LEF and pin order, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes and each of them read back; `make views_check_case` passes only when every read-back fails on a broken copy of its view |
 | `make clock_report`, `port_registers` | insertion delay and skew at SS, TT and FF, and the registers at every port with their distances from the pins, in build/oed/reports/final/ |
 | `make pin_list`, `pin_compare` | the pins of a layout database by edge and in order (build/oed/reports/pins.txt), and the views' pins compared pin by pin with those of release 1.3 (tests/fixtures/pins_release_1.3.txt), which `make views` runs; `make pin_compare_case` passes only when two exchanged pins are found |
