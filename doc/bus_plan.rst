@@ -1772,6 +1772,7 @@ Of route 69's 18 nets of HD's sideband across bank 0, 12 carried the item's sess
 The timing repair had split each of those bits into copies, buffer and inverter chains of one signal that it placed by HD's select west of the column, and each copy crossed the column to loads of its own in channel A and the centre.
 Route 70 adds a stage after the clock trim that gives every signal one wire across each carry column: the far loads of the further copies move to one buffer, or an inverter for the other polarity, at the column's far edge, fed from the copy nearest the signal's source (the specification, section Bus plan).
 On route 70 it merged 32 copies over the four columns, 13 of them at bank 0, with setup at SS unchanged.
+``make bus_timing`` on route 70 derives limits from its own worst paths that differ from the present plan's by -100 to +60 um, and the longest bit of every hop stays at least 100 um under both, so the limits of route 67's paths are kept.
 ``make bus_plan`` passes every item of the plan on route 70, 134 items where route 69 had 135, because the scan enable no longer crosses channel B, whose crossing the check then does not list.
 
 .. list-table:: Nets across the carry columns, route 69 against route 70

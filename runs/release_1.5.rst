@@ -136,6 +136,8 @@ passed in 9 minutes (``ci: 13 passed, 0 failed``).
 Not run
 -------
 
-The bus timing's limits were not derived again on route 70 (run record of route 70). The views were
+The plan's limits stay route 67's. ``make bus_timing`` on route 70 derived them from route 70's own
+worst paths, and every hop's longest bit stays at least 100 um under both (run record of route 70). The
+views were
 built on the release layout in the clean clone, and not compared with earlier views beyond the pins
 and the figures of their record.

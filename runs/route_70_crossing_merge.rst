@@ -104,9 +104,19 @@ none. The chain still shifts in simulation on the final netlist (release 1.5). I
 late end of ``m_axis_tvalid``'s clock-to-output is 5.1 ps later than route 68's (run record Views of
 route 70, read back), and whether one of the merged signals lies on that path was not traced.
 
-Not run
--------
+Bus timing
+----------
 
-The bus timing's limits were not derived again on route 70. The stage adds one buffer or inverter on
-the paths of the moved loads, so a hop's worst path may be longer by that cell; the limits stay those
-of route 67, and the item session's of route 69.
+``make THREADS=4 SIDE_THREADS=4 bus_timing`` ran on route 70 in the clean clone of the release commit,
+after its ``make signoff``. It measured 0.74 ps/um on M4 (2 chains) and 0.59 ps/um on M6 (13 chains) in
+the upper quartile, route 67's figures, and derived each hop's limit from route 70's own worst path.
+Those limits differ from the plan's, which stay route 67's, by -100 um (the writeback register to the
+banks) to +60 um (the placed mask to the window). The longest bit of every hop on route 70 stays at least
+100 um under both its plan limit and route 70's own, the closest being AL to the type table (190 um
+against 290 and 310 um) and the item's session to the compare and the read row (212 um against 370 and
+360 um)::
+
+    type table|AL to the table | 791 | 56.0 | 0.0 | 403.5 | 114.8 | 0.74 M4 | 290 | 310  (plan differs) | ...
+    window state to HD|item session to the compare and the read row | 911 | 107.4 | 22.8 | 430.0 | 73.9 | 0.74 M4/M6 | 370 | 360  (plan differs) | ...
+
+The plan's limits were not changed.

@@ -357,8 +357,8 @@ Not checked
 As for route 11 (run record Views of route 11, read back, section Not checked). The comparison of the
 pins with release 1.1 and the scan trace by hand were not run on route 70, and the views were compared
 with those of release 1.4 by their recorded checksums alone, not with ``cmp``. The feed points were not
-written again from route 70's DEF. The bus timing's limits were not derived again on route 70 (run
-record of route 70). Of the record run's build only the final database and the sign-off report were
+written again from route 70's DEF. The plan's limits stay route 67's, and ``make bus_timing`` derived
+route 70's own after the views (run record of route 70). Of the record run's build only the final database and the sign-off report were
 read, because a later run overwrote its earlier stages. The views were built from the same database that
 the sign-off run of ``make signoff`` judged, and were not compared with its report beyond the figures
 above. Capture and shift with the clocks apart have not been simulated.

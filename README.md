@@ -84,8 +84,8 @@ power, drop and every path through a macro are estimates.
   without that stage crossed on 18. HD's select stays west of bank 0 by the placement alone, because it
   lies in the loop of HD's issue decision, and holding it there by a region cost 60 to 70 ps of setup
   (routes 50 and 53). The limits come from route 67's delay per um and worst paths and rest on 4 chains
-  on M4 and 10 on M6, and they were not derived again on route 70, whose merged signals carry one more
-  cell on the moved loads. The writeback choice's select meets its limit of 320 um only because its worst
+  on M4 and 10 on M6. Derived from route 70's own worst paths by `make bus_timing`, they would move by
+  -100 to +60 um, and every hop's longest bit on route 70 stays at least 100 um under both figures. The writeback choice's select meets its limit of 320 um only because its worst
   path on route 67 has no hold buffers (route 56's had three and gave 120 um), and the station that would
   free it from that is an RTL change that was not made.
 - Setup at SS (+84.6 ps) rests on the setup recovery, which took out 11 hold buffers that the hold repair
