@@ -96,14 +96,14 @@ DRC
 The drc check draws 160 of the die's 798 windows, and a run without ``--seed`` draws the same 160 each
 time, as in the record run, ``make signoff`` and the release run, which all passed it. ``signoff run
 signoff/oed.toml --only drc --seed N -j 3``, each with its own ``--out``, ran on route 70's final GDS
-(the build of ``562e7e1``, the same final DEF) for seeds 2 to 5, and every draw passed with no violation
-(78,661 to 79,085 markers of rules that stock blocks break too). ``scripts/drc_windows.py`` places the
-windows of the five draws::
+(the build of ``562e7e1``, the same final DEF) for seeds 2 to 17, and every draw passed with no violation
+(74,903 to 80,366 markers of rules that stock blocks break too). ``scripts/drc_windows.py`` places the
+windows of the 17 draws::
 
-    covered: 373 of 798 windows, 103 of them placed by that centre alone
+    covered: 552 of 798 windows, 204 of them placed by that centre alone
 
-The die is not covered: 425 windows of route 70 have not run the deck. The same seeds drew the same
-windows on route 68.
+The die is not covered: 246 windows of route 70 have not run the deck. The first five draws covered 373
+windows, as the same seeds did on route 68, and release 1.3's 23 draws covered 589 of route 56.
 
 Views
 -----

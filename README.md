@@ -118,8 +118,8 @@ power, drop and every path through a macro are estimates.
   both resets at 1 ps, so every run starts from a reset.
 - Case S2 of the design review (reset skew in the APB holding registers) is met by structure, and no
   simulation has the skew that would show it.
-- The drc check runs the deck on a sample of the die's 798 windows (160 a draw); five draws on route 70
-  ran on 373 of them and passed, and 425 windows have not run the deck (runs/release_1.5.rst; release
+- The drc check runs the deck on a sample of the die's 798 windows (160 a draw); 17 draws on route 70
+  ran on 552 of them and passed, and 246 windows have not run the deck (runs/release_1.5.rst; release
   1.3's 23 draws on route 56 covered 589). ASAP7 has no antenna rules and no LVS deck of devices, and
   the memories are black boxes in the GDS.
 
