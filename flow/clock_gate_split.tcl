@@ -84,4 +84,4 @@ foreach entry $gates {
 }
 global_connect
 detailed_placement
-utl::info FLW 934 "[llength $gates] clock gates over $most registers split into $copies more copies"
+utl::info FLW 965 "[llength $gates] clock gates over $most registers split into $copies more copies"

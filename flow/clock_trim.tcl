@@ -13,6 +13,11 @@ source [file join [file dirname [info script]] clock_groups.tcl]
 set block [ord::get_db_block]
 set groups [register_groups]
 
+# The late arrival comes from the first corner read and the early one from the last, the same corner
+# when one is given.
+set ::late_corner [lindex $::env(CORNER) 0]
+set ::early_corner [lindex $::env(CORNER) end]
+
 proc extremes {means} {
     set values [dict values $means]
     list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
@@ -44,7 +49,7 @@ proc buffer_delays {} {
 lassign [buffer_delays] buffer_slow buffer_fast
 lassign [extremes [group_means $groups]] low high
 lassign [extremes [group_means $groups early_arrival]] fast_low fast_high
-utl::info FLW 942 [format "register groups from %.1f to %.1f ps at SS and %.1f to %.1f ps at FF before the trim; trim buffer %.1f ps at SS, %.1f ps at FF" \
+utl::info FLW 942 [format "register groups from %.1f to %.1f ps at $::late_corner and %.1f to %.1f ps at $::early_corner before the trim; trim buffer %.1f ps at $::late_corner, %.1f ps at $::early_corner" \
     $low $high $fast_low $fast_high $buffer_slow $buffer_fast]
 
 # earliest groups
@@ -147,7 +152,7 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
         set slow [expr {[dict get $::slow_means $driver] + $::buffer_slow}]
         set fast [expr {[dict get $::fast_means $driver] + $::buffer_fast}]
         if {$slow > $::slow_high || $fast > $::fast_high} {
-            puts $::hold_report [format "early %s kept: %.1f ps at SS and %.1f ps at FF after a delay buffer, latest %.1f and %.1f ps" \
+            puts $::hold_report [format "early %s kept: %.1f ps at $::late_corner and %.1f ps at $::early_corner after a delay buffer, latest %.1f and %.1f ps" \
                 $driver $slow $fast $::slow_high $::fast_high]
             return 0
         }
@@ -234,13 +239,13 @@ if {$::env(CLOCK_TRIM_EARLY) > 0} {
             incr hops
         }
         if {!$hops} {
-            utl::info FLW 940 [format "round %d: no late group moved up the tree, %d kept for setup or a buffer not read at FF" $round $held]
+            utl::info FLW 966 [format "round %d: no late group moved up the tree, %d kept for setup or a buffer not read at FF" $round $held]
             break
         }
         balance_refresh [lsort -unique $touched]
         lassign [extremes [group_means $groups]] low high
         lassign [extremes [group_means $groups early_arrival]] fast_low fast_high
-        utl::info FLW 940 [format "round %d: %d late groups moved up the tree, %d kept for setup or a buffer not read at FF; register groups from %.1f to %.1f ps at SS and %.1f to %.1f ps at FF" \
+        utl::info FLW 940 [format "round %d: %d late groups moved up the tree, %d kept for setup or a buffer not read at FF; register groups from %.1f to %.1f ps at $::late_corner and %.1f to %.1f ps at $::early_corner" \
             $round $hops $held $low $high $fast_low $fast_high]
     }
     close $hold_report
@@ -302,7 +307,7 @@ set means [group_means $groups]
 set fast_means [group_means $groups early_arrival]
 lassign [extremes $means] low high
 lassign [extremes $fast_means] fast_low fast_high
-utl::info FLW 937 [format "%d register groups from %.1f to %.1f ps at SS and %.1f to %.1f ps at FF before the threshold-voltage trim" \
+utl::info FLW 937 [format "%d register groups from %.1f to %.1f ps at $::late_corner and %.1f to %.1f ps at $::early_corner before the threshold-voltage trim" \
     [dict size $means] $low $high $fast_low $fast_high]
 
 # Each cell on the way from a group at either end of either corner towards the root is tried in turn, and
@@ -362,6 +367,6 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     lassign [extremes $fast_means] fast_low fast_high
     if {!$kept} break
 }
-utl::info FLW 938 [format "%d clock cells changed threshold voltage; register groups from %.1f to %.1f ps at SS and %.1f to %.1f ps at FF" \
+utl::info FLW 938 [format "%d clock cells changed threshold voltage; register groups from %.1f to %.1f ps at $::late_corner and %.1f to %.1f ps at $::early_corner" \
     $swapped $low $high $fast_low $fast_high]
 write_db $::env(ECO_ODB)

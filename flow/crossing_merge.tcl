@@ -2,7 +2,7 @@
 # The timing repair isolates loads with buffer and inverter chains that it places by the driver, so a
 # signal whose loads lie beyond a carry column can cross it on several nets, each a copy of the same
 # signal. Here the far loads of every other copy move to one buffer, or an inverter for a copy of the
-# other polarity, placed at the column's far edge and fed from the copy with the most far loads, and
+# other polarity, placed at the column's far edge and fed from the copy nearest the signal's source, and
 # the chains left without loads are taken out. Only the nets whose pins change are routed again.
 source [file join [file dirname [info script]] .. scripts read_corner.tcl]
 set rules $platform/rcx_patterns.rules

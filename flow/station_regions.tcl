@@ -12,7 +12,7 @@ proc macro_box {pattern} {
         set box [$inst getBBox]
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    if {![llength $boxes]} { utl::error FLW 941 "no macro matches $pattern" }
+    if {![llength $boxes]} { utl::error FLW 961 "no macro matches $pattern" }
     set left [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
     set bottom [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
     set right [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
@@ -184,7 +184,7 @@ proc make_region {name member boxes} {
         set area [expr {$area + [$master getWidth] * [$master getHeight]}]
         incr count
     }
-    utl::info FLW 942 [format "region %s: %d cells, %.0f um2 of cells in %.0f um2 (%.0f%%)" \
+    utl::info FLW 962 [format "region %s: %d cells, %.0f um2 of cells in %.0f um2 (%.0f%%)" \
         $name $count [expr {$area / 1e6}] [expr {$box_area / 1e6}] [expr {100 * $area / $box_area}]]
 }
 

@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     $inst setLocation $strip_left $y
     incr egress_moved
 }
-utl::info FLW 950 "$egress_moved skid cells set east of bank 3"
+utl::info FLW 964 "$egress_moved skid cells set east of bank 3"
 
 # cells kept out of the regions
 # The placement's timing repair adds buffers that join no group, and a region is closed to them, so a
@@ -185,7 +185,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     incr gates $count
     if {!$count} break
 }
-utl::info FLW 949 "$moved repeaters in $trees strings or trees and $gates gates set back across a carry column to their drivers and loads"
+utl::info FLW 963 "$moved repeaters in $trees strings or trees and $gates gates set back across a carry column to their drivers and loads"
 
 foreach region [$block getRegions] {
     foreach group [$region getGroups] {
