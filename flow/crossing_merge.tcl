@@ -182,6 +182,8 @@ while {$dead} {
         set inst [$driver getInst]
         if {[repeater_input $inst] eq ""} continue
         set input [[repeater_input $inst] getNet]
+        # A cell added here can itself be left without loads, when a farther column took them.
+        set added [lsearch -all -inline -not -exact $added $inst]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
         dict unset touched $name
