@@ -19,7 +19,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: trim merge recover port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench bench_depths mutant_window_slot mutant_window_slot_case model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: spares metal_change metal_change_signoff check_spares check_spares_case trim merge recover port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench bench_depths mutant_window_slot mutant_window_slot_case model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -27,7 +27,7 @@ all: place
 # layout flow as well, so they are part of every stage's sums, together with the settings that a stage's
 # recipe passes itself. Thread counts, paths and report settings leave the layout as it is.
 REPORT_SETTINGS = THREADS=% SIDE_THREADS=% SIGNOFF_JOBS=% BUILD=% PYTHON=% LAYOUT_PYTHON=% STA=% GATE_%=% XCHECK_NETLIST=% \
-	CLOCK_ODB=% CLOCK_SPEF=% CLOCK_GUIDES=% CLOCK_REPORTS=% PIN_%=% VIEWS_%=% WINDOW_SLOT%=% BENCH_DEPTHS=%
+	CLOCK_ODB=% CLOCK_SPEF=% CLOCK_GUIDES=% CLOCK_REPORTS=% PIN_%=% VIEWS_%=% METAL_%=% METAL=% SPARE_CHECK_%=% SPARE_REACH=% WINDOW_SLOT%=% BENCH_DEPTHS=%
 STAGE_SETTINGS = $(sort $(filter-out $(REPORT_SETTINGS),$(MAKEOVERRIDES)))
 define checksums
 	@mkdir -p $(dir $@)
@@ -60,15 +60,34 @@ $(BUILD)/floorplan.odb: $(BUILD)/sums/floorplan
 	$(LAYOUT) do-1_synth do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 
+# spare cell groups, placed and fixed in every standard-cell column once the pins are placed and before
+# global placement, so that the pins keep their places and the placement works around the groups
+SPARE_SETTINGS := $(shell sed -n 's/^export \(SPARE_[A-Z_]*\|MACRO_ROWS_HALO_[XY]\|APB_REGION_HEIGHT\) = \(.*\)/\1="\2"/p' flow/config.mk)
+spares: $(BUILD)/spares.odb
+
+$(BUILD)/sums/spares: $(BUILD)/floorplan.odb FORCE
+	$(call checksums,$(BUILD)/floorplan.odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/spare_cells.tcl)
+
+$(BUILD)/spares.odb: $(BUILD)/sums/spares
+	@mkdir -p $(BUILD)/reports
+	rm -f $(RESULTS)/3_*
+	cp $(BUILD)/floorplan.odb $(RESULTS)/2_floorplan.odb
+	$(LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop
+	LAYOUT_ODB=$(RESULTS)/3_2_place_iop.odb SPARE_ODB=$@ SPARE_REPORT=$(BUILD)/reports/spares.txt \
+		$(SPARE_SETTINGS) $(REPORT) flow/spare_cells.tcl > $(BUILD)/reports/spares.log 2>&1 \
+		|| (tail -5 $(BUILD)/reports/spares.log; rm -f $@; false)
+	grep 'FLW-0959' $(BUILD)/reports/spares.log
+
 # global placement, which the scan chains follow
 global_place: $(BUILD)/global_place.odb
 
-$(BUILD)/sums/global_place: $(BUILD)/floorplan.odb FORCE
-	$(call checksums,$(BUILD)/floorplan.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) flow/station_regions.tcl flow/station_regions_end.tcl flow/scan_stitch.tcl scripts/flow_checks.tcl)
+$(BUILD)/sums/global_place: $(BUILD)/spares.odb FORCE
+	$(call checksums,$(BUILD)/spares.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) flow/station_regions.tcl flow/station_regions_end.tcl flow/scan_stitch.tcl scripts/flow_checks.tcl)
 
 $(BUILD)/global_place.odb: $(BUILD)/sums/global_place
-	rm -f $(RESULTS)/3_*
-	$(LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	rm -f $(RESULTS)/3_3_* $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place*
+	cp $(BUILD)/spares.odb $(RESULTS)/3_2_place_iop.odb
+	$(LAYOUT) do-3_3_place_gp
 	cp $(RESULTS)/3_3_place_gp.odb $@
 	$(call to_def,$@,$(BUILD)/global_place.def)
 	@mkdir -p $(BUILD)/reports
@@ -212,7 +231,7 @@ $(BUILD)/trimmed.odb: $(BUILD)/sums/trim
 		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 TRIM_REPORT_DIR=$(BUILD)/reports/trim ECO_ODB=$(BUILD)/clock_trimmed.odb \
 		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/clock_trim.tcl > $(BUILD)/reports/trim/clock_trim.log 2>&1 \
 		|| (tail -5 $(BUILD)/reports/trim/clock_trim.log; rm -f $@; false)
-	grep 'FLW-09\(3[5678]\|40\)' $(BUILD)/reports/trim/clock_trim.log
+	grep 'FLW-09\(3[5678]\|40\|66\)' $(BUILD)/reports/trim/clock_trim.log
 	@echo "router violations $$(grep -c '^violation type' $(BUILD)/reports/trim/clock_trim_drc.rpt 2>/dev/null || true)"
 	CORNER=FF LAYOUT_ODB=$(BUILD)/clock_trimmed.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) HOLD_REPAIR_MARGIN=$(TRIM_HOLD_MARGIN) \
 		HOLD_REPAIR_DONT_USE="$(TRIM_DONT_USE)" HOLD_REPAIR_REPORT_DIR=$(BUILD)/reports/trim ECO_ODB=$@ \
@@ -284,6 +303,37 @@ $(BUILD)/final/oed.gds: $(BUILD)/sums/final
 	$(MAKE) --no-print-directory clock_report timing_report
 	$(call picture,$(BUILD)/final/oed.def,$(BUILD)/final/layout.png)
 	$(PYTHON) scripts/shrink_png.py --factor 3 $(BUILD)/final/layout.png.full.png $(BUILD)/final/layout.png
+
+# metal-only change on the final layout: the pins of the change list move between nets, only the nets
+# touched are routed again, and the final database, DEF, netlist, parasitics and GDS of the changed
+# layout are written as a layout variant of its own
+METAL_CHANGE_LIST ?= eco/neutral_pair.txt
+METAL ?= $(BUILD)/metal
+METAL_VARIANT ?= metal
+METAL_RESULTS = $(BUILD)/flow/results/asap7/oed/$(METAL_VARIANT)
+METAL_HOOKS = flow/metal_change.tcl flow/fastroute.tcl flow/bus_nets.tcl tools/net_layers.tcl scripts/read_corner.tcl
+metal_change: $(METAL)/oed.gds
+
+$(METAL)/sums: $(BUILD)/final/oed.gds FORCE
+	$(call checksums,$(BUILD)/final/oed.odb $(FUNC_SDC) $(METAL_CHANGE_LIST) $(METAL_HOOKS))
+
+$(METAL)/oed.gds: $(METAL)/sums
+	@mkdir -p $(METAL)/reports $(METAL_RESULTS)
+	CORNER="SS FF" LAYOUT_ODB=$(BUILD)/final/oed.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) METAL_CHANGE_LIST=$(METAL_CHANGE_LIST) \
+		METAL_REPORT_DIR=$(METAL)/reports ECO_ODB=$(METAL)/changed.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/metal_change.tcl > $(METAL)/reports/metal_change.log 2>&1 \
+		|| (tail -5 $(METAL)/reports/metal_change.log; rm -f $@; false)
+	grep 'FLW-09\(69\|70\)' $(METAL)/reports/metal_change.log
+	@echo "router violations $$(grep -c '^violation type' $(METAL)/reports/metal_change_drc.rpt 2>/dev/null || true)"
+	rm -f $(METAL_RESULTS)/6_*
+	cp $(METAL)/changed.odb $(METAL_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	$(LAYOUT) FLOW_VARIANT=$(METAL_VARIANT) do-6_final.sdc do-6_report do-gds
+	cp $(METAL_RESULTS)/6_final.odb $(METAL)/oed.odb
+	cp $(METAL_RESULTS)/6_final.def $(METAL)/oed.def
+	cp $(METAL_RESULTS)/6_final.v $(METAL)/oed.v
+	cp $(METAL_RESULTS)/6_final.spef $(METAL)/oed.spef
+	cp $(METAL_RESULTS)/6_final.gds $@
 
 # hand-off views of the final layout, or of the stage that VIEWS_ODB and VIEWS_SPEF name
 VIEWS = $(BUILD)/views
@@ -585,7 +635,13 @@ signoff: $(BUILD)/final/oed.gds
 	status=0; \
 	signoff run signoff/oed.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
+	$(MAKE) --no-print-directory metal_change_signoff || status=1; \
 	exit $$status
+
+# the metal-only change of METAL_CHANGE_LIST, held by the sign-off command to the final layout that it
+# starts from, with its equivalence and slack
+metal_change_signoff: $(METAL)/oed.gds
+	signoff run signoff/oed_metal.toml -D metal=$(METAL) --only frozen,equiv,slack -j $(SIGNOFF_JOBS) --out $(METAL)/signoff
 
 # Each check runs whatever the others gave, and the target fails if any of them failed.
 own_checks: $(BUILD)/final/oed.gds
@@ -596,8 +652,20 @@ own_checks: $(BUILD)/final/oed.gds
 	$(MAKE) --no-print-directory gate_latency GATE_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory check_floorplan || status=1; \
 	$(MAKE) --no-print-directory check_vt || status=1; \
+	$(MAKE) --no-print-directory check_spares SPARE_CHECK_DEF=$(BUILD)/final/oed.def || status=1; \
 	$(MAKE) --no-print-directory bus_plan || status=1; \
 	exit $$status
+
+# spare groups whole and fixed, and every logic cell outside the spines within SPARE_REACH um of a spare
+# of each kind, on the placed design or the DEF that SPARE_CHECK_DEF names; the case has a group short of
+# a kind, a spare left movable and a cell out of reach, and must fail
+SPARE_REACH ?= 28
+SPARE_CHECK_DEF ?= $(BUILD)/placed.def
+check_spares: $(SPARE_CHECK_DEF)
+	$(PYTHON) scripts/check_spares.py --def $(SPARE_CHECK_DEF) --config flow/config.mk --reach $(SPARE_REACH)
+
+check_spares_case:
+	! $(PYTHON) scripts/check_spares.py --def tests/cases/spares_bad.def --config flow/config.mk --reach $(SPARE_REACH)
 
 # SLVT share of the final cells, and a case with half of them SLVT that must fail
 check_vt: $(BUILD)/final/oed.gds
@@ -610,7 +678,7 @@ check_vt_case:
 # depths, the flow through placement with its checks, the equivalence of its netlist, and the early
 # sign-off of the placed design
 # Every step runs whatever the others gave, and the count printed at the end is that of the steps run.
-CI_STEPS = model_tests ci_function bench_depths mutant_window_slot mutant_window_slot_case place check_floorplan check_floorplan_case bus_plan_case check_vt_case pin_compare_case equivalence ci_early
+CI_STEPS = model_tests ci_function bench_depths mutant_window_slot mutant_window_slot_case place check_floorplan check_floorplan_case check_spares check_spares_case bus_plan_case check_vt_case pin_compare_case equivalence ci_early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

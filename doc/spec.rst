@@ -838,7 +838,7 @@ The chip's drop above M7 is not part of this share.
 Scan
 ----
 
-Every functional flip-flop is a scan flip-flop, except the reset synchronizers.
+Every functional flip-flop is a scan flip-flop, except the reset synchronizers, and the spare flip-flops stay off the chains (section Spare cells).
 The scan flip-flops are swapped in after the floorplan and stitched into 16 chains after global placement, each within one clock domain.
 The flip-flops behind one clock gate are consecutive in a chain, in order of location, and the gates follow one another from west to east.
 A link between two gated branches would take the OCV derate on both branches below the gates and need hold buffers.
@@ -861,6 +861,118 @@ The tree builder copies clock gates and spreads the flip-flops of a gate over se
 Shift runs in mode ``shift`` at 100 MHz with ``test_mode`` and ``scan_en`` high, so a load of 800 bits takes 8 us.
 ``scan_en`` opens every clock gate, and ``test_mode`` hands both resets to their ports.
 In the RTL ``scan_in`` is unused and ``scan_out`` is tied low, because the chains exist only after placement.
+
+
+Spare cells
+-----------
+
+The layout carries groups of spare cells, so that a logic change found after the base layers are fixed can be made in metal alone.
+Spares are placed cells, not RTL, and each group holds the cells below.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 14 30 8 48
+
+   * - kind
+     - cell
+     - count
+     - use in a change
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - a register bit, with an ``ao22`` as the hold multiplexer of its enable
+   * - ``nand2``, ``nor2``
+     - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L
+     - 2 each
+     - a decode term, a gate on a valid or a verdict
+   * - ``nand3``, ``nor3``
+     - NAND3x1_ASAP7_75t_L, NOR3x1_ASAP7_75t_L
+     - 1 each
+     - a wider decode term
+   * - ``ao21``, ``ao22``, ``oa21``, ``oa22``
+     - AO21x1_ASAP7_75t_L, AO22x1_ASAP7_75t_L, OA21x2_ASAP7_75t_L, OA22x2_ASAP7_75t_L
+     - 1 each
+     - a select (``ao22`` with an ``inv`` is a two-way multiplexer), an enable term
+   * - ``xor2``
+     - XOR2x2_ASAP7_75t_L
+     - 1
+     - a compare bit, a polarity under control
+   * - ``inv``
+     - INVx2_ASAP7_75t_L
+     - 2
+     - a polarity, or an inverter pair on a long net
+   * - ``buf``
+     - BUFx4_ASAP7_75t_L
+     - 2
+     - a buffer on a long net, a hold delay
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1_ASAP7_75t_L, TIELOx1_ASAP7_75t_L
+     - 1 each
+     - the group's constant inputs
+
+A group has 19 cells and 2.43 um2 of cell area, all LVT.
+The flip-flops are the design's own scan flip-flop, so a register made from a spare has the clock-to-output and setup of its neighbours, and a change can put it on a chain by rewiring its ``SI`` and ``SE``.
+NOR inputs are tied to the group's ``tiehi`` and every other input, the flip-flops' ``D``, ``SE`` and ``SI`` included, to its ``tielo``, never straight to a rail.
+Outputs are left open.
+Cells are named ``spare_NN_KIND`` with an index, such as ``spare_07_nand21``, and the tie nets ``spare_NN_low`` and ``spare_NN_high``, so that a query finds them.
+The sign-off command's structure check needs no listing for the spares, because an open output drives no net and so is no constant output (route 75, section Sign-off).
+
+Clock pins
+~~~~~~~~~~
+
+The spare flip-flops are loads of ``clk`` from the start, and in the group under the APB pins one of them is a load of ``pclk``, so the tree builder takes them into the tree like any register and a later change does not load the tree anew.
+A clock pin tied to a constant would leave an unclocked register, which the constraint check of the sign-off command rejects.
+The flip-flops stay off the scan chains.
+A register made from a spare therefore has no scan access until a change stitches it into a chain, and until then the faults of its data input and its fan-out are tested only by functional patterns.
+Their data inputs are constant, so they launch and capture no path and need no hold repair.
+What they cost in clock buffers, skew and clock power is given with route 75 in the table of the placement below.
+
+Number and spacing
+~~~~~~~~~~~~~~~~~~
+
+A change that puts a spare gate into a path adds the gate's delay and a detour of up to twice the distance d from the path to the spare.
+At SS an x1 LVT gate adds 14 to 21 ps (INVx1, NAND2x1) and drives unbuffered local wire at about 1.4 ps/um, the load's slower input included (route 70, computed on the platform's layer RC and held against 4,424 routed INVx1 nets).
+The paths that a change is most likely to touch have the following setup slack at SS on route 70.
+
+.. list-table:: Paths a change is likely to touch, route 70 at SS
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - path
+     - slack (ps)
+     - worst path
+   * - egress valid
+     - 100.6
+     - ``m_axis_tready`` to ``egress.skid_count[1]``
+   * - verdict
+     - 119.1
+     - ``context_path.aligner.al_payload[2]`` to ``context_path.validator.verdict[3]``
+   * - APB register decode, core side
+     - 192.6
+     - ``sweep.sweep_active`` to ``apb_core.state[0]`` (the bridge's own paths have over 5 ns)
+
+The tightest, the egress valid, leaves (100.6 - 21.1) / (2 x 1.4) = 28 um, so every logic cell must lie within 28 um of a spare of each kind.
+A group in each tile of at most 35 um square of every standard-cell column meets that, since a tile's half-diagonal is at most 23.6 um (the centre's tiles of 33.5 by 33.3 um).
+The columns are found by query between the carry columns: the ingress, channel A, the centre, channel B and the egress strip.
+One more group stands in the APB strip under its pins, with the APB core and bridge.
+A tile whose centre lies on a macro takes the nearest free rows, and a tile whose nearest rows lie within half a pitch of a group already placed takes none.
+
+The spines carry the long buses and their repeaters, and the band at the spines' height across the whole core is also the corridor of HD's issue loop, which crosses the parse-state column only there.
+That band takes no group.
+Groups placed in it, in the gap of the parse-state column among others, drew HD's issue logic away from the spine in global placement, and route 71 lost 128 ps of setup at global route against route 70 (routes 71 and 72).
+A cell in a spine can therefore lie further than 28 um from a spare.
+Such cells are the buses' repeaters, and a change to a bus there takes a spare buffer at the spine's end and is held to the bus plan's hop limits.
+
+Insertion
+~~~~~~~~~
+
+The stage ``make spares`` runs after the IO placement and before global placement.
+It tiles every standard-cell column, places each group in four short runs in the free rows nearest the tile's centre, off the macros' halos, the placement blockages and the spines' band, and fixes the cells.
+The gates, ties and tie nets are marked do-not-touch, so that buffer removal and repair leave them alone.
+The flip-flops are not, because the tree builder must take their clock pins, and no repair sizes them because they have no data path.
+Global placement then works around the groups, and every later stage moves or sizes only cells that are placed and not fixed, and the fill cells go in after them.
+The pins are placed before the spares, so they keep the places of release 1.5.
+``make check_spares`` holds a placed or routed DEF to this plan: every group whole, of the planned cells and fixed, and every logic cell outside the spines within 28 um of a spare of each kind.
 
 
 Threshold voltages

@@ -41,6 +41,14 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_columns.tcl
 
+# spare cells
+# A group of kind:cell:count in each tile of at most SPARE_PITCH um square of every standard-cell column,
+# and one more under the APB pins, in SPARE_RUNS runs of cells. The pitch keeps every logic cell outside
+# the spines within reach of each kind.
+export SPARE_PITCH = 35
+export SPARE_RUNS = 4
+export SPARE_GROUP = flop:SDFHx1_ASAP7_75t_L:2 nand2:NAND2x1_ASAP7_75t_L:2 nor2:NOR2x1_ASAP7_75t_L:2 nand3:NAND3x1_ASAP7_75t_L:1 nor3:NOR3x1_ASAP7_75t_L:1 ao21:AO21x1_ASAP7_75t_L:1 ao22:AO22x1_ASAP7_75t_L:1 oa21:OA21x2_ASAP7_75t_L:1 oa22:OA22x2_ASAP7_75t_L:1 xor2:XOR2x2_ASAP7_75t_L:1 inv:INVx2_ASAP7_75t_L:2 buf:BUFx4_ASAP7_75t_L:2 tiehi:TIEHIx1_ASAP7_75t_L:1 tielo:TIELOx1_ASAP7_75t_L:1
+
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

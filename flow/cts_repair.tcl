@@ -262,7 +262,7 @@ set heads {}
 set next {}
 set link_buffers {}
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     lassign [link_source [$inst findITerm SI]] source buffers
     lappend link_buffers {*}$buffers
     if {$source eq "NULL"} {

@@ -34,10 +34,10 @@ proc clock_of {inst} {
     return ""
 }
 
-# flip-flops by clock
+# flip-flops by clock, the spares left off the chains
 set flops {clk {} pclk {}}
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock [clock_of $inst]
     if {![dict exists $flops $clock]} {
         utl::error FLW 911 "[$inst getName] is clocked by '$clock', not by clk or pclk"

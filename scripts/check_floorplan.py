@@ -246,7 +246,9 @@ class Checker:
                 net = pin_net.get((source, "CLK" if master.startswith("ICG") else "A"))
             return None
 
-        flops = {name for name, part in self.cells.items() if part[0].startswith("SDF")}
+        # spare flip-flops stay off the chains
+        spares = {name for name, part in self.cells.items() if part[0].startswith("SDF") and name.startswith("spare_")}
+        flops = {name for name, part in self.cells.items() if part[0].startswith("SDF")} - spares
         plain = [name for name, part in self.cells.items() if re.match(r"DFF[HL]Q", part[0])]
         if plain:
             problems.append(f"{len(plain)} functional flip-flops without scan, such as {plain[0]}")
@@ -316,10 +318,13 @@ class Checker:
                     break
                 data = driver.get(pin_net.get((data[0], "A")))
             chains.append(len(links))
+        for name in sorted(spares & seen):
+            problems.append(f"spare flip-flop {name} is on a chain")
         missing = flops - seen
         if missing:
             problems.append(f"{len(missing)} scan flip-flops on no chain, such as {sorted(missing)[0]}")
-        figure = f"{len(chains)} chains of {min(chains) if chains else 0} to {max(chains) if chains else 0} flip-flops, {len(flops)} scan flip-flops"
+        figure = (f"{len(chains)} chains of {min(chains) if chains else 0} to {max(chains) if chains else 0} flip-flops, "
+                  f"{len(flops)} scan flip-flops, {len(spares)} spare flip-flops off the chains")
         self.report("scan chains", problems, figure)
 
     def routing_layers(self):

@@ -23,6 +23,7 @@ UNITS = [
     (r"^apb_", (200, 200, 200)),
 ]
 LOGIC = (120, 120, 120)
+SPARE = (255, 0, 255)
 MACRO = (60, 90, 60)
 MACRO_EDGE = (200, 240, 160)
 CORE_EDGE = (90, 90, 90)
@@ -63,9 +64,10 @@ def main():
 
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     macros = []
+    spares = []
     for name, master, x, y, orientation in re.findall(
             r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components):
-        if SKIPPED.match(master) or master not in sizes:
+        if master not in sizes or (SKIPPED.match(master) and not name.startswith("spare_")):
             continue
         w, h = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
@@ -75,9 +77,15 @@ def main():
             macros.append((x, y, w, h))
             continue
         name = name.replace("\\", "")
+        if name.startswith("spare_"):
+            spares.append((x, y, w, h))
+            continue
         colour = next((colour for pattern, colour in colours if pattern.match(name)), LOGIC)
         fill(x, y, w, h, colour)
 
+    # spare cells on top, a little enlarged so that a group shows at this scale
+    for x, y, w, h in spares:
+        fill(x - 0.5, y - 0.5, w + 1.0, h + 1.0, SPARE)
     for x, y, w, h in macros:
         fill(x, y, w, h, MACRO_EDGE)
         fill(x + 0.5, y + 0.5, w - 1.0, h - 1.0, MACRO)
