@@ -19,7 +19,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: spares metal_change metal_change_signoff check_spares check_spares_case trim merge recover port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench bench_depths mutant_window_slot mutant_window_slot_case model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: reroute spares metal_change metal_change_signoff check_spares check_spares_case trim merge recover port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench bench_depths mutant_window_slot mutant_window_slot_case model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -283,15 +283,32 @@ $(BUILD)/recovered.odb: $(BUILD)/sums/recover
 	grep 'FLW-0949' $(BUILD)/reports/recover/setup_recovery.log
 	@echo "router violations $$(grep -c '^violation type' $(BUILD)/reports/recover/setup_recovery_drc.rpt 2>/dev/null || true)"
 
+# carry bits that cross a column through its spine, routed again over the macros
+REROUTE_HOOKS = flow/carry_reroute.tcl flow/fastroute.tcl flow/bus_nets.tcl tools/net_layers.tcl scripts/read_corner.tcl
+REROUTE_SETTINGS = REROUTE_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) REROUTE_HOLD_MARGIN=$(TRIM_HOLD_MARGIN)
+reroute: $(BUILD)/rerouted.odb
+
+$(BUILD)/sums/reroute: $(BUILD)/recovered.odb FORCE
+	$(call checksums,$(BUILD)/recovered.odb $(FUNC_SDC) $(REROUTE_HOOKS),$(REROUTE_SETTINGS))
+
+$(BUILD)/rerouted.odb: $(BUILD)/sums/reroute
+	@mkdir -p $(BUILD)/reports/reroute
+	CORNER="SS FF" LAYOUT_ODB=$(BUILD)/recovered.odb LAYOUT_SPEF= FUNC_SDC=$(FUNC_SDC) $(REROUTE_SETTINGS) \
+		REROUTE_REPORT_DIR=$(BUILD)/reports/reroute ECO_ODB=$@ MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/carry_reroute.tcl > $(BUILD)/reports/reroute/carry_reroute.log 2>&1 \
+		|| (tail -5 $(BUILD)/reports/reroute/carry_reroute.log; rm -f $@; false)
+	grep 'FLW-0972' $(BUILD)/reports/reroute/carry_reroute.log
+	@echo "router violations $$(grep -c '^violation type' $(BUILD)/reports/reroute/carry_reroute_drc.rpt 2>/dev/null || true)"
+
 # final database, netlist, DEF, parasitics and the merged GDS
 final: $(BUILD)/final/oed.gds
 
-$(BUILD)/sums/final: $(BUILD)/recovered.odb FORCE
-	$(call checksums,$(BUILD)/recovered.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/clock_report.tcl scripts/carry_columns.py)
+$(BUILD)/sums/final: $(BUILD)/rerouted.odb FORCE
+	$(call checksums,$(BUILD)/rerouted.odb $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_TREE_HOOKS) scripts/clock_report.tcl scripts/carry_columns.py)
 
 $(BUILD)/final/oed.gds: $(BUILD)/sums/final
 	rm -f $(RESULTS)/6_*
-	cp $(BUILD)/recovered.odb $(RESULTS)/5_route.odb
+	cp $(BUILD)/rerouted.odb $(RESULTS)/5_route.odb
 	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@mkdir -p $(BUILD)/final
 	cp $(RESULTS)/6_final.odb $(BUILD)/final/oed.odb
@@ -328,6 +345,7 @@ $(METAL)/oed.gds: $(METAL)/sums
 	rm -f $(METAL_RESULTS)/6_*
 	cp $(METAL)/changed.odb $(METAL_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
 	$(LAYOUT) FLOW_VARIANT=$(METAL_VARIANT) do-6_final.sdc do-6_report do-gds
 	cp $(METAL_RESULTS)/6_final.odb $(METAL)/oed.odb
 	cp $(METAL_RESULTS)/6_final.def $(METAL)/oed.def

@@ -67,17 +67,29 @@ foreach {number words} $changes {
     switch -- [lindex $words 0] {
         connect {
             lassign $words verb name pin net_name
-            set iterm [[find_inst $name] findITerm $pin]
+            set inst [find_inst $name]
+            set iterm [$inst findITerm $pin]
             if {$iterm eq "NULL"} { utl::error FLW 968 "line $number: $name has no pin $pin" }
             set old [$iterm getNet]
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
+
+            # The spares and their tie nets are do-not-touch, which holds against repair and is lifted
+            # only for the rewiring.
+            set held {}
+            foreach object [list $inst $old $net] {
+                if {$object ne "NULL" && [$object isDoNotTouch]} {
+                    $object setDoNotTouch 0
+                    lappend held $object
+                }
+            }
             if {$old ne "NULL"} {
                 if {[$old getSigType] ne "SIGNAL"} { utl::error FLW 968 "line $number: $name/$pin is on supply net [$old getName]" }
                 dict set touched [$old getName] 1
                 $iterm disconnect
             }
-            set net [$block findNet $net_name]
-            if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
             $iterm connect $net
+            foreach object $held { $object setDoNotTouch 1 }
             dict set touched $net_name 1
             incr connected
         }
