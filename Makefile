@@ -26,9 +26,11 @@ all: place
 # checksums that is rewritten only when the sums differ. Settings given on make's command line reach the
 # layout flow as well, so they are part of every stage's sums, together with the settings that a stage's
 # recipe passes itself. Thread counts, paths and report settings leave the layout as it is.
-REPORT_SETTINGS = THREADS=% SIDE_THREADS=% SIGNOFF_JOBS=% BUILD=% PYTHON=% LAYOUT_PYTHON=% STA=% GATE_%=% XCHECK_NETLIST=% \
-	CLOCK_ODB=% CLOCK_SPEF=% CLOCK_GUIDES=% CLOCK_REPORTS=% PIN_%=% VIEWS_%=% METAL_%=% METAL=% SPARE_CHECK_%=% SPARE_REACH=% WINDOW_SLOT%=% BENCH_DEPTHS=%
-STAGE_SETTINGS = $(sort $(filter-out $(REPORT_SETTINGS),$(MAKEOVERRIDES)))
+# A setting is matched by its name, since a make pattern holds only one %.
+REPORT_SETTINGS = THREADS SIDE_THREADS SIGNOFF_JOBS BUILD PYTHON LAYOUT_PYTHON STA GATE_% XCHECK_NETLIST \
+	CLOCK_ODB CLOCK_SPEF CLOCK_GUIDES CLOCK_REPORTS PIN_% VIEWS_% METAL METAL_% SPARE_CHECK_DEF SPARE_REACH \
+	WINDOW_SLOT% BENCH_DEPTHS
+STAGE_SETTINGS = $(sort $(foreach setting,$(MAKEOVERRIDES),$(if $(filter $(REPORT_SETTINGS),$(firstword $(subst =, ,$(setting)))),,$(setting))))
 define checksums
 	@mkdir -p $(dir $@)
 	@(sha256sum $(1) && echo 'settings: $(STAGE_SETTINGS) $(2)') > $@.new
