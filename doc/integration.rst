@@ -733,6 +733,36 @@ The timing views have the following limits:
 The resolved files need none of them, but their reference registers hold only for this layout.
 
 
+Metal-only changes
+------------------
+
+The layout carries 49 groups of spare cells (the Winterthur-OED specification, section Spare cells), so that a logic change found after the base layers are fixed can be made in the metal layers alone.
+Every logic cell outside the spines lies within 28 um of a spare of each kind, which is what a change on the tightest likely path, the egress valid, can afford at SS.
+A cell in a spine, a repeater of a long bus, lies up to 38.8 um from one on route 76.
+
+A change is written as a change list in ``eco/``, one line a pin.
+
+.. list-table:: Change list
+   :header-rows: 1
+   :widths: 35 65
+
+   * - line
+     - meaning
+   * - ``connect INSTANCE PIN NET``
+     - takes the pin off its net (a spare's tie net, or a load's old net) and puts it on ``NET``, which is made when it does not exist; ``NET`` written as ``INSTANCE/PIN`` is the net on that pin before any change
+   * - ``move INSTANCE X Y``, ``add INSTANCE CELL X Y``
+     - move or add a cell, in um; either changes the base layers, so a list that holds one is no metal-only change
+
+``make metal_change METAL_CHANGE_LIST=eco/NAME.txt`` applies the list to the final database that ``make final`` rebuilds from the release commit, routes again only the nets whose pins changed, and writes the final database, DEF, netlist, parasitics and GDS of the changed layout to ``build/oed/metal/``.
+It moves, adds and removes no cell unless the list says so.
+``make metal_change_signoff`` then runs the sign-off command's ``frozen``, ``equiv`` and ``slack`` checks on it with ``signoff/oed_metal.toml``, whose frozen table holds the base layers (cells and fill in their places), the pins, the pin order, the outline and the logic to the release's final DEF.
+No metal layer is held, because a spare's new connection needs a V1 cut on its M1 pin.
+A change that passes those three is then signed off by a whole run of that configuration, and its views are written from ``build/oed/metal/`` with ``VIEWS_ODB``, ``VIEWS_SPEF``, ``VIEWS_GDS`` and ``VIEWS_DEF``.
+A functional change also needs its RTL change as a patch in ``eco/``, and its configuration then names the netlist synthesized from the patched RTL as ``files.synth``.
+
+The trial list ``eco/neutral_pair.txt`` puts an inverter pair of spare group 31 on the data input of ``packer.verdict[4]``, which changes no function.
+
+
 Changes from earlier releases
 -----------------------------
 

@@ -747,6 +747,10 @@ The far loads of every further copy move to one buffer, or an inverter for a cop
 The nearest copy adds the fewest stages to the loads moved onto it, and a load that leads back to that copy stays where it is, because moving it would close a loop.
 The stage stops with an error when setup at SS ends under the repair's margin of 36 ps or hold at FF under 8 ps, each below where it began, and only the nets whose pins changed are routed again.
 
+A carry read or writeback bit whose global route finds M6 over its column full in one gcell climbs into the spine and crosses there, on tracks that the plan gives to the message and the address (route 75: 37 bits of pair B's read, which kept 98.9% of its wire over bank 2 against 99%).
+A stage after the setup recovery finds every carry net whose M6 guide crosses a whole spine, closes the spines on M6 and routes those nets again, and no other.
+It stops on setup and hold as the merge does.
+
 Clocking
 --------
 
@@ -768,14 +772,20 @@ The bank select registers share the stage gate of CS, and each writeback gate dr
    * - port registers from the mean arrival
      - within 47 ps (5% of the period)
    * - SRAM clock pins ahead of the register leaves
-     - about 70 ps at SS, about 40 ps at FF
+     - at least 23 ps at FF and at most 160 ps at SS, which the SRAM paths need; the tree stage aims at 70 ps at SS
 
 The SRAM clock pins hang from a branch of their own.
 A buffer beside the clock port feeds one buffer for each column of SRAMs through a repeater every 70 um, and each SRAM has a buffer beside its clock pin, so that no net of the register tree carries an SRAM's load.
 Like the register tree, the branch is then mostly cell delay, and its lead shrinks with the tree's delay at FF rather than vanishing.
-Delay buffers after the branch's root bring the SRAMs' mean about 70 ps ahead of the registers at SS, and up to two more per SRAM settle each one.
+Delay buffers after the branch's root bring the SRAMs' mean about 70 ps ahead of the registers at SS on the placement's parasitics, and up to two more per SRAM settle each one.
 The early arrival meets most of the SRAM input hold without delay buffers, and the carry read gains the same amount.
 Because it shrinks at FF, some SRAM inputs will still need hold buffers.
+
+The SRAM paths set the lead that they need.
+Each path's slack moves one for one with the lead of its macro: the read setup and the input hold rise with it, the input setup and the read hold fall (checked by delaying each memory's clock buffer in the timer on route 70).
+On route 76, the layout of release 1.6, the write data of the carry macros has the least hold slack at FF (19.9 ps into bank 2's south macro at a lead of 39.1 ps), and the read hold of the type table at SS and of a parse-state macro at FF the least room upward.
+Every SRAM path therefore keeps its slack while each macro leads the registers by at least 23 ps at FF and by at most 160 ps at SS.
+The tree stage aims at 70 ps at SS on placement parasitics, and after routing route 76 has the memories 50.1 to 60.3 ps ahead at SS, 43.1 to 51.6 ps at TT and 39.1 to 47.3 ps at FF, inside that window, with no hold buffer on a macro input.
 
 Before the tree, every clock gate that drives more than 64 registers is copied once for each cluster of nearby registers, so that no gate spans the centre and channel B.
 The tree builder then builds the register tree with every clock gate, and the tree stage stops with an error when the register groups (the registers on one leaf net) spread over 25 ps at SS or at FF.
@@ -915,7 +925,7 @@ The flip-flops are the design's own scan flip-flop, so a register made from a sp
 NOR inputs are tied to the group's ``tiehi`` and every other input, the flip-flops' ``D``, ``SE`` and ``SI`` included, to its ``tielo``, never straight to a rail.
 Outputs are left open.
 Cells are named ``spare_NN_KIND`` with an index, such as ``spare_07_nand21``, and the tie nets ``spare_NN_low`` and ``spare_NN_high``, so that a query finds them.
-The sign-off command's structure check needs no listing for the spares, because an open output drives no net and so is no constant output (route 75, section Sign-off).
+The sign-off command's structure check passes the spares without a listing, because an open output drives no net and so is no constant output (route 76's record run).
 
 Clock pins
 ~~~~~~~~~~
@@ -925,7 +935,8 @@ A clock pin tied to a constant would leave an unclocked register, which the cons
 The flip-flops stay off the scan chains.
 A register made from a spare therefore has no scan access until a change stitches it into a chain, and until then the faults of its data input and its fan-out are tested only by functional patterns.
 Their data inputs are constant, so they launch and capture no path and need no hold repair.
-What they cost in clock buffers, skew and clock power is given with route 75 in the table of the placement below.
+On route 76 they add 97 clock pins to the 15,419 registers of ``clk``, the sign-off power check reads 8.73 mW of clock power against route 70's 8.52 mW, and the register skew is 26.4 ps against 27.7 ps.
+The worst clock-pin slew at TT, 39.6 ps against the limit of 60 ps, is at a spare flip-flop of channel B, on a leaf net that serves the few spares there.
 
 Number and spacing
 ~~~~~~~~~~~~~~~~~~

@@ -96,9 +96,15 @@ route 67  GDS             +80.1        0            +27.7/+10.2       7 adj.    
 route 68  GDS             +48.7        0            +27.7/+10.3       13 adj.   0        not read     ``release_1.4.rst``
 route 69  GDS             +69.7        0            +27.7/+10.3       13 adj.   0        not read     ``route_69_setup_recovery.rst``
 route 70  GDS             +69.7        0            +27.8/+10.3       13 adj.   0        not read     ``route_70_crossing_merge.rst``
+route 71  detailed route  -79.2        -659.3       +24.9/n.r.        4 adj.    n.r.     not read     ``route_76_spare_cells.rst``
+route 72  clock tree      n.r.         n.r.         n.r.              n.r.      n.r.     not read     ``route_76_spare_cells.rst``
+route 73  global route    +48.0        0            +23.6/+8.1        10 adj.   n.r.     not read     ``route_76_spare_cells.rst``
+route 74  global route    +74.4        0            +26.6/+8.1        16 adj.   n.r.     not read     ``route_76_spare_cells.rst``
+route 75  GDS             +90.3        0            +26.9/+10.0       14 adj.   0        not read     ``route_76_spare_cells.rst``
+route 76  GDS             +90.5        0            +26.9/+10.0       14 adj.   0        not read     ``route_76_spare_cells.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
-Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 10, 12, 20, 22, 23 and 44 and placement 43 (run 7 of the floorplan revision) were stopped at global route or soon after it; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
+Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 71 to 74 try the spare cells' insertion and were stopped at the stage given, route 71's figures being those of its global route; route 72 was stopped in the clock tree stage after a placement of -394.8 ps. Routes 10, 12, 20, 22, 23 and 44 and placement 43 (run 7 of the floorplan revision) were stopped at global route or soon after it; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
 
 The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on the static drop) and
 ``route_11_signoff.rst`` (SIGNOFF PASS), ``route_20_station_regions.rst`` (route 32, SIGNOFF PASS) and
