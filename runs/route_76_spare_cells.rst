@@ -174,7 +174,7 @@ The pictures are ``route_76_spare_cells/floorplan.png`` (spares in magenta) and 
 Sign-off record run
 -------------------
 
-``signoff run signoff/oed.toml --record -j 8`` on route 76 (the checkout of commit ``85a5174`` with the record file changed only by this run) gave SIGNOFF PASS, 28 passed, and wrote ``runs/signoff.csv``::
+``signoff run signoff/oed.toml --record -j 8`` on route 76's build, whose flow and sign-off configuration are those of commit ``85a5174``, gave SIGNOFF PASS, 28 passed, and wrote ``runs/signoff.csv``::
 
     PASS  structure    7 of 7 items passed, 53 s
     PASS  equiv        6 of 6 items passed, 138 s
@@ -228,3 +228,5 @@ Route 76's tree has 6 levels to every column where route 70's had 7, so that the
 No change was tried for it, because the figure is 38 ps inside its limit.
 
 The sign-off command did not run on routes 71 to 75.
+
+Reports kept with this record, written on route 76's final layout: ``route_76_spare_cells/clock_report.txt`` by ``make clock_report`` at SS, TT and FF (the memories' lines left out), ``route_76_spare_cells/bus_plan.txt`` by ``make bus_plan``, and ``route_76_spare_cells/worst_endpoints.txt``, the first endpoints of ``make timing_report`` for setup at SS and hold at FF.
