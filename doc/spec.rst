@@ -934,9 +934,10 @@ The spare flip-flops are loads of ``clk`` from the start, and in the group under
 A clock pin tied to a constant would leave an unclocked register, which the constraint check of the sign-off command rejects.
 The flip-flops stay off the scan chains.
 A register made from a spare therefore has no scan access until a change stitches it into a chain, and until then the faults of its data input and its fan-out are tested only by functional patterns.
-Their data inputs are constant, so they launch and capture no path and need no hold repair.
-On route 76 they add 97 clock pins to the 15,419 registers of ``clk``, the sign-off power check reads 8.73 mW of clock power against route 70's 8.52 mW, and the register skew is 26.4 ps against 27.7 ps.
-The worst clock-pin slew at TT, 39.6 ps against the limit of 60 ps, is at a spare flip-flop of channel B, on a leaf net that serves the few spares there.
+On route 76 they add 97 clock pins to the 15,419 registers of ``clk`` and cost 0.2 mW of clock power (8.73 mW in the sign-off power check against route 70's 8.52 mW).
+They cost skew: in sign-off a spare flip-flop is the latest register at every corner and another the earliest at TT and FF, and the registers of ``clk`` spread over 23.7, 24.9 and 26.4 ps at SS, TT and FF with them and over 17.0, 15.4 and 20.5 ps without them, so the spares take up to 9 ps of the 30 ps that the skew target allows.
+The worst clock-pin slew at TT, 39.6 ps against the limit of 60 ps, is at one of them (``spare_30_flop1``, at the south edge of the centre).
+They cost no hold, because their data inputs are constant.
 
 Number and spacing
 ~~~~~~~~~~~~~~~~~~

@@ -160,7 +160,7 @@ The flow's own reports on the extracted design:
 
 The worst setup path at SS ends at ``context_path.validator.op_state[5]`` (+90.5 ps), then ``context_path.window.entry[2].value[551]`` (+93.2) and ``context_path.aligner.al_state[539]`` (+93.8).
 The worst hold path at FF is a scan link into ``context_path.aligner.al_state[553]`` (+10.0 ps).
-The worst clock-pin slew at FF is at a spare flip-flop, ``spare_30_flop1`` (34.5 ps), whose leaf net serves the sparse spares of channel B; at TT the worst is 37.8 ps, at a window entry.
+The worst clock-pin slew at FF is at a spare flip-flop, ``spare_30_flop1`` (34.5 ps) at the south edge of the centre; at TT the worst is 37.8 ps in the clock report, at a window entry, and 39.6 ps in sign-off, at ``spare_30_flop1``.
 
 ``make check_spares`` on the final DEF, where the farthest logic cell outside the spines lies 24.0 to 25.7 um from the nearest spare of a kind, and the 234 cells in the spines up to 38.8 um (on the placed DEF, before the tree and the repairs, 59,180 logic cells and 57 spine cells up to 35.4 um)::
 
