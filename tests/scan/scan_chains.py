@@ -128,10 +128,15 @@ def main():
             owner.setdefault(name, chain)
         table.append(f"{chain} {length} {(length + inverters) % 2}")
 
-    missing = len(flops) - len(owner)
+    # The spare flip-flops stay off the chains until a change stitches one in.
+    spares = {name for name in flops if name.lstrip("\\").startswith("spare_")}
+    for name in sorted(spares & set(owner)):
+        faults.append(f"spare flip-flop {name} is on chain {owner[name]}")
+    missing = len(flops) - len(spares) - len(set(owner) - spares)
     if missing:
-        faults.append(f"{missing} of {len(flops)} scan flip-flops are on no chain")
-    print(f"{len(flops)} scan flip-flops, {len(owner)} on chains, {sum(length for _, length in record.values())} stitched")
+        faults.append(f"{missing} of {len(flops) - len(spares)} scan flip-flops are on no chain")
+    print(f"{len(flops) - len(spares)} scan flip-flops, {len(set(owner) - spares)} on chains, "
+          f"{sum(length for _, length in record.values())} stitched; {len(spares)} spare flip-flops")
     # inverters by the leading letters of their names, which tell the step that inserted them
     print("inverters by name: " + (", ".join(f"{prefix} {count}" for prefix, count in sorted(names.items())) or "none"))
 
