@@ -765,7 +765,7 @@ A change is written as a change list in ``eco/``, one change a line.
    * - ``connect INSTANCE PIN NET``
      - takes the pin off its net (a spare's tie net, or a load's old net) and puts it on ``NET``, which is made when it does not exist; ``NET`` written as ``INSTANCE/PIN`` is the net on that pin before any change
    * - ``move INSTANCE X Y``, ``add INSTANCE CELL X Y``
-     - move or add a cell, in um; either changes the base layers, so a list that holds one is no metal-only change
+     - move or add a cell, in um; either changes the base layers, so a list that holds one is no metal-only change, and a fixed cell, a spare among them, cannot be moved (the database refuses it)
 
 ``make metal_change METAL_CHANGE_LIST=eco/NAME.txt`` applies the list to the final database that ``make final`` rebuilds from the release commit, routes again only the nets whose pins changed, and writes the final database, DEF, netlist, parasitics and GDS of the changed layout to ``build/oed/metal/``.
 It moves and adds no cell unless the list says so, and it removes only the fill under a cell that the list moves or adds.
@@ -774,7 +774,7 @@ No metal layer is held, because a spare's new connection needs a V1 cut on its M
 A change that passes those three is then signed off by a whole run of that configuration, and its views are written from ``build/oed/metal/`` with ``VIEWS_ODB``, ``VIEWS_SPEF``, ``VIEWS_GDS`` and ``VIEWS_DEF``.
 A functional change also needs its RTL change as a patch in ``eco/``, and its configuration then names the netlist synthesized from the patched RTL as ``files.synth`` and leaves ``logic`` out of its frozen table, because the frozen logic admits only sizes, buffers, inverter pairs, cloned gates and swaps of like pins.
 
-The trial list ``eco/neutral_pair.txt`` puts an inverter pair of spare group 31 on the data input of ``packer.verdict[4]``, which changes no function.
+The trial list ``eco/neutral_pair.txt`` puts an inverter pair of spare group 31 on the data input of ``packer.verdict[4]``, which changes no function, and it passed the three checks on the release layout (run record Release 1.6).
 
 
 Changes from earlier releases
