@@ -11,7 +11,7 @@ Every figure is taken from route 76, the layout of release 1.6, whose final DEF 
 Route 76 keeps the RTL, the synthesis and the floorplan of release 1.5 and places 49 groups of spare cells between the IO placement and global placement (Winterthur-OED specification, section Spare cells), so its placement, clock tree, trim and repairs are its own.
 After the setup recovery, a new stage routes again the carry bits whose wires climbed into a spine (run record Routes 71 to 76: spare cells).
 The sign-off figures come from the sign-off command's record run on route 76, whose flow and sign-off configuration are those of commit ``85a5174`` and whose figures are recorded in ``runs/signoff.csv``.
-The clean checkout's ``make signoff`` of the release commit ``69fe8f2`` is recorded in the run record Release 1.6.
+The clean checkout's ``make signoff`` of the release commit ``bac0966``, which rebuilt the same final DEF, is recorded in the run record Release 1.6, and the project's own checks below come from it.
 The clock and timing reports, the bus plan, the port registers and the pin list come from route 76's build (``make final``, ``make bus_plan``, ``make port_registers`` and ``make pin_list``), and the views, their read-back and the pin comparison from ``make views`` on its final database (run record Views of route 76, read back).
 The project's own checks on the final netlist (the four-state check, the scan trace, the shift simulation and ``make gate_latency``) run within that ``make signoff``, and these notes give no figure of theirs for route 76.
 The views and reports are rebuilt from whatever final layout the build holds, so a later layout needs the figures read again from its own reports.
@@ -435,7 +435,7 @@ Its bypass path takes 9 cycles for a message within one beat (the bench's test `
 ``make gate_latency GATE_STAGE=final`` runs the same test on the final netlist, zero-delay, and ``make own_checks`` runs it among the project's own checks.
 In the record run on route 76 the sign-off command's own bench gives a longest latency of 11 cycles on the RTL.
 Its gate-level runs of test ``workload`` on route 76's final netlist, zero-delay from three random starts and from all ones, give the same 11 cycles in each run.
-``make gate_latency`` has not run on route 76 in the runs that these notes cite.
+``make gate_latency`` in the clean checkout's ``make signoff`` of the release commit gave 11 cycles on the final netlist as well, against the bound of 14 (run record Release 1.6).
 
 .. list-table:: Latency on the final netlist
    :header-rows: 1
@@ -570,7 +570,7 @@ Each length covers the synchronizer, the stage enable register and the clock-gat
      - after ``rst_n`` rises
      - after ``presetn`` rises
    * - ingress
-     - ``s_axis_tready`` stays low through the synchronizer and the 256-cycle sweep. In the RTL it is first high at the 259th rising edge of ``clk``, where the first beat is accepted, and the four-state check of release 1.5, whose RTL release 1.6 keeps, found the same 259 cycles on the RTL, on the RTL with strict gates and on route 70's final netlist. It has not run on the final netlist of route 76 in the runs that these notes cite.
+     - ``s_axis_tready`` stays low through the synchronizer and the 256-cycle sweep. In the RTL it is first high at the 259th rising edge of ``clk``, where the first beat is accepted, and the four-state check in the release commit's ``make signoff`` found the same 259 cycles on the RTL, on the RTL with strict gates and on route 76's final netlist.
      - not affected
    * - egress
      - ``m_axis_tvalid`` stays low until a message has passed the pipeline. By the 9-cycle bypass path the first message is handed over at the earliest 9 cycles after the first accepted beat (the 268th edge), which has not been simulated.
@@ -620,19 +620,19 @@ Every flip-flop but the two reset synchronizers is a scan flip-flop, and all but
 ASAP7's SDFH has only the output QN, so every link of a chain inverts.
 The polarity below says whether ``scan_out[i]`` is the complement of the bit shifted into ``scan_in[i]`` as many shifts earlier as the chain is long.
 It follows from the length and from the inverters on the chain, which the trace of the final netlist by ``make scan_shift GATE_STAGE=final`` counts.
-For route 76 the trace (``tests/scan/scan_chains.py``) and the shift simulation run within ``make own_checks`` in ``make signoff`` on the release commit (run record Release 1.6), and these notes give none of their figures.
+For route 76 the trace (``tests/scan/scan_chains.py``) and the shift simulation ran within ``make own_checks`` in ``make signoff`` on the release commit (run record Release 1.6).
 The lengths below are those that the stitch reported in the global placement log in route 76's build folder (run record Views of route 76, read back), and the chains hold 15,503 scan flip-flops, as in routes 56 to 70.
-The polarity column is that of route 70's trace, which found 130 inverters and an even number on every chain.
-It holds for route 76 only if the trace of its final netlist finds an even number on every chain again, which has not been checked.
+The trace of route 76's final netlist found 140 inverters, an even number on every chain (70 on chain 4), as route 70's found 130, so the polarity is that of route 70.
+The 98 spare flip-flops are on no chain, and the trace fails if one is.
 
-.. list-table:: Scan chains, route 76, with the polarity of route 70
+.. list-table:: Scan chains, route 76
    :header-rows: 1
    :widths: 25 15 20 40
 
    * - chains
      - clock
      - flip-flops
-     - ``scan_out``, route 70
+     - ``scan_out``
    * - 0, 5, 10
      - ``clk``
      - 1027
@@ -670,7 +670,7 @@ It holds for route 76 only if the trace of its final netlist finds an even numbe
 ``scan_en`` opens every clock gate, and ``test_mode`` hands both resets to their ports, where they reach the flip-flops directly.
 A load of the longest chain takes 1028 shifts, 10.28 us at 10 ns.
 The shift simulation (``make scan_shift GATE_STAGE=final`` within ``make own_checks``) runs 1428 shifts of every chain with ``clk`` and ``pclk`` rising together.
-It passed on all 16 chains of route 70 and has not run on route 76 in the runs that these notes cite.
+It passed on all 16 chains of route 76 in the release commit's ``make signoff``.
 Capture and shift with the clocks apart have not been simulated.
 
 
@@ -709,7 +709,7 @@ The views of route 76 and their read-back are recorded in the run record Views o
      - both modes as delivered and as written by the timer at SS with each reference register resolved, all read on ``oed.v`` with no name unmatched
 
 The read-back of route 76 by ``make views`` gave the following figures for each corner (``checks/corners.log``), at commit ``9c7443d`` on the final database of route 76.
-That commit differs from the release commit ``69fe8f2`` in run records alone.
+That commit differs from the release commit ``bac0966`` in the scan trace's handling of the spares and in documents, and ``make views`` in the clean checkout of the release commit gave the same views (run record Release 1.6).
 
 .. list-table:: Corners of the timing views
    :header-rows: 1

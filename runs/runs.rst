@@ -111,8 +111,9 @@ The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on
 ``route_33_clock_skew.rst`` (route 38, SIGNOFF PASS) and ``route_41_apb_response.rst`` (route 41, SIGNOFF PASS,
 after the APB response fix), ``release_1.2.rst`` (route 47, the release 1.2 layout) and ``release_1.3.rst``
 (route 56, the release 1.3 layout), ``release_1.4.rst`` (route 68, the release 1.4 layout),
-``route_69_setup_recovery.rst`` (route 69, SIGNOFF PASS in its record run) and ``release_1.5.rst``
-(route 70, the release 1.5 layout), and ``signoff.csv`` holds the figures of the route 70 run.
+``route_69_setup_recovery.rst`` (route 69, SIGNOFF PASS in its record run), ``release_1.5.rst``
+(route 70, the release 1.5 layout) and ``release_1.6.rst`` (route 76, the release 1.6 layout, with the
+trial of a metal-only change), and ``signoff.csv`` holds the figures of the route 76 run.
 Routes 43, 46 and 47 are the three routed layouts of the bus-plan redesign, each with its own placement; route 46's row gives its second trim, with the late groups moved (``route_45_late_groups.rst``).
 Route 42 changed only the routing hook on route 41's placement and tree and was not run through sign-off;
 its row is the second of its two runs, 42b (``route_42_bus_layers.rst``).
@@ -125,6 +126,6 @@ Those of route 47, with the source of every figure of the integration notes, are
 ``pins_release_1.1.rst``.
 Those of route 56, the layout of release 1.3, are recorded in ``views_route_56.rst``.
 Those of route 68, the layout of release 1.4, with the sign-off command's record run on it, are recorded in ``views_route_68.rst``.
-Those of route 70, the layout of release 1.5, are recorded in ``views_route_70.rst``.
+Those of route 70, the layout of release 1.5, are recorded in ``views_route_70.rst``, and those of route 76, the layout of release 1.6, in ``views_route_76.rst``.
 The bus plan's delay per um, limits and writeback choice select were measured again on route 56 without a new layout (``route_56_bus_plan.rst``).
 Route 67, whose placement the release 1.4 layout shares, was held against the bus plan with the aligner's placed mask added, without a new layout (``route_67_bus_plan.rst``).
