@@ -967,6 +967,37 @@ The tightest, the egress valid, leaves (100.6 - 21.1) / (2 x 1.4) = 28 um, so ev
 A group in each tile of at most 35 um square of every standard-cell column meets that, since a tile's half-diagonal is at most 23.6 um (the centre's tiles of 33.5 by 33.3 um).
 The columns are found by query between the carry columns: the ingress, channel A, the centre, channel B and the egress strip.
 One more group stands in the APB strip under its pins, with the APB core and bridge.
+
+.. list-table:: Spare groups of route 76
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - column
+     - groups
+     - cells
+   * - ingress
+     - 12
+     - 228
+   * - channel A
+     - 6
+     - 114
+   * - centre
+     - 18
+     - 342
+   * - channel B
+     - 6
+     - 114
+   * - egress strip
+     - 6
+     - 114
+   * - APB strip
+     - 1
+     - 19
+   * - all
+     - 49
+     - 931, 1.43% of the 65,125 logic cells, and 119 um2, 1.1% of the 11,121 um2 of cells
+
+On route 76 the farthest logic cell outside the spines lies 25.7 um from the nearest spare of its kind (``make check_spares`` on the final DEF).
 A tile whose centre lies on a macro takes the nearest free rows, and a tile whose nearest rows lie within half a pitch of a group already placed takes none.
 
 The spines carry the long buses and their repeaters, and the band at the spines' height across the whole core is also the corridor of HD's issue loop, which crosses the parse-state column only there.

@@ -90,6 +90,7 @@ Route 73 kept the band free across the whole core and placed the loop along the 
      - 178.1, 92.6
      - 49.6, 97.5
      - 84.6, 101.3
+
 One run of each does not prove the cause, but the band takes no group since route 73.
 
 Pins
