@@ -125,14 +125,15 @@ DRC
 The drc check draws 160 of the die's 798 windows, and a run without ``--seed`` draws the same 160 each
 time, as in the record run, ``make signoff`` and the release run, which all passed it. ``signoff run
 signoff/oed.toml --only drc --seed N -j 3``, each with its own ``--out``, ran on route 76's final GDS for
-seeds 2 to 7, and every draw passed with no violation (81,470 to 84,710 markers of rules that stock
+seeds 2 to 11, and every draw passed with no violation (79,659 to 84,710 markers of rules that stock
 blocks break too; the default draw of the release run had 83,617).
 
-``scripts/drc_windows.py`` places the windows of the default draw and the six seeded draws::
+``scripts/drc_windows.py`` places the windows of the default draw and the ten seeded draws::
 
-    covered: 417 of 798 windows, 123 of them placed by that centre alone
+    covered: 476 of 798 windows, 155 of them placed by that centre alone
 
-The die is not covered: 381 windows of route 76 have not run the deck. Release 1.5's 17 draws covered
+The die is not covered: 322 windows of route 76 have not run the deck. The default draw and seeds 2 to 7
+covered 417. Release 1.5's 17 draws covered
 552 windows of route 70, and the first five draws cover 373 windows here as they did there.
 
 Views

@@ -133,7 +133,7 @@ power, drop and every path through a macro are estimates.
 - Case S2 of the design review (reset skew in the APB holding registers) is met by structure, and no
   simulation has the skew that would show it.
 - The drc check runs the deck on a sample of the die's 798 windows (160 a draw); the default draw and
-  seeds 2 to 7 on route 76 ran on 417 of them and passed, and 381 windows have not run the deck
+  seeds 2 to 11 on route 76 ran on 476 of them and passed, and 322 windows have not run the deck
   (runs/release_1.6.rst; release 1.5's 17 draws covered 552 of route 70). ASAP7 has no antenna rules and
   no LVS deck of devices, and the memories are black boxes in the GDS.
 - Fixed in this release: a setting on make's command line other than the thread counts and the build
