@@ -34,8 +34,10 @@ set_design_rules -same_polarity
 
 read_rtl -top oed {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
-# The inner stages guide the equivalence check and leave the netlist as it is.
-synthesize -effort high -stages $out_dir/stages
+# The inner stages guide the equivalence check and leave the netlist as it is. The high build is made
+# from two seeds: with one, under the specification's port drivers, the medium build stood by 0.1% of
+# the estimate, and its HD issue loop placed 400 ps late (route 77).
+synthesize -effort high -tries 2 -stages $out_dir/stages
 
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
