@@ -399,16 +399,10 @@ $(VIEWS)/oed.lef $(VIEWS)/oed.v $(VIEWS)/oed_physical.v &: $(VIEWS_ODB) scripts/
 $(VIEWS)/pin_order_west.txt $(VIEWS)/pin_order_east.txt &: $(VIEWS)/oed.lef scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py --lef $< --west $(VIEWS)/pin_order_west.txt --east $(VIEWS)/pin_order_east.txt
 
-# The timing views read func.sdc without its set_driving_cell lines, because the model would otherwise count
-# the driver of the clock port into every arc.
-$(VIEWS)/logs/func_model.sdc: $(FUNC_SDC)
-	@mkdir -p $(VIEWS)/logs
-	grep -v '^set_driving_cell' $< > $@
-	! grep -n 'set_driving_cell' $@
-
 # one corner a session, so that no view takes another corner's clock latency
-$(VIEWS)/oed_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS)/logs/func_model.sdc scripts/timing_view.tcl scripts/view_corner.tcl
-	CORNER=$* LAYOUT_ODB=$(VIEWS_ODB) LAYOUT_SPEF=$(VIEWS_SPEF) VIEW_SDC=$(VIEWS)/logs/func_model.sdc VIEWS_DIR=$(VIEWS) \
+$(VIEWS)/oed_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(FUNC_SDC) scripts/timing_view.tcl scripts/view_corner.tcl
+	@mkdir -p $(VIEWS)/logs
+	CORNER=$* LAYOUT_ODB=$(VIEWS_ODB) LAYOUT_SPEF=$(VIEWS_SPEF) VIEW_SDC=$(FUNC_SDC) VIEWS_DIR=$(VIEWS) \
 		$(REPORT) scripts/timing_view.tcl > $(VIEWS)/logs/oed_$*.log 2>&1 || (tail -20 $(VIEWS)/logs/oed_$*.log; rm -f $@; false)
 
 # the flow's extraction with the kit's single set of RC rules, copied

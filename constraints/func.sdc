@@ -9,9 +9,8 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # drive and load
-# A BUFx4 drives every input and 4 fF loads every output, about a neighbour's flip-flop and a short wire.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
 
 # derates
 set_timing_derate -early -cell_delay 0.95

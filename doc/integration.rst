@@ -344,8 +344,7 @@ The sign-off command finds it at ``context_path.validator.va_head[320]`` at SS a
      - 4,000
      - 5,970
 
-The SDCs time the block with every input driven by BUFx4_ASAP7_75t_L and 4 fF on every output.
-The specification (section Timing budget) names BUFx2_ASAP7_75t_L and 5 fF, so these two figures of the SDCs do not follow it.
+Both SDCs and the sign-off configuration time the block with every input except ``clk`` and ``pclk`` driven by BUFx2_ASAP7_75t_L and 5 fF on every output, the boundary of the specification (section Timing budget).
 The minimum delay is 0 at every port, so the block needs its inputs to change no earlier than its mean clock arrival and keeps its outputs until then.
 The reset arcs from ``rst_n`` to ``s_axis_tready`` and ``m_axis_tvalid`` and from ``presetn`` to ``apb_pready`` are held to one period of the output's clock, of which the output delay takes the neighbour's share.
 
@@ -733,7 +732,7 @@ That commit differs from the release commit ``bac0966`` in the scan trace's hand
      - 244.40 to 321.92, -36.72
 
 Each timing view is written in a session that has only its own corner loaded, because a view written with several corners loaded takes the slow corner's clock-to-output at the fast one.
-The views are written from ``func.sdc`` without its ``set_driving_cell`` lines, so no arc contains the delay of a driver at the clock port, and the chip applies its own drivers.
+The views are written from ``func.sdc``, which puts no driver on ``clk`` or ``pclk``, so no arc contains the delay of a driver at a clock port. The model does not depend on the data inputs' driver, and the chip applies its own drivers.
 The later clock-to-output of ``m_axis_tvalid`` is that of its reset gate, driven from the core synchronizer about 158 um from the pin (section Port timing).
 
 The timing views have the following limits:

@@ -20,7 +20,7 @@ foreach port {s_axis_tdata[0] m_axis_tdata[0] m_axis_tready clk} {
     }
 }
 
-# The arcs' values are read on an instance of the cell, with the SDC's 4 fF at the output and an ideal
+# The arcs' values are read on an instance of the cell, with the SDC's 5 fF at the output and an ideal
 # clock edge.
 set netlist [file tempfile path probe.v]
 puts $netlist "module probe (clk, valid, data);
@@ -34,7 +34,7 @@ read_verilog $path
 file delete $path
 link_design probe
 create_clock -name clk -period 941 [get_ports clk]
-set_load 4 [get_ports valid]
+set_load 5 [get_ports valid]
 
 proc arc_values {from to role} {
     with_output_to_variable text [list report_edges -from $from -to $to]

@@ -45,11 +45,11 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# a neighbour's buffer and a short wire at every port
+# the boundary of the specification's port budgets
 [[timing.port]]
 name = "*"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
 
 # apb ports the bridge does not need: byte offsets, protection and the enable, whose phase the
 # bridge tracks from its own state
