@@ -313,6 +313,78 @@ while {$removed} {
 }
 utl::info FLW 933 "$moved scan links moved to follow the leaves"
 
+# handshake gates on their own reset source
+# The AND gates of s_axis_tready, m_axis_tvalid and apb_pready hang at the leaves of their domain's reset
+# tree, which serves every register and clock gate. On route 77 the egress valid's gate was 13 inverters
+# deep and missed its output budget by 54 ps at global route, and a buffer at the root for the gate alone
+# was taken back into the tree by the timing repair. Each gate therefore gets a copy of the reset
+# multiplexer, placed on the original, so that repair buffers the copy's output wire alone.
+proc trace_back {net} {
+    set inverted 0
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return [list $net $inverted NULL] }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)} $master]} { return [list $net $inverted $inst] }
+        if {[string match INV* $master]} { set inverted [expr {1 - $inverted}] }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc from_synchronizer {inst pattern} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set source [lindex [trace_back [$iterm getNet]] 2]
+        if {$source ne "NULL" && [string match $pattern [string map {\\ {}} [$source getName]]]} { return 1 }
+    }
+    return 0
+}
+
+set block [ord::get_db_block]
+set copies 0
+foreach {port synchronizer} {s_axis_tready core_reset_sync.* m_axis_tvalid core_reset_sync.* apb_pready apb_reset_sync.*} {
+    lassign [trace_back [[$block findBTerm $port] getNet]] net inverted gate
+    set moved 0
+    foreach pin [$gate getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        lassign [trace_back [$pin getNet]] source inverted mux
+        if {$mux eq "NULL" || ![from_synchronizer $mux $synchronizer]} continue
+        if {$inverted} { utl::error FLW 968 "the reset of $port reaches [$gate getName] inverted" }
+        set leaf [$pin getNet]
+        set copy [odb::dbInst_create $block [$mux getMaster] ${port}_reset_source]
+        $copy setLocation {*}[$mux getLocation]
+        $copy setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block ${port}_reset_source]
+        foreach iterm [$mux getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+            set twin [$copy findITerm [[$iterm getMTerm] getName]]
+            if {[$iterm isOutputSignal]} {
+                $twin connect $branch
+            } else {
+                $twin connect [$iterm getNet]
+            }
+        }
+        $pin disconnect
+        $pin connect $branch
+
+        # tree cells that served only this pin
+        while {[llength [$leaf getITerms]] == 1 && [llength [$leaf getBTerms]] == 0} {
+            set unused [[$leaf getFirstOutput] getInst]
+            set next [[$unused findITerm A] getNet]
+            odb::dbInst_destroy $unused
+            odb::dbNet_destroy $leaf
+            set leaf $next
+        }
+        incr moved
+    }
+    if {$moved != 1} { utl::error FLW 968 "found $moved reset pins on the gate of $port" }
+    incr copies
+}
+global_connect
+detailed_placement
+utl::info FLW 967 "$copies handshake gates moved to copies of their reset multiplexer"
+
 # port budgets from the built tree
 # The SDC is read again, so that every port delay counts from the register nearest the mean arrival.
 set ::clock_tree_built 1
