@@ -91,7 +91,7 @@ Ports
      - 1
      -
      - south
-     - APB clock, 10 ns
+     - APB clock, 10 ns. Traffic does not depend on ``pclk``, which may stop at any time, also from power-up.
    * - ``presetn``
      - in
      - 1
@@ -240,6 +240,8 @@ Egress stream
 The egress port follows AXI4-Stream and has no ``tlast``, because every beat is complete on its own.
 ``m_axis_tvalid`` and the beat are held until ``m_axis_tready`` takes them, unless ``rst_n`` is asserted in between.
 ``m_axis_tready`` may stay low for any number of cycles.
+A first beat of a segment, the next beat after a control operation and a session operation issue at HD only when the pipeline advances in that cycle and the next two.
+One cycle of ``m_axis_tready`` low stops the pipeline for one cycle, three cycles later, and holds such items at HD for three cycles, so with single-beat segments at full rate it costs three egress cycles.
 
 .. list-table:: Egress beat
    :header-rows: 1
@@ -458,7 +460,7 @@ SESSION_SEQUENCE holds all 32 bits of the expected sequence number, and a write 
 Completion and errors
 ~~~~~~~~~~~~~~~~~~~~~
 
-ID and STATUS complete with at most one wait state.
+ID and STATUS, and session and type accesses that the bridge refuses while the core is not ready, complete with at most one wait state.
 Session and type accesses cross to the core, are inserted into its pipeline and complete when they have been applied, after a number of wait states that depends on the traffic and the clock phases.
 
 An access completes with ``apb_pslverr`` high and changes nothing in the following cases, and a read then returns 0:
@@ -486,7 +488,7 @@ The bridge raises its request to the core at the ``pclk`` edge that ends the fir
 Counting ``clk`` cycles from the first ``clk`` edge after that ``pclk`` edge as cycle 0, the operation reaches HD in cycle 3, when the core is idle as the request rises, and goes ahead of every beat that HD has not issued by then (Winterthur-OED specification, section APB crossing).
 While it waits at HD no beat passes it.
 A beat whose ingress handshake is at the edge that begins cycle 3, or later, is processed after the operation.
-With the ingress buffer empty and HD issuing in cycles 1 and 2 (the pipeline advancing, no window or bank stall), a beat whose handshake is at the edge that begins cycle 2, or earlier, is processed before it.
+With the ingress buffer empty and HD issuing in cycles 1 and 2 (no window or bank stall, and the pipeline advancing in cycles 1 to 4), a beat whose handshake is at the edge that begins cycle 2, or earlier, is processed before it.
 In silicon the synchronizer can move the place by one cycle, and the following bounds hold in every case.
 
 - A beat accepted at ingress after the access has completed is processed after the operation.
@@ -557,9 +559,11 @@ Sustained workload
 ------------------
 
 The latency bound is 14 ``clk`` cycles from the ingress transfer of the beat holding a message's first byte to the egress transfer of its beat, for a message complete within its segment and without backpressure.
-It is measured at the line rate of two 100GbE ports, which fills 73.5% of the ingress cycles, with the east port always ready and idle cycles placed between segments.
+It is measured at the line rate of two 100GbE ports, which fills 73.5% of the ingress cycles, with the east port always ready.
+Idle cycles follow each segment, as many as keep the busy cycles at 73.5% of the cycles since the start of the phase.
 Throughput is one beat per cycle at ingress and one message per cycle at egress with back-to-back 32-byte messages.
 A message that starts and ends in one beat leaves 9 cycles after its first byte when it meets no other traffic, and one that spans three beats 11 cycles.
+The bound and the rates of one beat and one message per cycle hold at ``WINDOW_DEPTH`` 5 and 6, and at 3 and 4 window stalls add to the latency.
 
 Rate by window depth
 ~~~~~~~~~~~~~~~~~~~~

@@ -841,8 +841,7 @@ Over the carry columns the M5 straps reach every macro's M4 supply pins and join
      - 88
 
 The 88 mW of the macros draw about 126 mA at 0.7 V, most of it in the carry columns.
-The static drop limit is 3% per rail (21 mV at 0.7 V), counted from the block's M7 pins.
-The chip's drop above M7 is not part of this share.
+The static drop limit is 3% per rail (21 mV at 0.7 V) at the cells, shared with the chip's grid above M7 (integration notes, section Supply).
 
 
 Scan
