@@ -247,9 +247,11 @@ $(BUILD)/trimmed.odb: $(BUILD)/sums/trim
 # signal move to one buffer or inverter at the column's far edge, fed from the copy nearest its source
 CROSSING_BUFFER ?= BUFx4_ASAP7_75t_L
 CROSSING_INVERTER ?= INVx3_ASAP7_75t_L
+# A set-back moves a cell by a column's width, about 40 um of wire from its inputs to its output.
+CROSSING_SETBACK_SLACK ?= 60
 CROSSING_HOOKS = flow/crossing_merge.tcl flow/fastroute.tcl flow/bus_nets.tcl tools/net_layers.tcl scripts/read_corner.tcl
 CROSSING_SETTINGS = CROSSING_BUFFER=$(CROSSING_BUFFER) CROSSING_INVERTER=$(CROSSING_INVERTER) \
-	CROSSING_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) CROSSING_HOLD_MARGIN=$(TRIM_HOLD_MARGIN)
+	CROSSING_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) CROSSING_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) CROSSING_SETBACK_SLACK=$(CROSSING_SETBACK_SLACK)
 merge: $(BUILD)/merged.odb
 
 $(BUILD)/sums/merge: $(BUILD)/trimmed.odb FORCE
@@ -261,7 +263,7 @@ $(BUILD)/merged.odb: $(BUILD)/sums/merge
 		CROSSING_REPORT_DIR=$(BUILD)/reports/merge ECO_ODB=$@ MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 		$(LAYPNR) -exit -no_init -threads $(THREADS) flow/crossing_merge.tcl > $(BUILD)/reports/merge/crossing_merge.log 2>&1 \
 		|| (tail -5 $(BUILD)/reports/merge/crossing_merge.log; rm -f $@; false)
-	grep 'FLW-0954' $(BUILD)/reports/merge/crossing_merge.log
+	grep 'FLW-09\(54\|69\)' $(BUILD)/reports/merge/crossing_merge.log
 	@echo "router violations $$(grep -c '^violation type' $(BUILD)/reports/merge/crossing_merge_drc.rpt 2>/dev/null || true)"
 
 # setup recovery on the trimmed design: hold buffers taken off the SS paths under RECOVERY_SETUP_TARGET

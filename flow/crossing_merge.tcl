@@ -194,10 +194,84 @@ while {$dead} {
 }
 puts $report [format "%d copies merged, %d far loads moved, %d cells added, %d repeaters without loads removed" \
     $merged $moved [llength $added] $removed]
+
+# cells across a column from their sources
+# The timing repair can leave a repeater just across a carry column from its driver and every load, and
+# placement can put a gate across a column from all of its sources (route 79: three inverters east of
+# bank 0 between cells of HD west of it, and HD's sideband select east of bank 0, 20 nets across where
+# 16 are planned). Such a cell is set back to the column's edge on its sources' side, at its height,
+# when that takes more nets off the column than it puts on and its output has setup slack to spare.
+proc net_xs {net skip} {
+    if {[$net getBTermCount] > 0} { return "" }
+    set xs {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $skip} { lappend xs [pin_x $iterm] }
+    }
+    return $xs
+}
+proc beyond {xs side left right} {
+    foreach x $xs {
+        if {($side eq "west" && $x >= $left) || ($side eq "east" && $x <= $right)} { return 0 }
+    }
+    return 1
+}
+set setback {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [lsearch -exact $added $inst] >= 0} continue
+    if {[regexp {^(SDF|DFF|ASYNC|ICG|DHL|DLL|TAP|FILL|DECAP|TIE)} [[$inst getMaster] getName]]} continue
+    set output ""
+    set inputs {}
+    set usable 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isOutputSignal]} {
+            if {$output ne ""} { set usable 0 }
+            set output $iterm
+        } elseif {[$iterm isInputSignal] && [lsearch -exact $inputs $net] < 0} {
+            lappend inputs $net
+        }
+    }
+    if {!$usable || $output eq "" || ![llength $inputs]} continue
+    set loads [net_xs [$output getNet] $inst]
+    if {$loads eq ""} continue
+    set x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+    foreach column $columns {
+        lassign $column left right
+        set side [expr {$x > $right ? "west" : ($x < $left ? "east" : "")}]
+        if {$side eq ""} continue
+        # sources on the far side, and the input nets that would no longer cross
+        set sources 1
+        set freed 0
+        foreach net $inputs {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [$net getBTermCount] > 0 || ![beyond [list [pin_x $driver]] $side $left $right]} {
+                set sources 0
+                break
+            }
+            if {[beyond [net_xs $net $inst] $side $left $right]} { incr freed }
+        }
+        if {!$sources} continue
+        set output_before [expr {[llength [lmap value $loads {expr {($side eq "west" && $value < $left) || ($side eq "east" && $value > $right) ? 1 : [continue]}}]] > 0}]
+        set output_after [expr {[llength [lmap value $loads {expr {($side eq "west" && $value > $right) || ($side eq "east" && $value < $left) ? 1 : [continue]}}]] > 0}]
+        if {$freed + $output_before - $output_after <= 0} continue
+        set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+        if {$slack < $::env(CROSSING_SETBACK_SLACK)} continue
+        set width [[$inst getMaster] getWidth]
+        set target [expr {$side eq "west" ? $left - $margin - $width : $right + $margin}]
+        $inst setLocation $target [lindex [$inst getLocation] 1]
+        lappend setback $inst
+        foreach net [concat $inputs [list [$output getNet]]] { dict set touched [$net getName] 1 }
+        puts $report [format "column %d: %s set back %s, %d input nets and %d output off the column, %d on" \
+            [lsearch -exact $columns $column] [$inst getName] $side $freed $output_before $output_after]
+        break
+    }
+}
+utl::info FLW 969 "[llength $setback] cells set back across a carry column to their sources"
 close $report
 
 # placement of the new cells and routing of the touched nets
-if {[llength $added]} {
+if {[llength $added] || [llength $setback]} {
     set fillers {}
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
@@ -209,7 +283,7 @@ if {[llength $added]} {
     global_route -start_incremental
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $added $inst] >= 0} continue
+        if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $added $inst] >= 0 || [lsearch -exact $setback $inst] >= 0} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
