@@ -135,7 +135,7 @@ Buses that cross no column run within one region and are held to their widths, s
      - none
      - none
    * - sticky feedback
-     - VA to the window and AL 12
+     - VA to the window and AL 12, VA to the window's entry gates 43
      - none
      - none
    * - type table
@@ -204,6 +204,14 @@ Up to release 1.4 the plan gave it 16 wires over bank 1 as part of HD's sideband
 That was route 68's listed miss of 10 nets across bank 1 (section Route 68 against the present plan).
 Its limit of 360 um is derived by the method of section Length limits on route 69's worst path of the hop, at route 69's M4 figure, which is route 67's 0.74 ps/um, and its row in the table of limits gives route 69's figures.
 The synthesized select drives the compare with both polarities of a bit, and the placer puts part of the select beside the compare, so 13 nets carry the 10 bits over bank 1 on route 68, some bits twice.
+
+Window entry gates
+------------------
+
+A sticky update of VA is written into every window entry of its session, so the entries' clock-gate enables depend on VA's session, length and check registers and on the type table's output.
+The tree builder splits and copies each entry's gate over the rows of the entry's registers, which spread over the centre's height, so these enables reach up to about 230 um.
+The sticky feedback has a second hop for them, counted at its sources: 43 registers and table outputs reach the gates on route 80, and the survey of nets outside the plan had found eight of the enables over 100 um there.
+Its limit of 370 um is derived by the method of section Length limits on route 80's worst path of the hop at SS, from the type table's ``rd_out[1]`` to a split gate of entry 2: 617 ps from the table's output to the gate's setup, less 342 ps of logic, at 0.74 ps/um.
 
 Wire delay
 ----------

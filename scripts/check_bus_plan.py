@@ -484,6 +484,13 @@ def clipped(piece, box):
     return max(0.0, min(max(x0, x1), right) - max(min(x0, x1), left))
 
 
+def pin_access(piece, box, depth=0.5):
+    """A west-east piece that stays within a pin's reach of the column's west or east face."""
+    _, x0, _, x1, _ = piece
+    left, _, right, _ = box
+    return min(x0, x1) >= right - depth or max(x0, x1) <= left + depth
+
+
 def listing(members, shown=3):
     """The leading patterns with the number of nets that reach each, ties broken by their pins."""
     nets = collections.Counter(pattern for patterns in members for pattern in patterns)
@@ -860,7 +867,9 @@ class Checker:
                     continue
                 region = regions[crossing["region"]]
                 nets = self.bus_nets(bus["name"], crossing.get("hop"))
-                pieces = [piece for piece in self.pieces(nets) if piece[2] == piece[4]]
+                # Wire that reaches no further into the column than its pins' access is not wire across it
+                # (route 80: the stubs on bank 0's own read-enable pins at its east face, 0.5 um of 35).
+                pieces = [piece for piece in self.pieces(nets) if piece[2] == piece[4] and not pin_access(piece, region.box)]
                 field = (region.box[0], -1e9, region.box[2], 1e9)
                 total = sum(clipped(piece, field) for piece in pieces)
                 if total < region.box[2] - region.box[0]:
