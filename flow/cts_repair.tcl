@@ -355,7 +355,7 @@ foreach {port synchronizer} {s_axis_tready core_reset_sync.* m_axis_tvalid core_
         set copy [odb::dbInst_create $block [$mux getMaster] ${port}_reset_source]
         $copy setLocation {*}[$mux getLocation]
         $copy setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block ${port}_reset_source]
+        set branch [odb::dbNet_create $block ${port}_reset_source_net]
         foreach iterm [$mux getITerms] {
             if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
             set twin [$copy findITerm [[$iterm getMTerm] getName]]
