@@ -127,7 +127,7 @@ Buses that cross no column run within one region and are held to their widths, s
      - none
      - bank 1, channel A and bank 0, 110 each, M6 over the macros or M4 and M6 in the spine (section Item session)
    * - context select
-     - bank select to CF 3, CF session to the select 10, CF to AL 576, window select to AL 7, window write select 7, placed mask to the window 64
+     - bank select to CF 3, CF session to the select 10, CF to AL 576, window select to AL 7, window write select 7, placed mask to the window 64, placed payload to the window 512
      - none
      - bank 1 (bank select to CF 2, CF session to the select 10), M4 and M6 in the spine
    * - context to VA
@@ -212,6 +212,10 @@ A sticky update of VA is written into every window entry of its session, so the 
 The tree builder splits and copies each entry's gate over the rows of the entry's registers, which spread over the centre's height, so these enables reach up to about 230 um.
 The sticky feedback has a second hop for them, counted at its sources: 43 registers and table outputs reach the gates on route 80, and the survey of nets outside the plan had found eight of the enables over 100 um there.
 Its limit of 370 um is derived by the method of section Length limits on route 80's worst path of the hop at SS, from the type table's ``rd_out[1]`` to a split gate of entry 2: 617 ps from the table's output to the gate's setup, less 342 ps of logic, at 0.74 ps/um.
+
+AL's placed payload (``al_placed``, 512 bits) is chosen byte by byte against the ring by the placed mask and written into every window entry, so each bit reaches the same bit of all five entries over the centre's height, as the mask does.
+It is the context select's hop placed payload to the window, 512 bits counted at the entries' bits, and the survey had found nine of its nets over 100 um on route 82.
+Its limit of 780 um is derived on route 82's worst path of the hop at SS, from ``al_placed[18]`` to ``al_state[18]``: 911 ps less 118 ps of clock-to-output, 22 ps of setup, 124 ps of logic and 66 ps of inverters, at 0.74 ps/um.
 
 Wire delay
 ----------
