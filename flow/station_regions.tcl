@@ -279,11 +279,12 @@ set channel_b [list [expr {[lindex $bank_2 2] + 6 * $um}] [expr {$middle - 40 * 
 # crossed bank 0 twice and left 28 ps of setup). The operation's control comes after the context, so that
 # the session compare, which the item and the window's tags drive equally, joins the window as it did
 # when the core's registers fed it (route 54: with the control in HD's group it joined the ingress and
-# missed setup by 256 ps). The operation's write data joins the ingress, so that it merges into the
-# payload west of bank 0. AD stands with the CF and CS payload in
-# channel A. The read address and bank select registers join no group, so each is placed by the macro
-# pins or the multiplexer that it drives. The writeback registers' carry bits are grouped by the macro
-# that each bit is written to, and their parse-state bits join no group.
+# missed setup by 256 ps). The operation's write data and session join the ingress, so that they merge
+# into the payload and the sideband west of bank 0 (route 80: with the session free, its ten registers
+# stood in channel A, and HD's sideband crossed bank 0 on 20 nets for 16 bits). AD stands with the CF
+# and CS payload in channel A. The read address and bank select registers join no group, so each is
+# placed by the macro pins or the multiplexer that it drives. The writeback registers' carry bits are
+# grouped by the macro that each bit is written to, and their parse-state bits join no group.
 set writeback_bits {^context_path\.writeback\.bus\[PAIR\]\.data\[BITS\]}
 set north_bits [string map {PAIR 0 BITS {(\d|\d\d|1\d\d|2[0-4]\d|25[0-5])}} $writeback_bits]
 set south_bits [string map {PAIR 0 BITS {(25[6-9]|2[6-9]\d|[34]\d\d|50\d|51[01])}} $writeback_bits]
@@ -293,7 +294,7 @@ set member [station_groups [list \
     ingress_ports {^ingress\.in_(data|side|valid)} \
     context {^context_path\.(window|aligner)\.|^context_path\.fetch\.(fetched|cs_(select|slot|valid|op))|^context_path\.head\.(cf_(slot|hit|valid|op)|read_issued|after_op)} \
     operation {^context_path\.head\.op_(held|taken)} \
-    ingress {^context_path\.head\.op_held_wdata} \
+    ingress {^context_path\.head\.op_held_(wdata|index)} \
     writeback_a_north $north_bits \
     writeback_a_south $south_bits \
     writeback_b_north [string map {bus\\[0 bus\\[1} $north_bits] \
