@@ -10,16 +10,16 @@ oed,bench_rotation_beat_rate_pct,54.7
 oed,bench_rotation_window_beat_rate_pct,100
 oed,bench_single_beat_head_stall_pct,0
 oed,bench_single_beat_rate_pct,100
-oed,cell_area_um2,11121
+oed,cell_area_um2,11047.5
 oed,core_area_um2,73927.6
 oed,die_area_um2,76275.6
-oed,excepted_endpoints,6767
+oed,excepted_endpoints,7801
 oed,exceptions,17
-oed,hold_slack_ns,0.009727
+oed,hold_slack_ns,0.010151
 oed,max_delays_ns,10.941
 oed,period_ns,0.941
-oed,power_mw,167.894
-oed,setup_slack_ns,0.097703
-oed,synth_cells,52753
-oed,timed_endpoints,72458
-oed,wire_length_um,1.30577e+06
+oed,power_mw,168.237
+oed,setup_slack_ns,0.089208
+oed,synth_cells,51897
+oed,timed_endpoints,73001
+oed,wire_length_um,1.28819e+06
