@@ -7,19 +7,16 @@ The chip connects to it on M4 and M5 at the edges and joins its supply from M8.
 Ports, stream formats and registers are defined in the Winterthur-OED interface, and the budgets and limits quoted here are those of the Winterthur-OED specification.
 
 These notes give what the chip needs beyond the views.
-Every figure is taken from route 76, the layout of release 1.6, whose final DEF has the sha256 ``efa251446d1af494``, unless another run is named.
-Route 76 keeps the RTL, the synthesis and the floorplan of release 1.5 and places 49 groups of spare cells between the IO placement and global placement (Winterthur-OED specification, section Spare cells), so its placement, clock tree, trim and repairs are its own.
-After the setup recovery, a new stage routes again the carry bits whose wires climbed into a spine (run record Routes 71 to 76: spare cells).
-The sign-off figures come from the sign-off command's record run on route 76, whose flow and sign-off configuration are those of commit ``85a5174`` and whose figures are recorded in ``runs/signoff.csv``.
-The clean checkout's ``make signoff`` of the release commit ``bac0966``, which rebuilt the same final DEF, is recorded in the run record Release 1.6, and the project's own checks below come from it.
-The clock and timing reports, the bus plan, the port registers and the pin list come from route 76's build (``make final``, ``make bus_plan``, ``make port_registers`` and ``make pin_list``), and the views, their read-back and the pin comparison from ``make views`` on its final database (run record Views of route 76, read back).
-The project's own checks on the final netlist (the four-state check, the scan trace, the shift simulation and ``make gate_latency``) run within that ``make signoff``, and these notes give no figure of theirs for route 76.
+Every figure is taken from route 82, the layout of release 1.6.1, whose final DEF has the sha256 ``f44b2c4c641003c0``, unless another run is named.
+Route 82 keeps the RTL, the floorplan and the spare groups of release 1.6 and times every port against the boundary of the specification (section Timing budget), so its synthesis, placement, clock tree and routing are its own (run record Routes 77 to 83: the specification's port boundary).
+The sign-off figures come from the sign-off command's record run on route 82, whose figures are recorded in ``runs/signoff.csv``.
+The clean checkout's ``make signoff`` of the release commit, which rebuilt the same final DEF, is recorded in the run record Release 1.6.1, and the project's own checks below come from it.
+The clock and timing reports, the bus plan, the port registers and the pin list come from route 82's build (``make final``, ``make bus_plan``, ``make clock_report`` and ``make port_registers``), and the views, their read-back and the pin comparison from ``make views`` on its final database (run record Views of route 82, read back).
 The views and reports are rebuilt from whatever final layout the build holds, so a later layout needs the figures read again from its own reports.
 
-The sign-off command passed 28 of its checks on route 76 in the record run and failed none (``SIGNOFF PASS``).
-Six did not apply, among them ``record``, which in this run wrote the figures to the run list instead of comparing them.
-The bus plan passes all of the 129 items that it lists on route 76.
-Route 70 listed 134, because a crossing that no net makes is not listed (run record Routes 71 to 76: spare cells).
+The sign-off command passed 26 of its checks on route 82 in the record run and failed one, the ``sdc`` check, whose driver item wants a driver on ``clk`` and ``pclk`` as well, where the specification leaves the clocks undriven.
+That item is listed as a fault of the command, and ``make check_port_boundary`` stands in for it (section Port timing), so the block is not signed off.
+The bus plan passes 127 of its 128 items on route 82 and misses one, 17 scan links across bank 1 against an allowance of 16, which is listed as well.
 The register skew meets the specification's target (section Clocks).
 
 Outline and abstract
@@ -92,14 +89,14 @@ Pins of the south edge are on M5, 0.024 um wide and 0.084 um deep, except ``clk`
      - ``scan_in[8:15]``, ``scan_out[8:15]``
 
 Each bus of the west and east edges runs in rising bit order from south to north, and each bus of the south edge in rising bit order from west to east.
-The groups, their regions and their order are fixed by the floorplan, and the pin placer sets the exact positions within them at the IO placement of every run, so they can move with any change of the netlist or the floorplan.
-Route 76 places its spare cells after the IO placement, so that its pins keep the places of release 1.5.
-The receive engine and the order multiplexer therefore take the heights from ``pin_order_west.txt`` and ``pin_order_east.txt`` among the views.
+The groups, their regions and their order are fixed by the floorplan, and the pin placer sets the exact positions within them at the IO placement of every run, so they move with any change of the netlist or the floorplan.
+The scan B region runs from 285 to 312 um past the west edge of the core (286.84 to 313.84 um on the die).
+The receive engine and the order multiplexer take the heights from ``pin_order_west.txt`` and ``pin_order_east.txt`` among the views.
 These list every pin of their edge from north to south with its layer and height, and then the span of each bus.
 Both are written from the abstract, and the read-back of the views compares them with the abstract pin by pin.
 The positions on the south edge are read from the abstract or from the final database by ``make pin_list``.
 
-.. list-table:: Pin centres, route 76
+.. list-table:: Pin centres, route 82
    :header-rows: 1
    :widths: 30 35 35
 
@@ -107,14 +104,14 @@ The positions on the south edge are read from the abstract or from the final dat
      - first pin
      - last pin
    * - west, y (um)
-     - ``s_axis_tvalid`` 84.492
-     - ``s_axis_tdata[255]`` 113.292
+     - ``s_axis_tvalid`` 90.924
+     - ``s_axis_tdata[255]`` 119.724
    * - east, y (um)
-     - ``m_axis_tvalid`` 73.164
-     - ``m_axis_tdata[511]`` 130.092
+     - ``m_axis_tvalid`` 74.892
+     - ``m_axis_tdata[511]`` 131.820
    * - test and scan A, x (um)
-     - ``test_mode`` 104.652
-     - ``scan_out[7]`` 106.284
+     - ``test_mode`` 106.092
+     - ``scan_out[7]`` 107.724
    * - APB control, x (um)
      - ``pclk`` 169.836
      - ``apb_paddr[15]`` 172.620
@@ -125,57 +122,44 @@ The positions on the south edge are read from the abstract or from the final dat
      - ``apb_pwdata[0]`` 191.916
      - ``apb_prdata[31]`` 197.964
    * - scan B, x (um)
-     - ``scan_in[8]`` 286.860
-     - ``scan_out[15]`` 288.300
+     - ``scan_in[8]`` 287.724
+     - ``scan_out[15]`` 289.164
 
-``make pin_compare``, which ``make views`` runs, compares every pin of the abstract with the pin list of release 1.3 in ``tests/fixtures/pins_release_1.3.txt``.
-That list was written by ``make pin_list`` from the database of route 56 after its IO placement, and it equals the abstract of release 1.3 on every pin.
-The comparison reports, edge by edge, every pin whose edge, layer, position, size or order differs, and it writes them to ``checks/pin_compare.txt`` among the views.
-For route 76 it found all 1,095 pins and straps equal (``PINS EQUAL``), and the pin list of route 76's final database differs from that of release 1.3 in its title line alone.
-The abstract and both pin-order files are equal byte for byte to those of release 1.5, whose checksums are those of releases 1.3 and 1.4 (run records Views of route 68, of route 70 and of route 76, read back).
+The centres are those of route 82's abstract (``oed.lef`` of ``make views``).
+``make pin_compare``, which ``make views`` runs, compares every pin of the abstract with the pin list of release 1.3 in ``tests/fixtures/pins_release_1.3.txt``, which holds the pins of releases 1.3 to 1.6.
+It reports, edge by edge, every pin whose edge, layer, position, size or order differs, and it writes them to ``checks/pin_compare.txt`` among the views.
+For route 82 it found 166 of the 1,095 pins and straps equal and 929 moved (``PINS DIFFER``).
+No pin changed its edge, layer, size or order.
 
-.. list-table:: Pins of route 76 against releases 1.3 and 1.1
+.. list-table:: Pins of route 82 against releases 1.3 to 1.6
    :header-rows: 1
-   :widths: 30 10 20 40
+   :widths: 40 12 48
 
    * - group
      - pins
-     - against release 1.3
-     - against release 1.1
+     - position
    * - west
      - 301
-     - equal
-     - every pin 4.896 um further south
+     - every pin 6.432 um further north
    * - east
      - 594
-     - equal
-     - every pin 1.440 um further north
+     - every pin 1.728 um further north
    * - test and scan A
      - 18
-     - equal
-     - every pin 0.576 um further east
+     - every pin 1.440 um further east
    * - APB control, core clock and reset, APB data
      - 96
      - equal
-     - equal
    * - scan B
      - 16
-     - equal
-     - every pin 19.584 um further east
+     - every pin 0.864 um further east
    * - ``VDD`` and ``VSS`` straps
      - 70
      - equal
-     - equal
 
-The column of release 1.1 comes from ``scripts/pin_compare.py`` run on ``tests/fixtures/pins_release_1.1.txt`` and the abstract of route 68, outside the build.
-That list was written from the database of commit ``ab39a1b`` after its IO placement, and it equals the final DEF of route 41 on every pin (run record Pins of release 1.1).
-The script was not run on the abstracts of routes 70 and 76.
-Route 76's abstract equals route 70's byte for byte and route 70's has the checksum of route 68's, so the column holds for route 76.
-No pin changed its edge, layer, size or order.
-Release 1.2 moved the pin placer's region for the scan B group 23 um east, from 262 to 289 um to 285 to 312 um past the west edge of the core (286.84 to 313.84 um on the die), and releases 1.3 to 1.6 keep it there (the pin constraints of the IO placement, which release 1.6 does not change).
-The regions of the other groups are as in release 1.1, so their moves are the pin placer's own.
-Against route 47 every west pin lies 5.952 um further south, every east pin 0.288 um further south, the test and scan A pins 0.864 um and the scan B pins 1.728 um further west.
-A chip that placed its wires on the pin-order files of release 1.3, 1.4 or 1.5 need not read them again, and one that used those of release 1.1 or 1.2 must read both of them again, as the section Changes from earlier releases lists.
+The pin placer's regions are unchanged, and the moves come from the pin placer on route 82's new netlist.
+``scripts/pin_compare.py`` lists each moved pin with its old and new position.
+The receive engine and the order multiplexer must read both pin-order files again, and the chip's wiring at the south edge must take the test and scan A and scan B pins again from the abstract.
 
 Clocks
 ------
@@ -191,11 +175,11 @@ A trim after routing then reads SS and FF together, gives the earliest register 
 A repair at FF then gives delay buffers to the paths that the trim left under 8 ps of hold, and only the nets whose pins change are routed again.
 The three stages that follow on the routed design merge copies of data signals across the carry columns, take hold buffers out of data paths and lead the carry bits that climbed into a spine back onto M6 over the macros, and each of them routes again only the nets that it changes.
 
-The insertion delay below runs from the clock pin to the clock pins of the block's registers, taken midway between early and late arrival (``make clock_report``, whose reports of route 76 are ``clock_SS.rpt``, ``clock_TT.rpt`` and ``clock_FF.rpt`` among the final reports).
+The insertion delay below runs from the clock pin to the clock pins of the block's registers, taken midway between early and late arrival (``make clock_report`` on route 82's final database, whose reports are ``clock_SS.rpt``, ``clock_TT.rpt`` and ``clock_FF.rpt`` among the final reports).
 The 15,516 ``clk`` and 89 ``pclk`` registers are counted, among them the 98 spare flip-flops (97 of ``clk`` and 1 of ``pclk``).
 The memories are left out of the mean, because their clock pins hang from their own branch.
 
-.. list-table:: Insertion delay, route 76 (ps)
+.. list-table:: Insertion delay, route 82 (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -205,28 +189,28 @@ The memories are left out of the mean, because their clock pins hang from their 
      - ``pclk`` mean
      - ``pclk`` range
    * - SS
-     - 292.8
-     - 283.2 to 304.8
-     - 88.1
-     - 86.1 to 90.4
+     - 287.9
+     - 276.8 to 306.1
+     - 111.4
+     - 105.1 to 113.2
    * - TT
-     - 219.6
-     - 212.1 to 231.0
-     - 65.0
-     - 62.9 to 67.5
+     - 219.5
+     - 210.3 to 229.2
+     - 83.7
+     - 78.5 to 85.2
    * - FF
-     - 178.9
-     - 169.3 to 190.2
-     - 51.9
-     - 49.5 to 54.9
+     - 180.9
+     - 169.4 to 186.6
+     - 68.0
+     - 62.9 to 69.5
 
 The 15 memories take their clock ahead of the registers, as the same reports give it.
-The carry_high macro of ``banks[0]`` is the earliest at SS and TT, with the two ingress buffers 0.3 to 0.4 ps after it, and the parse_state macro of ``banks[2]`` is the earliest at FF, 0.5 ps ahead of it.
-The carry_high macro of ``banks[2]`` is the latest at every corner.
+The carry_high macro of ``banks[0]`` is the earliest at SS and TT, with the two ingress buffers 0.1 to 0.2 ps after it, and the parse_state macros of ``banks[1]`` and ``banks[2]`` are the earliest at FF, about 1 ps ahead of it.
+The two carry macros of ``banks[2]`` are the latest at every corner.
 The specification asks for a lead of at least 23 ps at FF and at most 160 ps at SS, and the tree stage aims at 70 ps at SS on placement parasitics (Winterthur-OED specification, section Clocking).
-Route 76 has 50.1 to 60.3 ps at SS and 39.1 to 47.3 ps at FF.
+Route 82 has 33.3 to 43.3 ps at SS and 28.7 to 37.2 ps at FF.
 
-.. list-table:: Memory clock pins, route 76 (ps)
+.. list-table:: Memory clock pins, route 82 (ps)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -234,31 +218,33 @@ Route 76 has 50.1 to 60.3 ps at SS and 39.1 to 47.3 ps at FF.
      - arrival
      - ahead of the ``clk`` mean
    * - SS
-     - 232.5 to 242.8
-     - 50.1 to 60.3
+     - 244.6 to 254.6
+     - 33.3 to 43.3
    * - TT
-     - 168.0 to 176.4
-     - 43.1 to 51.6
+     - 180.3 to 188.7
+     - 30.8 to 39.2
    * - FF
-     - 131.6 to 139.9
-     - 39.1 to 47.3
+     - 143.8 to 152.3
+     - 28.7 to 37.2
 
-The worst slew at a register clock pin is 53.0, 37.8 and 34.5 ps at SS, TT and FF in the clock reports, and 39.6 ps at TT against a limit of 60 ps in sign-off.
-At FF in the clock report and at TT in sign-off it is at the spare flip-flop ``spare_30_flop1``.
+The worst slew at a register clock pin is 49.8, 34.8 and 27.5 ps at SS, TT and FF in the clock reports, and 32.9 ps at TT against a limit of 60 ps in the sign-off command's record run on route 82.
+At TT and FF in the clock reports and at TT in sign-off it is at ``context_path.fetch.fetched[373]``, and at SS in the clock report at ``context_path.validator.va_head[418]``.
 
-The sign-off command gives a mean ``clk`` arrival of 299.1, 225.6 and 185.0 ps and a mean ``pclk`` arrival of 87.5, 64.5 and 51.6 ps at SS, TT and FF for route 76 (``clock_arrival`` figures of its report).
-Its ``clk`` means are 6.0 to 6.3 ps later than those of the clock report and its ``pclk`` means 0.3 to 0.6 ps earlier.
-Routes 41 to 70 showed the same pattern (4.6 to 4.8 ps later on route 70, 6.1 to 6.7 ps on route 56), and the difference has not been traced.
+The record run gives a mean ``clk`` arrival of 296.1, 226.9 and 187.6 ps and a mean ``pclk`` arrival of 111.1, 83.6 and 68.0 ps at SS, TT and FF (``clock_arrival`` figures of its report).
+Its ``clk`` means are 6.7 to 8.2 ps later than those of the clock reports, and its ``pclk`` means lie within 0.3 ps of them.
+The difference in ``clk`` has not been traced.
 
 The port budgets are counted from the mean arrival, so the chip's tree must clock the port registers of the receive engine and of the order multiplexer at the block's mean arrival at each corner.
 That is, the branch to the block's ``clk`` pin must be shorter than the branches to those neighbours' registers by the mean insertion delay.
 Any difference between the neighbours' clock and the block's mean arrival comes out of the outside budget for setup and adds to the hold requirement at the boundary.
-The timing views carry the same insertion as the clock-tree path arcs of ``clk`` and ``pclk``, so a tree builder that reads those arcs can balance the block as a sink.
+The timing views also carry the insertion as clock-tree path arcs of ``clk`` and ``pclk``.
+At SS and zero input slew the rising arcs of route 82's ``oed_SS.lib`` run from 239.98 (min) to 312.42 ps (max) for ``clk`` and from 103.27 to 115.89 ps for ``pclk``, so they bracket the mean insertion rather than give it.
+A tree builder that balances on these arcs must still clock the neighbours' port registers at the block's mean arrival.
 
-The register skew of route 76 is 26.4 ps in sign-off (figure ``clock_skew_ns``), which meets the specification's target of 30 ps, where route 70 had 27.7 ps, route 68 27.8 ps and route 56 34.6 ps.
-The ``clk`` registers spread over 23.7, 24.9 and 26.4 ps at SS, TT and FF in the sign-off command's timing sessions (the clock arrivals of its ``sta.tsv``), and over 21.6, 18.9 and 20.9 ps in the clock reports.
-In sign-off the latest register is the spare flip-flop ``spare_30_flop1`` at every corner, and the earliest is ``ingress.read_side[6]`` at SS and the spare flip-flop ``spare_40_flop0`` at TT and FF.
-Without the 97 spare flip-flops of ``clk``, whose data inputs are constant, the same arrivals spread over 17.0, 15.4 and 20.5 ps.
+The register skew of route 82 is 26.6 ps in sign-off (figure ``clock_skew_ns`` of the record run), which meets the specification's target of 30 ps.
+The ``clk`` registers spread over 26.6, 15.9 and 17.5 ps at SS, TT and FF in the record run's timing sessions (the ``sink`` rows of its ``timing/func/*/sta.tsv``), and over 29.3, 18.9 and 17.2 ps in the clock reports.
+In sign-off the earliest register is the spare flip-flop ``spare_33_flop1`` at SS and ``ingress.prefetch_count[1]`` at TT and FF, and the latest is ``ingress.head_select[0]`` at SS, ``ingress.prefetch_entry[0].data[210]`` at TT and ``context_path.fetch.select_pair`` at FF.
+Without the 97 spare flip-flops of ``clk``, whose data inputs are constant, the same arrivals spread over 25.4, 15.9 and 17.5 ps.
 Sign-off times the block with this skew and passes setup and hold at every corner.
 The skew lies between the block's own registers, so it changes nothing that the chip's tree must do.
 
@@ -268,17 +254,18 @@ Port timing
 
 Every budget applies in both directions and is counted from the mean clock arrival at the block's registers, less 30 ps of setup uncertainty on the inside.
 The SDCs place each port's delay on a reference register, the one nearest that mean at the corner being timed (``at_mean_arrival``).
-In route 76 at SS the sign-off command's effective SDC of mode ``func`` takes ``ingress.side_entry[100].value[12]`` for ``clk`` and ``apb_bridge.ready`` for ``pclk``.
-The resolved SDCs among the views, which the layout timer writes, take ``context_path.window.entry[2].value[151]`` and ``apb_bridge.core_sync.first_stage[0]``.
-Each timer takes the register nearest its own mean, and the two means differ by up to 6.3 ps (section Clocks).
+In the sign-off command's record run on route 82, the effective SDC of mode ``func`` at SS takes ``station.st_data[280]`` for ``clk`` and ``apb_bridge.hold_wdata[11]`` for ``pclk``.
+The resolved SDCs among the views, which the layout timer writes at SS, take ``egress.skid_entry[2].value[220]`` and ``apb_bridge.hold_wdata[11]``.
+Each timer takes the register nearest its own mean arrival.
 
 The specification holds the registers at the ports within 47 ps (5% of the period) of the mean arrival.
 The sign-off command judges this at every corner, with limits of 47.05 ps for ``clk`` and 500 ps for ``pclk``.
-``make clock_report`` measures it too, with 47 ps for both clocks and over a different set of registers (1,050 of ``clk`` and 85 of ``pclk`` against 903 and 84 on route 76).
-The clock report finds the farthest register of ``clk`` at ``context_path.head.cf_valid`` at SS and TT and at ``context_path.head.cf_payload[178]`` at FF.
-The sign-off command finds it at ``context_path.validator.va_head[320]`` at SS and at ``egress.port[533]`` and ``egress.port[476]`` at TT and FF.
+``make clock_report`` measures it too, with 47 ps for both clocks and over a different set of registers (1,050 of ``clk`` and 85 of ``pclk`` against the sign-off command's 903 and 84).
+The clock report finds the farthest register of ``clk`` at ``ingress.head_select[0]`` at SS and TT and at ``egress.skid_count[0]`` at FF.
+The sign-off command finds it at ``context_path.head.cf_payload[234]`` at SS and at ``egress.skid_count[0]`` at TT and FF.
+Both find the farthest register of ``pclk`` at ``apb_reset_sync.stages[1]``.
 
-.. list-table:: Port registers from the mean arrival, route 76 (ps)
+.. list-table:: Port registers from the mean arrival, route 82 (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -288,20 +275,20 @@ The sign-off command finds it at ``context_path.validator.va_head[320]`` at SS a
      - ``clk``, ``make clock_report``
      - ``pclk``, ``make clock_report``
    * - SS
-     - 6.6
-     - 2.2
      - 6.5
-     - 2.3
+     - 5.7
+     - 18.1
+     - 6.3
    * - TT
-     - 7.6
-     - 2.5
-     - 7.0
-     - 2.6
+     - 6.6
+     - 4.8
+     - 8.9
+     - 5.2
    * - FF
-     - 9.2
-     - 3.0
-     - 8.0
-     - 3.0
+     - 8.7
+     - 4.8
+     - 10.5
+     - 5.1
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -345,15 +332,16 @@ The sign-off command finds it at ``context_path.validator.va_head[320]`` at SS a
      - 5,970
 
 Both SDCs and the sign-off configuration time the block with every input except ``clk`` and ``pclk`` driven by BUFx2_ASAP7_75t_L and 5 fF on every output, the boundary of the specification (section Timing budget).
+The sign-off command's ``sdc`` check also wants a driver on ``clk`` and ``pclk``, which the specification leaves undriven, so its driver item failed in both modes of the record run on route 82, and ``make check_port_boundary``, which stands in for that item, passed both SDCs on route 82's final database.
 The minimum delay is 0 at every port, so the block needs its inputs to change no earlier than its mean clock arrival and keeps its outputs until then.
 The reset arcs from ``rst_n`` to ``s_axis_tready`` and ``m_axis_tvalid`` and from ``presetn`` to ``apb_pready`` are held to one period of the output's clock, of which the output delay takes the neighbour's share.
 
 Every port is registered.
 Each input reaches only flip-flops and clock-gate latches of its own clock, and each output comes from a flip-flop, the three handshake outputs through an AND with their domain's reset synchronizer.
-The registers below come from ``make port_registers`` and carry the netlist's names, to which synthesis adds a suffix (for example ``ingress.in_data[5]$_DFF_P_``).
+The registers below come from ``make port_registers`` on route 82's final database and carry the netlist's names, to which synthesis adds a suffix (for example ``ingress.in_data[5]$_DFF_P_``).
 The distance is that of a register's centre from the centre of its port's pin, given from the nearest to the farthest register of the group.
 
-.. list-table:: Port registers, route 76
+.. list-table:: Port registers, route 82
    :header-rows: 1
    :widths: 24 50 26
 
@@ -362,59 +350,55 @@ The distance is that of a register's centre from the centre of its port's pin, g
      - distance from the pin (um)
    * - ``s_axis_tdata``
      - ``ingress.in_data[*]``
-     - 3.0 to 52.4
+     - 3.4 to 58.4
    * - ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tuser``
      - ``ingress.in_side[*]``, the keep through its byte count
-     - 6.7 to 34.2
+     - 5.8 to 39.0
    * - ``s_axis_tvalid``
      - ``ingress.in_valid`` and the enable latches of ``ingress.in_gate``, its parts and their copies
-     - 4.8, the latches 4.3 to 64.0
+     - 12.1, the latches 4.3 to 56.8
    * - ``s_axis_tready``
      - ``ingress.ready``, gated by ``core_reset_sync.stages[1]``
-     - 48.4, the synchronizer 242.5
+     - 59.9, the synchronizer 240.6
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``
      - ``egress.port[*]``
-     - 2.9 to 26.8
+     - 2.9 to 24.9
    * - ``m_axis_tvalid``
      - ``egress.valid``, gated by ``core_reset_sync.stages[1]``
-     - 27.7, the synchronizer 158.0
+     - 23.1, the synchronizer 160.2
    * - ``m_axis_tready``
      - ``egress.valid``, ``egress.skid_count[*]``, ``egress.skid_read[*]``, ``egress.skid_write[*]`` and the enable latches of ``egress.port_gate``, its parts and their copies
-     - 23.1 to 28.7, the latches 4.6 to 56.7
+     - 20.2 to 24.2, the latches 5.0 to 58.6
    * - ``apb_psel``, ``apb_pwrite``, ``apb_pstrb``, ``apb_paddr``
      - ``apb_bridge.state[*]``, ``ready``, ``request``, ``apb_pslverr``, ``hold_kind[*]``, ``hold_index[*]``, ``hold_write``, ``apb_prdata[*]`` (from ``apb_paddr`` and ``apb_pwrite``) and the enable latches of ``hold_gate`` and ``response_gate`` with their copies
-     - 3.6 to 46.9, the latches 5.7 to 51.1
+     - 5.1 to 47.2, the latches 6.3 to 50.6
    * - ``apb_pwdata``
      - ``apb_bridge.hold_wdata[*]``
-     - 4.6 to 19.2
+     - 6.4 to 20.2
    * - ``apb_prdata``, ``apb_pslverr``
      - ``apb_bridge.apb_prdata[*]``, ``apb_bridge.apb_pslverr``
-     - 8.9 to 28.2
+     - 9.4 to 31.8
    * - ``apb_pready``
      - ``apb_bridge.ready``, gated by ``apb_reset_sync.stages[1]``
-     - 12.8, the synchronizer 59.6
+     - 11.4, the synchronizer 49.1
    * - ``apb_penable``, ``apb_pprot``
      - none, the bridge does not read them
      -
 
 The parts of a gate split before the tree carry the prefix ``split_N_`` and the copies that the tree builder makes the prefix ``clone_N_`` (for example ``clone_2_split_7_ingress_in_gate_latch_gate``).
-At the ports of route 76 these are 7 parts and 17 copies of ``ingress.in_gate``, 15 parts and 37 copies of ``egress.port_gate``, 7 copies of ``hold_gate`` and 2 of ``response_gate``.
+At the ports of route 82 these are 7 parts and 18 copies of ``ingress.in_gate``, 15 parts and 49 copies of ``egress.port_gate``, 4 copies of ``hold_gate`` and 3 of ``response_gate``.
 
-Every data register of the two streams (``ingress.in_data``, ``ingress.in_side`` and ``egress.port``) and every APB data register lies within 52.4 um of its pin, so the IN and OUT registers stand beside their pins as the floorplan of the specification (section Floorplan) places them.
-The egress valid register and the skid pointers that ``m_axis_tready`` reaches lie 23.1 to 28.7 um from their pins (61.0 to 64.3 um in route 56), because the skid entries and pointers are placed east of bank 3 at the height of their loads (run record of route 64).
-Farther lie the ingress ready register (48.4 um) and the core reset synchronizer, which gates ``s_axis_tready`` and ``m_axis_tvalid`` from about x 230 um, y 8 um in the final DEF of route 76 (242.5 and 158.0 um).
-On route 70 it stood at about x 113 um, y 88 um (113.4 and 260.7 um).
-On route 76 the bus-plan check gives the hop from the west pins to IN as 28 um (longest 57 um), from OUT to the east pins as 12 um (longest 33 um), and from the APB pins to the bridge and back as 12 and 26 um (longest 26 and 35 um).
+Every data register of the two streams (``ingress.in_data``, ``ingress.in_side`` and ``egress.port``) and every APB data register lies within 58.4 um of its pin, so the IN and OUT registers stand beside their pins as the floorplan of the specification (section Floorplan) places them.
+The egress valid register and the skid pointers that ``m_axis_tready`` reaches lie 20.2 to 24.2 um from their pins, because the skid entries and pointers are placed east of bank 3 at the height of their loads.
+Farther lie the ingress ready register (59.9 um) and the core reset synchronizer, which gates ``s_axis_tready`` and ``m_axis_tvalid`` from about x 226 um, y 11 um in the final DEF of route 82 (240.6 and 160.2 um).
+The bus-plan check, run on route 82's final DEF with its routes, gives the hop from the west pins to IN as 27 um (longest 64 um), from OUT to the east pins as 13 um (longest 34 um), and from the APB pins to the bridge and back as 14 and 25 um (longest 27 and 37 um).
 
 The paths meet the inside budgets.
-On route 76 the worst setup path of the whole block at SS lies inside it, from ``context_path.aligner.al_state[550]`` to ``context_path.aligner.al_state[539]``, with a slack of +97.7 ps in sign-off.
-The flow's own extracted report (``make final``) gives that endpoint +93.8 ps, and its worst path, from ``context_path.aligner.al_state[553]`` to ``context_path.validator.op_state[5]``, +90.5 ps.
-The worst port path at SS in sign-off runs from ``m_axis_tready`` to the enable latch ``clone_1_split_15_egress_port_gate_latch_gate`` at +100.6 ps, followed by the keep bits into ``ingress.in_side``, from +109.3 ps (``s_axis_tkeep[3]`` to ``ingress.in_side[10]``), as the ``slack`` rows of the sign-off command's ``timing/func/SS/sta.tsv`` give them.
-Route 70's worst port path, from ``m_axis_tready`` to ``egress.skid_count[1]``, has +126.9 ps on route 76, where route 70 had +105.1 ps.
-The flow's report of the 40 worst endpoints of ``clk`` holds ``ingress.in_side[10]`` (+99.8 ps) and ``ingress.in_side[13]`` (+101.9 ps), whose worst paths in sign-off start at ``s_axis_tkeep[3]`` and ``s_axis_tkeep[30]``.
-Route 68's worst path, from ``s_axis_tkeep[3]`` to ``ingress.in_side[11]`` at +58.0 ps in sign-off, has +120.1 ps on route 76 (+123.0 ps on route 70), because the setup recovery takes out hold buffers at the ends of these paths (run record of route 69).
-On route 56 the same port path had +81.5 ps in sign-off, to ``ingress.in_side[10]``.
-On route 76 the setup recovery took out two hold buffers, on the data inputs of ``ingress.in_side[10]`` and ``ingress.in_side[11]``.
+In the sign-off command's record run on route 82 the worst setup path of the whole block at SS lies inside it, from ``context_path.aligner.al_state[555]`` to ``context_path.validator.op_state[1]``, at +89.2 ps.
+The flow's own extracted report (``make final``) gives the same path +81.3 ps, and its 40 worst endpoints of ``clk`` at SS hold no port register.
+The worst port paths at SS in sign-off run from ``s_axis_tkeep[3]`` to ``ingress.in_side[11]`` and ``ingress.in_side[10]`` at +113.8 and +114.1 ps, followed by ``m_axis_tready`` to the enable latch ``split_14_egress_port_gate_latch_gate`` at +162.1 ps, as the ``slack`` rows of the record run's ``timing/func/SS/sta.tsv`` give them.
+The worst output path at SS runs from ``core_reset_sync.stages[1]`` to ``m_axis_tvalid`` at +171.4 ps.
+The least hold slack at a port in sign-off is +19.2 ps at FF, from ``apb_pwdata[23]`` to ``apb_bridge.hold_wdata[23]``.
 
 
 Latency
@@ -429,14 +413,12 @@ Two percent of the messages carry a wrong sequence number and two percent a type
 A message is timed when the ingress beat that brought its first byte belongs to the same segment as the beat that completes it, and framing reports are not timed.
 Both handshakes are counted on one counter of rising edges, and the longest interval of the phase is the figure.
 This is the measure of the specification (section Latency).
-Its bypass path takes 9 cycles for a message within one beat (the bench's test ``apb_phase`` measures it, 9 cycles in the sign-off command's record run on route 76), one more than in release 1.1, whose pipeline had no address stage (the release 1.1 notes gave 9 and 10 cycles, counting HD as a stage of its own), and a message takes one more cycle for every beat after its first.
+The bypass path takes 9 cycles for a message within one beat (the bench's test ``apb_phase`` measures it, 9 cycles in the sign-off command's record run on route 82), and a message takes one more cycle for every beat after its first.
 
 ``make gate_latency GATE_STAGE=final`` runs the same test on the final netlist, zero-delay, and ``make own_checks`` runs it among the project's own checks.
-In the record run on route 76 the sign-off command's own bench gives a longest latency of 11 cycles on the RTL.
-Its gate-level runs of test ``workload`` on route 76's final netlist, zero-delay from three random starts and from all ones, give the same 11 cycles in each run.
-``make gate_latency`` in the clean checkout's ``make signoff`` of the release commit gave 11 cycles on the final netlist as well, against the bound of 14 (run record Release 1.6).
+In the clean checkout's ``make signoff`` of the release commit it gave a longest latency of 11 cycles on route 82's final netlist, against the bound of 14 (run record Release 1.6.1).
 
-.. list-table:: Latency on the final netlist
+.. list-table:: Latency in the sign-off command's record run on route 82
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -444,25 +426,21 @@ Its gate-level runs of test ``workload`` on route 76's final netlist, zero-delay
      - messages timed
      - longest (cycles)
      - bound (cycles)
-   * - route 56, ``make gate_latency GATE_STAGE=final`` within ``make own_checks``
-     - 791
+   * - test ``workload`` on the RTL
+     - 840
      - 11
      - 14
-   * - route 68, ``make gate_latency GATE_STAGE=final`` within ``make own_checks``
-     - not printed
+   * - each of the four zero-delay runs of ``workload`` on the synthesized netlist
+     - 840
      - 11
      - 14
-   * - route 70, ``make gate_latency GATE_STAGE=final`` within ``make own_checks``
-     - 791
-     - 11
-     - 14
-   * - route 76, each of the sign-off command's four gate-level runs of ``workload`` in its record run
+   * - each of the four zero-delay runs of ``workload`` on the final netlist
      - 840
      - 11
      - 14
 
-Every run ended with ``BENCH PASS``, with 100% beat and message rates.
-The longest latency equals that of routes 47 to 70, is one cycle more than route 41's 10 cycles and stays within the bound.
+The gate-level runs start from three random states and from all ones, and the record run's ``gatesim`` check passed all 24 of its items, every test of the bench on both netlists.
+Every run of ``workload`` ended with ``BENCH PASS``, with 100% beat and message rates.
 
 
 Supply
@@ -499,11 +477,9 @@ The chip's M8 straps over the block must be at least this dense and cross every 
 The specification's limit is 3% per rail (21 mV at 0.7 V) at the cells.
 The drops of the chip's grid down to the M7 straps and of the block's grid below them add, so the limit is shared between the two levels.
 The sign-off command measures the block's share from the feed points.
-In route 76 its ir check gave 1.620% (11.3 mV) on ``VDD`` and 1.490% (10.4 mV) on ``VSS``, an estimate resting on the macros' Liberty power and the specification's macro estimates.
-Against route 70 (1.622% and 1.492%) and route 56 (1.631% and 1.496%) both drops have fallen slightly.
-Against route 41 (1.71% and 1.33%) the ``VSS`` drop has risen, so the chip's share of it is 1.1 mV smaller.
+In its record run on route 82 the ir check gave 1.621% (11.3 mV) on ``VDD`` and 1.491% (10.4 mV) on ``VSS``, an estimate resting on the macros' Liberty power and the specification's macro estimates.
 
-.. list-table:: Static drop and the chip's share, route 76
+.. list-table:: Static drop and the chip's share, route 82
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -512,11 +488,11 @@ Against route 41 (1.71% and 1.33%) the ``VSS`` drop has risen, so the chip's sha
      - left to the chip
      - worst point in the block
    * - ``VDD``
-     - 1.620% (11.3 mV)
+     - 1.621% (11.3 mV)
      - 1.38% (9.7 mV at 0.7 V)
      - the macro of ``context_path.validator.type_table``
    * - ``VSS``
-     - 1.490% (10.4 mV)
+     - 1.491% (10.4 mV)
      - 1.51% (10.6 mV at 0.7 V)
      - the macro of ``context_path.validator.type_table``
 
@@ -569,10 +545,10 @@ Each length covers the synchronizer, the stage enable register and the clock-gat
      - after ``rst_n`` rises
      - after ``presetn`` rises
    * - ingress
-     - ``s_axis_tready`` stays low through the synchronizer and the 256-cycle sweep. In the RTL it is first high at the 259th rising edge of ``clk``, where the first beat is accepted, and the four-state check in the release commit's ``make signoff`` found the same 259 cycles on the RTL, on the RTL with strict gates and on route 76's final netlist.
+     - ``s_axis_tready`` stays low through the synchronizer and the 256-cycle sweep. It rises at the 259th rising edge of ``clk``, and the first beat is accepted at the 260th. The four-state check in the release commit's ``make signoff`` measures the rise and found it at the 259th edge on the RTL, on the RTL with strict gates and on route 82's final netlist.
      - not affected
    * - egress
-     - ``m_axis_tvalid`` stays low until a message has passed the pipeline. By the 9-cycle bypass path the first message is handed over at the earliest 9 cycles after the first accepted beat (the 268th edge), which has not been simulated.
+     - ``m_axis_tvalid`` stays low until a message has passed the pipeline. By the 9-cycle bypass path the first message is handed over at the earliest 9 cycles after the first accepted beat (the 269th edge), which has not been simulated.
      - not affected
    * - APB, ID and STATUS
      - not affected, STATUS.READY reads 0 until the sweep has ended and up to three ``pclk`` cycles later
@@ -619,12 +595,11 @@ Every flip-flop but the two reset synchronizers is a scan flip-flop, and all but
 ASAP7's SDFH has only the output QN, so every link of a chain inverts.
 The polarity below says whether ``scan_out[i]`` is the complement of the bit shifted into ``scan_in[i]`` as many shifts earlier as the chain is long.
 It follows from the length and from the inverters on the chain, which the trace of the final netlist by ``make scan_shift GATE_STAGE=final`` counts.
-For route 76 the trace (``tests/scan/scan_chains.py``) and the shift simulation ran within ``make own_checks`` in ``make signoff`` on the release commit (run record Release 1.6).
-The lengths below are those that the stitch reported in the global placement log in route 76's build folder (run record Views of route 76, read back), and the chains hold 15,503 scan flip-flops, as in routes 56 to 70.
-The trace of route 76's final netlist found 140 inverters, an even number on every chain (70 on chain 4), as route 70's found 130, so the polarity is that of route 70.
+For route 82 the trace (``tests/scan/scan_chains.py``) and the shift simulation ran within ``make own_checks`` in ``make signoff`` on the release commit (run record Release 1.6.1).
+The trace found the lengths that the stitch reported, 15,503 scan flip-flops in all, and 116 inverters, an even number on every chain (64 on chain 4).
 The 98 spare flip-flops are on no chain, and the trace fails if one is.
 
-.. list-table:: Scan chains, route 76
+.. list-table:: Scan chains, route 82
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -669,7 +644,7 @@ The 98 spare flip-flops are on no chain, and the trace fails if one is.
 ``scan_en`` opens every clock gate, and ``test_mode`` hands both resets to their ports, where they reach the flip-flops directly.
 A load of the longest chain takes 1028 shifts, 10.28 us at 10 ns.
 The shift simulation (``make scan_shift GATE_STAGE=final`` within ``make own_checks``) runs 1428 shifts of every chain with ``clk`` and ``pclk`` rising together.
-It passed on all 16 chains of route 76 in the release commit's ``make signoff``.
+It passed on all 16 chains of route 82 in the release commit's ``make signoff``.
 Capture and shift with the clocks apart have not been simulated.
 
 
@@ -679,7 +654,7 @@ Views
 ``make views`` builds every view into ``build/oed/views/`` from the final database and reads each one back.
 ``sources.txt`` records the commit and the checksums of the database, the parasitics, the GDS, the DEF and the constraints that they were made from.
 It also compares the abstract's pins with those of release 1.3 and writes ``checks/pin_compare.txt`` (section Pins).
-The views of route 76 and their read-back are recorded in the run record Views of route 76, read back, and what the read-back leaves unchecked is listed in Views of route 11, read back (section Not checked).
+The views of route 82 and their read-back are recorded in the run record Views of route 82, read back, and what the read-back leaves unchecked is listed in Views of route 11, read back (section Not checked).
 
 .. list-table::
    :header-rows: 1
@@ -705,10 +680,10 @@ The views of route 76 and their read-back are recorded in the run record Views o
      - the extraction of the final layout with the kit's single set of RC rules, annotated on ``oed.v``
    * - constraints
      - ``func.sdc``, ``shift.sdc``, ``func_resolved.sdc``, ``shift_resolved.sdc``
-     - both modes as delivered and as written by the timer at SS with each reference register resolved, all read on ``oed.v`` with no name unmatched
+     - both modes as delivered (copies of the block's own constraints) and as written by the timer at SS with each reference register resolved, all read on ``oed.v`` with no name unmatched
 
-The read-back of route 76 by ``make views`` gave the following figures for each corner (``checks/corners.log``), at commit ``9c7443d`` on the final database of route 76.
-That commit differs from the release commit ``bac0966`` in the scan trace's handling of the spares and in documents, and ``make views`` in the clean checkout of the release commit gave the same views (run record Release 1.6).
+The views of route 82 were built by ``make views`` at commit ``350fd66`` on route 82's final database, in a checkout whose only change was to this document, and the read-back gave the following figures for each corner (``checks/corners.log``).
+The views of the clean checkout's build of the release commit have not been compared with them.
 
 .. list-table:: Corners of the timing views
    :header-rows: 1
@@ -717,23 +692,24 @@ That commit differs from the release commit ``bac0966`` in the scan trace's hand
    * - view
      - voltage
      - temperature
-     - ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup, 4 fF (ps)
+     - ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup, 5 fF (ps)
    * - ``oed_SS.lib``
      - 0.63 V
      - 100 C
-     - 410.99 to 527.03, -9.25
+     - 403.37 to 562.34, -84.49
    * - ``oed_TT.lib``
      - 0.70 V
      - 25 C
-     - 306.45 to 395.52, -30.80
+     - 297.22 to 418.31, -79.64
    * - ``oed_FF.lib``
      - 0.77 V
      - 0 C
-     - 244.40 to 321.92, -36.72
+     - 236.27 to 338.23, -72.12
 
 Each timing view is written in a session that has only its own corner loaded, because a view written with several corners loaded takes the slow corner's clock-to-output at the fast one.
-The views are written from ``func.sdc``, which puts no driver on ``clk`` or ``pclk``, so no arc contains the delay of a driver at a clock port. The model does not depend on the data inputs' driver, and the chip applies its own drivers.
-The later clock-to-output of ``m_axis_tvalid`` is that of its reset gate, driven from the core synchronizer about 158 um from the pin (section Port timing).
+The views are written from ``constraints/func.sdc`` itself, which puts no driver on ``clk`` or ``pclk``, so no arc contains the delay of a driver at a clock port.
+The model does not depend on the data inputs' driver (an SS view of route 78 written with and without it was the same byte for byte), and the chip applies its own drivers.
+The later clock-to-output of ``m_axis_tvalid`` is that of its reset gate, driven from the core synchronizer about 160 um from the pin (section Port timing).
 
 The timing views have the following limits:
 
@@ -751,7 +727,7 @@ Metal-only changes
 
 The layout carries 49 groups of spare cells (the Winterthur-OED specification, section Spare cells), so that a logic change found after the base layers are fixed can be made in the metal layers alone.
 Every logic cell outside the spines lies within 28 um of a spare of each kind, which is what a change on the tightest likely path, the egress valid, can afford at SS.
-A cell in a spine, a repeater of a long bus, lies up to 38.8 um from one on route 76.
+A cell in a spine, a repeater of a long bus, lies up to 37.0 um from one on route 82.
 
 A change is written as a change list in ``eco/``, one change a line.
 
@@ -773,201 +749,85 @@ No metal layer is held, because a spare's new connection needs a V1 cut on its M
 A change that passes those three is then signed off by a whole run of that configuration, and its views are written from ``build/oed/metal/`` with ``VIEWS_ODB``, ``VIEWS_SPEF``, ``VIEWS_GDS`` and ``VIEWS_DEF``.
 A functional change also needs its RTL change as a patch in ``eco/``, and its configuration then names the netlist synthesized from the patched RTL as ``files.synth`` and leaves ``logic`` out of its frozen table, because the frozen logic admits only sizes, buffers, inverter pairs, cloned gates and swaps of like pins.
 
-The trial list ``eco/neutral_pair.txt`` puts an inverter pair of spare group 31 on the data input of ``packer.verdict[4]``, which changes no function, and it passed the three checks on the release layout (run record Release 1.6).
+The trial list ``eco/neutral_pair.txt`` puts an inverter pair of spare group 31 on the data input of ``packer.verdict[4]``, which changes no function, and it passed the three checks on route 82 as on route 76 (run records Release 1.6.1 and Release 1.6).
 
 
 Changes from earlier releases
 -----------------------------
 
-The table compares routes 41, 47, 56, 68 and 70 with route 76 on the figures that the chip depends on.
-Each figure of route 76 is taken from the report named in its section, each of routes 41 to 70 as the integration notes of releases 1.1 to 1.5 gave it from the same command, and the pins of route 41 from the pin list of release 1.1.
-The register skew of route 47 is that of the run record Release 1.2.
-The longest latency of route 76 comes from the sign-off command's gate-level runs, and its scan chains have not been traced (sections Latency and Scan).
+The table compares route 76, the layout of release 1.6, with route 82 on the figures that the chip depends on.
+Each figure of route 82 is taken from the report named in its section, and each of route 76 from the integration notes of release 1.6 (commit ``bac0966``), which give the same reports of route 76.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 34 33 33
 
    * - figure
-     - route 41, release 1.1
-     - route 47, release 1.2
-     - route 56, release 1.3
-     - route 68, release 1.4
-     - route 70, release 1.5
      - route 76, release 1.6
-   * - bypass path, one beat
-     - 8 cycles
-     - 9 cycles
-     - 9 cycles
-     - 9 cycles
-     - 9 cycles
-     - 9 cycles
-   * - longest latency, final netlist
-     - 10 cycles
-     - 11 cycles
-     - 11 cycles
-     - 11 cycles
-     - 11 cycles
-     - 11 cycles
-   * - session and type accesses
-     - no operation register
-     - no operation register
-     - HD's operation register, up to one more ``clk`` cycle
-     - as in release 1.3
-     - as in release 1.3
-     - as in release 1.3
+     - route 82, release 1.6.1
+   * - port boundary of the SDCs and the timing views
+     - BUFx4_ASAP7_75t_L on every input, the clocks included, 4 fF on every output
+     - BUFx2_ASAP7_75t_L on every input except ``clk`` and ``pclk``, 5 fF on every output
+   * - bypass path, one beat, and longest latency on the final netlist
+     - 9 and 11 cycles
+     - 9 and 11 cycles
    * - west pins, ``s_axis_tvalid`` to ``s_axis_tdata[255]``, y
-     - 89.388 to 118.188 um
-     - 90.444 to 119.244 um
      - 84.492 to 113.292 um
-     - 84.492 to 113.292 um
-     - 84.492 to 113.292 um
-     - 84.492 to 113.292 um
+     - 90.924 to 119.724 um
    * - east pins, ``m_axis_tvalid`` to ``m_axis_tdata[511]``, y
-     - 71.724 to 128.652 um
-     - 73.452 to 130.380 um
      - 73.164 to 130.092 um
-     - 73.164 to 130.092 um
-     - 73.164 to 130.092 um
-     - 73.164 to 130.092 um
+     - 74.892 to 131.820 um
    * - test and scan A pins, x
-     - 104.076 to 105.708 um
-     - 105.516 to 107.148 um
      - 104.652 to 106.284 um
-     - 104.652 to 106.284 um
-     - 104.652 to 106.284 um
-     - 104.652 to 106.284 um
-   * - scan B pin region past the core's west edge
-     - 262 to 289 um
-     - 285 to 312 um
-     - 285 to 312 um
-     - 285 to 312 um
-     - 285 to 312 um
-     - 285 to 312 um
+     - 106.092 to 107.724 um
    * - scan B pins, x
-     - 267.276 to 268.716 um
-     - 288.588 to 290.028 um
      - 286.860 to 288.300 um
-     - 286.860 to 288.300 um
-     - 286.860 to 288.300 um
-     - 286.860 to 288.300 um
-   * - mean ``clk`` insertion, SS / TT / FF
-     - 282.9 / 215.3 / 177.2 ps
-     - 332.7 / 249.1 / 202.7 ps
-     - 336.2 / 257.7 / 213.5 ps
-     - 302.7 / 230.1 / 189.6 ps
-     - 302.6 / 230.1 / 189.6 ps
+     - 287.724 to 289.164 um
+   * - mean ``clk`` insertion, SS / TT / FF, clock reports
      - 292.8 / 219.6 / 178.9 ps
-   * - mean ``pclk`` insertion, SS / TT / FF
-     - 107.7 / 77.8 / 60.9 ps
-     - 98.2 / 70.7 / 55.8 ps
-     - 97.1 / 71.4 / 57.2 ps
-     - 86.1 / 62.5 / 48.9 ps
-     - 86.1 / 62.5 / 48.9 ps
+     - 287.9 / 219.5 / 180.9 ps
+   * - mean ``pclk`` insertion, SS / TT / FF, clock reports
      - 88.1 / 65.0 / 51.9 ps
-   * - memory clock pins ahead of the ``clk`` mean, SS
-     - not given
-     - 57.8 to 74.2 ps
-     - 60.9 to 95.3 ps
-     - 47.7 to 60.2 ps
-     - 47.7 to 60.2 ps
-     - 50.1 to 60.3 ps
+     - 111.4 / 83.7 / 68.0 ps
+   * - mean ``clk`` and ``pclk`` arrival, SS / TT / FF, sign-off
+     - 299.1 / 225.6 / 185.0 ps and 87.5 / 64.5 / 51.6 ps
+     - 296.1 / 226.9 / 187.6 ps and 111.1 / 83.6 / 68.0 ps
+   * - memory clock pins ahead of the ``clk`` mean, SS and FF
+     - 50.1 to 60.3 ps and 39.1 to 47.3 ps
+     - 33.3 to 43.3 ps and 28.7 to 37.2 ps
    * - register skew, sign-off
-     - not given
-     - 25.4 ps
-     - 34.6 ps, over the target of 30 ps
-     - 27.8 ps
-     - 27.7 ps
      - 26.4 ps
-   * - farthest ``clk`` port register from the mean, sign-off
-     - 7.7 to 10.7 ps
-     - 6.8 to 8.7 ps
-     - 11.1 to 17.9 ps
-     - 7.2 to 8.2 ps
-     - 7.2 to 8.3 ps
-     - 6.6 to 9.2 ps
-   * - farthest ``pclk`` port register from the mean, sign-off
-     - 4.2 to 7.4 ps
-     - 2.6 to 4.3 ps
-     - 1.7 to 2.2 ps
-     - 1.2 to 2.3 ps
-     - 1.2 to 2.3 ps
-     - 2.2 to 3.0 ps
+     - 26.6 ps
+   * - farthest port register from the mean, sign-off, ``clk`` and ``pclk``
+     - 6.6 to 9.2 ps and 2.2 to 3.0 ps
+     - 6.5 to 8.7 ps and 4.8 to 5.7 ps
    * - static drop, ``VDD`` / ``VSS``
-     - 1.71% / 1.33%
-     - 1.676% / 1.532%
-     - 1.631% / 1.496%
-     - 1.622% / 1.492%
-     - 1.622% / 1.492%
      - 1.620% / 1.490%
+     - 1.621% / 1.491%
    * - farthest ingress sideband register from its pin
-     - 161.0 um
-     - 37.4 um
-     - 32.6 um
-     - 32.5 um
-     - 32.5 um
      - 34.2 um
+     - 39.0 um
    * - reference registers of the resolved SDCs, ``clk`` and ``pclk``
-     - ``context_path.aligner.al_state[384]``, ``apb_bridge.hold_wdata[17]``
-     - ``ingress.side_entry[1].value[2]``, ``apb_bridge.apb_prdata[1]``
-     - ``context_path.writeback.bus[1].data[274]``, ``apb_bridge.hold_wdata[20]``
-     - ``context_path.window.entry[1].value[193]``, ``apb_bridge.apb_prdata[7]``
-     - ``egress.skid_entry[0].value[533]``, ``apb_bridge.apb_prdata[7]``
      - ``context_path.window.entry[2].value[151]``, ``apb_bridge.core_sync.first_stage[0]``
-   * - ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup, ``oed_SS.lib``
-     - 368.62 to 558.42 ps, -20.44 ps
-     - 460.26 to 576.56 ps, -126.62 ps
-     - 478.21 to 599.38 ps, -61.21 ps
-     - 426.09 to 552.09 ps, -37.89 ps
-     - 427.26 to 557.17 ps, -37.83 ps
-     - 410.99 to 527.03 ps, -9.25 ps
-   * - longest scan chain
-     - 887 flip-flops
-     - 1025 flip-flops
-     - 1028 flip-flops
-     - 1028 flip-flops
-     - 1028 flip-flops
-     - 1028 flip-flops
-   * - inverters on the scan chains
-     - 102
-     - 98
-     - 130
-     - 128
-     - 130
-     - not traced
+     - ``egress.skid_entry[2].value[220]``, ``apb_bridge.hold_wdata[11]``
+   * - ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup and hold, ``oed_SS.lib``
+     - 410.99 to 527.03 ps, -9.25 ps, 107.91 ps
+     - 403.37 to 562.34 ps, -84.49 ps, 176.26 ps
+   * - scan chains
+     - 15 of 1,027 or 1,028 flip-flops on ``clk``, one of 86 on ``pclk``
+     - as in release 1.6
 
-Release 1.6 keeps the RTL, the pins, the delivered SDCs and the floorplan of release 1.5 and adds 49 groups of spare cells, 931 cells in all, for metal-only changes (section Metal-only changes).
-The groups are placed between the IO placement and global placement, so every stage from global placement on is new, the clock tree among them.
-The 98 spare flip-flops are loads of the clock trees, 97 of ``clk`` and 1 of ``pclk``, and stay off the scan chains.
-After the setup recovery, a new stage routes again the carry bits whose wires climbed into a spine, and on route 76 it routed 11 nets again.
-On route 76 the merge across the carry columns merged 30 copies onto 22 cells, and the setup recovery took out 2 hold buffers (run record Routes 71 to 76: spare cells).
+Release 1.6.1 keeps the RTL, the floorplan, the spare groups and the register map of release 1.6.
+It times every port against the specification's boundary, so synthesis builds another netlist from the same RTL, and every stage from synthesis on is new.
+Each handshake output's gate takes a copy of its domain's reset multiplexer, so that it no longer hangs at a leaf of the reset tree, the operation register's session is held with its write data west of bank 0, and the merge stage sets back cells that lay across a carry column from all of their sources (run record Routes 77 to 83: the specification's port boundary).
+The pin placer put the west, east and both scan groups at new places along their edges, with their order, layers and sizes unchanged.
 
-Release 1.5 keeps the RTL, the pins, the delivered SDCs and the clock tree of release 1.4 and changes the layout after the clock trim.
-After the trim, a new stage gives each signal one wire across each carry column where the timing repair had left several copies of it (Winterthur-OED specification, section Bus plan), and on route 70 it merged 32 copies onto 25 new cells and took out 17 repeaters.
-A setup recovery then takes out hold buffers that the SS paths under 100 ps do not need, where every FF hold path through them keeps its margin (Winterthur-OED specification, section Hold margin), and on route 70 it took out 11, on the ingress port paths into ``ingress.in_side`` and on ``m_axis_tready`` into the skid count.
+A neighbour that built on the views of release 1.6 must read every view again, the pin-order files and the abstract among them, and take the new insertion into the chip's clock tree.
+Against release 1.6 the chip's tree must lengthen its branch to ``clk`` by 4.9 and 0.1 ps at SS and TT and shorten it by 2.0 ps at FF, and shorten its branch to ``pclk`` by 23.3, 18.7 and 16.1 ps at SS, TT and FF (the clock reports; the sign-off command's means move by -3.0, +1.3 and +2.6 ps for ``clk`` and +23.6, +19.1 and +16.4 ps for ``pclk``).
+A neighbour that built on the views of an earlier release must also make the changes of release 1.6 against its release, which the integration notes of release 1.6 give.
+The outline, the obstructions, the supply straps, the APB pins, ``clk`` and ``rst_n`` are unchanged.
 
-Release 1.4 keeps the RTL, the pins and the delivered SDCs of release 1.3 and changes the layout from the clock tree on (Winterthur-OED specification, section Clocking).
-The memories hang on a clock branch of their own, the tree stage no longer balances the clock gates with delay buffers, and the trim after routing reads SS and FF together.
-The egress skid entries and pointers are placed east of bank 3 at the height of their loads, and strings and trees of repair buffers that stood across a carry column from their driver and loads are set back between them.
-Release 1.3 gave HD an operation register, from which its issue decision reads a session or type operation instead of from the APB core (Winterthur-OED interface, section Ordering).
-The register delays an operation by one ``clk`` cycle where HD could have issued it in cycle 2, so such an access can take one more wait state at the APB port than in releases 1.1 and 1.2 (Winterthur-OED specification, section APB crossing).
-The registers and their addresses are unchanged.
-
-Against release 1.5 the block's mean ``clk`` insertion in the clock reports is 9.8, 10.5 and 10.7 ps smaller at SS, TT and FF, and its mean ``pclk`` insertion is 2.0, 2.5 and 3.0 ps larger.
-The sign-off command's mean arrivals moved the same ways, by 8.1, 9.2 and 9.4 ps for ``clk`` and by 2.6, 2.8 and 3.2 ps for ``pclk``.
-The chip's tree must therefore lengthen its branch to ``clk`` by 9.8, 10.5 and 10.7 ps and shorten its branch to ``pclk`` by 2.0, 2.5 and 3.0 ps at SS, TT and FF.
-Against release 1.4 the same differences hold to within 0.1 ps.
-Against release 1.3 the chip's tree must lengthen its branch to ``clk`` by 43.4 ps at SS, 38.1 ps at TT and 34.6 ps at FF, and its branch to ``pclk`` by 9.0, 6.4 and 5.3 ps, because the block's mean insertion is that much smaller.
-Against release 1.1 the branch to ``clk`` must be shorter by 9.9, 4.3 and 1.7 ps and the branch to ``pclk`` longer by 19.6, 12.8 and 9.0 ps.
-The chip's share of the ``VSS`` drop is 1.51%, as in releases 1.4 and 1.5, against 1.67% in release 1.1, 1.47% in release 1.2 and 1.50% in release 1.3.
-
-A neighbour that built on the views of release 1.5 must take the new insertion into its clock tree, by the differences above, and read the timing views, the resolved SDCs, the netlist, the layout and the parasitics again.
-The outline, the obstructions, the layers, positions and order of every pin, the supply straps and the delivered SDCs with their port budgets are unchanged.
-The abstract, both pin-order files and the delivered SDCs are equal byte for byte to those of release 1.5, which carry the checksums of releases 1.3 and 1.4.
-A neighbour that built on the views of release 1.3 or 1.4 must make the same changes, with the differences above for its release.
-A neighbour that built on the views of release 1.1 or 1.2 must also read the pin-order files and the abstract again, because the west, east, test and scan A and scan B pins have moved since then, by the amounts that the section Pins gives.
-
-.. list-table:: Views to read again
+.. list-table:: Views to read again against release 1.6
    :header-rows: 1
    :widths: 22 50 28
 
@@ -975,26 +835,26 @@ A neighbour that built on the views of release 1.1 or 1.2 must also read the pin
      - change
      - read from
    * - receive engine
-     - No change against releases 1.3 to 1.5. Against release 1.1 every west pin lies 4.896 um further south.
-     - ``pin_order_west.txt``, ``oed.lef``
+     - Every west pin lies 6.432 um further north. The ingress inputs are timed with a BUFx2_ASAP7_75t_L as their driver, which the engine's own drivers must not be weaker than.
+     - ``pin_order_west.txt``, ``oed.lef``, ``func.sdc``
    * - order multiplexer
-     - No change against releases 1.3 to 1.5. Against release 1.1 every east pin lies 1.440 um further north.
-     - ``pin_order_east.txt``, ``oed.lef``
+     - Every east pin lies 1.728 um further north. The egress outputs are timed with 5 fF, which the multiplexer's pins and the wire across the channel must not exceed.
+     - ``pin_order_east.txt``, ``oed.lef``, ``func.sdc``
    * - chip wiring at the south edge
-     - No change against releases 1.3 to 1.5. Against release 1.1 the test and scan A pins lie 0.576 um and the scan B pins 19.584 um further east.
+     - The test and scan A pins lie 1.440 um and the scan B pins 0.864 um further east. The APB pins, ``clk`` and ``rst_n`` are unchanged.
      - ``oed.lef``
    * - chip clock tree
-     - Against release 1.5 the branch to ``clk`` lengthens by 9.8 to 10.7 ps and the branch to ``pclk`` shortens by 2.0 to 3.0 ps, by corner as above, and the clock-tree arcs of the timing views change too. Against earlier releases the branches change by the differences of the mean insertion above.
+     - The branch to ``clk`` lengthens by 4.9 ps at SS and shortens by 2.0 ps at FF, and the branch to ``pclk`` shortens by 16.1 to 23.3 ps, by corner as above, and the clock-tree arcs of the timing views change too.
      - section Clocks, the clock-tree arcs of the timing views
    * - chip timing
-     - The timing views are those of the new layout (for example the clock-to-output of ``m_axis_tvalid``, 16.27 to 30.14 ps earlier at SS than in release 1.5), and the resolved SDCs name new reference registers of ``clk`` and ``pclk``.
-     - ``oed_SS.lib``, ``oed_TT.lib``, ``oed_FF.lib``, ``func_resolved.sdc``, ``shift_resolved.sdc``
+     - The timing views are those of the new layout, written from the SDC with the specification's boundary (for example the setup of ``s_axis_tdata[0]`` 75.24 ps earlier and its hold 68.35 ps later at SS), and the resolved SDCs name new reference registers of ``clk`` and ``pclk``.
+     - ``oed_SS.lib``, ``oed_TT.lib``, ``oed_FF.lib``, ``func.sdc``, ``shift.sdc``, ``func_resolved.sdc``, ``shift_resolved.sdc``
    * - chip layout and netlist
-     - The netlist, the layout and the parasitics are those of the new layout, which holds the spare cells. Their outputs are left open, so 833 more drivers of the netlist have no load than in release 1.5 (834 against 1).
+     - The netlist, the layout and the parasitics are those of the new layout. The spares' outputs are left open, and they are 833 of the 835 drivers of the netlist without a load.
      - ``oed.gds``, ``oed.v``, ``oed_physical.v``, ``oed.spef``
    * - chip power grid
-     - The straps and feed points are unchanged, and the share of either drop left to the chip is that of release 1.5 to 0.01%, slightly larger than in release 1.3.
+     - The straps and feed points are unchanged, and the share of either drop left to the chip is that of release 1.6 to 0.01%.
      - section Supply
    * - chip software
-     - No change against releases 1.3 to 1.5. Against releases 1.1 and 1.2 a session or type access can take one more wait state.
-     - Winterthur-OED specification, section APB crossing
+     - No change.
+     - Winterthur-OED interface

@@ -110,3 +110,8 @@ On the restored SDCs (route 82's record run) the loads pass in both modes, and t
 The command holds the clocks to the port driver as well, and no port entry of the configuration can leave them undriven, where the specification drives every input except the clocks.
 The item is listed as a fault of the command, and ``make check_port_boundary`` stands in for it: it reads both SDCs on the final database and passes on route 82 (379 inputs on BUFx2_ASAP7_75t_L, ``clk`` and ``pclk`` on none, 644 outputs at 5 fF), and ``make check_port_boundary_case`` fails a copy that restores release 1.6's boundary on all 1,025 ports.
 With no driver on a clock port, the timing views no longer need the step that left the SDC's ``set_driving_cell`` lines out: an SS view of route 78 written with and without the data inputs' driver was the same byte for byte.
+
+Kept with this record
+---------------------
+
+``route_82_port_boundary/`` holds route 82's pictures (``floorplan.png``, made by ``scripts/floorplan_picture.py`` from the final DEF, and ``layout.png``, the flow's routed picture), the clock report at three corners (``clock_report.txt``), the flow's worst setup endpoints at SS and hold endpoints at FF (``worst_endpoints.txt``), the bus-plan report and the sign-off command's check lines of the clean checkout's ``make signoff`` of the release commit (``bus_plan.txt``, ``signoff.txt``).
