@@ -1851,13 +1851,51 @@ The check lists 129 items where route 70 listed 134, because a crossing that no 
      - 134 of 134
      - 129 of 129
 
+Route 82 against the present plan
+---------------------------------
+
+Route 82 times the ports against the specification's boundary, so its netlist, placement and routing are new (run record Routes 77 to 83: the specification's port boundary).
+The operation register's session is held with its write data west of bank 0, so HD's sideband is selected there and crosses bank 0 once a bit, and the merge stage sets back three inverters that the repair had left just east of bank 0 between cells west of it.
+The plan gains two hops, the window entries' gate enables of the sticky feedback and the placed payload to the window (sections Window entry gates and Length limits), and the check leaves the stubs of a column's own macro pins out of the wire across it.
+``make bus_plan`` on route 82 passes 127 of its 128 items and misses one: the scan links cross bank 1 on 17 nets against the allowance of 16, because the operation register's session shares its clock gate, and so its segment of a chain, with the register's kind and write flag in the centre.
+
+.. list-table:: Route 76 against route 82
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - item
+     - plan
+     - route 76
+     - route 82
+   * - HD to AD across bank 0
+     - 256
+     - 256
+     - 256
+   * - HD sideband to AD across bank 0
+     - 16
+     - 14
+     - 10
+   * - carry read of pair B over the macros across bank 2
+     - 99%
+     - 99.8%
+     - 100%
+   * - scan links across bank 1
+     - 16
+     - 14
+     - 17
+   * - check items passed
+     -
+     - 129 of 129
+     - 127 of 128
+
 Open items
 ----------
 
 - The writeback choice's select meets its limit of 320 um on route 67 (164 um) only because route 67's worst path of the select has no hold buffers. Route 56's path, with three, gave 120 um, which no placement meets without a station and a new writeback rule (section Writeback choice select), so a layout whose hold repair buffers the select again can miss it.
 - The inputs of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
 - The item's session crosses bank 1 on 11 nets for its 10 bits on route 70 (13 on route 68). Its select was not held in channel A, because the compare takes both polarities of every bit, so a select there would send two nets a bit across bank 1.
-- HD's sideband to AD crosses bank 0 on 14 nets against 16 on route 76 only because of the stage that merges the copies of a signal after routing. The placement and the timing repair before it still split the session's bits, and route 69 without that stage crossed on 18.
+- HD's sideband to AD crosses bank 0 once a bit on route 82 because the operation register's session is held west of bank 0, and HD to AD because the merge stage sets back repeaters that the repair left across bank 0. Route 80, with the session free, crossed on 20 nets.
+- The scan links cross bank 1 on 17 nets against the allowance of 16 on route 82 (listed in the pending list).
 - The carry read of pair B keeps 99% of its wire over bank 2 only because of the stage that routes carry bits out of the spines (route 75 without it: 98.9%).
 - The fan-out allowances rest on route 11 alone, and the limits on route 67's delay per um, whose M4 figure comes from four chains and its M6 figure from 10.
 
