@@ -7,7 +7,7 @@ specification (section Timing budget), BUFx2_ASAP7_75t_L on every input except `
 5 fF on every output, in both SDCs, in the sign-off configuration and in the timing views, where release
 1.6 had BUFx4_ASAP7_75t_L on every input and 4 fF. The RTL, the floorplan and the spare groups are those
 of release 1.6 (run record Routes 77 to 83: the specification's port boundary). Later commits change
-documents and the run records alone.
+documents, the run records and the pending list alone.
 
 Record run
 ----------
@@ -74,7 +74,16 @@ DRC
 
 The drc check of every run above draws the same 160 of the die's 798 windows and passed it.
 ``signoff run signoff/oed.toml --only drc --seed N -j 3``, each with its own ``--out``, ran on route 82's
-final GDS for seeds 2 to 6, and every draw passed with no violation.
+final GDS for seeds 2 to 10, and every draw passed with no violation (78,113 to 83,284 markers of rules
+that stock blocks break too; the default draw of the clean checkout's run had 80,714).
+
+``scripts/drc_windows.py`` places the windows of the default draw and of seeds 3 to 8 and 10::
+
+    covered: 428 of 798 windows, 113 of them placed by that centre alone
+
+It stops on seeds 2 and 9, in each of which two of the 160 window files land on one window by their
+clipped layers' centre, so those two draws are not in the count. The die is not covered: 370 windows of
+route 82 are not known to have run the deck.
 
 Views
 -----
@@ -86,5 +95,12 @@ releases 1.3 to 1.6, and every view differs from release 1.6's.
 CI
 --
 
-``.ci/run`` in a clean clone of the release commit, with an environment holding only ``PATH``, ``HOME``
-and ``TERM``, is recorded below.
+``.ci/run`` in a clean clone of ``fddc469`` (the release commit with the pending row of the early run
+added), with an environment holding only ``PATH``, ``HOME`` and ``TERM``, ran ``make ci`` and gave::
+
+    SIGNOFF PARTIAL oed (not signed off): 3 passed; open: sdc; not applicable: lock; not run: ...
+    ci: 15 passed, 0 failed
+    real    8m10.797s
+
+The first run, on the commit before, failed its early sign-off on the same driver item, because ordinary
+pending rows do not count in an early run; commit ``fddc469`` lists the item for it as well.

@@ -95,8 +95,9 @@ power, drop and every path through a macro are estimates.
 
 - Not signed off. The sign-off command holds `clk` and `pclk` to the port driver too and fails them as
   undriven, and no entry of its configuration can leave a clock undriven, where the specification drives
-  every input except the clocks. The item (`oed:sdc:driver/*`) stands in signoff/pending as a fault of the
-  command, `make check_port_boundary` stands in for it, and `make signoff` therefore gives SIGNOFF OPEN.
+  every input except the clocks. The item (`oed:sdc:driver/*`, and `early/oed:sdc:driver/*` for CI's early
+  run) stands in signoff/pending as a fault of the command, `make check_port_boundary` stands in for it,
+  and `make signoff` therefore gives SIGNOFF OPEN.
 - The bus plan misses one item on route 82: the scan links cross bank 1 on 17 nets against the allowance
   of 16 (signoff/pending, key `bus_plan`). The operation register's session, held west of bank 0 so that
   HD's sideband crosses bank 0 once a bit, shares its clock gate and so its segment of a chain with the
@@ -150,9 +151,10 @@ power, drop and every path through a macro are estimates.
   both resets at 1 ps, so every run starts from a reset.
 - Case S2 of the design review (reset skew in the APB holding registers) is met by structure, and no
   simulation has the skew that would show it.
-- The drc check runs the deck on a sample of the die's 798 windows (160 a draw); runs/release_1.6.1.rst
-  gives the draws run on route 82 and the windows that have not run the deck. ASAP7 has no antenna rules
-  and no LVS deck of devices, and the memories are black boxes in the GDS.
+- The drc check runs the deck on a sample of the die's 798 windows (160 a draw); the default draw and
+  seeds 2 to 10 on route 82 passed, and those that `scripts/drc_windows.py` can place cover 428 windows,
+  and 370 are not known to have run the deck (runs/release_1.6.1.rst). ASAP7 has no antenna rules and no LVS
+  deck of devices, and the memories are black boxes in the GDS.
 
 ## Building
 
