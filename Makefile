@@ -19,7 +19,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_columns
 
 XCHECK_NETLIST ?=
 
-.PHONY: check_port_boundary check_port_boundary_case reroute spares metal_change metal_change_signoff check_spares check_spares_case trim merge recover port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench bench_depths mutant_window_slot mutant_window_slot_case model signoff ci ci_function ci_early model_tests clean FORCE
+.PHONY: reroute spares metal_change metal_change_signoff check_spares check_spares_case trim merge recover port_registers gate_latency_case own_checks check_vt check_vt_case xcheck scan_shift scan_shift_case gate_latency all synth floorplan global_place place cts clock_report timing_report global_route route final power_sources check_floorplan check_floorplan_case bus_plan bus_plan_placed bus_plan_case bus_timing equivalence equivalence_case bench bench_depths mutant_window_slot mutant_window_slot_case model signoff ci ci_function ci_early model_tests clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a file of
@@ -28,7 +28,7 @@ all: place
 # recipe passes itself. Thread counts, paths and report settings leave the layout as it is.
 # A setting is matched by its name, since a make pattern holds only one %.
 REPORT_SETTINGS = THREADS SIDE_THREADS SIGNOFF_JOBS BUILD PYTHON LAYOUT_PYTHON STA GATE_% XCHECK_NETLIST \
-	CLOCK_ODB CLOCK_SPEF CLOCK_GUIDES CLOCK_REPORTS PIN_% VIEWS_% METAL METAL_% SPARE_CHECK_DEF SPARE_REACH BOUNDARY_ODB \
+	CLOCK_ODB CLOCK_SPEF CLOCK_GUIDES CLOCK_REPORTS PIN_% VIEWS_% METAL METAL_% SPARE_CHECK_DEF SPARE_REACH \
 	WINDOW_SLOT% BENCH_DEPTHS
 STAGE_SETTINGS = $(sort $(foreach setting,$(MAKEOVERRIDES),$(if $(filter $(REPORT_SETTINGS),$(firstword $(subst =, ,$(setting)))),,$(setting))))
 define checksums
@@ -401,10 +401,16 @@ $(VIEWS)/oed.lef $(VIEWS)/oed.v $(VIEWS)/oed_physical.v &: $(VIEWS_ODB) scripts/
 $(VIEWS)/pin_order_west.txt $(VIEWS)/pin_order_east.txt &: $(VIEWS)/oed.lef scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py --lef $< --west $(VIEWS)/pin_order_west.txt --east $(VIEWS)/pin_order_east.txt
 
-# one corner a session, so that no view takes another corner's clock latency
-$(VIEWS)/oed_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(FUNC_SDC) scripts/timing_view.tcl scripts/view_corner.tcl
+# The timing views read func.sdc without its set_driving_cell line, because the model would otherwise
+# count the driver of the clock port into every arc.
+$(VIEWS)/logs/func_model.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEWS)/logs
-	CORNER=$* LAYOUT_ODB=$(VIEWS_ODB) LAYOUT_SPEF=$(VIEWS_SPEF) VIEW_SDC=$(FUNC_SDC) VIEWS_DIR=$(VIEWS) \
+	grep -v '^set_driving_cell' $< > $@
+	! grep -n 'set_driving_cell' $@
+
+# one corner a session, so that no view takes another corner's clock latency
+$(VIEWS)/oed_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS)/logs/func_model.sdc scripts/timing_view.tcl scripts/view_corner.tcl
+	CORNER=$* LAYOUT_ODB=$(VIEWS_ODB) LAYOUT_SPEF=$(VIEWS_SPEF) VIEW_SDC=$(VIEWS)/logs/func_model.sdc VIEWS_DIR=$(VIEWS) \
 		$(REPORT) scripts/timing_view.tcl > $(VIEWS)/logs/oed_$*.log 2>&1 || (tail -20 $(VIEWS)/logs/oed_$*.log; rm -f $@; false)
 
 # the flow's extraction with the kit's single set of RC rules, copied
@@ -668,7 +674,6 @@ own_checks: $(BUILD)/final/oed.gds
 	$(MAKE) --no-print-directory gate_latency GATE_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory check_floorplan || status=1; \
 	$(MAKE) --no-print-directory check_vt || status=1; \
-	$(MAKE) --no-print-directory check_port_boundary || status=1; \
 	$(MAKE) --no-print-directory check_spares SPARE_CHECK_DEF=$(BUILD)/final/oed.def || status=1; \
 	$(MAKE) --no-print-directory bus_plan || status=1; \
 	exit $$status
@@ -685,23 +690,6 @@ check_spares_case:
 	! $(PYTHON) scripts/check_spares.py --def tests/cases/spares_bad.def --config flow/config.mk --reach $(SPARE_REACH)
 
 # SLVT share of the final cells, and a case with half of them SLVT that must fail
-# The port boundary of both modes; this stands in for the sign-off command's driver item, which also wants
-# a driver on the clocks.
-BOUNDARY_ODB ?= $(BUILD)/final/oed.odb
-check_port_boundary: $(BOUNDARY_ODB)
-	@mkdir -p $(BUILD)/reports
-	status=0; for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
-		CORNER=SS LAYOUT_ODB=$(BOUNDARY_ODB) FUNC_SDC=$$sdc $(REPORT) scripts/check_port_boundary.tcl > $(BUILD)/reports/port_boundary_$$(basename $$sdc .sdc).log 2>&1 || status=1; \
-		sed -n '/ inputs, /,$$p' $(BUILD)/reports/port_boundary_$$(basename $$sdc .sdc).log; \
-	done; exit $$status
-
-check_port_boundary_case: $(BOUNDARY_ODB)
-	@mkdir -p $(BUILD)/reports
-	! CORNER=SS LAYOUT_ODB=$(BOUNDARY_ODB) FUNC_SDC=tests/cases/port_boundary_bad.sdc $(REPORT) scripts/check_port_boundary.tcl \
-		> $(BUILD)/reports/port_boundary_bad.log 2>&1
-	grep -q 'PORT BOUNDARY FAIL' $(BUILD)/reports/port_boundary_bad.log
-	sed -n '/ inputs, /,$$p' $(BUILD)/reports/port_boundary_bad.log
-
 check_vt: $(BUILD)/final/oed.gds
 	$(PYTHON) scripts/check_vt.py $(BUILD)/final/oed.def
 

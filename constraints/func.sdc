@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # derates

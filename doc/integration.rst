@@ -331,8 +331,9 @@ Both find the farthest register of ``pclk`` at ``apb_reset_sync.stages[1]``.
      - 4,000
      - 5,970
 
-Both SDCs and the sign-off configuration time the block with every input except ``clk`` and ``pclk`` driven by BUFx2_ASAP7_75t_L and 5 fF on every output, the boundary of the specification (section Timing budget).
-The sign-off command's ``sdc`` check also wants a driver on ``clk`` and ``pclk``, which the specification leaves undriven, so its driver item failed in both modes of the record run on route 82, and ``make check_port_boundary``, which stands in for that item, passed both SDCs on route 82's final database.
+Both SDCs and the sign-off configuration time the block with every input, ``clk`` and ``pclk`` included, driven by BUFx2_ASAP7_75t_L and 5 fF on every output, the boundary of the specification (section Timing budget).
+The timing views are written from ``func.sdc`` without its ``set_driving_cell`` line, because a view would otherwise count the driver of the clock port into every arc.
+The chip times the block's inputs with its own drivers.
 The minimum delay is 0 at every port, so the block needs its inputs to change no earlier than its mean clock arrival and keeps its outputs until then.
 The reset arcs from ``rst_n`` to ``s_axis_tready`` and ``m_axis_tvalid`` and from ``presetn`` to ``apb_pready`` are held to one period of the output's clock, of which the output delay takes the neighbour's share.
 

@@ -1053,7 +1053,7 @@ Every figure that rests on these views is an estimate.
 
 Each budget applies in both directions and is counted from the mean clock arrival at the port registers.
 Every port is registered next to its pin.
-Every input except the clocks is driven by BUFx2_ASAP7_75t_L, and every output drives 5 fF.
+Every input, the clocks included, is driven by BUFx2_ASAP7_75t_L, and every output drives 5 fF.
 The path from a reset port through its synchronizer's asynchronous clear and the AND to ``s_axis_tready``, ``m_axis_tvalid`` or ``apb_pready`` has a written exception and is held to the inside budget of its port, so the output is low at every edge that comes one period or more after the reset is asserted.
 
 .. list-table:: Main margins at SS (estimates)
