@@ -849,7 +849,8 @@ Scan
 
 Every functional flip-flop is a scan flip-flop, except the reset synchronizers, and the spare flip-flops stay off the chains (section Spare cells).
 The scan flip-flops are swapped in after the floorplan and stitched into 16 chains after global placement, each within one clock domain.
-The flip-flops behind one clock gate are consecutive in a chain, in order of location, and the gates follow one another from west to east.
+The flip-flops behind one clock gate and between the same two carry column middles are consecutive in a chain, in order of location, and these groups follow one another from west to east, so that the order of the chains crosses each carry column once.
+A gate whose flip-flops stand on both sides of a column therefore gives two groups, where one group would cross the column and come back.
 A link between two gated branches would take the OCV derate on both branches below the gates and need hold buffers.
 The tree builder copies clock gates and spreads the flip-flops of a gate over several leaves, so once the tree is built each chain is ordered again by leaf between its own first and last flip-flop.
 

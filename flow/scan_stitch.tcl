@@ -95,22 +95,45 @@ proc distance {a b} {
     expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
+# carry column middles, by query
+# The hook is sourced inside a procedure, so the list is global for the procedure below.
+set middles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$middle ni $middles} { lappend middles $middle }
+}
+set ::carry_middles [lsort -integer $middles]
+
+# the stretch between two column middles that holds a flip-flop
+proc stretch {inst} {
+    set x [lindex [location $inst] 0]
+    set count 0
+    foreach middle $::carry_middles {
+        if {$x > $middle} { incr count }
+    }
+    return $count
+}
+
 # chains by clock gate
 # A link between two gated branches takes the OCV derate on both below their common point and needs hold
-# buffers, so the flip-flops of one gate stay together. Gates follow one another west to east by mean x,
-# and each gate's snake is reversed where that starts it nearer the end of the one before.
+# buffers, so the flip-flops of one gate stay together. A gate whose flip-flops stand on both sides of a
+# carry column is cut at the column, because the chain would otherwise cross the column and come back.
+# The pieces follow one another west to east, by stretch and then by mean x, and each piece's snake is
+# reversed where that starts it nearer the end of the one before.
 proc gate_order {insts} {
     set groups {}
-    foreach inst $insts { dict lappend groups [gate_of $inst] $inst }
+    foreach inst $insts { dict lappend groups [list [stretch $inst] [gate_of $inst]] $inst }
     set keyed {}
-    dict for {gate members} $groups {
+    dict for {key members} $groups {
         set sum 0
         foreach inst $members { incr sum [lindex [location $inst] 0] }
-        lappend keyed [list [expr {$sum / [llength $members]}] $gate $members]
+        lappend keyed [list [lindex $key 0] [expr {$sum / [llength $members]}] [lindex $key 1] $members]
     }
     set order {}
-    foreach entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {
-        set members [snake [lindex $entry 2]]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+        set members [snake [lindex $entry 3]]
         if {[llength $order] && [distance [lindex $order end] [lindex $members end]] < [distance [lindex $order end] [lindex $members 0]]} {
             set members [lreverse $members]
         }
