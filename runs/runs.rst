@@ -109,9 +109,10 @@ route 80  GDS             +65.4        0            +26.8/+10.1       n.r.      
 route 81  GDS             +65.4        0            +26.8/+10.1       n.r.      0        not read     ``route_82_port_boundary.rst``
 route 82  GDS             +81.3        0            +28.4/+10.1       n.r.      0        not read     ``route_82_port_boundary.rst``
 route 83  merge           +48.8        0            +26.5/+8.4        n.r.      n.r.     not read     ``route_82_port_boundary.rst``
+route 84  GDS             +88.4        0            +25.3/+10.0       12        0        53.9%        ``route_84_scan_stitch.rst``
 ========  ==============  ===========  ===========  ================  ========  =======  ===========  =================================
 
-Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 77 to 83 time the ports against the specification's boundary; routes 77 and 83 were stopped by the merge stage's setup margin, and their figures are those of their global route. Routes 71 to 74 try the spare cells' insertion and were stopped at the stage given, route 71's figures being those of its global route; route 72 was stopped in the clock tree stage after a placement of -394.8 ps. Routes 10, 12, 20, 22, 23 and 44 and placement 43 (run 7 of the floorplan revision) were stopped at global route or soon after it; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks.
+Every setup miss in routes 1 to 8 is the reset arc of a handshake output (route 1 explains it). Routes 77 to 83 time the ports against the specification's boundary; routes 77 and 83 were stopped by the merge stage's setup margin, and their figures are those of their global route. Routes 71 to 74 try the spare cells' insertion and were stopped at the stage given, route 71's figures being those of its global route; route 72 was stopped in the clock tree stage after a placement of -394.8 ps. Routes 10, 12, 20, 22, 23 and 44 and placement 43 (run 7 of the floorplan revision) were stopped at global route or soon after it; n.r. marks a figure not read, and "adj." an overflow of the adjusted capacity only, with free tracks. Route 84 drives the clock ports as the other inputs and stitches the scan chains by carry column (``route_84_scan_stitch.rst``).
 
 The full sign-off runs are recorded in ``route_09_signoff.rst`` (SIGNOFF FAIL on the static drop) and
 ``route_11_signoff.rst`` (SIGNOFF PASS), ``route_20_station_regions.rst`` (route 32, SIGNOFF PASS) and
@@ -120,7 +121,7 @@ after the APB response fix), ``release_1.2.rst`` (route 47, the release 1.2 layo
 (route 56, the release 1.3 layout), ``release_1.4.rst`` (route 68, the release 1.4 layout),
 ``route_69_setup_recovery.rst`` (route 69, SIGNOFF PASS in its record run), ``release_1.5.rst``
 (route 70, the release 1.5 layout) and ``release_1.6.rst`` (route 76, the release 1.6 layout, with the
-trial of a metal-only change) and ``release_1.6.1.rst`` (route 82, the release 1.6.1 layout, timed against the specification's port boundary), and ``signoff.csv`` holds the figures of the route 82 run.
+trial of a metal-only change), ``release_1.6.1.rst`` (route 82, the release 1.6.1 layout, timed against the specification's port boundary) and ``release_1.6.2.rst`` (route 84, the release 1.6.2 layout, with the clock ports driven and the scan chains stitched by carry column), and ``signoff.csv`` holds the figures of the route 84 run.
 Routes 43, 46 and 47 are the three routed layouts of the bus-plan redesign, each with its own placement; route 46's row gives its second trim, with the late groups moved (``route_45_late_groups.rst``).
 Route 42 changed only the routing hook on route 41's placement and tree and was not run through sign-off;
 its row is the second of its two runs, 42b (``route_42_bus_layers.rst``).
@@ -133,6 +134,6 @@ Those of route 47, with the source of every figure of the integration notes, are
 ``pins_release_1.1.rst``.
 Those of route 56, the layout of release 1.3, are recorded in ``views_route_56.rst``.
 Those of route 68, the layout of release 1.4, with the sign-off command's record run on it, are recorded in ``views_route_68.rst``.
-Those of route 70, the layout of release 1.5, are recorded in ``views_route_70.rst``, those of route 76, the layout of release 1.6, in ``views_route_76.rst``, and those of route 82, the layout of release 1.6.1, in ``views_route_82.rst``.
+Those of route 70, the layout of release 1.5, are recorded in ``views_route_70.rst``, those of route 76, the layout of release 1.6, in ``views_route_76.rst``, those of route 82, the layout of release 1.6.1, in ``views_route_82.rst``, and those of route 84, the layout of release 1.6.2, in ``views_route_84.rst``.
 The bus plan's delay per um, limits and writeback choice select were measured again on route 56 without a new layout (``route_56_bus_plan.rst``).
 Route 67, whose placement the release 1.4 layout shares, was held against the bus plan with the aligner's placed mask added, without a new layout (``route_67_bus_plan.rst``).
