@@ -1888,14 +1888,49 @@ The plan gains two hops, the window entries' gate enables of the sticky feedback
      - 129 of 129
      - 127 of 128
 
+Route 84 against the present plan
+---------------------------------
+
+Route 84 keeps route 82's netlist, floorplan and regions, and its chains are stitched by clock gate and by stretch between carry column middles, so the chains' order crosses each carry column once (Winterthur-OED specification, section Scan).
+On route 82 a clock gate whose flip-flops stood on both sides of bank 1 took its segment of a chain across the column and back, the operation register's session west of bank 0 with its kind and write flag in the centre among them.
+``make bus_plan`` on route 84 passes every one of its 124 items.
+
+.. list-table:: Route 82 against route 84
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - item
+     - plan
+     - route 82
+     - route 84
+   * - scan links across banks 0, 1, 2 and 3
+     - 16 each
+     - 15, 17, 14, 6
+     - 8, 7, 12, 5
+   * - HD to AD across bank 0
+     - 256
+     - 256
+     - 256
+   * - HD sideband to AD across bank 0
+     - 16
+     - 10
+     - 15
+   * - carry read of pair B over the macros across bank 2
+     - 99%
+     - 100%
+     - 100%
+   * - check items passed
+     -
+     - 127 of 128
+     - 124 of 124
+
 Open items
 ----------
 
 - The writeback choice's select meets its limit of 320 um on route 67 (164 um) only because route 67's worst path of the select has no hold buffers. Route 56's path, with three, gave 120 um, which no placement meets without a station and a new writeback rule (section Writeback choice select), so a layout whose hold repair buffers the select again can miss it.
 - The inputs of the bank select registers are on no hop, so their length is not held and they are counted with the sideband hops or as nets of no bus.
 - The item's session crosses bank 1 on 11 nets for its 10 bits on route 70 (13 on route 68). Its select was not held in channel A, because the compare takes both polarities of every bit, so a select there would send two nets a bit across bank 1.
-- HD's sideband to AD crosses bank 0 once a bit on route 82 because the operation register's session is held west of bank 0, and HD to AD because the merge stage sets back repeaters that the repair left across bank 0. Route 80, with the session free, crossed on 20 nets.
-- The scan links cross bank 1 on 17 nets against the allowance of 16 on route 82 (listed in the pending list).
+- HD's sideband to AD crosses bank 0 on 15 nets against the allowance of 16 on route 84 (route 82: 10), with the operation register's session held west of bank 0, and HD to AD crosses once a bit because the merge stage sets back repeaters that the repair left across bank 0. Route 80, with the session free, crossed on 20 nets.
 - The carry read of pair B keeps 99% of its wire over bank 2 only because of the stage that routes carry bits out of the spines (route 75 without it: 98.9%).
 - The fan-out allowances rest on route 11 alone, and the limits on route 67's delay per um, whose M4 figure comes from four chains and its M6 figure from 10.
 

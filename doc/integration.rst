@@ -7,16 +7,16 @@ The chip connects to it on M4 and M5 at the edges and joins its supply from M8.
 Ports, stream formats and registers are defined in the Winterthur-OED interface, and the budgets and limits quoted here are those of the Winterthur-OED specification.
 
 These notes give what the chip needs beyond the views.
-Every figure is taken from route 82, the layout of release 1.6.1, whose final DEF has the sha256 ``f44b2c4c641003c0``, unless another run is named.
-Route 82 keeps the RTL, the floorplan and the spare groups of release 1.6 and times every port against the boundary of the specification (section Timing budget), so its synthesis, placement, clock tree and routing are its own (run record Routes 77 to 83: the specification's port boundary).
-The sign-off figures come from the sign-off command's record run on route 82, whose figures are recorded in ``runs/signoff.csv``.
-The clean checkout's ``make signoff`` of the release commit, which rebuilt the same final DEF, is recorded in the run record Release 1.6.1, and the project's own checks below come from it.
-The clock and timing reports, the bus plan, the port registers and the pin list come from route 82's build (``make final``, ``make bus_plan``, ``make clock_report`` and ``make port_registers``), and the views, their read-back and the pin comparison from ``make views`` on its final database (run record Views of route 82, read back).
+Every figure is taken from route 84, the layout of release 1.6.2, whose final DEF has the sha256 ``4e734b515cbca6eb``, unless another run is named.
+Route 84 keeps the RTL, the floorplan, the spare groups and the synthesized netlist of release 1.6.1, and its layout is new from global placement on, since the scan chains are stitched after global placement (run record Route 84: scan chains by carry column and the clock port drivers).
+The sign-off figures come from the sign-off command's record run on route 84, whose figures are recorded in ``runs/signoff.csv``.
+The project's own checks below come from ``make signoff`` in a clean checkout of the release commit, which rebuilt the same final DEF (run record Release 1.6.2).
+The clock and timing reports, the bus plan, the port registers and the pin list come from route 84's build (``make final``, ``make bus_plan``, ``make clock_report`` and ``make port_registers``), and the views, their read-back and the pin comparison from ``make views`` on its final database (run record Views of route 84, read back).
 The views and reports are rebuilt from whatever final layout the build holds, so a later layout needs the figures read again from its own reports.
 
-The sign-off command passed 26 of its checks on route 82 in the record run and failed one, the ``sdc`` check, whose driver item wants a driver on ``clk`` and ``pclk`` as well, where the specification leaves the clocks undriven.
-That item is listed as a fault of the command, and ``make check_port_boundary`` stands in for it (section Port timing), so the block is not signed off.
-The bus plan passes 127 of its 128 items on route 82 and misses one, 17 scan links across bank 1 against an allowance of 16, which is listed as well.
+The sign-off command passed 28 of its checks on route 84 in the record run and failed none (``SIGNOFF PASS``).
+The clean checkout's ``make signoff`` of the release commit gave ``SIGNOFF PASS`` with 29 checks passed, ``record`` among them (26 of 26 figures), so the block is signed off.
+Every own check of that ``make signoff`` passed, and the bus plan passes all 124 of its items on route 84 (``BUS PLAN PASS``).
 The register skew meets the specification's target (section Clocks).
 
 Outline and abstract
@@ -96,7 +96,7 @@ These list every pin of their edge from north to south with its layer and height
 Both are written from the abstract, and the read-back of the views compares them with the abstract pin by pin.
 The positions on the south edge are read from the abstract or from the final database by ``make pin_list``.
 
-.. list-table:: Pin centres, route 82
+.. list-table:: Pin centres, route 84
    :header-rows: 1
    :widths: 30 35 35
 
@@ -125,13 +125,13 @@ The positions on the south edge are read from the abstract or from the final dat
      - ``scan_in[8]`` 287.724
      - ``scan_out[15]`` 289.164
 
-The centres are those of route 82's abstract (``oed.lef`` of ``make views``).
+The centres are those of route 84's abstract (``oed.lef`` of ``make views``).
 ``make pin_compare``, which ``make views`` runs, compares every pin of the abstract with the pin list of release 1.3 in ``tests/fixtures/pins_release_1.3.txt``, which holds the pins of releases 1.3 to 1.6.
 It reports, edge by edge, every pin whose edge, layer, position, size or order differs, and it writes them to ``checks/pin_compare.txt`` among the views.
-For route 82 it found 166 of the 1,095 pins and straps equal and 929 moved (``PINS DIFFER``).
+For route 84 it found 166 of the 1,095 pins and straps equal and 929 moved (``PINS DIFFER``).
 No pin changed its edge, layer, size or order.
 
-.. list-table:: Pins of route 82 against releases 1.3 to 1.6
+.. list-table:: Pins of route 84 against releases 1.3 to 1.6
    :header-rows: 1
    :widths: 40 12 48
 
@@ -157,9 +157,8 @@ No pin changed its edge, layer, size or order.
      - 70
      - equal
 
-The pin placer's regions are unchanged, and the moves come from the pin placer on route 82's new netlist.
+The pin placer's regions are unchanged, and the moves come from the pin placer on the netlist of release 1.6.1, which route 84 keeps.
 ``scripts/pin_compare.py`` lists each moved pin with its old and new position.
-The receive engine and the order multiplexer must read both pin-order files again, and the chip's wiring at the south edge must take the test and scan A and scan B pins again from the abstract.
 
 Clocks
 ------
@@ -175,11 +174,11 @@ A trim after routing then reads SS and FF together, gives the earliest register 
 A repair at FF then gives delay buffers to the paths that the trim left under 8 ps of hold, and only the nets whose pins change are routed again.
 The three stages that follow on the routed design merge copies of data signals across the carry columns, take hold buffers out of data paths and lead the carry bits that climbed into a spine back onto M6 over the macros, and each of them routes again only the nets that it changes.
 
-The insertion delay below runs from the clock pin to the clock pins of the block's registers, taken midway between early and late arrival (``make clock_report`` on route 82's final database, whose reports are ``clock_SS.rpt``, ``clock_TT.rpt`` and ``clock_FF.rpt`` among the final reports).
+The insertion delay below runs from the clock pin to the clock pins of the block's registers, taken midway between early and late arrival (``make clock_report`` on route 84's final database, whose reports are ``clock_SS.rpt``, ``clock_TT.rpt`` and ``clock_FF.rpt`` among the final reports).
 The 15,516 ``clk`` and 89 ``pclk`` registers are counted, among them the 98 spare flip-flops (97 of ``clk`` and 1 of ``pclk``).
 The memories are left out of the mean, because their clock pins hang from their own branch.
 
-.. list-table:: Insertion delay, route 82 (ps)
+.. list-table:: Insertion delay, route 84 (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -189,28 +188,28 @@ The memories are left out of the mean, because their clock pins hang from their 
      - ``pclk`` mean
      - ``pclk`` range
    * - SS
-     - 287.9
-     - 276.8 to 306.1
-     - 111.4
-     - 105.1 to 113.2
+     - 311.3
+     - 302.4 to 320.2
+     - 108.7
+     - 107.5 to 110.4
    * - TT
-     - 219.5
-     - 210.3 to 229.2
-     - 83.7
-     - 78.5 to 85.2
+     - 234.4
+     - 226.7 to 243.8
+     - 79.1
+     - 77.8 to 80.8
    * - FF
-     - 180.9
-     - 169.4 to 186.6
-     - 68.0
-     - 62.9 to 69.5
+     - 190.7
+     - 182.2 to 200.5
+     - 62.3
+     - 60.7 to 64.1
 
 The 15 memories take their clock ahead of the registers, as the same reports give it.
-The carry_high macro of ``banks[0]`` is the earliest at SS and TT, with the two ingress buffers 0.1 to 0.2 ps after it, and the parse_state macros of ``banks[1]`` and ``banks[2]`` are the earliest at FF, about 1 ps ahead of it.
+The carry_high macro of ``banks[0]`` is the earliest at SS and TT, with the two ingress buffers 0.1 to 0.2 ps after it, and the parse_state macros of ``banks[1]`` and ``banks[2]`` are the earliest at FF, 0.2 and 0.4 ps ahead of it.
 The two carry macros of ``banks[2]`` are the latest at every corner.
 The specification asks for a lead of at least 23 ps at FF and at most 160 ps at SS, and the tree stage aims at 70 ps at SS on placement parasitics (Winterthur-OED specification, section Clocking).
-Route 82 has 33.3 to 43.3 ps at SS and 28.7 to 37.2 ps at FF.
+Route 84 has 55.7 to 65.6 ps at SS and 39.3 to 47.1 ps at FF.
 
-.. list-table:: Memory clock pins, route 82 (ps)
+.. list-table:: Memory clock pins, route 84 (ps)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -218,33 +217,35 @@ Route 82 has 33.3 to 43.3 ps at SS and 28.7 to 37.2 ps at FF.
      - arrival
      - ahead of the ``clk`` mean
    * - SS
-     - 244.6 to 254.6
-     - 33.3 to 43.3
+     - 245.7 to 255.5
+     - 55.7 to 65.6
    * - TT
-     - 180.3 to 188.7
-     - 30.8 to 39.2
+     - 180.5 to 188.6
+     - 45.7 to 53.9
    * - FF
-     - 143.8 to 152.3
-     - 28.7 to 37.2
+     - 143.6 to 151.3
+     - 39.3 to 47.1
 
-The worst slew at a register clock pin is 49.8, 34.8 and 27.5 ps at SS, TT and FF in the clock reports, and 32.9 ps at TT against a limit of 60 ps in the sign-off command's record run on route 82.
-At TT and FF in the clock reports and at TT in sign-off it is at ``context_path.fetch.fetched[373]``, and at SS in the clock report at ``context_path.validator.va_head[418]``.
+The worst slew at a register clock pin is 55.9, 40.5 and 33.0 ps at SS, TT and FF in the clock reports, and 39.1 ps at TT against a limit of 60 ps in the sign-off command's record run on route 84.
+It is at ``context_path.window.entry[3].value[111]`` in all four.
 
-The record run gives a mean ``clk`` arrival of 296.1, 226.9 and 187.6 ps and a mean ``pclk`` arrival of 111.1, 83.6 and 68.0 ps at SS, TT and FF (``clock_arrival`` figures of its report).
-Its ``clk`` means are 6.7 to 8.2 ps later than those of the clock reports, and its ``pclk`` means lie within 0.3 ps of them.
-The difference in ``clk`` has not been traced.
+The record run gives a mean ``clk`` arrival of 315.0, 238.0 and 194.3 ps and a mean ``pclk`` arrival of 110.4, 80.2 and 63.1 ps at SS, TT and FF (``clock_arrival`` figures of its report).
+Its ``clk`` means are 3.6 to 3.7 ps later than those of the clock reports, and its ``pclk`` means 0.8 to 1.7 ps later.
+The difference has not been traced.
 
 The port budgets are counted from the mean arrival, so the chip's tree must clock the port registers of the receive engine and of the order multiplexer at the block's mean arrival at each corner.
 That is, the branch to the block's ``clk`` pin must be shorter than the branches to those neighbours' registers by the mean insertion delay.
 Any difference between the neighbours' clock and the block's mean arrival comes out of the outside budget for setup and adds to the hold requirement at the boundary.
 The timing views also carry the insertion as clock-tree path arcs of ``clk`` and ``pclk``.
-At SS and zero input slew the rising arcs of route 82's ``oed_SS.lib`` run from 239.98 (min) to 312.42 ps (max) for ``clk`` and from 103.27 to 115.89 ps for ``pclk``, so they bracket the mean insertion rather than give it.
+At SS and zero input slew the rising arcs of route 84's ``oed_SS.lib`` run from 224.26 (min) to 310.45 ps (max) for ``clk`` and from 81.11 to 89.06 ps for ``pclk``.
+The arcs grow with the slew at the clock pin, which the views leave undriven and the clock reports and sign-off drive from BUFx2_ASAP7_75t_L.
+At zero slew even their maxima lie below the mean insertion at SS (310.45 against 311.3 ps for ``clk``, 89.06 against 108.7 ps for ``pclk``), so the arcs neither give the mean insertion nor bracket it.
 A tree builder that balances on these arcs must still clock the neighbours' port registers at the block's mean arrival.
 
-The register skew of route 82 is 26.6 ps in sign-off (figure ``clock_skew_ns`` of the record run), which meets the specification's target of 30 ps.
-The ``clk`` registers spread over 26.6, 15.9 and 17.5 ps at SS, TT and FF in the record run's timing sessions (the ``sink`` rows of its ``timing/func/*/sta.tsv``), and over 29.3, 18.9 and 17.2 ps in the clock reports.
-In sign-off the earliest register is the spare flip-flop ``spare_33_flop1`` at SS and ``ingress.prefetch_count[1]`` at TT and FF, and the latest is ``ingress.head_select[0]`` at SS, ``ingress.prefetch_entry[0].data[210]`` at TT and ``context_path.fetch.select_pair`` at FF.
-Without the 97 spare flip-flops of ``clk``, whose data inputs are constant, the same arrivals spread over 25.4, 15.9 and 17.5 ps.
+The register skew of route 84 is 21.9 ps in sign-off (figure ``clock_skew_ns`` of the record run), which meets the specification's target of 30 ps.
+The ``clk`` registers spread over 21.3, 21.0 and 21.9 ps at SS, TT and FF in the record run's timing sessions (the ``sink`` rows of its ``timing/func/*/sta.tsv``), and over 17.7, 17.1 and 18.3 ps in the clock reports.
+In sign-off the earliest register is ``context_path.fetch.cs_payload[79]`` at SS and ``station.st_data[296]`` at TT and FF, and the latest is a spare flip-flop, ``spare_40_flop0`` at SS and TT and ``spare_42_flop1`` at FF.
+Without the 97 spare flip-flops of ``clk``, whose data inputs are constant, the same arrivals spread over 19.6, 19.3 and 21.6 ps.
 Sign-off times the block with this skew and passes setup and hold at every corner.
 The skew lies between the block's own registers, so it changes nothing that the chip's tree must do.
 
@@ -254,18 +255,18 @@ Port timing
 
 Every budget applies in both directions and is counted from the mean clock arrival at the block's registers, less 30 ps of setup uncertainty on the inside.
 The SDCs place each port's delay on a reference register, the one nearest that mean at the corner being timed (``at_mean_arrival``).
-In the sign-off command's record run on route 82, the effective SDC of mode ``func`` at SS takes ``station.st_data[280]`` for ``clk`` and ``apb_bridge.hold_wdata[11]`` for ``pclk``.
-The resolved SDCs among the views, which the layout timer writes at SS, take ``egress.skid_entry[2].value[220]`` and ``apb_bridge.hold_wdata[11]``.
+In the sign-off command's record run on route 84, the effective SDC of mode ``func`` at SS takes ``context_path.aligner.al_state[281]`` for ``clk`` and ``apb_bridge.core_sync.q[0]`` for ``pclk``.
+The resolved SDCs among the views, which the layout timer writes at SS, take ``context_path.writeback.bus[1].data[214]`` and ``apb_bridge.hold_index[3]``.
 Each timer takes the register nearest its own mean arrival.
 
 The specification holds the registers at the ports within 47 ps (5% of the period) of the mean arrival.
 The sign-off command judges this at every corner, with limits of 47.05 ps for ``clk`` and 500 ps for ``pclk``.
-``make clock_report`` measures it too, with 47 ps for both clocks and over a different set of registers (1,050 of ``clk`` and 85 of ``pclk`` against the sign-off command's 903 and 84).
-The clock report finds the farthest register of ``clk`` at ``ingress.head_select[0]`` at SS and TT and at ``egress.skid_count[0]`` at FF.
-The sign-off command finds it at ``context_path.head.cf_payload[234]`` at SS and at ``egress.skid_count[0]`` at TT and FF.
-Both find the farthest register of ``pclk`` at ``apb_reset_sync.stages[1]``.
+``make clock_report`` measures it too, with 47 ps for both clocks and over a different set of registers (1,048 of ``clk`` and 85 of ``pclk`` against the sign-off command's 903 and 84).
+The clock report finds the farthest register of ``clk`` at ``egress.port[374]`` at SS, ``station.st_valid`` at TT and ``ingress.in_data[160]`` at FF.
+The sign-off command finds it at ``ingress.in_valid`` at SS and TT and at ``ingress.in_data[160]`` at FF.
+The clock report finds the farthest register of ``pclk`` at ``apb_bridge.apb_prdata[26]`` at every corner, and the sign-off command at ``apb_bridge.apb_prdata[8]`` at SS and TT and at ``apb_bridge.apb_prdata[26]`` at FF.
 
-.. list-table:: Port registers from the mean arrival, route 82 (ps)
+.. list-table:: Port registers from the mean arrival, route 84 (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -275,20 +276,20 @@ Both find the farthest register of ``pclk`` at ``apb_reset_sync.stages[1]``.
      - ``clk``, ``make clock_report``
      - ``pclk``, ``make clock_report``
    * - SS
-     - 6.5
-     - 5.7
-     - 18.1
-     - 6.3
+     - 7.4
+     - 1.6
+     - 8.6
+     - 1.7
    * - TT
-     - 6.6
-     - 4.8
-     - 8.9
-     - 5.2
+     - 7.9
+     - 1.6
+     - 7.8
+     - 1.6
    * - FF
-     - 8.7
-     - 4.8
-     - 10.5
-     - 5.1
+     - 9.8
+     - 1.8
+     - 9.1
+     - 1.8
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -339,10 +340,10 @@ The reset arcs from ``rst_n`` to ``s_axis_tready`` and ``m_axis_tvalid`` and fro
 
 Every port is registered.
 Each input reaches only flip-flops and clock-gate latches of its own clock, and each output comes from a flip-flop, the three handshake outputs through an AND with their domain's reset synchronizer.
-The registers below come from ``make port_registers`` on route 82's final database and carry the netlist's names, to which synthesis adds a suffix (for example ``ingress.in_data[5]$_DFF_P_``).
+The registers below come from ``make port_registers`` on route 84's final database and carry the netlist's names, to which synthesis adds a suffix (for example ``ingress.in_data[5]$_DFF_P_``).
 The distance is that of a register's centre from the centre of its port's pin, given from the nearest to the farthest register of the group.
 
-.. list-table:: Port registers, route 82
+.. list-table:: Port registers, route 84
    :header-rows: 1
    :widths: 24 50 26
 
@@ -351,55 +352,56 @@ The distance is that of a register's centre from the centre of its port's pin, g
      - distance from the pin (um)
    * - ``s_axis_tdata``
      - ``ingress.in_data[*]``
-     - 3.4 to 58.4
+     - 2.9 to 52.4
    * - ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tuser``
      - ``ingress.in_side[*]``, the keep through its byte count
-     - 5.8 to 39.0
+     - 3.2 to 39.4
    * - ``s_axis_tvalid``
      - ``ingress.in_valid`` and the enable latches of ``ingress.in_gate``, its parts and their copies
-     - 12.1, the latches 4.3 to 56.8
+     - 5.9, the latches 4.1 to 57.0
    * - ``s_axis_tready``
      - ``ingress.ready``, gated by ``core_reset_sync.stages[1]``
-     - 59.9, the synchronizer 240.6
+     - 56.2, the synchronizer 159.1
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``
      - ``egress.port[*]``
-     - 2.9 to 24.9
+     - 2.8 to 33.0
    * - ``m_axis_tvalid``
      - ``egress.valid``, gated by ``core_reset_sync.stages[1]``
-     - 23.1, the synchronizer 160.2
+     - 26.9, the synchronizer 214.9
    * - ``m_axis_tready``
      - ``egress.valid``, ``egress.skid_count[*]``, ``egress.skid_read[*]``, ``egress.skid_write[*]`` and the enable latches of ``egress.port_gate``, its parts and their copies
-     - 20.2 to 24.2, the latches 5.0 to 58.6
+     - 24.4 to 28.4, the latches 4.6 to 57.1
    * - ``apb_psel``, ``apb_pwrite``, ``apb_pstrb``, ``apb_paddr``
      - ``apb_bridge.state[*]``, ``ready``, ``request``, ``apb_pslverr``, ``hold_kind[*]``, ``hold_index[*]``, ``hold_write``, ``apb_prdata[*]`` (from ``apb_paddr`` and ``apb_pwrite``) and the enable latches of ``hold_gate`` and ``response_gate`` with their copies
-     - 5.1 to 47.2, the latches 6.3 to 50.6
+     - 4.7 to 55.1, the latches 6.9 to 55.8
    * - ``apb_pwdata``
      - ``apb_bridge.hold_wdata[*]``
-     - 6.4 to 20.2
+     - 6.4 to 17.8
    * - ``apb_prdata``, ``apb_pslverr``
      - ``apb_bridge.apb_prdata[*]``, ``apb_bridge.apb_pslverr``
-     - 9.4 to 31.8
+     - 10.0 to 31.9
    * - ``apb_pready``
      - ``apb_bridge.ready``, gated by ``apb_reset_sync.stages[1]``
-     - 11.4, the synchronizer 49.1
+     - 11.5, the synchronizer 60.9
    * - ``apb_penable``, ``apb_pprot``
      - none, the bridge does not read them
      -
 
 The parts of a gate split before the tree carry the prefix ``split_N_`` and the copies that the tree builder makes the prefix ``clone_N_`` (for example ``clone_2_split_7_ingress_in_gate_latch_gate``).
-At the ports of route 82 these are 7 parts and 18 copies of ``ingress.in_gate``, 15 parts and 49 copies of ``egress.port_gate``, 4 copies of ``hold_gate`` and 3 of ``response_gate``.
+At the ports of route 84 these are 7 parts and 12 copies of ``ingress.in_gate``, 15 parts and 26 copies of ``egress.port_gate``, 3 copies of ``hold_gate`` and 2 of ``response_gate``.
 
-Every data register of the two streams (``ingress.in_data``, ``ingress.in_side`` and ``egress.port``) and every APB data register lies within 58.4 um of its pin, so the IN and OUT registers stand beside their pins as the floorplan of the specification (section Floorplan) places them.
-The egress valid register and the skid pointers that ``m_axis_tready`` reaches lie 20.2 to 24.2 um from their pins, because the skid entries and pointers are placed east of bank 3 at the height of their loads.
-Farther lie the ingress ready register (59.9 um) and the core reset synchronizer, which gates ``s_axis_tready`` and ``m_axis_tvalid`` from about x 226 um, y 11 um in the final DEF of route 82 (240.6 and 160.2 um).
-The bus-plan check, run on route 82's final DEF with its routes, gives the hop from the west pins to IN as 27 um (longest 64 um), from OUT to the east pins as 13 um (longest 34 um), and from the APB pins to the bridge and back as 14 and 25 um (longest 27 and 37 um).
+Every data register of the two streams (``ingress.in_data``, ``ingress.in_side`` and ``egress.port``) and every APB data register lies within 52.4 um of its pin, so the IN and OUT registers stand beside their pins as the floorplan of the specification (section Floorplan) places them.
+The egress valid register and the skid pointers that ``m_axis_tready`` reaches lie 24.4 to 28.4 um from their pins, because the skid entries and pointers are placed east of bank 3 at the height of their loads.
+Farther lie the ingress ready register (56.2 um) and the core reset synchronizer, which gates ``s_axis_tready`` and ``m_axis_tvalid`` from about x 158 um, y 88 um in the final DEF of route 84 (159.1 and 214.9 um).
+The bus-plan check, run on route 84's final DEF with its routes, gives the hop from the west pins to IN as 26 um (longest 56 um), from OUT to the east pins as 13 um (longest 41 um), and from the APB pins to the bridge and back as 13 and 32 um (longest 22 and 38 um).
 
 The paths meet the inside budgets.
-In the sign-off command's record run on route 82 the worst setup path of the whole block at SS lies inside it, from ``context_path.aligner.al_state[555]`` to ``context_path.validator.op_state[1]``, at +89.2 ps.
-The flow's own extracted report (``make final``) gives the same path +81.3 ps, and its 40 worst endpoints of ``clk`` at SS hold no port register.
-The worst port paths at SS in sign-off run from ``s_axis_tkeep[3]`` to ``ingress.in_side[11]`` and ``ingress.in_side[10]`` at +113.8 and +114.1 ps, followed by ``m_axis_tready`` to the enable latch ``split_14_egress_port_gate_latch_gate`` at +162.1 ps, as the ``slack`` rows of the record run's ``timing/func/SS/sta.tsv`` give them.
-The worst output path at SS runs from ``core_reset_sync.stages[1]`` to ``m_axis_tvalid`` at +171.4 ps.
-The least hold slack at a port in sign-off is +19.2 ps at FF, from ``apb_pwdata[23]`` to ``apb_bridge.hold_wdata[23]``.
+In the sign-off command's record run on route 84 the worst setup path of the whole block at SS lies inside it, from ``context_path.aligner.al_state[550]`` to ``context_path.window.entry[0].value[533]``, at +101.9 ps.
+The flow's own extracted report (``make final``) gives the same path +88.4 ps, and its 40 worst endpoints of ``clk`` at SS hold no port register.
+The worst port paths at SS in sign-off run from ``s_axis_tkeep[1]`` to ``ingress.in_side[11]`` at +113.0 ps and from ``s_axis_tkeep[30]`` to ``ingress.in_side[14]`` at +113.9 ps, followed by ``m_axis_tready`` to ``egress.skid_count[1]`` at +120.0 ps, as the ``slack`` rows of the record run's ``timing/func/SS/sta.tsv`` give them.
+At TT and FF the path from ``m_axis_tready`` to ``egress.skid_count[1]`` is the worst setup path of the block, at +214.9 and +268.0 ps.
+The worst output path at SS runs from ``core_reset_sync.stages[1]`` to ``m_axis_tvalid`` at +169.4 ps.
+The least hold slack at a port in sign-off is +17.8 ps at FF, from ``scan_in[14]`` to the scan input of ``egress.skid_entry[0].value[270]``, and the least at a data port is +19.8 ps at FF, from ``apb_pwdata[26]`` to ``apb_bridge.hold_wdata[26]``.
 
 
 Latency
@@ -414,12 +416,12 @@ Two percent of the messages carry a wrong sequence number and two percent a type
 A message is timed when the ingress beat that brought its first byte belongs to the same segment as the beat that completes it, and framing reports are not timed.
 Both handshakes are counted on one counter of rising edges, and the longest interval of the phase is the figure.
 This is the measure of the specification (section Latency).
-The bypass path takes 9 cycles for a message within one beat (the bench's test ``apb_phase`` measures it, 9 cycles in the sign-off command's record run on route 82), and a message takes one more cycle for every beat after its first.
+The bypass path takes 9 cycles for a message within one beat (the bench's test ``apb_phase`` measures it, 9 cycles in the sign-off command's record run on route 84), and a message takes one more cycle for every beat after its first.
 
 ``make gate_latency GATE_STAGE=final`` runs the same test on the final netlist, zero-delay, and ``make own_checks`` runs it among the project's own checks.
-In the clean checkout's ``make signoff`` of the release commit it gave a longest latency of 11 cycles on route 82's final netlist, against the bound of 14 (run record Release 1.6.1).
+In the clean checkout's ``make signoff`` it gave a longest latency of 11 cycles on route 84's final netlist, against the bound of 14 (run record Release 1.6.2).
 
-.. list-table:: Latency in the sign-off command's record run on route 82
+.. list-table:: Latency in the sign-off command's record run on route 84
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -478,9 +480,9 @@ The chip's M8 straps over the block must be at least this dense and cross every 
 The specification's limit is 3% per rail (21 mV at 0.7 V) at the cells.
 The drops of the chip's grid down to the M7 straps and of the block's grid below them add, so the limit is shared between the two levels.
 The sign-off command measures the block's share from the feed points.
-In its record run on route 82 the ir check gave 1.621% (11.3 mV) on ``VDD`` and 1.491% (10.4 mV) on ``VSS``, an estimate resting on the macros' Liberty power and the specification's macro estimates.
+In its record run on route 84 the ir check gave 1.621% (11.3 mV) on ``VDD`` and 1.491% (10.4 mV) on ``VSS``, an estimate resting on the macros' Liberty power and the specification's macro estimates.
 
-.. list-table:: Static drop and the chip's share, route 82
+.. list-table:: Static drop and the chip's share, route 84
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -546,7 +548,7 @@ Each length covers the synchronizer, the stage enable register and the clock-gat
      - after ``rst_n`` rises
      - after ``presetn`` rises
    * - ingress
-     - ``s_axis_tready`` stays low through the synchronizer and the 256-cycle sweep. It rises at the 259th rising edge of ``clk``, and the first beat is accepted at the 260th. The four-state check in the release commit's ``make signoff`` measures the rise and found it at the 259th edge on the RTL, on the RTL with strict gates and on route 82's final netlist.
+     - ``s_axis_tready`` stays low through the synchronizer and the 256-cycle sweep. It rises at the 259th rising edge of ``clk``, and the first beat is accepted at the 260th. The four-state check in the clean checkout's ``make signoff`` measures the rise and found it at the 259th edge on the RTL, on the RTL with strict gates and on route 84's final netlist.
      - not affected
    * - egress
      - ``m_axis_tvalid`` stays low until a message has passed the pipeline. By the 9-cycle bypass path the first message is handed over at the earliest 9 cycles after the first accepted beat (the 269th edge), which has not been simulated.
@@ -585,22 +587,26 @@ The edges of the ingress and APB rows were measured in a four-state simulation o
 That simulation found a fault in the RTL of release 1.0 (Winterthur-OED design review, row S4).
 A read whose acknowledge had already crossed to the APB side when ``rst_n`` fell completed normally, without an error, but with data that the reset had overwritten (unknown in four states, zero in two).
 The core's response register took the reset in its clock-gate enable and was loaded again during the reset.
-Releases 1.1 to 1.6 contain the fix of commit ``91b6a8b``, with which the register holds the read data through a core reset, and test ``reset_crossing`` covers the window.
+Releases 1.1 to 1.6.2 contain the fix of commit ``91b6a8b``, with which the register holds the read data through a core reset, and test ``reset_crossing`` covers the window.
 Release 1.0 does not contain it, so with release 1.0 the chip must not rely on the read data of an access that completes within three ``pclk`` cycles after ``rst_n`` falls.
 
 
 Scan
 ----
 
-Every flip-flop but the two reset synchronizers is a scan flip-flop, and all but the 98 spare flip-flops are stitched by location into 16 chains of one clock each.
+Every flip-flop but the two reset synchronizers is a scan flip-flop, and all but the 98 spare flip-flops are stitched into 16 chains of one clock each.
+The stitch runs after global placement.
+It groups the flip-flops of a clock by clock gate and by stretch, the number of carry column middles west of the flip-flop, orders the groups by stretch and then by mean x, and cuts the chains from that order at equal counts.
+A gate whose flip-flops stand on both sides of a carry column gives two groups, so the order crosses each carry column once.
+On route 84 the scan links cross banks 0 to 3 on 8, 7, 12 and 5 nets, against the bus plan's allowance of 16 for each bank.
 ASAP7's SDFH has only the output QN, so every link of a chain inverts.
 The polarity below says whether ``scan_out[i]`` is the complement of the bit shifted into ``scan_in[i]`` as many shifts earlier as the chain is long.
 It follows from the length and from the inverters on the chain, which the trace of the final netlist by ``make scan_shift GATE_STAGE=final`` counts.
-For route 82 the trace (``tests/scan/scan_chains.py``) and the shift simulation ran within ``make own_checks`` in ``make signoff`` on the release commit (run record Release 1.6.1).
-The trace found the lengths that the stitch reported, 15,503 scan flip-flops in all, and 116 inverters, an even number on every chain (64 on chain 4).
+For route 84 the trace (``tests/scan/scan_chains.py``) and the shift simulation ran within ``make own_checks`` in the clean checkout's ``make signoff`` (run record Release 1.6.2).
+The trace found the lengths that the stitch reported, 15,503 scan flip-flops in all, and 72 inverters, an even number on every chain (22 on chain 5).
 The 98 spare flip-flops are on no chain, and the trace fails if one is.
 
-.. list-table:: Scan chains, route 82
+.. list-table:: Scan chains, route 84
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -645,7 +651,7 @@ The 98 spare flip-flops are on no chain, and the trace fails if one is.
 ``scan_en`` opens every clock gate, and ``test_mode`` hands both resets to their ports, where they reach the flip-flops directly.
 A load of the longest chain takes 1028 shifts, 10.28 us at 10 ns.
 The shift simulation (``make scan_shift GATE_STAGE=final`` within ``make own_checks``) runs 1428 shifts of every chain with ``clk`` and ``pclk`` rising together.
-It passed on all 16 chains of route 82 in the release commit's ``make signoff``.
+It passed on all 16 chains of route 84 in the clean checkout's ``make signoff``.
 Capture and shift with the clocks apart have not been simulated.
 
 
@@ -655,7 +661,7 @@ Views
 ``make views`` builds every view into ``build/oed/views/`` from the final database and reads each one back.
 ``sources.txt`` records the commit and the checksums of the database, the parasitics, the GDS, the DEF and the constraints that they were made from.
 It also compares the abstract's pins with those of release 1.3 and writes ``checks/pin_compare.txt`` (section Pins).
-The views of route 82 and their read-back are recorded in the run record Views of route 82, read back, and what the read-back leaves unchecked is listed in Views of route 11, read back (section Not checked).
+The views of route 84 and their read-back are recorded in the run record Views of route 84, read back, and what the read-back leaves unchecked is listed in Views of route 11, read back (section Not checked).
 
 .. list-table::
    :header-rows: 1
@@ -683,8 +689,8 @@ The views of route 82 and their read-back are recorded in the run record Views o
      - ``func.sdc``, ``shift.sdc``, ``func_resolved.sdc``, ``shift_resolved.sdc``
      - both modes as delivered (copies of the block's own constraints) and as written by the timer at SS with each reference register resolved, all read on ``oed.v`` with no name unmatched
 
-The views of route 82 were built by ``make views`` at commit ``350fd66`` on route 82's final database, in a checkout whose only change was to this document, and the read-back gave the following figures for each corner (``checks/corners.log``).
-The views of the clean checkout's build of the release commit have not been compared with them.
+The views of route 84 were built by ``make views`` at commit ``894f0b8`` on route 84's final database, as ``sources.txt`` records, and the read-back gave the following figures for each corner (``checks/corners.log``).
+The clean checkout's ``make signoff`` builds no views, so there are none of its own to compare with these.
 
 .. list-table:: Corners of the timing views
    :header-rows: 1
@@ -697,20 +703,19 @@ The views of the clean checkout's build of the release commit have not been comp
    * - ``oed_SS.lib``
      - 0.63 V
      - 100 C
-     - 403.37 to 562.34, -84.49
+     - 445.30 to 561.10, -58.17
    * - ``oed_TT.lib``
      - 0.70 V
      - 25 C
-     - 297.22 to 418.31, -79.64
+     - 331.89 to 410.94, -64.34
    * - ``oed_FF.lib``
      - 0.77 V
      - 0 C
-     - 236.27 to 338.23, -72.12
+     - 267.24 to 327.00, -64.35
 
 Each timing view is written in a session that has only its own corner loaded, because a view written with several corners loaded takes the slow corner's clock-to-output at the fast one.
-The views are written from ``constraints/func.sdc`` itself, which puts no driver on ``clk`` or ``pclk``, so no arc contains the delay of a driver at a clock port.
-The model does not depend on the data inputs' driver (an SS view of route 78 written with and without it was the same byte for byte), and the chip applies its own drivers.
-The later clock-to-output of ``m_axis_tvalid`` is that of its reset gate, driven from the core synchronizer about 160 um from the pin (section Port timing).
+No input of the views has a driver (section Port timing).
+The later clock-to-output of ``m_axis_tvalid`` is that of its reset gate, driven from the core synchronizer about 215 um from the pin (section Port timing).
 
 The timing views have the following limits:
 
@@ -728,7 +733,7 @@ Metal-only changes
 
 The layout carries 49 groups of spare cells (the Winterthur-OED specification, section Spare cells), so that a logic change found after the base layers are fixed can be made in the metal layers alone.
 Every logic cell outside the spines lies within 28 um of a spare of each kind, which is what a change on the tightest likely path, the egress valid, can afford at SS.
-A cell in a spine, a repeater of a long bus, lies up to 37.0 um from one on route 82.
+On route 84 the farthest logic cell outside the spines lies 26.5 um from a spare of its kind, and a cell in a spine, a repeater of a long bus, lies up to 36.9 um from one (``make check_spares`` in the clean checkout's ``make signoff``).
 
 A change is written as a change list in ``eco/``, one change a line.
 
@@ -750,85 +755,82 @@ No metal layer is held, because a spare's new connection needs a V1 cut on its M
 A change that passes those three is then signed off by a whole run of that configuration, and its views are written from ``build/oed/metal/`` with ``VIEWS_ODB``, ``VIEWS_SPEF``, ``VIEWS_GDS`` and ``VIEWS_DEF``.
 A functional change also needs its RTL change as a patch in ``eco/``, and its configuration then names the netlist synthesized from the patched RTL as ``files.synth`` and leaves ``logic`` out of its frozen table, because the frozen logic admits only sizes, buffers, inverter pairs, cloned gates and swaps of like pins.
 
-The trial list ``eco/neutral_pair.txt`` puts an inverter pair of spare group 31 on the data input of ``packer.verdict[4]``, which changes no function, and it passed the three checks on route 82 as on route 76 (run records Release 1.6.1 and Release 1.6).
+The trial list ``eco/neutral_pair.txt`` puts an inverter pair of spare group 31 on the data input of ``packer.verdict[4]``, which changes no function.
+On route 84 it passed the three checks in the clean checkout's ``make signoff``: ``frozen`` found no change of the base layers, pins, pin order, outline or logic, and ``slack`` gave +101.9 ps of setup at SS and +9.8 ps of hold (run record Release 1.6.2).
+It passed them on routes 82 and 76 as well (run records Release 1.6.1 and Release 1.6).
 
 
 Changes from earlier releases
 -----------------------------
 
-The table compares route 76, the layout of release 1.6, with route 82 on the figures that the chip depends on.
-Each figure of route 82 is taken from the report named in its section, and each of route 76 from the integration notes of release 1.6 (commit ``bac0966``), which give the same reports of route 76.
+The table compares route 82, the layout of release 1.6.1, with route 84 on the figures that the chip depends on.
+Each figure of route 84 is taken from the report named in its section, and each of route 82 from the integration notes of release 1.6.1 (commit ``546d472``), which give the same reports of route 82.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - figure
-     - route 76, release 1.6
      - route 82, release 1.6.1
-   * - port boundary of the SDCs and the timing views
-     - BUFx4_ASAP7_75t_L on every input, the clocks included, 4 fF on every output
+     - route 84, release 1.6.2
+   * - port boundary of the SDCs
      - BUFx2_ASAP7_75t_L on every input except ``clk`` and ``pclk``, 5 fF on every output
+     - BUFx2_ASAP7_75t_L on every input, the clocks included, 5 fF on every output
+   * - pins, ``oed.lef``, ``pin_order_west.txt`` and ``pin_order_east.txt``
+     - centres as in section Pins
+     - equal to route 82's, byte for byte
    * - bypass path, one beat, and longest latency on the final netlist
      - 9 and 11 cycles
      - 9 and 11 cycles
-   * - west pins, ``s_axis_tvalid`` to ``s_axis_tdata[255]``, y
-     - 84.492 to 113.292 um
-     - 90.924 to 119.724 um
-   * - east pins, ``m_axis_tvalid`` to ``m_axis_tdata[511]``, y
-     - 73.164 to 130.092 um
-     - 74.892 to 131.820 um
-   * - test and scan A pins, x
-     - 104.652 to 106.284 um
-     - 106.092 to 107.724 um
-   * - scan B pins, x
-     - 286.860 to 288.300 um
-     - 287.724 to 289.164 um
    * - mean ``clk`` insertion, SS / TT / FF, clock reports
-     - 292.8 / 219.6 / 178.9 ps
      - 287.9 / 219.5 / 180.9 ps
+     - 311.3 / 234.4 / 190.7 ps
    * - mean ``pclk`` insertion, SS / TT / FF, clock reports
-     - 88.1 / 65.0 / 51.9 ps
      - 111.4 / 83.7 / 68.0 ps
+     - 108.7 / 79.1 / 62.3 ps
    * - mean ``clk`` and ``pclk`` arrival, SS / TT / FF, sign-off
-     - 299.1 / 225.6 / 185.0 ps and 87.5 / 64.5 / 51.6 ps
      - 296.1 / 226.9 / 187.6 ps and 111.1 / 83.6 / 68.0 ps
+     - 315.0 / 238.0 / 194.3 ps and 110.4 / 80.2 / 63.1 ps
+   * - rising clock-tree arcs of ``clk`` and ``pclk`` at zero slew, ``oed_SS.lib``
+     - 239.98 to 312.42 ps and 103.27 to 115.89 ps
+     - 224.26 to 310.45 ps and 81.11 to 89.06 ps
    * - memory clock pins ahead of the ``clk`` mean, SS and FF
-     - 50.1 to 60.3 ps and 39.1 to 47.3 ps
      - 33.3 to 43.3 ps and 28.7 to 37.2 ps
+     - 55.7 to 65.6 ps and 39.3 to 47.1 ps
    * - register skew, sign-off
-     - 26.4 ps
      - 26.6 ps
+     - 21.9 ps
    * - farthest port register from the mean, sign-off, ``clk`` and ``pclk``
-     - 6.6 to 9.2 ps and 2.2 to 3.0 ps
      - 6.5 to 8.7 ps and 4.8 to 5.7 ps
+     - 7.4 to 9.8 ps and 1.6 to 1.8 ps
    * - static drop, ``VDD`` / ``VSS``
-     - 1.620% / 1.490%
+     - 1.621% / 1.491%
      - 1.621% / 1.491%
    * - farthest ingress sideband register from its pin
-     - 34.2 um
      - 39.0 um
+     - 39.4 um
    * - reference registers of the resolved SDCs, ``clk`` and ``pclk``
-     - ``context_path.window.entry[2].value[151]``, ``apb_bridge.core_sync.first_stage[0]``
      - ``egress.skid_entry[2].value[220]``, ``apb_bridge.hold_wdata[11]``
+     - ``context_path.writeback.bus[1].data[214]``, ``apb_bridge.hold_index[3]``
    * - ``m_axis_tvalid`` clock-to-output and ``s_axis_tdata[0]`` setup and hold, ``oed_SS.lib``
-     - 410.99 to 527.03 ps, -9.25 ps, 107.91 ps
      - 403.37 to 562.34 ps, -84.49 ps, 176.26 ps
+     - 445.30 to 561.10 ps, -58.17 ps, 156.72 ps
    * - scan chains
-     - 15 of 1,027 or 1,028 flip-flops on ``clk``, one of 86 on ``pclk``
-     - as in release 1.6
+     - 15 of 1,027 or 1,028 flip-flops on ``clk``, one of 86 on ``pclk``, 116 inverters
+     - the same lengths and polarities, new contents and order, 72 inverters
+   * - scan links across banks 0 to 3, bus plan (allowance 16 each)
+     - 15, 17, 14 and 6
+     - 8, 7, 12 and 5
 
-Release 1.6.1 keeps the RTL, the floorplan, the spare groups and the register map of release 1.6.
-It times every port against the specification's boundary, so synthesis builds another netlist from the same RTL, and every stage from synthesis on is new.
-Each handshake output's gate takes a copy of its domain's reset multiplexer, so that it no longer hangs at a leaf of the reset tree, the operation register's session is held with its write data west of bank 0, and the merge stage sets back cells that lay across a carry column from all of their sources (run record Routes 77 to 83: the specification's port boundary).
-The pin placer put the west, east and both scan groups at new places along their edges, with their order, layers and sizes unchanged.
+Release 1.6.2 keeps the RTL, the floorplan, the spare groups, the register map and the synthesized netlist of release 1.6.1.
+Both SDCs drive ``clk`` and ``pclk`` from BUFx2_ASAP7_75t_L like every other input (section Port timing), and the scan chains are stitched by clock gate and carry column (section Scan).
+The layout is new from global placement on (run record Route 84: scan chains by carry column and the clock port drivers).
+The outline, the obstructions, the supply straps and every pin are unchanged.
 
-A neighbour that built on the views of release 1.6 must read every view again, the pin-order files and the abstract among them, and take the new insertion into the chip's clock tree.
-Against release 1.6 the chip's tree must lengthen its branch to ``clk`` by 4.9 and 0.1 ps at SS and TT and shorten it by 2.0 ps at FF, and shorten its branch to ``pclk`` by 23.3, 18.7 and 16.1 ps at SS, TT and FF (the clock reports; the sign-off command's means move by -3.0, +1.3 and +2.6 ps for ``clk`` and +23.6, +19.1 and +16.4 ps for ``pclk``).
-A neighbour that built on the views of an earlier release must also make the changes of release 1.6 against its release, which the integration notes of release 1.6 give.
-The outline, the obstructions, the supply straps, the APB pins, ``clk`` and ``rst_n`` are unchanged.
+A neighbour that built on the views of release 1.6.1 need not read the pin-order files or the abstract again.
+It must read the timing views, the SDCs, the netlist, the parasitics and the GDS again, take the new insertion into the chip's clock tree and take the new chain contents into the chip's test.
 
-.. list-table:: Views to read again against release 1.6
+.. list-table:: Views to read again against release 1.6.1
    :header-rows: 1
    :widths: 22 50 28
 
@@ -836,26 +838,32 @@ The outline, the obstructions, the supply straps, the APB pins, ``clk`` and ``rs
      - change
      - read from
    * - receive engine
-     - Every west pin lies 6.432 um further north. The ingress inputs are timed with a BUFx2_ASAP7_75t_L as their driver, which the engine's own drivers must not be weaker than.
-     - ``pin_order_west.txt``, ``oed.lef``, ``func.sdc``
+     - No pin moves. The ingress inputs are timed with BUFx2_ASAP7_75t_L as before, but their arcs are those of the new layout (the setup of ``s_axis_tdata[0]`` 26.32 ps later and its hold 19.54 ps earlier at SS).
+     - ``oed_SS.lib``, ``oed_TT.lib``, ``oed_FF.lib``
    * - order multiplexer
-     - Every east pin lies 1.728 um further north. The egress outputs are timed with 5 fF, which the multiplexer's pins and the wire across the channel must not exceed.
-     - ``pin_order_east.txt``, ``oed.lef``, ``func.sdc``
+     - No pin moves. The egress outputs are timed with 5 fF as before, but their arcs are those of the new layout (the earliest clock-to-output of ``m_axis_tvalid`` 41.93 ps later at SS).
+     - ``oed_SS.lib``, ``oed_TT.lib``, ``oed_FF.lib``
    * - chip wiring at the south edge
-     - The test and scan A pins lie 1.440 um and the scan B pins 0.864 um further east. The APB pins, ``clk`` and ``rst_n`` are unchanged.
-     - ``oed.lef``
+     - No change.
+     - none
    * - chip clock tree
-     - The branch to ``clk`` lengthens by 4.9 ps at SS and shortens by 2.0 ps at FF, and the branch to ``pclk`` shortens by 16.1 to 23.3 ps, by corner as above, and the clock-tree arcs of the timing views change too.
+     - The branch to ``clk`` shortens by 23.4, 14.9 and 9.8 ps at SS, TT and FF, and the branch to ``pclk`` lengthens by 2.7, 4.6 and 5.7 ps (the clock reports; the sign-off command's means move by +18.9, +11.1 and +6.7 ps for ``clk`` and by -0.7, -3.4 and -4.9 ps for ``pclk``). The clock-tree arcs of the timing views change too.
      - section Clocks, the clock-tree arcs of the timing views
    * - chip timing
-     - The timing views are those of the new layout, written from the SDC with the specification's boundary (for example the setup of ``s_axis_tdata[0]`` 75.24 ps earlier and its hold 68.35 ps later at SS), and the resolved SDCs name new reference registers of ``clk`` and ``pclk``.
+     - The timing views are those of the new layout, the delivered SDCs drive ``clk`` and ``pclk`` from BUFx2_ASAP7_75t_L, and the resolved SDCs name new reference registers of ``clk`` and ``pclk``.
      - ``oed_SS.lib``, ``oed_TT.lib``, ``oed_FF.lib``, ``func.sdc``, ``shift.sdc``, ``func_resolved.sdc``, ``shift_resolved.sdc``
    * - chip layout and netlist
-     - The netlist, the layout and the parasitics are those of the new layout. The spares' outputs are left open, and they are 833 of the 835 drivers of the netlist without a load.
+     - The netlist, the layout and the parasitics are those of the new layout. The spares' outputs are left open, and they are 833 of the 836 drivers of the netlist without a load.
      - ``oed.gds``, ``oed.v``, ``oed_physical.v``, ``oed.spef``
    * - chip power grid
-     - The straps and feed points are unchanged, and the share of either drop left to the chip is that of release 1.6 to 0.01%.
+     - The straps and feed points are unchanged, and the share of either drop left to the chip is that of release 1.6.1 to 0.001%.
      - section Supply
+   * - chip test
+     - The chains keep their ports, lengths and polarities, but the flip-flops on each chain and their order change, so the scan patterns must be generated again from the new netlist.
+     - ``oed.v``, section Scan
    * - chip software
      - No change.
      - Winterthur-OED interface
+
+A neighbour that built on the views of release 1.6 or earlier must also make the changes of release 1.6.1, which the integration notes of release 1.6.1 (commit ``546d472``) give.
+Against release 1.6 the west pins lie 6.432 um and the east pins 1.728 um further north, the test and scan A pins 1.440 um and the scan B pins 0.864 um further east, and the inputs are timed with BUFx2_ASAP7_75t_L and the outputs with 5 fF in place of BUFx4_ASAP7_75t_L and 4 fF.

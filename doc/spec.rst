@@ -785,7 +785,7 @@ The SRAM paths set the lead that they need.
 Each path's slack moves one for one with the lead of its macro: the read setup and the input hold rise with it, the input setup and the read hold fall (checked by delaying each memory's clock buffer in the timer on route 70).
 On route 76, the layout of release 1.6, the write data of the carry macros has the least hold slack at FF (19.9 ps into bank 2's south macro at a lead of 39.1 ps), and the read hold of the type table at SS and of a parse-state macro at FF the least room upward.
 Every SRAM path therefore keeps its slack while each macro leads the registers by at least 23 ps at FF and by at most 160 ps at SS.
-The tree stage aims at 70 ps at SS on placement parasitics, and after routing route 82, the layout of release 1.6.1, has the memories 33.3 to 43.3 ps ahead at SS, 30.8 to 39.2 ps at TT and 28.7 to 37.2 ps at FF (``make clock_report``), inside that window.
+The tree stage aims at 70 ps at SS on placement parasitics, and after routing route 84, the layout of release 1.6.2, has the memories 55.7 to 65.6 ps ahead at SS, 45.7 to 53.9 ps at TT and 39.3 to 47.1 ps at FF (``make clock_report``), inside that window.
 
 Before the tree, every clock gate that drives more than 64 registers is copied once for each cluster of nearby registers, so that no gate spans the centre and channel B.
 The tree builder then builds the register tree with every clock gate, and the tree stage stops with an error when the register groups (the registers on one leaf net) spread over 25 ps at SS or at FF.
@@ -935,7 +935,7 @@ A clock pin tied to a constant would leave an unclocked register, which the cons
 The flip-flops stay off the scan chains.
 A register made from a spare therefore has no scan access until a change stitches it into a chain, and until then the faults of its data input and its fan-out are tested only by functional patterns.
 They add 97 clock pins to the 15,419 registers of ``clk``.
-They can set the register skew: on route 82, in sign-off, the spare flip-flop ``spare_33_flop1`` is the earliest register at SS, and the registers of ``clk`` spread over 26.6, 15.9 and 17.5 ps at SS, TT and FF with the spares and over 25.4, 15.9 and 17.5 ps without them (on route 76 the spares set both ends, 26.4 ps at FF against 20.5 ps without them).
+They can set the register skew: on route 84, in sign-off, a spare flip-flop is the latest register at every corner (``spare_40_flop0`` at SS and TT, ``spare_42_flop1`` at FF), and the registers of ``clk`` spread over 21.3, 21.0 and 21.9 ps at SS, TT and FF with the spares and over 19.6, 19.3 and 21.6 ps without them (on route 76 the spares set both ends, 26.4 ps at FF against 20.5 ps without them).
 They cost no hold, because their data inputs are constant.
 
 Number and spacing
@@ -967,7 +967,7 @@ A group in each tile of at most 35 um square of every standard-cell column meets
 The columns are found by query between the carry columns: the ingress, channel A, the centre, channel B and the egress strip.
 One more group stands in the APB strip under its pins, with the APB core and bridge.
 
-.. list-table:: Spare groups of route 82
+.. list-table:: Spare groups of route 84
    :header-rows: 1
    :widths: 40 20 40
 
@@ -994,9 +994,9 @@ One more group stands in the APB strip under its pins, with the APB core and bri
      - 19
    * - all
      - 49
-     - 931, 1.45% of the 64,008 logic cells, and 119 um2, 1.1% of the 11,047 um2 of cells
+     - 931, 1.46% of the 63,728 logic cells, and 119 um2, 1.1% of the 10,948 um2 of cells
 
-On route 82 the farthest logic cell outside the spines lies 27.4 um from the nearest spare of its kind, a tie cell, and the spines' cells lie up to 37.0 um from one (``make check_spares`` on the final DEF).
+On route 84 the farthest logic cell outside the spines lies 26.5 um from the nearest spare of its kind, a tie cell, and the spines' cells lie up to 36.9 um from one (``make check_spares`` on the final DEF).
 A tile whose centre lies on a macro takes the nearest free rows, and a tile whose nearest rows lie within half a pitch of a group already placed takes none.
 
 The spines carry the long buses and their repeaters, and the band at the spines' height across the whole core is also the corridor of HD's issue loop, which crosses the parse-state column only there.
@@ -1220,7 +1220,7 @@ With HD's operation register (commit ``43d7fe0``) the same synthesis at ``WINDOW
 The register adds 47 flip-flops (the valid, the 45 bits of the access and the taken flag), and HD and AD grow by 154 cells to 2,015.
 Synthesis maps the other units differently, from 528 cells fewer in the writeback choice to 508 more in VA, so the total is 457 cells lower than above.
 Depths 4 and 6 were not synthesized with the register.
-Under the specification's port drivers synthesis builds the high build from two seeds, and at depth 5 it gives 51,912 cells and the same 15,507 flip-flops (route 82), 1,912 cells (3.8%) over the planned 50,000.
+Under the specification's port drivers synthesis builds the high build from two seeds, and at depth 5 it gives 51,912 cells and the same 15,507 flip-flops (routes 82 and 84), 1,912 cells (3.8%) over the planned 50,000.
 
 The planned size of about 50,000 cells is held by this count.
 The size limit of the sign-off configuration is a ceiling of 100,000 cells, twice the planned size, because synthesis settings alone (the mapping of adders, the threshold voltages offered, whether constant and equal registers are kept) move the count by about half.
