@@ -94,14 +94,14 @@ DRC
 
 The drc check of every run above draws the same 160 of the die's 798 windows and passed it (78,948
 markers of rules that stock blocks break too). ``signoff run signoff/oed.toml --only drc --seed N -j 3``
-(``-j 2`` for seeds 4 to 6), each with its own ``--out``, ran on route 84's final GDS:
+(``-j 2`` for seeds 4 to 8), each with its own ``--out``, ran on route 84's final GDS:
 
-seeds 2 to 8 each passed with no violation (76,688 to 80,463 markers of rules that stock blocks break
-too). ``scripts/drc_windows.py`` places the windows of the default draw and of seeds 2 to 8::
+seeds 2 to 12 each passed with no violation (76,688 to 80,463 markers of rules that stock blocks break
+too). ``scripts/drc_windows.py`` places the windows of the default draw and of seeds 2 to 12::
 
-    covered: 426 of 798 windows, 113 of them placed by that centre alone
+    covered: 486 of 798 windows, 147 of them placed by that centre alone
 
-The die is not covered: 372 windows of route 84 are not known to have run the deck.
+The die is not covered: 312 windows of route 84 are not known to have run the deck.
 
 Views
 -----

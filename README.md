@@ -148,7 +148,7 @@ power, drop and every path through a macro are estimates.
 - Case S2 of the design review (reset skew in the APB holding registers) is met by structure, and no
   simulation has the skew that would show it.
 - The drc check runs the deck on a sample of the die's 798 windows (160 a draw); the default draw and
-  seeds 2 to 8 on route 84 passed and cover 426 windows, and 372 are not known to have run the deck
+  seeds 2 to 12 on route 84 passed and cover 486 windows, and 312 are not known to have run the deck
   (runs/release_1.6.2.rst). ASAP7 has no antenna rules and no LVS deck of devices, and the memories are
   black boxes in the GDS.
 - The exceptions' coverage fell from 7,801 endpoints on route 82 to 5,965 on route 84 in the sign-off
