@@ -94,9 +94,8 @@ DRC
 
 The drc check of every run above draws the same 160 of the die's 798 windows and passed it (78,948
 markers of rules that stock blocks break too). ``signoff run signoff/oed.toml --only drc --seed N -j 3``
-(``-j 2`` for seeds 4 to 8), each with its own ``--out``, ran on route 84's final GDS:
-
-seeds 2 to 12 each passed with no violation (76,688 to 80,463 markers of rules that stock blocks break
+(``-j 2`` for seeds 4 to 8), each with its own ``--out``, ran on route 84's final GDS
+for seeds 2 to 12, and every draw passed with no violation (76,688 to 80,463 markers of rules that stock blocks break
 too). ``scripts/drc_windows.py`` places the windows of the default draw and of seeds 2 to 12::
 
     covered: 486 of 798 windows, 147 of them placed by that centre alone
